@@ -231,3 +231,6 @@ latches the high word, so a counter read low word first is never torn.
 The latched state changes at every slot boundary. The controller reads
 STATE_SLOT, then the terms, then STATE_SLOT again, and repeats the read when
 the two slot numbers differ.
+
+.. include:: interface/bus_timing.rst
+.. include:: interface/pins.rst

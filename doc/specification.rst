@@ -625,3 +625,12 @@ resets, status and event pulses to and from their domains.
 
 Clock and reset unit ``clock_reset``: both PLLs, the edge clocks, the
 CLKDIVFs and the bridge, the start-up sequence and every domain's reset.
+
+.. include:: spec/slot_queue.rst
+.. include:: spec/links.rst
+.. include:: spec/time_tag.rst
+.. include:: spec/ephemeris.rst
+.. include:: spec/beam_lane.rst
+.. include:: spec/farrow_design.rst
+.. include:: spec/clocks_resets.rst
+.. include:: spec/scenarios.rst
