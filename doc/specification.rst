@@ -47,16 +47,16 @@ Rates and sizes
      - 0 to 20 ms = 0 to 614,400 samples (40 slots)
      - 40 slots in the short configuration as well
    * - Fixed latency L
-     - 224 samples
+     - 192 samples
      - ``LATENCY``, derived below
    * - Evaluator lead P
-     - 24 samples
+     - 32 samples
      - ``EVAL_LEAD``
    * - Read return delay R
      - 12 samples
      - ``READ_DELAY``
    * - Outbound frame lead
-     - 48 samples
+     - 56 samples
      - ``FRAME_LEAD``
 
 We chose 48-sample frames, not 64, so that a frame ends on a whole SRAM word

@@ -19,10 +19,10 @@ package narni_pkg;
   localparam int SAMPLE_BITS     = 24;   // I[23:12], Q[11:0]
 
   // LATENCY, in sample periods
-  localparam int LATENCY     = 224;
-  localparam int EVAL_LEAD   = 24;
+  localparam int LATENCY     = 192;
+  localparam int EVAL_LEAD   = 32;
   localparam int READ_DELAY  = 12;
-  localparam int FRAME_LEAD  = 48;
+  localparam int FRAME_LEAD  = 56;
   localparam int DELAY_SLOTS = 40;      // delay limit, 20 ms at full size
 
   // LINK CODES
