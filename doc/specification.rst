@@ -92,6 +92,61 @@ read has returned (a missing word is an invalid tap). The outbound framer
 releases the frame whose first sample is t_o when its own counter reaches
 t_o + ``FRAME_LEAD``.
 
+Latency budget
+~~~~~~~~~~~~~~
+
+L, P and the frame lead follow from the write path. Times are in sample
+periods (32.552 ns) from the first sample t_f of an inbound frame, and each
+step is the allocation that its unit must meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Allocation
+     - Frame ready at
+   * - Header starts at the pins, latest (sender requirement)
+     - 52
+     - t_f + 52
+   * - 38 words on the link
+     - 38
+     - t_f + 90
+   * - Gearing, alignment, deskew and CRC
+     - 3
+     - t_f + 93
+   * - Crossing FIFO to 92.16 MHz
+     - 1
+     - t_f + 94
+   * - Frame store emits 64 data tokens and a mark, one a cycle
+     - 22
+     - t_f + 116
+   * - Write FIFO to 153.6 MHz, last write issued, mark taken
+     - 9
+     - t_f + 125
+
+The newest tap of output sample T at D = 0 is n = T - L + 3. The worst case is
+a newest tap that is the first sample of its frame, t_f = n, which becomes
+valid at T - L + 128. The read for it is checked by the queue manager at most
+two samples after the evaluator presents the sample, at T - P + 2, so
+
+.. math:: L \ge 126 + P = 158
+
+With P = 32 we take L = 192, which leaves 34 samples for the units' actual
+latencies to exceed their allocations before a beam at D = 0 mutes.
+
+P covers the read path and the lane. The taps are used R = 12 samples after
+the evaluator presents the sample (a request crosses to 153.6 MHz, waits for
+at most one burst of the other beams, and returns through the I/O and the
+crossing in about six samples), and the lane adds at most 12 samples of
+Farrow, NCO and mixer pipeline, so output sample T is ready at T - P + 24 =
+T - 8. An outbound frame's last sample t_o + 47 is then ready at t_o + 39,
+crosses to the TX domain in about two samples and waits for its release at
+t_o + 56. The frame lead of 56 therefore leaves 15 samples of margin.
+
+The input-pin to output-pin latency, apart from the commanded delay, is
+L + ``FRAME_LEAD`` sample periods plus the fixed I/O and gearing delays, the
+same on every beam.
+
 Inbound link
 ------------
 
