@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+PYTHON ?= python3
+STAGE := $(PYTHON) scripts/stage.py
+SLOT_SAMPLES ?= 15360
+SHORT_SLOT ?= 480
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+JOBS ?= 4
+export TMPDIR ?= /tmp
+
+RTL_PKG := rtl/narni_pkg.sv
+RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+RTL_INC := $(wildcard rtl/*.svh)
+LPF := constraints/narni.lpf
+IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+CI_CASES := $(shell cat tests/ci_cases.txt 2>/dev/null)
+
+.PHONY: all ci lint model-test pins sim synth pack pnr model faults release clean
+
+all: ci
+
+# CHECKS IN CI
+ci:
+	$(PYTHON) scripts/ci.py
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module narni_top \
+	  -Irtl $(RTL) 2>&1 | tee build/lint.log
+	$(PYTHON) scripts/check_lint.py build/lint.log
+
+model-test:
+	$(PYTHON) -m unittest discover -s model/tests -t . -v
+
+pins:
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --iodb $(IODB) --top rtl/narni_top.sv
+	$(PYTHON) tests/pins/test_check_pins.py
+
+sim:
+	$(PYTHON) scripts/run_tb.py --slot-samples $(SHORT_SLOT) --jobs $(JOBS) $(CI_CASES)
+
+# IMPLEMENTATION
+synth: build/synth/narni.json
+
+build/synth/narni.json: $(RTL) $(RTL_INC) scripts/synth.ys FORCE_STAGE
+	mkdir -p build/synth
+	$(STAGE) synth --in $(RTL) $(RTL_INC) scripts/synth.ys --out $@ -- \
+	  bash -c 'yosys -q -l build/synth/yosys.log -s scripts/synth.ys'
+
+pack: build/synth/narni.json
+	$(STAGE) pack --in build/synth/narni.json $(LPF) --out build/pack/narni_pack.json -- \
+	  bash scripts/pnr.sh --pack-only build/pack
+
+pnr: build/synth/narni.json
+	bash scripts/pnr.sh --seed $(SEED) build/pnr/seed$(SEED)
+
+model:
+	bash scripts/run_models.sh
+
+faults:
+	$(PYTHON) scripts/faults.py run
+
+# FULL-SIZE RUNS, OUTSIDE CI
+release:
+	$(PYTHON) scripts/release.py --seeds "$(SEEDS)"
+
+clean:
+	rm -rf build/*
+
+FORCE_STAGE:

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Run every CI check, print one line a check and the closing count.
+
+Synthesis starts first in the background because it is the longest stage and
+shares no input with the simulations. A check named in tests/known_misses.txt
+that fails is reported as a known miss with its reason; it is neither a pass
+nor a new failure. A check that cannot run fails.
+"""
+import os
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "ci"
+
+
+def known_misses():
+    misses = {}
+    path = ROOT / "tests" / "known_misses.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition(" ")
+                misses[name] = reason.strip()
+    return misses
+
+
+def run(name, command, timeout):
+    LOGS.mkdir(parents=True, exist_ok=True)
+    log = LOGS / f"{name.replace('/', '_')}.log"
+    start = time.monotonic()
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, cwd=ROOT, stdout=out,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = "timeout"
+    return name, code, time.monotonic() - start, log
+
+
+def main():
+    misses = known_misses()
+    cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
+    jobs = int(os.environ.get("CI_JOBS", "6"))
+    results = []
+
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        synth = pool.submit(run, "synth", ["make", "-s", "synth"], 3600)
+        quick = [
+            pool.submit(run, "pins", ["make", "-s", "pins"], 300),
+            pool.submit(run, "lint", ["make", "-s", "lint"], 600),
+            pool.submit(run, "model-test", ["make", "-s", "model-test"], 900),
+        ]
+        sims = [pool.submit(run, f"sim/{case}",
+                            [sys.executable, "scripts/run_tb.py",
+                             "--slot-samples", "480", "--jobs", "2", case], 3600)
+                for case in cases]
+        for future in quick + sims:
+            results.append(future.result())
+        results.append(synth.result())
+        if results[-1][1] == 0:
+            results.append(run("pack", ["make", "-s", "pack"], 1800))
+        else:
+            results.append(("pack", "not run: synthesis failed", 0.0, None))
+        results.append(run("faults", [sys.executable, "scripts/faults.py", "run"], 5400))
+
+    passed = failed = missed = 0
+    for name, code, seconds, log in results:
+        if code == 0:
+            passed += 1
+            state = "pass"
+        elif name in misses:
+            missed += 1
+            state = f"known miss ({misses[name]})"
+        else:
+            failed += 1
+            state = f"FAIL ({code})"
+        print(f"{name:40s} {seconds:7.1f} s  {state}")
+        if code != 0 and log is not None and log.is_file():
+            tail = log.read_text(errors="replace").splitlines()[-15:]
+            print("\n".join("    | " + line for line in tail))
+
+    if missed:
+        print(f"known misses: {missed}, listed in tests/known_misses.txt")
+    print(f"ci: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

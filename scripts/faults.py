@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into the table, or build and check each one.
+
+  faults.py draw --rtl N --flow N --seed S   add rows to tests/faults/table.toml
+  faults.py run [ID...]                      fail unless the checks catch every row
+
+A row names a file, the exact text of one line, an operator from OPERATORS and
+the occurrence it changes. The line is found by its text, so a row follows its
+line when the line moves; when the line is rewritten, the row is edited by hand
+to name the new text and keeps its fault. Rows are only ever added.
+"""
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "faults" / "table.toml"
+WORK = ROOT / "build" / "faults"
+
+# OPERATORS
+OPERATORS = {
+    "eq_to_ne": (r"==", "!="),
+    "ne_to_eq": (r"!=", "=="),
+    "lt_to_le": (r"(?<![<=])<(?![<=])", "<="),
+    "ge_to_gt": (r">=", ">"),
+    "plus_to_minus": (r"(?<![+])\+(?![+:])", "-"),
+    "and_to_or": (r"&&", "||"),
+    "or_to_and": (r"\|\|", "&&"),
+    "drop_not": (r"!(?!=)", ""),
+    "const_plus_one": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    "freq_half": (r"FREQUENCY (?:PORT|NET) \"?[\w.\[\]]+\"? ([\d.]+) MHz", None),
+    "site_swap": (r"SITE \"(\w+)\"", None),
+    "io_type_swap": (r"IO_TYPE=(LVDS|LVCMOS18|LVCMOS25)", None),
+}
+RTL_OPERATORS = ["eq_to_ne", "ne_to_eq", "lt_to_le", "ge_to_gt", "plus_to_minus",
+                 "and_to_or", "or_to_and", "drop_not", "const_plus_one"]
+FLOW_OPERATORS = ["freq_half", "site_swap", "io_type_swap"]
+
+
+def mutate(text, operator, occurrence):
+    pattern, replacement = OPERATORS[operator]
+    matches = list(re.finditer(pattern, text))
+    if occurrence >= len(matches):
+        raise ValueError(f"operator {operator} has no occurrence {occurrence} in: {text}")
+    m = matches[occurrence]
+    if operator == "const_plus_one":
+        new = str(int(m.group(1)) + 1)
+        return text[:m.start(1)] + new + text[m.end(1):]
+    if operator == "freq_half":
+        new = f"{float(m.group(1)) / 2:g}"
+        return text[:m.start(1)] + new + text[m.end(1):]
+    if operator == "site_swap":
+        site = m.group(1)
+        letter, number = re.match(r"([A-Z]+)(\d+)", site).groups()
+        new = f"{letter}{int(number) + 1}"
+        return text[:m.start(1)] + new + text[m.end(1):]
+    if operator == "io_type_swap":
+        new = {"LVDS": "LVCMOS25", "LVCMOS18": "LVCMOS25", "LVCMOS25": "LVCMOS18"}[m.group(1)]
+        return text[:m.start(1)] + new + text[m.end(1):]
+    return text[:m.start()] + replacement + text[m.end():]
+
+
+def candidates(files, operators):
+    found = []
+    for path in files:
+        lines = (ROOT / path).read_text().splitlines()
+        for number, line in enumerate(lines):
+            body = line.split("//")[0].split("#")[0] if path.endswith(".lpf") else line.split("//")[0]
+            text = line.strip()
+            if not body.strip() or lines.count(line) != 1:
+                continue
+            if path.endswith(".sv") and re.match(r"\s*(import|package|endpackage|`)", line):
+                continue
+            for operator in operators:
+                count = len(re.findall(OPERATORS[operator][0], body))
+                for occurrence in range(count):
+                    found.append((path, text, operator, occurrence))
+    return found
+
+
+def load_table():
+    if not TABLE.is_file():
+        return []
+    return tomllib.loads(TABLE.read_text()).get("fault", [])
+
+
+def toml_string(text):
+    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def draw(args):
+    rows = load_table()
+    rng = random.Random(args.seed)
+    rtl = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl").glob("*.sv")
+                 if p.name != "narni_pkg.sv")
+    flow = ["constraints/narni.lpf"]
+    picks = []
+    for files, operators, count, kind in ((rtl, RTL_OPERATORS, args.rtl, "rtl"),
+                                          (flow, FLOW_OPERATORS, args.flow, "flow")):
+        pool = candidates(files, operators)
+        rng.shuffle(pool)
+        picks += [(kind, c) for c in pool[:count]]
+    with open(TABLE, "a") as out:
+        for kind, (path, text, operator, occurrence) in picks:
+            ident = f"F{len(rows) + 1}"
+            rows.append({"id": ident})
+            out.write(f"\n[[fault]]\nid = \"{ident}\"\nkind = \"{kind}\"\n"
+                      f"file = \"{path}\"\nline = {toml_string(text)}\n"
+                      f"operator = \"{operator}\"\noccurrence = {occurrence}\n"
+                      f"status = \"active\"\n")
+            print(f"{ident}: {path}: {operator}[{occurrence}]: {text}")
+
+
+def apply(row, tree):
+    path = tree / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    hits = [i for i, line in enumerate(lines) if line.strip() == row["line"]]
+    if len(hits) != 1:
+        raise ValueError(f"{row['id']}: line found {len(hits)} times in {row['file']}; "
+                         "edit the row to follow its line")
+    i = hits[0]
+    end = "\n" if lines[i].endswith("\n") else ""
+    indent = lines[i][:len(lines[i]) - len(lines[i].lstrip())]
+    mutant = mutate(row["line"], row["operator"], row["occurrence"])
+    lines[i] = indent + mutant + end
+    path.write_text("".join(lines))
+    return mutant
+
+
+def copy_tree(tree):
+    if tree.exists():
+        shutil.rmtree(tree)
+    files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True,
+                           text=True, check=True).stdout.split()
+    for name in files:
+        target = tree / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, target)
+    (tree / "build").mkdir()
+
+
+def checks_for(row):
+    cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
+    if row["kind"] == "flow":
+        steps = [["make", "-s", "pins"], ["make", "-s", "pack"]]
+    else:
+        steps = [["make", "-s", "lint"]]
+        steps += [[sys.executable, "scripts/run_tb.py", "--slot-samples", "480",
+                   "--jobs", "2", "--quiet", case] for case in cases]
+        steps += [["make", "-s", "pack"]]
+    return steps
+
+
+def run(args):
+    rows = [r for r in load_table() if r.get("status", "active") != "removed"]
+    if args.ids:
+        rows = [r for r in rows if r["id"] in args.ids]
+    if len(rows) < 3:
+        print(f"faults: {len(rows)} rows in the table, at least three are required")
+        return 1
+    escaped = []
+    for row in rows:
+        tree = WORK / row["id"]
+        copy_tree(tree)
+        if row["kind"] == "flow":
+            synth = ROOT / "build" / "synth" / "narni.json"
+            if synth.is_file():
+                (tree / "build" / "synth").mkdir(parents=True)
+                shutil.copy2(synth, tree / "build" / "synth" / "narni.json")
+        try:
+            mutant = apply(row, tree)
+        except ValueError as error:
+            print(f"{row['id']}: cannot plant: {error}")
+            escaped.append(row["id"])
+            continue
+        caught_by = None
+        for step in checks_for(row):
+            result = subprocess.run(step, cwd=tree, stdout=subprocess.DEVNULL,
+                                    stderr=subprocess.DEVNULL)
+            if result.returncode != 0:
+                caught_by = " ".join(step[-1:] if step[0] != "make" else step[2:])
+                break
+        state = f"caught by {caught_by}" if caught_by else "NOT CAUGHT"
+        print(f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> {state}")
+        if not caught_by:
+            escaped.append(row["id"])
+    print(f"faults: {len(rows) - len(escaped)} passed, {len(escaped)} failed")
+    return 1 if escaped else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    d = sub.add_parser("draw")
+    d.add_argument("--rtl", type=int, default=2)
+    d.add_argument("--flow", type=int, default=1)
+    d.add_argument("--seed", type=int, required=True)
+    r = sub.add_parser("run")
+    r.add_argument("ids", nargs="*")
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
