@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was broken with concrete cases before design work began, and each
+fault found is kept here with its fix and the test or run that covers it.
+Entries R1 to R22 come from the first review of the plan. Entries S1 to S4
+come from a second reading of the plan and the requirements, in which nothing
+was run. The last column names the check that covers each entry. Which of
+those checks exist and pass is stated in the README's status section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The SRAM DQ cells had their output and tristate registers on 153.6 MHz
+       and the input register on a shifted capture clock. An ECP5 I/O cell has
+       one clock, so nextpnr stops on every DQ pin.
+     - critical
+     - Every SRAM I/O register is clocked at 153.6 MHz. The forwarded clock's
+       phase, a fixed capture edge and the input delay come from the I/O
+       budget.
+     - CI pack of the full design; SRAM part model with data-valid windows in
+       the top-level testbench; SRAM section of the I/O budget.
+   * - R2
+     - The epoch marker was captured in two clocks, and CLKDIVF can start on
+       either edge-clock phase, so output latency moved by 4.07 ns between
+       resets.
+     - major
+     - The marker is sampled by an IDDRX2F on the TX edge clock, its edge
+       position fixes output time to one bit and selects a two-bit rotation
+       of the outbound gearbox. The 92.16 MHz copy passes a synchronizer.
+     - Scenario with twenty TX resets and relocks, CLKDIVF model starting on
+       a random edge, slot-boundary pin time compared each time.
+   * - R3
+     - Valid bits held no slot number, so after an outage the reader played
+       51 ms old data as live.
+     - critical
+     - Each place stores its slot number and a per-frame written bitmap.
+     - Link outage scenarios at D = 5 ms compared with the model.
+   * - R4
+     - A ring of 102 places jumps at the 24-bit slot-number wrap and
+       overwrote data still to be read.
+     - major
+     - 64 places, one 24-bit slot number everywhere, modular comparison with
+       a half-range window.
+     - Scenario starting just before the slot-number wrap; Murphi models with
+       three places and a slot counter modulo four.
+   * - R5
+     - Rejoin after a lost link landed mid output slot, and the clock
+       monitor's mute was not predictable by the model.
+     - major
+     - Mute per output sample from tap validity, unmute only at an output
+       slot boundary; the clock monitor flags and resets the link only.
+     - Clock stop and rejoin scenario compared with the model.
+   * - R6
+     - L was never bounded, so at D = 0 the read side reached a slot still
+       arriving.
+     - major
+     - Per-frame validity, and L, P and the frame lead derived from the write
+       path in the specification's latency budget.
+     - Scenario at D = 0 on all beams; the same scenario with L below the
+       bound must fail.
+   * - R7
+     - A commit reaching the datapath after the read side had used the old
+       set gave a mixed set, writes after a commit tore the page, and
+       refusals left a permanent error.
+     - major
+     - One decision per beam and slot, deadline of P samples, shadow page
+       locked until the decision, state latched at each boundary, decision
+       reported with its slot number.
+     - Evaluator unit test with commits around the deadline, a shadow write
+       after a commit, a refusal and recovery, a commit across the wrap.
+   * - R8
+     - The outbound framer released samples one by one and, after a TX reset,
+       sent a head of FIFO up to a slot old.
+     - critical
+     - Whole frames released at their first sample plus the frame lead, older
+       frames dropped and counted, newer ones wait, the writer drops while TX
+       is not ready.
+     - TX reset scenario with latency equal before and after.
+   * - R9
+     - A tag containing 1 1 0 0 0 mimics a marker, and one bit error in the
+       first tag shifted every beam by a slot.
+     - major
+     - Arm after 2.8 us low, width checks, lock on two markers one slot apart
+       with consecutive tags, realign only after several agreeing markers,
+       header slot window of two slots.
+     - Time-tag unit test with reset during a 0xC00000 tag, tag bit errors,
+       moved, missing and doubled markers.
+   * - R10
+     - Resetting one side of a crossing gave phantom FIFO entries, a sample
+       offset and phantom commits.
+     - major
+     - Both sides of a crossing held in reset together with a peer-not-ready
+       handshake, staged words carry their index, the bus takes a strobe only
+       after seeing it idle.
+     - Crossing cell unit test with one side reset in mid-traffic; domain
+       reset scenarios.
+   * - R11
+     - A 32-bit crossing at the payload rate overflowed on header and CRC
+       words, and holding a frame for its CRC jumped a Gray pointer.
+     - major
+     - 128-bit crossing words drained faster than filled, and a single-clock
+       frame store holds a frame until its CRC verdict.
+     - CRC error every Nth frame with drift at the limit and no idle slack.
+   * - R12
+     - One bit error in the frame delimiter lost a whole slot, and a slipped
+       receive divider streamed zeros as valid.
+     - major
+     - Every expected frame written while locked, data or zeros; loss of lock
+       after consecutive bad frames.
+     - Link unit test with single errors in header, payload and CRC words and
+       a slipped four-bit group boundary.
+   * - R13
+     - A multiplexed bus behind synchronizers needs about 49 ns of address
+       hold after ALE.
+     - major
+     - Non-multiplexed asynchronous bus with RDY and stated timing.
+     - Testbench bus model at minimum timing.
+   * - R14
+     - After a datapath reset a beam restarted from absolute terms of an
+       earlier slot.
+     - major
+     - After a datapath reset a beam stays muted until a set committed after
+       the reset reaches its slot.
+     - Datapath reset scenario with recommit.
+   * - R15
+     - An extrapolated delay drifted below 0 or past 20 ms and read stale
+       places.
+     - minor
+     - A delay outside the range mutes the beam from the next output slot
+       boundary and is flagged.
+     - Ramp through 0 with commits stopped.
+   * - R16
+     - Bank B needs 96 pins and banks 4 and 6 have 88, and two counts of the
+       plan were wrong.
+     - minor
+     - Bank B DQ[71:64] on bank 8 at 1.8 V with a 1.8 V configuration flash.
+     - Pin-plan check in CI; full-size place and route with the real pins.
+   * - R17
+     - Wide counters read as two words tear at a carry.
+     - minor
+     - The high word is latched when the low word is read.
+     - Register unit test reading a counter across a carry.
+   * - R18
+     - With the SRAM clock forwarded at phase 0, address and data change
+       0.3 ns after the clock, less than the part's hold time.
+     - major
+     - Each bank's clock is forwarded from its own PLL output with the phase
+       that the I/O budget sets.
+     - SRAM section of the I/O budget; setup and hold checks in the SRAM part
+       model.
+   * - R19
+     - After a read the SRAM still drives DQ when the FPGA turns its drivers
+       on.
+     - minor
+     - One idle cycle between a read and a write, within the bandwidth
+       budget.
+     - Bus-contention line of the I/O budget; the SRAM part model flags two
+       drivers.
+   * - R20
+     - Two outbound CLKDIVFs start in independent phases, so the two links
+       can leave 4.07 ns apart.
+     - major
+     - One CLKDIVF for both right banks through the ECLK bridge.
+     - Slot-boundary pin times of both links compared in the reset scenario.
+   * - R21
+     - One routed hop to a bank 8 DQ cell took 4.80 ns, and bank B's address
+       and data are about 100 columns apart.
+     - major
+     - Two register stages each way per controller, with separate last
+       stages for bank B's address and data.
+     - Worst 153.6 MHz paths of the full-size place and route.
+   * - R22
+     - An unregistered EBR read, a route across DSP rows and an unregistered
+       multiplier filled a 92.16 MHz cycle.
+     - major
+     - Every EBR output and multiplier input and output registered, one
+       multiply per stage.
+     - Each unit timed out of context at 122.9 MHz; worst 92.16 MHz paths of
+       the full-size run.
+   * - S1
+     - A marker edge on the boundary between two bits of the four-bit group
+       is sampled in one bit after one reset and in the next after another,
+       and the two-bit decision flips, so every output moves by 4.07 ns.
+     - major
+     - A board-calibrated bit offset (TT_CONTROL) before the two-bit decision
+       keeps the thresholds away from the nominal edge, and markers that
+       differ by one bit are accepted as agreeing.
+     - Time-tag unit test with the edge on a bit boundary and one bit of
+       jitter; reset scenario.
+   * - S2
+     - A link down for 2^24 slots (2 h 20 min) leaves its places holding slot
+       numbers that match again at the wrap, and up to 32 ms of old samples
+       are sent as live.
+     - major
+     - At each output slot boundary the place (t + 3) mod 64 of both links is
+       invalidated whether or not the link is up; realignment invalidates
+       every place.
+     - Murphi message model with a link that stays down across the wrap;
+       queue unit test of the invalidation.
+   * - S3
+     - After a time-base realignment the delay and phase are running sums
+       for the old time, so beams resume with a delay error of hundreds of
+       samples and random phases.
+     - major
+     - A realignment starts every beam: muted until a set committed after it
+       reaches its slot, then that set's absolute terms are loaded.
+     - Realignment scenario compared with the model.
+   * - S4
+     - A 64-sample frame does not end on a three-sample SRAM word, so one
+       word in three straddles two frames and is either stale after a loss or
+       waits for the next frame's CRC.
+     - major
+     - 48-sample frames, 320 a slot, 16 whole words a beam, 38 of 48 word
+       times on the link.
+     - Clock stop at several points within a frame compared with the model.
