@@ -1,0 +1,237 @@
+// Clock-crossing cells shared by every unit of the image.
+
+module cdc_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* ASYNC_REG = "TRUE" *) logic [WIDTH-1:0] chain [STAGES];
+
+  always_ff @(posedge clk) begin
+    chain[0] <= d;
+    for (int i = 1; i < STAGES; i++)
+      chain[i] <= chain[i-1];
+  end
+
+  assign q = chain[STAGES-1];
+
+endmodule
+
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  (* ASYNC_REG = "TRUE" *) logic [1:0] chain;
+
+  always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= 2'b11;
+    else        chain <= {chain[0], 1'b0};
+
+  assign rst_out = chain[1];
+
+endmodule
+
+
+module cdc_pulse (
+  input  logic src_clk,
+  input  logic src_rst,
+  input  logic src_pulse,
+  input  logic dst_clk,
+  input  logic dst_rst,
+  output logic dst_pulse
+);
+
+  logic src_side_rst, dst_side_rst;
+  logic toggle, toggle_seen;
+  logic toggle_sync;
+
+  // Either reset clears both toggles together, so a reset never shows as a pulse.
+  reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst), .rst_out(src_side_rst));
+  reset_sync dst_reset (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(dst_side_rst));
+
+  // SOURCE
+  always_ff @(posedge src_clk or posedge src_side_rst)
+    if (src_side_rst)   toggle <= 1'b0;
+    else if (src_pulse) toggle <= ~toggle;
+
+  // DESTINATION
+  (* ASYNC_REG = "TRUE" *) logic [1:0] chain;
+
+  always_ff @(posedge dst_clk or posedge dst_side_rst)
+    if (dst_side_rst) begin
+      chain       <= '0;
+      toggle_seen <= 1'b0;
+      dst_pulse   <= 1'b0;
+    end else begin
+      chain       <= {chain[0], toggle};
+      toggle_seen <= toggle_sync;
+      dst_pulse   <= toggle_sync ^ toggle_seen;
+    end
+
+  assign toggle_sync = chain[1];
+
+endmodule
+
+
+module cdc_handshake #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic             src_valid,
+  output logic             src_ready,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             src_side_rst, dst_side_rst;
+  logic             request, acknowledge;
+  logic [WIDTH-1:0] held;
+
+  reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst), .rst_out(src_side_rst));
+  reset_sync dst_reset (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(dst_side_rst));
+
+  // SOURCE
+  (* ASYNC_REG = "TRUE" *) logic [1:0] ack_chain;
+
+  always_ff @(posedge src_clk or posedge src_side_rst)
+    if (src_side_rst) begin
+      request   <= 1'b0;
+      ack_chain <= '0;
+    end else begin
+      ack_chain <= {ack_chain[0], acknowledge};
+      if (src_valid && src_ready)
+        request <= ~request;
+    end
+
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready)
+      held <= src_data;
+
+  assign src_ready = !src_side_rst && (request == ack_chain[1]);
+
+  // DESTINATION
+  (* ASYNC_REG = "TRUE" *) logic [1:0] req_chain;
+
+  always_ff @(posedge dst_clk or posedge dst_side_rst)
+    if (dst_side_rst) begin
+      req_chain   <= '0;
+      acknowledge <= 1'b0;
+      dst_valid   <= 1'b0;
+    end else begin
+      req_chain   <= {req_chain[0], request};
+      acknowledge <= req_chain[1];
+      dst_valid   <= req_chain[1] ^ acknowledge;
+    end
+
+  // held is stable from the request toggle until the acknowledge returns
+  always_ff @(posedge dst_clk)
+    if (req_chain[1] ^ acknowledge)
+      dst_data <= held;
+
+endmodule
+
+
+module cdc_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  logic wr_side_rst, rd_side_rst;
+
+  // Both sides restart from empty together, so neither can see the other's
+  // pointer jump at reset as entries.
+  reset_sync wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_side_rst));
+  reset_sync rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_side_rst));
+
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
+  pointer_t wr_binary, wr_gray, rd_binary, rd_gray;
+
+  // WRITE SIDE
+  (* ASYNC_REG = "TRUE" *) pointer_t rd_gray_chain [2];
+  logic full, write;
+
+  assign full     = wr_gray == {~rd_gray_chain[1][DEPTH_LOG2 -: 2], rd_gray_chain[1][DEPTH_LOG2-2:0]};
+  assign wr_ready = !wr_side_rst && !full;
+  assign write    = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      wr_binary        <= '0;
+      wr_gray          <= '0;
+      rd_gray_chain[0] <= '0;
+      rd_gray_chain[1] <= '0;
+    end else begin
+      rd_gray_chain[0] <= rd_gray;
+      rd_gray_chain[1] <= rd_gray_chain[0];
+      if (write) begin
+        wr_binary <= wr_binary + 1'b1;
+        wr_gray   <= to_gray(wr_binary + 1'b1);
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (write)
+      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+
+  // READ SIDE
+  (* ASYNC_REG = "TRUE" *) pointer_t wr_gray_chain [2];
+  logic empty, load;
+
+  assign empty    = rd_gray == wr_gray_chain[1];
+  assign load     = !empty && (!rd_valid || rd_ready);
+
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
+      rd_binary        <= '0;
+      rd_gray          <= '0;
+      rd_valid         <= 1'b0;
+      wr_gray_chain[0] <= '0;
+      wr_gray_chain[1] <= '0;
+    end else begin
+      wr_gray_chain[0] <= wr_gray;
+      wr_gray_chain[1] <= wr_gray_chain[0];
+      if (load) begin
+        rd_binary <= rd_binary + 1'b1;
+        rd_gray   <= to_gray(rd_binary + 1'b1);
+        rd_valid  <= 1'b1;
+      end else if (rd_ready) begin
+        rd_valid  <= 1'b0;
+      end
+    end
+
+  // head register
+  always_ff @(posedge rd_clk)
+    if (load)
+      rd_data <= storage[rd_binary[DEPTH_LOG2-1:0]];
+
+endmodule
