@@ -5,7 +5,7 @@ import subprocess
 import sys
 import tempfile
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECK = os.path.join(ROOT, "scripts", "check_pins.py")
 LPF = os.path.join(ROOT, "constraints", "narni.lpf")
 TOP = os.path.join(ROOT, "rtl", "narni_top.sv")
