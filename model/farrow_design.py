@@ -12,7 +12,7 @@ import numpy as np  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import farrow  # noqa: E402
+from model import farrow, nco  # noqa: E402
 
 # CARRIER
 SAMPLE_RATE = 30.72e6
@@ -198,6 +198,26 @@ def time_domain_evm_db(coeff_int, mus, seed=1):
     return results
 
 
+# NCO
+
+def nco_worst_spur_db(trials=300, seed=1):
+    """Worst spur of the table NCO over random frequencies on a 2^16-point grid."""
+    points = 1 << 16
+    table = np.array([nco.sin_cos(index) for index in range(4096)], float)
+    rng = np.random.default_rng(seed)
+    steps = [int(m) | 1 for m in rng.integers(1, points // 2, trials)]
+    worst = (-1e9, 0)
+    for step in steps:
+        phase = (np.arange(points, dtype=np.int64) * step) % points
+        index = phase >> 4
+        tone = table[index, 1] + 1j * table[index, 0]
+        power = np.abs(np.fft.fft(tone)) ** 2
+        carrier = power[step]
+        power[step] = 0
+        worst = max(worst, (10 * np.log10(power.max() / carrier), step))
+    return worst
+
+
 # GENERATED FILES
 
 def write_svh(coeff_int, path):
@@ -260,17 +280,22 @@ def main():
             print(f"bit-exact EVM at mu = {mu:5d}       {evm:7.2f}")
         failed = failed or max(evms) > TARGET_DB
 
+        spur, step = nco_worst_spur_db()
+        print(f"NCO worst spur {spur:.1f} dBc (frequency {step}/65536 of the sample rate)")
+
     if failed:
         print("FAIL: the chosen Farrow misses the error target")
         return 1
 
     if args.check:
-        expected_py = ROOT / "build" / "model" / "farrow_coeffs_check.py"
-        expected_py.parent.mkdir(parents=True, exist_ok=True)
-        write_py(coeff_int, expected_py)
-        if expected_py.read_text() != PY_PATH.read_text():
-            print("FAIL: model/farrow_coeffs.py differs from a fresh design")
-            return 1
+        fresh = ROOT / "build" / "model"
+        fresh.mkdir(parents=True, exist_ok=True)
+        write_py(coeff_int, fresh / "farrow_coeffs.py")
+        write_svh(coeff_int, fresh / "farrow_coeffs.svh")
+        for committed in (PY_PATH, SVH_PATH):
+            if (fresh / committed.name).read_text() != committed.read_text():
+                print(f"FAIL: {committed.relative_to(ROOT)} differs from a fresh design")
+                return 1
         print("generated files match")
         return 0
 
