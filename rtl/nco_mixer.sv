@@ -1,0 +1,111 @@
+// Quarter-wave sine table and complex mixer that removes the beam's phase, one sample in three cycles.
+module nco_mixer (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               phase_valid,
+  input  logic [11:0]        phase_in,
+  input  logic signed [15:0] y_i,          // exactly 5 cycles after phase_valid
+  input  logic signed [15:0] y_q,
+
+  output logic               z_valid,
+  output logic signed [11:0] z_i,
+  output logic signed [11:0] z_q
+);
+
+  // QUARTER-WAVE TABLE
+  // Computed at elaboration. The nearest entry to a rounding tie is 8e-5
+  // away, so every tool's double-precision sine gives the same table.
+  typedef logic [16:0] table_t [1024];
+
+  function automatic table_t make_table();
+    table_t entries;
+    for (int q = 0; q < 1024; q++)
+      entries[q] = 17'($rtoi(131071.0 * $sin(2.0 * 3.14159265358979323846 * (q + 0.5) / 4096.0) + 0.5));
+    return entries;
+  endfunction
+
+  localparam table_t SINE = make_table();
+
+  logic [16:0] sine_rom [1024];
+  initial for (int q = 0; q < 1024; q++) sine_rom[q] = SINE[q];
+
+  // PHASE
+  // Phase 0 is the cycle of phase_valid.
+  logic [1:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (rst)              phase <= '0;
+    else if (phase_valid) phase <= 2'd1;
+    else                  phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+  end
+
+  // SINE AND COSINE
+  logic [11:0] angle;
+  logic [1:0]  quadrant;
+  logic [9:0]  rom_address;
+  logic [16:0] rom_data, sine_near, sine_far;
+  logic signed [17:0] cosine, sine;
+
+  assign rom_address = (phase == 2'd2) ? ~angle[9:0] : angle[9:0];
+
+  always_ff @(posedge clk) begin
+    if (phase_valid) angle <= phase_in;
+    rom_data <= sine_rom[rom_address];
+
+    if (phase == 2'd2) begin
+      sine_near <= rom_data;
+      quadrant  <= angle[11:10];
+    end
+    if (phase == 2'd0) sine_far <= rom_data;
+
+    if (phase == 2'd1) begin
+      sine   <= signed_entry(quadrant[0] ? sine_far : sine_near, quadrant[1]);
+      cosine <= signed_entry(quadrant[0] ? sine_near : sine_far, quadrant[1] ^ quadrant[0]);
+    end
+  end
+
+  function automatic logic signed [17:0] signed_entry(logic [16:0] magnitude, logic negate);
+    return negate ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+  endfunction
+
+  // MIXER
+  // y cos and y sin for I in the first cycle, for Q in the second.
+  logic signed [17:0] mix_y [2], mix_trig [2];
+  logic signed [35:0] mix_product [2];
+  logic signed [35:0] sum_i, sum_q;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      mix_y[0] <= 18'(y_i); mix_trig[0] <= cosine;
+      mix_y[1] <= 18'(y_q); mix_trig[1] <= sine;
+    end else begin
+      mix_y[0] <= 18'(y_q); mix_trig[0] <= cosine;
+      mix_y[1] <= 18'(y_i); mix_trig[1] <= sine;
+    end
+    for (int j = 0; j < 2; j++) mix_product[j] <= mix_y[j] * mix_trig[j];
+
+    if (phase == 2'd1) sum_i <= mix_product[0] + mix_product[1];
+    if (phase == 2'd2) sum_q <= mix_product[0] - mix_product[1];
+
+    if (phase == 2'd2) z_i <= saturate12((sum_i + 36'sd1048576) >>> 21);
+    if (phase == 2'd0) z_q <= saturate12((sum_q + 36'sd1048576) >>> 21);
+  end
+
+  function automatic logic signed [11:0] saturate12(logic signed [35:0] value);
+    if (value > 36'sd2047)       return 12'sh7ff;
+    else if (value < -36'sd2048) return 12'sh800;
+    else                         return 12'(value);
+  endfunction
+
+  // OUTPUT STROBE
+  logic [9:0] strobe;
+
+  always_ff @(posedge clk) begin
+    if (rst) strobe <= '0;
+    else     strobe <= {strobe[8:0], phase_valid};
+  end
+
+  assign z_valid = strobe[9];
+
+endmodule
