@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage="usage: pnr.sh [--pack-only | --seed N] [--timing-allow-fail] [--netlist file.json] folder"
+mode=route
+seed=1
+allow_fail=()
+netlist=build/synth/narni.json
+while [ $# -gt 1 ]; do
+  case "$1" in
+    --pack-only) mode=pack; shift ;;
+    --seed) seed=$2; shift 2 ;;
+    --timing-allow-fail) allow_fail=(--timing-allow-fail); shift ;;
+    --netlist) netlist=$2; shift 2 ;;
+    *) echo "$usage" >&2; exit 2 ;;
+  esac
+done
+[ $# -eq 1 ] || { echo "$usage" >&2; exit 2; }
+out=$1
+mkdir -p "$out"
+rm -f "$out/TIMING_ALLOW_FAIL"
+
+device=(--85k --package CABGA756 --speed 8 --lpf constraints/narni.lpf --threads 2 --quiet)
+
+# PACK
+if [ "$mode" = pack ]; then
+  nextpnr-ecp5 "${device[@]}" --json "$netlist" --pack-only \
+    --write "$out/narni_pack.json" --log "$out/pack.log"
+  exit 0
+fi
+
+# PLACE AND ROUTE
+# A run with --timing-allow-fail leaves a marker, so that its figures are
+# never taken for a closed design.
+if [ ${#allow_fail[@]} -gt 0 ]; then
+  echo "seed $seed routed with --timing-allow-fail" > "$out/TIMING_ALLOW_FAIL"
+fi
+nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --seed "$seed" "${allow_fail[@]}" \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/narni.config" --log "$out/pnr.log"
+
+# BITSTREAM
+ecppack --compress "$out/narni.config" "$out/narni.bit"
