@@ -9,8 +9,7 @@ module farrow (
   input  logic signed [11:0] tap_i [6],
   input  logic signed [11:0] tap_q [6],
 
-  output logic               y_valid,
-  output logic signed [15:0] y_i,
+  output logic signed [15:0] y_i,          // 18 to 20 cycles after mu_valid
   output logic signed [15:0] y_q
 );
 
@@ -169,15 +168,5 @@ module farrow (
     else if (value < -34'sd32768) return 16'sh8000;
     else                          return 16'(value);
   endfunction
-
-  // OUTPUT STROBE
-  logic [17:0] strobe;
-
-  always_ff @(posedge clk) begin
-    if (rst) strobe <= '0;
-    else     strobe <= {strobe[16:0], mu_valid};
-  end
-
-  assign y_valid = strobe[17];
 
 endmodule

@@ -12,12 +12,12 @@ sys.path.insert(0, str(HERE))
 import beam_ref  # noqa: E402
 
 
-def verilate(top, sources, include, work, jobs, defines=()):
+def verilate(top, sources, include, work, jobs, parameters=None):
     work.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Werror-USERFATAL", f"-I{include}", f"-I{ROOT / 'rtl'}",
                "--top-module", top, "-Mdir", str(work / "obj")]
-    command += [f"+define+{d}" for d in defines]
+    command += [f"-G{name}={value}" for name, value in (parameters or {}).items()]
     command += [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -83,26 +83,148 @@ def run_datapath(args, coeffs, include):
     return errors
 
 
+# LANE
+FIRST_CYCLE = 20
+
+
+def lane_scenario(name, slot_samples, seed):
+    """A scripted evaluator stream with the read faults that the lane must handle."""
+    rng = random.Random(seed)
+    line = beam_ref.Timeline(slot_samples)
+    slots = 10
+    start_slot = 1000 if name != "wrap" else (1 << 24) - 4
+    time = (start_slot, slot_samples - 40)
+    read = line.sample(start_slot - 2, slot_samples - 50, 0)
+    phase = 1234
+    frequency = 37
+    events, words, low = [], {}, set()
+    total = slots * slot_samples
+    boundary = [n for n in range(total) if line.sample(*time, n)[1] == 0]
+
+    def at(slot_number, fraction):
+        return boundary[slot_number] + int(fraction * slot_samples)
+
+    # sample numbers of the scripted events
+    start = boundary[0]
+    missing = at(2, 0.3)
+    wrong = at(3, 0.5)
+    range_slot = 4
+    jump = at(5, 0.4)
+    sram_low = at(6, 0.25)
+    idle_first, idle_last = at(7, 0.2), at(7, 0.2) + 15
+    late_break = boundary[9] - 6
+    mid_start = at(9, 0.5)
+    steps = {}
+    for n in range(total):
+        segment = (n // 37) % 6
+        steps[n] = [1, 2, 0, 1, rng.choice([0, 1, 2]), 2 if n % 2 else 0][segment]
+
+    for n in range(total):
+        if n > 0:
+            read = line.sample(*read, steps[n])
+        if n == jump or n == late_break:
+            read = line.sample(*read, 9)
+        t = line.sample(*time, n)
+        phase = (phase + frequency) % 4096
+        if n % 500 == 250:
+            frequency = rng.randrange(4096)
+        kind = (n // 11) % 8
+        mu = {0: 0, 1: 65535, 2: 1, 3: 32768}.get(kind, rng.randrange(65536))
+        run = n >= start and not (idle_first <= n <= idle_last)
+        range_ok = not (t[1] == 0 and n == boundary[range_slot])
+        events.append(dict(cycle=FIRST_CYCLE + 3 * n, time=t, read=read, mu=mu, phase=phase,
+                           start=int(n in (start, mid_start)), run=int(run), range_ok=int(range_ok)))
+
+    def word_of(n, offset):
+        slot, index = line.sample(*events[n]["read"], offset)
+        return slot, index // 3
+
+    words[word_of(missing, 3)] = (1, 3 * beam_ref.READ_DELAY + 40)
+    words[word_of(wrong, 3)] = (0, 20)
+    first_low = events[sram_low]["cycle"] + 7
+    low = set(range(first_low, first_low + 12))
+    return events, words, low
+
+
+def run_lane(args, coeffs, include, name, slot_samples):
+    work = args.work / f"lane_{name}"
+    binary = verilate("tb_beam_lane", [ROOT / "rtl/narni_pkg.sv", ROOT / "rtl/farrow.sv",
+                                       ROOT / "rtl/nco_mixer.sv", ROOT / "rtl/beam_lane.sv",
+                                       HERE / "tb_beam_lane.sv"],
+                      include, work, args.jobs, parameters={"SLOT_SAMPLES": slot_samples})
+    events, words, low = lane_scenario(name, slot_samples, args.seed)
+    (work / "events.txt").write_text("".join(
+        f"{e['cycle']} {e['time'][0]} {e['time'][1]} {e['read'][0]} {e['read'][1]} "
+        f"{e['mu']} {e['phase']} {e['start']} {e['run']} {e['range_ok']}\n" for e in events))
+    (work / "words.txt").write_text("".join(
+        f"{slot} {word} {ok} {latency}\n" for (slot, word), (ok, latency) in words.items()))
+    ranges = []
+    for cycle in sorted(low):
+        if ranges and ranges[-1][1] == cycle - 1:
+            ranges[-1][1] = cycle
+        else:
+            ranges.append([cycle, cycle])
+    (work / "ready.txt").write_text("".join(f"{a} {b}\n" for a, b in ranges))
+    simulate(binary, f"+folder={work}", f"+latency={args.latency}")
+
+    if args.plant == "word":
+        words = {key: (1, args.latency) for key in words}
+    requests, outputs, late = beam_ref.lane(events, slot_samples, words, args.latency, low,
+                                            coeffs)
+    seen_requests = [tuple(map(int, line.split()))
+                     for line in (work / "requests.txt").read_text().splitlines() if line]
+    seen_outputs = []
+    for line in (work / "outputs.txt").read_text().splitlines():
+        cycle, slot, index, value, muted = line.split()
+        seen_outputs.append((int(cycle), int(slot), int(index), int(value, 16), int(muted)))
+    seen_late = [int(line) for line in (work / "late.txt").read_text().splitlines() if line]
+
+    errors = 0
+    for what, expected, seen in (("request", requests, seen_requests),
+                                 ("output", outputs, seen_outputs),
+                                 ("read_late", late, seen_late)):
+        bad = [(n, e, s) for n, (e, s) in enumerate(zip(expected, seen)) if e != s]
+        if len(expected) != len(seen):
+            print(f"lane {name}: {len(seen)} {what}s, expected {len(expected)}")
+            errors += 1
+        for n, e, s in bad[:8]:
+            print(f"lane {name}: {what} {n} expected {e} got {s}")
+        errors += len(bad)
+    muted = sum(o[4] for o in outputs)
+    print(f"lane {name}: {len(outputs)} samples ({muted} muted), {len(requests)} requests, "
+          f"{len(late)} late, {errors} mismatches")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tests", nargs="*", default=["datapath"])
+    parser.add_argument("tests", nargs="*", default=["datapath", "lane", "lane_full", "wrap"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
     parser.add_argument("--coeffs", type=Path, default=ROOT / "rtl/farrow_coeffs.svh")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--samples", type=int, default=2000)
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--plant", action="store_true",
-                        help="perturb one reference coefficient; every test must then fail")
+    parser.add_argument("--latency", type=int, default=20,
+                        help="read response latency in cycles")
+    parser.add_argument("--plant", choices=["coefficient", "word"],
+                        help="give the reference a wrong coefficient or hide the faulty words "
+                             "from it; the tests must then fail")
     args = parser.parse_args()
 
     coeffs = beam_ref.load_coeffs(args.coeffs)
-    if args.plant:
+    if args.plant == "coefficient":
         coeffs[1][2] += 1
     include = args.coeffs.resolve().parent
     failures = 0
     for test in args.tests:
         if test == "datapath":
             failures += run_datapath(args, coeffs, include) != 0
+        elif test == "lane":
+            failures += run_lane(args, coeffs, include, "lane", 480) != 0
+        elif test == "lane_full":
+            failures += run_lane(args, coeffs, include, "lane_full", 15360) != 0
+        elif test == "wrap":
+            failures += run_lane(args, coeffs, include, "wrap", 480) != 0
         else:
             raise SystemExit(f"unknown test {test}")
     passed = len(args.tests) - failures

@@ -11,11 +11,13 @@ module tb_datapath;
   logic [15:0]        mu;
   logic signed [11:0] tap_i [6], tap_q [6];
   logic [11:0]        phase_in;
-  logic               y_valid, z_valid;
+  logic               z_valid;
+  logic [17:0]        y_strobe = '0;
+  wire                y_valid = y_strobe[17];
   logic signed [15:0] y_i, y_q;
   logic signed [11:0] z_i, z_q;
 
-  farrow resampler (.clk, .rst, .mu_valid, .mu, .taps_valid, .tap_i, .tap_q, .y_valid, .y_i, .y_q);
+  farrow resampler (.clk, .rst, .mu_valid, .mu, .taps_valid, .tap_i, .tap_q, .y_i, .y_q);
   nco_mixer mixer (.clk, .rst, .phase_valid, .phase_in, .y_i, .y_q, .z_valid, .z_i, .z_q);
 
   // STIMULUS
@@ -73,7 +75,9 @@ module tb_datapath;
   int file_out, y_count = 0, z_count = 0;
   int y_i_seen [MAX_SAMPLES], y_q_seen [MAX_SAMPLES];
 
+  // y holds each sample from 18 cycles after its mu_valid
   always @(posedge clk) begin
+    y_strobe <= {y_strobe[16:0], mu_valid};
     if (y_valid) begin
       y_i_seen[y_count] = y_i; y_q_seen[y_count] = y_q;
       y_count++;

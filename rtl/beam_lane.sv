@@ -1,0 +1,422 @@
+// One beam's read staging, tap window, Farrow, NCO and mixer, and mute state.
+module beam_lane
+  import narni_pkg::*;
+#(
+  parameter int SLOT_SAMPLES = 15360
+) (
+  input  logic        clk_dp,
+  input  logic        rst_dp,
+
+  // EVALUATOR
+  input  logic        ev_valid,
+  input  time_t       ev_time,
+  input  time_t       ev_read,
+  input  logic [15:0] ev_mu,
+  input  logic [11:0] ev_phase,
+  input  logic        ev_start,
+  input  logic        ev_run,
+  input  logic        ev_range_ok,
+
+  // READ PORT
+  input  logic        sram_ready,
+  output logic        rd_req_valid,
+  output slot_t       rd_req_slot,
+  output logic [WORD_BITS-1:0] rd_req_word,
+  input  logic        rd_rsp_valid,
+  input  logic [71:0] rd_rsp_data,
+  input  logic        rd_rsp_ok,
+
+  // OUTPUT
+  output logic        out_valid,
+  output time_t       out_time,
+  output sample_t     out_sample,
+  output logic        out_muted,
+  output logic        read_late
+);
+
+  localparam int WORDS = SLOT_SAMPLES / 3;
+
+  if (SLOT_SAMPLES % 48 != 0 || SLOT_SAMPLES >= 2 ** INDEX_BITS) begin : g_slot_fault
+    $fatal(1, "beam_lane: SLOT_SAMPLES must be a multiple of 48 below 2^%0d", INDEX_BITS);
+  end
+  if (READ_DELAY < 4 || READ_DELAY > 14) begin : g_delay_fault
+    $fatal(1, "beam_lane: READ_DELAY outside the 16-entry delay line");
+  end
+
+  // Cycle offsets from ev_valid
+  localparam int MU_CYCLE   = 3 * READ_DELAY - 1;    // mu_valid of the Farrow
+  localparam int MUTE_CYCLE = 3 * READ_DELAY + 8;    // mute state update
+  localparam int NCO_CYCLE  = 3 * READ_DELAY + 12;   // phase_valid of the NCO
+
+  // PHASE AND SAMPLE TOKENS
+  // Phase 0 is the cycle of ev_valid. The token line carries ev_valid to each
+  // later step, so nothing left in the distributed RAM before reset counts.
+  logic [1:0]            phase;
+  logic [NCO_CYCLE-1:0]  token;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      phase <= '0;
+      token <= '0;
+    end else begin
+      phase <= ev_valid ? 2'd1 : (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      token <= {token[NCO_CYCLE-2:0], ev_valid};
+    end
+  end
+
+  // EVALUATOR SAMPLE
+  time_t       in_time, in_read;
+  logic [15:0] in_mu;
+  logic [11:0] in_phase;
+  logic        in_start, in_run, in_range_ok;
+
+  always_ff @(posedge clk_dp) begin
+    if (ev_valid) begin
+      in_time     <= ev_time;
+      in_read     <= ev_read;
+      in_mu       <= ev_mu;
+      in_phase    <= ev_phase;
+      in_start    <= ev_start;
+      in_run      <= ev_run;
+      in_range_ok <= ev_range_ok;
+    end
+  end
+
+  // WORD AND POSITION OF N_INT
+  // Restoring division by three, seven quotient bits a cycle.
+  function automatic logic [8:0] divide_part(logic [1:0] remainder_in, logic [6:0] bits);
+    logic [1:0] remainder;
+    logic [2:0] trial;
+    logic [6:0] quotient;
+    remainder = remainder_in;
+    for (int i = 6; i >= 0; i--) begin
+      trial       = {remainder, bits[i]};
+      quotient[i] = trial >= 3'd3;
+      remainder   = quotient[i] ? 2'(trial - 3'd3) : trial[1:0];
+    end
+    return {quotient, remainder};
+  endfunction
+
+  logic [6:0]           quotient_high;
+  logic [1:0]           remainder_high;
+  logic [WORD_BITS-1:0] read_word;
+  logic [1:0]           read_position;
+
+  logic [6:0] quotient_low;
+  logic [1:0] remainder_low;
+
+  assign {quotient_low, remainder_low} = divide_part(remainder_high, in_read.index[6:0]);
+
+  always_ff @(posedge clk_dp) begin
+    if (phase == 2'd1) {quotient_high, remainder_high} <= divide_part(2'd0, in_read.index[13:7]);
+    if (phase == 2'd2) begin
+      read_word     <= WORD_BITS'({quotient_high, quotient_low});
+      read_position <= remainder_low;
+    end
+  end
+
+  // STEP CHECK
+  slot_t   previous_slot, previous_slot_next;
+  index_t  previous_index;
+  logic    step_ok, at_boundary;
+
+  always_ff @(posedge clk_dp) begin
+    if (phase == 2'd1 && token[0]) begin
+      logic signed [INDEX_BITS+1:0] step_same, step_next;
+      step_same = $signed({2'b00, in_read.index}) - $signed({2'b00, previous_index});
+      step_next = step_same + (INDEX_BITS+2)'(SLOT_SAMPLES);
+      step_ok <= (in_read.slot == previous_slot && step_same >= 0 && step_same <= 2) ||
+                 (in_read.slot == previous_slot_next && step_next >= 0 && step_next <= 2);
+      at_boundary <= in_time.index == '0;
+      previous_slot      <= in_read.slot;
+      previous_slot_next <= in_read.slot + 1'b1;
+      previous_index     <= in_read.index;
+    end
+  end
+
+  // READ STREAM
+  // The window n_int - 2 .. n_int + 3 spans the words of n_int - 2 up to the
+  // word after that of n_int. Words are requested in order, one a sample,
+  // from next_slot/next_word while pending is not zero.
+  logic                 active, stream_ok;
+  logic [2:0]           epoch, sample_epoch;
+  slot_t                next_slot;
+  logic [WORD_BITS-1:0] next_word, previous_word;
+  logic [1:0]           pending;
+  logic [3:0]           window_entry;
+  logic [1:0]           window_position;
+
+  logic                 issue_now;
+  logic [3:0]           issue_entry;
+
+  assign issue_now   = phase == 2'd1 && pending != '0;
+  assign issue_entry = next_word[3:0];
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      active  <= 1'b0;
+      pending <= '0;
+      epoch   <= '0;
+    end else if (phase == 2'd0 && token[2]) begin
+      logic restart, carry_on;
+      restart  = in_run && (in_start || (!active && at_boundary));
+      carry_on = in_run && active && step_ok;
+      active   <= restart || carry_on;
+      if (restart) begin
+        epoch   <= epoch + 1'b1;
+        pending <= (read_position == 2'd2) ? 2'd2 : 2'd3;
+        if (read_position == 2'd2) begin
+          next_slot <= in_read.slot;
+          next_word <= read_word;
+        end else if (read_word == '0) begin
+          next_slot <= in_read.slot - 1'b1;
+          next_word <= WORD_BITS'(WORDS - 1);
+        end else begin
+          next_slot <= in_read.slot;
+          next_word <= read_word - 1'b1;
+        end
+      end else if (carry_on) begin
+        pending <= pending + 2'(read_word != previous_word);
+      end else begin
+        pending <= '0;
+      end
+      previous_word <= read_word;
+    end else if (issue_now) begin
+      pending <= pending - 1'b1;
+      if (next_word == WORD_BITS'(WORDS - 1)) begin
+        next_slot <= next_slot + 1'b1;
+        next_word <= '0;
+      end else begin
+        next_word <= next_word + 1'b1;
+      end
+    end
+  end
+
+  // the stream flag, epoch and window of the sample go down the delay line
+  always_comb begin
+    stream_ok       = in_run && (in_start || (active ? step_ok : at_boundary));
+    sample_epoch    = epoch + 3'(in_run && (in_start || (!active && at_boundary)));
+    window_entry    = (read_position == 2'd2) ? read_word[3:0] : read_word[3:0] - 1'b1;
+    window_position = (read_position == 2'd0) ? 2'd1 : (read_position == 2'd1) ? 2'd2 : 2'd0;
+  end
+
+  // REQUESTS AND RESPONSES
+  // Each tap store entry counts its requests, so a response to an entry that
+  // has since been requested again is dropped. Requests that cannot be sent
+  // still claim their entry, which then stays absent.
+  localparam int OUTSTANDING = 16;
+
+  logic [1:0]  entry_count [16];
+  logic [15:0] entry_present, entry_ok;
+  logic [5:0]  outstanding [OUTSTANDING];
+  logic [3:0]  outstanding_head, outstanding_tail;
+  logic [4:0]  outstanding_used;
+  logic        send_now, response_now, unexpected;
+
+  logic        rsp_valid;
+  logic [71:0] rsp_data;
+  logic        rsp_ok;
+  logic [3:0]  rsp_entry;
+  logic [1:0]  rsp_count;
+  logic        rsp_write;
+
+  assign send_now     = issue_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
+  assign response_now = rsp_valid && outstanding_used != '0;
+  assign unexpected   = rsp_valid && outstanding_used == '0;
+  assign {rsp_entry, rsp_count} = outstanding[outstanding_head];
+  assign rsp_write    = response_now && entry_count[rsp_entry] == rsp_count;
+
+  always_ff @(posedge clk_dp) begin
+    rsp_valid <= rd_rsp_valid && sram_ready;
+    rsp_data  <= rd_rsp_data;
+    rsp_ok    <= rd_rsp_ok;
+
+    rd_req_valid <= send_now;
+    if (issue_now) begin
+      rd_req_slot <= next_slot;
+      rd_req_word <= next_word;
+    end
+    if (send_now) outstanding[outstanding_tail] <= {issue_entry, entry_count[issue_entry] + 2'd1};
+
+    if (rst_dp) begin
+      rd_req_valid     <= 1'b0;
+      outstanding_head <= '0;
+      outstanding_tail <= '0;
+      outstanding_used <= '0;
+      entry_present    <= '0;
+      entry_ok         <= '0;
+      for (int e = 0; e < 16; e++) entry_count[e] <= '0;
+    end else begin
+      if (!sram_ready) begin
+        outstanding_head <= '0;
+        outstanding_tail <= '0;
+        outstanding_used <= '0;
+      end else begin
+        outstanding_head <= outstanding_head + 4'(response_now);
+        outstanding_tail <= outstanding_tail + 4'(send_now);
+        outstanding_used <= outstanding_used + 5'(send_now) - 5'(response_now);
+      end
+      if (rsp_write) begin
+        entry_present[rsp_entry] <= 1'b1;
+        entry_ok[rsp_entry]      <= rsp_ok;
+      end
+      if (issue_now) begin
+        entry_present[issue_entry] <= 1'b0;
+        entry_count[issue_entry]   <= entry_count[issue_entry] + 2'd1;
+      end
+    end
+  end
+
+  // TAP STORE
+  // Three banks by position in the word, so any three consecutive samples
+  // are one read of each bank.
+  logic [3:0]  bank_address [3];
+  logic [23:0] bank_data [3];
+
+  for (genvar j = 0; j < 3; j++) begin : g_bank
+    logic [23:0] store [16];
+    always_ff @(posedge clk_dp) if (rsp_write) store[rsp_entry] <= rsp_data[24*j +: 24];
+    assign bank_data[j] = store[bank_address[j]];
+  end
+
+  // DELAY LINE
+  // One entry a sample, written at phase 0 after the plan. The check reads
+  // it READ_DELAY + 1 samples later and the Farrow takes mu two samples
+  // earlier, so its powers of t are ready when the taps are.
+  typedef struct packed {
+    time_t      sample_time;
+    logic [3:0] entry;
+    logic [1:0] position;
+    logic [11:0] phase;
+    logic       stream_ok;
+    logic [2:0] epoch;
+    logic       run;
+    logic       range_ok;
+    logic       boundary;
+  } line_t;
+
+  line_t       line [16];
+  logic [15:0] mu_line [16];
+  logic [3:0]  line_write;
+  line_t       check;
+  logic [15:0] check_mu;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) line_write <= '0;
+    else if (phase == 2'd0) line_write <= line_write + 1'b1;
+
+    if (phase == 2'd0) begin
+      line[line_write] <= '{sample_time: in_time, entry: window_entry, position: window_position,
+                            phase: in_phase, stream_ok: stream_ok, epoch: sample_epoch, run: in_run,
+                            range_ok: in_range_ok, boundary: at_boundary};
+      mu_line[line_write] <= in_mu;
+      check <= line[line_write - 4'(READ_DELAY + 1)];
+    end
+    if (phase == 2'd1) check_mu <= mu_line[line_write - 4'(READ_DELAY - 1)];
+  end
+
+  // TAP CHECK
+  // A restart within READ_DELAY + 1 samples after a sample may have claimed
+  // its entries for other words, so the epoch must still be the sample's own.
+  logic taps_ok, taps_late;
+
+  always_ff @(posedge clk_dp) begin
+    if (phase == 2'd1) begin
+      logic [3:0] second, third;
+      logic       present, ok;
+      second  = check.entry + 4'd1;
+      third   = check.entry + 4'd2;
+      present = entry_present[check.entry] && entry_present[second] &&
+                (check.position == 2'd0 || entry_present[third]);
+      ok      = entry_ok[check.entry] && entry_ok[second] &&
+                (check.position == 2'd0 || entry_ok[third]);
+      taps_ok   <= present && ok && check.epoch == epoch;
+      taps_late <= !present;
+    end
+  end
+
+  // TAP READ
+  // Taps 0 to 2 in the check cycle, taps 3 to 5 one word on in the next.
+  logic signed [11:0] tap_i [6], tap_q [6];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++)
+      bank_address[j] = check.entry + 4'(j < int'(check.position)) + 4'(phase == 2'd2);
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int i = 0; i < 3; i++) begin
+      if (phase == 2'd1) {tap_i[i], tap_q[i]} <= bank_data[rotate(check.position, 2'(i))];
+      if (phase == 2'd2) {tap_i[i + 3], tap_q[i + 3]} <= bank_data[rotate(check.position, 2'(i))];
+    end
+  end
+
+  function automatic logic [1:0] rotate(logic [1:0] position, logic [1:0] offset);
+    logic [2:0] sum;
+    sum = {1'b0, position} + {1'b0, offset};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // MUTE STATE
+  logic muted;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      muted     <= 1'b1;
+      read_late <= 1'b0;
+    end else begin
+      read_late <= unexpected;
+      if (phase == 2'd2 && token[MUTE_CYCLE-1]) begin
+        if (muted)
+          muted <= !(check.boundary && taps_ok && check.stream_ok && check.run && check.range_ok);
+        else
+          muted <= !(taps_ok && check.stream_ok && check.run && (check.range_ok || !check.boundary));
+        if (check.stream_ok && taps_late) read_late <= 1'b1;
+      end
+    end
+  end
+
+  // FARROW, NCO AND MIXER
+  logic               z_valid;
+  logic signed [15:0] y_i, y_q;
+  logic signed [11:0] z_i, z_q;
+
+  farrow resampler (
+    .clk(clk_dp), .rst(rst_dp),
+    .mu_valid(token[MU_CYCLE-1]), .mu(check_mu),
+    .taps_valid(token[MU_CYCLE+9]), .tap_i, .tap_q,
+    .y_i, .y_q);
+
+  // SIDE STAGES
+  // Time, phase and mute travel beside the arithmetic, one stage a sample.
+  typedef struct packed {
+    time_t       sample_time;
+    logic [11:0] phase;
+    logic        muted;
+  } side_t;
+
+  side_t side [5];
+
+  always_ff @(posedge clk_dp) begin
+    if (phase == 2'd0) begin
+      side[0] <= '{sample_time: check.sample_time, phase: check.phase, muted: muted};
+      for (int s = 1; s < 5; s++) side[s] <= side[s - 1];
+    end
+  end
+
+  nco_mixer mixer (
+    .clk(clk_dp), .rst(rst_dp),
+    .phase_valid(token[NCO_CYCLE-1]), .phase_in(side[0].phase),
+    .y_i, .y_q,
+    .z_valid, .z_i, .z_q);
+
+  // OUTPUT
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) out_valid <= 1'b0;
+    else        out_valid <= z_valid;
+    out_time   <= side[4].sample_time;
+    out_muted  <= side[4].muted;
+    out_sample <= side[4].muted ? '0 : {z_i, z_q};
+  end
+
+endmodule
