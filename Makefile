@@ -17,7 +17,7 @@ LPF := constraints/narni.lpf
 IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 CI_CASES := $(shell cat tests/ci_cases.txt 2>/dev/null)
 
-.PHONY: all ci lint model-test pins sim synth pack pnr model faults release clean
+.PHONY: all ci lint model-test check-tests pins sim synth pack pnr model faults release clean
 
 all: ci
 
@@ -32,6 +32,9 @@ lint:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -t . -v
+
+check-tests:
+	$(PYTHON) -m unittest discover -s tests/checks -t . -v
 
 pins:
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --iodb $(IODB) --top rtl/narni_top.sv

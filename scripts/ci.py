@@ -55,6 +55,7 @@ def main():
             pool.submit(run, "pins", ["make", "-s", "pins"], 300),
             pool.submit(run, "lint", ["make", "-s", "lint"], 600),
             pool.submit(run, "model-test", ["make", "-s", "model-test"], 900),
+            pool.submit(run, "check-tests", ["make", "-s", "check-tests"], 300),
         ]
         sims = [pool.submit(run, f"sim/{case}",
                             [sys.executable, "scripts/run_tb.py",

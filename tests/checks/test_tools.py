@@ -1,0 +1,86 @@
+"""The project's own checking scripts, each shown to fail on a bad input."""
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import faults  # noqa: E402
+
+
+def run(args, cwd=ROOT):
+    return subprocess.run([sys.executable] + args, cwd=cwd, capture_output=True, text=True)
+
+
+class LintJudge(unittest.TestCase):
+    def judge(self, text):
+        with tempfile.NamedTemporaryFile("w", suffix=".log", delete=False) as log:
+            log.write(text)
+        try:
+            return run(["scripts/check_lint.py", log.name]).returncode
+        finally:
+            os.unlink(log.name)
+
+    def test_clean_log_passes(self):
+        self.assertEqual(self.judge("- V e r i l a t i o n   R e p o r t: done\n"), 0)
+
+    def test_latch_fails(self):
+        self.assertNotEqual(self.judge(
+            "%Warning-LATCH: rtl/x.sv:3:1: Latch inferred for signal 'q'\n"), 0)
+
+    def test_error_fails(self):
+        self.assertNotEqual(self.judge("%Error: rtl/x.sv:3:1: syntax error\n"), 0)
+
+    def test_empty_log_fails(self):
+        self.assertNotEqual(self.judge(""), 0)
+
+
+class Stage(unittest.TestCase):
+    def test_reruns_on_content_not_date(self):
+        with tempfile.TemporaryDirectory() as tmp:
+            tmp = Path(tmp)
+            (tmp / "in.txt").write_text("a")
+            count = tmp / "count"
+            command = ["bash", "-c", f"echo x >> {count}; touch out.txt"]
+
+            def stage():
+                return run([str(ROOT / "scripts" / "stage.py"), "t", "--in", "in.txt",
+                            "--out", "out.txt", "--"] + command, cwd=tmp)
+
+            self.assertEqual(stage().returncode, 0)
+            os.utime(tmp / "in.txt", (1, 1))
+            self.assertEqual(stage().returncode, 0)
+            self.assertEqual(count.read_text().count("x"), 1)
+            (tmp / "in.txt").write_text("b")
+            self.assertEqual(stage().returncode, 0)
+            self.assertEqual(count.read_text().count("x"), 2)
+
+    def test_missing_input_fails(self):
+        with tempfile.TemporaryDirectory() as tmp:
+            result = run([str(ROOT / "scripts" / "stage.py"), "t", "--in", "none",
+                          "--", "true"], cwd=tmp)
+            self.assertNotEqual(result.returncode, 0)
+
+
+class FaultOperators(unittest.TestCase):
+    def test_operators(self):
+        self.assertEqual(faults.mutate("if (a == b) x <= 1;", "eq_to_ne", 0),
+                         "if (a != b) x <= 1;")
+        self.assertEqual(faults.mutate("q <= a + 4;", "const_plus_one", 0), "q <= a + 5;")
+        self.assertEqual(faults.mutate("q <= a < b;", "lt_to_le", 0), "q <= a <= b;")
+        self.assertEqual(faults.mutate('LOCATE COMP "x" SITE "A12";', "site_swap", 0),
+                         'LOCATE COMP "x" SITE "A13";')
+        self.assertEqual(faults.mutate('FREQUENCY PORT "ref_clk" 30.72 MHz;', "freq_half", 0),
+                         'FREQUENCY PORT "ref_clk" 15.36 MHz;')
+
+    def test_missing_occurrence_raises(self):
+        with self.assertRaises(ValueError):
+            faults.mutate("q <= a;", "eq_to_ne", 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
