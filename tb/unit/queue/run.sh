@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# usage: run.sh <testbench> [plusargs...]    e.g. run.sh tb_sram_ctrl +phase=0
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+bench=$1
+shift
+work=$root/build/queue/$bench
+mkdir -p "$work"
+
+sources=(
+  "$root/tb/unit/queue/ecp5_models.sv"
+  "$root/tb/unit/queue/zbt_sram.sv"
+  "$root/rtl/narni_pkg.sv"
+  "$root/rtl/cdc.sv"
+  "$root/rtl/sram_io.sv"
+  "$root/rtl/sram_ctrl.sv"
+)
+for file in "$root"/rtl/queue_*.sv "$root/rtl/slot_queue.sv"; do
+  [[ -f $file ]] && sources+=("$file")
+done
+sources+=("$root/tb/unit/queue/$bench.sv")
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module "$bench" -o sim -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
+  || { tail -30 "$work/build.log"; exit 1; }
+
+"$work/obj/sim" "$@" | tee "$work/run.log"
+grep -q "^PASS $bench" "$work/run.log"
