@@ -1,0 +1,409 @@
+// Inbound frame store: holds each frame until its CRC verdict, then writes it or zeros.
+module frame_store #(
+  parameter int SLOT_SAMPLES = 15360
+) (
+  input  logic         clk_dp,
+  input  logic         rst_dp,
+  input  logic         rx_down,          // inbound side in reset, its FIFO flushed
+
+  // link words from the crossing FIFO
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [1:0]   in_tag,
+  input  logic [127:0] in_word,
+
+  input  logic [23:0]  local_slot,
+
+  // write tokens
+  output logic         wr_valid,
+  input  logic         wr_ready,
+  output logic         wr_mark,
+  output logic [1:0]   wr_beam,
+  output logic [23:0]  wr_slot,
+  output logic [12:0]  wr_word,
+  output logic [71:0]  wr_data,
+
+  output logic         frame_lock,
+  output logic         crc_error,
+  output logic         header_dropped,
+  output logic         lock_lost,
+  output logic         retrain
+);
+
+  localparam int FRAMES = SLOT_SAMPLES / 48;
+
+  localparam logic [1:0] TAG_HEADER  = 2'd0;
+  localparam logic [1:0] TAG_PAYLOAD = 2'd1;
+  localparam logic [1:0] TAG_END     = 2'd2;
+  localparam logic [1:0] TAG_MISSING = 2'd3;
+
+  localparam logic [1:0] JOB_OPEN  = 2'd0;
+  localparam logic [1:0] JOB_NONE  = 2'd1;
+  localparam logic [1:0] JOB_DATA  = 2'd2;
+  localparam logic [1:0] JOB_ZEROS = 2'd3;
+
+  typedef enum logic [1:0] {UNLOCKED, CANDIDATE, LOCKED} lock_state_t;
+
+  // floor(value / 3) and value mod 3, two bits a step
+  function automatic logic [11:0] divide_by_three(logic [9:0] value);
+    logic [1:0] remainder;
+    logic [9:0] quotient;
+    logic [3:0] partial;
+    remainder = 2'd0;
+    for (int i = 4; i >= 0; i--) begin
+      partial = {remainder, value[2*i +: 2]};
+      quotient[2*i +: 2] = 2'(partial / 4'd3);
+      remainder = 2'(partial % 4'd3);
+    end
+    return {remainder, quotient};
+  endfunction
+
+  function automatic logic in_window(logic [23:0] slot, logic [23:0] local_now);
+    logic [23:0] difference;
+    difference = slot - local_now;
+    return difference <= 24'd2 || difference >= 24'hFF_FFFE;
+  endfunction
+
+  // BUFFER RING
+  // Eight buffers of 64 tokens. A buffer is taken at a header (or a missing
+  // frame) and returned when its tokens have been emitted.
+  logic [3:0]  head, tail;
+  logic        ring_full;
+  logic [1:0]  job_mode  [8];
+  logic [23:0] job_slot  [8];
+  logic [8:0]  job_frame [8];
+  logic [3:0]  job_flags [8];
+
+  assign ring_full = (head - tail) == 4'd8;
+
+  (* ram_style = "block" *) logic [71:0] tokens [512];
+
+  // RECEIVE AND GEARBOX
+  logic         receiving, holding;      // holding: the frame owns receive_buffer
+  logic [2:0]   receive_buffer;
+  logic [5:0]   token_count;             // tokens written in this frame
+  logic [5:0]   words_in;                // payload words taken
+  logic [5:0]   token_word;              // payload word holding the token's first bit
+  logic [6:0]   token_offset;
+  logic [127:0] word_last, word_prev;
+  logic         token_ready, token_straddles, frame_written;
+
+  logic [23:0]  header_slot;
+  logic [8:0]   header_frame;
+  logic [3:0]   header_flags;
+  logic         header_index_ok;
+
+  assign token_straddles = token_offset > 7'd56;
+  assign frame_written   = token_count == 6'd0 && words_in == 6'd36;
+  assign token_ready     = receiving && !frame_written &&
+                           ((token_straddles ? token_word + 6'd1 : token_word) < words_in);
+
+  logic take;
+  assign in_ready = !rx_down && !decide_pending &&
+                    !(in_tag != TAG_HEADER && in_tag != TAG_MISSING && token_ready);
+  assign take = in_valid && in_ready;
+
+  // header fields
+  logic [15:0] index_field;
+  logic [11:0] index_split;
+  assign index_field = {in_word[55:48], in_word[71:64]};
+  assign index_split = divide_by_three(index_field[13:4]);
+
+  // token extraction, one of 16 byte offsets
+  logic [255:0] token_window;
+  logic [71:0]  token_bits;
+  assign token_window = token_straddles ? {word_last, word_prev} : {128'b0, word_last};
+  assign token_bits   = 72'(token_window >> {token_offset[6:3], 3'b000});
+
+  logic        token_write;
+  logic [8:0]  token_address;
+  logic [71:0] token_data;
+
+  always_ff @(posedge clk_dp) begin
+    token_write   <= token_ready && holding;
+    token_address <= {receive_buffer, token_count};
+    token_data    <= token_bits;
+    if (token_write)
+      tokens[token_address] <= token_data;
+  end
+
+  // VERDICT
+  logic        decide_pending, decide_missing, decide_crc_ok;
+  logic        window_ok, match;
+  lock_state_t lock_state;
+  logic [23:0] expect_slot;
+  logic [8:0]  expect_frame;
+  logic [2:0]  bad_run;
+  logic [23:0] next_slot;
+  logic [8:0]  next_frame;
+
+  always_comb begin
+    next_slot  = expect_slot;
+    next_frame = expect_frame + 9'd1;
+    if (expect_frame == 9'(FRAMES - 1)) begin
+      next_frame = '0;
+      next_slot  = expect_slot + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      head            <= '0;
+      receiving       <= 1'b0;
+      holding         <= 1'b0;
+      decide_pending  <= 1'b0;
+      decide_missing  <= 1'b0;
+      decide_crc_ok   <= 1'b0;
+      lock_state      <= UNLOCKED;
+      bad_run         <= '0;
+      expect_slot     <= '0;
+      expect_frame    <= '0;
+      crc_error       <= 1'b0;
+      header_dropped  <= 1'b0;
+      lock_lost       <= 1'b0;
+      retrain         <= 1'b0;
+      token_count     <= '0;
+      words_in        <= '0;
+      token_word      <= '0;
+      token_offset    <= '0;
+      for (int b = 0; b < 8; b++) job_mode[b] <= JOB_NONE;
+    end else begin
+      crc_error      <= 1'b0;
+      header_dropped <= 1'b0;
+      lock_lost      <= 1'b0;
+      retrain        <= 1'b0;
+
+      // gearbox
+      if (token_ready) begin
+        token_count <= token_count + 6'd1;
+        if (token_offset >= 7'd56) begin
+          token_offset <= token_offset - 7'd56;
+          token_word   <= token_word + 6'd1;
+        end else begin
+          token_offset <= token_offset + 7'd72;
+        end
+      end
+      if (take && in_tag == TAG_PAYLOAD && receiving)
+        words_in <= words_in + 6'd1;
+
+      // frame start
+      if (take && in_tag == TAG_HEADER) begin
+        if (holding)
+          job_mode[receive_buffer] <= JOB_NONE;
+        receiving       <= 1'b1;
+        holding         <= !ring_full;
+        words_in        <= '0;
+        token_count     <= '0;
+        token_word      <= '0;
+        token_offset    <= '0;
+        header_slot     <= {in_word[7:0], in_word[23:16], in_word[39:32]};
+        header_frame    <= index_split[8:0];
+        header_flags    <= in_word[83:80];
+        header_index_ok <= index_field < 16'(SLOT_SAMPLES) && index_field[3:0] == 4'd0 &&
+                           index_split[11:10] == 2'd0;
+        if (!ring_full) begin
+          job_mode[head[2:0]] <= JOB_OPEN;
+          receive_buffer      <= head[2:0];
+          head                <= head + 4'd1;
+        end
+      end
+
+      // frame end or missing frame
+      if (take && in_tag == TAG_END && receiving) begin
+        decide_pending <= 1'b1;
+        decide_missing <= 1'b0;
+        decide_crc_ok  <= in_word[0] && frame_written;
+        receiving      <= 1'b0;
+        window_ok      <= in_window(header_slot, local_slot);
+        match          <= header_slot == expect_slot && header_frame == expect_frame;
+      end
+      if (take && in_tag == TAG_MISSING) begin
+        decide_pending <= 1'b1;
+        decide_missing <= 1'b1;
+        decide_crc_ok  <= 1'b0;
+        receiving      <= 1'b0;
+        holding        <= 1'b0;
+        if (holding)
+          job_mode[receive_buffer] <= JOB_NONE;
+      end
+
+      // lock rules
+      if (decide_pending) begin
+        automatic logic good     = decide_crc_ok && header_index_ok && !decide_missing;
+        automatic logic store_it = holding && !decide_missing;
+        automatic logic bad      = 1'b0;
+        decide_pending <= 1'b0;
+        holding        <= 1'b0;
+        crc_error      <= !decide_missing && !decide_crc_ok;
+        header_dropped <= good && !window_ok;
+
+        if (store_it)
+          job_mode[receive_buffer] <= JOB_NONE;
+
+        case (lock_state)
+          LOCKED: begin
+            expect_slot  <= next_slot;
+            expect_frame <= next_frame;
+            if (good && match && window_ok && store_it) begin
+              job_mode[receive_buffer] <= JOB_DATA;
+              job_slot[receive_buffer] <= header_slot;
+              job_frame[receive_buffer] <= header_frame;
+              job_flags[receive_buffer] <= header_flags;
+            end else begin
+              bad = 1'b1;
+              if (in_window(expect_slot, local_slot)) begin
+                // zeros take the frame's own buffer, or a fresh one when it is missing
+                if (store_it) begin
+                  job_mode[receive_buffer]  <= JOB_ZEROS;
+                  job_slot[receive_buffer]  <= expect_slot;
+                  job_frame[receive_buffer] <= expect_frame;
+                end else if (!ring_full) begin
+                  job_mode[head[2:0]]  <= JOB_ZEROS;
+                  job_slot[head[2:0]]  <= expect_slot;
+                  job_frame[head[2:0]] <= expect_frame;
+                  head                 <= head + 4'd1;
+                end
+              end
+            end
+          end
+          default: begin
+            if (good && window_ok && store_it) begin
+              job_mode[receive_buffer]  <= JOB_DATA;
+              job_slot[receive_buffer]  <= header_slot;
+              job_frame[receive_buffer] <= header_frame;
+              job_flags[receive_buffer] <= header_flags;
+            end
+            if (good && window_ok) begin
+              lock_state   <= (lock_state == CANDIDATE && match) ? LOCKED : CANDIDATE;
+              expect_slot  <= header_slot;
+              expect_frame <= header_frame;
+              if (header_frame == 9'(FRAMES - 1)) begin
+                expect_frame <= '0;
+                expect_slot  <= header_slot + 24'd1;
+              end else begin
+                expect_frame <= header_frame + 9'd1;
+              end
+            end else begin
+              lock_state <= UNLOCKED;
+              bad        = !good;
+            end
+          end
+        endcase
+
+        if (!bad) bad_run <= '0;
+        else      bad_run <= bad_run + 3'd1;
+
+        if (decide_missing || (bad && bad_run == 3'd3)) begin
+          lock_state <= UNLOCKED;
+          lock_lost  <= lock_state == LOCKED;
+          retrain    <= 1'b1;
+          bad_run    <= '0;
+        end
+      end
+
+      // inbound side reset: drop the open frame and the lock
+      if (rx_down) begin
+        if (holding)
+          job_mode[receive_buffer] <= JOB_NONE;
+        receiving      <= 1'b0;
+        holding        <= 1'b0;
+        decide_pending <= 1'b0;
+        lock_state     <= UNLOCKED;
+        lock_lost      <= lock_state == LOCKED;
+        bad_run        <= '0;
+      end
+
+      // emitted buffers return to the ring
+      if (emit_done)
+        job_mode[tail[2:0]] <= JOB_NONE;
+    end
+
+  always_ff @(posedge clk_dp)
+    if (take && in_tag == TAG_PAYLOAD && receiving) begin
+      word_prev <= word_last;
+      word_last <= in_word;
+    end
+
+  assign frame_lock = lock_state == LOCKED;
+
+  // EMITTER
+  // Reads run three stages ahead of a four-entry queue, so a read is issued
+  // only while the queue and the stages in flight hold fewer than four tokens.
+  logic [6:0]  emit_count;              // 64 data tokens, then the mark
+  logic        emit_active, emit_done, emit_issue;
+  logic [1:0]  job_now;
+  logic [2:0]  queue_count;
+  logic        read_valid, result_valid;
+  logic        read_mark, result_mark;
+  logic        read_zero;
+  logic [5:0]  read_token, result_token;
+  logic [23:0] read_slot, result_slot;
+  logic [8:0]  read_frame, result_frame;
+  logic [71:0] read_data, result_data;
+  logic        queue_push, queue_pop;
+
+  assign job_now     = job_mode[tail[2:0]];
+  assign emit_active = tail != head && (job_now == JOB_DATA || job_now == JOB_ZEROS);
+  assign emit_issue  = emit_active &&
+                       (3'(queue_count) + 3'(read_valid) + 3'(result_valid) < 3'd4);
+  assign emit_done   = emit_issue && emit_count == 7'd64;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      tail         <= '0;
+      emit_count   <= '0;
+      read_valid   <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      read_valid   <= emit_issue;
+      result_valid <= read_valid;
+      if (emit_issue)
+        emit_count <= emit_done ? 7'd0 : emit_count + 7'd1;
+      if (emit_done || (tail != head && job_now == JOB_NONE))
+        tail <= tail + 4'd1;
+    end
+
+  always_ff @(posedge clk_dp) begin
+    if (emit_issue) begin
+      read_data  <= tokens[{tail[2:0], emit_count[5:0]}];
+      read_mark  <= emit_count[6];
+      read_zero  <= job_now == JOB_ZEROS || !job_flags[tail[2:0]][emit_count[5:4]];
+      read_token <= emit_count[5:0];
+      read_slot  <= job_slot[tail[2:0]];
+      read_frame <= job_frame[tail[2:0]];
+    end
+    result_data  <= (read_zero || read_mark) ? 72'b0 : read_data;
+    result_mark  <= read_mark;
+    result_token <= read_token;
+    result_slot  <= read_slot;
+    result_frame <= read_frame;
+  end
+
+  // OUTPUT QUEUE
+  (* ram_style = "distributed" *) logic [111:0] queue [4];
+  logic [1:0] queue_write, queue_read;
+
+  assign queue_push = result_valid;
+  assign queue_pop  = wr_valid && wr_ready;
+
+  always_ff @(posedge clk_dp)
+    if (queue_push)
+      queue[queue_write] <= {result_mark, result_token[5:4], result_slot,
+                             result_mark ? {4'b0, result_frame} : {result_frame, result_token[3:0]},
+                             result_data};
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) queue_write <= queue_write + 2'd1;
+      if (queue_pop)  queue_read  <= queue_read + 2'd1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+
+  assign wr_valid = queue_count != 3'd0;
+  assign {wr_mark, wr_beam, wr_slot, wr_word, wr_data} = queue[queue_read];
+
+endmodule

@@ -1,0 +1,365 @@
+// Inbound link: lane alignment, deskew, framing and CRC, crossing and frame store.
+module rx_link #(
+  parameter int SLOT_SAMPLES = 15360
+) (
+  input  logic            clk_rx,
+  input  logic            rst_rx,
+  input  logic [7:0][3:0] lane_bits,     // lane_bits[l][3] earliest
+
+  input  logic            clk_dp,
+  input  logic            rst_dp,
+  input  logic [23:0]     local_slot,
+
+  output logic            wr_valid,
+  input  logic            wr_ready,
+  output logic            wr_mark,
+  output logic [1:0]      wr_beam,
+  output logic [23:0]     wr_slot,
+  output logic [12:0]     wr_word,
+  output logic [71:0]     wr_data,
+
+  output logic            frame_lock,
+  output logic            crc_error,
+  output logic            header_dropped,
+  output logic            lock_lost
+);
+
+  localparam logic [15:0] TRAINING = 16'hFF00;
+  localparam logic [7:0]  SOF      = 8'hA5;
+  localparam int          MISSING_WORDS = 60;
+
+  localparam logic [1:0] TAG_HEADER  = 2'd0;
+  localparam logic [1:0] TAG_PAYLOAD = 2'd1;
+  localparam logic [1:0] TAG_END     = 2'd2;
+  localparam logic [1:0] TAG_MISSING = 2'd3;
+
+  // RESETS
+  // The datapath side holds the inbound side in reset to retrain it, and
+  // that hold also covers a stopped forwarded clock.
+  logic hold_rx, rx_rst, rx_down;
+
+  reset_sync rx_reset (.clk(clk_rx), .rst_in(rst_rx | hold_rx), .rst_out(rx_rst));
+  reset_sync rx_down_sync (.clk(clk_dp), .rst_in(rx_rst), .rst_out(rx_down));
+
+  // INPUT REGISTER AND WORD PHASE
+  logic [7:0][3:0] bits_q;
+  logic [1:0]      cycle;
+
+  always_ff @(posedge clk_rx) bits_q <= lane_bits;
+
+  always_ff @(posedge clk_rx or posedge rx_rst)
+    if (rx_rst) cycle <= '0;
+    else        cycle <= cycle + 2'd1;
+
+  // LANE ALIGNMENT
+  // Each lane looks for the 0 to 1 edge of 0xFF00 at one of four bit offsets
+  // and takes the cycle of its first ones group as its word phase.
+  typedef enum logic [1:0] {ALIGN, DESKEW, RUN} link_state_t;
+  link_state_t state;
+
+  logic [7:0]       lane_aligned;
+  logic [7:0][15:0] lane_word;
+  logic             realign;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [7:0]  past;
+    logic [11:0] history;
+    logic [3:0]  edge_at;
+    logic [1:0]  offset, phase;
+    logic [2:0]  repeats;
+    logic [3:0]  group;
+    logic [11:0] assembled;
+
+    assign history = {past, bits_q[lane]};
+
+    for (genvar o = 0; o < 4; o++) begin : g_offset
+      assign edge_at[o] = history[11-o -: 4] == 4'h0 && history[7-o -: 4] == 4'hF;
+    end
+
+    assign group = history[7 - offset -: 4];
+
+    always_ff @(posedge clk_rx or posedge rx_rst)
+      if (rx_rst) begin
+        past               <= '0;
+        offset             <= '0;
+        phase              <= '0;
+        repeats            <= '0;
+        lane_aligned[lane] <= 1'b0;
+      end else begin
+        past <= history[7:0];
+        if (realign) begin
+          repeats            <= '0;
+          lane_aligned[lane] <= 1'b0;
+        end else if (!lane_aligned[lane]) begin
+          if (edge_at[offset] && cycle == phase) begin
+            repeats <= repeats + 3'd1;
+            if (repeats == 3'd3) lane_aligned[lane] <= 1'b1;
+          end else if (edge_at != 4'b0) begin
+            offset  <= edge_at[0] ? 2'd0 : edge_at[1] ? 2'd1 : edge_at[2] ? 2'd2 : 2'd3;
+            phase   <= cycle;
+            repeats <= 3'd1;
+          end else if (cycle == phase) begin
+            repeats <= '0;
+          end
+        end
+      end
+
+    always_ff @(posedge clk_rx) begin
+      assembled <= {assembled[7:0], group};
+      if (cycle == phase + 2'd3)
+        lane_word[lane] <= {assembled, group};
+    end
+  end
+
+  // DESKEW
+  // Every lane word is retimed to one common phase, then delayed by zero to
+  // two words so that all lanes show the header in the same word.
+  logic [7:0][15:0] common, delayed1;
+  logic [7:0][1:0]  lane_delay, arrival;
+  logic [7:0]       arrived;
+  logic             strobe, window_open;
+  logic [1:0]       window_age;
+  logic [2:0]       deskew_failures;
+  logic [127:0]     link_word;
+  logic             link_strobe;
+
+  assign strobe = cycle == 2'd3;
+
+  always_ff @(posedge clk_rx)
+    if (strobe) begin
+      common   <= lane_word;
+      delayed1 <= common;
+    end
+
+  // header start seen per lane: training, then the start-of-frame code
+  logic [7:0] sof_here;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_sof
+    assign sof_here[lane] = common[lane][15:8] == SOF && delayed1[lane] == TRAINING;
+  end
+
+  logic [1:0] latest;
+  always_comb begin
+    latest = '0;
+    for (int l = 0; l < 8; l++) begin
+      automatic logic [1:0] seen = arrived[l] ? arrival[l] : window_age;
+      if (seen > latest) latest = seen;
+    end
+  end
+
+  always_ff @(posedge clk_rx or posedge rx_rst)
+    if (rx_rst) begin
+      state           <= ALIGN;
+      window_open     <= 1'b0;
+      window_age      <= '0;
+      arrived         <= '0;
+      deskew_failures <= '0;
+      realign         <= 1'b0;
+      lane_delay      <= '0;
+    end else begin
+      realign <= 1'b0;
+      case (state)
+        ALIGN:
+          if (&lane_aligned && !realign) begin
+            state           <= DESKEW;
+            deskew_failures <= '0;
+          end
+        DESKEW:
+          if (cycle == 2'd0) begin
+            if (!window_open) begin
+              if (sof_here != 8'b0) begin
+                window_open <= 1'b1;
+                window_age  <= 2'd1;
+                arrived     <= sof_here;
+                arrival     <= '0;
+              end
+            end else begin
+              for (int l = 0; l < 8; l++)
+                if (sof_here[l] && !arrived[l]) begin
+                  arrived[l] <= 1'b1;
+                  arrival[l] <= window_age;
+                end
+              window_age <= window_age + 2'd1;
+              if (window_age == 2'd2) begin
+                window_open <= 1'b0;
+                arrived     <= '0;
+                if ((arrived | sof_here) == 8'hFF) begin
+                  state <= RUN;
+                  for (int l = 0; l < 8; l++)
+                    lane_delay[l] <= latest - (arrived[l] ? arrival[l] : window_age);
+                end else if (deskew_failures == 3'd3) begin
+                  state   <= ALIGN;
+                  realign <= 1'b1;
+                end else begin
+                  deskew_failures <= deskew_failures + 3'd1;
+                end
+              end
+            end
+          end
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk_rx) begin
+    link_strobe <= strobe && state == RUN;
+    if (strobe)
+      for (int l = 0; l < 8; l++)
+        link_word[16*l +: 16] <= lane_delay[l] == 2'd0 ? lane_word[l] :
+                                 lane_delay[l] == 2'd1 ? common[l] : delayed1[l];
+  end
+
+  // FRAMING
+  // A header needs the start-of-frame code on five of the eight lanes, so
+  // one bit error there still opens the frame and fails its CRC instead.
+  logic [3:0]   sof_votes;
+  logic         in_frame;
+  logic [5:0]   frame_words;
+  logic [6:0]   quiet_words;
+  logic [127:0] crc_shift;
+  logic [2:0]   crc_feed;
+  logic         crc_clear;
+  logic [31:0]  crc_value;
+  logic         crc_word_seen, crc_upper_zero, crc_compare;
+  logic [31:0]  crc_received;
+
+  logic         fifo_valid, fifo_ready;
+  logic [129:0] fifo_data;
+
+  always_comb begin
+    sof_votes = '0;
+    for (int l = 0; l < 8; l++)
+      sof_votes += 4'(link_word[16*l+8 +: 8] == SOF);
+  end
+
+  crc32 #(.WIDTH(32)) frame_crc (
+    .clk(clk_rx), .clear(crc_clear), .enable(crc_feed != 3'd0),
+    .data(crc_shift[127:96]), .crc(crc_value));
+
+  always_ff @(posedge clk_rx or posedge rx_rst)
+    if (rx_rst) begin
+      in_frame      <= 1'b0;
+      frame_words   <= '0;
+      quiet_words   <= '0;
+      crc_feed      <= '0;
+      crc_clear     <= 1'b0;
+      crc_word_seen <= 1'b0;
+      crc_compare   <= 1'b0;
+      fifo_valid    <= 1'b0;
+    end else begin
+      fifo_valid    <= 1'b0;
+      crc_word_seen <= 1'b0;
+      crc_compare   <= crc_word_seen;
+
+      if (crc_feed != 3'd0) begin
+        crc_feed  <= crc_feed - 3'd1;
+        crc_clear <= 1'b0;
+        crc_shift <= {crc_shift[95:0], 32'b0};
+      end
+
+      if (link_strobe) begin
+        quiet_words <= quiet_words + 7'd1;
+        if (!in_frame && sof_votes >= 4'd5) begin
+          in_frame    <= 1'b1;
+          frame_words <= 6'd1;
+          quiet_words <= '0;
+          crc_shift   <= link_word;
+          crc_feed    <= 3'd4;
+          crc_clear   <= 1'b1;
+          fifo_valid  <= 1'b1;
+          fifo_data   <= {TAG_HEADER, link_word};
+        end else if (in_frame && frame_words != 6'd37) begin
+          frame_words <= frame_words + 6'd1;
+          crc_shift   <= link_word;
+          crc_feed    <= 3'd4;
+          fifo_valid  <= 1'b1;
+          fifo_data   <= {TAG_PAYLOAD, link_word};
+        end else if (in_frame) begin
+          in_frame       <= 1'b0;
+          crc_word_seen  <= 1'b1;
+          crc_received   <= link_word[31:0];
+          crc_upper_zero <= link_word[127:32] == 96'b0;
+        end else if (quiet_words == 7'(MISSING_WORDS - 1)) begin
+          quiet_words <= '0;
+          fifo_valid  <= 1'b1;
+          fifo_data   <= {TAG_MISSING, 128'b0};
+        end
+      end
+
+      // the last payload word has left the CRC by now
+      if (crc_compare) begin
+        fifo_valid <= 1'b1;
+        fifo_data  <= {TAG_END, 127'b0, crc_upper_zero && crc_value == crc_received};
+      end
+    end
+
+  // CROSSING
+  logic         store_valid, store_ready;
+  logic [129:0] store_data;
+
+  cdc_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) crossing (
+    .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_valid(fifo_valid), .wr_ready(fifo_ready),
+    .wr_data(fifo_data),
+    .rd_clk(clk_dp), .rd_rst(rst_dp), .rd_valid(store_valid), .rd_ready(store_ready),
+    .rd_data(store_data));
+
+  // CLOCK MONITOR
+  // A divided copy of the forwarded clock is watched from the datapath clock.
+  // Its reset is rst_rx alone, so a retrain never looks like a lost clock.
+  logic [2:0] rx_divider;
+  logic       divided_sync, divided_seen;
+  logic [4:0] quiet_cycles;
+  logic [5:0] running_edges;
+  logic       clock_stopped;
+
+  always_ff @(posedge clk_rx or posedge rst_rx)
+    if (rst_rx) rx_divider <= '0;
+    else        rx_divider <= rx_divider + 3'd1;
+
+  cdc_sync #(.WIDTH(1), .STAGES(3)) divided_crossing (.clk(clk_dp), .d(rx_divider[2]), .q(divided_sync));
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      divided_seen  <= 1'b0;
+      quiet_cycles  <= '0;
+      running_edges <= '0;
+      clock_stopped <= 1'b1;
+    end else begin
+      divided_seen <= divided_sync;
+      if (divided_sync != divided_seen) begin
+        quiet_cycles <= '0;
+        if (running_edges != 6'd63) running_edges <= running_edges + 6'd1;
+        else                        clock_stopped <= 1'b0;
+      end else if (quiet_cycles != 5'd31) begin
+        quiet_cycles <= quiet_cycles + 5'd1;
+        if (quiet_cycles >= 5'd10) running_edges <= '0;
+      end else begin
+        clock_stopped <= 1'b1;
+      end
+    end
+
+  // RETRAIN
+  logic       store_retrain;
+  logic [3:0] hold_count;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      hold_rx    <= 1'b1;
+      hold_count <= '0;
+    end else if (clock_stopped || store_retrain) begin
+      hold_rx    <= 1'b1;
+      hold_count <= '0;
+    end else if (hold_rx) begin
+      hold_count <= hold_count + 4'd1;
+      if (hold_count == 4'd15) hold_rx <= 1'b0;
+    end
+
+  // FRAME STORE
+  frame_store #(.SLOT_SAMPLES(SLOT_SAMPLES)) store (
+    .clk_dp, .rst_dp, .rx_down,
+    .in_valid(store_valid), .in_ready(store_ready),
+    .in_tag(store_data[129:128]), .in_word(store_data[127:0]),
+    .local_slot,
+    .wr_valid, .wr_ready, .wr_mark, .wr_beam, .wr_slot, .wr_word, .wr_data,
+    .frame_lock, .crc_error, .header_dropped, .lock_lost,
+    .retrain(store_retrain));
+
+endmodule
