@@ -24,8 +24,10 @@ RELOCK_FRAMES = 8               # frames from a clean link to certain frame lock
 SETTLE_FS = us_fs(5.0)          # a soft reset and its crossings' peers, released
 DECISION_READ_FS = us_fs(0.5)   # after the boundary, for the decision to reach the register
 COMMIT_MARGIN_FS = us_fs(1.0)   # last setup write to the commit
-WRITE_TO_READ = LATENCY - EVAL_LEAD + 2   # samples from a frame's write to the read of its newest tap, at D = 0
+WRITTEN_EARLIEST = 48 + FRAME_WORDS    # samples after t_f
+WRITTEN_LATEST = 125
 UNCERTAIN = None
+NO_REFRESH, ABSOLUTE_TERMS, WHOLE_PAGE = 0, 1, 2
 
 
 def fs_to_samples(time_fs):
@@ -36,6 +38,9 @@ class Disturbance:
     """An event whose exact effect in time is not predicted."""
 
     def __init__(self, kind, start_fs, end_fs, restart, invalidate, relock_time_base, links):
+        self.blocks = kind not in ("clock_stop", "rx0", "rx1")
+        clears = kind in ("datapath", "control", "ext", "pll_main")
+        self.refresh = WHOLE_PAGE if clears else ABSOLUTE_TERMS if self.blocks else NO_REFRESH
         self.kind = kind
         self.start_fs = start_fs
         self.end_fs = end_fs
@@ -267,11 +272,13 @@ class Model:
 
     # TAP VALIDITY
 
-    def frame_write_fs(self, link, frame):
-        return link.word_time(frame.end_word) + samples_fs(35)
+    def tap_state(self, beam, sample, read_sample):
+        """(state, value) of one tap read at output-time sample read_sample.
 
-    def tap_state(self, beam, sample, read_fs):
-        """(state, value): state is 'valid', 'invalid' or 'unknown'."""
+        A frame is written no earlier than its CRC word's arrival, t_f + 86, and
+        no later than t_f + 125, the latency budget's allocation. Between the two
+        the model cannot say.
+        """
         link = self.links[beam.link]
         frame = link.frame_by_sample(sample)
         if frame is None or sample < 0:
@@ -281,17 +288,18 @@ class Model:
             return "invalid", 0
         if status == "unknown":
             return "unknown", 0
-        written = self.frame_write_fs(link, frame)
-        margin = samples_fs(FRAME_SAMPLES)
-        if written > read_fs + margin:
+        if read_sample + 2 < frame.sample + WRITTEN_EARLIEST:
             return "invalid", 0
-        if written > read_fs - margin:
+        if read_sample < frame.sample + WRITTEN_LATEST:
             return "unknown", 0
+        written_fs = self.t(frame.sample + WRITTEN_LATEST)
+        read_fs = self.t(read_sample)
+        margin = samples_fs(FRAME_SAMPLES)
         for disturbance in self.disturbances:
             if disturbance.invalidate:
-                if written < disturbance.start_fs - margin and read_fs > disturbance.end_fs + margin:
+                if written_fs < disturbance.start_fs - margin and read_fs > disturbance.end_fs + margin:
                     return "invalid", 0
-                if written < disturbance.end_fs + margin and read_fs > disturbance.start_fs - margin:
+                if written_fs < disturbance.end_fs + margin and read_fs > disturbance.start_fs - margin:
                     return "unknown", 0
         if status == "zeros" or not self.carries(beam):
             return "valid", 0
@@ -327,14 +335,32 @@ class Model:
         G, H = fit_phase_slopes(carried["Phi"], carried["F"], phase_targets)
         return dict(carried, dD=dD, d2D=d2D, d3D=d3D, G=G, H=H)
 
+    def shadow_set(self, beam):
+        """The set that the beam's shadow page holds, from the words written to it."""
+        values = {}
+        for term in regs.TERM_ORDER:
+            words = regs.term_words(0, term)
+            value = 0
+            for word in range(len(words)):
+                address = regs.shadow_address(beam.index, term, word)
+                if address not in beam.shadow:
+                    raise SystemExit(f"beam {beam.index}: shadow word {address:03x} never written")
+                value |= beam.shadow[address] << (16 * word)
+            if term != "Phi" and value >> 63:
+                value -= 1 << 64
+            values[term] = value
+        return values
+
     def shadow_writes(self, beam, coefficient_set, refresh):
+        """Words to write: slopes that changed, the absolute terms when a restart may load them."""
         writes = []
         for term in regs.TERM_ORDER:
-            if not refresh and term in ("D", "Phi", "F"):
+            absolute = term in ("D", "Phi", "F")
+            if absolute and refresh == NO_REFRESH:
                 continue
             for word, value in enumerate(regs.term_words(coefficient_set[term], term)):
                 address = regs.shadow_address(beam.index, term, word)
-                if refresh or beam.shadow.get(address) != value:
+                if refresh == WHOLE_PAGE or absolute or beam.shadow.get(address) != value:
                     writes.append((address, value))
         return writes
 
@@ -376,41 +402,45 @@ class Model:
         lead_fs = us_fs(float(commits.get("lead_us", 3.0)))
         last = int(commits.get("last_slot", self.slots - 2))
         start_fs = self.settled_after(self.controller_free_fs)
-        explicit = sorted((c for c in self.scenario["commit"] if not c.get("done")),
-                          key=lambda c: int(c["slot"]))
+        pending = sorted((c for c in self.scenario["commit"] if not c.get("done")), key=lambda c: int(c["slot"]))
+        upcoming = pending[0] if pending else None
         candidate = self.next_regular
-        while candidate <= last:
+        while candidate <= last or upcoming is not None:
             entry = None
-            for c in explicit:
-                if int(c["slot"]) <= candidate:
-                    entry = c
-                    candidate = int(c["slot"])
-                    break
+            if upcoming is not None:
+                upcoming_fs = self.boundary_fs(int(upcoming["slot"])) - us_fs(float(upcoming.get("lead_us", 3.0)))
+                regular_done = self.boundary_fs(candidate) + DECISION_READ_FS + us_fs(30.0)
+                if int(upcoming["slot"]) <= candidate or regular_done > upcoming_fs or candidate > last:
+                    entry = upcoming
+                    candidate = int(entry["slot"])
             mask = int(entry.get("beams", 0xFF)) if entry else 0xFF
-            lead = us_fs(float(entry["lead_us"])) if entry and "lead_us" in entry else lead_fs
+            lead = us_fs(float(entry.get("lead_us", 3.0))) if entry else lead_fs
             commit_fs = self.boundary_fs(candidate) - lead
             late = commit_fs > self.boundary_fs(candidate) - samples_fs(EVAL_LEAD + 4) - us_fs(0.1)
             if late and commit_fs <= self.boundary_fs(candidate) - samples_fs(EVAL_LEAD) + us_fs(0.1):
                 raise SystemExit(f"commit for slot {candidate} falls between P and P + 4 samples")
             decision_fs = self.boundary_fs(candidate + (1 if late else 0)) + DECISION_READ_FS
-            hit = self.disturbed(start_fs, decision_fs + 40 * regs.STEP_FS)
+            hit = [d for d in self.disturbed(start_fs, decision_fs + 40 * regs.STEP_FS) if d.blocks]
             if hit:
                 if entry:
                     raise SystemExit(f"explicit commit for slot {candidate} meets a reset")
                 start_fs = self.settled_after(max(d.end_fs for d in hit) + us_fs(1.0))
-                self.refresh = True
-                for beam in self.beams:
-                    beam.shadow = {}
+                for disturbance in hit:
+                    self.refresh = max(self.refresh, disturbance.refresh)
                 candidate += 1
                 continue
             predicted = self.predict_tracks(candidate)
             span = every * self.slot
-            sets = [self.compute_set(beam, predicted[b], candidate * self.slot, span)
-                    for b, beam in enumerate(self.beams)]
+            if entry and not entry.get("rewrite", True):
+                sets = [self.shadow_set(beam) for beam in self.beams]
+            else:
+                sets = [self.compute_set(beam, predicted[b], candidate * self.slot, span)
+                        for b, beam in enumerate(self.beams)]
             writes = []
-            for b, beam in enumerate(self.beams):
-                if mask >> b & 1:
-                    writes.extend((b, a, v) for a, v in self.shadow_writes(beam, sets[b], self.refresh))
+            if not late and not (entry and not entry.get("rewrite", True)):
+                for b, beam in enumerate(self.beams):
+                    if mask >> b & 1:
+                        writes.extend((b, a, v) for a, v in self.shadow_writes(beam, sets[b], self.refresh))
             slot_number = self.timeline.slot_number(candidate * self.slot)
             needed = (len(writes) + 2) * regs.STEP_FS + COMMIT_MARGIN_FS
             if start_fs + needed > commit_fs:
@@ -432,6 +462,7 @@ class Model:
         time_fs = self.bus.write(time_fs, regs.REG_COMMIT_SLOT + 1, slot_number >> 16)
         self.bus.write(commit_fs, regs.REG_COMMIT, mask)
         if entry and entry.get("poke_shadow"):
+            # Refused while the commit is pending, so the page keeps the committed set.
             self.bus.write(commit_fs + regs.STEP_FS, regs.shadow_address(0, "D", 0), 0x5A5A)
             self.bus.read(commit_fs + 2 * regs.STEP_FS, regs.REG_SHADOW_ERROR, 0x0001, 0x0001)
             self.bus.write(commit_fs + 3 * regs.STEP_FS, regs.REG_SHADOW_ERROR, 0x0001)
@@ -447,7 +478,8 @@ class Model:
             time_fs = self.bus.write(time_fs, regs.REG_COMMIT_LATE, mask)
         if entry:
             entry["done"] = True
-        self.refresh = False
+        if not late:
+            self.refresh = NO_REFRESH
         self.controller_free_fs = time_fs
         self.next_commit = (candidate, mask, None if late else sets, commit_fs, late)
         self.commit_log.append((candidate, slot_number, mask, "late" if late else "accepted", commit_fs))
@@ -470,8 +502,7 @@ class Model:
 
         delay = track.terms["D"]
         n_int, mu = read_point(delay, sample, LATENCY)
-        read_fs = self.t(sample - EVAL_LEAD + 2)
-        states = [self.tap_state(beam, n_int - 2 + k, read_fs) for k in range(6)]
+        states = [self.tap_state(beam, n_int - 2 + k, sample - EVAL_LEAD) for k in range(6)]
         kinds = {state for state, _ in states}
         broken = beam.previous_read is not None and not 0 <= n_int - beam.previous_read <= 2
         beam.previous_read = n_int
@@ -514,7 +545,7 @@ class Model:
     def run(self):
         self.build_events()
         self.controller_free_fs = self.lock_fs + us_fs(1.0)
-        self.refresh = True
+        self.refresh = WHOLE_PAGE
         self.sample = 0
         self.next_regular = int(self.scenario["commits"].get("first", 0))
         self.next_commit = None
@@ -564,15 +595,10 @@ class Model:
                 beam.track = None
                 beam.mute = "muted"
                 beam.previous_read = None
-                beam.shadow = {}
-        else:
-            for beam in self.beams:
-                beam.shadow = {}
-        self.refresh = True
         self.uncertain_from = self.sample - 2 * FRAME_SAMPLES
         boundary = (settle // self.slot + 2) * self.slot
         if disturbance.restart is UNCERTAIN:
-            boundary = max(boundary, self.next_commit[0] * self.slot if self.next_commit else boundary)
+            boundary = self.next_commit[0] * self.slot if self.next_commit else self.end
         self.uncertain_until = max(self.uncertain_until, boundary)
         for b in range(BEAMS):
             for s in range(max(0, self.uncertain_from), self.sample):
