@@ -38,7 +38,7 @@ def scripted_markers(timeline, slots, events):
         tag = timeline.slot_number(boundary)
         skip = False
         for event in by_slot.get(count, []):
-            kind = event["kind"]
+            kind = event["what"]
             if kind == "missing":
                 skip = True
             elif kind == "moved":
