@@ -1,0 +1,532 @@
+// Ephemeris evaluator: sixteen forward-difference tracks, shadow pages, commits and latched state.
+module ephemeris #(
+  parameter int SLOT_SAMPLES = 15360
+) (
+  input  logic                              clk_dp,
+  input  logic                              rst_dp,
+
+  // TIME BASE
+  input  narni_pkg::time_t                  dp_time,
+  input  logic [1:0]                        dp_phase,
+  input  logic                              realign,
+  input  logic                              sram_ready,
+
+  // REGISTER BLOCK, dp side of its crossings
+  input  logic                              req_valid,
+  input  logic [42:0]                       req_data,     // op, address, data
+  output logic                              rsp_valid,
+  input  logic                              rsp_ready,
+  output logic [23:0]                       rsp_data,     // refused mask or flag, read data
+  output logic                              report_valid,
+  input  logic                              report_ready,
+  output logic [28:0]                       report_data,  // beam, outcome, slot
+  output logic [7:0]                        started,
+  output logic                              range_event,
+
+  // TRACK RESULTS FOR OUTPUT TIME T + P
+  output logic                              ev_valid,
+  output narni_pkg::time_t                  ev_time,
+  output narni_pkg::time_t [7:0]            ev_read,
+  output logic [7:0][15:0]                  ev_mu,
+  output logic [7:0][11:0]                  ev_phase,
+  output logic [7:0]                        ev_start,
+  output logic [7:0]                        ev_run,
+  output logic [7:0]                        ev_range_ok
+);
+
+  import narni_pkg::*;
+
+  localparam int TRACKS = 2 * BEAMS;
+
+  // Request operations and decision outcomes
+  localparam logic [1:0] OP_WRITE  = 2'd0;
+  localparam logic [1:0] OP_SHADOW = 2'd1;
+  localparam logic [1:0] OP_STATE  = 2'd2;
+  localparam logic [1:0] OP_COMMIT = 2'd3;
+
+  localparam logic [1:0] ACCEPTED  = 2'd1;
+  localparam logic [1:0] LATE      = 2'd2;
+  localparam logic [1:0] CANCELLED = 2'd3;
+
+  // SLOT_SAMPLES = 15 x 2^SHIFT, so the read index needs only a division by 15.
+  function automatic int slot_shift();
+    int value, shift;
+    value = SLOT_SAMPLES;
+    shift = 0;
+    while (value % 2 == 0) begin
+      value /= 2;
+      shift++;
+    end
+    return (value == 15) ? shift : -1;
+  endfunction
+
+  localparam int SHIFT      = slot_shift();
+  localparam int LIMIT      = DELAY_SLOTS * SLOT_SAMPLES;          // delay limit in samples
+  localparam int RECIPROCAL = 4370;                                // ceil(2^16 / 15)
+
+  if (SHIFT < 0) begin : g_bad_slot
+    $fatal(1, "SLOT_SAMPLES must be 15 times a power of two");
+  end
+
+  function automatic time_t time_add(time_t value, int amount);
+    time_t result;
+    int    index;
+    index = int'(value.index) + amount;
+    result.slot  = value.slot;
+    if (index >= SLOT_SAMPLES) begin
+      index -= SLOT_SAMPLES;
+      result.slot = value.slot + 1'b1;
+    end
+    result.index = INDEX_BITS'(index);
+    return result;
+  endfunction
+
+  // PHASE AND EVALUATION TIME
+  // The ring steps sample U on phases 0 to 2 while the time base reads
+  // U - P - 3, and the results reach the outputs three samples later.
+  logic [2:0] phase;                     // one-hot, equal to dp_phase
+  time_t      eval_time, target_time;
+  logic       restart;
+  logic       sram_ready_last;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      phase           <= 3'b001;
+      eval_time       <= '0;
+      target_time     <= '0;
+      sram_ready_last <= 1'b0;
+    end else begin
+      phase           <= (dp_phase == 2'd0) ? 3'b010 : (dp_phase == 2'd1) ? 3'b100 : 3'b001;
+      eval_time       <= time_add(dp_time, EVAL_LEAD + 4);
+      target_time     <= time_add(dp_time, EVAL_LEAD + 5);
+      sram_ready_last <= sram_ready;
+    end
+
+  assign restart = realign || (sram_ready_last && !sram_ready);
+
+  // COMMITS AND DECISIONS
+  // Decisions for the slot starting at target_time are taken on phase 1 and
+  // loaded on the next sample's three phases, one sample before the ring
+  // reaches the boundary.
+  logic [7:0]       pend, run, starting;
+  logic [7:0][23:0] pend_slot;
+  logic [7:0]       accept_pre, late_pre;
+  logic [7:0]       start_now, swap_now;
+  logic             load_step, capture_step, decide_step;
+  logic [7:0]       report_pending;
+  logic [7:0][1:0]  report_outcome;
+  logic [7:0][23:0] report_slot;
+  logic [2:0]       report_beam;
+
+  assign decide_step = target_time.index == '0;
+
+  // request fields
+  logic [1:0]  req_op;
+  logic [8:0]  req_address;
+  logic [31:0] req_value;
+  logic [2:0]  req_beam;
+  logic [2:0]  req_term;
+  logic [1:0]  req_word;
+  logic [7:0]  commit_mask;
+
+  assign req_op      = req_data[42:41];
+  assign req_address = req_data[40:32];
+  assign req_value   = req_data[31:0];
+  assign req_beam    = req_address[7:5];
+  assign req_term    = req_address[4:2];
+  assign req_word    = req_address[1:0];
+  assign commit_mask = (req_valid && req_op == OP_COMMIT) ? req_value[31:24] & ~pend : '0;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      pend           <= '0;
+      pend_slot      <= '0;
+      run            <= '0;
+      starting       <= '0;
+      accept_pre     <= '0;
+      late_pre       <= '0;
+      start_now      <= '0;
+      swap_now       <= '0;
+      load_step      <= 1'b0;
+      capture_step   <= 1'b0;
+      report_pending <= '0;
+      report_outcome <= '0;
+      report_slot    <= '0;
+    end else begin
+      // report sent, before any new report of the same beam below
+      if (report_valid && report_ready)
+        report_pending[report_beam] <= 1'b0;
+
+      // new commits
+      for (int b = 0; b < BEAMS; b++)
+        if (commit_mask[b]) begin
+          pend[b]      <= 1'b1;
+          pend_slot[b] <= req_value[23:0];
+        end
+
+      // compare on phase 1
+      if (phase[1]) begin
+        for (int b = 0; b < BEAMS; b++) begin
+          logic [23:0] ahead;
+          ahead         = pend_slot[b] - target_time.slot;
+          accept_pre[b] <= decide_step && pend[b] && ahead == '0;
+          late_pre[b]   <= decide_step && pend[b] && ahead[23];
+        end
+      end
+
+      // decide on phase 2; a late commit is reported at once
+      if (phase[2]) begin
+        load_step    <= decide_step;
+        capture_step <= load_step;
+        start_now    <= accept_pre & ~run;
+        swap_now     <= accept_pre & run;
+        for (int b = 0; b < BEAMS; b++)
+          if (late_pre[b]) begin
+            pend[b]           <= 1'b0;
+            report_pending[b] <= 1'b1;
+            report_outcome[b] <= LATE;
+            report_slot[b]    <= pend_slot[b];
+          end
+        accept_pre <= '0;
+        late_pre   <= '0;
+      end
+
+      // run flags change on the load step, after its own sample was tagged
+      if (phase[0]) begin
+        run      <= run | start_now;
+        starting <= start_now;
+      end
+
+      // The page stays locked until the load step has read it.
+      if (phase[2] && load_step) begin
+        start_now <= '0;
+        swap_now  <= '0;
+        for (int b = 0; b < BEAMS; b++)
+          if (start_now[b] || swap_now[b]) begin
+            pend[b]           <= 1'b0;
+            report_pending[b] <= 1'b1;
+            report_outcome[b] <= ACCEPTED;
+            report_slot[b]    <= pend_slot[b];
+          end
+      end
+
+      // A restart cancels every pending commit and stops every track.
+      if (restart) begin
+        run        <= '0;
+        starting   <= '0;
+        start_now  <= '0;
+        swap_now   <= '0;
+        accept_pre <= '0;
+        late_pre   <= '0;
+        pend       <= '0;
+        for (int b = 0; b < BEAMS; b++)
+          if (pend[b] || commit_mask[b]) begin
+            report_pending[b] <= 1'b1;
+            report_outcome[b] <= CANCELLED;
+            report_slot[b]    <= pend[b] ? pend_slot[b] : req_value[23:0];
+          end
+      end
+    end
+
+  // decision reports, lowest beam first
+  always_comb begin
+    report_beam = '0;
+    for (int b = BEAMS - 1; b >= 0; b--)
+      if (report_pending[b]) report_beam = 3'(b);
+  end
+
+  assign report_valid = report_pending != '0;
+  assign report_data  = {report_beam, report_outcome[report_beam], report_slot[report_beam]};
+  assign started      = run;
+
+  // SHADOW PAGES
+  // Flip-flops feed the loads, and a copy in block RAM answers reads.
+  logic [TRACKS-1:0][3:0][63:0] shadow;
+  logic [15:0]                  shadow_copy [256];
+  logic [15:0]                  shadow_read;
+  logic                         shadow_write;
+
+  assign shadow_write = req_valid && req_op == OP_WRITE && !pend[req_beam] &&
+                        !(req_term == 3'd4 && req_word == 2'd3);
+
+  always_ff @(posedge clk_dp) begin
+    if (shadow_write)
+      shadow_copy[req_address[7:0]] <= req_value[15:0];
+    shadow_read <= shadow_copy[req_address[7:0]];
+  end
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) shadow <= '0;
+    else if (shadow_write)
+      shadow[{req_beam, req_term[2]}][req_term[1:0]][16*req_word +: 16] <= req_value[15:0];
+
+  // TRACK RINGS
+  // Each track keeps its three running terms in a ring that turns once a
+  // cycle, so one adder serves T0, T1 and T2 in turn and every update reads
+  // the next term before that term is itself updated. T3 holds still.
+  logic [TRACKS-1:0][63:0] ring0, ring1, ring2, term3;
+  logic [TRACKS-1:0][3:0][63:0] latched;
+  logic [23:0]                  latched_slot;
+
+  for (genvar j = 0; j < TRACKS; j++) begin : g_track
+    localparam int BEAM     = j / 2;
+    localparam bit IS_PHASE = (j % 2) == 1;
+
+    logic [63:0] next_term, sum, page;
+    logic        load;
+
+    assign next_term = phase[2] ? term3[j] : ring1[j];
+    assign sum       = ring0[j] + 64'($signed(next_term) >>> 16);
+    assign page      = phase[0] ? shadow[j][0] : phase[1] ? shadow[j][1] : shadow[j][2];
+    assign load      = (phase[0] && start_now[BEAM]) ||
+                       (phase[1] && (start_now[BEAM] || (swap_now[BEAM] && !IS_PHASE))) ||
+                       (phase[2] && (start_now[BEAM] || swap_now[BEAM]));
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) begin
+        ring0[j] <= '0;
+        ring1[j] <= '0;
+        ring2[j] <= '0;
+        term3[j] <= '0;
+      end else begin
+        ring0[j] <= ring1[j];
+        ring1[j] <= ring2[j];
+        ring2[j] <= load ? page : sum;
+        if (phase[2] && (start_now[BEAM] || swap_now[BEAM]))
+          term3[j] <= shadow[j][3];
+      end
+
+    // state of sample (s, 0), one term a phase
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) begin
+        latched[j] <= '0;
+      end else if (capture_step) begin
+        if (phase[0]) latched[j][0] <= ring0[j];
+        if (phase[1]) latched[j][1] <= ring0[j];
+        if (phase[2]) latched[j][2] <= ring0[j];
+        if (phase[0]) latched[j][3] <= term3[j];
+      end
+  end
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)                        latched_slot <= '0;
+    else if (capture_step && phase[2]) latched_slot <= eval_time.slot;
+
+  // REQUESTS
+  // Reads of the latched state wait out the three capture cycles, so a read
+  // sees either the old state and slot or the new ones.
+  typedef enum logic [1:0] {READY, READ_SHADOW, READ_STATE, RESPOND} request_t;
+
+  request_t    request;
+  logic [8:0]  read_address;
+  logic [15:0] state_pick;
+  logic [15:0][15:0] state_track;         // word of every track for the address
+
+  always_ff @(posedge clk_dp) begin
+    for (int t = 0; t < TRACKS; t++)
+      state_track[t] <= latched[t][read_address[3:2]][16*read_address[1:0] +: 16];
+  end
+
+  always_comb begin
+    state_pick = state_track[{read_address[7:5], read_address[4]}];
+    if (read_address[8])
+      state_pick = read_address[0] ? {8'b0, latched_slot[23:16]} : latched_slot[15:0];
+    else if (read_address[4:0] == 5'b10011)
+      state_pick = '0;                    // word 3 of Phi
+  end
+
+  logic [1:0] read_wait;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      request      <= READY;
+      rsp_valid    <= 1'b0;
+      rsp_data     <= '0;
+      read_address <= '0;
+      read_wait    <= '0;
+    end else begin
+      case (request)
+        READY:
+          if (req_valid) begin
+            read_address <= req_address;
+            case (req_op)
+              OP_WRITE: begin
+                rsp_data  <= {7'b0, pend[req_beam], 16'b0};
+                rsp_valid <= 1'b1;
+                request   <= RESPOND;
+              end
+              OP_COMMIT: begin
+                rsp_data  <= {req_value[31:24] & pend, 16'b0};
+                rsp_valid <= 1'b1;
+                request   <= RESPOND;
+              end
+              OP_SHADOW: request <= READ_SHADOW;
+              default: begin
+                read_wait <= 2'd2;
+                request   <= READ_STATE;
+              end
+            endcase
+          end
+
+        READ_SHADOW: begin
+          rsp_data  <= {8'b0, (read_address[4:0] == 5'b10011) ? 16'b0 : shadow_read};
+          rsp_valid <= 1'b1;
+          request   <= RESPOND;
+        end
+
+        READ_STATE:
+          if (capture_step) begin
+            read_wait <= 2'd2;
+          end else if (read_wait != 0) begin
+            read_wait <= read_wait - 1'b1;
+          end else begin
+            rsp_data  <= {8'b0, state_pick};
+            rsp_valid <= 1'b1;
+            request   <= RESPOND;
+          end
+
+        RESPOND:
+          if (rsp_ready) begin
+            rsp_valid <= 1'b0;
+            request   <= READY;
+          end
+      endcase
+    end
+
+  // READ INDEX, FRACTION AND RANGE
+  // Nine stages from the ring's phase 0 to the outputs.
+  localparam int X_BITS = 23;
+
+  logic [9:1]  stage_valid;
+  time_t       stage_time [9:1];
+  logic        primed;                    // eval_time holds a real time
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      stage_valid <= '0;
+      primed      <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[8:1], phase[0] && primed};
+      primed      <= 1'b1;
+    end
+
+  always_ff @(posedge clk_dp) begin
+    stage_time[1] <= eval_time;
+    for (int s = 2; s <= 9; s++) stage_time[s] <= stage_time[s-1];
+  end
+
+  assign ev_valid = stage_valid[9];
+  assign ev_time  = stage_time[9];
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    logic [63:0]         delay;
+    logic [11:0]         phase_top [9:2];
+    logic [9:1]          flag_run, flag_start;
+    logic [9:2]          flag_range;
+    logic [15:0]         mu [9:2];
+    logic [X_BITS-1:0]   x;
+    logic [X_BITS:0]     y, y_less;
+    logic [9:3]          positive;
+    logic [13:0]         negative_index [8:3];
+    logic [X_BITS:0]     y_keep [7:4];
+    logic [X_BITS-SHIFT:0] divide_in;
+    logic [X_BITS-SHIFT+13:0] product;
+    logic [6:0]          whole_slots [8:6];
+    logic [20+SHIFT:0]   whole_samples;
+    logic [13:0]         read_index;
+    logic [23:0]         read_slot;
+
+    // stage 1: terms of sample U
+    always_ff @(posedge clk_dp) begin
+      if (phase[0]) begin
+        delay        <= ring0[2*b];
+        phase_top[2] <= ring0[2*b+1][47:36];
+      end
+    end
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) begin
+        flag_run   <= '0;
+        flag_start <= '0;
+      end else begin
+        flag_run   <= {flag_run[8:1], run[b]};
+        flag_start <= {flag_start[8:1], starting[b]};
+        if (restart) begin
+          flag_run   <= '0;
+          flag_start <= '0;
+        end
+      end
+
+    // stage 2: range, fraction and the whole delay with the fixed latency
+    always_ff @(posedge clk_dp) begin
+      flag_range[2] <= !delay[63] && (delay[62:32] < 31'(LIMIT) ||
+                       (delay[62:32] == 31'(LIMIT) && delay[31:0] == '0));
+      mu[2]         <= 16'((33'h1_0000_0000 - {1'b0, delay[31:0]}) >> 16);
+      x             <= X_BITS'(LATENCY) + X_BITS'(delay[32 +: X_BITS - 1]) + X_BITS'(delay[31:0] != '0);
+      phase_top[3]  <= phase_top[2];
+    end
+
+    // stage 3: distance back from the start of U's slot
+    always_ff @(posedge clk_dp) begin
+      y                 <= {1'b0, x} - (X_BITS+1)'(stage_time[2].index);
+      y_less            <= {1'b0, x} - (X_BITS+1)'(stage_time[2].index) - 1'b1;
+      positive[3]       <= x > X_BITS'(stage_time[2].index);
+      negative_index[3] <= 14'(stage_time[2].index - x[13:0]);
+      flag_range[3]     <= flag_range[2];
+      mu[3]             <= mu[2];
+    end
+
+    // stage 4: multiplier input; stage 5: its output
+    always_ff @(posedge clk_dp) begin
+      divide_in <= (X_BITS-SHIFT+1)'(y_less >> SHIFT);
+      product   <= divide_in * (X_BITS-SHIFT+14)'(RECIPROCAL);
+    end
+
+    // stage 6: whole slots back, k = floor((y - 1) / SLOT_SAMPLES) + 1
+    always_ff @(posedge clk_dp) begin
+      whole_slots[6] <= 7'(product >> 16) + 7'd1;
+      whole_slots[7] <= whole_slots[6];
+      whole_slots[8] <= whole_slots[7];
+    end
+
+    // stage 7: k x SLOT_SAMPLES
+    always_ff @(posedge clk_dp)
+      whole_samples <= (21+SHIFT)'(({14'b0, whole_slots[6]} << 4) - {14'b0, whole_slots[6]}) << SHIFT;
+
+    // stage 8: read index as a timeline index
+    always_ff @(posedge clk_dp) begin
+      read_index <= positive[7] ? 14'(whole_samples - (21+SHIFT)'(y_keep[7])) : negative_index[7];
+      read_slot  <= positive[7] ? stage_time[7].slot - 24'(whole_slots[7]) : stage_time[7].slot;
+    end
+
+    // carried alongside
+    always_ff @(posedge clk_dp) begin
+      y_keep[4] <= y;
+      for (int s = 5; s <= 7; s++) y_keep[s] <= y_keep[s-1];
+      for (int s = 4; s <= 9; s++) begin
+        positive[s]   <= positive[s-1];
+        flag_range[s] <= flag_range[s-1];
+        mu[s]         <= mu[s-1];
+        phase_top[s]  <= phase_top[s-1];
+      end
+      for (int s = 4; s <= 8; s++) negative_index[s] <= negative_index[s-1];
+    end
+
+    // stage 9: outputs
+    always_ff @(posedge clk_dp) begin
+      ev_read[b]     <= '{slot: read_slot, index: read_index};
+      ev_mu[b]       <= mu[8];
+      ev_phase[b]    <= phase_top[8];
+      ev_range_ok[b] <= flag_range[8];
+    end
+
+    assign ev_start[b] = flag_start[9];
+    assign ev_run[b]   = flag_run[9];
+  end
+
+  // Out-of-range delay of a running beam at an output slot boundary
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) range_event <= 1'b0;
+    else        range_event <= ev_valid && ev_time.index == '0 && (ev_run & ~ev_range_ok) != '0;
+
+endmodule
