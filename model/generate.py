@@ -512,7 +512,7 @@ class Model:
             if not in_range or broken or "invalid" in kinds:
                 beam.mute = "muted"
             elif "unknown" in kinds:
-                beam.mute = "unknown" if beam.mute != "running" else "unknown"
+                beam.mute = "unknown"
             else:
                 beam.mute = "running"
         elif beam.mute == "running":

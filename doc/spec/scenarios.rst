@@ -326,16 +326,18 @@ starting with ``0 0``. A tag bit of 1 is high for its 100 ns.
 ``resets.txt`` has ``<time> <event> <duration>`` with event ``ext``,
 ``pll_main`` or ``pll_sram``.
 
-``tx<l>_frames.txt`` lists every outbound frame of link l from the first
-checked one to the last, in order:
+``tx<l>_frames.txt`` has one record for every 48-sample frame of output
+time from ``check_from_fs`` to the end, in order, so record k stands for the
+frame released at ``check_from_fs`` + (k x 48 + FRAME_LEAD) sample periods
+plus the fixed output delay:
 
 * ``F <slot> <index>`` and then the 38 words of the frame, 32 hex digits a
-  line. The frame must appear with exactly these words.
-* ``X <slot> <index>`` for a frame that the model cannot predict. It may be
-  missing or have any content, but if it appears it must still leave at its
-  release time.
+  line. Exactly this frame must leave at that time.
+* ``X <slot> <index>`` where the model cannot predict the frame. No frame or
+  any frame may leave at that time, and its header may carry another slot
+  number, as it does while a realignment is pending.
 
-Frames before the first record and after the last are not checked.
+Frames released before the first record or after the last are not checked.
 
 Scenarios
 ~~~~~~~~~
