@@ -22,15 +22,13 @@ module tb_sram_ctrl;
     forever #(PERIOD / 2) clk_sram_fwd = !clk_sram_fwd;
   end
 
-  initial
-    if ($test$plusargs("no_turnaround")) force dut.turnaround = 1'b0;
+  bit no_turnaround;
+  initial no_turnaround = $test$plusargs("no_turnaround");
 
-  logic        cmd_valid, cmd_ready, cmd_write;
+  logic        cmd_valid, cmd_write;
   logic [20:0] cmd_addr;
   logic [71:0] cmd_data;
-  logic [7:0]  cmd_tag;
   logic        rsp_valid;
-  logic [7:0]  rsp_tag;
   logic [71:0] rsp_data;
 
   logic        sram_clk, sram_ce_n, sram_we_n;
@@ -38,10 +36,10 @@ module tb_sram_ctrl;
   wire  [71:0] sram_dq;
   logic [71:0] fpga_drivers;
 
-  sram_ctrl #(.TAG_BITS(8)) dut (
+  sram_ctrl dut (
     .clk_sram, .clk_sram_fwd, .rst_sram,
-    .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_data, .cmd_tag,
-    .rsp_valid, .rsp_tag, .rsp_data,
+    .cmd_valid, .cmd_write, .cmd_addr, .cmd_data,
+    .rsp_valid, .rsp_data,
     .sram_clk, .sram_addr, .sram_ce_n, .sram_we_n, .sram_dq);
 
   zbt_sram part (
@@ -65,9 +63,8 @@ module tb_sram_ctrl;
   // STIMULUS AND SCOREBOARD
   logic [71:0] shadow [logic [20:0]];
   logic [71:0] expected [$];
-  logic [7:0]  expected_tag [$];
   int errors = 0, issued = 0, returned = 0, writes = 0, idle_inserted = 0;
-  logic [7:0] next_tag = '0;
+  logic last_valid = 1'b0, last_write = 1'b0;
 
   function automatic logic [71:0] shadow_word(logic [20:0] address);
     if (shadow.exists(address)) return shadow[address];
@@ -80,7 +77,13 @@ module tb_sram_ctrl;
     // a small address range so that reads meet recent writes
     cmd_addr  = {$urandom_range(0, 3), 6'($urandom), 13'($urandom_range(0, 15))};
     cmd_data  = {8'($urandom), 32'($urandom), 32'($urandom)};
-    cmd_tag   = next_tag;
+    // the issuer's rule: one idle cycle at a change of direction
+    if (cmd_valid && last_valid && cmd_write != last_write && !no_turnaround) begin
+      cmd_valid = 1'b0;
+      idle_inserted++;
+    end
+    last_valid = cmd_valid;
+    if (cmd_valid) last_write = cmd_write;
   endtask
 
   initial begin
@@ -88,7 +91,6 @@ module tb_sram_ctrl;
     cmd_write = 1'b0;
     cmd_addr  = '0;
     cmd_data  = '0;
-    cmd_tag   = '0;
     repeat (5) @(posedge clk_sram);
     #1 rst_sram = 1'b0;
 
@@ -96,15 +98,12 @@ module tb_sram_ctrl;
       @(negedge clk_sram);
       drive_random();
       @(posedge clk_sram);
-      if (cmd_valid && !cmd_ready) idle_inserted++;
-      if (cmd_valid && cmd_ready) begin
+      if (cmd_valid) begin
         if (cmd_write) begin
           shadow[cmd_addr] = cmd_data;
           writes++;
         end else begin
           expected.push_back(shadow_word(cmd_addr));
-          expected_tag.push_back(cmd_tag);
-          next_tag++;
         end
         issued++;
       end
@@ -149,14 +148,13 @@ module tb_sram_ctrl;
         $display("FAIL response with no read outstanding at %0t", $time);
         errors++;
       end else begin
-        if (rsp_data !== expected[0] || rsp_tag !== expected_tag[0]) begin
+        if (rsp_data !== expected[0]) begin
           if (errors < 10)
-            $display("FAIL read tag %0d data %h, expected tag %0d data %h at %0t",
-                     rsp_tag, rsp_data, expected_tag[0], expected[0], $time);
+            $display("FAIL read %0d data %h, expected %h at %0t",
+                     returned, rsp_data, expected[0], $time);
           errors++;
         end
         void'(expected.pop_front());
-        void'(expected_tag.pop_front());
       end
     end
 
