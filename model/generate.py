@@ -530,7 +530,8 @@ class Model:
         taps_i = [int(value.real) for _, value in states]
         taps_q = [int(value.imag) for _, value in states]
         y_i, y_q = farrow.interpolate(taps_i, taps_q, mu)
-        beam.last_farrow = (n_int, mu, y_i, y_q)
+        clean = all(self.links[beam.link].frame_by_sample(n_int - 2 + k).status == "data" for k in range(6))
+        beam.last_farrow = (n_int, mu, y_i, y_q) if clean and self.carries(beam) else None
         z_i, z_q = nco.mix(y_i, y_q, nco.phase_index(track.terms["Phi"]))
         return complex(z_i, z_q), False
 

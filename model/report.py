@@ -37,7 +37,7 @@ def report(scenario):
     stride = 7
 
     def observe(beam, sample):
-        if sample % stride == 0 and len(collected[beam.index]) < POINTS:
+        if sample % stride == 0 and beam.last_farrow and len(collected[beam.index]) < POINTS:
             collected[beam.index].append(beam.last_farrow)
 
     model = Model(scenario, residual_stride=1, observer=observe)
