@@ -116,28 +116,39 @@ module beam_lane
   end
 
   // STEP CHECK
+  // The distance to the end of the previous slot is kept with the previous
+  // index, so the cross-slot step needs no second adder in series.
   slot_t   previous_slot, previous_slot_next;
   index_t  previous_index;
-  logic    step_ok, at_boundary;
+  logic [INDEX_BITS:0] previous_to_end;
+  logic    previous_run;
+  logic    step_ok, fresh, at_boundary;
 
   always_ff @(posedge clk_dp) begin
-    if (phase == 2'd1 && token[0]) begin
+    if (rst_dp) begin
+      previous_run <= 1'b0;
+    end else if (phase == 2'd1 && token[0]) begin
       logic signed [INDEX_BITS+1:0] step_same, step_next;
       step_same = $signed({2'b00, in_read.index}) - $signed({2'b00, previous_index});
-      step_next = step_same + (INDEX_BITS+2)'(SLOT_SAMPLES);
+      step_next = $signed({2'b00, in_read.index}) + $signed({1'b0, previous_to_end});
       step_ok <= (in_read.slot == previous_slot && step_same >= 0 && step_same <= 2) ||
                  (in_read.slot == previous_slot_next && step_next >= 0 && step_next <= 2);
       at_boundary <= in_time.index == '0;
+      fresh       <= !previous_run;
+      previous_run       <= in_run;
       previous_slot      <= in_read.slot;
       previous_slot_next <= in_read.slot + 1'b1;
       previous_index     <= in_read.index;
+      previous_to_end    <= (INDEX_BITS+1)'(SLOT_SAMPLES) - {1'b0, in_read.index};
     end
   end
 
   // READ STREAM
   // The window n_int - 2 .. n_int + 3 spans the words of n_int - 2 up to the
   // word after that of n_int. Words are requested in order, one a sample,
-  // from next_slot/next_word while pending is not zero.
+  // from next_slot/next_word while pending is not zero. A broken stream
+  // restarts at an output slot boundary whose own step is good, or that
+  // follows a sample without a running track.
   logic                 active, stream_ok;
   logic [2:0]           epoch, sample_epoch;
   slot_t                next_slot;
@@ -159,7 +170,7 @@ module beam_lane
       epoch   <= '0;
     end else if (phase == 2'd0 && token[2]) begin
       logic restart, carry_on;
-      restart  = in_run && (in_start || (!active && at_boundary));
+      restart  = in_run && (in_start || (!active && at_boundary && (step_ok || fresh)));
       carry_on = in_run && active && step_ok;
       active   <= restart || carry_on;
       if (restart) begin
@@ -194,8 +205,8 @@ module beam_lane
 
   // the stream flag, epoch and window of the sample go down the delay line
   always_comb begin
-    stream_ok       = in_run && (in_start || (active ? step_ok : at_boundary));
-    sample_epoch    = epoch + 3'(in_run && (in_start || (!active && at_boundary)));
+    stream_ok       = in_run && (in_start || (active ? step_ok : at_boundary && (step_ok || fresh)));
+    sample_epoch    = epoch + 3'(in_run && (in_start || (!active && at_boundary && (step_ok || fresh))));
     window_entry    = (read_position == 2'd2) ? read_word[3:0] : read_word[3:0] - 1'b1;
     window_position = (read_position == 2'd0) ? 2'd1 : (read_position == 2'd1) ? 2'd2 : 2'd0;
   end

@@ -96,6 +96,7 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
     line = Timeline(slot_samples)
     active = False
     previous = None
+    previous_run = False
     queue = []
     requests = []             # (cycle, slot, word, sent)
     restarts = []             # sample numbers that restart the stream
@@ -106,7 +107,8 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
         step = line.step(previous, event["read"]) if previous is not None else None
         step_ok = step is not None and 0 <= step <= 2
         boundary = event["time"][1] == 0
-        restart = event["run"] and (event["start"] or (not active and boundary))
+        restart = event["run"] and (event["start"] or
+                                    (not active and boundary and (step_ok or not previous_run)))
         carry_on = event["run"] and active and step_ok
         word, position = index // 3, index % 3
         if restart:
@@ -120,6 +122,7 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
             queue = []
         active = restart or carry_on
         previous = event["read"]
+        previous_run = event["run"]
         samples.append(dict(event, stream_ok=active, number=number))
         if queue:
             requests.append([event["cycle"] + REQUEST_CYCLE, *queue.pop(0), False])

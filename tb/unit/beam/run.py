@@ -91,7 +91,7 @@ def lane_scenario(name, slot_samples, seed):
     """A scripted evaluator stream with the read faults that the lane must handle."""
     rng = random.Random(seed)
     line = beam_ref.Timeline(slot_samples)
-    slots = 10
+    slots = 15
     start_slot = 1000 if name != "wrap" else (1 << 24) - 4
     time = (start_slot, slot_samples - 40)
     read = line.sample(start_slot - 2, slot_samples - 50, 0)
@@ -122,7 +122,7 @@ def lane_scenario(name, slot_samples, seed):
     for n in range(total):
         if n > 0:
             read = line.sample(*read, steps[n])
-        if n == jump or n == late_break:
+        if n in (jump, late_break, boundary[11], at(12, 0.5), boundary[13]):
             read = line.sample(*read, 9)
         t = line.sample(*time, n)
         phase = (phase + frequency) % 4096
