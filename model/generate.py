@@ -5,7 +5,7 @@ from . import bus as regs
 from . import farrow, nco
 from .constants import (BEAMS, BEAMS_PER_LINK, DELAY_SLOTS, EVAL_LEAD, FRAME_LEAD, FRAME_SAMPLES,
                         FRAME_WORDS, LATENCY, LINKS, READ_DELAY, SAMPLE_DEN, SAMPLE_NUM, SAMPLE_RATE,
-                        SLOT_MODULUS, TAG_OFFSET_FS)
+                        TAG_OFFSET_FS)
 from .frame import frame_words, pack_sample
 from .ideal import Trajectory
 from .inbound import InboundLink
@@ -90,7 +90,6 @@ class Model:
         self.slot = int(scenario["slot_samples"])
         self.slots = int(scenario["slots"])
         self.end = self.slots * self.slot
-        self.rng = random.Random(int(scenario["seed"]))
         self.bus = regs.Bus()
         self.resets = []
         self.disturbances = []
