@@ -215,7 +215,7 @@ Frame timing. The frame whose first sample is t_f must start (its header's
 first bit at the receiver's pins) no earlier than t_f + 48 and no later than
 t_f + 52 sample periods of the station timeline. The baseband unit's sample
 timeline is locked to the station reference, and its link clock may drift by
-up to 200 ppm, so the transmitter spaces frames by 9 or 10 idle words and the
+up to 200 ppm, so the transmitter spaces frames by 9 to 11 idle words and the
 receiver follows the header, never the word count.
 
 Frame lock. After lane alignment and deskew the receiver acquires frame lock
