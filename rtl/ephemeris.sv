@@ -265,8 +265,6 @@ module ephemeris #(
   // cycle, so one adder serves T0, T1 and T2 in turn and every update reads
   // the next term before that term is itself updated. T3 holds still.
   logic [TRACKS-1:0][63:0] ring0, ring1, ring2, term3;
-  logic [TRACKS-1:0][3:0][63:0] latched;
-  logic [23:0]                  latched_slot;
 
   for (genvar j = 0; j < TRACKS; j++) begin : g_track
     localparam int BEAM     = j / 2;
@@ -295,45 +293,64 @@ module ephemeris #(
         if (phase[2] && (start_now[BEAM] || swap_now[BEAM]))
           term3[j] <= shadow[j][3];
       end
-
-    // state of sample (s, 0), one term a phase
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) begin
-        latched[j] <= '0;
-      end else if (capture_step) begin
-        if (phase[0]) latched[j][0] <= ring0[j];
-        if (phase[1]) latched[j][1] <= ring0[j];
-        if (phase[2]) latched[j][2] <= ring0[j];
-        if (phase[0]) latched[j][3] <= term3[j];
-      end
   end
 
+  // LATCHED STATE
+  // T0 to T2 of sample (s, 0) enter one long chain on the three capture
+  // phases and then circulate through it, so a read waits at one tap for its
+  // term instead of a multiplexer over every track. T3 changes only on a
+  // load and is read from the track itself.
+  logic [TRACKS-1:0][2:0][63:0] chain;
+  logic [5:0]                   chain_count;   // entry at the tap, 3 x (16 - track) + term
+  logic [23:0]                  latched_slot;
+
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp)                        latched_slot <= '0;
-    else if (capture_step && phase[2]) latched_slot <= eval_time.slot;
+    if (rst_dp) begin
+      chain        <= '0;
+      chain_count  <= '0;
+      latched_slot <= '0;
+    end else begin
+      for (int j = 0; j < TRACKS; j++) begin
+        chain[j][2] <= capture_step ? ring0[j] : chain[(j + TRACKS - 1) % TRACKS][0];
+        chain[j][1] <= chain[j][2];
+        chain[j][0] <= chain[j][1];
+      end
+      if (capture_step)                  chain_count <= '0;
+      else if (chain_count == 6'd47)     chain_count <= '0;
+      else                               chain_count <= chain_count + 1'b1;
+      if (capture_step && phase[2])      latched_slot <= eval_time.slot;
+    end
 
   // REQUESTS
-  // Reads of the latched state wait out the three capture cycles, so a read
-  // sees either the old state and slot or the new ones.
+  // Reads of the latched state wait out the load and capture steps, so a
+  // read sees either the old state and slot or the new ones.
   typedef enum logic [1:0] {READY, READ_SHADOW, READ_STATE, RESPOND} request_t;
 
   request_t    request;
   logic [8:0]  read_address;
-  logic [15:0] state_pick;
-  logic [15:0][15:0] state_track;         // word of every track for the address
+  logic [3:0]  read_track;
+  logic [5:0]  read_target;
+  logic [15:0] state_pick, term3_pick;
+  logic        read_here;
 
-  always_ff @(posedge clk_dp) begin
-    for (int t = 0; t < TRACKS; t++)
-      state_track[t] <= latched[t][read_address[3:2]][16*read_address[1:0] +: 16];
-  end
+  assign read_track  = {read_address[7:5], read_address[4]};
+  assign read_target = 6'(3 * ((16 - int'(read_track)) % 16)) + 6'(read_address[3:2]);
+
+  always_ff @(posedge clk_dp)
+    term3_pick <= term3[read_track][16*read_address[1:0] +: 16];
 
   always_comb begin
-    state_pick = state_track[{read_address[7:5], read_address[4]}];
     if (read_address[8])
       state_pick = read_address[0] ? {8'b0, latched_slot[23:16]} : latched_slot[15:0];
     else if (read_address[4:0] == 5'b10011)
       state_pick = '0;                    // word 3 of Phi
+    else if (read_address[3:2] == 2'd3)
+      state_pick = term3_pick;
+    else
+      state_pick = chain[0][0][16*read_address[1:0] +: 16];
   end
+
+  assign read_here = read_address[8] || read_address[3:2] == 2'd3 || chain_count == read_target;
 
   logic [1:0] read_wait;
 
@@ -375,11 +392,11 @@ module ephemeris #(
         end
 
         READ_STATE:
-          if (capture_step) begin
+          if (load_step || capture_step) begin
             read_wait <= 2'd2;
           end else if (read_wait != 0) begin
             read_wait <= read_wait - 1'b1;
-          end else begin
+          end else if (read_here) begin
             rsp_data  <= {8'b0, state_pick};
             rsp_valid <= 1'b1;
             request   <= RESPOND;

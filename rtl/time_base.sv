@@ -10,7 +10,7 @@ module time_base #(
   output logic [1:0]                  tx_phase,
   output logic                        tx_rotate,
   output logic                        tx_locked,
-  output logic                        tt_disagree,    // pulse, at least eight cycles apart
+  output logic                        tt_disagree,    // pulse, at least twelve cycles apart
   output logic                        tt_realigned,   // pulse, realignment while locked
 
   // CONTROL SETTINGS, clk_ctl levels
@@ -266,7 +266,8 @@ module time_base #(
   logic        verdict_fly, verdict_cand, load_fly;
   logic [1:0]  disagree_now;
   logic [1:0]  disagree_pending;
-  logic [2:0]  disagree_space, disagree_total;
+  logic [3:0]  disagree_space;
+  logic [2:0]  disagree_total;
   logic        word_ready;
 
   assign verdict_fly  = tx_locked && result_ok && near_fly && tag_fly;
@@ -393,7 +394,7 @@ module time_base #(
 
       // disagreement pulses, spaced for the control-clock crossing
       tt_disagree <= disagree_emit;
-      if (disagree_emit)             disagree_space <= 3'd7;
+      if (disagree_emit)             disagree_space <= 4'd11;
       else if (disagree_space != 0)  disagree_space <= disagree_space - 1'b1;
       disagree_pending <= (disagree_total > 3'd3) ? 2'd3 : disagree_total[1:0];
     end

@@ -270,8 +270,23 @@ def main():
     return 1 if failures else 0
 
 
+# REGISTER BUS
 def run_reg_bus(args):
-    raise SystemExit("reg_bus testbench not written yet")
+    work = args.work / "reg_bus"
+    binary = verilate("tb_reg_bus", [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv",
+                                     RTL / "reg_bus.sv", HERE / "tb_reg_bus.sv"], work, args.jobs)
+    failures = 0
+    for variant, plusargs in (("minimum timing", []), ("random gaps", ["+slow"])):
+        print(f"reg_bus ({variant}):")
+        failures += verdict("tb_reg_bus", simulate(binary, f"+seed={args.seed}", *plusargs))
+    # A counter read high word first must tear at the carry and be caught.
+    planted = simulate(binary, f"+seed={args.seed}", "+high_first")
+    if "FAIL tb_reg_bus" not in planted or "late-read counter" not in planted:
+        print("reg_bus: a counter read high word first was not caught")
+        failures += 1
+    else:
+        print("reg_bus: a counter read high word first tears at the carry and fails, as it must")
+    return failures
 
 
 if __name__ == "__main__":
