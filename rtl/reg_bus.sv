@@ -220,6 +220,7 @@ module reg_bus (
   logic [15:0] write_data;
   logic        is_read;
   logic [15:0] read_data;
+  logic        drive_data;
   logic        ctl_reset_pending;
 
   // decode
@@ -274,6 +275,8 @@ module reg_bus (
   end
 
   // flags
+  logic [7:0]  cancel_mask;          // commits given up because the datapath is in reset
+  logic [7:0]  refused_mask;         // commits refused by the evaluator
   logic [12:0] flag_set, flag_clear;
   logic [7:0][23:0] lock_slot;
 
@@ -294,8 +297,6 @@ module reg_bus (
   end
 
   logic [7:0]  report_beam_mask;
-  logic [7:0]  cancel_mask;          // commits given up because the datapath is in reset
-  logic [7:0]  refused_mask;         // commits refused by the evaluator
 
   assign report_beam_mask = report_valid ? 8'(1) << report_data[28:26] : '0;
 
@@ -307,7 +308,7 @@ module reg_bus (
       is_read           <= 1'b0;
       read_data         <= '0;
       bus_data_out      <= '0;
-      bus_data_oe       <= 1'b0;
+      drive_data        <= 1'b0;
       bus_rdy           <= 1'b0;
       request_valid     <= 1'b0;
       request_data      <= '0;
@@ -423,7 +424,7 @@ module reg_bus (
           end else if (response_valid) begin
             // straight to RDY, which keeps the commit acknowledgement short
             bus_data_out <= response_data[15:0];
-            bus_data_oe  <= is_read;
+            drive_data   <= is_read;
             if (request_data[42:41] == OP_COMMIT) begin
               refused_mask <= response_data[23:16];
             end else if (request_data[42:41] == OP_WRITE && response_data[16]) begin
@@ -434,7 +435,7 @@ module reg_bus (
 
         FINISH: begin
           bus_data_out <= read_data;
-          bus_data_oe  <= is_read;
+          drive_data   <= is_read;
           state        <= READY;
         end
 
@@ -446,7 +447,7 @@ module reg_bus (
         RELEASE:
           if (!active) begin
             bus_rdy     <= 1'b0;
-            bus_data_oe <= 1'b0;
+            drive_data  <= 1'b0;
             state       <= IDLE;
             if (ctl_reset_pending) begin
               soft_reset[5]     <= 1'b1;
@@ -497,6 +498,11 @@ module reg_bus (
 
       if (slot_valid) slot_ctl <= slot_data;
     end
+
+  // The data drivers also need RD_N and CS_N low at the pins, so they let go
+  // of the bus a gate delay after the strobe rises instead of after the
+  // synchronizer has seen it.
+  assign bus_data_oe = drive_data && !bus_rd_n && !bus_cs_n;
 
   // INTERRUPT
   always_ff @(posedge clk_ctl or posedge rst_ctl)

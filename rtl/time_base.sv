@@ -52,14 +52,15 @@ module time_base #(
     return (value == cycle_t'(CYCLES - 1)) ? '0 : value + 1'b1;
   endfunction
 
-  // Marker offset against an expected edge, in bits, when within one bit.
-  function automatic logic within_bit(cycle_t expected, cycle_t seen, logic [1:0] expected_p,
+  // A marker within one bit of an expected edge, from the cycle difference
+  // (expected minus seen, taken before the wrap) and the two positions.
+  function automatic logic within_bit(logic signed [CYC_BITS+1:0] cycles, logic [1:0] expected_p,
                                       logic [1:0] seen_p);
     logic signed [3:0] diff;
     diff = $signed({2'b0, seen_p}) - $signed({2'b0, expected_p});
-    if (expected == seen)                        return diff >= -1 && diff <= 1;
-    if (expected == cycle_next(seen))            return diff == -3;
-    if (cycle_next(expected) == seen)            return diff == 3;
+    if (cycles == 0)                                   return diff >= -1 && diff <= 1;
+    if (cycles == 1 || cycles == -(CYCLES - 1))        return diff == -3;
+    if (cycles == -1 || cycles == CYCLES - 1)          return diff == 3;
     return 1'b0;
   endfunction
 
@@ -108,24 +109,21 @@ module time_base #(
   assign line = {group[0], group[1], group[2], group[3]};
 
   // FRAME DECODER
+  // rel is the bit of the current group's first sample counted from the
+  // edge, and to_centre is the distance to the next tag-bit centre, so every
+  // width and sample test compares a register with a constant.
   typedef enum logic [1:0] {IDLE, HIGH, GAP, TAG} decode_t;
 
-  decode_t     state;
-  logic [8:0]  count;            // groups since the edge group
-  logic [1:0]  edge_pos;         // k, position of the first high bit
-  logic [10:0] target;           // absolute bit of the next tag sample
-  logic [6:0]  target_frac;      // 125ths of a bit
-  logic [4:0]  bits_left;
-  logic [23:0] tag;
-  logic        frame_done, frame_bad;
+  decode_t            state;
+  logic [11:0]        rel;
+  logic [10:0]        to_centre;
+  logic [6:0]         centre_frac;     // 125ths of a bit
+  logic [4:0]         bits_left;
+  logic [23:0]        tag;
+  logic               frame_done, frame_bad;
 
   logic [1:0]  first_one;
-  logic [10:0] base;
-  logic        fall_found;
-  logic [10:0] fall_at;          // relative to the edge
-  logic        high_after_fall;
-  logic        gap_high;
-  logic        tag_sample;
+  logic        fall_found, fall_ok, high_after_fall, gap_high, tag_sample;
 
   always_comb begin
     first_one = 2'd0;
@@ -133,21 +131,17 @@ module time_base #(
       if (line[j]) first_one = 2'(j);
   end
 
-  assign base = {count, 2'b00};
-
-  // first low bit at or after the edge and any high bit after it in the same group
+  // first low bit of the marker, its width and any high bit after it in the group
   always_comb begin
     fall_found      = 1'b0;
-    fall_at         = '0;
+    fall_ok         = 1'b0;
     high_after_fall = 1'b0;
     for (int j = 0; j < 4; j++) begin
-      if (state == HIGH && (count != 0 || 2'(j) > edge_pos)) begin
-        if (!line[j] && !fall_found) begin
-          fall_found = 1'b1;
-          fall_at    = base + 11'(j) - 11'(edge_pos);
-        end else if (line[j] && fall_found) begin
-          high_after_fall = 1'b1;
-        end
+      if (!line[j] && !fall_found) begin
+        fall_found = 1'b1;
+        fall_ok    = rel >= 12'(MARKER_MIN - j) && rel <= 12'(MARKER_MAX - j);
+      end else if (line[j] && fall_found) begin
+        high_after_fall = 1'b1;
       end
     end
   end
@@ -155,50 +149,48 @@ module time_base #(
   always_comb begin
     gap_high = 1'b0;
     for (int j = 0; j < 4; j++)
-      if (line[j] && base + 11'(j) < 11'(GAP_END) + 11'(edge_pos))
-        gap_high = 1'b1;
+      if (line[j] && rel < 12'(GAP_END - j)) gap_high = 1'b1;
   end
 
-  assign tag_sample = state inside {GAP, TAG} && count == target[10:2];
+  assign tag_sample = state inside {GAP, TAG} && to_centre < 11'd4;
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      state       <= IDLE;
-      count       <= '0;
-      edge_pos    <= '0;
-      target      <= '0;
-      target_frac <= '0;
-      bits_left   <= '0;
-      tag         <= '0;
-      frame_done  <= 1'b0;
-      frame_bad   <= 1'b0;
+      state      <= IDLE;
+      rel        <= '0;
+      to_centre      <= '0;
+      centre_frac <= '0;
+      bits_left  <= '0;
+      tag        <= '0;
+      frame_done <= 1'b0;
+      frame_bad  <= 1'b0;
     end else begin
       frame_done <= 1'b0;
       frame_bad  <= 1'b0;
-      count      <= count + 1'b1;
+      rel        <= rel + 12'd4;
+      to_centre      <= to_centre - 11'd4;
 
-      // tag samples at bit centres
+      // tag samples at bit centres, 49 + 19/125 bits apart
       if (tag_sample) begin
-        tag       <= {tag[22:0], line[target[1:0]]};
+        tag       <= {tag[22:0], line[to_centre[1:0]]};
         bits_left <= bits_left - 1'b1;
-        if (target_frac + 7'(TAG_STEP_FR) >= 7'd125) begin
-          target_frac <= target_frac + 7'(TAG_STEP_FR) - 7'd125;
-          target      <= target + 11'(TAG_STEP + 1);
+        if (centre_frac >= 7'(125 - TAG_STEP_FR)) begin
+          centre_frac <= centre_frac - 7'(125 - TAG_STEP_FR);
+          to_centre      <= to_centre + 11'(TAG_STEP + 1 - 4);
         end else begin
-          target_frac <= target_frac + 7'(TAG_STEP_FR);
-          target      <= target + 11'(TAG_STEP);
+          centre_frac <= centre_frac + 7'(TAG_STEP_FR);
+          to_centre      <= to_centre + 11'(TAG_STEP - 4);
         end
       end
 
       case (state)
         IDLE:
           if (armed && line != 4'b0) begin
-            state       <= HIGH;
-            count       <= 9'd1;
-            edge_pos    <= first_one;
-            target      <= 11'(TAG_FIRST) + 11'(first_one);
-            target_frac <= 7'(TAG_FRAC);
-            bits_left   <= 5'd24;
+            state      <= HIGH;
+            rel        <= 12'd4 - 12'(first_one);
+            to_centre      <= 11'(TAG_FIRST - 4) + 11'(first_one);
+            centre_frac <= 7'(TAG_FRAC);
+            bits_left  <= 5'd24;
             // a low bit after the edge in its own group is a marker far too short
             for (int j = 0; j < 4; j++)
               if (2'(j) > first_one && !line[j]) begin
@@ -209,13 +201,13 @@ module time_base #(
 
         HIGH:
           if (fall_found) begin
-            if (fall_at < 11'(MARKER_MIN) || fall_at > 11'(MARKER_MAX) || high_after_fall) begin
+            if (!fall_ok || high_after_fall) begin
               state     <= IDLE;
               frame_bad <= 1'b1;
             end else begin
               state <= GAP;
             end
-          end else if (base + 11'd3 > 11'(MARKER_MAX) + 11'(edge_pos)) begin
+          end else if (rel > 12'(MARKER_MAX - 3)) begin
             state     <= IDLE;
             frame_bad <= 1'b1;
           end
@@ -224,7 +216,7 @@ module time_base #(
           if (gap_high) begin
             state     <= IDLE;
             frame_bad <= 1'b1;
-          end else if (base + 11'd4 >= 11'(GAP_END) + 11'(edge_pos)) begin
+          end else if (rel >= 12'(GAP_END - 4)) begin
             state <= TAG;
           end
 
@@ -256,6 +248,7 @@ module time_base #(
 
   logic        near_fly, near_cand;
   logic [1:0]  near_wait;
+  logic signed [CYC_BITS+1:0] fly_gap, cand_gap;   // cycle differences, a cycle old
   logic        seen_fly, seen_cand;
 
   // frame verdict, one cycle after the frame ends
@@ -308,6 +301,8 @@ module time_base #(
       near_fly         <= 1'b0;
       near_cand        <= 1'b0;
       near_wait        <= '0;
+      fly_gap          <= '0;
+      cand_gap         <= '0;
       seen_fly         <= 1'b0;
       seen_cand        <= 1'b0;
       result_ok        <= 1'b0;
@@ -339,11 +334,13 @@ module time_base #(
 
       // closeness, taken when the counters have settled
       if (near_wait != 0) near_wait <= near_wait - 1'b1;
+      fly_gap  <= $signed({2'b0, fly_cyc}) - $signed({2'b0, pend_cyc});
+      cand_gap <= $signed({2'b0, cand_cyc}) - $signed({2'b0, pend_cyc});
       if (near_wait == 2'd1) begin
-        near_fly  <= tx_locked && within_bit(fly_cyc, pend_cyc, fly_p, pend_p);
-        near_cand <= cand_valid && within_bit(cand_cyc, pend_cyc, cand_p, pend_p);
-        if (tx_locked && within_bit(fly_cyc, pend_cyc, fly_p, pend_p))      seen_fly  <= 1'b1;
-        if (cand_valid && within_bit(cand_cyc, pend_cyc, cand_p, pend_p))   seen_cand <= 1'b1;
+        near_fly  <= tx_locked && within_bit(fly_gap, fly_p, pend_p);
+        near_cand <= cand_valid && within_bit(cand_gap, cand_p, pend_p);
+        if (tx_locked && within_bit(fly_gap, fly_p, pend_p))     seen_fly  <= 1'b1;
+        if (cand_valid && within_bit(cand_gap, cand_p, pend_p))  seen_cand <= 1'b1;
       end
 
       // frame result, tags compared a cycle ahead of the verdict

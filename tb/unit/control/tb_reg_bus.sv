@@ -120,13 +120,32 @@ module tb_reg_bus;
     else      #($urandom_range(0, 1000) / 1000.0);
   endtask
 
+  // longest strobe-to-RDY time by kind: local, shadow write, shadow read, state read, commit
+  real longest [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
+
+  function automatic int kind_of(logic [11:0] address, bit write);
+    if (address[11:8] == 4'h1) return write ? 1 : 2;
+    if (address[11:8] == 4'h2 || address[11:4] == 8'h30) return 3;
+    if (write && address == 12'h032) return 4;
+    return 0;
+  endfunction
+
+  task automatic note(logic [11:0] address, bit write, real start);
+    int kind;
+    kind = kind_of(address, write);
+    if ($realtime - start > longest[kind]) longest[kind] = $realtime - start;
+  endtask
+
   task automatic bus_read(input logic [11:0] address, output logic [15:0] data);
+    real start;
     gap();
+    start = $realtime;
     bus_addr = address;
     bus_cs_n = 0;
     bus_rd_n = 0;
     wait (bus_rdy === 1'b1);
     last_rdy_rise = $realtime;
+    note(address, 0, start);
     data = bus_data;
     bus_cs_n = 1;
     bus_rd_n = 1;
@@ -136,7 +155,9 @@ module tb_reg_bus;
   endtask
 
   task automatic bus_write(input logic [11:0] address, input logic [15:0] data);
+    real start;
     gap();
+    start = $realtime;
     bus_addr     = address;
     master_data  = data;
     master_drive = 1;
@@ -144,6 +165,7 @@ module tb_reg_bus;
     bus_wr_n     = 0;
     wait (bus_rdy === 1'b1);
     last_rdy_rise = $realtime;
+    note(address, 1, start);
     bus_cs_n     = 1;
     bus_wr_n     = 1;
     master_drive = 0;
@@ -481,6 +503,9 @@ module tb_reg_bus;
     check(value inside {16'h0000, 16'h1234}, "write in the first cycle after a datapath reset");
     bus_write(shadow_address(2, 0, 0), 16'h4321);
     expect_read(shadow_address(2, 0, 0), 16'h4321, "shadow after a datapath reset");
+
+    $display("longest strobe to RDY: local %0.1f ns, shadow write %0.1f ns, shadow read %0.1f ns, state read %0.1f ns, commit %0.1f ns",
+             longest[0], longest[1], longest[2], longest[3], longest[4]);
 
     if (errors == 0) $display("PASS tb_reg_bus");
     else             $display("FAIL tb_reg_bus: %0d errors", errors);
