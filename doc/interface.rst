@@ -152,7 +152,7 @@ latches the high word, so a counter read low word first is never torn.
      - R, W1C
      - sticky: [0] rx0 lock lost, [1] rx1 lock lost, [2] rx0 header dropped,
        [3] rx1 header dropped, [4] time-tag disagreement, [5] time-base
-       realigned, [6] commit refused, [7] shadow write refused, [8] delay out
+       realigned, [6] commit refused or cancelled, [7] shadow write refused, [8] delay out
        of range, [9] read late or unexpected, [10] outbound frame dropped,
        [11] rx0 CRC error, [12] rx1 CRC error
    * - 0x005
@@ -209,7 +209,8 @@ latches the high word, so a counter read low word first is never torn.
      - DECISION[b]
      - R
      - [15] new report (cleared by this read), [1:0] outcome: 1 accepted,
-       2 refused late
+       2 refused late, 3 cancelled by a restart of the beam (realignment,
+       SRAM or datapath reset)
    * - 0x041 + 4b, 0x042 + 4b
      - DECISION_SLOT[b]
      - R
@@ -226,7 +227,7 @@ latches the high word, so a counter read low word first is never torn.
    * - 0x300 + 2b, 0x301 + 2b
      - STATE_SLOT[b]
      - R
-     - slot number of that boundary [15:0], [23:16]
+     - slot number of that boundary [15:0], [23:16], the same for every beam
 
 The latched state changes at every slot boundary. The controller reads
 STATE_SLOT, then the terms, then STATE_SLOT again, and repeats the read when

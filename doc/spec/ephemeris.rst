@@ -1,0 +1,189 @@
+Ephemeris evaluator
+-------------------
+
+``ephemeris`` runs on ``clk_dp`` and keeps the sixteen tracks of the
+"Ephemeris tracks" section, two a beam, in flip-flops. Each track has one
+64-bit adder and a ring of three registers that turns once a cycle, so the
+adder updates T0 (D or Phi) on phase 0, T1 (dD or F) on phase 1 and T2 (d2D or
+G) on phase 2, each from the term above it before that term is itself
+updated. T3 (d3D or H) stays in its own register and feeds the adder on
+phase 2. Phi is carried in 64 bits and only its low 48 are used, which keeps
+the delay and phase tracks alike.
+
+The shadow pages are flip-flops, written 16 bits at a time, because a boundary
+can load every track in the same sample. A copy of them in one block RAM
+answers shadow reads. The latched state circulates in one chain of 48 words,
+read at a single tap.
+
+Timing
+~~~~~~
+
+Times below are the time base's ``dp_time`` and ``dp_phase``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``dp_time``
+     - What happens
+   * - Ring steps sample U
+     - U - P - 3, phases 0 to 2
+     - T0 of U is in the ring on phase 0
+   * - Results for U
+     - U - P, phase 0
+     - ``ev_valid`` and every ``ev_*`` output
+   * - Decision for slot s
+     - (s, 0) - P - 5, phase 1
+     - takes the commits received up to phase 0 of that sample
+   * - Load step
+     - (s, 0) - P - 4
+     - the step from (s, 0) - 1 to (s, 0) takes the set's terms
+   * - Capture step
+     - (s, 0) - P - 3
+     - the terms of (s, 0) enter the latched-state chain; STATE_SLOT changes
+       on phase 2
+
+On the load step a starting beam takes all eight terms from its page. A
+running beam keeps D, Phi and F as the sums of the step and takes dD, d2D,
+d3D, G and H from the page. ``ev_start`` marks (s, 0) of a start, and
+``ev_run`` is set from (s, 0) of a start until the next restart.
+
+The read index of sample U is n_int = U - L - D_int - (D_frac != 0), computed
+afresh every sample. With x = L + D_int + (D_frac != 0) and U = (u_s, u_i),
+n_int is (u_s, u_i - x) when x <= u_i, and otherwise (u_s - k, k S - (x -
+u_i)) with k = floor((x - u_i - 1) / S) + 1. S = ``SLOT_SAMPLES`` must be 15
+times a power of two (15,360 and 480 are), so the division is a shift and a
+multiplication by 4,370, exact for every quotient below 4,681, far above the
+41 slots that a delay in range needs. There is one multiplier a beam.
+``ev_read`` is valid while ``ev_range_ok`` is set.
+
+``ev_range_ok`` is set when 0 <= D <= ``DELAY_SLOTS`` x ``SLOT_SAMPLES``
+samples, both ends included. ``range_event`` pulses when a result of sample
+index 0 has ``ev_run`` set and ``ev_range_ok`` clear, once a slot while that
+lasts.
+
+Commits
+~~~~~~~
+
+A commit names a slot s and a beam mask. For each beam of the mask:
+
+* a beam with a commit pending refuses the new one at once, and its response
+  carries the beam in its refused mask;
+* otherwise the commit is pending, and its page refuses writes until the load
+  step has read it;
+* at the decision for slot t, a pending commit for s = t is accepted, one for a
+  slot that has already started (s - t modulo 2^24 in the upper half) is
+  refused as late, and any other waits;
+* an accepted commit is reported at the end of its load step, a late one at
+  once.
+
+Decision reports leave lowest beam first. A restart, that is a ``realign``
+pulse or a fall of ``sram_ready``, stops every track (``ev_run`` clears on the
+next result) and cancels every pending commit with report outcome 3. A
+datapath reset clears everything, and the register block reports its locked
+beams as cancelled.
+
+The "Commit rules" section counts a commit from when it is written to the bus.
+The bus stretches the COMMIT write until the evaluator has taken the commit,
+so we count it from the rise of RDY. The evaluator takes a commit between 76
+and 114 ns before that rise (one ``clk_dp`` cycle, the two-stage crossing and
+two control cycles). The decision takes commits up to 4 samples plus 21.7 ns
+before (s, 0) - P. Hence:
+
+* RDY at least P + 4 samples before the boundary: the commit was taken at
+  least 76 ns earlier, before the decision, and is accepted;
+* RDY later than P samples before the boundary: the commit was taken at most
+  114 ns earlier, after the decision, and is refused as late.
+
+The register testbench swept the COMMIT write across this window. Commits whose
+RDY rose 34.7 samples or more ahead of the boundary were accepted, and those
+at 33.7 samples or less were refused (P = 32).
+
+Register-block crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block talks to the evaluator through three ``cdc_handshake``
+cells. It has at most one request outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Fields
+   * - request
+     - 43
+     - [42:41] operation (0 shadow write, 1 shadow read, 2 state read, 3
+       commit), [40:32] address, [31:0] data. The address is {beam, term,
+       word} as in the register map, with bit 8 set for STATE_SLOT (bit 0 the
+       word). A commit carries the mask in [31:24] and the slot in [23:0].
+   * - response
+     - 24
+     - [15:0] read data. A commit returns its refused mask in [23:16], a
+       shadow write a refusal in bit 16.
+   * - decision report
+     - 29
+     - [28:26] beam, [25:24] outcome (1 accepted, 2 refused late, 3
+       cancelled), [23:0] slot
+
+Latched state
+~~~~~~~~~~~~~
+
+On the capture step the T0, T1 and T2 of every track enter a chain of 48
+64-bit words, three a track, which then turns once a cycle. A STATE read waits
+at the chain's tap for its word, at most 48 cycles. T3 changes only on a load
+and is read from the track. State reads wait out the load and capture steps,
+so every read returns either the old state with the old STATE_SLOT or the new
+state with the new one. STATE_SLOT is the same for every beam. The controller
+reads STATE_SLOT, the terms and STATE_SLOT again, and repeats when they
+differ. A beam that is not running latches terms of no meaning.
+
+Resources
+~~~~~~~~~
+
+The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
+multipliers. Out of context at full size it needs the figures of the table
+below (``tb/unit/control/ooc.py``). The difference is in the flip-flop
+terms. Each of the 1,024 track bits has a 2:1 choice of the adder's upper term
+and a 4:1 choice of its next value (sum or one of three page terms), and each
+of the 1,024 bits entering the state chain a 2:1 choice, about 4,100 LUTs in
+all. The 4,096 shadow bits and 4,096 ring and T3 bits are flip-flops without
+logic. Holding the pages or the running terms in block RAM does not fit,
+because a boundary loads 1,024 bits a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Estimate
+     - Out of context
+   * - LUT4
+     - 3,000
+     - see the run record
+   * - Flip-flops
+     -
+     - see the run record
+   * - DP16KD
+     - 8
+     - 1
+   * - MULT18X18D
+     - 8
+     - 8
+
+Verification
+~~~~~~~~~~~~
+
+``tb/unit/control/tb_ephemeris.sv`` drives the evaluator from a
+cycle-stamped list and logs every result, response and report.
+``ephemeris_ref.py`` replays the logged inputs through a cycle reference of
+the decision and load timing and the exact forward differences, and
+``run.py`` compares the two and checks the scripted outcomes. The scenario
+(480-sample slots, starting at slot 0xFFFFF7) contains commits one cycle
+before, at and after the deadline of their slots, a commit for a slot already
+started, a commit while one is pending, a shadow write straight after a
+commit, a late commit and its recovery, swaps on slots 0x000000 and 0x000001,
+a delay ramp out of range, state and shadow reads, a realignment with a commit
+pending and a fall of ``sram_ready``. It runs once with decision reports taken
+at once and once with their crossing stalled at random. Both runs matched
+21,786 results of running beams, 16 reports and 452 responses. A flipped
+fraction bit in one logged result makes the comparison fail.
