@@ -3,10 +3,10 @@ module crc32 #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
-  input  logic             clear,     // next value starts from the initial value
+  input  logic             clear,     // this chunk starts from the initial value
   input  logic             enable,
   input  logic [WIDTH-1:0] data,
-  output logic [31:0]      crc
+  output logic [31:0]      crc        // two cycles after its last chunk
 );
 
   localparam logic [31:0] POLY = 32'h04C1_1DB7;
@@ -18,8 +18,31 @@ module crc32 #(
     return state;
   endfunction
 
-  always_ff @(posedge clk)
-    if (enable)     crc <= advance(clear ? INIT : crc, data);
-    else if (clear) crc <= INIT;
+  // The CRC is linear, so the data term is formed a cycle ahead and the
+  // feedback path is left with the state term alone, one XOR tree a bit.
+  function automatic logic [31:0][31:0] state_masks();
+    logic [31:0][31:0] masks;
+    for (int j = 0; j < 32; j++) begin
+      logic [31:0] column;
+      column = advance(32'(1) << j, '0);
+      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0] STATE_MASKS = state_masks();
+  localparam logic [31:0]       INIT_NEXT   = advance(INIT, '0);
+
+  logic [31:0] data_term;
+  logic        term_valid, term_clear;
+
+  always_ff @(posedge clk) begin
+    data_term  <= advance(32'h0, data);
+    term_valid <= enable;
+    term_clear <= clear;
+    if (term_valid)
+      for (int i = 0; i < 32; i++)
+        crc[i] <= (term_clear ? INIT_NEXT[i] : ^(crc & STATE_MASKS[i])) ^ data_term[i];
+  end
 
 endmodule

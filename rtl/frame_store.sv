@@ -52,8 +52,17 @@ module frame_store #(
     remainder = 2'd0;
     for (int i = 4; i >= 0; i--) begin
       partial = {remainder, value[2*i +: 2]};
-      quotient[2*i +: 2] = 2'(partial / 4'd3);
-      remainder = 2'(partial % 4'd3);
+      case (partial)
+        4'd0, 4'd1, 4'd2:    quotient[2*i +: 2] = 2'd0;
+        4'd3, 4'd4, 4'd5:    quotient[2*i +: 2] = 2'd1;
+        4'd6, 4'd7, 4'd8:    quotient[2*i +: 2] = 2'd2;
+        default:             quotient[2*i +: 2] = 2'd3;
+      endcase
+      case (partial)
+        4'd0, 4'd3, 4'd6, 4'd9:  remainder = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: remainder = 2'd1;
+        default:                 remainder = 2'd2;
+      endcase
     end
     return {remainder, quotient};
   endfunction
@@ -74,6 +83,8 @@ module frame_store #(
   logic [8:0]  job_frame [8];
   logic [3:0]  job_flags [8];
 
+  logic        emit_done;
+
   assign ring_full = (head - tail) == 4'd8;
 
   (* ram_style = "block" *) logic [71:0] tokens [512];
@@ -85,8 +96,10 @@ module frame_store #(
   logic [5:0]   words_in;                // payload words taken
   logic [5:0]   token_word;              // payload word holding the token's first bit
   logic [6:0]   token_offset;
+  logic [5:0]   need_word;               // last payload word the token needs
   logic [127:0] word_last, word_prev;
   logic         token_ready, token_straddles, frame_written;
+  logic         decide_pending;
 
   logic [23:0]  header_slot;
   logic [8:0]   header_frame;
@@ -95,8 +108,7 @@ module frame_store #(
 
   assign token_straddles = token_offset > 7'd56;
   assign frame_written   = token_count == 6'd0 && words_in == 6'd36;
-  assign token_ready     = receiving && !frame_written &&
-                           ((token_straddles ? token_word + 6'd1 : token_word) < words_in);
+  assign token_ready     = receiving && !frame_written && need_word < words_in;
 
   logic take;
   assign in_ready = !rx_down && !decide_pending &&
@@ -104,10 +116,17 @@ module frame_store #(
   assign take = in_valid && in_ready;
 
   // header fields
-  logic [15:0] index_field;
+  logic [15:0] index_field, header_index;
   logic [11:0] index_split;
   assign index_field = {in_word[55:48], in_word[71:64]};
-  assign index_split = divide_by_three(index_field[13:4]);
+  assign index_split = divide_by_three(header_index[13:4]);
+
+  // the frame number is needed only at the verdict, so it is formed a cycle late
+  always_ff @(posedge clk_dp) begin
+    header_frame    <= index_split[8:0];
+    header_index_ok <= header_index < 16'(SLOT_SAMPLES) && header_index[3:0] == 4'd0 &&
+                       index_split[11:10] == 2'd0;
+  end
 
   // token extraction, one of 16 byte offsets
   logic [255:0] token_window;
@@ -128,21 +147,29 @@ module frame_store #(
   end
 
   // VERDICT
-  logic        decide_pending, decide_missing, decide_crc_ok;
+  logic        decide_missing, decide_crc_ok;
   logic        window_ok, match;
   lock_state_t lock_state;
   logic [23:0] expect_slot;
   logic [8:0]  expect_frame;
   logic [2:0]  bad_run;
-  logic [23:0] next_slot;
-  logic [8:0]  next_frame;
+  logic [23:0] next_slot, header_next_slot;
+  logic [8:0]  next_frame, header_next_frame;
+  logic        expect_window_ok;
 
-  always_comb begin
-    next_slot  = expect_slot;
-    next_frame = expect_frame + 9'd1;
+  // successors are registered, since a verdict needs them only a frame later
+  always_ff @(posedge clk_dp) begin
+    next_slot  <= expect_slot;
+    next_frame <= expect_frame + 9'd1;
     if (expect_frame == 9'(FRAMES - 1)) begin
-      next_frame = '0;
-      next_slot  = expect_slot + 24'd1;
+      next_frame <= '0;
+      next_slot  <= expect_slot + 24'd1;
+    end
+    header_next_slot  <= header_slot;
+    header_next_frame <= header_frame + 9'd1;
+    if (header_frame == 9'(FRAMES - 1)) begin
+      header_next_frame <= '0;
+      header_next_slot  <= header_slot + 24'd1;
     end
   end
 
@@ -154,6 +181,13 @@ module frame_store #(
       decide_pending  <= 1'b0;
       decide_missing  <= 1'b0;
       decide_crc_ok   <= 1'b0;
+      window_ok       <= 1'b0;
+      expect_window_ok <= 1'b0;
+      match           <= 1'b0;
+      receive_buffer  <= '0;
+      header_slot     <= '0;
+      header_index    <= '0;
+      header_flags    <= '0;
       lock_state      <= UNLOCKED;
       bad_run         <= '0;
       expect_slot     <= '0;
@@ -166,6 +200,7 @@ module frame_store #(
       words_in        <= '0;
       token_word      <= '0;
       token_offset    <= '0;
+      need_word       <= '0;
       for (int b = 0; b < 8; b++) job_mode[b] <= JOB_NONE;
     end else begin
       crc_error      <= 1'b0;
@@ -175,13 +210,12 @@ module frame_store #(
 
       // gearbox
       if (token_ready) begin
-        token_count <= token_count + 6'd1;
-        if (token_offset >= 7'd56) begin
-          token_offset <= token_offset - 7'd56;
-          token_word   <= token_word + 6'd1;
-        end else begin
-          token_offset <= token_offset + 7'd72;
-        end
+        automatic logic [6:0] offset = token_offset >= 7'd56 ? token_offset - 7'd56 : token_offset + 7'd72;
+        automatic logic [5:0] word   = token_offset >= 7'd56 ? token_word + 6'd1 : token_word;
+        token_count  <= token_count + 6'd1;
+        token_offset <= offset;
+        token_word   <= word;
+        need_word    <= offset > 7'd56 ? word + 6'd1 : word;
       end
       if (take && in_tag == TAG_PAYLOAD && receiving)
         words_in <= words_in + 6'd1;
@@ -196,11 +230,10 @@ module frame_store #(
         token_count     <= '0;
         token_word      <= '0;
         token_offset    <= '0;
+        need_word       <= '0;
         header_slot     <= {in_word[7:0], in_word[23:16], in_word[39:32]};
-        header_frame    <= index_split[8:0];
+        header_index    <= index_field;
         header_flags    <= in_word[83:80];
-        header_index_ok <= index_field < 16'(SLOT_SAMPLES) && index_field[3:0] == 4'd0 &&
-                           index_split[11:10] == 2'd0;
         if (!ring_full) begin
           job_mode[head[2:0]] <= JOB_OPEN;
           receive_buffer      <= head[2:0];
@@ -215,6 +248,7 @@ module frame_store #(
         decide_crc_ok  <= in_word[0] && frame_written;
         receiving      <= 1'b0;
         window_ok      <= in_window(header_slot, local_slot);
+        expect_window_ok <= in_window(expect_slot, local_slot);
         match          <= header_slot == expect_slot && header_frame == expect_frame;
       end
       if (take && in_tag == TAG_MISSING) begin
@@ -223,6 +257,7 @@ module frame_store #(
         decide_crc_ok  <= 1'b0;
         receiving      <= 1'b0;
         holding        <= 1'b0;
+        expect_window_ok <= in_window(expect_slot, local_slot);
         if (holding)
           job_mode[receive_buffer] <= JOB_NONE;
       end
@@ -251,7 +286,7 @@ module frame_store #(
               job_flags[receive_buffer] <= header_flags;
             end else begin
               bad = 1'b1;
-              if (in_window(expect_slot, local_slot)) begin
+              if (expect_window_ok) begin
                 // zeros take the frame's own buffer, or a fresh one when it is missing
                 if (store_it) begin
                   job_mode[receive_buffer]  <= JOB_ZEROS;
@@ -275,14 +310,8 @@ module frame_store #(
             end
             if (good && window_ok) begin
               lock_state   <= (lock_state == CANDIDATE && match) ? LOCKED : CANDIDATE;
-              expect_slot  <= header_slot;
-              expect_frame <= header_frame;
-              if (header_frame == 9'(FRAMES - 1)) begin
-                expect_frame <= '0;
-                expect_slot  <= header_slot + 24'd1;
-              end else begin
-                expect_frame <= header_frame + 9'd1;
-              end
+              expect_slot  <= header_next_slot;
+              expect_frame <= header_next_frame;
             end else begin
               lock_state <= UNLOCKED;
               bad        = !good;
@@ -330,7 +359,7 @@ module frame_store #(
   // Reads run three stages ahead of a four-entry queue, so a read is issued
   // only while the queue and the stages in flight hold fewer than four tokens.
   logic [6:0]  emit_count;              // 64 data tokens, then the mark
-  logic        emit_active, emit_done, emit_issue;
+  logic        emit_active, emit_issue;
   logic [1:0]  job_now;
   logic [2:0]  queue_count;
   logic        read_valid, result_valid;
@@ -342,8 +371,12 @@ module frame_store #(
   logic [71:0] read_data, result_data;
   logic        queue_push, queue_pop;
 
+  // readiness of the job at the tail is registered, and the cycle after the
+  // tail moves is skipped so a stale readiness never issues
+  logic job_ready, tail_moved;
+
   assign job_now     = job_mode[tail[2:0]];
-  assign emit_active = tail != head && (job_now == JOB_DATA || job_now == JOB_ZEROS);
+  assign emit_active = job_ready && !tail_moved;
   assign emit_issue  = emit_active &&
                        (3'(queue_count) + 3'(read_valid) + 3'(result_valid) < 3'd4);
   assign emit_done   = emit_issue && emit_count == 7'd64;
@@ -352,14 +385,18 @@ module frame_store #(
     if (rst_dp) begin
       tail         <= '0;
       emit_count   <= '0;
+      job_ready    <= 1'b0;
+      tail_moved   <= 1'b0;
       read_valid   <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       read_valid   <= emit_issue;
       result_valid <= read_valid;
+      job_ready    <= tail != head && (job_now == JOB_DATA || job_now == JOB_ZEROS);
+      tail_moved   <= emit_done || (tail != head && job_now == JOB_NONE && !tail_moved);
       if (emit_issue)
         emit_count <= emit_done ? 7'd0 : emit_count + 7'd1;
-      if (emit_done || (tail != head && job_now == JOB_NONE))
+      if (emit_done || (tail != head && job_now == JOB_NONE && !tail_moved))
         tail <= tail + 4'd1;
     end
 

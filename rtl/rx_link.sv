@@ -138,32 +138,32 @@ module rx_link #(
   end
 
   logic [1:0] latest;
-  always_comb begin
-    latest = '0;
-    for (int l = 0; l < 8; l++) begin
-      automatic logic [1:0] seen = arrived[l] ? arrival[l] : window_age;
-      if (seen > latest) latest = seen;
-    end
-  end
+  logic       window_done, all_arrived;
 
   always_ff @(posedge clk_rx or posedge rx_rst)
     if (rx_rst) begin
       state           <= ALIGN;
       window_open     <= 1'b0;
+      window_done     <= 1'b0;
+      all_arrived     <= 1'b0;
       window_age      <= '0;
       arrived         <= '0;
+      arrival         <= '0;
+      latest          <= '0;
       deskew_failures <= '0;
       realign         <= 1'b0;
       lane_delay      <= '0;
     end else begin
-      realign <= 1'b0;
+      realign     <= 1'b0;
+      window_done <= 1'b0;
       case (state)
         ALIGN:
           if (&lane_aligned && !realign) begin
             state           <= DESKEW;
             deskew_failures <= '0;
           end
-        DESKEW:
+        DESKEW: begin
+          // arrivals are counted in words from the first lane to show its header
           if (cycle == 2'd0) begin
             if (!window_open) begin
               if (sof_here != 8'b0) begin
@@ -171,6 +171,7 @@ module rx_link #(
                 window_age  <= 2'd1;
                 arrived     <= sof_here;
                 arrival     <= '0;
+                latest      <= '0;
               end
             end else begin
               for (int l = 0; l < 8; l++)
@@ -178,23 +179,31 @@ module rx_link #(
                   arrived[l] <= 1'b1;
                   arrival[l] <= window_age;
                 end
+              if ((sof_here & ~arrived) != 8'b0)
+                latest <= window_age;
               window_age <= window_age + 2'd1;
               if (window_age == 2'd2) begin
                 window_open <= 1'b0;
-                arrived     <= '0;
-                if ((arrived | sof_here) == 8'hFF) begin
-                  state <= RUN;
-                  for (int l = 0; l < 8; l++)
-                    lane_delay[l] <= latest - (arrived[l] ? arrival[l] : window_age);
-                end else if (deskew_failures == 3'd3) begin
-                  state   <= ALIGN;
-                  realign <= 1'b1;
-                end else begin
-                  deskew_failures <= deskew_failures + 3'd1;
-                end
+                window_done <= 1'b1;
+                all_arrived <= (arrived | sof_here) == 8'hFF;
               end
             end
           end
+
+          if (window_done) begin
+            arrived <= '0;
+            if (all_arrived) begin
+              state <= RUN;
+              for (int l = 0; l < 8; l++)
+                lane_delay[l] <= latest - arrival[l];
+            end else if (deskew_failures == 3'd3) begin
+              state   <= ALIGN;
+              realign <= 1'b1;
+            end else begin
+              deskew_failures <= deskew_failures + 3'd1;
+            end
+          end
+        end
         default: ;
       endcase
     end
@@ -218,16 +227,27 @@ module rx_link #(
   logic [2:0]   crc_feed;
   logic         crc_clear;
   logic [31:0]  crc_value;
-  logic         crc_word_seen, crc_upper_zero, crc_compare;
+  logic         crc_word_seen, crc_wait, crc_upper_zero, crc_compare;
   logic [31:0]  crc_received;
 
   logic         fifo_valid, fifo_ready;
   logic [129:0] fifo_data;
 
+  logic         frame_strobe, header_like;
+  logic [127:0] frame_word;
+
   always_comb begin
     sof_votes = '0;
     for (int l = 0; l < 8; l++)
       sof_votes += 4'(link_word[16*l+8 +: 8] == SOF);
+  end
+
+  always_ff @(posedge clk_rx) begin
+    frame_strobe <= link_strobe;
+    if (link_strobe) begin
+      frame_word  <= link_word;
+      header_like <= sof_votes >= 4'd5;
+    end
   end
 
   crc32 #(.WIDTH(32)) frame_crc (
@@ -242,12 +262,18 @@ module rx_link #(
       crc_feed      <= '0;
       crc_clear     <= 1'b0;
       crc_word_seen <= 1'b0;
+      crc_wait      <= 1'b0;
       crc_compare   <= 1'b0;
       fifo_valid    <= 1'b0;
+      crc_shift     <= '0;
+      crc_received  <= '0;
+      crc_upper_zero <= 1'b0;
+      fifo_data     <= '0;
     end else begin
       fifo_valid    <= 1'b0;
       crc_word_seen <= 1'b0;
-      crc_compare   <= crc_word_seen;
+      crc_wait      <= crc_word_seen;
+      crc_compare   <= crc_wait;
 
       if (crc_feed != 3'd0) begin
         crc_feed  <= crc_feed - 3'd1;
@@ -255,28 +281,28 @@ module rx_link #(
         crc_shift <= {crc_shift[95:0], 32'b0};
       end
 
-      if (link_strobe) begin
+      if (frame_strobe) begin
         quiet_words <= quiet_words + 7'd1;
-        if (!in_frame && sof_votes >= 4'd5) begin
+        if (!in_frame && header_like) begin
           in_frame    <= 1'b1;
           frame_words <= 6'd1;
           quiet_words <= '0;
-          crc_shift   <= link_word;
+          crc_shift   <= frame_word;
           crc_feed    <= 3'd4;
           crc_clear   <= 1'b1;
           fifo_valid  <= 1'b1;
-          fifo_data   <= {TAG_HEADER, link_word};
+          fifo_data   <= {TAG_HEADER, frame_word};
         end else if (in_frame && frame_words != 6'd37) begin
           frame_words <= frame_words + 6'd1;
-          crc_shift   <= link_word;
+          crc_shift   <= frame_word;
           crc_feed    <= 3'd4;
           fifo_valid  <= 1'b1;
-          fifo_data   <= {TAG_PAYLOAD, link_word};
+          fifo_data   <= {TAG_PAYLOAD, frame_word};
         end else if (in_frame) begin
           in_frame       <= 1'b0;
           crc_word_seen  <= 1'b1;
-          crc_received   <= link_word[31:0];
-          crc_upper_zero <= link_word[127:32] == 96'b0;
+          crc_received   <= frame_word[31:0];
+          crc_upper_zero <= frame_word[127:32] == 96'b0;
         end else if (quiet_words == 7'(MISSING_WORDS - 1)) begin
           quiet_words <= '0;
           fifo_valid  <= 1'b1;

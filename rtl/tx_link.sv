@@ -64,6 +64,8 @@ module tx_link #(
   logic [2:0]       frames_written, frames_done;
   logic [1:0]       write_buffer, entry_buffer;
   logic             ring_free, frame_complete;
+  logic [2:0]       push_wait;
+  logic [3:0]       dropped_seen, dropped_count, released_count;
 
   assign sample_slot    = out_time[0][37:14];
   assign sample_index   = out_time[0][13:0];
@@ -96,6 +98,14 @@ module tx_link #(
       frames_written <= '0;
       dropped_seen   <= '0;
       push_wait      <= '0;
+      expect_slot    <= '0;
+      expect_index   <= '0;
+      first_slot     <= '0;
+      first_index    <= '0;
+      unmuted        <= '0;
+      pending        <= '0;
+      entries        <= '0;
+      entry_buffer   <= '0;
       frame_complete <= 1'b0;
       frame_dropped  <= 1'b0;
     end else begin
@@ -208,8 +218,6 @@ module tx_link #(
   logic [3:0] released_gray, dropped_gray;
   logic [3:0] released_chain [2];
   logic [3:0] dropped_chain [2];
-  logic [3:0] dropped_seen, dropped_count, released_count;
-  logic [2:0] push_wait;
 
   function automatic logic [3:0] gray_to_binary(logic [3:0] gray);
     for (int i = 2; i >= 0; i--) gray[i] = gray[i] ^ gray[i+1];
@@ -245,6 +253,7 @@ module tx_link #(
   logic [1:0]    frame_buffer;
   logic [3:0]    released, dropped;
   logic          sent_any;
+  logic [31:0]   crc_value;
 
   assign period_end = tx_phase == 2'd3;
 
@@ -325,7 +334,9 @@ module tx_link #(
       queue_read        <= '0;
       queue_count       <= '0;
       gear_fill         <= '0;
+      gear              <= '0;
       frame_buffer      <= '0;
+      frame_flags       <= '0;
     end else begin
       fetch_valid       <= fetch_issue;
       fetch_ready_valid <= fetch_valid;
@@ -389,12 +400,11 @@ module tx_link #(
       end
 
       // the CRC word takes the value left by the last payload word
-      if (crc_kind == CHECK && tx_phase == 2'd0)
+      if (crc_kind == CHECK && tx_phase == 2'd1)
         crc_word <= {96'b0, crc_value};
     end
 
   // CRC over the header and payload words, most significant chunk first
-  logic [31:0] crc_value;
   logic [31:0] crc_chunk;
   logic        crc_enable;
 
