@@ -1,0 +1,57 @@
+// Shared state of the ECP5 primitive models: run seed, PLL commands, counters.
+package ecp5_sim_pkg;
+
+  // PLL REGISTRY
+  // Each EHXPLLL model enters its path and its VCO multiple of the reference, so
+  // the testbench can find a PLL by function and take it out of lock.
+  localparam int MAX_PLLS = 4;
+
+  string pll_path [MAX_PLLS];
+  int    pll_vco_ratio [MAX_PLLS];
+  bit    pll_hold [MAX_PLLS];     // forced out of lock while set
+  int    pll_count = 0;
+
+  function automatic int register_pll(string path, int vco_ratio);
+    int index;
+    index = pll_count;
+    if (index >= MAX_PLLS) begin
+      $display("ERROR: ecp5 model: more than %0d PLLs", MAX_PLLS);
+      return MAX_PLLS - 1;
+    end
+    pll_path[index] = path;
+    pll_vco_ratio[index] = vco_ratio;
+    pll_hold[index] = 1'b0;
+    pll_count = pll_count + 1;
+    return index;
+  endfunction
+
+  function automatic int find_pll(int vco_ratio);
+    int found;
+    found = -1;
+    for (int i = 0; i < pll_count; i++)
+      if (pll_vco_ratio[i] == vco_ratio) found = (found == -1) ? i : -2;
+    return found;
+  endfunction
+
+  // INPUT SAMPLING
+  // Inputs that change inside the capture window of a DDR input register are
+  // counted here and captured with a seeded random value.
+  int window_hits = 0;
+
+  // SEEDED HASH
+  function automatic int unsigned mix(int unsigned state, int unsigned value);
+    state = state ^ value;
+    state = state * 32'h0100_0193;
+    state = state ^ (state >> 15);
+    return state;
+  endfunction
+
+  function automatic int unsigned hash_path(string path, int unsigned seed);
+    int unsigned state;
+    state = 32'h811C_9DC5 ^ seed;
+    for (int i = 0; i < path.len(); i++)
+      state = mix(state, path[i]);
+    return state;
+  endfunction
+
+endpackage
