@@ -228,19 +228,23 @@ module beam_lane
   logic [71:0] rsp_data;
   logic        rsp_ok;
   logic [3:0]  rsp_entry;
+  logic [15:0] rsp_select;
   logic [1:0]  rsp_count;
-  logic        rsp_write;
 
+  // The head of the outstanding list is decoded with the response and the
+  // count compared per entry in the next cycle, to keep the list read and a
+  // wide multiplexer off that path. The data is written whatever the count,
+  // because a later request to the same entry is answered later.
   assign send_now     = issue_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
-  assign response_now = rsp_valid && outstanding_used != '0;
-  assign unexpected   = rsp_valid && outstanding_used == '0;
-  assign {rsp_entry, rsp_count} = outstanding[outstanding_head];
-  assign rsp_write    = response_now && entry_count[rsp_entry] == rsp_count;
+  assign response_now = rd_rsp_valid && sram_ready && outstanding_used != '0;
+  assign unexpected   = rd_rsp_valid && sram_ready && outstanding_used == '0;
 
   always_ff @(posedge clk_dp) begin
-    rsp_valid <= rd_rsp_valid && sram_ready;
-    rsp_data  <= rd_rsp_data;
-    rsp_ok    <= rd_rsp_ok;
+    rsp_valid  <= response_now && !rst_dp;
+    rsp_data   <= rd_rsp_data;
+    rsp_ok     <= rd_rsp_ok;
+    {rsp_entry, rsp_count} <= outstanding[outstanding_head];
+    rsp_select <= 16'b1 << outstanding[outstanding_head][5:2];
 
     rd_req_valid <= send_now;
     if (issue_now) begin
@@ -267,9 +271,11 @@ module beam_lane
         outstanding_tail <= outstanding_tail + 4'(send_now);
         outstanding_used <= outstanding_used + 5'(send_now) - 5'(response_now);
       end
-      if (rsp_write) begin
-        entry_present[rsp_entry] <= 1'b1;
-        entry_ok[rsp_entry]      <= rsp_ok;
+      for (int e = 0; e < 16; e++) begin
+        if (rsp_valid && rsp_select[e] && entry_count[e] == rsp_count) begin
+          entry_present[e] <= 1'b1;
+          entry_ok[e]      <= rsp_ok;
+        end
       end
       if (issue_now) begin
         entry_present[issue_entry] <= 1'b0;
@@ -286,7 +292,7 @@ module beam_lane
 
   for (genvar j = 0; j < 3; j++) begin : g_bank
     logic [23:0] store [16];
-    always_ff @(posedge clk_dp) if (rsp_write) store[rsp_entry] <= rsp_data[24*j +: 24];
+    always_ff @(posedge clk_dp) if (rsp_valid) store[rsp_entry] <= rsp_data[24*j +: 24];
     assign bank_data[j] = store[bank_address[j]];
   end
 
@@ -307,10 +313,14 @@ module beam_lane
   } line_t;
 
   line_t       line [16];
+  line_t       line_out;
+  logic [3:0]  first_address [3];
   logic [15:0] mu_line [16];
   logic [3:0]  line_write;
   line_t       check;
   logic [15:0] check_mu;
+
+  assign line_out = line[line_write - 4'(READ_DELAY + 1)];
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) line_write <= '0;
@@ -321,7 +331,9 @@ module beam_lane
                             phase: in_phase, stream_ok: stream_ok, epoch: sample_epoch, run: in_run,
                             range_ok: in_range_ok, boundary: at_boundary};
       mu_line[line_write] <= in_mu;
-      check <= line[line_write - 4'(READ_DELAY + 1)];
+      check <= line_out;
+      for (int j = 0; j < 3; j++)
+        first_address[j] <= line_out.entry + 4'(j < int'(line_out.position));
     end
     if (phase == 2'd1) check_mu <= mu_line[line_write - 4'(READ_DELAY - 1)];
   end
@@ -350,9 +362,13 @@ module beam_lane
   // Taps 0 to 2 in the check cycle, taps 3 to 5 one word on in the next.
   logic signed [11:0] tap_i [6], tap_q [6];
 
+  logic second_read;
+
+  always_ff @(posedge clk_dp) second_read <= phase == 2'd1;
+
   always_comb begin
     for (int j = 0; j < 3; j++)
-      bank_address[j] = check.entry + 4'(j < int'(check.position)) + 4'(phase == 2'd2);
+      bank_address[j] = first_address[j] + 4'(second_read);
   end
 
   always_ff @(posedge clk_dp) begin

@@ -82,12 +82,15 @@ module farrow (
   logic signed [19:0] sum2_near_late [3], sum2_far_late [3];
   logic signed [17:0] h [6];
 
-  function automatic logic signed [19:0] round_up(logic signed [35:0] p);
-    return 20'(p >>> 16) + 20'(p[15]);
+  // base + rnd(p, 16) and base + rnd(-p, 16) with the rounding as the carry
+  // into one adder: rnd(-p) = -(floor(p / 2^16) + 1) when p mod 2^16 > 2^15.
+  function automatic logic signed [19:0] add_rounded(logic signed [19:0] base, logic signed [35:0] p);
+    return 20'(({base, 1'b1} + {20'(p >>> 16), p[15]}) >> 1);
   endfunction
 
-  function automatic logic signed [19:0] round_negated(logic signed [35:0] p);
-    return ~20'(p >>> 16) + 20'(!(p[15] && p[14:0] != '0));
+  function automatic logic signed [19:0] add_rounded_negated(logic signed [19:0] base,
+                                                             logic signed [35:0] p);
+    return 20'(({base, 1'b1} + {~20'(p >>> 16), !(p[15] && p[14:0] != '0)}) >> 1);
   endfunction
 
   for (genvar k = 0; k < 3; k++) begin : g_weight
@@ -100,18 +103,18 @@ module farrow (
       weight_product[k] <= weight_a[k] * weight_b[k];
 
       if (phase == 2'd2) begin
-        sum1_near[k] <= 20'(FARROW_COEFF[k][0]) + round_up(weight_product[k]);
-        sum1_far[k]  <= 20'(FARROW_COEFF[5 - k][0]) + round_negated(weight_product[k]);
+        sum1_near[k] <= add_rounded(20'(FARROW_COEFF[k][0]), weight_product[k]);
+        sum1_far[k]  <= add_rounded_negated(20'(FARROW_COEFF[5 - k][0]), weight_product[k]);
       end
       if (phase == 2'd0) begin
-        sum2_near[k]      <= sum1_near[k] + round_up(weight_product[k]);
-        sum2_far[k]       <= sum1_far[k] + round_up(weight_product[k]);
+        sum2_near[k]      <= add_rounded(sum1_near[k], weight_product[k]);
+        sum2_far[k]       <= add_rounded(sum1_far[k], weight_product[k]);
         sum2_near_late[k] <= sum2_near[k];
         sum2_far_late[k]  <= sum2_far[k];
       end
       if (phase == 2'd1) begin
-        h[k]     <= 18'(sum2_near_late[k] + round_up(weight_product[k]));
-        h[5 - k] <= 18'(sum2_far_late[k] + round_negated(weight_product[k]));
+        h[k]     <= 18'(add_rounded(sum2_near_late[k], weight_product[k]));
+        h[5 - k] <= 18'(add_rounded_negated(sum2_far_late[k], weight_product[k]));
       end
     end
   end

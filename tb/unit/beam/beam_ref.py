@@ -140,7 +140,7 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
     final = max(by_issue, default=0) + 20 * default_latency + 400
     for cycle in range(first, final):
         low = cycle in low_cycles
-        response_now = cycle - 1 in driven and used != 0 and cycle - 1 not in low_cycles
+        response_now = cycle in driven and used != 0 and not low
         request = by_issue.get(cycle)
         send = request is not None and not low and used != OUTSTANDING
         if request is not None:

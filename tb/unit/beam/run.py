@@ -37,7 +37,7 @@ def simulate(binary, *plusargs):
 # DATAPATH
 def datapath_stimulus(seed, count):
     rng = random.Random(seed)
-    mus = [0, 1, 2, 32767, 32768, 32769, 65534, 65535]
+    mus = [0, 1, 2, 16384, 32767, 32768, 32769, 49152, 65534, 65535]
     phases = [0, 1, 1023, 1024, 1025, 2047, 2048, 3071, 3072, 4094, 4095]
     rows = []
     for n in range(count):
