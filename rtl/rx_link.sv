@@ -133,9 +133,9 @@ module rx_link #(
 
   // header start seen per lane: training, then the start-of-frame code
   logic [7:0] sof_here;
-  for (genvar lane = 0; lane < 8; lane++) begin : g_sof
-    assign sof_here[lane] = common[lane][15:8] == SOF && delayed1[lane] == TRAINING;
-  end
+  always_ff @(posedge clk_rx)
+    for (int l = 0; l < 8; l++)
+      sof_here[l] <= common[l][15:8] == SOF && delayed1[l] == TRAINING;
 
   logic [1:0] latest;
   logic       window_done, all_arrived;
@@ -164,7 +164,7 @@ module rx_link #(
           end
         DESKEW: begin
           // arrivals are counted in words from the first lane to show its header
-          if (cycle == 2'd0) begin
+          if (cycle == 2'd1) begin
             if (!window_open) begin
               if (sof_here != 8'b0) begin
                 window_open <= 1'b1;
