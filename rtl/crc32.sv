@@ -30,14 +30,26 @@ module crc32 #(
     return masks;
   endfunction
 
-  localparam logic [31:0][31:0] STATE_MASKS = state_masks();
+  function automatic logic [31:0][WIDTH-1:0] data_masks();
+    logic [31:0][WIDTH-1:0] masks;
+    for (int j = 0; j < WIDTH; j++) begin
+      logic [31:0] column;
+      column = advance(32'h0, WIDTH'(1) << j);
+      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0]      STATE_MASKS = state_masks();
+  localparam logic [31:0][WIDTH-1:0] DATA_MASKS  = data_masks();
   localparam logic [31:0]       INIT_NEXT   = advance(INIT, '0);
 
   logic [31:0] data_term;
   logic        term_valid, term_clear;
 
   always_ff @(posedge clk) begin
-    data_term  <= advance(32'h0, data);
+    for (int i = 0; i < 32; i++)
+      data_term[i] <= ^(data & DATA_MASKS[i]);
     term_valid <= enable;
     term_clear <= clear;
     if (term_valid)

@@ -405,10 +405,15 @@ module tx_link #(
     end
 
   // CRC over the header and payload words, most significant chunk first
-  logic [31:0] crc_chunk;
+  logic [31:0]  crc_chunk;
+  logic [127:0] crc_shift;
+
+  always_ff @(posedge clk_tx)
+    crc_shift <= period_end ? (build_kind == PAYLOAD ? {gear_merged[31:0], build_word[127:32]} : build_word)
+                            : {crc_shift[95:0], 32'b0};
   logic        crc_enable;
 
-  assign crc_chunk  = crc_word[127 - 32*tx_phase -: 32];
+  assign crc_chunk  = crc_shift[127:96];
   assign crc_enable = crc_kind == HEADER || crc_kind == PAYLOAD;
 
   crc32 #(.WIDTH(32)) frame_crc (
