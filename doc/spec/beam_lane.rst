@@ -1,0 +1,288 @@
+Beam lane
+---------
+
+Each of the eight lanes turns the evaluator's track results for one beam into
+output samples. It requests the SRAM words of its tap window on its own read
+port, keeps the returned words in a small tap store, checks the taps
+``READ_DELAY`` samples after the evaluator presented the sample, and passes
+them through the Farrow resampler and the NCO mixer. A sample enters every
+three cycles of ``clk_dp`` and every step has a fixed cycle, so the eight
+lanes present the samples of one output time in the same cycle.
+
+Ports
+~~~~~
+
+The lane has the ports of the unit interface table and three more:
+``sram_ready`` from the slot queue, ``read_late`` to the counters, and the
+slot queue's read port for its beam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (``clk_dp``)
+     - Width
+     - Direction
+     - Meaning
+   * - ``ev_valid``, ``ev_time``, ``ev_read``, ``ev_mu``, ``ev_phase``,
+       ``ev_start``, ``ev_run``, ``ev_range_ok``
+     - 1, 38, 38, 16, 12, 1, 1, 1
+     - in
+     - the evaluator's results for this beam
+   * - ``sram_ready``
+     - 1
+     - in
+     - the SRAM domain is out of reset
+   * - ``rd_req_valid``, ``rd_req_slot``, ``rd_req_word``
+     - 1, 24, 13
+     - out
+     - one word request, at most one in three cycles
+   * - ``rd_rsp_valid``, ``rd_rsp_data``, ``rd_rsp_ok``
+     - 1, 72, 1
+     - in
+     - responses in request order
+   * - ``out_valid``, ``out_time``, ``out_sample``, ``out_muted``
+     - 1, 38, 24, 1
+     - out
+     - one output sample in three cycles, zero when muted
+   * - ``read_late``
+     - 1
+     - out
+     - one-cycle event: a tap word of a running stream had not returned at
+       its check, or a response came with no request outstanding
+
+``ev_valid`` must be asserted every third cycle from the end of the datapath
+reset on. The lane's internal phase follows it, and a phase jump corrupts the
+samples in flight.
+
+Timing
+~~~~~~
+
+Cycles are counted from the cycle in which ``ev_valid`` presents the sample
+(cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - evaluator results registered
+   * - 1, 2
+     - word and position of n_int (division by three), step check
+   * - 3
+     - stream decision, delay-line write
+   * - 5
+     - ``rd_req_valid`` for the first word that the sample adds
+   * - 41
+     - last cycle in which ``rd_rsp_valid`` counts for the sample
+   * - 43
+     - tap check
+   * - 44
+     - mute state update
+   * - 45
+     - taps to the Farrow, ``read_late``
+   * - 53
+     - Farrow output y
+   * - 58
+     - mixer output z
+   * - 59
+     - ``out_valid``
+
+The latency from ``ev_valid`` to ``out_valid`` is 3R + 23 = 59 cycles (19.7
+samples) on every lane and through every reset. Output sample T is therefore
+ready at T - P + 19.7 = T - 12.3 samples. A response is counted when it
+arrives within 36 cycles, exactly R samples, of the request that the lane
+issued in cycle 5.
+
+Read staging
+~~~~~~~~~~~~
+
+The taps of a sample are the input samples n_int - 2 to n_int + 3. A word
+holds three samples (word = index / 3 in its slot), and n_int + 3 lies in the
+word after that of n_int, so the window covers the words from that of
+n_int - 2 to the one after that of n_int. That is three words when
+n_int mod 3 is 0 or 1 and two when it is 2. A slot holds a whole number of
+words, so timeline words carry into the slot number like samples do.
+
+Words are requested as follows:
+
+* At a stream start every word of the window is requested, in ascending order.
+* A later sample whose n_int lies in a new word adds the word after it.
+* Requests leave in ascending timeline order, one a sample, in cycle 5.
+
+A step of at most two samples moves n_int by at most one word, so a running
+stream adds at most one word a sample and at most two in three samples. After
+a three-word start the backlog is two words, and it never grows, so every
+word is requested no later than two samples after the first sample that
+needs it. In steady state a word is requested in cycle 5 of that sample. The
+last word of a start window leaves in cycle 11, so the slot queue must answer
+within 30 cycles (10 samples) for the first sample of a stream to be valid,
+and within 36 cycles (R samples) otherwise. A late word is an invalid tap.
+
+The stream follows these rules:
+
+* A break is a step of n_int, with the carry into the slot number, other
+  than 0, 1 or 2. The stream stops at the break and requests nothing more.
+* The stream restarts at a sample with ``ev_start`` set, and at an output
+  slot boundary (``ev_time`` index 0) while stopped, when that boundary's own
+  step is good or the sample before it had ``ev_run`` low.
+* A sample with ``ev_run`` low stops the stream.
+
+A break on a boundary sample therefore mutes the beam until the following
+boundary.
+
+Tap store
+~~~~~~~~~
+
+The tap store has 16 entries of one word, in three banks of distributed RAM by
+position in the word, so any three consecutive samples are one read of each
+bank. A word's entry is its word number mod 16, which is the same in the slot
+and in the timeline because a slot holds a multiple of 16 words.
+
+* A request claims its entry: the entry becomes absent and its two-bit
+  request count is incremented. The entry and count join an outstanding list
+  of 16.
+* A response takes the head of the list. Its data is written, and the entry
+  becomes present with ``rd_rsp_ok`` as its flag only when the count still
+  matches, so a response to an entry that has since been claimed again is
+  dropped.
+* A request that cannot be sent, because 16 are outstanding or
+  ``sram_ready`` is low, still claims its entry, which stays absent.
+* While ``sram_ready`` is low the outstanding list is emptied and responses
+  are ignored, because the slot queue's crossings lose the requests in
+  flight.
+
+The taps of a sample are valid at its check when every word of its window is
+present with ``rd_rsp_ok`` set, and the stream has not restarted at any of
+the next R + 1 samples. A restart may claim the entries of the old window
+for other words, so those samples are refused rather than read.
+
+Farrow, NCO and mixer
+~~~~~~~~~~~~~~~~~~~~~
+
+Every multiplier has registered inputs and a registered product, and performs
+one of three operations in each sample period. The table gives the cycle in
+which the operands are in the input registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - Operations (lane cycle)
+   * - P0
+     - t1 t1 (37), t2 t1 (41)
+   * - P1 to P3, pair k = 0 to 2
+     - c[k][1] t1 (39), c[k][2] t2 (40), c[k][3] t3 (44)
+   * - F0 to F3
+     - h0 x0 and h5 x5 for I and Q (47), h1 x1 and h4 x4 (48), h2 x2 and
+       h3 x3 (49)
+   * - M0, M1
+     - y_I cos and y_Q sin (54), y_Q cos and y_I sin (55)
+
+That is 27 products on 10 multipliers. One product p = c[k][m] t_m serves
+both taps of a symmetric pair: tap k adds rnd(p, 16) and tap 5 - k adds
+rnd(-p, 16) for odd m, taken from p itself because the two differ at exact
+halves. The rounding bit enters the adder as its carry. Only the products
+need the symmetry, so the constant terms are taken from every row, which the
+generated coefficients require (c[0][0] is 1,037 and c[5][0] is 1,038).
+Elaboration stops when c[5-k][m] differs from (-1)^m c[k][m] for m of 1 to
+3, or when 8 abs(c[k][0]) + 4 abs(c[k][1]) + 2 abs(c[k][2]) + abs(c[k][3]) +
+12 reaches 2^20 for any k, since h_k could then leave its 18 bits.
+
+The quarter-wave table is computed at elaboration and held in one EBR of
+1,024 x 17 bits. Its entry nearest to a rounding tie is 8e-5 from it, so
+yosys, Verilator and Python give the same table. The lane reads S[q] in cycle
+49 and S[1023 - q] in cycle 50, registers both, and forms sine and cosine in
+cycle 52.
+
+Mute state
+~~~~~~~~~~
+
+The mute state is updated once a sample in cycle 44 and applies to that
+sample. It is muted after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Condition
+     - Next state
+   * - running
+     - taps valid, stream running, ``ev_run``, and ``ev_range_ok`` when the
+       sample is at an output slot boundary
+     - running
+   * - running
+     - otherwise
+     - muted
+   * - muted
+     - output slot boundary, taps valid, stream running, ``ev_run`` and
+       ``ev_range_ok``
+     - running
+   * - muted
+     - otherwise
+     - muted
+
+A muted sample leaves with ``out_sample`` zero and ``out_muted`` set. The
+Farrow and the mixer run on whatever the tap store holds.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Figures of one lane out of context (``tb/unit/beam/ooc_timing.sh``), against
+the requirement's estimate for one Farrow and one NCO and mixer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Lane
+     - Estimate
+   * - LUT4, two for each carry cell
+     - 2,140
+     - 3,400
+   * - Distributed RAM, 16 x 4
+     - 40
+     -
+   * - Flip-flops
+     - 2,573
+     -
+   * - EBR
+     - 1
+     - 2
+   * - MULT18X18D
+     - 10
+     - 12
+
+The distributed RAM holds the 16-entry delay line (63 bits a sample and the
+16-bit mu), the tap store (72 bits) and the outstanding list (6 bits). The
+Farrow needs no EBR.
+
+We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``, on four
+seeds. Every seed meets the target, and nextpnr put the ten multipliers in one
+DSP row (Y10) across 25 to 35 columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax (MHz)
+     - Worst path
+     - Logic, routing (ns)
+   * - 1
+     - 162.8
+     - Farrow weight multiplier
+     - 3.46, 2.68
+   * - 2
+     - 166.4
+     - mixer multiplier
+     - 3.46, 2.55
+   * - 3
+     - 162.2
+     - step check
+     - 2.40, 3.76
+   * - 4
+     - 153.3
+     - delay-line read to the tap addresses
+     - 1.48, 5.05
+
+nextpnr reports no hold analysis for this device, so hold was not checked.
