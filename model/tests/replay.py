@@ -1,4 +1,5 @@
 import atexit
+import contextlib
 import re
 import shutil
 import tempfile
@@ -25,6 +26,15 @@ def scratch():
     return _temporary[0]
 
 
+@contextlib.contextmanager
+def model_stops():
+    """Turn the model's SystemExit into an error, so that unittest reports it and goes on."""
+    try:
+        yield
+    except SystemExit as stop:
+        raise RuntimeError(f"model stopped: {stop}") from None
+
+
 def generated(name, toml_text=None):
     """Folder with the model files of a scenario, generated once a run."""
     if name not in _folders:
@@ -34,7 +44,8 @@ def generated(name, toml_text=None):
             path = scratch() / f"{name}.toml"
             path.write_text(toml_text)
         folder = scratch() / name
-        generate(scenarios.load(path), folder)
+        with model_stops():
+            generate(scenarios.load(path), folder)
         _folders[name] = folder
     return _folders[name]
 

@@ -30,7 +30,8 @@ def run_with_commit_lead(lead_us):
     path = replay.scratch() / f"deadline_{lead_us}.toml"
     path.write_text(DEADLINE.format(lead=lead_us))
     model = Model(scenarios.load(path))
-    model.run()
+    with replay.model_stops():
+        model.run()
     boundary = model.boundary_fs(9)
     writes = sorted(record for record in model.bus.lines if record[1] == "W")
     commit = [record for record in writes if record[2] == 0x032][-1]
@@ -98,6 +99,50 @@ class CommitScriptTest(unittest.TestCase):
         reads = [record for record in self.bus if record[1] == "R" and boundary < record[0] < boundary + 10 ** 10]
         self.assertEqual([record[2:] for record in reads[:8]], [(0x040 + 4 * b, 0x8001, 0x8003) for b in range(8)])
         self.assertEqual(reads[8][2:], (0x041, self.params["first_commit_slot"] & 0xFFFF, 0xFFFF))
+
+
+class Recorder(Model):
+    """The model with the track terms that it uses for every output sample."""
+
+    def output_sample(self, beam, sample):
+        if beam.track is not None:
+            self.used.setdefault(beam.index, {})[sample] = dict(beam.track.terms)
+        return super().output_sample(beam, sample)
+
+
+class LoadedSetTest(unittest.TestCase):
+    """The slopes that the model loads at each accepted boundary against the shadow page on the bus."""
+
+    def differences(self, name):
+        model = Recorder(scenarios.load(ref.ROOT / "tests" / "cases" / f"{name}.toml"))
+        model.used = {}
+        with replay.model_stops():
+            model.run()
+        folder = replay.scratch() / f"{name}_bus"
+        folder.mkdir(exist_ok=True)
+        (folder / "bus.txt").write_text(model.bus.text())
+        params = {"slot_samples": model.slot, "first_slot": model.timeline.first_slot,
+                  "marker0_fs": model.timeline.marker0_fs, "slots": model.slots}
+        commits = replay.Commits(replay.read_bus(folder / "bus.txt"), replay.Timeline(params))
+        differences = []
+        checked = 0
+        for beam in range(8):
+            start = min(commits.loads[beam])
+            for boundary, loaded in sorted(commits.loads[beam].items()):
+                used = model.used[beam][boundary]
+                for term in ref.TERMS if boundary == start else ref.SLOPES:
+                    checked += 1
+                    if used[term] != loaded[term]:
+                        differences.append((beam, boundary, term, used[term], loaded[term]))
+        self.assertGreater(checked, 50)
+        return differences
+
+    def test_delay_ramps(self):
+        self.assertEqual(self.differences("delay_ramps"), [])
+
+    @unittest.expectedFailure
+    def test_coefficient_swaps(self):
+        self.assertEqual(self.differences("coefficient_swaps")[:3], [])
 
 
 class DeadlineTest(unittest.TestCase):

@@ -41,8 +41,9 @@ def model_of(name, text):
     if name not in _models:
         path = replay.scratch() / f"{name}.toml"
         path.write_text(text)
-        model = Model(scenarios.load(path))
-        model.build_events()
+        with replay.model_stops():
+            model = Model(scenarios.load(path))
+            model.build_events()
         _models[name] = model
     return _models[name]
 
