@@ -327,9 +327,8 @@ module beam_lane
     else if (phase == 2'd0) line_write <= line_write + 1'b1;
 
     if (phase == 2'd0) begin
-      line[line_write] <= '{sample_time: in_time, entry: window_entry, position: window_position,
-                            phase: in_phase, stream_ok: stream_ok, epoch: sample_epoch, run: in_run,
-                            range_ok: in_range_ok, boundary: at_boundary};
+      line[line_write] <= {in_time, window_entry, window_position, in_phase, stream_ok,
+                           sample_epoch, in_run, in_range_ok, at_boundary};
       mu_line[line_write] <= in_mu;
       check <= line_out;
       for (int j = 0; j < 3; j++)
@@ -416,34 +415,40 @@ module beam_lane
 
   // SIDE STAGES
   // Time, phase and mute travel beside the arithmetic, one stage a sample.
-  typedef struct packed {
-    time_t       sample_time;
-    logic [11:0] phase;
-    logic        muted;
-  } side_t;
-
-  side_t side [5];
+  time_t       side_time [5];
+  logic [11:0] side_phase [5];
+  logic [4:0]  side_muted;
 
   always_ff @(posedge clk_dp) begin
     if (phase == 2'd0) begin
-      side[0] <= '{sample_time: check.sample_time, phase: check.phase, muted: muted};
-      for (int s = 1; s < 5; s++) side[s] <= side[s - 1];
+      side_time[0]  <= check.sample_time;
+      side_phase[0] <= check.phase;
+      for (int s = 1; s < 5; s++) begin
+        side_time[s]  <= side_time[s - 1];
+        side_phase[s] <= side_phase[s - 1];
+      end
     end
+    if (rst_dp)              side_muted <= '1;
+    else if (phase == 2'd0)  side_muted <= {side_muted[3:0], muted};
   end
 
   nco_mixer mixer (
     .clk(clk_dp), .rst(rst_dp),
-    .phase_valid(token[NCO_CYCLE-1]), .phase_in(side[0].phase),
+    .phase_valid(token[NCO_CYCLE-1]), .phase_in(side_phase[0]),
     .y_i, .y_q,
     .z_valid, .z_i, .z_q);
 
   // OUTPUT
   always_ff @(posedge clk_dp) begin
-    if (rst_dp) out_valid <= 1'b0;
-    else        out_valid <= z_valid;
-    out_time   <= side[4].sample_time;
-    out_muted  <= side[4].muted;
-    out_sample <= side[4].muted ? '0 : {z_i, z_q};
+    if (rst_dp) begin
+      out_valid <= 1'b0;
+      out_muted <= 1'b1;
+    end else begin
+      out_valid <= z_valid;
+      out_muted <= side_muted[4];
+    end
+    out_time   <= side_time[4];
+    out_sample <= side_muted[4] ? '0 : {z_i, z_q};
   end
 
 endmodule

@@ -16,19 +16,17 @@ module nco_mixer (
   // QUARTER-WAVE TABLE
   // Computed at elaboration. The nearest entry to a rounding tie is 8e-5
   // away, so every tool's double-precision sine gives the same table.
-  typedef logic [16:0] table_t [1024];
-
-  function automatic table_t make_table();
-    table_t entries;
+  function automatic logic [1024*17-1:0] make_table();
+    logic [1024*17-1:0] entries;
     for (int q = 0; q < 1024; q++)
-      entries[q] = 17'($rtoi(131071.0 * $sin(2.0 * 3.14159265358979323846 * (q + 0.5) / 4096.0) + 0.5));
+      entries[17*q +: 17] = 17'($rtoi(131071.0 * $sin(2.0 * 3.14159265358979323846 * (q + 0.5) / 4096.0) + 0.5));
     return entries;
   endfunction
 
-  localparam table_t SINE = make_table();
+  localparam logic [1024*17-1:0] SINE = make_table();
 
   logic [16:0] sine_rom [1024];
-  initial for (int q = 0; q < 1024; q++) sine_rom[q] = SINE[q];
+  initial for (int q = 0; q < 1024; q++) sine_rom[q] = SINE[17*q +: 17];
 
   // PHASE
   // Phase 0 is the cycle of phase_valid.
