@@ -196,6 +196,7 @@ module frame_store #(
       header_dropped  <= 1'b0;
       lock_lost       <= 1'b0;
       retrain         <= 1'b0;
+      verdict_ready   <= 1'b0;
       token_count     <= '0;
       words_in        <= '0;
       token_word      <= '0;
@@ -207,6 +208,7 @@ module frame_store #(
       header_dropped <= 1'b0;
       lock_lost      <= 1'b0;
       retrain        <= 1'b0;
+      verdict_ready  <= 1'b0;
 
       // gearbox
       if (token_ready) begin
@@ -267,6 +269,7 @@ module frame_store #(
         automatic logic good     = decide_crc_ok && header_index_ok && !decide_missing;
         automatic logic store_it = holding && !decide_missing;
         automatic logic bad      = 1'b0;
+        automatic logic emit_own = 1'b0;   // the frame's own buffer is to be emitted
         decide_pending <= 1'b0;
         holding        <= 1'b0;
         crc_error      <= !decide_missing && !decide_crc_ok;
@@ -281,6 +284,7 @@ module frame_store #(
             expect_frame <= next_frame;
             if (good && match && window_ok && store_it) begin
               job_mode[receive_buffer] <= JOB_DATA;
+              emit_own = 1'b1;
               job_slot[receive_buffer] <= header_slot;
               job_frame[receive_buffer] <= header_frame;
               job_flags[receive_buffer] <= header_flags;
@@ -290,6 +294,7 @@ module frame_store #(
                 // zeros take the frame's own buffer, or a fresh one when it is missing
                 if (store_it) begin
                   job_mode[receive_buffer]  <= JOB_ZEROS;
+                  emit_own = 1'b1;
                   job_slot[receive_buffer]  <= expect_slot;
                   job_frame[receive_buffer] <= expect_frame;
                 end else if (!ring_full) begin
@@ -304,6 +309,7 @@ module frame_store #(
           default: begin
             if (good && window_ok && store_it) begin
               job_mode[receive_buffer]  <= JOB_DATA;
+              emit_own = 1'b1;
               job_slot[receive_buffer]  <= header_slot;
               job_frame[receive_buffer] <= header_frame;
               job_flags[receive_buffer] <= header_flags;
@@ -318,6 +324,8 @@ module frame_store #(
             end
           end
         endcase
+
+        verdict_ready <= emit_own && receive_buffer == tail[2:0] && tail != head;
 
         if (!bad) bad_run <= '0;
         else      bad_run <= bad_run + 3'd1;
@@ -356,29 +364,29 @@ module frame_store #(
   assign frame_lock = lock_state == LOCKED;
 
   // EMITTER
-  // Reads run three stages ahead of a four-entry queue, so a read is issued
-  // only while the queue and the stages in flight hold fewer than four tokens.
+  // A read is issued only while the queue and the read in flight hold fewer
+  // than four tokens. The RAM output goes straight into the queue's storage,
+  // and the mask for zeros is applied on the way out.
   logic [6:0]  emit_count;              // 64 data tokens, then the mark
   logic        emit_active, emit_issue;
   logic [1:0]  job_now;
   logic [2:0]  queue_count;
-  logic        read_valid, result_valid;
-  logic        read_mark, result_mark;
-  logic        read_zero;
-  logic [5:0]  read_token, result_token;
-  logic [23:0] read_slot, result_slot;
-  logic [8:0]  read_frame, result_frame;
-  logic [71:0] read_data, result_data;
+  logic        read_valid;
+  logic        read_mark, read_zero;
+  logic [1:0]  read_beam;
+  logic [23:0] read_slot;
+  logic [12:0] read_word;
+  logic [71:0] read_data;
   logic        queue_push, queue_pop;
 
-  // readiness of the job at the tail is registered, and the cycle after the
-  // tail moves is skipped so a stale readiness never issues
-  logic job_ready, tail_moved;
+  // Readiness of the job at the tail is registered, and the cycle after the
+  // tail moves is skipped so a stale readiness never issues. A verdict on the
+  // tail buffer itself starts the emission a cycle early.
+  logic job_ready, tail_moved, verdict_ready;
 
   assign job_now     = job_mode[tail[2:0]];
-  assign emit_active = job_ready && !tail_moved;
-  assign emit_issue  = emit_active &&
-                       (3'(queue_count) + 3'(read_valid) + 3'(result_valid) < 3'd4);
+  assign emit_active = (job_ready || verdict_ready) && !tail_moved;
+  assign emit_issue  = emit_active && (queue_count + 3'(read_valid) < 3'd4);
   assign emit_done   = emit_issue && emit_count == 7'd64;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -388,10 +396,8 @@ module frame_store #(
       job_ready    <= 1'b0;
       tail_moved   <= 1'b0;
       read_valid   <= 1'b0;
-      result_valid <= 1'b0;
     end else begin
       read_valid   <= emit_issue;
-      result_valid <= read_valid;
       job_ready    <= tail != head && (job_now == JOB_DATA || job_now == JOB_ZEROS);
       tail_moved   <= emit_done || (tail != head && job_now == JOB_NONE && !tail_moved);
       if (emit_issue)
@@ -400,34 +406,28 @@ module frame_store #(
         tail <= tail + 4'd1;
     end
 
-  always_ff @(posedge clk_dp) begin
+  always_ff @(posedge clk_dp)
     if (emit_issue) begin
-      read_data  <= tokens[{tail[2:0], emit_count[5:0]}];
-      read_mark  <= emit_count[6];
-      read_zero  <= job_now == JOB_ZEROS || !job_flags[tail[2:0]][emit_count[5:4]];
-      read_token <= emit_count[5:0];
-      read_slot  <= job_slot[tail[2:0]];
-      read_frame <= job_frame[tail[2:0]];
+      read_data <= tokens[{tail[2:0], emit_count[5:0]}];
+      read_mark <= emit_count[6];
+      read_zero <= emit_count[6] || job_now == JOB_ZEROS || !job_flags[tail[2:0]][emit_count[5:4]];
+      read_beam <= emit_count[6] ? 2'd0 : emit_count[5:4];
+      read_slot <= job_slot[tail[2:0]];
+      read_word <= emit_count[6] ? {4'b0, job_frame[tail[2:0]]} : {job_frame[tail[2:0]], emit_count[3:0]};
     end
-    result_data  <= (read_zero || read_mark) ? 72'b0 : read_data;
-    result_mark  <= read_mark;
-    result_token <= read_token;
-    result_slot  <= read_slot;
-    result_frame <= read_frame;
-  end
 
   // OUTPUT QUEUE
-  (* ram_style = "distributed" *) logic [111:0] queue [4];
-  logic [1:0] queue_write, queue_read;
+  (* ram_style = "distributed" *) logic [112:0] queue [4];
+  logic [1:0]  queue_write, queue_read;
+  logic        queue_zero;
+  logic [71:0] queue_data;
 
-  assign queue_push = result_valid;
+  assign queue_push = read_valid;
   assign queue_pop  = wr_valid && wr_ready;
 
   always_ff @(posedge clk_dp)
     if (queue_push)
-      queue[queue_write] <= {result_mark, result_token[5:4], result_slot,
-                             result_mark ? {4'b0, result_frame} : {result_frame, result_token[3:0]},
-                             result_data};
+      queue[queue_write] <= {read_zero, read_mark, read_beam, read_slot, read_word, read_data};
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -441,6 +441,7 @@ module frame_store #(
     end
 
   assign wr_valid = queue_count != 3'd0;
-  assign {wr_mark, wr_beam, wr_slot, wr_word, wr_data} = queue[queue_read];
+  assign {queue_zero, wr_mark, wr_beam, wr_slot, wr_word, queue_data} = queue[queue_read];
+  assign wr_data  = queue_zero ? 72'b0 : queue_data;
 
 endmodule

@@ -226,8 +226,10 @@ module rx_link #(
   logic [127:0] crc_shift;
   logic [2:0]   crc_feed;
   logic         crc_clear;
+
+  assign crc_clear = frame_strobe && !in_frame && header_like;
   logic [31:0]  crc_value;
-  logic         crc_word_seen, crc_wait, crc_upper_zero, crc_compare;
+  logic         crc_word_seen, crc_upper_zero;
   logic [31:0]  crc_received;
 
   logic         fifo_valid, fifo_ready;
@@ -260,10 +262,7 @@ module rx_link #(
       frame_words   <= '0;
       quiet_words   <= '0;
       crc_feed      <= '0;
-      crc_clear     <= 1'b0;
       crc_word_seen <= 1'b0;
-      crc_wait      <= 1'b0;
-      crc_compare   <= 1'b0;
       fifo_valid    <= 1'b0;
       crc_shift     <= '0;
       crc_received  <= '0;
@@ -272,12 +271,15 @@ module rx_link #(
     end else begin
       fifo_valid    <= 1'b0;
       crc_word_seen <= 1'b0;
-      crc_wait      <= crc_word_seen;
-      crc_compare   <= crc_wait;
 
-      if (crc_feed != 3'd0) begin
+      // Every word enters the CRC a cycle before the framer sees it, and a
+      // header restarts it on its first chunk. The CRC word's own chunks
+      // reach the state only after the comparison.
+      if (link_strobe) begin
+        crc_shift <= link_word;
+        crc_feed  <= 3'd4;
+      end else if (crc_feed != 3'd0) begin
         crc_feed  <= crc_feed - 3'd1;
-        crc_clear <= 1'b0;
         crc_shift <= {crc_shift[95:0], 32'b0};
       end
 
@@ -287,15 +289,10 @@ module rx_link #(
           in_frame    <= 1'b1;
           frame_words <= 6'd1;
           quiet_words <= '0;
-          crc_shift   <= frame_word;
-          crc_feed    <= 3'd4;
-          crc_clear   <= 1'b1;
           fifo_valid  <= 1'b1;
           fifo_data   <= {TAG_HEADER, frame_word};
         end else if (in_frame && frame_words != 6'd37) begin
           frame_words <= frame_words + 6'd1;
-          crc_shift   <= frame_word;
-          crc_feed    <= 3'd4;
           fifo_valid  <= 1'b1;
           fifo_data   <= {TAG_PAYLOAD, frame_word};
         end else if (in_frame) begin
@@ -310,8 +307,7 @@ module rx_link #(
         end
       end
 
-      // the last payload word has left the CRC by now
-      if (crc_compare) begin
+      if (crc_word_seen) begin
         fifo_valid <= 1'b1;
         fifo_data  <= {TAG_END, 127'b0, crc_upper_zero && crc_value == crc_received};
       end
