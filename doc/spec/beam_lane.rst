@@ -225,6 +225,14 @@ sample. It is muted after reset.
 A muted sample leaves with ``out_sample`` zero and ``out_muted`` set. The
 Farrow and the mixer run on whatever the tap store holds.
 
+A datapath reset drops the samples in flight, empties the outstanding list and
+the stream, and mutes the lane. The lane takes an evaluator sample in the
+first cycle after the reset. Responses that arrive with nothing outstanding
+are dropped and reported on ``read_late``. The read port must not answer a
+request made before the reset after the lane has made new ones. The evaluator
+ensures this in practice, because a track runs again only on a set committed
+after the reset, many samples later.
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -212,4 +212,5 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
             value = ((z[0] & 0xFFF) << 12) | (z[1] & 0xFFF)
         outputs.append((c0 + OUTPUT_CYCLE, *sample["time"], value, int(muted)))
     expected_requests = [tuple(r[:3]) for r in requests if r[3]]
-    return expected_requests, outputs, late
+    responses = sorted(ready for ready, _ in arrival.values())
+    return expected_requests, outputs, late, responses

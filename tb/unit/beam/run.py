@@ -143,7 +143,20 @@ def lane_scenario(name, slot_samples, seed):
     words[word_of(wrong, 3)] = (0, 20)
     first_low = events[sram_low]["cycle"] + 7
     low = set(range(first_low, first_low + 12))
-    return events, words, low
+
+    # datapath reset for ten cycles after sample cut, then an evaluator
+    # sample in the first cycle out of reset and a restart at the next boundary
+    reset = None
+    if name == "reset":
+        cut = at(4, 0.5)
+        reset = (events[cut]["cycle"] + 1, events[cut]["cycle"] + 10)
+        del events[cut + 1:cut + 4]
+        for n, event in enumerate(events[cut + 1:], cut + 4):
+            event["cycle"] -= 1
+            if n < boundary[5]:
+                event["run"] = 0
+            event["start"] = int(n in (boundary[5], mid_start))
+    return events, words, low, reset
 
 
 def run_lane(args, coeffs, include, name, slot_samples):
@@ -152,7 +165,7 @@ def run_lane(args, coeffs, include, name, slot_samples):
                                        ROOT / "rtl/nco_mixer.sv", ROOT / "rtl/beam_lane.sv",
                                        HERE / "tb_beam_lane.sv"],
                       include, work, args.jobs, parameters={"SLOT_SAMPLES": slot_samples})
-    events, words, low = lane_scenario(name, slot_samples, args.seed)
+    events, words, low, reset = lane_scenario(name, slot_samples, args.seed)
     (work / "events.txt").write_text("".join(
         f"{e['cycle']} {e['time'][0]} {e['time'][1]} {e['read'][0]} {e['read'][1]} "
         f"{e['mu']} {e['phase']} {e['start']} {e['run']} {e['range_ok']}\n" for e in events))
@@ -165,12 +178,29 @@ def run_lane(args, coeffs, include, name, slot_samples):
         else:
             ranges.append([cycle, cycle])
     (work / "ready.txt").write_text("".join(f"{a} {b}\n" for a, b in ranges))
-    simulate(binary, f"+folder={work}", f"+latency={args.latency}")
+    plusargs = [f"+folder={work}", f"+latency={args.latency}"]
+    if reset:
+        plusargs += [f"+reset_first={reset[0]}", f"+reset_last={reset[1]}"]
+    simulate(binary, *plusargs)
 
     if args.plant == "word":
         words = {key: (1, args.latency) for key in words}
-    requests, outputs, late = beam_ref.lane(events, slot_samples, words, args.latency, low,
-                                            coeffs)
+    if reset:
+        before = [e for e in events if e["cycle"] < reset[0]]
+        after = [e for e in events if e["cycle"] > reset[1]]
+        requests, outputs, late, responses = beam_ref.lane(before, slot_samples, words,
+                                                           args.latency, low, coeffs)
+        requests = [r for r in requests if r[0] <= reset[0]]
+        outputs = [o for o in outputs if o[0] <= reset[0]]
+        late = [c for c in late if c <= reset[0]]
+        late += [c + 1 for c in responses if c > reset[1]]
+        more = beam_ref.lane(after, slot_samples, words, args.latency, low, coeffs)
+        requests += more[0]
+        outputs += more[1]
+        late += more[2]
+    else:
+        requests, outputs, late, _ = beam_ref.lane(events, slot_samples, words, args.latency,
+                                                   low, coeffs)
     seen_requests = [tuple(map(int, line.split()))
                      for line in (work / "requests.txt").read_text().splitlines() if line]
     seen_outputs = []
@@ -198,7 +228,8 @@ def run_lane(args, coeffs, include, name, slot_samples):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tests", nargs="*", default=["datapath", "lane", "lane_full", "wrap"])
+    parser.add_argument("tests", nargs="*",
+                        default=["datapath", "lane", "lane_full", "wrap", "reset"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
     parser.add_argument("--coeffs", type=Path, default=ROOT / "rtl/farrow_coeffs.svh")
     parser.add_argument("--seed", type=int, default=1)
@@ -225,6 +256,8 @@ def main():
             failures += run_lane(args, coeffs, include, "lane_full", 15360) != 0
         elif test == "wrap":
             failures += run_lane(args, coeffs, include, "wrap", 480) != 0
+        elif test == "reset":
+            failures += run_lane(args, coeffs, include, "reset", 480) != 0
         else:
             raise SystemExit(f"unknown test {test}")
     passed = len(args.tests) - failures

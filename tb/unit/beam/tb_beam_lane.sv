@@ -49,6 +49,7 @@ module tb_beam_lane
   int          word_ok [logic [36:0]];
   int          word_latency [logic [36:0]];
   int          low_first [$], low_last [$];
+  int          reset_first = -1, reset_last = -1;
   int          default_latency = 20;
   string       folder;
 
@@ -57,6 +58,8 @@ module tb_beam_lane
     event_t e;
     if (!$value$plusargs("folder=%s", folder)) $fatal(1, "no +folder");
     void'($value$plusargs("latency=%d", default_latency));
+    void'($value$plusargs("reset_first=%d", reset_first));
+    void'($value$plusargs("reset_last=%d", reset_last));
 
     file = $fopen({folder, "/events.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open events.txt");
@@ -103,7 +106,8 @@ module tb_beam_lane
   } response_t;
 
   response_t   responses [$];
-  int          cycle = 0, next_event = 0, last_response = 0, outputs = 0;
+  bit          started = 0;
+  int          cycle = 0, next_event = 0, last_response = 0;
   int          request_file, output_file, late_file;
 
   initial begin
@@ -112,11 +116,14 @@ module tb_beam_lane
     late_file    = $fopen({folder, "/late.txt"}, "w");
     repeat (5) @(posedge clk);
     rst <= 0;
+    started <= 1;
   end
 
+  // a datapath reset in mid-traffic; the read port model keeps its queue
   always @(posedge clk) begin
     automatic int now = cycle;
-    if (!rst) begin
+    if (started) begin
+      rst <= (now + 1 >= reset_first && now + 1 <= reset_last);
       if (rd_req_valid) begin
         $fdisplay(request_file, "%0d %0d %0d", now, rd_req_slot, rd_req_word);
         if (ready_at(now)) begin
@@ -131,7 +138,6 @@ module tb_beam_lane
       if (out_valid) begin
         $fdisplay(output_file, "%0d %0d %0d %06h %0d", now, out_time.slot, out_time.index,
                   out_sample, out_muted);
-        outputs++;
       end
       if (!ready_at(now)) begin
         responses.delete();
@@ -165,14 +171,12 @@ module tb_beam_lane
         next_event++;
       end
       cycle <= now + 1;
-      if (next_event == events.size() && outputs == events.size()) begin
+      if (next_event == events.size() && now > events[events.size() - 1].cycle + 100) begin
         $fclose(request_file);
         $fclose(output_file);
         $fclose(late_file);
         $finish;
       end
-      if (events.size() != 0 && now > events[events.size() - 1].cycle + 1000)
-        $fatal(1, "timed out with %0d of %0d outputs", outputs, events.size());
     end
   end
 
