@@ -100,6 +100,7 @@ module frame_store #(
   logic [127:0] word_last, word_prev;
   logic         token_ready, token_straddles, frame_written;
   logic         decide_pending;
+  logic         verdict_ready;           // the verdict just made is on the tail buffer
 
   logic [23:0]  header_slot;
   logic [8:0]   header_frame;
@@ -382,7 +383,7 @@ module frame_store #(
   // Readiness of the job at the tail is registered, and the cycle after the
   // tail moves is skipped so a stale readiness never issues. A verdict on the
   // tail buffer itself starts the emission a cycle early.
-  logic job_ready, tail_moved, verdict_ready;
+  logic job_ready, tail_moved;
 
   assign job_now     = job_mode[tail[2:0]];
   assign emit_active = (job_ready || verdict_ready) && !tail_moved;
