@@ -49,8 +49,8 @@ module beam_lane
   localparam int NCO_CYCLE  = 3 * READ_DELAY + 12;   // phase_valid of the NCO
 
   // PHASE AND SAMPLE TOKENS
-  // Phase 0 is the cycle of ev_valid. The token line carries ev_valid to each
-  // later step, so nothing left in the distributed RAM before reset counts.
+  // The token line carries ev_valid to each later step, so that nothing left
+  // in the distributed RAM before a reset is taken for a sample.
   logic [1:0]            phase;
   logic [NCO_CYCLE-1:0]  token;
 
@@ -144,11 +144,9 @@ module beam_lane
   end
 
   // READ STREAM
-  // The window n_int - 2 .. n_int + 3 spans the words of n_int - 2 up to the
-  // word after that of n_int. Words are requested in order, one a sample,
-  // from next_slot/next_word while pending is not zero. A broken stream
-  // restarts at an output slot boundary whose own step is good, or that
-  // follows a sample without a running track.
+  // The window n_int - 2 .. n_int + 3 covers the words from that of n_int - 2
+  // to the one after that of n_int. A broken stream restarts only at an output
+  // slot boundary whose own step is good, or after a sample without a track.
   logic                 active, stream_ok;
   logic [2:0]           epoch, sample_epoch;
   slot_t                next_slot;
@@ -203,7 +201,7 @@ module beam_lane
     end
   end
 
-  // the stream flag, epoch and window of the sample go down the delay line
+  // Delay-line fields
   always_comb begin
     stream_ok       = in_run && (in_start || (active ? step_ok : at_boundary && (step_ok || fresh)));
     sample_epoch    = epoch + 3'(in_run && (in_start || (!active && at_boundary && (step_ok || fresh))));
@@ -297,9 +295,8 @@ module beam_lane
   end
 
   // DELAY LINE
-  // One entry a sample, written at phase 0 after the plan. The check reads
-  // it READ_DELAY + 1 samples later and the Farrow takes mu two samples
-  // earlier, so its powers of t are ready when the taps are.
+  // The Farrow takes mu two samples before the check, so that its powers of
+  // t are ready when the taps are.
   typedef struct packed {
     time_t      sample_time;
     logic [3:0] entry;
