@@ -405,7 +405,8 @@ def compare_outbound(prediction, folder):
                 continue
             fields, frame_errors = ref.parse_frame(words)
             if frame_errors or (fields["slot"], fields["index"]) != (slot, index):
-                errors.append(f"tx{link} {(slot, index)}: {frame_errors} header {fields and (fields['slot'], fields['index'])}")
+                named = fields and (fields["slot"], fields["index"])
+                errors.append(f"tx{link} {(slot, index)}: {frame_errors} header {named}")
                 continue
             for j in range(4):
                 beam = 4 * link + j

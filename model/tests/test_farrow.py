@@ -88,7 +88,7 @@ class InterpolationTest(unittest.TestCase):
             self.assertEqual(farrow.interpolate(taps_i, taps_q, mu, FARROW_COEFF), expected)
 
     def test_one_case_by_hand(self):
-        # mu = 32768: weights are c[k][0]; taps (1, 0, 0, 0, 0, 0) give rnd(1038, 11) = 1
+        # At mu = 32768 the weights are c[k][0], so taps (1, 0, 0, 0, 0, 0) give rnd(1038, 11) = 1
         self.assertEqual(farrow.interpolate([1, 0, 0, 0, 0, 0], [0, 0, 100, 0, 0, 0], 32768, FARROW_COEFF),
                          (1, ref.rnd(19891 * 100, 11)))
         self.assertEqual(ref.rnd(19891 * 100, 11), 971)

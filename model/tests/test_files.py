@@ -54,6 +54,17 @@ class FileFormatTest(unittest.TestCase):
         self.assertEqual(params["tt_offset_fs"], 1_017_253)
         self.assertEqual(params["rx0_word_fs"], 32_552_083)
 
+    def test_start_and_end(self):
+        folder = replay.generated("zero_delay")
+        params = replay.read_params(folder)
+        timeline = replay.Timeline(params)
+        self.assertEqual(replay.read_resets(folder / "resets.txt"), [(0, "ext", 1_000_000_000)])
+        self.assertEqual((params["rx0_t0_fs"], params["rx1_t0_fs"]), (1_000_000_000, 1_300_000_000))
+        self.assertEqual(params["marker0_fs"], 24_000_000_000)
+        last_frame = timeline.end - ref.FRAME_SAMPLES
+        leaves = timeline.time_fs(last_frame + ref.FRAME_LEAD) + ref.FRAME_WORDS * params["rx0_word_fs"]
+        self.assertGreater(params["sim_end_fs"], leaves)
+
     def test_bus_spacing(self):
         for name in SCENARIOS:
             times = [record[0] for record in replay.read_bus(replay.generated(name) / "bus.txt")]

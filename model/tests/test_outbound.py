@@ -79,8 +79,9 @@ class OutboundCase:
         self.assertGreater(self.counts["flags"], 80)
 
     def test_decisions(self):
+        codes = {"accepted": 0x8001, "late": 0x8002}
         wrong = [check for check in self.prediction.commits.decision_checks
-                 if check[2] is None or ({"accepted": 0x8001, "late": 0x8002}.get(check[2][1], 0) ^ check[3]) & check[4]]
+                 if check[2] is None or (codes.get(check[2][1], 0) ^ check[3]) & check[4]]
         self.assertEqual(wrong, [])
         self.assertGreaterEqual(len(self.prediction.commits.decision_checks), 8)
 
