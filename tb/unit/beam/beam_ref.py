@@ -1,9 +1,9 @@
-"""Integer reference of the beam lane arithmetic and read staging, for the unit testbenches."""
 import math
 import re
 from pathlib import Path
 
-READ_DELAY = 12
+PACKAGE = Path(__file__).resolve().parents[3] / "rtl/narni_pkg.sv"
+READ_DELAY = int(re.search(r"READ_DELAY\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
 OUTSTANDING = 16
 
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Summarize an out-of-context run of beam_lane and fail below 122.9 MHz."""
 import json
 import re
 import sys

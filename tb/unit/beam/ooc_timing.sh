@@ -1,5 +1,4 @@
 #!/bin/bash
-# Out-of-context synthesis, placement and routing of one beam lane at 122.9 MHz.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Build and run the beam lane unit testbenches in Verilator and compare with beam_ref."""
 import argparse
 import random
 import subprocess
@@ -227,7 +226,8 @@ def run_lane(args, coeffs, include, name, slot_samples):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Run the beam lane unit testbenches against the integer reference.")
     parser.add_argument("tests", nargs="*",
                         default=["datapath", "lane", "lane_full", "wrap", "reset"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
