@@ -238,6 +238,14 @@ transmitter sends 10 idle words after each frame and releases the next frame
 when its counter reaches the frame's first sample plus ``FRAME_LEAD``, so an
 outbound frame starts on a fixed sample period of the station timeline.
 
+A TX domain reset alone stops both outbound links and the TX copy of the time
+base. The datapath copy of the time base keeps flywheeling, and the beams run
+on. When the TX side locks again on a marker timing that agrees with the
+datapath copy, no realignment takes place, and each outbound link resumes
+with the first frame of the next output slot. From that frame on the outbound
+stream is the one that would have been sent without the reset. A main PLL
+loss of lock resets every domain, as the external reset does.
+
 Ephemeris tracks
 ----------------
 
