@@ -12,8 +12,8 @@ module sram_zbt #(
   parameter longint T_DOH       = 1_300_000,   // data hold after clock, min
   parameter longint T_CLZ       = 1_300_000,   // clock to low impedance, min
   parameter longint T_CHZ       = 3_000_000,   // clock to high impedance, max
-  parameter longint T_CLOCK_LAG = 0,           // clock reaches the part this much after address and data
-  parameter longint T_RETURN    = 0,           // part's DQ pin to the FPGA input register
+  parameter longint T_CLOCK_LAG = 0,           // clock reaches the part this much later than address and data
+  parameter longint T_RETURN    = 0,           // FPGA clock pin to the part, and the part's DQ back to the FPGA register
   parameter longint T_IN_SETUP  = 0,           // FPGA input register window, added to the invalid time
   parameter longint T_IN_HOLD   = 0
 ) (
@@ -74,14 +74,44 @@ module sram_zbt #(
       $display("ERROR: %s: %s at %0t", NAME, message, $time);
   endtask
 
-  // PART CLOCK
-  logic part_clk;
+  // PART PINS
+  // Clock and signals are seen at the FPGA registers. The later of the two
+  // is delayed by their difference at the part, so every check below works
+  // in the part's own time.
+  localparam longint CLOCK_DELAY = T_CLOCK_LAG > 0 ? T_CLOCK_LAG : 0;
+  localparam longint DATA_DELAY  = T_CLOCK_LAG < 0 ? -T_CLOCK_LAG : 0;
 
-  if (T_CLOCK_LAG > 0) begin : lagged
+  logic        part_clk;
+  logic [20:0] part_addr;
+  logic        part_ce_n, part_we_n;
+  logic [35:0] part_dq;
+
+  if (CLOCK_DELAY > 0) begin : lagged_clock
     initial part_clk = 1'b0;
-    always @(clk) part_clk <= #(T_CLOCK_LAG) clk;
-  end else begin : direct
+    always @(clk) part_clk <= #(CLOCK_DELAY) clk;
+  end else begin : direct_clock
     assign part_clk = clk;
+  end
+
+  if (DATA_DELAY > 0) begin : lagged_data
+    initial begin
+      part_ce_n = 1'b1;
+      part_we_n = 1'b1;
+      #1;
+      part_addr = addr;
+      part_ce_n = ce_n;
+      part_we_n = we_n;
+      part_dq = dq;
+    end
+    always @(addr) part_addr <= #(DATA_DELAY) addr;
+    always @(ce_n) part_ce_n <= #(DATA_DELAY) ce_n;
+    always @(we_n) part_we_n <= #(DATA_DELAY) we_n;
+    always @(dq)   part_dq   <= #(DATA_DELAY) dq;
+  end else begin : direct_data
+    assign part_addr = addr;
+    assign part_ce_n = ce_n;
+    assign part_we_n = we_n;
+    assign part_dq   = dq;
   end
 
   // COMMAND PIPE
@@ -94,17 +124,17 @@ module sram_zbt #(
   longint rise = -1, fall = -1;
   longint data_edge = -1;          // last edge that took write data
 
-  always @(addr) begin
+  always @(part_addr) begin
     addr_change = $time;
     if (rise >= 0 && $time - rise < T_AH && ce_sampled) fail("address hold");
   end
 
-  always @(ce_n or we_n) begin
+  always @(part_ce_n or part_we_n) begin
     control_change = $time;
     if (rise >= 0 && $time - rise < T_AH) fail("CE_N or WE_N hold");
   end
 
-  always @(dq) begin
+  always @(part_dq) begin
     dq_change = $time;
     if (data_edge >= 0 && $time - data_edge < T_DH) fail("write data hold");
   end
@@ -112,7 +142,8 @@ module sram_zbt #(
   // OUTPUT
   logic        driving = 1'b0;
   logic [35:0] drive_value = '0;
-  int          output_epoch = 0;
+  logic        output_on = 1'b0;   // the part's output drove in the cycle now ending
+  logic [35:0] output_word = '0;
 
   assign (weak0, weak1) dq = driving ? drive_value : 36'bz;
 
@@ -124,14 +155,14 @@ module sram_zbt #(
 `endif
   endfunction
 
-  task automatic schedule(longint delay, bit drive, logic [35:0] value, int epoch);
+  // Events of one edge may land after the next edge, so they are never
+  // cancelled; each edge's events come later than the previous edge's.
+  task automatic schedule(longint delay, bit drive, logic [35:0] value);
     fork
       begin
         #(delay);
-        if (epoch == output_epoch) begin
-          driving = drive;
-          drive_value = value;
-        end
+        driving = drive;
+        drive_value = value;
       end
     join_none
   endtask
@@ -149,41 +180,42 @@ module sram_zbt #(
     data_edge = -1;
     if (write2) begin
       if ($time - dq_change < T_DS) fail("write data setup");
-      if ($isunknown(dq)) fail("write data not driven");
-      store(addr2, dq);
+      if ($isunknown(part_dq)) fail("write data not driven");
+      store(addr2, part_dq);
       writes++;
       data_edge = $time;
     end
 
     // Read data of the command one edge back, valid from T_CO to the next T_DOH
-    output_epoch++;
-    start = T_DOH + T_RETURN - T_IN_HOLD;
-    valid = T_CO + T_RETURN + T_IN_SETUP;
-    stop  = T_CHZ + T_RETURN;
+    start = T_DOH + T_RETURN - CLOCK_DELAY - T_IN_HOLD;
+    valid = T_CO + T_RETURN - CLOCK_DELAY + T_IN_SETUP;
+    stop  = T_CHZ + T_RETURN - CLOCK_DELAY;
     if (read1) begin
       word = load(addr1);
       reads++;
-      if (driving) schedule(start, 1'b1, invalid(word), output_epoch);
-      else         schedule(T_CLZ + T_RETURN, 1'b1, invalid(word), output_epoch);
-      schedule(valid, 1'b1, word, output_epoch);
-    end else if (driving) begin
-      schedule(start, 1'b1, invalid(drive_value), output_epoch);
-      schedule(stop, 1'b0, '0, output_epoch);
+      if (output_on) schedule(start, 1'b1, invalid(word));
+      else           schedule(T_CLZ + T_RETURN - CLOCK_DELAY, 1'b1, invalid(word));
+      schedule(valid, 1'b1, word);
+      output_word = word;
+    end else if (output_on) begin
+      schedule(start, 1'b1, invalid(output_word));
+      schedule(stop, 1'b0, '0);
     end
+    output_on = read1;
 
     // This edge's command
-    if ($isunknown(ce_n)) fail("CE_N unknown");
-    ce_sampled = (ce_n === 1'b0);
+    if ($isunknown(part_ce_n)) fail("CE_N unknown");
+    ce_sampled = (part_ce_n === 1'b0);
     if ($time - control_change < T_AS) fail("CE_N or WE_N setup");
     if (ce_sampled) begin
-      if ($isunknown(we_n) || $isunknown(addr)) fail("address or WE_N unknown");
+      if ($isunknown(part_we_n) || $isunknown(part_addr)) fail("address or WE_N unknown");
       if ($time - addr_change < T_AS) fail("address setup");
     end
     write2 = write1;
     addr2  = addr1;
-    read1  = ce_sampled && we_n === 1'b1;
-    write1 = ce_sampled && we_n === 1'b0;
-    addr1  = addr;
+    read1  = ce_sampled && part_we_n === 1'b1;
+    write1 = ce_sampled && part_we_n === 1'b0;
+    addr1  = part_addr;
   end
 
   always @(negedge part_clk) begin
@@ -199,7 +231,7 @@ module sram_zbt #(
     if (driving && dq !== drive_value && !$isunknown(drive_value)) begin
       contentions++;
       if (contentions <= REPORT_LIMIT)
-        $display("ERROR: %s: two drivers on DQ at %0t", NAME, $time);
+        $display("ERROR: %s: two drivers on DQ at %0t (net %h, part %h)", NAME, $time, dq, drive_value);
     end
   end
 

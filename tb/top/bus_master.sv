@@ -1,10 +1,11 @@
-// Register bus master: asynchronous accesses from the model's list, with RDY handshake and read checks.
+// Register bus master: asynchronous accesses at the minimum handshake timing, with read and timing checks.
 module bus_master #(
-  parameter longint T_SETUP   = 10_000_000,    // address, data and CS_N before the strobe
-  parameter longint T_HOLD    = 10_000_000,    // address and data after the strobe
-  parameter longint T_RECOVER = 20_000_000,    // strobe high before the next access
-  parameter longint T_RELEASE = 15_000_000,    // FPGA off bus_data after RD_N rises
-  parameter longint T_TIMEOUT = 2_000_000_000  // longest wait for RDY
+  parameter longint T_CTL        = 16_276_042,     // clk_ctl period
+  parameter longint T_RELEASE    = 10_000_000,     // image off D after RD_N or CS_N rises
+  parameter longint T_REGISTER   = 7 * 16_276_042, // strobe to RDY, registers below 0x100
+  parameter longint T_SHADOW     = 300_000_000,    // strobe to RDY, SHADOW and COMMIT
+  parameter longint T_STATE      = 1_000_000_000,  // strobe to RDY, STATE and STATE_SLOT, and any access
+  parameter longint T_RDY_LOW    = 4 * 16_276_042  // strobe high to RDY low
 ) (
   output logic [11:0] addr,
   inout  wire  [15:0] data,
@@ -18,12 +19,13 @@ module bus_master #(
 
   // DATA BUS
   // The master always drives weakly: the written word during a write, and an
-  // alternating keeper pattern while the FPGA must be off the bus. A bit that
-  // differs from it shows an FPGA driver at the wrong time.
+  // alternating keeper pattern while the image must be off the bus. A bit
+  // that differs from it shows an image driver at the wrong time.
   logic        master_drive = 1'b1;
   logic [15:0] master_value = 16'hA5A5;
-  logic        fpga_may_drive = 1'b0;
-  int          accesses = 0, late = 0;
+  logic        image_may_drive = 1'b0;
+  longint      data_change = 0;
+  int          accesses = 0, late = 0, drive_errors = 0;
 
   assign (weak0, weak1) data = master_drive ? master_value : 16'bz;
 
@@ -31,60 +33,96 @@ module bus_master #(
     if (t > $time) #(t - $time);
   endtask
 
-  task automatic wait_rdy(logic level, string what, logic [11:0] address);
-    longint start;
-    start = $time;
-    while (rdy !== level) begin
-      #1000;
-      if ($time - start > T_TIMEOUT) begin
-        tb_pkg::error($sformatf("bus: RDY not %0d within %0d ns of %s at 0x%03h", level,
-                                T_TIMEOUT / 1_000_000, what, address));
-        return;
-      end
-    end
-  endtask
+  always @(data) data_change = $time;
 
   always @(data or master_value or master_drive) begin
     #1;
-    if (master_drive && !fpga_may_drive && data !== master_value)
-      tb_pkg::error($sformatf("bus: bus_data driven by the FPGA outside a read (%h)", data));
+    if (master_drive && !image_may_drive && data !== master_value) begin
+      drive_errors++;
+      if (drive_errors <= 3) tb_pkg::error($sformatf("bus: image drives D outside a read (%h)", data));
+    end
   end
+
+  // Leaves in rdy_took the time RDY took to reach the level, or -1 after the limit.
+  longint rdy_took;
+
+  // RDY is polled every 100 ps, which is the resolution of the checks.
+  task automatic wait_rdy(logic level, longint limit);
+    longint start;
+    start = $time;
+    rdy_took = -1;
+    while ($time - start <= limit) begin
+      if (rdy === level) begin
+        rdy_took = $time - start;
+        return;
+      end
+      #100_000;
+    end
+  endtask
+
+  function automatic longint rdy_limit(logic [11:0] address);
+    if (address >= 12'h200) return T_STATE;
+    if (address >= 12'h100 || address == 12'h032) return T_SHADOW;
+    return T_REGISTER;
+  endfunction
 
   task automatic access(bit write, logic [11:0] address, logic [15:0] value,
                         logic [15:0] expected, logic [15:0] mask);
+    longint took;
     logic [15:0] seen;
-    wait_rdy(1'b0, "the previous access", address);
+
+
+    // Address, data, CS_N and strobe change together
     addr = address;
     cs_n = 1'b0;
-    if (write) master_value = value;
-    else begin
+    if (write) begin
+      master_value = value;
+      wr_n = 1'b0;
+    end else begin
       master_drive = 1'b0;
-      fpga_may_drive = 1'b1;
+      image_may_drive = 1'b1;
+      rd_n = 1'b0;
     end
-    #(T_SETUP);
-    if (write) wr_n = 1'b0;
-    else rd_n = 1'b0;
-    wait_rdy(1'b1, write ? "a write" : "a read", address);
-    if (!write) begin
+
+    wait_rdy(1'b1, T_STATE);
+    took = rdy_took;
+    if (took < 0) begin
+      tb_pkg::error($sformatf("bus: no RDY within 1 us of a %s of 0x%03h", write ? "write" : "read", address));
+    end else if (took > rdy_limit(address)) begin
+      tb_pkg::error($sformatf("bus: RDY %0d ns after the strobe for 0x%03h, limit %0d ns",
+                              took / 1_000_000, address, rdy_limit(address) / 1_000_000));
+    end
+    if (!write && took >= 0) begin
       seen = data;
       tb_pkg::checks++;
-      if ($isunknown(seen))
-        tb_pkg::error($sformatf("bus: read of 0x%03h returned %h", address, seen));
-      else if ((seen & mask) !== (expected & mask))
+      if ($time - data_change < T_CTL)
+        tb_pkg::error($sformatf("bus: read data of 0x%03h changed %0d ns before RDY", address, ($time - data_change) / 1_000_000));
+      if ((seen & mask) !== (expected & mask))
         tb_pkg::error($sformatf("bus: read of 0x%03h gave %04h, expected %04h under mask %04h",
                                 address, seen, expected, mask));
     end
+
+    // Strobe and CS_N rise as RDY is seen, and address and data move at once
     wr_n = 1'b1;
     rd_n = 1'b1;
-    #(T_HOLD);
     cs_n = 1'b1;
-    if (!write) begin
-      #(T_RELEASE - T_HOLD);
-      fpga_may_drive = 1'b0;
-      master_drive = 1'b1;
+    addr = ~address;
+    if (write) master_value = ~value;
+    else begin
+      fork
+        begin
+          #(T_RELEASE);
+          image_may_drive = 1'b0;
+          master_value = ~master_value;
+          master_drive = 1'b1;
+        end
+      join_none
     end
-    master_value = ~master_value;
-    #(T_RECOVER);
+    wait_rdy(1'b0, T_STATE);
+    took = rdy_took;
+    if (took < 0) tb_pkg::error($sformatf("bus: RDY still high 1 us after the access to 0x%03h", address));
+    else if (took > T_RDY_LOW)
+      tb_pkg::error($sformatf("bus: RDY fell %0d ns after the strobe rose, limit %0d ns", took / 1_000_000, T_RDY_LOW / 1_000_000));
     accesses++;
   endtask
 
@@ -117,7 +155,7 @@ module bus_master #(
       end
       if ($time > t) late++;
       wait_until(t);
-      if (kind == "W" && address == 12'h002) tb_pkg::add_quiet($time, $time + tb_pkg::param_or("settle_fs", 0));
+      if (kind == "W" && address == 12'h002) tb_pkg::add_quiet($time, $time + tb_pkg::param("settle_fs"));
       access(kind == "W", address, value, expected, mask);
     end
     $fclose(fd);

@@ -54,14 +54,14 @@ def main():
     slot_fs = samples_fs(args.slot_samples)
     first_slot = 0xFFFFFD                      # runs across the slot-number wrap
     ref_t0 = 5_000_000
-    start = ref_t0 + samples_fs(640)           # first marker, after PLL lock and start-up
+    start = ref_t0 + samples_fs(640) + args.marker_offset_fs   # first marker, after lock and start-up
     end = start + args.slots * slot_fs
 
     # TIME TAG: a marker at every slot boundary, then the slot number
     edges = []
     level = 0
     for n in range(args.slots + 1):
-        t = start + n * slot_fs + args.marker_offset_fs
+        t = start + samples_fs(n * args.slot_samples)
         slot = (first_slot + n) & 0xFFFFFF
         bits = [1, 1] + [0, 0, 0] + [(slot >> (23 - i)) & 1 for i in range(24)] + [0]
         for i, b in enumerate(bits):
@@ -71,7 +71,10 @@ def main():
     (out / "timetag.txt").write_text("".join(f"{t} {b}\n" for t, b in edges))
 
     # INBOUND LINKS: idle words with a frame every 48 words, drifting clocks
-    params = {"ref_t0_fs": ref_t0, "end_fs": end, "slot_samples": args.slot_samples}
+    params = {"ref_edge_fs": ref_t0, "sim_end_fs": end, "slot_samples": args.slot_samples,
+              "sample_num": SAMPLE_NUM, "sample_den": SAMPLE_DEN, "marker0_fs": start,
+              "settle_fs": 4 * slot_fs, "check_from_fs": start + slot_fs,
+              "tx_boundary_fs": samples_fs(48)}
     for link, ppm in ((0, 150), (1, -180)):
         word_fs = round(samples_fs(1) * (1 + ppm * 1e-6))
         count = end // word_fs
@@ -89,7 +92,7 @@ def main():
 
     # OUTBOUND: frames from the slot after the first marker
     with open(out / "tx0_frames.txt", "w") as f0, open(out / "tx1_frames.txt", "w") as f1:
-        for n in range(1, args.slots):
+        for n in range(1, args.slots - 1):
             slot = (first_slot + n) & 0xFFFFFF
             for first in range(0, args.slot_samples, 48):
                 for link, f in ((0, f0), (1, f1)):

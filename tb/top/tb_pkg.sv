@@ -32,6 +32,8 @@ package tb_pkg;
       else break;
     end
     $fclose(fd);
+    if (param("sample_num") != SAMPLE_NUM || param("sample_den") != SAMPLE_DEN)
+      $fatal(1, "params.txt: sample period %0d/%0d fs is not 1/30.72 MHz", param("sample_num"), param("sample_den"));
   endfunction
 
   function automatic longint param(string name);
@@ -64,9 +66,21 @@ package tb_pkg;
     $display("NOTE: %0t: %s", $time, message);
   endfunction
 
-  // SAMPLE TIME
+  // STATION TIMELINE
+  // Sample A of the station is at marker0_fs + floor(A * num / den).
   function automatic longint samples_fs(longint samples);
     return samples * SAMPLE_NUM / SAMPLE_DEN;
+  endfunction
+
+  function automatic longint sample_time(longint sample);
+    return param("marker0_fs") + samples_fs(sample);
+  endfunction
+
+  function automatic longint sample_at(longint t);
+    longint sample;
+    sample = ((t - param("marker0_fs")) * SAMPLE_DEN + SAMPLE_NUM - 1) / SAMPLE_NUM;
+    if (sample_time(sample) != t) $fatal(1, "%0d fs is not a sample instant", t);
+    return sample;
   endfunction
 
   // LINK CRC
@@ -79,13 +93,6 @@ package tb_pkg;
   // MARKERS
   // Rising edges of the time-tag line that follow at least 2.8 us of low.
   longint markers [$];
-
-  function automatic longint marker_before(longint t);
-    longint found;
-    found = -1;
-    foreach (markers[i]) if (markers[i] <= t) found = markers[i];
-    return found;
-  endfunction
 
   // QUIET WINDOWS
   // Outbound frames may be missing between the start of a reset or an unlock
@@ -103,8 +110,8 @@ package tb_pkg;
     return 1'b0;
   endfunction
 
-  // SLOT-BOUNDARY TIMING
-  // Header time of every first-index-0 frame less its marker, on both links.
+  // OUTPUT DELAY
+  // Header pin time less the release instant, shared by both links.
   longint boundary_delay = -1;
   int     boundary_count = 0;
 

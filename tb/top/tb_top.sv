@@ -6,6 +6,10 @@ module tb_top;
   parameter int SLOT_SAMPLES = 480;
 
   // SRAM PART AND BOARD TIMING, fs
+  // Part figures are the assumed 200 MHz part of the SRAM budget. FPGA pin
+  // delays are its slow-corner figures: address and data 1.018 + 1.734 ns,
+  // forwarded clock 0.743 + 1.734 ns, input pad 1.237 ns, each board trace
+  // 0.6 ns, input register setup 0.317 ns and hold 0.258 ns.
   localparam longint SRAM_T_CYC       = 5_000_000;
   localparam longint SRAM_T_CH        = 2_000_000;
   localparam longint SRAM_T_CL        = 2_000_000;
@@ -17,10 +21,10 @@ module tb_top;
   localparam longint SRAM_T_DOH       = 1_300_000;
   localparam longint SRAM_T_CLZ       = 1_300_000;
   localparam longint SRAM_T_CHZ       = 3_000_000;
-  localparam longint SRAM_T_CLOCK_LAG = 0;
-  localparam longint SRAM_T_RETURN    = 3_000_000;
-  localparam longint SRAM_T_IN_SETUP  = 0;
-  localparam longint SRAM_T_IN_HOLD   = 0;
+  localparam longint SRAM_T_CLOCK_LAG = -275_000;    // 2.477 - 2.752 ns
+  localparam longint SRAM_T_RETURN    = 4_914_000;   // 2.477 + 0.6 + 0.6 + 1.237 ns
+  localparam longint SRAM_T_IN_SETUP  = 317_000;
+  localparam longint SRAM_T_IN_HOLD   = 258_000;
 
   // PINS
   logic        ref_clk = 1'b0;
@@ -78,11 +82,13 @@ module tb_top;
   `SRAM_PART(sram_b1, "SRAM B1", sb_clk, sb_addr, sb_ce_n, sb_we_n, sb_dq[71:36])
 
   // REFERENCE CLOCK
-  // Edge k of the 30.72 MHz reference falls at ref_t0_fs + k * T / 2 exactly.
+  // Half period k of the 30.72 MHz reference starts at t0 + floor(k * T / 2),
+  // with t0 the earliest rising edge of the station reference.
   initial begin
-    longint t0;
+    longint t0, edge_fs;
     tb_pkg::setup();
-    t0 = tb_pkg::param("ref_t0_fs");
+    edge_fs = tb_pkg::param("ref_edge_fs");
+    t0 = edge_fs - tb_pkg::samples_fs(edge_fs * tb_pkg::SAMPLE_DEN / tb_pkg::SAMPLE_NUM);
     for (longint k = 0; ; k++) begin
       wait_until(t0 + k * tb_pkg::SAMPLE_NUM / (2 * tb_pkg::SAMPLE_DEN));
       ref_clk = (k % 2 == 0);
@@ -128,8 +134,6 @@ module tb_top;
     longint t, duration;
     string  kind;
     tb_pkg::setup();
-    if (!tb_pkg::values.exists("settle_fs"))
-      tb_pkg::values["settle_fs"] = tb_pkg::samples_fs(4 * SLOT_SAMPLES) + 64'd40_000_000_000;
     #1;
     main_pll = ecp5_sim_pkg::find_pll(24_000);
     sram_pll = ecp5_sim_pkg::find_pll(20_000);
@@ -157,10 +161,12 @@ module tb_top;
     longint end_time;
     int sram_errors;
     tb_pkg::setup();
-    end_time = tb_pkg::param("end_fs");
+    end_time = tb_pkg::param("sim_end_fs");
+    if (tb_pkg::param("slot_samples") != SLOT_SAMPLES)
+      $fatal(1, "scenario has %0d samples a slot, the build %0d", tb_pkg::param("slot_samples"), SLOT_SAMPLES);
     wait_until(end_time);
-    tx0.finish(end_time, SLOT_SAMPLES);
-    tx1.finish(end_time, SLOT_SAMPLES);
+    tx0.finish(end_time);
+    tx1.finish(end_time);
     sram_errors = sram_a0.errors + sram_a1.errors + sram_b0.errors + sram_b1.errors
                 + sram_a0.contentions + sram_a1.contentions + sram_b0.contentions + sram_b1.contentions;
     $display("sram: %0d writes, %0d reads, %0d timing or drive errors, %0d two-driver events",
@@ -168,8 +174,8 @@ module tb_top;
              sram_a0.errors + sram_a1.errors + sram_b0.errors + sram_b1.errors,
              sram_a0.contentions + sram_a1.contentions + sram_b0.contentions + sram_b1.contentions);
     $display("bus: %0d accesses, %0d started late", bus.accesses, bus.late);
-    $display("links: %0d and %0d words sent, %0d markers, %0d slot-boundary frames timed",
-             rx0.words_sent, rx1.words_sent, tb_pkg::markers.size(), tb_pkg::boundary_count);
+    $display("links: %0d and %0d words sent, %0d markers, %0d slot-boundary frames on the grid, output delay %0d fs",
+             rx0.words_sent, rx1.words_sent, tb_pkg::markers.size(), tb_pkg::boundary_count, tb_pkg::boundary_delay);
     $display("ecp5: %0d inputs inside a DDR capture window", ecp5_sim_pkg::window_hits);
     foreach (tb_pkg::quiet_from[i])
       $display("quiet window %0d to %0d ns", tb_pkg::quiet_from[i] / 1_000_000, tb_pkg::quiet_to[i] / 1_000_000);

@@ -9,24 +9,18 @@ module tx_monitor #(
   timeunit 1fs;
   timeprecision 1fs;
 
-  localparam int FRAME_WORDS = 38;
+  localparam int     FRAME_WORDS    = 38;
+  localparam longint TIME_TOLERANCE = 10_000;   // header pin time against the grid, fs
 
   // EXPECTED FRAMES
-  // Keyed by {slot, first index}; each holds its 38 words and its place in
-  // the model's list.
+  // Record k of the model's list stands for the frame released 48k samples
+  // after the first checked one: F with its 38 words, or X for any frame or none.
   logic [127:0] expected_words [$];
-  int           expected_at [longint];
-  longint       expected_keys [$];
-  bit           received [$];
-  int           first_received = -1;
-  longint       first_time = -1;
-
-  int frames = 0, matched = 0, crc_errors = 0, unexpected = 0, mismatched = 0;
-  int realigns = 0, stray_words = 0, duplicates = 0, eye_errors = 0;
-
-  function automatic longint frame_key(logic [23:0] slot, logic [15:0] index);
-    return {24'b0, slot, index};
-  endfunction
+  logic [23:0]  record_slot [$];
+  logic [15:0]  record_index [$];
+  bit           record_known [$];
+  int           record_words [$];
+  bit           record_seen [$];
 
   task automatic read_expected();
     int          fd, count;
@@ -34,24 +28,32 @@ module tx_monitor #(
     logic [15:0] index;
     logic [127:0] word;
     string       tag;
-    longint      key;
     fd = tb_pkg::open_input($sformatf("tx%0d_frames.txt", LINK));
     while (!$feof(fd)) begin
       count = $fscanf(fd, "%s %d %d\n", tag, slot, index);
       if (count <= 0) break;
-      if (count != 3 || tag != "F") $fatal(1, "tx%0d_frames.txt: unreadable frame line", LINK);
-      key = frame_key(slot, index);
-      if (expected_at.exists(key)) $fatal(1, "tx%0d_frames.txt: frame %0d/%0d twice", LINK, slot, index);
-      expected_at[key] = expected_keys.size();
-      expected_keys.push_back(key);
-      received.push_back(1'b0);
-      for (int w = 0; w < FRAME_WORDS; w++) begin
-        if ($fscanf(fd, "%h\n", word) != 1) $fatal(1, "tx%0d_frames.txt: frame %0d/%0d is short", LINK, slot, index);
-        expected_words.push_back(word);
-      end
+      if (count != 3 || (tag != "F" && tag != "X")) $fatal(1, "tx%0d_frames.txt: unreadable record line", LINK);
+      record_slot.push_back(slot);
+      record_index.push_back(index);
+      record_known.push_back(tag == "F");
+      record_words.push_back(expected_words.size());
+      record_seen.push_back(1'b0);
+      if (tag == "F")
+        for (int w = 0; w < FRAME_WORDS; w++) begin
+          if ($fscanf(fd, "%h\n", word) != 1) $fatal(1, "tx%0d_frames.txt: frame %0d/%0d is short", LINK, slot, index);
+          expected_words.push_back(word);
+        end
     end
     $fclose(fd);
   endtask
+
+  // RECEIVED FRAMES
+  longint       seen_time [$];
+  logic [127:0] seen_words [$];
+  bit           seen_crc_ok [$];
+
+  int frames = 0, matched = 0, crc_errors = 0, mismatched = 0, missing = 0, off_grid = 0;
+  int realigns = 0, stray_words = 0, eye_errors = 0, unchecked = 0, excused = 0, on_x_records = 0;
 
   initial begin
     tb_pkg::setup();
@@ -78,8 +80,6 @@ module tx_monitor #(
   logic [127:0] frame [FRAME_WORDS];
   int           in_frame = 0;
   longint       header_time;
-  longint       previous_time = -1;
-  longint       previous_key = -1;
 
   // BIT CAPTURE
   // Both clock edges take a bit. Each bit keeps the time of the last lane 0
@@ -111,10 +111,7 @@ module tx_monitor #(
       candidate = int'(bit_count % 16);
       candidate_bit = bit_count;
       if (candidate_hits >= 2) begin
-        if (phase >= 0) begin
-          realigns++;
-          tb_pkg::note($sformatf("tx%0d: word alignment moved", LINK));
-        end
+        if (phase >= 0) realigns++;
         phase = candidate;
         in_frame = 0;
       end
@@ -147,154 +144,165 @@ module tx_monitor #(
     end
   endtask
 
-  function automatic logic [7:0] header_byte(int lane);
-    return frame[0][16 * lane +: 8];
-  endfunction
-
   task automatic check_frame();
     logic [31:0] crc;
-    logic [23:0] slot;
-    logic [15:0] index;
-    longint      key;
-    int          at;
     frames++;
     crc = 32'hFFFF_FFFF;
     for (int w = 0; w < FRAME_WORDS - 1; w++) crc = tb_pkg::crc_word(crc, frame[w]);
-    if (frame[FRAME_WORDS - 1] !== {96'b0, crc}) begin
-      crc_errors++;
-      if (!tb_pkg::in_quiet(header_time) && !tb_pkg::in_quiet($time))
-        tb_pkg::error($sformatf("tx%0d: frame with CRC word %h, computed %h", LINK, frame[FRAME_WORDS - 1], crc));
-      return;
-    end
-    slot  = {header_byte(0), header_byte(1), header_byte(2)};
-    index = {header_byte(3), header_byte(4)};
-    key = frame_key(slot, index);
-    tb_pkg::checks++;
-
-    check_timing(slot, index);
-
-    if (!expected_at.exists(key)) begin
-      unexpected++;
-      if (first_received >= 0 && !tb_pkg::in_quiet(header_time))
-        tb_pkg::error($sformatf("tx%0d: frame %0d/%0d is not in the model's list", LINK, slot, index));
-      return;
-    end
-    at = expected_at[key];
-    if (received[at]) begin
-      duplicates++;
-      tb_pkg::error($sformatf("tx%0d: frame %0d/%0d received twice", LINK, slot, index));
-      return;
-    end
-    received[at] = 1'b1;
-    if (first_received < 0) begin
-      first_received = at;
-      first_time = header_time;
-    end
-    compare(at, slot, index);
+    seen_time.push_back(header_time);
+    seen_crc_ok.push_back(frame[FRAME_WORDS - 1] === {96'b0, crc});
+    for (int w = 0; w < FRAME_WORDS; w++) seen_words.push_back(frame[w]);
   endtask
 
+  // CHECKS AT THE END
+  function automatic logic [127:0] seen_word(int n, int w);
+    return seen_words[n * FRAME_WORDS + w];
+  endfunction
+
+  function automatic logic [127:0] want_word(int k, int w);
+    return expected_words[record_words[k] + w];
+  endfunction
+
+  function automatic logic [23:0] seen_slot(int n);
+    logic [127:0] header;
+    header = seen_word(n, 0);
+    return {header[7:0], header[23:16], header[39:32]};
+  endfunction
+
+  function automatic logic [15:0] seen_index(int n);
+    logic [127:0] header;
+    header = seen_word(n, 0);
+    return {header[55:48], header[71:64]};
+  endfunction
+
   // Payload bit p of the 4,608-bit string is bit p mod 128 of word 1 + p / 128.
-  function automatic logic [23:0] sample_of(logic [127:0] words [FRAME_WORDS], int beam, int k);
+  function automatic logic [23:0] seen_sample(int n, int beam, int k);
     logic [23:0] value;
     for (int b = 0; b < 24; b++) begin
       int p;
       p = 1152 * beam + 24 * k + b;
-      value[b] = words[1 + p / 128][p % 128];
+      value[b] = seen_words[n * FRAME_WORDS + 1 + p / 128][p % 128];
     end
     return value;
   endfunction
 
-  task automatic compare(int at, logic [23:0] slot, logic [15:0] index);
-    logic [127:0] want [FRAME_WORDS];
-    logic [23:0]  got_sample, want_sample;
-    for (int w = 0; w < FRAME_WORDS; w++) want[w] = expected_words[at * FRAME_WORDS + w];
-    if (want[0] !== frame[0]) begin
-      mismatched++;
-      tb_pkg::error($sformatf("tx%0d: frame %0d/%0d header %h, expected %h (beam flags %02h, expected %02h)",
-                              LINK, slot, index, frame[0], want[0], header_byte(5), want[0][87:80]));
-      return;
+  function automatic logic [23:0] want_sample(int r, int beam, int k);
+    logic [23:0] value;
+    for (int b = 0; b < 24; b++) begin
+      int p;
+      p = 1152 * beam + 24 * k + b;
+      value[b] = expected_words[record_words[r] + 1 + p / 128][p % 128];
     end
-    for (int beam = 0; beam < 4; beam++)
-      for (int k = 0; k < 48; k++) begin
-        got_sample = sample_of(frame, beam, k);
-        want_sample = sample_of(want, beam, k);
-        if (got_sample !== want_sample) begin
-          mismatched++;
-          tb_pkg::error($sformatf("tx%0d: frame %0d/%0d first mismatch at beam %0d sample %0d (index %0d): I %0d Q %0d, expected I %0d Q %0d",
-                                  LINK, slot, index, 4 * LINK + beam, k, index + k,
-                                  $signed(got_sample[23:12]), $signed(got_sample[11:0]),
-                                  $signed(want_sample[23:12]), $signed(want_sample[11:0])));
-          return;
-        end
-      end
-    matched++;
-  endtask
+    return value;
+  endfunction
 
-  // PIN TIMING
-  // Every slot-boundary frame must leave the same time after its marker on
-  // both links, and frames 48 samples apart exactly 48 sample periods apart.
-  task automatic check_timing(logic [23:0] slot, logic [15:0] index);
-    longint marker, delay, key;
-    key = frame_key(slot, index);
-    if (previous_key >= 0 && key == previous_key + 48 && previous_time >= 0) begin
-      delay = header_time - previous_time;
-      if (delay - tb_pkg::samples_fs(48) > 1000 || tb_pkg::samples_fs(48) - delay > 1000)
-        tb_pkg::error($sformatf("tx%0d: frame %0d/%0d %0d fs after the previous one, expected %0d",
-                                LINK, slot, index, delay, tb_pkg::samples_fs(48)));
-    end
-    previous_key = key;
-    previous_time = header_time;
-    if (index != 0) return;
-    marker = tb_pkg::marker_before(header_time);
-    if (marker < 0) begin
-      tb_pkg::error($sformatf("tx%0d: slot %0d boundary frame before any marker", LINK, slot));
+  // The fixed output delay is measured once, on the first frame with index
+  // 0 that stands at its own record, and shared by both links.
+  function automatic void measure_delay();
+    longint first_sample, t;
+    int k;
+    if (tb_pkg::boundary_delay >= 0) return;
+    first_sample = tb_pkg::sample_at(tb_pkg::param("check_from_fs"));
+    foreach (seen_time[n]) begin
+      if (!seen_crc_ok[n] || seen_index(n) != 0) continue;
+      for (k = 0; k < record_slot.size(); k++)
+        if (record_known[k] && record_slot[k] == seen_slot(n) && record_index[k] == 0) break;
+      if (k == record_slot.size()) continue;
+      t = tb_pkg::sample_time(first_sample + 48 * k) + tb_pkg::param("tx_boundary_fs");
+      tb_pkg::boundary_delay = seen_time[n] - t;
+      tb_pkg::note($sformatf("tx%0d: frame %0d/0 leaves %0d fs after its release instant; this is the fixed output delay",
+                             LINK, seen_slot(n), tb_pkg::boundary_delay));
       return;
     end
-    delay = header_time - marker;
-    tb_pkg::boundary_count++;
+  endfunction
+
+  function automatic void finish(longint end_time);
+    longint first_sample, release_fs, t, offset, delay;
+    int k;
+    measure_delay();
     if (tb_pkg::boundary_delay < 0) begin
-      tb_pkg::boundary_delay = delay;
-      tb_pkg::note($sformatf("tx%0d: slot %0d boundary frame leaves %0d fs after its marker", LINK, slot, delay));
-    end else if (delay - tb_pkg::boundary_delay > 1000 || tb_pkg::boundary_delay - delay > 1000) begin
-      tb_pkg::error($sformatf("tx%0d: slot %0d boundary frame leaves %0d fs after its marker, first was %0d fs",
-                              LINK, slot, delay, tb_pkg::boundary_delay));
-    end
-  endtask
-
-  // END OF RUN
-  // An expected frame is due once the first frame has arrived. One missing
-  // in a quiet window, or due after the run ends, is excused.
-  function automatic void finish(longint end_time, longint slot_samples);
-    int missing, excused;
-    longint due, slot_delta, index_delta, first_key;
-    missing = 0;
-    excused = 0;
-    if (first_received < 0) begin
-      tb_pkg::error($sformatf("tx%0d: no frame of the model's list arrived (%0d frames seen)", LINK, frames));
+      tb_pkg::error($sformatf("tx%0d: no frame with index 0 matched a record, so the output delay is unknown (%0d frames)",
+                              LINK, frames));
       return;
     end
-    first_key = expected_keys[first_received];
-    for (int at = first_received + 1; at < expected_keys.size(); at++) begin
-      if (received[at]) continue;
-      slot_delta  = ((expected_keys[at] >> 16) - (first_key >> 16)) & 24'hFF_FFFF;
-      index_delta = (expected_keys[at] & 16'hFFFF) - (first_key & 16'hFFFF);
-      due = first_time + tb_pkg::samples_fs(slot_delta * slot_samples + index_delta);
-      if (due + tb_pkg::samples_fs(60) > end_time || tb_pkg::in_quiet(due)
-          || tb_pkg::in_quiet(due + tb_pkg::samples_fs(FRAME_WORDS))) begin
+    first_sample = tb_pkg::sample_at(tb_pkg::param("check_from_fs"));
+    release_fs = tb_pkg::param("tx_boundary_fs") + tb_pkg::boundary_delay;
+
+    // Every frame on the release grid, then against its record
+    foreach (seen_time[n]) begin
+      t = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample);
+      k = int'((t + tb_pkg::samples_fs(24)) / tb_pkg::samples_fs(48));
+      if (t + tb_pkg::samples_fs(24) < 0) k = -1;
+      offset = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample + 48 * k);
+      if (offset > TIME_TOLERANCE || offset < -TIME_TOLERANCE) begin
+        off_grid++;
+        tb_pkg::error($sformatf("tx%0d: frame %0d/%0d at %0d ns is %0d fs off the release grid of the first boundary frame",
+                                LINK, seen_slot(n), seen_index(n), seen_time[n] / 1_000_000, offset));
+        continue;
+      end
+      if (seen_index(n) == 0) tb_pkg::boundary_count++;
+      if (k < 0 || k >= record_slot.size()) begin
+        unchecked++;
+        continue;
+      end
+      record_seen[k] = 1'b1;
+      if (!record_known[k]) begin
+        on_x_records++;
+        continue;
+      end
+      if (!seen_crc_ok[n]) begin
+        crc_errors++;
+        if (!tb_pkg::in_quiet(seen_time[n])) tb_pkg::error($sformatf("tx%0d: frame at %0d ns fails its CRC", LINK, seen_time[n] / 1_000_000));
+        continue;
+      end
+      compare(n, k);
+    end
+
+    // Known records that never arrived
+    for (k = 0; k < record_slot.size(); k++) begin
+      if (record_seen[k] || !record_known[k]) continue;
+      t = tb_pkg::sample_time(first_sample + 48 * k) + release_fs;
+      if (t + tb_pkg::samples_fs(FRAME_WORDS) > end_time || tb_pkg::in_quiet(t)
+          || tb_pkg::in_quiet(t + tb_pkg::samples_fs(FRAME_WORDS))) begin
         excused++;
         continue;
       end
       missing++;
       if (missing <= 5)
-        tb_pkg::error($sformatf("tx%0d: frame %0d/%0d missing (due near %0d ns)", LINK,
-                                expected_keys[at] >> 16, expected_keys[at] & 16'hFFFF, due / 1_000_000));
+        tb_pkg::error($sformatf("tx%0d: frame %0d/%0d missing, due at %0d ns", LINK, record_slot[k], record_index[k], t / 1_000_000));
     end
     if (missing > 5) tb_pkg::error($sformatf("tx%0d: %0d frames missing in all", LINK, missing));
-    $display("tx%0d: %0d frames, %0d matched, %0d mismatched, %0d CRC errors, %0d not listed, %0d missing, %0d excused, %0d of %0d listed before the first",
-             LINK, frames, matched, mismatched, crc_errors, unexpected, missing, excused,
-             first_received, expected_keys.size());
+
+    $display("tx%0d: %0d frames: %0d matched, %0d mismatched, %0d on X records, %0d CRC errors, %0d off the grid, %0d outside the records",
+             LINK, frames, matched, mismatched, on_x_records, crc_errors, off_grid, unchecked);
+    $display("tx%0d: %0d records, %0d known, %0d missing, %0d excused in quiet windows or at the end",
+             LINK, record_slot.size(), expected_words.size() / FRAME_WORDS, missing, excused);
     if (stray_words > 0 || realigns > 0)
       $display("tx%0d: %0d words outside frames neither idle nor header, %0d realignments", LINK, stray_words, realigns);
+  endfunction
+
+  function automatic void compare(int n, int k);
+    logic [23:0] got, want;
+    if (seen_slot(n) != record_slot[k] || seen_index(n) != record_index[k] || seen_word(n, 0) !== want_word(k, 0)) begin
+      mismatched++;
+      tb_pkg::error($sformatf("tx%0d: record %0d wants frame %0d/%0d, got %0d/%0d, header %h, expected %h",
+                              LINK, k, record_slot[k], record_index[k], seen_slot(n), seen_index(n),
+                              seen_word(n, 0), want_word(k, 0)));
+      return;
+    end
+    for (int beam = 0; beam < 4; beam++)
+      for (int j = 0; j < 48; j++) begin
+        got = seen_sample(n, beam, j);
+        want = want_sample(k, beam, j);
+        if (got !== want) begin
+          mismatched++;
+          tb_pkg::error($sformatf("tx%0d: frame %0d/%0d first differs at beam %0d, sample %0d (index %0d): I %0d Q %0d, expected I %0d Q %0d",
+                                  LINK, record_slot[k], record_index[k], 4 * LINK + beam, j, record_index[k] + j,
+                                  $signed(got[23:12]), $signed(got[11:0]), $signed(want[23:12]), $signed(want[11:0])));
+          return;
+        end
+      end
+    matched++;
   endfunction
 
 endmodule

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+"""Build the top-level testbench and run scenarios through it.
+
+  run_tb.py [--slot-samples N] [--jobs J] CASE...   Verilator runs against the model
+  run_tb.py --four-state                            short Icarus run, no unknown control output
+  run_tb.py --gate                                  smoke run of the synthesized netlist
+  run_tb.py --self-test                             planted faults in the stand-in top
+
+The last line is 'N passed, M failed'. A scenario that cannot be generated,
+built or run, or that ends without a result line, counts as failed.
+"""
+import argparse
+import fcntl
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "tb"
+
+TB_FILES = [
+    "tb/ecp5/ecp5_sim_pkg.sv", "tb/top/tb_pkg.sv",
+    "tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv", "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv",
+    "tb/models/sram_zbt.sv",
+    "tb/top/rx_driver.sv", "tb/top/bus_master.sv", "tb/top/tx_monitor.sv", "tb/top/tb_top.sv",
+]
+STANDIN = "tb/top/standin_top.sv"
+
+VERILATOR_FLAGS = [
+    "--binary", "--timing", "--no-sched-zero-delay", "--timescale", "1ns/1fs",
+    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
+    "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT",
+]
+
+RESULT = re.compile(r"^TB RESULT: (PASS|FAIL)")
+
+
+def say(text, quiet=False):
+    if not quiet:
+        print(text, flush=True)
+
+
+def rtl_files():
+    package = ROOT / "rtl" / "narni_pkg.sv"
+    others = sorted(p for p in (ROOT / "rtl").glob("*.sv") if p != package)
+    return [package] + others
+
+
+def digest(files, extra):
+    h = hashlib.sha256()
+    for f in files:
+        h.update(str(f.relative_to(ROOT)).encode())
+        h.update(f.read_bytes())
+    for f in sorted((ROOT / "rtl").glob("*.svh")):
+        h.update(f.read_bytes())
+    h.update(" ".join(extra).encode())
+    return h.hexdigest()[:16]
+
+
+# VERILATOR BUILD
+def build(args, sources, top="tb_top", defines=(), name="tb"):
+    files = [ROOT / f for f in TB_FILES] + sources
+    for f in files:
+        if not f.is_file():
+            raise RuntimeError(f"missing source {f.relative_to(ROOT)}")
+    flags = VERILATOR_FLAGS + [f"-GSLOT_SAMPLES={args.slot_samples}", "--top-module", top,
+                               f"-I{ROOT / 'rtl'}"] + [f"-D{d}" for d in defines]
+    if args.threads > 1:
+        flags += ["--threads", str(args.threads)]
+    key = digest(files, flags)
+    folder = BUILD / f"{name}_{args.slot_samples}_{key}"
+    binary = folder / "obj" / "tb_sim"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / f".lock_{key}", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if binary.is_file():
+            return binary
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        command = ["verilator"] + flags + ["-j", str(args.jobs), "--Mdir", str(folder / "obj"),
+                                           "-o", "tb_sim"] + [str(f) for f in files]
+        say(f"building {folder.name}", args.quiet)
+        start = time.monotonic()
+        with open(folder / "build.log", "w") as log:
+            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not binary.is_file():
+            tail = (folder / "build.log").read_text(errors="replace").splitlines()[-20:]
+            raise RuntimeError("verilator build failed:\n" + "\n".join(tail))
+        say(f"built in {time.monotonic() - start:.0f} s", args.quiet)
+    return binary
+
+
+# SCENARIOS
+def generate(case, slot_samples, folder):
+    source = ROOT / "tests" / "cases" / f"{case}.toml"
+    if not source.is_file():
+        raise RuntimeError(f"no scenario tests/cases/{case}.toml")
+    folder.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([sys.executable, "-m", "model", "generate", str(source), str(folder),
+                             "--slot-samples", str(slot_samples)],
+                            cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("model generate failed:\n" + (result.stdout + result.stderr)[-2000:])
+
+
+def simulate(binary, folder, log, seed, timeout):
+    command = [str(binary), f"+sim_dir={folder}", f"+seed={seed}", f"+verilator+seed+{seed}"]
+    start = time.monotonic()
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = "timeout"
+    seconds = time.monotonic() - start
+    verdict = None
+    for line in log.read_text(errors="replace").splitlines():
+        m = RESULT.match(line)
+        if m:
+            verdict = m.group(1)
+    passed = verdict == "PASS" and code == 0
+    if verdict is None:
+        reason = f"no result line (exit {code})"
+    else:
+        reason = f"{verdict.lower()} (exit {code})"
+    return passed, reason, seconds
+
+
+def summary_lines(log):
+    keep = ("tx0:", "tx1:", "sram:", "bus:", "links:", "ERROR", "TB RESULT", "NOTE")
+    lines = [l for l in log.read_text(errors="replace").splitlines() if l.startswith(keep)]
+    return lines[:40]
+
+
+def run_cases(args):
+    sources = [ROOT / STANDIN] if args.standin else rtl_files()
+    binary = build(args, sources, name="standin" if args.standin else "tb")
+    passed = failed = 0
+    for case in args.cases:
+        folder = ROOT / "build" / "sim" / (f"{case}" if args.slot_samples == 480 else f"{case}_{args.slot_samples}")
+        log = BUILD / "logs" / f"{case}_{args.slot_samples}_seed{args.seed}.log"
+        log.parent.mkdir(parents=True, exist_ok=True)
+        try:
+            if args.sim_dir:
+                folder = Path(args.sim_dir)
+            else:
+                generate(case, args.slot_samples, folder)
+            ok, reason, seconds = simulate(binary, folder, log, args.seed, args.timeout)
+        except RuntimeError as error:
+            ok, reason, seconds = False, str(error), 0.0
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{case:24s} {seconds:7.1f} s  {'pass' if ok else 'FAIL'}  {reason if not ok else ''}".rstrip())
+        if not args.quiet and log.is_file():
+            for line in summary_lines(log):
+                print("    | " + line)
+    return passed, failed
+
+
+# SELF-TEST
+# Each row plants one fault in a copy of the stand-in top, or in its
+# scenario, and names the check that must catch it. The clean stand-in must
+# pass the same scenarios.
+FAULTS = [
+    ("clean", None, None, [], 1),
+    ("read capture one edge early", "read_pipe[4]) begin", "read_pipe[3]) begin", [], 1),
+    ("SRAM clock at phase 0", ".CLKOS_CPHASE(5),  .CLKOS_FPHASE(2)", ".CLKOS_CPHASE(3),  .CLKOS_FPHASE(0)", [], 1),
+    ("no idle cycle from read to write", "(step >= 6 && step < 10)", "(step >= 12)", [], 1),
+    ("outbound gearbox not rotated", "groups[link][l]} >> rotate)", "groups[link][l]} >> 0)", ["--relock", "3:pll_main", "--relock", "7:ext", "--relock", "10:pll_sram"], 2),
+    ("wrong sample on beam 2", "beam * 101", "beam * 103", [], 1),
+    ("CRC initial value", "crc_word(32'hFFFF_FFFF, header_word(slot, index))", "crc_word(32'hFFFF_FFFE, header_word(slot, index))", [], 1),
+    ("forwarded clock in phase with data", ".ECLK(eclk_tx90), .RST(gear_rst)", ".ECLK(eclk_tx), .RST(gear_rst)", [], 1),
+    ("bus data held after RD_N", "(bus_drive && !bus_rd_n && !bus_cs_n)", "bus_drive", [], 1),
+    ("wrong ID register", "12'h000: bus_value <= 16'h4E54", "12'h000: bus_value <= 16'h4E55", [], 1),
+    ("frame 96 never sent", "if (k == 0) begin", "if (k == 0 && index != 96) begin", [], 1),
+    ("marker on a capture edge", None, None, ["--marker-offset-fs", "0", "--relock", "3:pll_main", "--relock", "7:ext"], 2),
+]
+
+
+def self_test(args):
+    work = BUILD / "selftest"
+    work.mkdir(parents=True, exist_ok=True)
+    original = (ROOT / STANDIN).read_text()
+    passed = failed = 0
+    for name, old, new, case_options, seed in FAULTS:
+        slug = re.sub(r"\W+", "_", name)
+        source = work / slug / "standin_top.sv"
+        source.parent.mkdir(parents=True, exist_ok=True)
+        if old is not None:
+            if original.count(old) != 1:
+                raise RuntimeError(f"self-test '{name}': the planted text is not found once in {STANDIN}")
+            source.write_text(original.replace(old, new))
+        else:
+            source.write_text(original)
+        folder = work / slug / "case"
+        result = subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "standin_case.py"), str(folder),
+                                 "--slot-samples", str(args.slot_samples), "--slots", "14"] + case_options,
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"self-test '{name}': scenario not written\n{result.stderr}")
+        binary = build(args, [source], name=f"selftest_{slug}")
+        log = work / slug / "run.log"
+        ok, reason, seconds = simulate(binary, folder, log, seed, args.timeout)
+        caught = not ok if old is not None or case_options else ok
+        if name == "clean":
+            caught = ok
+        passed += caught
+        failed += not caught
+        errors = [l for l in log.read_text(errors="replace").splitlines() if l.startswith("ERROR")][:2]
+        print(f"{name:36s} {seconds:6.1f} s  {'as required' if caught else 'NOT AS REQUIRED'}  ({reason})")
+        for line in errors:
+            print("    | " + line)
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--slot-samples", type=int, default=480)
+    parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
+    parser.add_argument("--threads", type=int, default=1, help="Verilator simulation threads")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds a scenario may run")
+    parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--standin", action="store_true", help="build against the stand-in top")
+    parser.add_argument("--sim-dir", help="run one case on an existing scenario folder")
+    parser.add_argument("--four-state", action="store_true")
+    parser.add_argument("--gate", action="store_true")
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+
+    try:
+        if args.four_state:
+            passed, failed = four_state(args)
+        elif args.gate:
+            passed, failed = gate(args)
+        elif args.self_test:
+            passed, failed = self_test(args)
+        elif not args.cases:
+            print("no scenario named")
+            passed, failed = 0, 1
+        else:
+            passed, failed = run_cases(args)
+    except RuntimeError as error:
+        print(error)
+        passed, failed = 0, max(1, len(args.cases))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
