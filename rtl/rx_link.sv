@@ -226,8 +226,6 @@ module rx_link #(
   logic [127:0] crc_shift;
   logic [2:0]   crc_feed;
   logic         crc_clear;
-
-  assign crc_clear = frame_strobe && !in_frame && header_like;
   logic [31:0]  crc_value;
   logic         crc_word_seen, crc_upper_zero;
   logic [31:0]  crc_received;
@@ -243,6 +241,8 @@ module rx_link #(
     for (int l = 0; l < 8; l++)
       sof_votes += 4'(link_word[16*l+8 +: 8] == SOF);
   end
+
+  assign crc_clear = frame_strobe && !in_frame && header_like;
 
   always_ff @(posedge clk_rx) begin
     frame_strobe <= link_strobe;

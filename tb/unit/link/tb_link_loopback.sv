@@ -13,6 +13,7 @@ module tb_link_loopback;
   int unsigned run_slots    = 16;
   int unsigned corrupt_every = 7;
   int unsigned stops        = 2;
+  int unsigned resets       = 1;                // rounds of RX, datapath and TX resets
   int unsigned stall_percent = 10;
   int unsigned rotate       = 0;
   int unsigned max_skew     = 20;
@@ -160,7 +161,8 @@ module tb_link_loopback;
   int errors = 0;
   int frames_sent = 0, frames_corrupted = 0, frames_delivered = 0, zero_frames = 0;
   int crc_errors = 0, lock_losses = 0, drops_reported = 0;
-  int disturbing = 0;
+  int disturbing = 0;                          // no corruption, frames may be lost
+  int crc_blind = 0;                           // CRC errors from the event itself
   longint first_locked_key = -1;
   longint latency_min = 64'd1 << 40, latency_max = 0;
 
@@ -184,7 +186,10 @@ module tb_link_loopback;
   int           corrupt_countdown = 3;
   longint       monitor_key;
 
-  always @(posedge clk_tx) if (tx_phase == 2'd1 && !rst_tx) begin
+  // a reset of either side cuts the frame on the line short
+  always @(posedge clk_tx) if (transmitter.tx_side_rst) monitor_count = -1;
+
+  always @(posedge clk_tx) if (tx_phase == 2'd1 && !transmitter.tx_side_rst) begin
     automatic logic [127:0] word = transmitter.send_word;
     automatic int votes = 0;
     for (int l = 0; l < 8; l++) votes += int'(word[16*l+8 +: 8] == 8'hA5);
@@ -194,6 +199,12 @@ module tb_link_loopback;
       automatic longint sent_at = longint'(tx_count / 4);
       automatic longint first = sent_at - narni_pkg::FRAME_LEAD;
       monitor_key = key_of(slot, int'(index) / 48);
+      if (tx_restart_check != 0) begin
+        if (index != 0) begin
+          errors++; $display("%t tx: first frame after a TX reset starts at index %0d", $time, index);
+        end
+        tx_restart_check = 0;
+      end
       if (timeline(first) != {slot, index}) begin
         errors++;
         $display("%t tx: frame %h:%0d sent at sample %0d, release due at %h:%0d",
@@ -256,8 +267,10 @@ module tb_link_loopback;
   bit     token_zero = 1;
   bit     token_good = 1;
 
+  always @(posedge clk_dp) if (rst_dp) token = 0;
+
   always @(posedge clk_dp) if (!rst_dp) begin
-    if (crc_error) crc_errors++;
+    if (crc_error && crc_blind == 0) crc_errors++;
     if (lock_lost) lock_losses++;
     if (frame_dropped) drops_reported++;
 
@@ -328,6 +341,7 @@ module tb_link_loopback;
   task automatic stop_rx_clock(int stop_ns);
     disturbing++;
     repeat (100 * 4) @(posedge clk_tx);
+    crc_blind++;
     @(negedge clk_tx);
     rx_clock_on = 0;
     #(stop_ns * 1000);
@@ -341,11 +355,53 @@ module tb_link_loopback;
       begin
         repeat (60 * 4 * 4) @(posedge clk_tx);
         disturbing--;
+        crc_blind--;
       end
     join_none
   endtask
 
-  int locked_waits = 0;
+  // ONE DOMAIN RESET ALONE
+  // The release is placed at each phase of the sample in turn, so a sample
+  // arrives in the first datapath cycle after the reset in one round of three.
+  int expected_losses = 0;
+  int tx_restart_check = 0;
+
+  task automatic reset_domain(int which, int round);
+    disturbing++;
+    repeat (100 * 4) @(posedge clk_tx);
+    crc_blind++;
+    case (which)
+      0: begin
+        expected_losses++;
+        @(negedge clk_rx);
+        rst_rx = 1;
+        repeat (16 + $urandom_range(48)) @(posedge clk_rx);
+        rst_rx <= 0;
+      end
+      1: begin
+        @(negedge clk_dp);
+        rst_dp = 1;
+        repeat (64) @(posedge clk_dp);
+        while (dp_count % 3 != round % 3) @(posedge clk_dp);
+        rst_dp <= 0;
+      end
+      default: begin
+        expected_losses++;
+        @(negedge clk_tx);
+        rst_tx = 1;
+        repeat (64) @(posedge clk_tx);
+        rst_tx <= 0;
+        tx_restart_check = 1;
+      end
+    endcase
+    fork
+      begin
+        repeat (SLOT_SAMPLES * 4 + 60 * 4 * 4) @(posedge clk_tx);
+        disturbing--;
+        crc_blind--;
+      end
+    join_none
+  endtask
 
   task automatic wait_lock(int limit_samples);
     int waited = 0;
@@ -361,6 +417,7 @@ module tb_link_loopback;
     void'($value$plusargs("slots=%d", run_slots));
     void'($value$plusargs("corrupt_every=%d", corrupt_every));
     void'($value$plusargs("stops=%d", stops));
+    void'($value$plusargs("resets=%d", resets));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("rotate=%d", rotate));
     void'($value$plusargs("max_skew=%d", max_skew));
@@ -388,18 +445,28 @@ module tb_link_loopback;
       repeat (run_slots * SLOT_SAMPLES * 4) @(posedge clk_tx);
     join
 
+    for (int r = 0; r < resets * 3; r++) begin
+      reset_domain(r % 3, r / 3);
+      wait_lock(SLOT_SAMPLES + 8 * 48 + 1000);
+      repeat (SLOT_SAMPLES * 4 * 2) @(posedge clk_tx);
+    end
+
     // every frame sent while the link was locked and undisturbed arrived
+    disturbing++;
     repeat (200 * 3) @(posedge clk_dp);
     foreach (frames[key])
       if (frames[key].sent && !frames[key].delivered && !frames[key].disturbed &&
           first_locked_key >= 0 && key > first_locked_key && frames[key].sent_at + 200 < tx_count / 4) begin
         errors++; $display("rx: frame %0d sent and not delivered", key);
       end
+    foreach (frames[key])
+      if (frames[key].corrupt && !frames[key].delivered)
+        $display("corrupted frame %0d (slot %h frame %0d) was not delivered", key, key / FRAMES, key % FRAMES);
     if (crc_errors != frames_corrupted) begin
       errors++; $display("rx: %0d CRC errors reported, %0d frames corrupted", crc_errors, frames_corrupted);
     end
-    if (lock_losses != stops) begin
-      errors++; $display("rx: %0d lock losses for %0d clock stops", lock_losses, stops);
+    if (lock_losses != stops + expected_losses) begin
+      errors++; $display("rx: %0d lock losses for %0d clock stops and %0d resets", lock_losses, stops, expected_losses);
     end
     if (drops_reported != 0) begin
       errors++; $display("tx: %0d frames dropped", drops_reported);
