@@ -246,7 +246,7 @@ the requirement's estimate for one Farrow and one NCO and mixer:
      - Lane
      - Estimate
    * - LUT4, two for each carry cell
-     - 2,140
+     - 2,151
      - 3,400
    * - Distributed RAM, 16 x 4
      - 40
@@ -267,7 +267,8 @@ Farrow needs no EBR.
 
 We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``, on four
 seeds. Every seed meets the target, and nextpnr put the ten multipliers in one
-DSP row (Y10) across 25 to 35 columns.
+DSP row (Y10) across 34 to 36 columns. Three of the four worst paths pass
+through a multiplier, whose own delay is 3.46 ns with its registers.
 
 .. list-table::
    :header-rows: 1
@@ -277,20 +278,20 @@ DSP row (Y10) across 25 to 35 columns.
      - Worst path
      - Logic, routing (ns)
    * - 1
-     - 162.8
-     - Farrow weight multiplier
-     - 3.46, 2.68
+     - 170.1
+     - Farrow FIR multiplier
+     - 3.46, 2.42
    * - 2
-     - 166.4
-     - mixer multiplier
-     - 3.46, 2.55
+     - 169.7
+     - Farrow power multiplier
+     - 3.46, 2.43
    * - 3
-     - 162.2
+     - 156.9
      - step check
-     - 2.40, 3.76
+     - 2.66, 3.71
    * - 4
-     - 153.3
-     - delay-line read to the tap addresses
-     - 1.48, 5.05
+     - 165.3
+     - mixer multiplier
+     - 3.46, 2.59
 
 nextpnr reports no hold analysis for this device, so hold was not checked.
