@@ -267,8 +267,8 @@ Farrow needs no EBR.
 
 We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``, on four
 seeds. Every seed meets the target, and nextpnr put the ten multipliers in one
-DSP row (Y10) across 34 to 36 columns. Three of the four worst paths pass
-through a multiplier, whose own delay is 3.46 ns with its registers.
+DSP row (Y10) across 33 to 36 columns. Three of the four worst paths pass
+through a multiplier, with 3.46 ns of logic from input to product register.
 
 .. list-table::
    :header-rows: 1
