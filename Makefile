@@ -25,9 +25,12 @@ all: ci
 ci:
 	$(PYTHON) scripts/ci.py
 
+CELL_MODELS := tb/ecp5/ecp5_sim_pkg.sv $(filter-out tb/ecp5/ecp5_sim_pkg.sv,$(sort $(wildcard tb/ecp5/*.sv)))
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module narni_top \
-	  -Irtl $(RTL) 2>&1 | tee build/lint.log
+	mkdir -p build
+	verilator --lint-only -Wall -Wno-fatal --timing --top-module narni_top \
+	  -Irtl $(RTL) $(CELL_MODELS) 2>&1 | tee build/lint.log
 	$(PYTHON) scripts/check_lint.py build/lint.log
 
 model-test:

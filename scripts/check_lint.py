@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Judge a Verilator lint log.
 
-Every %Error fails. A %Warning fails when its category is in FATAL, unless
-tests/lint_waivers.txt names its category and file with a reason. An empty log
+Every %Error fails. A %Warning in the project's RTL fails when its category is
+in FATAL, unless tests/lint_waivers.txt names its category and file with a
+reason. Warnings in the tool's own cell models are not judged. An empty log
 or one with no closing line from Verilator fails, because then lint did not
 run to its end.
 """
@@ -44,6 +45,8 @@ def main(log_path):
         kind, category, file = m.group(1), m.group(2) or "", m.group(3)
         if kind == "Error":
             errors.append(line)
+        elif not file.startswith("rtl/"):
+            continue
         elif category in FATAL and not any(
                 c == category and file.endswith(f) for c, f in waived):
             fatal.append(line)
