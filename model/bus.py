@@ -3,6 +3,7 @@ import bisect
 from .timeline import us_fs
 
 STEP_FS = us_fs(0.3)            # one register access, setup to recovery
+COMMIT_RDY_FS = us_fs(0.3)      # strobe to RDY of a COMMIT, longest
 REG_ID = 0x000
 REG_SOFT_RESET = 0x002
 REG_FLAGS = 0x004
@@ -36,7 +37,8 @@ class Bus:
         self.lines = []
         self.starts = []
 
-    def place(self, time_fs):
+    def free_start(self, time_fs):
+        """Where an access asked for at time_fs would start, without placing it."""
         start = time_fs
         position = bisect.bisect_right(self.starts, start)
         if position > 0 and self.starts[position - 1] + STEP_FS > start:
@@ -44,6 +46,10 @@ class Bus:
         while position < len(self.starts) and self.starts[position] < start + STEP_FS:
             start = self.starts[position] + STEP_FS
             position += 1
+        return start
+
+    def place(self, time_fs):
+        start = self.free_start(time_fs)
         bisect.insort(self.starts, start)
         return start
 

@@ -11,7 +11,7 @@ from .ideal import Trajectory
 from .inbound import InboundLink
 from .timeline import Timeline, samples_fs, us_fs
 from .timetag import scripted_markers, transitions
-from .tracks import PHASE_MODULUS, Track, fit_delay_slopes, fit_phase_slopes, read_point
+from .tracks import PHASE_MODULUS, TERMS, Track, fit_delay_slopes, fit_phase_slopes, fits, read_point
 from .waveform import PERIOD, beam_waveform
 
 # START-UP, in fs
@@ -22,32 +22,44 @@ TAG_DONE_FS = us_fs(3.0)        # marker rise to the end of its tag, with margin
 LINK_T0_FS = (us_fs(1.0), us_fs(1.3))
 RELOCK_FRAMES = 8               # frames from a clean link to certain frame lock
 SETTLE_FS = us_fs(5.0)          # a soft reset and its crossings' peers, released
+RELEASE_FS = us_fs(1.5)         # SOFT_RESET write to the release of its domain, latest
 DECISION_READ_FS = us_fs(0.5)   # after the boundary, for the decision to reach the register
 COMMIT_MARGIN_FS = us_fs(1.0)   # last setup write to the commit
 WRITTEN_EARLIEST = 48 + FRAME_WORDS    # samples after t_f
 WRITTEN_LATEST = 125
-UNCERTAIN = None
 NO_REFRESH, ABSOLUTE_TERMS, WHOLE_PAGE = 0, 1, 2
 
-
-def fs_to_samples(time_fs):
-    return (time_fs * SAMPLE_DEN) // SAMPLE_NUM
+# EVENT KINDS
+HARD = ("ext", "pll_main", "pll_sram")
+RESTARTS = ("datapath", "sram", "realign") + HARD
+INVALIDATES = RESTARTS
+PAGE_CLEARS = ("datapath", "control") + HARD
+PASSIVE = ("clock_stop", "rx0", "rx1", "tx")
 
 
 class Disturbance:
-    """An event whose exact effect in time is not predicted."""
+    """An event whose exact effect in time is not predicted.
 
-    def __init__(self, kind, start_fs, end_fs, restart, invalidate, relock_time_base, links):
-        self.blocks = kind not in ("clock_stop", "rx0", "rx1")
-        clears = kind in ("datapath", "control", "ext", "pll_main")
-        self.refresh = WHOLE_PAGE if clears else ABSOLUTE_TERMS if self.blocks else NO_REFRESH
+    Outbound frames whose first sample lies in [gap_from, gap_to) are not
+    predicted.
+    """
+
+    def __init__(self, kind, start_fs, end_fs, links, gap_from=None, gap_to=None):
         self.kind = kind
         self.start_fs = start_fs
-        self.end_fs = end_fs
-        self.restart = restart                  # True, False or UNCERTAIN
-        self.invalidate = invalidate            # every SRAM place
-        self.relock_time_base = relock_time_base
+        self.end_fs = end_fs                    # domain released, or time base locked again
         self.links = links                      # inbound links whose frames are disturbed
+        self.restart = kind in RESTARTS
+        self.invalidate = kind in INVALIDATES   # every SRAM place
+        self.blocks = kind not in PASSIVE
+        if kind in PAGE_CLEARS:
+            self.refresh = WHOLE_PAGE
+        elif self.restart:
+            self.refresh = ABSOLUTE_TERMS
+        else:
+            self.refresh = NO_REFRESH
+        self.gap_from = gap_from
+        self.gap_to = gap_to
 
     def overlaps(self, start_fs, end_fs):
         return self.start_fs - us_fs(1.0) < end_fs and start_fs < self.end_fs + us_fs(1.0)
@@ -133,12 +145,42 @@ class Model:
     def boundary_fs(self, slot_count):
         return self.t(slot_count * self.slot)
 
-    def time_base_locked_fs(self, ready_fs):
-        """Latest time the time base locks when its logic is ready at ready_fs."""
+    def first_marker(self, ready_fs):
+        """Slot count of the first marker that a receiver ready at ready_fs can take.
+
+        The receiver arms after 2.8 us of low, so the marker must rise at least
+        3 us after it is ready.
+        """
         first = max(0, -(-(ready_fs + us_fs(3.0) - MARKER0_FS) // samples_fs(self.slot)))
         while self.boundary_fs(first) < ready_fs + us_fs(3.0):
             first += 1
+        return first
+
+    def time_base_locked_fs(self, ready_fs):
+        """Latest time the time base locks when its logic is ready at ready_fs."""
+        first = self.first_marker(ready_fs)
+        self.check_markers(first, first + 1)
         return self.boundary_fs(first + 1) + TAG_DONE_FS
+
+    def check_markers(self, first, last):
+        for event in self.scenario["event"]:
+            if event["kind"] == "timetag" and first <= int(event["slot"]) <= last:
+                raise SystemExit(f"time-tag fault at slot count {event['slot']} falls in a relock, "
+                                 "which the model does not predict")
+
+    def boundary_after(self, time_fs):
+        """Slot count of the first output slot boundary after time_fs."""
+        count = max(0, self.timeline.sample_at(time_fs) // self.slot)
+        while self.boundary_fs(count) <= time_fs:
+            count += 1
+        return count
+
+    def outbound_hit(self, time_fs):
+        """First output sample whose frame can still be queued or on the line at time_fs."""
+        return self.sample_at(time_fs) - FRAME_LEAD - FRAME_SAMPLES
+
+    def event_fs(self, event):
+        return int(event["at_fs"]) if "at_fs" in event else us_fs(float(event["at_us"]))
 
     # EVENTS
 
@@ -159,18 +201,26 @@ class Model:
             handler(event)
 
     def random_resets(self, event):
+        """TX resets alone, then main PLL unlocks, each in the slot after the last one recovered."""
         rng = random.Random(int(event.get("seed", 7)))
-        first = int(event["from_slot"])
-        spacing = float(event.get("spacing_slots", 3.0))
+        count = int(event["count"])
+        relocks = int(event.get("relocks", count // 2))
+        gap = int(event.get("gap_slots", 0))
+        slot_count = int(event["from_slot"])
         generated = []
-        time_fs = self.boundary_fs(first)
-        for n in range(int(event["count"])):
-            time_fs += int(samples_fs(self.slot) * spacing * rng.uniform(0.8, 1.2))
-            if n % 2 and event.get("relocks", True):
-                generated.append({"kind": "pll_unlock", "pll": "main",
-                                  "at_us": time_fs / 1e9, "duration_us": 2.0})
+        for n in range(count):
+            # Clear of the recovered slot's first frame, which the testbench times.
+            at_fs = self.boundary_fs(slot_count) + samples_fs(
+                rng.randrange(FRAME_LEAD + 2 * FRAME_SAMPLES, self.slot))
+            if n >= count - relocks:
+                generated.append({"kind": "pll_unlock", "pll": "main", "at_fs": at_fs, "duration_us": 2.0})
+                ready_fs = at_fs + us_fs(2.0) + READY_FS
+                slot_count = self.boundary_after(self.time_base_locked_fs(ready_fs)) + 1
             else:
-                generated.append({"kind": "reset", "domain": "tx", "at_us": time_fs / 1e9})
+                generated.append({"kind": "reset", "domain": "tx", "at_fs": at_fs})
+                slot_count = self.boundary_after(self.time_base_locked_fs(at_fs + RELEASE_FS))
+            slot_count += gap
+        self.reset_series_end = slot_count
         return generated
 
     def mark_frames(self, link, start_fs, end_fs, status):
@@ -191,7 +241,7 @@ class Model:
         self.mark_frames(link, start_fs - samples_fs(2 * FRAME_SAMPLES), start_fs, "unknown")
         self.mark_frames(link, start_fs, stop_end, "lost")
         self.mark_frames(link, stop_end, stop_end + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
-        self.disturbances.append(Disturbance("clock_stop", start_fs, stop_end, False, False, False, [link.link]))
+        self.disturbances.append(Disturbance("clock_stop", start_fs, stop_end, [link.link]))
 
     def event_crc_errors(self, event):
         link = self.links[int(event["link"])]
@@ -221,53 +271,70 @@ class Model:
 
     def event_reset(self, event):
         domain = event["domain"]
-        start_fs = us_fs(float(event["at_us"]))
+        if domain not in regs.SOFT_RESET_BITS:
+            raise SystemExit(f"unknown reset domain {domain}")
+        start_fs = self.event_fs(event)
         self.bus.write(start_fs, regs.REG_SOFT_RESET, 1 << regs.SOFT_RESET_BITS[domain])
-        end_fs = start_fs + SETTLE_FS
-        self.bus.read(end_fs, regs.REG_ID, regs.ID_VALUE, 0xFFFF)
-        restart = {"datapath": True, "sram": True, "tx": UNCERTAIN}.get(domain, False)
-        relock = domain == "tx"
+        self.bus.read(start_fs + SETTLE_FS, regs.REG_ID, regs.ID_VALUE, 0xFFFF)
+        release_fs = start_fs + RELEASE_FS
         links = {"rx0": [0], "rx1": [1], "datapath": [0, 1], "sram": [0, 1]}.get(domain, [])
-        if relock:
-            end_fs = self.time_base_locked_fs(end_fs)
-        self.disturb(domain, start_fs, end_fs, restart, domain == "sram", relock, links)
+        if domain == "tx":
+            # The beams run on, and the links resume at the first output slot after the relock.
+            end_fs = self.time_base_locked_fs(release_fs)
+            self.disturb("tx", start_fs, end_fs, links, self.outbound_hit(start_fs),
+                         self.boundary_after(end_fs) * self.slot)
+        elif domain == "datapath":
+            # The time base copy reloads at the next boundary, and collection starts at the one after.
+            self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.outbound_hit(start_fs),
+                         (self.boundary_after(release_fs) + 1) * self.slot)
+        elif domain == "sram":
+            # Every track stops on the first evaluator result after sram_ready falls.
+            self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.sample_at(start_fs),
+                         self.sample_at(release_fs) + EVAL_LEAD + 1)
+        else:
+            self.disturb(domain, start_fs, start_fs + SETTLE_FS, links)
+
+    def hard_reset(self, kind, start_fs, duration_fs):
+        end_fs = self.time_base_locked_fs(start_fs + duration_fs + READY_FS)
+        self.disturb(kind, start_fs, end_fs, [0, 1], self.outbound_hit(start_fs),
+                     (self.boundary_after(end_fs) + 1) * self.slot)
 
     def event_ext_reset(self, event):
-        start_fs = us_fs(float(event["at_us"]))
+        start_fs = self.event_fs(event)
         duration = us_fs(float(event.get("duration_us", 1.0)))
         self.resets.append((start_fs, "ext", duration))
-        end_fs = self.time_base_locked_fs(start_fs + duration + READY_FS)
-        self.disturb("ext", start_fs, end_fs, True, True, True, [0, 1])
+        self.hard_reset("ext", start_fs, duration)
 
     def event_pll_unlock(self, event):
         pll = event.get("pll", "main")
-        start_fs = us_fs(float(event["at_us"]))
+        if pll not in ("main", "sram"):
+            raise SystemExit(f"unknown PLL {pll}")
+        start_fs = self.event_fs(event)
         duration = us_fs(float(event.get("duration_us", 2.0)))
         self.resets.append((start_fs, "pll_" + pll, duration))
-        if pll == "main":
-            end_fs = self.time_base_locked_fs(start_fs + duration + READY_FS)
-            self.disturb("pll_main", start_fs, end_fs, True, True, True, [0, 1])
-        else:
-            self.disturb("pll_sram", start_fs, start_fs + duration + READY_FS, True, True, False, [0, 1])
+        self.hard_reset("pll_" + pll, start_fs, duration)
 
     def event_timetag(self, event):
         pass
 
     def event_realign(self, event):
-        jump_fs = self.boundary_fs(int(event["slot"]))
-        agreeing = int(event.get("agreeing", 3))
-        end_fs = self.boundary_fs(int(event["slot"]) + agreeing) + TAG_DONE_FS
-        self.disturb("realign", jump_fs - us_fs(1.0), end_fs, True, True, True, [0, 1])
+        slot = int(event["slot"])
+        agreeing = max(2, int(event.get("agreeing", 3)))
+        self.check_markers(slot - 1, slot + agreeing)
+        jump = slot * self.slot
+        end_fs = self.boundary_fs(slot + agreeing - 1) + TAG_DONE_FS
+        self.disturb("realign", self.boundary_fs(slot) - us_fs(1.0), end_fs, [0, 1], jump,
+                     (self.boundary_after(end_fs) + 1) * self.slot)
 
     def event_tx_resets(self, event):
         pass
 
-    def disturb(self, kind, start_fs, end_fs, restart, invalidate, relock, links):
+    def disturb(self, kind, start_fs, end_fs, links, gap_from=None, gap_to=None):
         for l in links:
             link = self.links[l]
             self.mark_frames(link, start_fs - samples_fs(2 * FRAME_SAMPLES),
                              end_fs + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
-        self.disturbances.append(Disturbance(kind, start_fs, end_fs, restart, invalidate, relock, links))
+        self.disturbances.append(Disturbance(kind, start_fs, end_fs, links, gap_from, gap_to))
 
     # TAP VALIDITY
 
@@ -367,8 +434,7 @@ class Model:
         """Tracks as they will stand at the boundary of slot_count, if no set is loaded before."""
         predicted = []
         steps = slot_count * self.slot - self.sample
-        boundary_fs = self.boundary_fs(slot_count)
-        restarted = any(d.restart is True and self.t(self.sample) <= d.start_fs < boundary_fs
+        restarted = any(d.restart and self.sample <= self.restart_sample(d) < slot_count * self.slot
                         for d in self.disturbances)
         for beam in self.beams:
             if beam.track is None or restarted:
@@ -389,7 +455,7 @@ class Model:
         while moved:
             moved = False
             for disturbance in self.disturbances:
-                if disturbance.overlaps(time_fs, time_fs):
+                if disturbance.blocks and disturbance.overlaps(time_fs, time_fs):
                     time_fs = disturbance.end_fs + us_fs(1.0)
                     moved = True
         return time_fs
@@ -414,10 +480,8 @@ class Model:
                     candidate = int(entry["slot"])
             mask = int(entry.get("beams", 0xFF)) if entry else 0xFF
             lead = us_fs(float(entry.get("lead_us", 3.0))) if entry else lead_fs
-            commit_fs = self.boundary_fs(candidate) - lead
-            late = commit_fs > self.boundary_fs(candidate) - samples_fs(EVAL_LEAD + 4) - us_fs(0.1)
-            if late and commit_fs <= self.boundary_fs(candidate) - samples_fs(EVAL_LEAD) + us_fs(0.1):
-                raise SystemExit(f"commit for slot {candidate} falls between P and P + 4 samples")
+            commit_fs = self.bus.free_start(self.boundary_fs(candidate) - lead)
+            late = self.commit_outcome(candidate, commit_fs) == "late"
             decision_fs = self.boundary_fs(candidate + (1 if late else 0)) + DECISION_READ_FS
             hit = [d for d in self.disturbed(start_fs, decision_fs + 40 * regs.STEP_FS) if d.blocks]
             if hit:
@@ -429,7 +493,11 @@ class Model:
                 candidate += 1
                 continue
             predicted = self.predict_tracks(candidate)
-            span = every * self.slot
+            # Fit over twice the commit interval. A commit that the bus delays then
+            # still lands inside the fitted span, where the fit's frequency error
+            # shrinks from one set to the next instead of growing.
+            span = 2 * every * self.slot
+            slot_number = self.timeline.slot_number(candidate * self.slot)
             if entry and not entry.get("rewrite", True):
                 sets = [self.shadow_set(beam) for beam in self.beams]
             else:
@@ -440,7 +508,6 @@ class Model:
                 for b, beam in enumerate(self.beams):
                     if mask >> b & 1:
                         writes.extend((b, a, v) for a, v in self.shadow_writes(beam, sets[b], self.refresh))
-            slot_number = self.timeline.slot_number(candidate * self.slot)
             needed = (len(writes) + 2) * regs.STEP_FS + COMMIT_MARGIN_FS
             if start_fs + needed > commit_fs:
                 if entry:
@@ -452,14 +519,23 @@ class Model:
             self.next_commit = None
             return
 
+        for b, coefficient_set in enumerate(sets):
+            if mask >> b & 1:
+                self.check_widths(b, coefficient_set, slot_number)
+
         # bus script of the commit
+        lead_fs = self.boundary_fs(candidate) - commit_fs
+        if not late and (lead_fs - regs.COMMIT_RDY_FS) * SAMPLE_DEN < (EVAL_LEAD + 4) * SAMPLE_NUM:
+            self.notes.append(f"note: COMMIT for slot count {candidate} starts {lead_fs} fs before its boundary, "
+                              "so its RDY can rise less than P + 4 samples before it")
         time_fs = start_fs
         for b, address, value in writes:
             time_fs = self.bus.write(time_fs, address, value)
             self.beams[b].shadow[address] = value
         time_fs = self.bus.write(time_fs, regs.REG_COMMIT_SLOT, slot_number & 0xFFFF)
         time_fs = self.bus.write(time_fs, regs.REG_COMMIT_SLOT + 1, slot_number >> 16)
-        self.bus.write(commit_fs, regs.REG_COMMIT, mask)
+        if self.bus.write(commit_fs, regs.REG_COMMIT, mask) != commit_fs + regs.STEP_FS:
+            raise SystemExit(f"COMMIT for slot {slot_number} was moved on the bus by the setup writes")
         if entry and entry.get("poke_shadow"):
             # Refused while the commit is pending, so the page keeps the committed set.
             self.bus.write(commit_fs + regs.STEP_FS, regs.shadow_address(0, "D", 0), 0x5A5A)
@@ -484,12 +560,31 @@ class Model:
         self.commit_log.append((candidate, slot_number, mask, "late" if late else "accepted", commit_fs))
         self.next_regular = candidate + every
 
+    def commit_outcome(self, slot_count, commit_fs):
+        """Outcome of a COMMIT access that starts at commit_fs, by the commit rules."""
+        lead_fs = self.boundary_fs(slot_count) - commit_fs
+        if lead_fs * SAMPLE_DEN >= (EVAL_LEAD + 4) * SAMPLE_NUM:
+            return "accepted"
+        if lead_fs * SAMPLE_DEN < EVAL_LEAD * SAMPLE_NUM:
+            return "late"
+        raise SystemExit(f"COMMIT for slot count {slot_count} starts {lead_fs} fs before its boundary, "
+                         f"between P and P + 4 samples, where either outcome can occur")
+
+    def check_widths(self, beam, coefficient_set, slot_number):
+        for name in TERMS:
+            if not fits(name, coefficient_set[name]):
+                width = "48 bits unsigned" if name == "Phi" else "64 bits"
+                raise SystemExit(f"beam {beam}: fitted {name} = {coefficient_set[name]} for slot {slot_number} "
+                                 f"does not fit in {width}; the track leaves what its registers carry")
+
     # DATAPATH
 
+    def restart_sample(self, disturbance):
+        return max(0, disturbance.gap_from)
+
     def restart_events_at(self, sample):
-        """Disturbances that restart every beam, by the output sample where they start."""
-        return [d for d in self.disturbances
-                if d.restart is not False and self.sample_at(d.start_fs) == sample]
+        """Disturbances that restart every beam, by the first output sample that they may change."""
+        return [d for d in self.disturbances if d.restart and self.restart_sample(d) == sample]
 
     def output_sample(self, beam, sample):
         """(value, muted) of one output sample, None where the model cannot say."""
@@ -555,7 +650,6 @@ class Model:
         self.first_commit = self.next_commit[0]
         self.outputs = [[None] * self.end for _ in range(BEAMS)]
         self.muted = [[None] * self.end for _ in range(BEAMS)]
-        self.uncertain_until = -1
 
         for sample in range(self.end):
             self.sample = sample
@@ -576,8 +670,6 @@ class Model:
 
             for beam in self.beams:
                 value, muted = self.output_sample(beam, sample)
-                if sample <= self.uncertain_until:
-                    value, muted = None, None
                 self.outputs[beam.index][sample] = value
                 self.muted[beam.index][sample] = muted
                 if beam.track is not None:
@@ -588,30 +680,20 @@ class Model:
                     beam.track.step()
 
     def apply_restart(self, disturbance):
-        """A restart, certain or not: beams restart unless a later set covers them."""
-        settle = self.sample_at(disturbance.end_fs)
-        if disturbance.restart is True:
-            for beam in self.beams:
-                beam.track = None
-                beam.mute = "muted"
-                beam.previous_read = None
-        self.uncertain_from = self.sample - 2 * FRAME_SAMPLES
-        boundary = (settle // self.slot + 2) * self.slot
-        if disturbance.restart is UNCERTAIN:
-            boundary = self.next_commit[0] * self.slot if self.next_commit else self.end
-        self.uncertain_until = max(self.uncertain_until, boundary)
-        for b in range(BEAMS):
-            for s in range(max(0, self.uncertain_from), self.sample):
-                self.outputs[b][s] = None
-                self.muted[b][s] = None
-        if disturbance.restart is UNCERTAIN:
-            for beam in self.beams:
-                beam.mute = "unknown"
+        """Every beam restarts, muted, and waits for a set committed after the event."""
+        for beam in self.beams:
+            beam.track = None
+            beam.mute = "muted"
+            beam.previous_read = None
 
     # FILES
 
     def check_from(self):
         return max(0, (self.first_commit - 1) * self.slot)
+
+    def unpredicted(self, first):
+        return any(d.gap_from is not None and d.gap_from < first + FRAME_SAMPLES and first < d.gap_to
+                   for d in self.disturbances)
 
     def outbound_frames(self, link):
         lines = []
@@ -633,7 +715,7 @@ class Model:
                 if not any(muted):
                     flags |= 1 << j
                 beams.append([pack_sample(int(v.real), int(v.imag)) for v in values])
-            if not certain:
+            if not certain or self.unpredicted(first):
                 lines.append(f"X {slot_number} {index}")
                 continue
             lines.append(f"F {slot_number} {index}")

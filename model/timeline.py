@@ -20,7 +20,7 @@ class Timeline:
 
     def sample_at(self, time_fs):
         """Last sample whose instant is at or before time_fs."""
-        return ((time_fs - self.marker0_fs) * SAMPLE_DEN) // SAMPLE_NUM
+        return ((time_fs - self.marker0_fs) * SAMPLE_DEN + SAMPLE_DEN - 1) // SAMPLE_NUM
 
     def slot_count(self, sample):
         return sample // self.slot_samples

@@ -1,9 +1,22 @@
 from fractions import Fraction
 
 PHASE_MODULUS = 1 << 48
+TERM_BITS = 64
 TERMS = ("D", "dD", "d2D", "d3D", "Phi", "F", "G", "H")
 CARRIED = ("D", "Phi", "F")
 SLOPES = ("dD", "d2D", "d3D", "G", "H")
+
+
+def wrap(value):
+    """Two's complement value of the low 64 bits."""
+    value &= (1 << TERM_BITS) - 1
+    return value - (1 << TERM_BITS) if value >> (TERM_BITS - 1) else value
+
+
+def fits(name, value):
+    if name == "Phi":
+        return 0 <= value < PHASE_MODULUS
+    return -(1 << (TERM_BITS - 1)) <= value < 1 << (TERM_BITS - 1)
 
 
 class Track:
@@ -14,13 +27,16 @@ class Track:
 
     def step(self):
         t = self.terms
-        t["D"], t["dD"], t["d2D"] = t["D"] + (t["dD"] >> 16), t["dD"] + (t["d2D"] >> 16), t["d2D"] + (t["d3D"] >> 16)
+        t["D"], t["dD"], t["d2D"] = (wrap(t["D"] + (t["dD"] >> 16)), wrap(t["dD"] + (t["d2D"] >> 16)),
+                                     wrap(t["d2D"] + (t["d3D"] >> 16)))
         t["Phi"] = (t["Phi"] + (t["F"] >> 16)) % PHASE_MODULUS
-        t["F"], t["G"] = t["F"] + (t["G"] >> 16), t["G"] + (t["H"] >> 16)
+        t["F"], t["G"] = wrap(t["F"] + (t["G"] >> 16)), wrap(t["G"] + (t["H"] >> 16))
 
     def load(self, coefficient_set, starting):
         names = TERMS if starting else SLOPES
         for name in names:
+            if not fits(name, coefficient_set[name]):
+                raise ValueError(f"{name} = {coefficient_set[name]} does not fit its register")
             self.terms[name] = coefficient_set[name]
 
     def copy(self):

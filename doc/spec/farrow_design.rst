@@ -224,7 +224,11 @@ widths are those of the track arithmetic, every term 64 bits but Phi.
      - 31
 
 F is the tightest term, and its 64 bits reach the full +-fs/2 that the NCO can
-use. The 16 extra fraction bits of each difference term bound the floor
+use. Test scenarios outside the envelope meet the widths of G and H first. A
+64-bit G carries a Doppler rate of at most 2^-17 fs^2 = 7.2 GHz/s, and a
+64-bit H a Doppler acceleration of at most 2^-33 fs^3 = 3.4e12 Hz/s^2. The
+model's controller stops on a set whose terms do not fit, rather than load
+their low bits. The 16 extra fraction bits of each difference term bound the floor
 rounding of a step to one LSB of the term it feeds. Over one slot of
 15,360 samples this adds at most 3.6e-6 sample (0.1 ps) to D, 5.5e-11 cycle to
 Phi and 2.6e-8 Hz to the frequency. The controller computes every set from the

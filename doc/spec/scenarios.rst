@@ -31,7 +31,8 @@ Station timeline
 
 The model counts samples A from 0 at the first marker. Sample A is at
 ``marker0_fs + floor(A * 97,656,250 / 3)`` fs, so the sample period is exactly
-1/30.72 MHz. The marker of slot k rises at the instant of sample k x
+1/30.72 MHz. An instant belongs to the last sample whose instant is at or
+before it, so ``marker0_fs + 32,552,083`` fs is the first instant of sample 1. The marker of slot k rises at the instant of sample k x
 ``SLOT_SAMPLES``, and its tag is that slot's number. Every marker rises
 ``tt_offset_fs`` = 1,017,253 fs after a rising edge of the station reference,
 half an outbound bit, so with an edge clock in phase with the reference the
@@ -166,8 +167,18 @@ Explicit commits (``[[commit]]``) have ``slot``, ``lead_us`` (before the
 boundary, negative after it), ``beams`` (mask, 0xFF), ``rewrite`` (false
 commits the shadow page as it stands) and ``poke_shadow`` (a write to
 SHADOW[0][D] word 0 right after the commit, which must be refused, then a read
-and clear of SHADOW_ERROR). A commit whose lead lies between P and P + 4
-samples is rejected by the model, because its outcome is not defined.
+and clear of SHADOW_ERROR). The outcome of a commit follows from its lead,
+which the model counts from the start of the COMMIT access in ``bus.txt``:
+
+* at least P + 4 samples (1.171875 us) before the boundary, accepted;
+* less than P samples (1.041667 us) before it, or after it, refused as late;
+* in between, where either outcome can occur, the model stops with an error.
+
+The RTL counts a commit from the rise of RDY, which can come up to 300 ns
+after the start of the access. A commit that starts less than P + 4 samples
+plus 300 ns before its boundary is therefore accepted by the model but can be
+refused by the RTL, and ``generate`` prints a note for it. Every scenario in
+``tests/cases/`` keeps its accepted commits clear of that band.
 
 Events (``[[event]]``, by ``kind``):
 
@@ -197,8 +208,13 @@ Events (``[[event]]``, by ``kind``):
      - ``pll`` (main, sram), ``at_us``, ``duration_us``
      - PLL out of lock
    * - ``tx_resets``
-     - ``count``, ``from_slot``, ``spacing_slots``, ``seed``, ``relocks``
-     - TX resets at random times, every second one a main PLL unlock
+     - ``count``, ``relocks`` (count / 2), ``from_slot``, ``gap_slots`` (0),
+       ``seed``
+     - ``count`` events, the last ``relocks`` of them main PLL unlocks of
+       2 us and the others TX soft resets. The first falls in slot
+       ``from_slot`` and each later one in the first predicted slot after
+       the one before, plus ``gap_slots``, at a random sample from 152 to the
+       end of the slot, so that the slot's first frame is predicted.
    * - ``timetag``
      - ``slot``, ``what`` (missing, moved, bad_tag), ``by_ns``, ``tag`` or
        ``bit``
@@ -223,46 +239,120 @@ Controller
 ~~~~~~~~~~
 
 The controller of the model computes each set from the track state that the
-evaluator will carry into the slot, which the model knows exactly. For a
-commit interval of N samples it fits dD, d2D and d3D so that the delay meets
-the ideal trajectory at N/3, 2N/3 and N, and G and H so that the phase meets
-it at N/2 and N, in exact rational arithmetic, then rounds. A starting beam
-takes D, Phi and F from the ideal trajectory at the boundary. Cubic delays and
+evaluator will carry into the slot, which the model knows exactly. With
+commits every N samples it fits dD, d2D and d3D so that the delay meets the
+ideal trajectory at 2N/3, 4N/3 and 2N, and G and H so that the phase meets it
+at N and 2N, in exact rational arithmetic, then rounds. A starting beam takes
+D, Phi and F from the ideal trajectory at the boundary. Cubic delays and
 quadratic Doppler are therefore followed to the rounding of the terms.
+
+The fit spans twice the commit interval because the bus can delay a commit
+by a slot or more. With a span of one interval, a set used past its span
+multiplies the frequency error of the next fit (by 5.5 at 1.5 spans), and the
+error grows without bound. Inside its span the fit shrinks the error instead.
+
+Every fitted term must fit its register: D, dD, d2D, d3D, F, G and H in 64-bit
+two's complement and Phi in 0 to 2^48 - 1. A set that does not fit stops the
+model with the beam, the term and the slot number, because the bus would load
+the term's low bits and the RTL would follow another track.
 
 Register accesses are spaced by 300 ns, so the register block must complete
 an access within that time. For each commit the controller writes only the
 shadow words that differ from what it last wrote, then COMMIT_SLOT, then
-COMMIT with mask 0xFF at the scripted lead. After a reset that may restart
-beams it also rewrites D, Phi and F, set to the state that the running track
-would carry, so the output after the next accepted commit is the same whether
-or not the beams restarted. After a datapath, control, external or main PLL
-reset it rewrites the whole page. 0.5 us after the slot boundary it reads
-DECISION of every committed beam (0x8001, or 0x8002 for a late commit, under
-mask 0x8003) and the low word of DECISION_SLOT of the lowest beam. A late
-commit is also checked in COMMIT_LATE and cleared. A regular commit that the
-bus cannot prepare in time moves to the next slot.
+COMMIT with mask 0xFF at the scripted lead. After a reset that restarts beams
+it also rewrites D, Phi and F, set to the state that the running track would
+carry, so the output after the next accepted commit is the same whether or
+not the beams restarted. After a datapath, control or hard reset it rewrites
+the whole page. 0.5 us after the slot boundary it reads DECISION of every
+committed beam (0x8001, or 0x8002 for a late commit, under mask 0x8003) and
+the low word of DECISION_SLOT of the lowest beam. A late commit is also
+checked in COMMIT_LATE and cleared. A regular commit that the bus cannot
+prepare in time moves to the next slot. The controller plans no commit from
+1 us before a reset that restarts beams or clears the shadow pages until
+1 us after it has settled. TX, RX and clock-stop events do not hold it back.
 
 What the model predicts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each inbound frame is written with its data, written as zeros (CRC error
-while locked), lost, or unknown. Frames before certain frame lock, the two
-frames before a clock stop, the first 8 frames after a clock returns or a
-link is reset, and the frames around a datapath or SRAM reset are unknown. A
-tap is valid when its frame was written by the read, that is when the read at
-T - P is at least t_f + 125 after the frame's first sample, and invalid when
-T - P + 2 is before t_f + 86, the arrival of its CRC word. A reset of the SRAM
-domain, a realignment and a main PLL unlock invalidate every frame written
-before them.
+while locked), lost, or unknown. A tap is valid when its frame was written by
+the read, that is when the read at T - P is at least t_f + 125 after the
+frame's first sample, and invalid when T - P + 2 is before t_f + 86, the
+arrival of its CRC word. A reset that invalidates every place (SRAM,
+datapath, realignment and hard resets) makes every frame written before it
+invalid.
 
 The mute state of each beam is muted, running or unknown. An unknown tap makes
 a running beam unknown, and an output slot boundary with six valid taps and a
-delay in range settles it to running. Around a reset that restarts beams the
-output is unknown from two frames before the reset until two slot boundaries
-after it settles. A TX reset may or may not restart the beams through the
-time base, so after it the output stays unknown until the slot of the next
-accepted commit.
+delay in range settles it to running. An outbound frame with an unknown
+sample is an X record.
+
+Every window that the model does not predict is listed below. The bounds
+assume the regular markers of the time-tag line, and the model stops when a
+time-tag fault falls in a relock. A soft reset is taken to release its domain
+at most 1.5 us after the start of its SOFT_RESET write. A hard reset (external
+reset, either PLL out of lock) has every domain out of reset 20 us after it
+ends. After a release at time r the time base is locked again by the latest
+lock time: the receiver arms after 2.8 us of low and takes the first marker
+that rises at least 3 us after r, and it locks on the next one 3 us after
+that marker rises, when its tag has been read. Frame records count from the
+first sample t_o of each outbound frame, and "from the event" means from the
+first frame whose release time t_o + ``FRAME_LEAD`` plus one frame period of
+48 samples is not before the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Not predicted
+     - Reason
+   * - Inbound frames before frame lock
+     - frames whose CRC word ends before the start-up lock time plus 8 frames
+     - the link may lock on any of them
+   * - Inbound frames at a clock stop or a header start code error
+     - the two frames before the stop and 8 frames after the clock returns,
+       8 frames from a damaged start code
+     - frames in the receiver are cut, and frame lock returns after two good
+       frames at an unknown point
+   * - Inbound frames at a reset of the link, the datapath or the SRAM, or a
+       hard reset or realignment
+     - from two frames before the event to 8 frames after ``settle_fs`` or,
+       for a hard reset or realignment, after the latest lock time
+     - crossings are flushed at an unknown point
+   * - Tap read between t_f + 84 and t_f + 125
+     - the tap
+     - the frame's last write is issued somewhere in that span
+   * - TX soft reset alone
+     - outbound frames from the event to the first output slot boundary after
+       the latest lock time of the time base
+     - frames in the outbound RAM and on the line are lost, and the links
+       resume at the first slot after the relock. The beams run on, and every
+       later frame is the one sent without the reset.
+   * - Datapath soft reset
+     - outbound frames from the event to the second output slot boundary after
+       the release
+     - the time base copy reloads at the first TX slot boundary after the
+       release, and frame collection starts at the next index 0
+   * - SRAM soft reset
+     - output samples from the event to P + 1 samples after the release
+     - the tracks stop at the first evaluator result after ``sram_ready``
+       falls, somewhere in that span
+   * - Hard reset
+     - outbound frames from the event to the second output slot boundary after
+       the latest lock time
+     - every domain restarts, and the time base copy reloads at the first TX
+       slot boundary after the lock
+   * - Realignment
+     - outbound frames from the first slot of the new numbering to the second
+       output slot boundary after the last agreeing marker's tag
+     - the links send the old numbering until the time base realigns, and the
+       copy reloads at the next TX slot boundary
+
+Control and RX soft resets leave the outbound frames predicted, apart from the
+taps of frames that an RX reset makes unknown. Frames before
+``check_from_fs`` are not listed. Every beam restarts muted after a datapath,
+SRAM or hard reset and after a realignment, and stays muted, predicted, until
+the slot of a set committed after the event.
 
 Model files
 ~~~~~~~~~~~
@@ -356,8 +446,8 @@ Scenarios
      - Doppler ramps up to 1.5 GHz/s on tones and carriers
    * - ``coefficient_swaps``
      - 26
-     - curved tracks with swaps, a late commit, an early commit, a refused
-       shadow write
+     - curved tracks at the envelope corners with swaps, a late commit, an
+       early commit, a refused shadow write
    * - ``zero_delay``
      - 12
      - every beam at D = 0
@@ -371,8 +461,26 @@ Scenarios
      - 12
      - a CRC error every fifth and seventh frame at +-200 ppm
    * - ``tx_resets``
-     - 75
-     - twenty TX resets and main PLL relocks at random times
+     - 107
+     - ten TX resets alone with the beams running, then ten main PLL relocks
+   * - ``delay_leaves_range``
+     - 14
+     - a delay falling through zero, muted from the next slot boundary
+   * - ``read_stream_breaks``
+     - 11
+     - a delay rate of 1.5 samples a sample that breaks the read stream
+   * - ``late_commit``
+     - 14
+     - a commit refused as late on curved tracks
+   * - ``long_outage``
+     - 90
+     - link 0 down for 1.1 ms, longer than the ring
+   * - ``quiet``
+     - 12
+     - every beam at D = 0 with no event
+   * - ``commit_deadline``
+     - 10
+     - one explicit commit at a chosen lead
    * - ``clock_stop``
      - 18
      - link 0's clock stopped for 6 us and its rejoin
@@ -386,6 +494,7 @@ Scenarios
      - 14
      - a missing marker, a wrong tag bit and a marker moved by 1 us
 
-The test rates in the short scenarios lie far outside the ephemeris envelope,
-so that a few slots show whole-sample steps and swaps. They stay inside what
-the datapath accepts.
+The coefficient swaps run at the corners of the ephemeris envelope. The other
+short scenarios use rates far outside it, so that a few slots show
+whole-sample steps and Doppler ramps. They stay inside what the datapath
+accepts and inside the widths of the track terms.
