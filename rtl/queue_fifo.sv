@@ -1,0 +1,82 @@
+// Single-clock block-RAM FIFO with its head in registers.
+
+module queue_fifo #(
+  parameter int WIDTH      = 112,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  // STORAGE
+  // A word leaves the block RAM two cycles after its read, one for the array
+  // and one for the output register, so the head buffer takes three words to
+  // keep one word a cycle flowing.
+  logic [WIDTH-1:0]    storage [DEPTH];
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
+  logic                store_empty, store_full, push, fetch;
+  logic [WIDTH-1:0]    array_out, fetched;
+  logic [1:0]          in_flight;           // reads not yet in the head buffer
+  logic                array_valid, fetched_valid;
+
+  assign store_empty = write_pointer == read_pointer;
+  assign store_full  = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+  assign in_ready    = !rst && !store_full;
+  assign push        = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      storage[write_pointer[DEPTH_LOG2-1:0]] <= in_data;
+    array_out <= storage[read_pointer[DEPTH_LOG2-1:0]];
+    fetched   <= array_out;
+  end
+
+  // HEAD BUFFER
+  logic [WIDTH-1:0] head [3];
+  logic [1:0]       head_count;
+  logic             pop;
+
+  assign pop       = out_valid && out_ready;
+  assign out_valid = head_count != 0;
+  assign out_data  = head[0];
+  assign fetch     = !store_empty && (3'(head_count) + 3'(in_flight) - 3'(pop) < 3'd3);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      array_valid   <= 1'b0;
+      fetched_valid <= 1'b0;
+      in_flight     <= '0;
+      head_count    <= '0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (fetch)
+        read_pointer <= read_pointer + 1'b1;
+      array_valid   <= fetch;
+      fetched_valid <= array_valid;
+      in_flight     <= in_flight + 2'(fetch) - 2'(fetched_valid);
+      head_count    <= head_count + 2'(fetched_valid) - 2'(pop);
+    end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head[0] <= head[1];
+      head[1] <= head[2];
+    end
+    if (fetched_valid)
+      head[head_count - 2'(pop)] <= fetched;
+  end
+
+endmodule

@@ -1,0 +1,272 @@
+// Slot queue: staging crossings, queue managers and both SRAM banks.
+
+module slot_queue
+  import narni_pkg::*;
+#(
+  parameter int SLOT_SAMPLES = 15360
+) (
+  input  logic                          clk_dp,
+  input  logic                          rst_dp,
+  input  logic                          clk_sram,
+  input  logic                          rst_sram,
+  input  logic [1:0]                    clk_sram_fwd,   // bank A, bank B
+
+  // WRITE TOKENS, one stream a link
+  input  logic [LINKS-1:0]              wr_valid,
+  output logic [LINKS-1:0]              wr_ready,
+  input  logic [LINKS-1:0]              wr_mark,
+  input  logic [LINKS-1:0][1:0]         wr_beam,
+  input  slot_t [LINKS-1:0]             wr_slot,
+  input  logic [LINKS-1:0][WORD_BITS-1:0] wr_word,
+  input  logic [LINKS-1:0][71:0]        wr_data,
+
+  // READ PORTS, one a beam
+  input  logic [BEAMS-1:0]              rd_req_valid,
+  input  slot_t [BEAMS-1:0]             rd_req_slot,
+  input  logic [BEAMS-1:0][WORD_BITS-1:0] rd_req_word,
+  output logic [BEAMS-1:0]              rd_rsp_valid,
+  output logic [BEAMS-1:0][71:0]        rd_rsp_data,
+  output logic [BEAMS-1:0]              rd_rsp_ok,
+
+  // OUTPUT TIME
+  input  slot_t                         local_slot,
+  input  logic                          slot_boundary,
+  input  logic                          realign,
+  output logic                          sram_ready,
+
+  // SRAM BANK A
+  output logic                          sa_clk,
+  output logic [20:0]                   sa_addr,
+  output logic                          sa_ce_n,
+  output logic                          sa_we_n,
+  inout  wire  [71:0]                   sa_dq,
+
+  // SRAM BANK B
+  output logic                          sb_clk,
+  output logic [20:0]                   sb_addr,
+  output logic                          sb_ce_n,
+  output logic                          sb_we_n,
+  inout  wire  [71:0]                   sb_dq
+);
+
+  localparam int TOKEN_BITS   = 1 + 2 + SLOT_BITS + WORD_BITS + 72;
+  localparam int REQUEST_BITS = SLOT_BITS + WORD_BITS;
+
+  // SRAM READY
+  // A reset of either side holds the ready low, and its release takes one
+  // stage more than the crossing cells' own, so no request is offered before
+  // the request crossings take it.
+  logic       not_ready;
+  logic [2:0] ready_chain;
+
+  assign not_ready = rst_dp || rst_sram;
+
+  always_ff @(posedge clk_dp or posedge not_ready)
+    if (not_ready) ready_chain <= '0;
+    else           ready_chain <= {ready_chain[1:0], 1'b1};
+
+  assign sram_ready = ready_chain[2];
+
+  // SLOT WORD
+  // Every boundary and realignment sends the new local slot. When the ready
+  // returns after a reset of either side, the current slot goes with the
+  // realign bit, so the manager invalidates every place before it trusts its
+  // slot again.
+  logic  word_pending, word_realign, word_after_reset, sram_ready_seen;
+  logic  word_send, word_ready, word_arrived;
+  slot_t word_slot;
+  logic [SLOT_BITS:0] word_data, word_received;
+
+  assign word_send = (word_pending || word_after_reset) && word_ready;
+  assign word_data = word_after_reset ? {1'b1, local_slot} : {word_realign, word_slot};
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      word_pending     <= 1'b0;
+      word_realign     <= 1'b0;
+      word_after_reset <= 1'b0;
+      sram_ready_seen  <= 1'b0;
+    end else begin
+      sram_ready_seen <= sram_ready;
+      if (word_send) begin
+        word_pending     <= 1'b0;
+        word_realign     <= 1'b0;
+        word_after_reset <= 1'b0;
+      end
+      if (sram_ready && !sram_ready_seen)
+        word_after_reset <= 1'b1;
+      if (slot_boundary || realign) begin
+        word_pending <= 1'b1;
+        word_realign <= realign || (word_realign && !word_send);
+      end
+    end
+
+  always_ff @(posedge clk_dp)
+    if (slot_boundary || realign)
+      word_slot <= local_slot;
+
+  cdc_handshake #(.WIDTH(SLOT_BITS + 1)) slot_word_crossing (
+    .src_clk   (clk_dp),
+    .src_rst   (rst_dp),
+    .src_valid (word_pending || word_after_reset),
+    .src_ready (word_ready),
+    .src_data  (word_data),
+    .dst_clk   (clk_sram),
+    .dst_rst   (rst_sram),
+    .dst_valid (word_arrived),
+    .dst_data  (word_received)
+  );
+
+  // BANKS
+  for (genvar link = 0; link < LINKS; link++) begin : bank
+
+    // write staging
+    logic                  crossed_valid, crossed_ready;
+    logic [TOKEN_BITS-1:0] crossed_token, head_token;
+    logic                  wq_valid, wq_ready;
+
+    cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4)) write_crossing (
+      .wr_clk   (clk_dp),
+      .wr_rst   (rst_dp),
+      .wr_valid (wr_valid[link]),
+      .wr_ready (wr_ready[link]),
+      .wr_data  ({wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link], wr_data[link]}),
+      .rd_clk   (clk_sram),
+      .rd_rst   (rst_sram),
+      .rd_valid (crossed_valid),
+      .rd_ready (crossed_ready),
+      .rd_data  (crossed_token)
+    );
+
+    queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9)) write_backlog (
+      .clk       (clk_sram),
+      .rst       (rst_sram),
+      .in_valid  (crossed_valid),
+      .in_ready  (crossed_ready),
+      .in_data   (crossed_token),
+      .out_valid (wq_valid),
+      .out_ready (wq_ready),
+      .out_data  (head_token)
+    );
+
+    // read staging
+    logic [3:0]         rq_valid, rq_ready;
+    slot_t [3:0]        rq_slot;
+    logic [3:0][12:0]   rq_word;
+    logic               resp_valid, resp_ok;
+    logic [1:0]         resp_beam;
+    logic [71:0]        resp_data;
+
+    for (genvar beam = 0; beam < 4; beam++) begin : lane
+      localparam int B = 4 * link + beam;
+      logic answer_valid;
+
+      // A request refused by a full or resetting crossing is lost, and the
+      // lane counts its word as late. The response side never fills,
+      // because clk_dp takes a response every cycle.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic request_ready, answer_ready;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      cdc_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_LOG2(4)) request_crossing (
+        .wr_clk   (clk_dp),
+        .wr_rst   (rst_dp),
+        .wr_valid (rd_req_valid[B]),
+        .wr_ready (request_ready),
+        .wr_data  ({rd_req_slot[B], rd_req_word[B]}),
+        .rd_clk   (clk_sram),
+        .rd_rst   (rst_sram),
+        .rd_valid (rq_valid[beam]),
+        .rd_ready (rq_ready[beam]),
+        .rd_data  ({rq_slot[beam], rq_word[beam]})
+      );
+
+      assign answer_valid = resp_valid && resp_beam == 2'(beam);
+
+      cdc_fifo #(.WIDTH(73), .DEPTH_LOG2(4)) response_crossing (
+        .wr_clk   (clk_sram),
+        .wr_rst   (rst_sram),
+        .wr_valid (answer_valid),
+        .wr_ready (answer_ready),
+        .wr_data  ({resp_ok, resp_data}),
+        .rd_clk   (clk_dp),
+        .rd_rst   (rst_dp),
+        .rd_valid (rd_rsp_valid[B]),
+        .rd_ready (1'b1),
+        .rd_data  ({rd_rsp_ok[B], rd_rsp_data[B]})
+      );
+    end
+
+    // queue manager
+    logic        cmd_valid, cmd_write, rsp_valid;
+    logic [20:0] cmd_addr;
+    logic [71:0] cmd_data, rsp_data;
+
+    queue_manager #(.SLOT_SAMPLES(SLOT_SAMPLES)) manager (
+      .clk_sram   (clk_sram),
+      .rst_sram   (rst_sram),
+      .wq_valid   (wq_valid),
+      .wq_ready   (wq_ready),
+      .wq_mark    (head_token[TOKEN_BITS-1]),
+      .wq_beam    (head_token[TOKEN_BITS-2 -: 2]),
+      .wq_slot    (head_token[TOKEN_BITS-4 -: SLOT_BITS]),
+      .wq_word    (head_token[72 +: WORD_BITS]),
+      .wq_data    (head_token[71:0]),
+      .rq_valid   (rq_valid),
+      .rq_ready   (rq_ready),
+      .rq_slot    (rq_slot),
+      .rq_word    (rq_word),
+      .ts_valid   (word_arrived),
+      .ts_realign (word_received[SLOT_BITS]),
+      .ts_slot    (word_received[SLOT_BITS-1:0]),
+      .cmd_valid  (cmd_valid),
+      .cmd_write  (cmd_write),
+      .cmd_addr   (cmd_addr),
+      .cmd_data   (cmd_data),
+      .rsp_valid  (rsp_valid),
+      .rsp_data   (rsp_data),
+      .resp_valid (resp_valid),
+      .resp_beam  (resp_beam),
+      .resp_ok    (resp_ok),
+      .resp_data  (resp_data)
+    );
+
+    // controller
+    if (link == 0) begin : pins_a
+      sram_ctrl controller (
+        .clk_sram     (clk_sram),
+        .clk_sram_fwd (clk_sram_fwd[0]),
+        .rst_sram     (rst_sram),
+        .cmd_valid    (cmd_valid),
+        .cmd_write    (cmd_write),
+        .cmd_addr     (cmd_addr),
+        .cmd_data     (cmd_data),
+        .rsp_valid    (rsp_valid),
+        .rsp_data     (rsp_data),
+        .sram_clk     (sa_clk),
+        .sram_addr    (sa_addr),
+        .sram_ce_n    (sa_ce_n),
+        .sram_we_n    (sa_we_n),
+        .sram_dq      (sa_dq)
+      );
+    end else begin : pins_b
+      sram_ctrl controller (
+        .clk_sram     (clk_sram),
+        .clk_sram_fwd (clk_sram_fwd[1]),
+        .rst_sram     (rst_sram),
+        .cmd_valid    (cmd_valid),
+        .cmd_write    (cmd_write),
+        .cmd_addr     (cmd_addr),
+        .cmd_data     (cmd_data),
+        .rsp_valid    (rsp_valid),
+        .rsp_data     (rsp_data),
+        .sram_clk     (sb_clk),
+        .sram_addr    (sb_addr),
+        .sram_ce_n    (sb_ce_n),
+        .sram_we_n    (sb_we_n),
+        .sram_dq      (sb_dq)
+      );
+    end
+  end
+
+endmodule

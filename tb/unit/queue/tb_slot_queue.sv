@@ -1,0 +1,397 @@
+// Slot queue with both banks against the part models: frames written by
+// timestamp, reads by output time, boundary invalidation, place reuse, zeroed
+// and broken frames, and resets of each side in mid-traffic.
+`timescale 1ps/1ps
+
+module tb_slot_queue;
+  import narni_pkg::*;
+
+  localparam int  SLOT_SAMPLES = 480;
+  localparam int  FRAMES       = SLOT_SAMPLES / FRAME_SAMPLES;
+  localparam int  SLOT_CYCLES  = 3 * SLOT_SAMPLES;      // clk_dp cycles a slot
+  localparam int  FRAME_CYCLES = 3 * FRAME_SAMPLES;
+  localparam time DP_PERIOD    = 10851;
+  localparam time SRAM_PERIOD  = 6510;
+  localparam time PHASE        = 3662;
+  localparam int  SLOTS        = 72;
+  localparam int  SETTLE_MARK  = 400;                   // clk_dp cycles
+  localparam int  SETTLE_EVENT = 120;
+  localparam int  SETTLE_CLEAR = 1200;                  // after a clear of every place
+  localparam int  RESPONSE_LIMIT = 3 * READ_DELAY;
+
+  // CLOCKS AND RESETS
+  logic clk_dp = 1'b0, clk_sram = 1'b0;
+  logic [1:0] clk_sram_fwd = 2'b00;
+  logic rst_dp = 1'b0, rst_sram = 1'b0;
+
+  initial forever #(DP_PERIOD / 2) clk_dp = !clk_dp;
+  initial begin
+    #(SRAM_PERIOD / 4);
+    forever #(SRAM_PERIOD / 2) clk_sram = !clk_sram;
+  end
+  initial begin
+    #(SRAM_PERIOD / 4 + PHASE);
+    forever #(SRAM_PERIOD / 2) clk_sram_fwd = ~clk_sram_fwd;
+  end
+
+  // DUT
+  logic [1:0]              wr_valid, wr_ready, wr_mark;
+  logic [1:0][1:0]         wr_beam;
+  slot_t [1:0]             wr_slot;
+  logic [1:0][12:0]        wr_word;
+  logic [1:0][71:0]        wr_data;
+  logic [7:0]              rd_req_valid, rd_rsp_valid, rd_rsp_ok;
+  slot_t [7:0]             rd_req_slot;
+  logic [7:0][12:0]        rd_req_word;
+  logic [7:0][71:0]        rd_rsp_data;
+  slot_t                   local_slot;
+  logic                    slot_boundary, realign, sram_ready;
+  logic                    sa_clk, sa_ce_n, sa_we_n, sb_clk, sb_ce_n, sb_we_n;
+  logic [20:0]             sa_addr, sb_addr;
+  wire  [71:0]             sa_dq, sb_dq;
+  logic [71:0]             a_drivers, b_drivers;
+
+  slot_queue #(.SLOT_SAMPLES(SLOT_SAMPLES)) dut (.*);
+
+  zbt_sram part_a (.sram_clk(sa_clk), .sram_addr(sa_addr), .sram_ce_n(sa_ce_n),
+                   .sram_we_n(sa_we_n), .sram_dq(sa_dq), .fpga_driving(|a_drivers));
+  zbt_sram part_b (.sram_clk(sb_clk), .sram_addr(sb_addr), .sram_ce_n(sb_ce_n),
+                   .sram_we_n(sb_we_n), .sram_dq(sb_dq), .fpga_driving(|b_drivers));
+
+  for (genvar i = 0; i < 72; i++) begin : probe
+    assign a_drivers[i] = dut.bank[0].pins_a.controller.pins.dq_pin[i].buffer.driving;
+    assign b_drivers[i] = dut.bank[1].pins_b.controller.pins.dq_pin[i].buffer.driving;
+  end
+
+  // TIME
+  int    now = 0;                     // clk_dp cycles
+  slot_t start_slot = 24'hFF_FFF8;    // the run crosses the slot number wrap
+  int    errors = 0;
+
+  always @(posedge clk_dp) now <= now + 1;
+
+  function automatic slot_t slot_at(int cycle);
+    return start_slot + 24'(cycle / SLOT_CYCLES);
+  endfunction
+
+  always @(posedge clk_dp) begin
+    local_slot    <= slot_at(now);
+    slot_boundary <= now > 0 && now % SLOT_CYCLES == 0;
+  end
+
+  // EVENTS
+  // Every invalidation of a place (boundary, realignment, reset) is kept
+  // with its time, so the expected answer of a read can be worked out.
+  int place_event [2][64][$];
+  int all_event [$];
+
+  always @(posedge clk_dp)
+    if (now > 0 && now % SLOT_CYCLES == 0)
+      for (int l = 0; l < 2; l++)
+        place_event[l][int'(6'(slot_at(now) + 24'd3))].push_back(now);
+
+  function automatic int last_invalidation(int link, int place, int limit);
+    int latest = -1;
+    foreach (place_event[link][place][i])
+      if (place_event[link][place][i] <= limit && place_event[link][place][i] > latest)
+        latest = place_event[link][place][i];
+    foreach (all_event[i])
+      if (all_event[i] <= limit && all_event[i] > latest)
+        latest = all_event[i];
+    return latest;
+  endfunction
+
+  function automatic logic [71:0] pattern(int link, int beam, slot_t slot, int word);
+    return {8'(link * 4 + beam), slot, 13'(word), 3'b101, slot ^ 24'h5A5A5A};
+  endfunction
+
+  // FRAME RECORDS
+  // state: 0 not written, 1 complete, 2 zeroed, 3 unknown (a reset or clear
+  // may have cut it), 4 broken run
+  typedef struct {
+    int state;
+    int first_token;
+    int mark_time;
+    bit zeroed;
+  } frame_t;
+
+  frame_t frames [2][logic [23:0]][FRAMES];
+
+  function automatic frame_t frame_of(int link, slot_t slot, int frame);
+    frame_t none;
+    none.state = 0;
+    none.first_token = 0;
+    none.mark_time = 0;
+    none.zeroed = 1'b0;
+    if (!frames[link].exists(slot)) return none;
+    return frames[link][slot][frame];
+  endfunction
+
+  function automatic int near_event(int first, int last);
+    foreach (all_event[i])
+      if (all_event[i] + SETTLE_CLEAR >= first && all_event[i] <= last + SETTLE_EVENT)
+        return 1;
+    return 0;
+  endfunction
+
+  // WRITERS
+  // Each link writes every frame of the current slot as the frame store
+  // does: 64 words in beam order then the mark, one token a cycle.
+  int frames_written = 0, frames_zeroed = 0, frames_missing = 0, frames_broken = 0;
+
+  for (genvar link = 0; link < 2; link++) begin : writer
+    initial begin
+      wr_valid[link] = 1'b0;
+      wr_mark[link]  = 1'b0;
+      @(posedge sram_ready);
+      forever begin
+        slot_t slot;
+        int    frame, kind, first;
+        // wait for the next frame time of the current slot
+        @(posedge clk_dp);
+        while (now % FRAME_CYCLES != 10) @(posedge clk_dp);
+        slot  = slot_at(now);
+        frame = (now % SLOT_CYCLES) / FRAME_CYCLES;
+        if (!frames[link].exists(slot))
+          foreach (frames[link][slot][f]) frames[link][slot][f].state = 0;
+        // 0 normal, 1 zeroed (CRC error), 2 missing, 3 broken run
+        kind = (slot % 5 == 3 && frame == 3) ? 1 :
+               (slot % 7 == 2 && frame == 6) ? 2 :
+               (slot % 6 == 4 && frame == 8 && link == 1) ? 3 : 0;
+        first = now;
+        if (kind != 2) begin
+          for (int k = 0; k < 65; k++) begin
+            int beam, word;
+            beam = k / 16;
+            word = 16 * frame + k % 16;
+            if (kind == 3 && k == 21) continue;
+            wr_valid[link] <= 1'b1;
+            wr_mark[link]  <= k == 64;
+            wr_beam[link]  <= 2'(beam);
+            wr_slot[link]  <= slot;
+            wr_word[link]  <= k == 64 ? 13'(frame) : 13'(word);
+            wr_data[link]  <= kind == 1 ? '0 : pattern(link, beam, slot, word);
+            @(posedge clk_dp);
+            while (!wr_ready[link]) @(posedge clk_dp);
+          end
+          wr_valid[link] <= 1'b0;
+        end
+        frames[link][slot][frame].first_token = first;
+        frames[link][slot][frame].mark_time  = now;
+        frames[link][slot][frame].zeroed     = kind == 1;
+        frames[link][slot][frame].state =
+            near_event(first, now) ? 3 : kind == 0 ? 1 : kind == 1 ? 2 : kind == 2 ? 0 : 4;
+        case (kind)
+          0: frames_written++;
+          1: frames_zeroed++;
+          2: frames_missing++;
+          default: frames_broken++;
+        endcase
+      end
+    end
+  end
+
+  // READERS
+  // Beam b of a link reads slot t - depth[b]: 1 and 2 are well inside the
+  // ring, 60 is the oldest place still valid, 61 was invalidated at this
+  // slot's boundary and 64 is the same place reused by the current slot.
+  typedef struct {
+    slot_t slot;
+    int    word;
+    int    time_issued;
+  } request_t;
+
+  request_t outstanding [8][$];
+  int depth_choice [5] = '{1, 2, 60, 61, 64};
+  int checked_ok = 0, checked_not_ok = 0, unchecked = 0, responses = 0, max_latency = 0;
+  int wrong_ok = 0, wrong_data = 0, missing = 0;
+  int first_cycle_requests = 0;
+  logic sram_ready_before = 1'b0;
+
+  always @(posedge clk_dp) sram_ready_before <= sram_ready;
+
+  for (genvar b = 0; b < 8; b++) begin : reader
+    int word_index = 0;
+    int pace = 0;
+    initial rd_req_valid[b] = 1'b0;
+
+    always @(posedge clk_dp) begin
+      logic  send;
+      slot_t slot;
+      int    depth;
+
+      rd_req_valid[b] <= 1'b0;
+      pace = pace + 1;
+      // a request in the first cycle after a reset, then one every 9 cycles
+      send = sram_ready && (pace >= 9 || !sram_ready_before);
+      if (send && !sram_ready_before) first_cycle_requests++;
+      if (send) begin
+        pace = 0;
+        depth = depth_choice[(b % 4 + now / 997) % 5];
+        slot = slot_at(now + 2) - 24'(depth);
+        word_index = (word_index + 7) % (SLOT_SAMPLES / 3);
+        rd_req_valid[b] <= 1'b1;
+        rd_req_slot[b]  <= slot;
+        rd_req_word[b]  <= 13'(word_index);
+        outstanding[b].push_back('{slot, word_index, now + 1});
+      end
+    end
+  end
+
+  // flush on every reset: both sides of each crossing drop their words
+  always @(posedge clk_dp)
+    if (rst_dp || !sram_ready)
+      for (int b = 0; b < 8; b++) outstanding[b].delete();
+
+  // RESPONSE CHECK
+  always @(posedge clk_dp)
+    for (int b = 0; b < 8; b++)
+      if (rd_rsp_valid[b]) begin
+        request_t request;
+        frame_t   record;
+        int       link, frame, latest, expected;
+        logic [71:0] data_expected;
+
+        responses++;
+        if (outstanding[b].size() == 0) begin
+          $display("FAIL beam %0d: response with no request at cycle %0d", b, now);
+          errors++;
+          continue;
+        end
+        request = outstanding[b].pop_front();
+        link    = b / 4;
+        frame   = request.word / 16;
+        record  = frame_of(link, request.slot, frame);
+        if (now - request.time_issued > max_latency) max_latency = now - request.time_issued;
+
+        // expected ok: 1 yes, 0 no, -1 either
+        if (record.state == 0 || record.state == 4)
+          expected = 0;
+        else if (record.state == 3 || request.time_issued < record.mark_time + SETTLE_MARK)
+          expected = -1;
+        else begin
+          latest = last_invalidation(link, int'(request.slot[5:0]), request.time_issued + SETTLE_EVENT);
+          if (latest < record.first_token - SETTLE_EVENT)
+            expected = 1;
+          else if (latest + SETTLE_EVENT < request.time_issued && latest > record.mark_time)
+            expected = 0;
+          else
+            expected = -1;
+        end
+
+        data_expected = record.zeroed ? '0 : pattern(link, b % 4, request.slot, request.word);
+
+        if (expected == -1) unchecked++;
+        else if (expected == 1) checked_ok++;
+        else checked_not_ok++;
+
+        if (expected != -1 && rd_rsp_ok[b] != 1'(expected)) wrong_ok++;
+        if (rd_rsp_ok[b] && rd_rsp_data[b] !== data_expected) wrong_data++;
+        if ((expected != -1 && rd_rsp_ok[b] != 1'(expected)) ||
+            (rd_rsp_ok[b] && rd_rsp_data[b] !== data_expected)) begin
+          if (errors < 20)
+            $display("FAIL beam %0d slot %h word %0d (issued %0d, frame state %0d): ok %0d expected %0d, data %h expected %h at cycle %0d",
+                     b, request.slot, request.word, request.time_issued, record.state,
+                     rd_rsp_ok[b], expected, rd_rsp_data[b], data_expected, now);
+          errors++;
+        end
+      end
+
+  // response deadline
+  always @(posedge clk_dp)
+    for (int b = 0; b < 8; b++)
+      if (outstanding[b].size() != 0 && now - outstanding[b][0].time_issued > RESPONSE_LIMIT) begin
+        if (errors < 20)
+          $display("FAIL beam %0d: no response within %0d cycles of cycle %0d", b,
+                   RESPONSE_LIMIT, outstanding[b][0].time_issued);
+        errors++;
+        missing++;
+        void'(outstanding[b].pop_front());
+      end
+
+  // SEQUENCE
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_dp);
+  endtask
+
+  initial begin
+    wr_beam = '0; wr_slot = '0; wr_word = '0; wr_data = '0;
+    realign = 1'b0;
+    #1;
+    rst_dp = 1'b1;
+    rst_sram = 1'b1;
+    wait_cycles(20);
+    rst_sram <= 1'b0;
+    rst_dp <= 1'b0;
+    all_event.push_back(now);
+
+    // run in long enough to read 60 slots back
+    wait_cycles(62 * SLOT_CYCLES + 200);
+
+    // SRAM side reset in mid-traffic
+    $display("SRAM reset at cycle %0d", now);
+    all_event.push_back(now);
+    @(posedge clk_sram) rst_sram <= 1'b1;
+    repeat (40) @(posedge clk_sram);
+    rst_sram <= 1'b0;
+    wait_cycles(3 * SLOT_CYCLES + 500);
+
+    // datapath side reset alone
+    $display("datapath reset at cycle %0d", now);
+    all_event.push_back(now);
+    rst_dp <= 1'b1;
+    wait_cycles(64);
+    rst_dp <= 1'b0;
+    wait_cycles(2 * SLOT_CYCLES + 300);
+
+    // time-base realignment
+    $display("realignment at cycle %0d", now);
+    all_event.push_back(now);
+    realign <= 1'b1;
+    wait_cycles(1);
+    realign <= 1'b0;
+    wait_cycles(3 * SLOT_CYCLES);
+
+    report();
+  end
+
+  int capture_count [2][72];
+
+  for (genvar i = 0; i < 72; i++) begin : capture_probe
+    always @(posedge clk_sram) begin
+      capture_count[0][i] = dut.bank[0].pins_a.controller.pins.dq_pin[i].in_register.violations;
+      capture_count[1][i] = dut.bank[1].pins_b.controller.pins.dq_pin[i].in_register.violations;
+    end
+  end
+
+  task automatic report();
+    int captures = 0;
+    foreach (capture_count[l, i]) captures += capture_count[l][i];
+    $display("frames: %0d written, %0d zeroed, %0d missing, %0d broken",
+             frames_written, frames_zeroed, frames_missing, frames_broken);
+    $display("responses %0d: %0d checked ok, %0d checked not ok, %0d near an event; first-cycle requests %0d",
+             responses, checked_ok, checked_not_ok, unchecked, first_cycle_requests);
+    $display("errors: %0d wrong ok, %0d wrong data, %0d missing responses", wrong_ok, wrong_data, missing);
+    $display("longest response %0d clk_dp cycles (limit %0d)", max_latency, RESPONSE_LIMIT);
+    $display("bank A part: %0d writes, %0d reads, setup %0d hold %0d contention %0d first-edge CE %0d",
+             part_a.writes, part_a.reads, part_a.setup_violations, part_a.hold_violations,
+             part_a.contentions, part_a.ce_first_edge_errors);
+    $display("bank B part: %0d writes, %0d reads, setup %0d hold %0d contention %0d first-edge CE %0d",
+             part_b.writes, part_b.reads, part_b.setup_violations, part_b.hold_violations,
+             part_b.contentions, part_b.ce_first_edge_errors);
+    if (part_a.setup_violations + part_a.hold_violations + part_a.contentions +
+        part_a.ce_first_edge_errors + part_b.setup_violations + part_b.hold_violations +
+        part_b.contentions + part_b.ce_first_edge_errors + captures != 0) begin
+      $display("FAIL pin checks, capture register violations %0d", captures);
+      errors++;
+    end
+    if (checked_ok < 1000 || checked_not_ok < 200 || first_cycle_requests < 16) begin
+      $display("FAIL too few checked responses");
+      errors++;
+    end
+    if (errors == 0) $display("PASS tb_slot_queue");
+    else             $display("FAIL tb_slot_queue, %0d errors", errors);
+    $finish;
+  endtask
+
+endmodule
