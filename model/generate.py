@@ -220,7 +220,9 @@ class Model:
                 generated.append({"kind": "reset", "domain": "tx", "at_fs": at_fs})
                 slot_count = self.boundary_after(self.time_base_locked_fs(at_fs + RELEASE_FS))
             slot_count += gap
-        self.reset_series_end = slot_count
+        if slot_count > self.slots:
+            raise SystemExit(f"tx_resets: the last event recovers at slot count {slot_count}, "
+                             f"after the last of {self.slots} slots")
         return generated
 
     def mark_frames(self, link, start_fs, end_fs, status):
