@@ -1,0 +1,446 @@
+Links
+-----
+
+Each inbound link is one ``rx_link``: lane alignment, deskew, framing and
+the CRC check run on the link's own ``clk_rx``, whole link words cross into
+``clk_dp`` through a ``cdc_fifo``, and a frame store on ``clk_dp`` turns each
+frame into write tokens once its CRC verdict is known. Each outbound link is
+one ``tx_link``: it collects frames on ``clk_dp``, keeps them in a
+dual-clock frame RAM, and sends them on ``clk_tx`` at their release time.
+Both use the frame format, the training word 0xFF00 and the start-of-frame
+code 0xA5 of the inbound link section.
+
+Inbound ports
+~~~~~~~~~~~~~
+
+``lane_bits`` is a packed ``[7:0][3:0]`` array, so ``lane_bits[l][3]`` is the
+earliest bit of lane l in the cycle. The token outputs are those of the unit
+interface table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Meaning
+   * - ``clk_rx``, ``rst_rx``
+     - ``clk_rx``
+     - divided forwarded clock and its reset from ``clock_reset``
+   * - ``lane_bits[7:0][3:0]``
+     - ``clk_rx``
+     - four bits a lane from the IDDRX2F cells
+   * - ``clk_dp``, ``rst_dp``, ``local_slot[23:0]``
+     - ``clk_dp``
+     - datapath clock, reset and output slot for the header window
+   * - ``wr_valid``, ``wr_ready``, ``wr_mark``, ``wr_beam``, ``wr_slot``,
+       ``wr_word``, ``wr_data``
+     - ``clk_dp``
+     - write tokens to ``slot_queue``
+   * - ``frame_lock``
+     - ``clk_dp``
+     - level, the link is in frame lock
+   * - ``crc_error``, ``header_dropped``, ``lock_lost``
+     - ``clk_dp``
+     - one-cycle event pulses
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+Every lane looks for the rising edge of the training word, four zeros
+followed by four ones at one of the four bit offsets within a group. Where the
+edge is found gives the lane's bit offset, and the ``clk_rx`` cycle in which
+its first group of ones arrives gives the lane's word phase. A lane is
+aligned when the edge appears at the same offset and phase in four
+consecutive training words. An idle gap is at least 9 words, so a lane
+normally aligns within the first gap it sees. Alignment is kept until the
+link is reset or the deskew fails four times in a row, which clears every
+lane and starts again.
+
+The aligned groups of a lane are assembled into 16-bit lane words, first
+group in bits [15:12].
+
+Deskew
+~~~~~~
+
+All lane words are retimed to one common word strobe, once every four
+``clk_rx`` cycles, and each lane then passes a delay of zero, one or two
+words. The delays are found on a header:
+
+* a lane sees its header when its word has 0xA5 in bits [15:8] and its
+  previous word was the training word;
+* the first lane to see its header opens a window of three words, and every
+  lane must see its header inside it;
+* a lane that arrived k words after the first gets a delay of K - k words,
+  where K is the arrival of the latest lane.
+
+A window in which some lane does not see its header counts as a failure, and
+the link waits for the next header. After the delays are set the framer
+starts on the next header that it sees whole.
+
+Retiming to the common strobe rounds each lane's skew up or down to whole
+words, so two lanes whose skew differs by s bit times end up one or two words
+apart when s is at most 32. The deskew range is therefore 32 bit times (two
+link words) between the earliest and the latest lane.
+
+Framing and CRC
+~~~~~~~~~~~~~~~
+
+Between frames the framer looks for a header, a word in which at least five
+of the eight lanes carry 0xA5 in bits [15:8]. A single bit error in the
+start-of-frame codes still opens the frame, whose CRC then fails, so the
+frame is counted as bad instead of missing. The framer then takes 36 payload
+words and the CRC word without looking at their content. The CRC of the
+header and payload is compared with bits [31:0] of the CRC word, and the
+frame passes when they agree and bits [127:32] are zero.
+
+The CRC is computed 32 bits a cycle (``crc32``), most significant chunk of
+each word first. Its data term is registered ahead of the state update, so
+the state loop is one XOR tree a bit.
+
+When no header has started for 60 word times since the last one, the framer
+reports a missing frame and counts again from zero. Payload words are never
+searched for headers.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Header words, payload words, the CRC verdict and missing-frame reports cross
+as 130-bit entries (a 2-bit tag and a 128-bit word) through a ``cdc_fifo`` of
+16 entries. Idle words and the CRC word itself do not cross.
+
+The depth follows from the rates at 200 ppm and no idle slack.
+
+* Writer: at most one entry a word, since the verdict falls in the word
+  after the CRC word, which writes nothing. At 122.88 MHz + 200 ppm this is
+  30.726 M entries/s, and a frame of 38 entries takes at least 38 words
+  (1.237 us) even when frames follow each other with no idle words.
+* Reader: the frame store takes a header or verdict in one ``clk_dp`` cycle
+  and a payload word in two or three (one to take it, one a token). A beam
+  block of 9 words yields 16 tokens, so 36 payload words need 100 cycles and
+  a frame 103 cycles, 1.118 us.
+* The reader is 9.6% faster over a frame. Within a beam block it can fall
+  behind by at most one entry, and the pointer synchronizers add two
+  ``clk_dp`` cycles and one ``clk_rx`` cycle, so the fill stays below four
+  entries.
+
+Sixteen entries cost the same LUT RAM as eight (one TRELLIS_DPR16X4 per 4
+bits), so the FIFO holds four times the worst fill.
+
+Frame lock
+~~~~~~~~~~
+
+A frame is good when its CRC passes, its first sample index is a multiple of
+48 below ``SLOT_SAMPLES``, and its slot number is within two slots of
+``local_slot`` (difference modulo 2^24 from -2 to +2). A frame whose CRC
+passes but whose slot is outside that window is dropped and flagged with
+``header_dropped``. Every failed CRC pulses ``crc_error``, locked or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Frame
+     - Tokens
+     - Next state
+   * - unlocked
+     - good
+     - its data
+     - candidate, expecting the next frame
+   * - candidate
+     - good, the expected frame
+     - its data
+     - locked
+   * - candidate
+     - good, another frame
+     - its data
+     - candidate, expecting the frame after it
+   * - unlocked or candidate
+     - bad, or good outside the window
+     - none
+     - unlocked
+   * - locked
+     - good, the expected frame
+     - its data
+     - locked
+   * - locked
+     - bad, missing, another frame, or outside the window
+     - zeros at the expected frame when that frame is in the window
+     - locked, unless this is the fourth bad frame in a row
+
+While locked, the expected frame advances by one at every verdict, so a
+corrupted header or slot number never moves the frame that is written. Four
+consecutive bad frames, a missing frame, or a reset of the link's ``clk_rx``
+side (including the retrain hold below) leave the lock. ``lock_lost`` pulses
+only when the link was locked. In every state four bad frames in a row or a
+missing frame start a retrain, so a link that aligned wrongly or lost its
+transmitter cannot stay stuck.
+
+Frame store
+~~~~~~~~~~~
+
+The store holds eight frames of 64 tokens of 72 bits, 36,864 bits in two
+DP16KD (512 x 36 each). A header takes the next buffer of the ring, the
+payload is cut into tokens as it arrives, and the verdict decides whether the
+buffer is sent as data, as zeros, or not at all. Tokens leave in ring order,
+so frames are written in the order of their verdicts.
+
+Payload words and tokens share 8-bit boundaries: token k of a frame starts at
+bit 72k of the payload string, so it starts at one of 16 byte offsets in its
+word and straddles two words when the offset is above 56. The cutter keeps
+the last two payload words and takes the next word only when the current
+token needs it.
+
+After a verdict the 64 data tokens and the mark leave one a cycle while
+``wr_ready`` is high. A token is read from the RAM into a four-entry LUT RAM
+queue, and a read is issued only while the queue and the read in flight hold
+fewer than four tokens, so ``wr_ready`` reaches no RAM control. A beam whose
+flag is clear and every token of a zero frame leave as zeros. The queue must
+on average accept 65 tokens in every 144 cycles (one frame time). If it
+accepts less for longer than the ring can absorb, a header finds the ring
+full, and that frame is discarded and counts as a bad frame.
+
+Two ring buffers are in use in normal operation, the frame being received and
+the one being emitted. The other six cover a slot queue that holds
+``wr_ready`` low for up to six frame times.
+
+Clock monitor and retrain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 2 of a counter on ``clk_rx`` changes every four ``clk_rx`` cycles and is
+watched on ``clk_dp`` through a three-stage ``cdc_sync``. The counter is reset
+by ``rst_rx`` only, so a retrain does not look like a lost clock.
+
+* The clock counts as stopped after 32 ``clk_dp`` cycles (347 ns) without a
+  change.
+* It counts as running again after 64 changes with no gap longer than 10
+  cycles.
+
+The ``clk_rx`` side of the link is held in reset while ``rst_dp`` is
+asserted, while the clock counts as stopped, and for 16 ``clk_dp`` cycles
+after every retrain request. The hold enters the ``clk_rx`` domain through a
+``reset_sync``, so it asserts even when the clock is absent. The returning
+clock is also reset by ``clock_reset``, which runs its start-up again.
+
+Outbound ports
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Meaning
+   * - ``clk_dp``, ``rst_dp``
+     - ``clk_dp``
+     - datapath clock and reset
+   * - ``out_valid[3:0]``, ``out_time[3:0][37:0]``, ``out_sample[3:0][23:0]``,
+       ``out_muted[3:0]``
+     - ``clk_dp``
+     - the four beam lanes of the link; beam 0's valid and time are used
+   * - ``frame_dropped``
+     - ``clk_dp``
+     - pulse for every frame that was not sent while TX was ready
+   * - ``clk_tx``, ``rst_tx``
+     - ``clk_tx``
+     - TX system clock and reset
+   * - ``tx_time[37:0]``, ``tx_phase[1:0]``, ``tx_rotate``
+     - ``clk_tx``
+     - output time, cycle within the sample, gearbox rotation
+   * - ``lane_bits[7:0][3:0]``
+     - ``clk_tx``
+     - four bits a lane to the ODDRX2F cells, ``lane_bits[l][3]`` first
+   * - ``clk_bits[3:0]``
+     - ``clk_tx``
+     - forwarded clock pattern, always 1010
+   * - ``rotated``
+     - ``clk_tx``
+     - the rotation in use
+
+Frame collection
+~~~~~~~~~~~~~~~~
+
+A frame starts at a sample whose index is a multiple of 48 and needs 48
+samples in sequence. A gap in ``out_time`` abandons the frame, and
+collection resumes at the next multiple of 48. After a reset of either side
+the first frame starts at an index 0, so emission restarts at an output slot
+boundary. Beam flag j is set when beam j was unmuted for all 48 samples, and
+a beam whose flag is clear is sent as zeros.
+
+Samples are packed three to an entry of 72 bits, in the order of a write
+token, and each group of four entries is written in four consecutive cycles.
+A frame's descriptor (slot, first index, flags and its decision time) crosses
+to ``clk_tx`` through a ``cdc_fifo`` six cycles after the last entry is
+queued, when the last write has reached the RAM.
+
+Frame RAM
+~~~~~~~~~
+
+The RAM holds four frames of 64 entries, 18,432 bits in two DP16KD, written
+on ``clk_dp`` and read on ``clk_tx``. A frame occupies its buffer from its
+first sample, about t_o - 8, until its last entry has been read at
+t_o + ``FRAME_LEAD`` + 34. With ``FRAME_LEAD`` = 56 that is 98 samples, so
+three frames at 48 samples apart can hold buffers at once, and the fourth
+covers a late frame. The ``clk_dp`` side takes a buffer only when fewer than
+four frames are written and not yet released, and it learns of releases
+through a Gray-coded count from ``clk_tx``. A frame that finds no buffer is
+dropped and pulses ``frame_dropped``. The descriptor FIFO holds five
+descriptors, more than the four frames that can exist.
+
+Release
+~~~~~~~
+
+A word leaves three sample periods after it is chosen: one to build it, one
+to run it through the CRC and one to send it. The transmitter therefore
+decides on a frame when ``tx_time`` equals its first sample plus
+``FRAME_LEAD`` minus 3, in the last cycle of that sample period. With d the
+decision slot minus the slot of ``tx_time``, modulo 2^24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - d = 0, decision index equal to the index of ``tx_time``
+     - send
+   * - d = 0 and the decision index later, or d = 1
+     - wait
+   * - anything else
+     - drop, pulse ``frame_dropped``
+
+The drop of a frame more than a slot ahead keeps a jump of output time from
+holding the ring for the whole distance. A frame is examined only when no
+other frame is being built, and between frames the transmitter sends idle
+words. Frames released ``FRAME_LEAD`` apart at 48 samples therefore leave
+exactly 10 idle words between them.
+
+The header's first group appears on ``lane_bits`` in the ``clk_tx`` cycle
+after the one with ``tx_time`` = t_o + ``FRAME_LEAD`` and ``tx_phase`` = 0.
+The CRC word follows the last payload word with no gap.
+
+Gearbox rotation
+~~~~~~~~~~~~~~~~
+
+When ``rotated`` is set every lane sends its stream two bits later: the
+group sent is the last two bits of the previous group followed by the first
+two of the current one. The forwarded clock pattern 1010 is unchanged by a
+shift of two bits. ``rotated`` follows ``tx_rotate`` at every sample period
+until the first frame after a TX or datapath reset has been started, and
+then holds until the next reset. A receiver that aligned before the rotation
+settled realigns after its deskew fails.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inbound link
+     - Outbound link
+   * - ``rst_rx`` of the link
+     - crossing FIFO empties, open frame dropped, lock left with
+       ``lock_lost``, retrain
+     - none
+   * - ``rst_dp``
+     - frame store and crossing FIFO empty, ``clk_rx`` side held and
+       retrained, no ``lock_lost``
+     - both sides restart, the line sends idle words, collection restarts at
+       an index 0
+   * - ``rst_tx``
+     - frames stop arriving, so the lock is left after 60 word times and
+       the link retrains
+     - both sides restart as for ``rst_dp``; frames are not collected while
+       TX is in reset
+
+A frame on the line when its sender resets is cut short, and the receiver
+sees a CRC error or a missing frame.
+
+Latency
+~~~~~~~
+
+From the last bit of a frame's CRC word at the ``rx_link`` input to its mark
+token, in the loopback testbench with no lane skew, ``wr_ready`` always high
+and a channel delay of 2 to 2.75 ``clk_rx`` cycles included, we measured
+26.4 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Measured
+     - Allocation in the latency budget
+   * - channel model, lane input to CRC verdict written
+     - 2.5 samples (about 2.0 without the channel)
+     - 3 (with the gearing)
+   * - crossing FIFO, written to taken
+     - 3.8 ``clk_dp`` cycles, 1.25 samples
+     - 1
+   * - verdict taken to mark out
+     - 67 ``clk_dp`` cycles, 22.3 samples
+     - 22
+
+The total of about 25.8 samples without the channel leaves 0.2 samples of
+the allocated 26 for the IDDRX2F gearing. The crossing and the token stream
+each exceed their own allocation and the word side makes up for them.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Each unit was synthesized alone (``synth_ecp5``) and placed and routed out of
+context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, each clock
+constrained a third above its own frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - FF
+     - LUT RAM (DPR16X4)
+     - EBR
+     - Estimate
+   * - ``rx_link``
+     - 3,006
+     - 2,378
+     - 71
+     - 2
+     - 1,800 LUT, 4 EBR
+   * - ``tx_link``
+     - 1,745
+     - 1,693
+     - 38
+     - 2
+     - 1,400 LUT, 2 EBR
+
+The inbound link is above its estimate. The largest parts are the token
+cutter (a 16-way byte selection of 72 bits), the per-lane alignment and
+deskew of eight lanes, the eight frame descriptors and the crossing FIFO.
+
+Unit tests
+~~~~~~~~~~
+
+``tb/unit/link/run.sh`` builds and runs the unit testbenches in Verilator,
+and ``tb/unit/link/ooc.sh`` times one unit out of context. Every check in
+them is also run once against a planted fault and must fail there.
+
+* ``tb_cdc``: the five crossing cells between two unrelated clocks whose
+  periods change every round, with the write or read side reset alone in
+  mid-traffic 40 times. The FIFO must deliver words in order, with nothing
+  lost outside a reset and nothing that was not written, both ports must stay
+  closed during either reset, and a write must succeed in the first cycle
+  after release. The planted fault resets the FIFO's sides separately.
+* ``tb_crc32``: known answers of the CRC for a 37-word frame and two single
+  words, computed bit by bit outside the testbench.
+* ``tb_link_loopback``: ``tx_link`` into ``rx_link`` at bit level, with a
+  slipped group boundary, a fixed skew per lane, a bit error in every
+  seventh frame, the forwarded clock stopped for 1 to 5 us, each of
+  ``rst_rx``, ``rst_dp`` and ``rst_tx`` asserted alone in mid-traffic with
+  the datapath release at each sample phase, and ``wr_ready`` held low at
+  random. It checks the release time, header, payload and CRC of every
+  outbound frame, the restart at index 0 after a TX reset, every token and
+  mark against the source samples, zeros for every corrupted frame, one
+  ``crc_error`` for each and one ``lock_lost`` for each outage or reset.
+* ``tb_rx_drift``: ``rx_link`` fed by a model transmitter whose forwarded
+  clock runs 200 ppm slow or fast, with and without idle words between
+  frames. It checks every token and that the crossing FIFO never refuses a
+  word.

@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Unit tests of the crossing cells, the CRC and the links.
+# Usage: run.sh [quick]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/link/unit
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+rtl="$root/rtl/narni_pkg.sv $root/rtl/cdc.sv $root/rtl/crc32.sv $root/rtl/frame_store.sv $root/rtl/rx_link.sv $root/rtl/tx_link.sv"
+tb=$root/tb/unit/link
+failures=0
+
+report() {
+  printf '%-52s %s\n' "$1" "$2"
+  [[ $2 == pass* ]] || failures=$((failures + 1))
+}
+
+build() {
+  local top=$1; shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
+    --top-module "$top" -Mdir "$out/obj_$top$suffix" "$@" > "$out/build_$top$suffix.log" 2>&1
+}
+
+# run a binary; the verdict is the last PASS or FAIL line, anything else fails
+simulate() {
+  local name=$1 binary=$2 expect=$3; shift 3
+  local log=$out/$name.log verdict
+  timeout 900 "$binary" "$@" > "$log" 2>&1
+  verdict=$(grep -E '^(PASS|FAIL)' "$log" | tail -1)
+  [[ -n $verdict ]] || verdict=NONE
+  if [[ $verdict == "$expect" ]]; then
+    report "$name" "pass ($(grep -E '^tb_' "$log" | tail -1 | cut -c1-60))"
+  else
+    report "$name" "FAILED: $verdict, expected $expect, see $log"
+  fi
+}
+
+# ELABORATION
+if yosys -q -p "read_slang $rtl --top rx_link --top tx_link" > "$out/slang.log" 2>&1; then
+  report "elaboration (read_slang)" pass
+else
+  report "elaboration (read_slang)" "FAILED, see $out/slang.log"
+fi
+
+# CROSSING CELLS
+suffix=""
+if build tb_cdc "$root/rtl/cdc.sv" "$tb/tb_cdc.sv"; then
+  for seed in 1 2 3; do
+    simulate "cdc seed $seed" "$out/obj_tb_cdc/Vtb_cdc" PASS +verilator+seed+$seed
+  done
+else
+  report "cdc build" "FAILED, see $out/build_tb_cdc.log"
+fi
+
+# a FIFO whose sides reset separately must be caught
+sed 's/rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst)/rd_reset (.clk(rd_clk), .rst_in(rd_rst)/;
+     s/wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst)/wr_reset (.clk(wr_clk), .rst_in(wr_rst)/' \
+  "$root/rtl/cdc.sv" > "$out/cdc_separate_resets.sv"
+if cmp -s "$root/rtl/cdc.sv" "$out/cdc_separate_resets.sv"; then
+  report "cdc planted fault" "FAILED, the fault was not planted"
+else
+  suffix=_planted
+  if build tb_cdc "$out/cdc_separate_resets.sv" "$tb/tb_cdc.sv"; then
+    simulate "cdc planted fault (separate resets)" "$out/obj_tb_cdc_planted/Vtb_cdc" FAIL +verilator+seed+1
+  else
+    report "cdc planted fault build" "FAILED"
+  fi
+fi
+
+# CRC
+suffix=""
+if build tb_crc32 "$root/rtl/crc32.sv" "$tb/tb_crc32.sv"; then
+  simulate "crc32 known answers" "$out/obj_tb_crc32/Vtb_crc32" PASS
+  simulate "crc32 planted wrong answer" "$out/obj_tb_crc32/Vtb_crc32" FAIL +bad_expectation
+else
+  report "crc32 build" "FAILED, see $out/build_tb_crc32.log"
+fi
+
+# LOOPBACK
+loop=$out/obj_tb_link_loopback/Vtb_link_loopback
+if build tb_link_loopback $rtl "$tb/tb_link_loopback.sv"; then
+  simulate "loopback seed 1" "$loop" PASS +verilator+seed+1
+  simulate "loopback skew 31, rotated" "$loop" PASS +verilator+seed+2 +max_skew=31 +rotate=1
+  if [[ ${1:-} != quick ]]; then
+    simulate "loopback skew 32, 45% stall" "$loop" PASS +verilator+seed+3 +max_skew=32 +stall=45
+    simulate "loopback 3 stops, 2 reset rounds" "$loop" PASS +verilator+seed+4 +stops=3 +resets=2
+    simulate "loopback no errors, no stall" "$loop" PASS +verilator+seed+5 +stall=0 +max_skew=0 +stops=0 +corrupt_every=0 +resets=0
+  fi
+  simulate "loopback planted wrong expectation" "$loop" FAIL +verilator+seed+1 +bad_crc_check=1 +slots=6 +stops=0 +resets=0
+else
+  report "loopback build" "FAILED, see $out/build_tb_link_loopback.log"
+fi
+
+# DRIFT
+drift=$out/obj_tb_rx_drift/Vtb_rx_drift
+if build tb_rx_drift $rtl "$tb/tb_rx_drift.sv"; then
+  simulate "drift 200 ppm slow" "$drift" PASS
+  simulate "drift 200 ppm fast, no idle words" "$drift" PASS +drift_fast=1 +no_idle=1
+  if [[ ${1:-} != quick ]]; then
+    simulate "drift 200 ppm fast" "$drift" PASS +drift_fast=1
+    simulate "drift 200 ppm slow, no idle words, no stall" "$drift" PASS +no_idle=1 +stall=0 +frames=90
+  fi
+  simulate "drift planted fault (store blocked)" "$drift" FAIL +block_store=200
+else
+  report "drift build" "FAILED, see $out/build_tb_rx_drift.log"
+fi
+
+echo "$failures failed"
+exit $((failures > 0))
