@@ -358,10 +358,11 @@ sees a CRC error or a missing frame.
 Latency
 ~~~~~~~
 
-From the last bit of a frame's CRC word at the ``rx_link`` input to its mark
-token, in the loopback testbench with no lane skew, ``wr_ready`` always high
-and a channel delay of 2 to 2.75 ``clk_rx`` cycles included, we measured
-26.4 samples.
+We measured the inbound latency in the loopback testbench with no lane skew
+and ``wr_ready`` always high, from the last bit of a frame's CRC word at the
+``tx_link`` output to the mark token at the ``rx_link`` output. The channel
+model between them adds 2 to 2.75 ``clk_rx`` cycles, which the table leaves
+out.
 
 .. list-table::
    :header-rows: 1
@@ -369,26 +370,31 @@ and a channel delay of 2 to 2.75 ``clk_rx`` cycles included, we measured
    * - Step
      - Measured
      - Allocation in the latency budget
-   * - channel model, lane input to CRC verdict written
-     - 2.5 samples (about 2.0 without the channel)
-     - 3 (with the gearing)
-   * - crossing FIFO, written to taken
-     - 3.8 ``clk_dp`` cycles, 1.25 samples
-     - 1
+   * - lane input to the verdict written into the crossing FIFO
+     - 7.6 ``clk_rx`` cycles, 1.9 samples
+     - 3 samples, with the IDDRX2F gearing
+   * - crossing FIFO, verdict written to taken
+     - 3.5 ``clk_dp`` cycles, 1.2 samples
+     - 1 sample
    * - verdict taken to mark out
-     - 67 ``clk_dp`` cycles, 22.3 samples
-     - 22
+     - 68 ``clk_dp`` cycles, 22.7 samples
+     - 22 samples
+   * - total
+     - 25.8 samples
+     - 26 samples
 
-The total of about 25.8 samples without the channel leaves 0.2 samples of
-the allocated 26 for the IDDRX2F gearing. The crossing and the token stream
-each exceed their own allocation and the word side makes up for them.
+The crossing and the token stream each exceed their own allocation, and the
+word side makes up for them, which leaves 0.2 samples for the IDDRX2F. That
+margin is smaller than one ``clk_rx`` cycle, so the gearing must add at most
+one cycle. Stalls of ``wr_ready`` add to the last step one for one.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Each unit was synthesized alone (``synth_ecp5``) and placed and routed out of
-context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, each clock
-constrained a third above its own frequency.
+context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, on seeds 1 to 4,
+each clock constrained a third above its own frequency (163.8 MHz for
+``clk_rx`` and ``clk_tx``, 122.9 MHz for ``clk_dp``).
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +404,11 @@ constrained a third above its own frequency.
      - FF
      - LUT RAM (DPR16X4)
      - EBR
-     - Estimate
+     - Requirement estimate
    * - ``rx_link``
-     - 3,006
-     - 2,378
-     - 71
+     - 3,356
+     - 2,263
+     - 72
      - 2
      - 1,800 LUT, 4 EBR
    * - ``tx_link``
@@ -412,9 +418,45 @@ constrained a third above its own frequency.
      - 2
      - 1,400 LUT, 2 EBR
 
-The inbound link is above its estimate. The largest parts are the token
-cutter (a 16-way byte selection of 72 bits), the per-lane alignment and
-deskew of eight lanes, the eight frame descriptors and the crossing FIFO.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``rx_link`` ``clk_rx``, 163.8 MHz
+     - 184.6
+     - 186.7
+     - 183.6
+     - 178.1
+   * - ``rx_link`` ``clk_dp``, 122.9 MHz
+     - 144.0
+     - 144.5
+     - 142.7
+     - 144.8
+   * - ``tx_link`` ``clk_tx``, 163.8 MHz
+     - 170.2
+     - 164.7
+     - 165.4
+     - 167.2
+   * - ``tx_link`` ``clk_dp``, 122.9 MHz
+     - 139.3
+     - 152.6
+     - 127.8
+     - 131.2
+
+The ``clk_tx`` limit is the frame RAM read: the DP16KD clock-to-out of
+4.26 ns (no output register) and the route to the first register leave
+1 to 4% of margin. Registering the RAM inside the DP16KD would need a
+direct instance, which the testbenches do not model.
+
+The inbound link is 1,556 LUTs above its estimate. The frame store takes
+1,774 of them, most in the token cutter (72 bits selected at 16 byte offsets
+out of two words) and the frame descriptors. Lane alignment, deskew and the
+framer of eight lanes take about 1,240, the CRC 310 and the crossing FIFO 37
+with its 33 LUT RAMs. The inbound EBR count is half the estimate.
 
 Unit tests
 ~~~~~~~~~~
