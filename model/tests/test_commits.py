@@ -140,7 +140,6 @@ class LoadedSetTest(unittest.TestCase):
     def test_delay_ramps(self):
         self.assertEqual(self.differences("delay_ramps"), [])
 
-    @unittest.expectedFailure
     def test_coefficient_swaps(self):
         self.assertEqual(self.differences("coefficient_swaps")[:3], [])
 
@@ -163,13 +162,11 @@ class DeadlineTest(unittest.TestCase):
         self.assertLess(lead, 0)
         self.assertEqual(outcome, 2)
 
-    @unittest.expectedFailure
     def test_exactly_p_plus_4(self):
         lead, outcome = run_with_commit_lead(1.171875)
         self.assertEqual(lead, ref.samples_fs(36))
         self.assertEqual(outcome, 1)
 
-    @unittest.expectedFailure
     def test_just_under_p(self):
         lead, outcome = run_with_commit_lead(1.0)
         self.assertLess(lead, ref.samples_fs(32))

@@ -160,7 +160,6 @@ class ClockStopTest(OutboundCase, unittest.TestCase):
 class CoefficientSwapsTest(OutboundCase, unittest.TestCase):
     name = "coefficient_swaps"
 
-    @unittest.expectedFailure
     def test_outbound_samples(self):
         super().test_outbound_samples()
 

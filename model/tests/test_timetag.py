@@ -74,7 +74,6 @@ class SlotBoundaryTest(unittest.TestCase):
         timeline = Timeline(480, 0, 0)
         self.assertEqual([timeline.time_fs(a) for a in range(4)], [0, 32_552_083, 65_104_166, 97_656_250])
 
-    @unittest.expectedFailure
     def test_sample_at_an_instant(self):
         # Sample 1 is at floor(97,656,250 / 3) fs, so that instant belongs to sample 1.
         timeline = Timeline(480, 0, 0)

@@ -76,7 +76,6 @@ class ForwardDifferenceTest(unittest.TestCase):
                 expected = ref.step(expected)
             self.assertEqual(track.terms, expected)
 
-    @unittest.expectedFailure
     def test_terms_wrap_at_64_bits(self):
         top = (1 << 63) - 1
         track = model_track({"D": top, "dD": 1 << 16, "d2D": top, "d3D": 1 << 16,
