@@ -20,28 +20,30 @@ module crc32 #(
 
   // The CRC is linear, so the data term is formed a cycle ahead and the
   // feedback path is left with the state term alone, one XOR tree a bit.
-  function automatic logic [31:0][31:0] state_masks();
-    logic [31:0][31:0] masks;
+  // masks are kept flat, 32 bits a row, for simulators without packed
+  // array parameters
+  function automatic logic [32*32-1:0] state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
     for (int j = 0; j < 32; j++) begin
-      logic [31:0] column;
       column = advance(32'(1) << j, '0);
-      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
+      for (int i = 0; i < 32; i++) masks[32*i + j] = column[i];
     end
     return masks;
   endfunction
 
-  function automatic logic [31:0][WIDTH-1:0] data_masks();
-    logic [31:0][WIDTH-1:0] masks;
+  function automatic logic [32*WIDTH-1:0] data_masks();
+    logic [32*WIDTH-1:0] masks;
+    logic [31:0]         column;
     for (int j = 0; j < WIDTH; j++) begin
-      logic [31:0] column;
       column = advance(32'h0, WIDTH'(1) << j);
-      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
+      for (int i = 0; i < 32; i++) masks[WIDTH*i + j] = column[i];
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][31:0]      STATE_MASKS = state_masks();
-  localparam logic [31:0][WIDTH-1:0] DATA_MASKS  = data_masks();
+  localparam logic [32*32-1:0]    STATE_MASKS = state_masks();
+  localparam logic [32*WIDTH-1:0] DATA_MASKS  = data_masks();
   localparam logic [31:0]       INIT_NEXT   = advance(INIT, '0);
 
   logic [31:0] data_term;
@@ -49,12 +51,12 @@ module crc32 #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++)
-      data_term[i] <= ^(data & DATA_MASKS[i]);
+      data_term[i] <= ^(data & DATA_MASKS[WIDTH*i +: WIDTH]);
     term_valid <= enable;
     term_clear <= clear;
     if (term_valid)
       for (int i = 0; i < 32; i++)
-        crc[i] <= (term_clear ? INIT_NEXT[i] : ^(crc & STATE_MASKS[i])) ^ data_term[i];
+        crc[i] <= (term_clear ? INIT_NEXT[i] : ^(crc & STATE_MASKS[32*i +: 32])) ^ data_term[i];
   end
 
 endmodule

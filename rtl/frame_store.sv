@@ -107,6 +107,11 @@ module frame_store #(
   logic [3:0]   header_flags;
   logic         header_index_ok;
 
+  logic [6:0] next_offset;
+  logic [5:0] next_word;
+
+  assign next_offset     = token_offset >= 7'd56 ? token_offset - 7'd56 : token_offset + 7'd72;
+  assign next_word       = token_offset >= 7'd56 ? token_word + 6'd1 : token_word;
   assign token_straddles = token_offset > 7'd56;
   assign frame_written   = token_count == 6'd0 && words_in == 6'd36;
   assign token_ready     = receiving && !frame_written && need_word < words_in;
@@ -157,6 +162,23 @@ module frame_store #(
   logic [23:0] next_slot, header_next_slot;
   logic [8:0]  next_frame, header_next_frame;
   logic        expect_window_ok;
+
+  // verdict on the frame just ended or found missing
+  logic verdict_good, verdict_store, verdict_data, verdict_zeros, verdict_bad;
+
+  always_comb begin
+    verdict_good  = decide_crc_ok && header_index_ok && !decide_missing;
+    verdict_store = holding && !decide_missing;
+    if (lock_state == LOCKED) begin
+      verdict_data  = verdict_good && match && window_ok && verdict_store;
+      verdict_bad   = !verdict_data;
+      verdict_zeros = !verdict_data && expect_window_ok;
+    end else begin
+      verdict_data  = verdict_good && window_ok && verdict_store;
+      verdict_bad   = !verdict_good;
+      verdict_zeros = 1'b0;
+    end
+  end
 
   // successors are registered, since a verdict needs them only a frame later
   always_ff @(posedge clk_dp) begin
@@ -213,12 +235,10 @@ module frame_store #(
 
       // gearbox
       if (token_ready) begin
-        automatic logic [6:0] offset = token_offset >= 7'd56 ? token_offset - 7'd56 : token_offset + 7'd72;
-        automatic logic [5:0] word   = token_offset >= 7'd56 ? token_word + 6'd1 : token_word;
         token_count  <= token_count + 6'd1;
-        token_offset <= offset;
-        token_word   <= word;
-        need_word    <= offset > 7'd56 ? word + 6'd1 : word;
+        token_offset <= next_offset;
+        token_word   <= next_word;
+        need_word    <= next_offset > 7'd56 ? next_word + 6'd1 : next_word;
       end
       if (take && in_tag == TAG_PAYLOAD && receiving)
         words_in <= words_in + 6'd1;
@@ -267,71 +287,52 @@ module frame_store #(
 
       // lock rules
       if (decide_pending) begin
-        automatic logic good     = decide_crc_ok && header_index_ok && !decide_missing;
-        automatic logic store_it = holding && !decide_missing;
-        automatic logic bad      = 1'b0;
-        automatic logic emit_own = 1'b0;   // the frame's own buffer is to be emitted
         decide_pending <= 1'b0;
         holding        <= 1'b0;
         crc_error      <= !decide_missing && !decide_crc_ok;
-        header_dropped <= good && !window_ok;
+        header_dropped <= verdict_good && !window_ok;
 
-        if (store_it)
+        if (verdict_store)
           job_mode[receive_buffer] <= JOB_NONE;
 
-        case (lock_state)
-          LOCKED: begin
-            expect_slot  <= next_slot;
-            expect_frame <= next_frame;
-            if (good && match && window_ok && store_it) begin
-              job_mode[receive_buffer] <= JOB_DATA;
-              emit_own = 1'b1;
-              job_slot[receive_buffer] <= header_slot;
-              job_frame[receive_buffer] <= header_frame;
-              job_flags[receive_buffer] <= header_flags;
-            end else begin
-              bad = 1'b1;
-              if (expect_window_ok) begin
-                // zeros take the frame's own buffer, or a fresh one when it is missing
-                if (store_it) begin
-                  job_mode[receive_buffer]  <= JOB_ZEROS;
-                  emit_own = 1'b1;
-                  job_slot[receive_buffer]  <= expect_slot;
-                  job_frame[receive_buffer] <= expect_frame;
-                end else if (!ring_full) begin
-                  job_mode[head[2:0]]  <= JOB_ZEROS;
-                  job_slot[head[2:0]]  <= expect_slot;
-                  job_frame[head[2:0]] <= expect_frame;
-                  head                 <= head + 4'd1;
-                end
-              end
-            end
-          end
-          default: begin
-            if (good && window_ok && store_it) begin
-              job_mode[receive_buffer]  <= JOB_DATA;
-              emit_own = 1'b1;
-              job_slot[receive_buffer]  <= header_slot;
-              job_frame[receive_buffer] <= header_frame;
-              job_flags[receive_buffer] <= header_flags;
-            end
-            if (good && window_ok) begin
-              lock_state   <= (lock_state == CANDIDATE && match) ? LOCKED : CANDIDATE;
-              expect_slot  <= header_next_slot;
-              expect_frame <= header_next_frame;
-            end else begin
-              lock_state <= UNLOCKED;
-              bad        = !good;
-            end
-          end
-        endcase
+        if (verdict_data) begin
+          job_mode[receive_buffer]  <= JOB_DATA;
+          job_slot[receive_buffer]  <= header_slot;
+          job_frame[receive_buffer] <= header_frame;
+          job_flags[receive_buffer] <= header_flags;
+        end
 
-        verdict_ready <= emit_own && receive_buffer == tail[2:0] && tail != head;
+        // zeros take the frame's own buffer, or a fresh one when it is missing
+        if (verdict_zeros && verdict_store) begin
+          job_mode[receive_buffer]  <= JOB_ZEROS;
+          job_slot[receive_buffer]  <= expect_slot;
+          job_frame[receive_buffer] <= expect_frame;
+        end else if (verdict_zeros && !ring_full) begin
+          job_mode[head[2:0]]  <= JOB_ZEROS;
+          job_slot[head[2:0]]  <= expect_slot;
+          job_frame[head[2:0]] <= expect_frame;
+          head                 <= head + 4'd1;
+        end
 
-        if (!bad) bad_run <= '0;
-        else      bad_run <= bad_run + 3'd1;
+        if (lock_state == LOCKED) begin
+          expect_slot  <= next_slot;
+          expect_frame <= next_frame;
+        end else if (verdict_good && window_ok) begin
+          if (lock_state == CANDIDATE && match) lock_state <= LOCKED;
+          else                                  lock_state <= CANDIDATE;
+          expect_slot  <= header_next_slot;
+          expect_frame <= header_next_frame;
+        end else begin
+          lock_state <= UNLOCKED;
+        end
 
-        if (decide_missing || (bad && bad_run == 3'd3)) begin
+        verdict_ready <= (verdict_data || (verdict_zeros && verdict_store)) &&
+                         receive_buffer == tail[2:0] && tail != head;
+
+        if (!verdict_bad) bad_run <= '0;
+        else              bad_run <= bad_run + 3'd1;
+
+        if (decide_missing || (verdict_bad && bad_run == 3'd3)) begin
           lock_state <= UNLOCKED;
           lock_lost  <= lock_state == LOCKED;
           retrain    <= 1'b1;

@@ -133,9 +133,10 @@ module rx_link #(
 
   // header start seen per lane: training, then the start-of-frame code
   logic [7:0] sof_here;
-  always_ff @(posedge clk_rx)
-    for (int l = 0; l < 8; l++)
-      sof_here[l] <= common[l][15:8] == SOF && delayed1[l] == TRAINING;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_sof
+    always_ff @(posedge clk_rx)
+      sof_here[lane] <= common[lane][15:8] == SOF && delayed1[lane] == TRAINING;
+  end
 
   logic [1:0] latest;
   logic       window_done, all_arrived;

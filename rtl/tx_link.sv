@@ -57,8 +57,8 @@ module tx_link #(
   logic [23:0]      first_slot;
   logic [13:0]      first_index;
   logic [3:0]       unmuted;
-  logic [3:0][47:0] pending;
-  logic [3:0][71:0] entries;
+  logic [4*48-1:0] pending;             // two samples a beam
+  logic [4*72-1:0] entries;
   logic [2:0]       write_step;
   logic [3:0]       write_word;
   logic [2:0]       frames_written, frames_done;
@@ -136,13 +136,13 @@ module tx_link #(
           entry_phase   <= 2'd1;
           entry_word    <= '0;
           write_buffer  <= frames_written[1:0];
-          for (int b = 0; b < 4; b++) pending[b] <= {out_sample[b], 24'b0};
+          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {out_sample[b], 24'b0};
         end else if (collecting && in_sequence) begin
           unmuted      <= unmuted & ~out_muted;
           sample_count <= sample_count + 6'd1;
-          for (int b = 0; b < 4; b++) pending[b] <= {out_sample[b], pending[b][47:24]};
+          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {out_sample[b], pending[48*b+24 +: 24]};
           if (entry_phase == 2'd2) begin
-            for (int b = 0; b < 4; b++) entries[b] <= {out_sample[b], pending[b]};
+            for (int b = 0; b < 4; b++) entries[72*b +: 72] <= {out_sample[b], pending[48*b +: 48]};
             entry_phase <= '0;
             entry_word  <= entry_word + 4'd1;
             write_word  <= entry_word;
@@ -181,7 +181,7 @@ module tx_link #(
   always_ff @(posedge clk_dp) begin
     ram_write         <= write_step != 3'd0;
     ram_write_address <= {entry_buffer, write_beam, write_word};
-    ram_write_data    <= entries[write_beam];
+    ram_write_data    <= entries[72*write_beam +: 72];
     if (ram_write)
       frame_ram[ram_write_address] <= ram_write_data;
   end
@@ -426,11 +426,11 @@ module tx_link #(
   // OUTPUT GEARING
   // The rotation is taken only while nothing has been sent since the reset,
   // so a change of tx_rotate never breaks a frame on the line.
-  logic [7:0][3:0] group, group_previous;
+  logic [31:0] group, group_previous;     // four bits a lane
 
   always_comb
     for (int l = 0; l < 8; l++)
-      group[l] = send_word[16*l + 15 - 4*tx_phase -: 4];
+      group[4*l +: 4] = send_word[16*l + 15 - 4*tx_phase -: 4];
 
   always_ff @(posedge clk_tx or posedge tx_side_rst)
     if (tx_side_rst) rotated <= 1'b0;
@@ -438,8 +438,8 @@ module tx_link #(
 
   always_ff @(posedge clk_tx) begin
     for (int l = 0; l < 8; l++) begin
-      group_previous[l] <= group[l];
-      lane_bits[l]      <= rotated ? {group_previous[l][1:0], group[l][3:2]} : group[l];
+      group_previous[4*l +: 4] <= group[4*l +: 4];
+      lane_bits[l] <= rotated ? {group_previous[4*l +: 2], group[4*l+2 +: 2]} : group[4*l +: 4];
     end
   end
 

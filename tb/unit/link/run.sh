@@ -43,6 +43,13 @@ else
   report "elaboration (read_slang)" "FAILED, see $out/slang.log"
 fi
 
+# the top-level four-state run compiles these files in Icarus
+if iverilog -g2012 -o "$out/icarus.vvp" $rtl > "$out/icarus.log" 2>&1; then
+  report "elaboration (iverilog)" pass
+else
+  report "elaboration (iverilog)" "FAILED, see $out/icarus.log"
+fi
+
 # CROSSING CELLS
 suffix=""
 if build tb_cdc "$root/rtl/cdc.sv" "$tb/tb_cdc.sv"; then
