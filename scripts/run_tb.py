@@ -109,8 +109,8 @@ def generate(case, slot_samples, folder):
         raise RuntimeError("model generate failed:\n" + (result.stdout + result.stderr)[-2000:])
 
 
-def simulate(binary, folder, log, seed, timeout):
-    command = [str(binary), f"+sim_dir={folder}", f"+seed={seed}", f"+verilator+seed+{seed}"]
+def simulate(binary, folder, log, seed, timeout, extra=()):
+    command = [str(binary), f"+sim_dir={folder}", f"+seed={seed}", f"+verilator+seed+{seed}"] + list(extra)
     start = time.monotonic()
     try:
         with open(log, "w") as out:
@@ -166,6 +166,107 @@ def run_cases(args):
     return passed, failed
 
 
+# FOUR-STATE RUN
+MODEL_FILES = ["tb/ecp5/ecp5_sim_pkg.sv", "tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
+               "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv", "tb/models/sram_zbt.sv"]
+
+
+def icarus_run(args, sources, top, folder, defines=(), timeout=None):
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["iverilog", "-g2012", "-o", str(folder / "sim"), "-s", top, f"-I{ROOT / 'rtl'}",
+               f"-Ptb_four_state.SLOT_SAMPLES={args.slot_samples}"]
+    command += [f"-D{d}" for d in defines] + [str(f) for f in sources]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("iverilog failed:\n" + (result.stdout + result.stderr)[-3000:])
+    log = folder / "run.log"
+    start = time.monotonic()
+    try:
+        with open(log, "w") as out:
+            code = subprocess.run(["vvp", "-n", str(folder / "sim")], cwd=ROOT, stdout=out,
+                                  stderr=subprocess.STDOUT, timeout=timeout or args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        code = "timeout"
+    verdict = [l for l in log.read_text(errors="replace").splitlines() if RESULT.match(l)]
+    ok = code == 0 and len(verdict) == 1 and "PASS" in verdict[0]
+    print(f"{top:24s} {time.monotonic() - start:7.1f} s  {'pass' if ok else 'FAIL'}  "
+          f"{verdict[0] if verdict else f'no result line (exit {code})'}")
+    for line in log.read_text(errors="replace").splitlines():
+        if line.startswith("ERROR"):
+            print("    | " + line)
+    return ok
+
+
+def four_state(args):
+    design = [ROOT / STANDIN] if args.standin else rtl_files()
+    sources = [ROOT / f for f in MODEL_FILES] + design + [ROOT / "tb/top/tb_four_state.sv"]
+    ok = icarus_run(args, sources, "tb_four_state", BUILD / "four_state")
+    return (1, 0) if ok else (0, 1)
+
+
+# GATE-LEVEL SMOKE RUN
+# The design is synthesized at the short slot and simulated with the yosys
+# ECP5 cell library, these primitive models and the whole testbench, on the
+# first slots of the zero-delay scenario.
+SMOKE_CASE = "zero_delay"
+SMOKE_SLOTS_CHECKED = 3
+
+
+def synthesize(args, folder):
+    rtl = rtl_files()
+    key = digest(rtl, [str(args.slot_samples)])
+    netlist = folder / f"narni_gate_{args.slot_samples}_{key}.v"
+    if netlist.is_file():
+        return netlist
+    synth = (ROOT / "scripts" / "synth.ys").read_text()
+    read = [l for l in synth.splitlines() if l.startswith(("read_verilog", "read_slang"))]
+    if len(read) != 2:
+        raise RuntimeError("scripts/synth.ys: expected one read_verilog and one read_slang line")
+    read[1] = read[1].replace("read_slang", f"read_slang -G SLOT_SAMPLES={args.slot_samples}", 1)
+    script = folder / "gate.ys"
+    script.write_text("\n".join(read + ["synth_ecp5 -top narni_top",
+                                        f"tee -o {folder / 'stat.txt'} stat",
+                                        f"write_verilog -noattr {netlist}"]) + "\n")
+    say("synthesizing the netlist", args.quiet)
+    env = dict(os.environ, TMPDIR="/tmp")
+    with open(folder / "yosys.log", "w") as log:
+        result = subprocess.run(["yosys", "-q", "-s", str(script)], cwd=ROOT, stdout=log,
+                                stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0 or not netlist.is_file():
+        tail = (folder / "yosys.log").read_text(errors="replace").splitlines()[-20:]
+        raise RuntimeError("synthesis failed:\n" + "\n".join(tail))
+    return netlist
+
+
+def gate(args):
+    folder = BUILD / "gate"
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = synthesize(args, folder)
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    library = Path(datdir) / "ecp5" / "cells_sim.v"
+    if not library.is_file():
+        raise RuntimeError(f"no yosys cell library at {library}")
+    models = [ROOT / f for f in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv", "tb/ecp5/gearing.sv",
+                                 "tb/ecp5/mult18x18d.sv")]
+    saved = list(TB_FILES)
+    TB_FILES[:] = [f for f in TB_FILES if f not in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
+                                                    "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv")]
+    try:
+        binary = build(args, models + [library, netlist], defines=["GATE_NETLIST"], name="gate")
+    finally:
+        TB_FILES[:] = saved
+    case_folder = ROOT / "build" / "sim" / f"{SMOKE_CASE}_gate"
+    generate(SMOKE_CASE, args.slot_samples, case_folder)
+    params = dict(line.split() for line in (case_folder / "params.txt").read_text().splitlines())
+    end = int(params["check_from_fs"]) + SMOKE_SLOTS_CHECKED * args.slot_samples * 97_656_250 // 3
+    log = folder / "smoke.log"
+    ok, reason, seconds = simulate(binary, case_folder, log, args.seed, args.timeout, [f"+end_fs={end}"])
+    print(f"gate-level {SMOKE_CASE:13s} {seconds:7.1f} s  {'pass' if ok else 'FAIL'}  {reason if not ok else ''}".rstrip())
+    for line in summary_lines(log):
+        print("    | " + line)
+    return (1, 0) if ok else (0, 1)
+
+
 # SELF-TEST
 # Each row plants one fault in a copy of the stand-in top, or in its
 # scenario, and names the check that must catch it. The clean stand-in must
@@ -175,14 +276,21 @@ FAULTS = [
     ("read capture one edge early", "read_pipe[4]) begin", "read_pipe[3]) begin", [], 1),
     ("SRAM clock at phase 0", ".CLKOS_CPHASE(5),  .CLKOS_FPHASE(2)", ".CLKOS_CPHASE(3),  .CLKOS_FPHASE(0)", [], 1),
     ("no idle cycle from read to write", "(step >= 6 && step < 10)", "(step >= 12)", [], 1),
+    ("no idle cycle from write to read", "(step >= 6 && step < 10)", "(step >= 4 && step < 8)", [], 1),
     ("outbound gearbox not rotated", "groups[link][l]} >> rotate)", "groups[link][l]} >> 0)", ["--relock", "3:pll_main", "--relock", "7:ext", "--relock", "10:pll_sram"], 2),
-    ("wrong sample on beam 2", "beam * 101", "beam * 103", [], 1),
+    ("wrong samples on beams 1 to 3", "beam * 101", "beam * 103", [], 1),
     ("CRC initial value", "crc_word(32'hFFFF_FFFF, header_word(slot, index))", "crc_word(32'hFFFF_FFFE, header_word(slot, index))", [], 1),
     ("forwarded clock in phase with data", ".ECLK(eclk_tx90), .RST(gear_rst)", ".ECLK(eclk_tx), .RST(gear_rst)", [], 1),
     ("bus data held after RD_N", "(bus_drive && !bus_rd_n && !bus_cs_n)", "bus_drive", [], 1),
     ("wrong ID register", "12'h000: bus_value <= 16'h4E54", "12'h000: bus_value <= 16'h4E55", [], 1),
     ("frame 96 never sent", "if (k == 0) begin", "if (k == 0 && index != 96) begin", [], 1),
     ("marker on a capture edge", None, None, ["--marker-offset-fs", "0", "--relock", "3:pll_main", "--relock", "7:ext"], 2),
+]
+
+
+FOUR_STATE_FAULTS = [
+    ("clean, four-state", None, None),
+    ("outbound lanes not reset, four-state", "        previous[link] <= '0;\n        lanes_out[link] <= '0;\n", ""),
 ]
 
 
@@ -207,9 +315,14 @@ def self_test(args):
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise RuntimeError(f"self-test '{name}': scenario not written\n{result.stderr}")
-        binary = build(args, [source], name=f"selftest_{slug}")
         log = work / slug / "run.log"
-        ok, reason, seconds = simulate(binary, folder, log, seed, args.timeout)
+        try:
+            binary = build(args, [source], name=f"selftest_{slug}")
+            ok, reason, seconds = simulate(binary, folder, log, seed, args.timeout)
+        except RuntimeError as error:
+            print(f"{name:36s} could not run: {error}")
+            failed += 1
+            continue
         caught = not ok if old is not None or case_options else ok
         if name == "clean":
             caught = ok
@@ -219,6 +332,24 @@ def self_test(args):
         print(f"{name:36s} {seconds:6.1f} s  {'as required' if caught else 'NOT AS REQUIRED'}  ({reason})")
         for line in errors:
             print("    | " + line)
+
+    for name, old, new in FOUR_STATE_FAULTS:
+        slug = re.sub(r"\W+", "_", name)
+        source = work / slug / "standin_top.sv"
+        source.parent.mkdir(parents=True, exist_ok=True)
+        if old is not None and original.count(old) != 1:
+            raise RuntimeError(f"self-test '{name}': the planted text is not found once in {STANDIN}")
+        source.write_text(original if old is None else original.replace(old, new))
+        sources = [ROOT / f for f in MODEL_FILES] + [source, ROOT / "tb/top/tb_four_state.sv"]
+        try:
+            ok = icarus_run(args, sources, "tb_four_state", work / slug)
+        except RuntimeError as error:
+            print(f"{name:36s} could not run: {error}")
+            ok = old is not None
+        caught = ok if old is None else not ok
+        passed += caught
+        failed += not caught
+        print(f"{name:36s} {'as required' if caught else 'NOT AS REQUIRED'}")
     return passed, failed
 
 

@@ -25,6 +25,10 @@ package ecp5_sim_pkg;
     return index;
   endfunction
 
+  function automatic bit pll_held(int index);
+    return pll_hold[index];
+  endfunction
+
   function automatic int find_pll(int vco_ratio);
     int found;
     found = -1;
@@ -37,6 +41,48 @@ package ecp5_sim_pkg;
   // Inputs that change inside the capture window of a DDR input register are
   // counted here and captured with a seeded random value.
   int window_hits = 0;
+
+  function automatic void count_window_hit();
+    window_hits = window_hits + 1;
+  endfunction
+
+  // PAD DISCOVERY
+  // A board model can name the pins it is wired to. From 10 fs it drives
+  // every one of them high, then from 20 fs an 8-bit pin number, one bit
+  // each 10 fs, most significant first, and low at 100 fs. A BB that sees
+  // the sequence reports its driver against that number. Pins are counted
+  // in groups of 36, one group a board model.
+  localparam int PIN_GROUP = 36;
+  localparam int GROUPS = 8;
+  localparam int KEPT = 8;
+
+  int     group_pins [GROUPS];            // BBs found, per group
+  int     group_on [GROUPS];              // BBs driving now
+  longint group_from [GROUPS];
+  longint closed_from [GROUPS][KEPT];
+  longint closed_to [GROUPS][KEPT];
+  int     closed_count [GROUPS];
+
+  function automatic void pad_found(int pin);
+    group_pins[pin / PIN_GROUP] = group_pins[pin / PIN_GROUP] + 1;
+  endfunction
+
+  function automatic void pad_drive(int pin, bit on, longint t);
+    int group, slot;
+    group = pin / PIN_GROUP;
+    if (on) begin
+      if (group_on[group] == 0) group_from[group] = t;
+      group_on[group] = group_on[group] + 1;
+    end else if (group_on[group] > 0) begin
+      group_on[group] = group_on[group] - 1;
+      if (group_on[group] == 0) begin
+        slot = closed_count[group] % KEPT;
+        closed_from[group][slot] = group_from[group];
+        closed_to[group][slot] = t;
+        closed_count[group] = closed_count[group] + 1;
+      end
+    end
+  endfunction
 
   // SEEDED HASH
   function automatic int unsigned mix(int unsigned state, int unsigned value);

@@ -128,7 +128,7 @@ module EHXPLLL #(
     ref_count++;
 
     stop_request = RST === 1'b1 || (STDBY_ENABLE == "ENABLED" && STDBY === 1'b1)
-                   || ecp5_sim_pkg::pll_hold[pll_id];
+                   || ecp5_sim_pkg::pll_held(pll_id);
     if (stop_request || ref_count < 4) begin
       acquire_count = 0;
       if (locked || running) begin

@@ -12,6 +12,8 @@ module IDDRX2F #(
   timeunit 1fs;
   timeprecision 1fs;
 
+  import ecp5_sim_pkg::count_window_hit;
+
   localparam longint WINDOW_FS = 150_000;   // assumed setup and hold, each side
 
   logic [7:0] history = '0;
@@ -31,7 +33,7 @@ module IDDRX2F #(
 
   function automatic logic take(logic value);
     if ($time - last_change < WINDOW_FS) begin
-      ecp5_sim_pkg::window_hits++;
+      count_window_hit();
       noise = ecp5_sim_pkg::mix(noise, 32'h9E37_79B9);
       return noise[0];
     end
@@ -40,7 +42,7 @@ module IDDRX2F #(
 
   always @(D) begin
     if ($time - last_edge < WINDOW_FS && $time > 0) begin
-      ecp5_sim_pkg::window_hits++;
+      count_window_hit();
       noise = ecp5_sim_pkg::mix(noise, 32'h7F4A_7C15);
       history[0] <= noise[0];
     end

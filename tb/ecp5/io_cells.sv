@@ -76,11 +76,46 @@ module IFS1P3JX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output logi
 endmodule
 
 // BUFFERS
+// A BB learns its pin number when a board model names its pins, and from
+// then on reports every change of its driver. An unknown T counts as driving.
 module BB (input I, T, output O, inout wire B);
   timeunit 1fs;
   timeprecision 1fs;
+  import ecp5_sim_pkg::pad_found;
+  import ecp5_sim_pkg::pad_drive;
+
+  int pin = -1;
+  bit on = 1'b0;
+
   assign B = T ? 1'bz : I;
   assign O = B;
+
+  initial begin
+    logic [7:0] code;
+    #15;
+    if (B === 1'b1) begin
+      for (int i = 0; i < 8; i++) begin
+        #10;
+        code = {code[6:0], B};
+      end
+      #10;
+      if (B === 1'b0 && !$isunknown(code)) begin
+        pin = code;
+        pad_found(pin);
+      end
+    end
+    #10;
+    if (pin >= 0 && T !== 1'b1) begin
+      on = 1'b1;
+      pad_drive(pin, 1'b1, $time);
+    end
+  end
+
+  always @(T)
+    if (pin >= 0 && (T !== 1'b1) != on) begin
+      on = T !== 1'b1;
+      pad_drive(pin, on, $time);
+    end
 endmodule
 
 module IB (input I, output O);

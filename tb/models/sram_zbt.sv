@@ -1,6 +1,7 @@
 // Behavioural model of one 2M x 36 pipelined no-bus-latency synchronous SRAM with pin timing checks.
 module sram_zbt #(
   parameter string  NAME        = "sram",
+  parameter int     PART        = 0,           // pin group of the pad discovery, 0 to 7
   parameter longint T_CYC       = 5_000_000,   // clock period, min
   parameter longint T_CH        = 2_000_000,   // clock high, min
   parameter longint T_CL        = 2_000_000,   // clock low, min
@@ -15,7 +16,9 @@ module sram_zbt #(
   parameter longint T_CLOCK_LAG = 0,           // clock reaches the part this much later than address and data
   parameter longint T_RETURN    = 0,           // FPGA clock pin to the part, and the part's DQ back to the FPGA register
   parameter longint T_IN_SETUP  = 0,           // FPGA input register window, added to the invalid time
-  parameter longint T_IN_HOLD   = 0
+  parameter longint T_IN_HOLD   = 0,
+  parameter longint T_CLOCK_IN  = 0,           // FPGA clock register to the part's clock pin
+  parameter longint T_DRIVE_IN  = 0            // FPGA tristate register to the part's DQ pin
 ) (
   input  wire        clk,
   input  wire [20:0] addr,
@@ -145,7 +148,36 @@ module sram_zbt #(
   logic        output_on = 1'b0;   // the part's output drove in the cycle now ending
   logic [35:0] output_word = '0;
 
-  assign (weak0, weak1) dq = driving ? drive_value : 36'bz;
+  // Drive intervals at the part's pins, for the two-driver check
+  localparam longint OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  longint part_from = 0;
+  longint part_starts [$], part_ends [$];
+
+  // PAD DISCOVERY
+  // Names this part's 36 pins to the FPGA's BB models before any clock runs.
+  logic        naming = 1'b0;
+  logic [35:0] name_value = '0;
+
+  assign dq = naming ? name_value : driving ? drive_value : 36'bz;
+
+  initial begin
+    #10;
+    naming = 1'b1;
+    name_value = '1;
+    for (int i = 7; i >= 0; i--) begin
+      #10;
+      for (int b = 0; b < 36; b++) name_value[b] = ((PART * 36 + b) >> i) & 1;
+    end
+    #10;
+    name_value = '0;
+    #10;
+    naming = 1'b0;
+    #10;
+    if (!$test$plusargs("no_drive_check") && ecp5_sim_pkg::group_pins[PART] != 36)
+      fail($sformatf("%0d of 36 DQ pins found at FPGA BB cells, so two drivers cannot be checked",
+                     ecp5_sim_pkg::group_pins[PART]));
+  end
 
   function automatic logic [35:0] invalid(logic [35:0] value);
 `ifdef __ICARUS__
@@ -201,7 +233,10 @@ module sram_zbt #(
       schedule(start, 1'b1, invalid(output_word));
       schedule(stop, 1'b0, '0);
     end
+    if (read1 && !output_on) part_from = $time - CLOCK_DELAY + T_CLOCK_IN + T_CLZ;
+    if (!read1 && output_on) close_part($time - CLOCK_DELAY + T_CLOCK_IN + T_CHZ);
     output_on = read1;
+    check_fpga();
 
     // This edge's command
     if ($isunknown(part_ce_n)) fail("CE_N unknown");
@@ -224,15 +259,69 @@ module sram_zbt #(
   end
 
   // TWO DRIVERS
-  // The part drives weakly, so any bit that the FPGA drives to another value
-  // shows on the net. A driver that agrees bit for bit is not seen.
-  always @(dq or driving or drive_value) begin
-    #1;
-    if (driving && dq !== drive_value && !$isunknown(drive_value)) begin
-      contentions++;
-      if (contentions <= REPORT_LIMIT)
-        $display("ERROR: %s: two drivers on DQ at %0t (net %h, part %h)", NAME, $time, dq, drive_value);
+  // Drive intervals of both sides are compared at the part's pins: the
+  // part's from its clock pin, the FPGA's from its BB cells' tristate
+  // control plus T_DRIVE_IN. Each interval is checked when it closes against
+  // the other side's recent and open intervals.
+  int fpga_checked = 0;
+
+  function automatic void report(longint from, longint to);
+    contentions++;
+    if (contentions <= REPORT_LIMIT)
+      $display("ERROR: %s: two drivers on DQ from %0d to %0d ps at the part's pins", NAME, from / 1000, to / 1000);
+  endfunction
+
+  function automatic void against_part(longint from, longint to);
+    for (int i = 0; i <= part_starts.size(); i++) begin
+      longint other_from, other_to;
+      if (i < part_starts.size()) begin
+        other_from = part_starts[i];
+        other_to = part_ends[i];
+      end else if (output_on) begin
+        other_from = part_from;
+        other_to = OPEN;
+      end else begin
+        break;
+      end
+      if (from < other_to && other_from < to)
+        report(from > other_from ? from : other_from, to < other_to ? to : other_to);
     end
-  end
+  endfunction
+
+  function automatic void against_fpga(longint from, longint to);
+    int first;
+    first = ecp5_sim_pkg::closed_count[PART] > ecp5_sim_pkg::KEPT ? ecp5_sim_pkg::closed_count[PART] - ecp5_sim_pkg::KEPT : 0;
+    for (int n = first; n <= ecp5_sim_pkg::closed_count[PART]; n++) begin
+      longint other_from, other_to;
+      if (n < ecp5_sim_pkg::closed_count[PART]) begin
+        other_from = ecp5_sim_pkg::closed_from[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_IN;
+        other_to = ecp5_sim_pkg::closed_to[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_IN;
+      end else if (ecp5_sim_pkg::group_on[PART] > 0) begin
+        other_from = ecp5_sim_pkg::group_from[PART] + T_DRIVE_IN;
+        other_to = OPEN;
+      end else begin
+        break;
+      end
+      if (from < other_to && other_from < to)
+        report(from > other_from ? from : other_from, to < other_to ? to : other_to);
+    end
+  endfunction
+
+  function automatic void close_part(longint to);
+    against_fpga(part_from, to);
+    part_starts.push_back(part_from);
+    part_ends.push_back(to);
+    if (part_starts.size() > ecp5_sim_pkg::KEPT) begin
+      void'(part_starts.pop_front());
+      void'(part_ends.pop_front());
+    end
+  endfunction
+
+  // FPGA intervals that closed since the last edge
+  function automatic void check_fpga();
+    for (; fpga_checked < ecp5_sim_pkg::closed_count[PART]; fpga_checked++)
+      against_part(ecp5_sim_pkg::closed_from[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_IN,
+                   ecp5_sim_pkg::closed_to[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_IN);
+  endfunction
 
 endmodule

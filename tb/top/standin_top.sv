@@ -203,7 +203,9 @@ module narni_top #(
     if (rst_tx) begin
       running <= 1'b0;
       group_phase <= '0;
-      words <= '{IDLE, IDLE};
+      rotate <= '0;
+      words[0] <= IDLE;
+      words[1] <= IDLE;
     end else begin
       if (tag_done && !running && start_group == '0) rotate <= 2'((marker_bit + START_BITS) & 3);
       group_phase <= group_phase + 1;
@@ -253,11 +255,15 @@ module narni_top #(
     always_comb
       for (int l = 0; l < 8; l++) groups[link][l] = words[link][16 * l + 15 - 4 * group_phase -: 4];
 
-    always_ff @(posedge clk_tx) begin
-      previous[link] <= groups[link];
-      for (int l = 0; l < 8; l++)
-        lanes_out[link][l] <= 4'({previous[link][l], groups[link][l]} >> rotate);
-    end
+    always_ff @(posedge clk_tx or posedge rst_tx)
+      if (rst_tx) begin
+        previous[link] <= '0;
+        lanes_out[link] <= '0;
+      end else begin
+        previous[link] <= groups[link];
+        for (int l = 0; l < 8; l++)
+          lanes_out[link][l] <= 4'({previous[link][l], groups[link][l]} >> rotate);
+      end
 
     logic [7:0] pins;
     logic clock_pin;
@@ -312,15 +318,19 @@ module narni_top #(
   // A command reaches its pins one cycle after it is chosen, its write data
   // two cycles after that, and read data is taken on the third edge after
   // the address left.
-  logic [1:0] sram_sync;
+  logic [1:0] sram_sync = 2'b11;
   logic rst_sram;
   logic [3:0] step;
   logic [16:0] round;
   logic [20:0] command_addr;
-  logic command_ce_n, command_we_n;
+  logic command_ce_n = 1'b1, command_we_n = 1'b1;
   logic [4:0] write_pipe, read_pipe;
   logic [20:0] addr_pipe [5];
   logic [15:0] sram_mismatch, sram_checked;
+  logic [71:0] sram_out, sram_in, dq_in;
+  logic sram_release;
+  logic [20:0] addr_q;
+  logic ce_q, we_q, fwd_a;
 
   function automatic logic [71:0] pattern(logic [20:0] address);
     return {address[8:0], ~address, address, address};
@@ -358,10 +368,6 @@ module narni_top #(
       end
     end
 
-  logic [71:0] sram_out, sram_in, dq_in;
-  logic sram_release;
-  logic [20:0] addr_q;
-  logic ce_q, we_q, fwd_a;
 
   always_ff @(posedge clk_sram) begin
     sram_out <= pattern(addr_pipe[1]);
@@ -390,6 +396,12 @@ module narni_top #(
 
   // SRAM BANK B, idle
   logic fwd_b;
+  logic [71:0] b_in;
+
+  for (genvar i = 0; i < 72; i++) begin : b_dq_pin
+    BB buffer (.I(1'b0), .T(1'b1), .O(b_in[i]), .B(sb_dq[i]));
+  end
+
   ODDRX1F clock_b (.SCLK(sram_fwd_b), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(fwd_b));
   assign sb_clk  = fwd_b;
   assign sb_addr = '0;

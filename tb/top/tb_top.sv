@@ -25,6 +25,8 @@ module tb_top;
   localparam longint SRAM_T_RETURN    = 4_914_000;   // 2.477 + 0.6 + 0.6 + 1.237 ns
   localparam longint SRAM_T_IN_SETUP  = 317_000;
   localparam longint SRAM_T_IN_HOLD   = 258_000;
+  localparam longint SRAM_T_CLOCK_IN  = 3_077_000;   // 2.477 + 0.6 ns
+  localparam longint SRAM_T_DRIVE_IN  = 3_390_000;   // tristate register 2.790 + 0.6 ns
 
   // PINS
   logic        ref_clk = 1'b0;
@@ -44,7 +46,14 @@ module tb_top;
   wire  [15:0] bus_data;
   wire         bus_cs_n, bus_rd_n, bus_wr_n, bus_rdy, bus_int_n;
 
-  narni_top #(.SLOT_SAMPLES(SLOT_SAMPLES)) dut (
+  // A synthesized netlist has its slot length built in.
+`ifdef GATE_NETLIST
+  `define DUT_PARAMETERS
+`else
+  `define DUT_PARAMETERS #(.SLOT_SAMPLES(SLOT_SAMPLES))
+`endif
+
+  narni_top `DUT_PARAMETERS dut (
     .ref_clk, .rst_n,
     .rx0_clk, .rx0_data, .rx1_clk, .rx1_data,
     .tx0_clk, .tx0_data, .tx1_clk, .tx1_data,
@@ -66,20 +75,21 @@ module tb_top;
 
   // SRAM PARTS
   // Two parts a bank share address, control and clock; each takes 36 DQ bits.
-`define SRAM_PART(INST, NAME_TEXT, CLK, ADDR, CE_N, WE_N, DQ) \
+`define SRAM_PART(INST, NAME_TEXT, PART_INDEX, CLK, ADDR, CE_N, WE_N, DQ) \
     sram_zbt #( \
-      .NAME (NAME_TEXT), \
+      .NAME (NAME_TEXT), .PART (PART_INDEX), \
       .T_CYC (SRAM_T_CYC), .T_CH (SRAM_T_CH), .T_CL (SRAM_T_CL), \
       .T_AS (SRAM_T_AS), .T_AH (SRAM_T_AH), .T_DS (SRAM_T_DS), .T_DH (SRAM_T_DH), \
       .T_CO (SRAM_T_CO), .T_DOH (SRAM_T_DOH), .T_CLZ (SRAM_T_CLZ), .T_CHZ (SRAM_T_CHZ), \
       .T_CLOCK_LAG (SRAM_T_CLOCK_LAG), .T_RETURN (SRAM_T_RETURN), \
-      .T_IN_SETUP (SRAM_T_IN_SETUP), .T_IN_HOLD (SRAM_T_IN_HOLD) \
+      .T_IN_SETUP (SRAM_T_IN_SETUP), .T_IN_HOLD (SRAM_T_IN_HOLD), \
+      .T_CLOCK_IN (SRAM_T_CLOCK_IN), .T_DRIVE_IN (SRAM_T_DRIVE_IN) \
     ) INST (.clk(CLK), .addr(ADDR), .ce_n(CE_N), .we_n(WE_N), .dq(DQ));
 
-  `SRAM_PART(sram_a0, "SRAM A0", sa_clk, sa_addr, sa_ce_n, sa_we_n, sa_dq[35:0])
-  `SRAM_PART(sram_a1, "SRAM A1", sa_clk, sa_addr, sa_ce_n, sa_we_n, sa_dq[71:36])
-  `SRAM_PART(sram_b0, "SRAM B0", sb_clk, sb_addr, sb_ce_n, sb_we_n, sb_dq[35:0])
-  `SRAM_PART(sram_b1, "SRAM B1", sb_clk, sb_addr, sb_ce_n, sb_we_n, sb_dq[71:36])
+  `SRAM_PART(sram_a0, "SRAM A0", 0, sa_clk, sa_addr, sa_ce_n, sa_we_n, sa_dq[35:0])
+  `SRAM_PART(sram_a1, "SRAM A1", 1, sa_clk, sa_addr, sa_ce_n, sa_we_n, sa_dq[71:36])
+  `SRAM_PART(sram_b0, "SRAM B0", 2, sb_clk, sb_addr, sb_ce_n, sb_we_n, sb_dq[35:0])
+  `SRAM_PART(sram_b1, "SRAM B1", 3, sb_clk, sb_addr, sb_ce_n, sb_we_n, sb_dq[71:36])
 
   // REFERENCE CLOCK
   // Half period k of the 30.72 MHz reference starts at t0 + floor(k * T / 2),
@@ -162,6 +172,7 @@ module tb_top;
     int sram_errors;
     tb_pkg::setup();
     end_time = tb_pkg::param("sim_end_fs");
+    if ($value$plusargs("end_fs=%d", end_time)) tb_pkg::note($sformatf("run cut short at %0d ns", end_time / 1_000_000));
     if (tb_pkg::param("slot_samples") != SLOT_SAMPLES)
       $fatal(1, "scenario has %0d samples a slot, the build %0d", tb_pkg::param("slot_samples"), SLOT_SAMPLES);
     wait_until(end_time);

@@ -252,7 +252,8 @@ module tx_monitor #(
       end
       if (!seen_crc_ok[n]) begin
         crc_errors++;
-        if (!tb_pkg::in_quiet(seen_time[n])) tb_pkg::error($sformatf("tx%0d: frame at %0d ns fails its CRC", LINK, seen_time[n] / 1_000_000));
+        if (!tb_pkg::in_quiet(seen_time[n]) && !tb_pkg::in_quiet(seen_time[n] + tb_pkg::samples_fs(FRAME_WORDS)))
+          tb_pkg::error($sformatf("tx%0d: frame at %0d ns fails its CRC", LINK, seen_time[n] / 1_000_000));
         continue;
       end
       compare(n, k);

@@ -1,0 +1,313 @@
+Top-level testbench
+-------------------
+
+The top-level testbench ``tb_top`` drives the pins of ``narni_top`` from the
+files that the bit-exact model writes for a scenario, and checks everything
+that leaves the pins. Around the design it places a board: four SRAM part
+models, models of the ECP5 primitives that the design instantiates, two
+inbound link drivers, two outbound deframers, the time-tag line, the
+register-bus master and the reset and PLL-lock events. It runs in Verilator
+with timing at a time precision of 1 fs, so that a forwarded clock drifting by
+a few ppm moves its edges by whole femtoseconds.
+
+.. code-block:: sh
+
+   python3 scripts/run_tb.py --slot-samples 480 zero_delay crc_errors
+   python3 scripts/run_tb.py --four-state
+   python3 scripts/run_tb.py --gate
+   python3 scripts/run_tb.py --self-test
+
+The runner generates each scenario with the model into ``build/sim/``, builds
+the testbench once for each set of sources (the build folder is named after a
+hash of every source file, and a lock lets parallel runs share it), runs the
+scenarios and prints one line each. Its last line is ``N passed, M failed``,
+and it exits non-zero when a scenario fails or cannot run. A scenario passes
+only when the simulation prints ``TB RESULT: PASS`` and exits with zero; a
+missing result line, a model or build error and a time-out are failures.
+
+Files
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/top/tb_top.sv``
+     - pins, reference clock, time-tag line, resets, SRAM parts, end of run
+   * - ``tb/top/tb_pkg.sv``
+     - scenario parameters, error count, station timeline, link CRC, quiet
+       windows
+   * - ``tb/top/rx_driver.sv``
+     - inbound lanes and forwarded clock at bit level
+   * - ``tb/top/tx_monitor.sv``
+     - outbound deframer and frame, timing and eye checks
+   * - ``tb/top/bus_master.sv``
+     - asynchronous register-bus master
+   * - ``tb/models/sram_zbt.sv``
+     - 2M x 36 pipelined no-bus-latency SRAM with pin checks
+   * - ``tb/ecp5/*.sv``
+     - EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, DCCA, CLKDIVF, IDDRX2F, ODDRX2F,
+       ODDRX1F, IDDRX1F, DELAYG, DELAYF, I/O registers and buffers,
+       MULT18X18D (gate-level run only)
+   * - ``tb/top/tb_four_state.sv``
+     - Icarus four-state run
+   * - ``tb/top/standin_top.sv``, ``tb/top/standin_case.py``
+     - a small stand-in for ``narni_top`` and its scenario writer, used by
+       the self-test only
+
+Stimulus
+~~~~~~~~
+
+Every driver reads the scenario folder named by ``+sim_dir`` and stops the
+run with an error on a missing file, a missing parameter or a line it cannot
+read.
+
+* The reference clock has a rising edge at ``ref_edge_fs`` and every sample
+  period before and after it. Half period k starts at floor(k x 97,656,250 /
+  6) fs after the earliest edge, so the clock never accumulates rounding.
+* Bit j of inbound word k starts at ``rx<l>_t0_fs`` + floor((16k + j) x
+  ``rx<l>_word_fs`` / 16). The forwarded clock edge falls half a bit later,
+  rising on even bits, so the data is centred on both edges. Lane l carries
+  bits [16l+15:16l] of the word, most significant first. A ``clock_stop``
+  event holds the clock low for its words while the data goes on, and a
+  ``bit_flip`` event inverts one bit of one word.
+* The time-tag line follows ``timetag.txt`` exactly. Markers are recognized
+  on the driven line as rising edges after at least 2.8 us of low and are
+  counted in the summary.
+* ``resets.txt`` pulls ``rst_n`` low for ``ext`` events and takes a PLL out of
+  lock for ``pll_main`` and ``pll_sram``. The PLL is found by its VCO, 24
+  times the reference for the main PLL and 20 times for the SRAM PLL.
+* ``bus.txt`` is played by the bus master. An access starts at its time, or
+  at once when the previous one is still open, which is counted as late.
+
+Register bus
+~~~~~~~~~~~~
+
+The master uses the minimum timing that the register-bus timing allows:
+address, data, CS_N and the strobe change together, the strobe and CS_N rise
+as soon as RDY is seen, address and write data change at that instant, and
+the next access may start as soon as RDY is low. RDY is sampled every
+100 ps. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - strobe low to RDY high, registers below 0x100 except COMMIT
+     - 7 T = 113.9 ns
+   * - strobe low to RDY high, SHADOW and COMMIT
+     - 300 ns
+   * - strobe low to RDY high, STATE and STATE_SLOT
+     - 1 us, which is also the limit for any access
+   * - read data stable before RDY rises
+     - 1 T = 16.3 ns
+   * - read data against the expected value under the mask
+     - exact
+   * - strobe high to RDY low
+     - 4 T = 65.1 ns
+   * - image drives D outside a read
+     - from 10 ns after RD_N rises until the next read
+
+The master drives D weakly at all times: the write data during a write and an
+alternating keeper pattern otherwise. Any bit that differs from the master's
+value while the image should be off the bus shows an image driver, whatever
+its value.
+
+SRAM parts
+~~~~~~~~~~
+
+Each bank has two parts, DQ[35:0] and DQ[71:36], that share address,
+control and clock. A part latches address, CE_N and WE_N on every rising
+clock edge, takes write data on the second edge after a write command, and
+for a read drives the word from T_CO after the next edge to T_DOH after the
+one after it. Between T_DOH and T_CO it drives a wrong value (the inverted
+word in Verilator, X in Icarus), so a capture one edge early or late reads
+wrong data and the outbound frames differ from the model. It goes to low
+impedance T_CLZ after the edge that starts a read burst and to high
+impedance T_CHZ after the edge that ends it. Reads see earlier writes,
+including a write whose data arrives on the same edge. A word never written
+reads as a fixed scramble of its address. The memory is an associative
+array, so a full ring of 2M words a bank costs only the words written.
+
+The pins are seen at the FPGA's registers, because the primitive models have
+no pad delay. The part model moves them to the part's own pins with the
+slow-corner figures of the SRAM budget, which are assumed figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Use
+   * - T_CYC, T_CH, T_CL (min)
+     - 5.0, 2.0, 2.0 ns
+     - clock period, high and low
+   * - T_AS, T_AH
+     - 1.4, 0.4 ns
+     - address, CE_N and WE_N setup and hold (address only when CE_N is low)
+   * - T_DS, T_DH
+     - 1.4, 0.4 ns
+     - write data setup and hold
+   * - T_CO (max), T_DOH (min)
+     - 3.0, 1.3 ns
+     - read data valid window
+   * - T_CLZ (min), T_CHZ (max)
+     - 1.3, 3.0 ns
+     - output enable and release
+   * - clock against address at the part
+     - -0.275 ns
+     - forwarded clock 0.743 + 1.734 ns, address 1.018 + 1.734 ns
+   * - clock pin to the FPGA input register
+     - 4.914 ns
+     - 2.477 ns out, 0.6 ns trace each way, 1.237 ns input pad
+   * - FPGA input register setup and hold
+     - 0.317, 0.258 ns
+     - widen the invalid window
+
+Every violation is reported with the part and the time. The part also checks
+that CE_N is never unknown on an edge, that address and WE_N are known when
+CE_N is low, that write data is driven, and that no other driver is on DQ
+while it drives. It drives DQ weakly, so an FPGA driver at the same time shows
+as a difference on any bit where the two values differ.
+
+ECP5 primitive models
+~~~~~~~~~~~~~~~~~~~~~
+
+The models follow the primitives' documented function and the port lists of
+the yosys ECP5 cell library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitive
+     - Model
+   * - EHXPLLL
+     - VCO from CLKI_DIV, CLKFB_DIV and the divider of the feedback output.
+       The feedback output rises with CLKI, and every other output keeps its
+       CPHASE and FPHASE distance from it (1 and 1/8 VCO periods). The
+       reference period is averaged over every edge since acquisition and
+       each edge time is computed afresh from the anchor edge, so no error
+       accumulates. Outputs start after 256 reference cycles
+       (``+pll_lock_cycles``), LOCK rises 16 cycles later, and on an unlock
+       LOCK falls at once and the outputs stop four cycles later. The
+       dynamic phase and ENCLK pins are ignored.
+   * - ECLKSYNCB, DCCA
+     - STOP or CE taken on falling edges; the output is held low
+   * - ECLKBRIDGECS
+     - a multiplexer on SEL
+   * - CLKDIVF
+     - divide by two. After RST falls, the first rising output edge comes on
+       the first or the second input edge, drawn from a hash of ``+seed``,
+       the instance path and the number of releases. ALIGNWD holds the
+       output for one input cycle
+   * - IDDRX2F
+     - D taken on both ECLK edges; at each SCLK rising edge Q0 to Q3 are the
+       last four bits, Q0 the earliest. A change of D within 150 ps of an
+       ECLK edge (assumed window) captures a seeded random bit and is counted
+   * - ODDRX2F
+     - D0 to D3 taken on SCLK and sent from the first ECLK rising edge after
+       it, D0 first
+   * - ODDRX1F, IDDRX1F
+     - D0 in the high half of SCLK and D1 in the low half; Q0 from the rising
+       edge
+   * - DELAYG, DELAYF
+     - 25 ps a step in USER_DEFINED mode. The factory modes compensate clock
+       insertion, which the models do not have, so they add no delay
+   * - OFS1P3*, IFS1P3*
+     - flip-flops that power up at their REGSET value
+   * - BB, IB, OB, OBZ, ILVDS, OLVDS
+     - ideal buffers
+
+Outbound links
+~~~~~~~~~~~~~~
+
+Each deframer samples its lanes on both edges of the forwarded clock. A data
+edge closer than 500 ps to a clock edge is an eye error, outside the quiet
+windows below. A lane is aligned when all eight lanes show the training word
+0xFF00 at the same bit position on two consecutive words, and the position
+moves only after two idle words at another one. A word whose eight lane
+words begin with 0xA5 starts a frame of 38 words, and each frame keeps the
+pin time of its first header bit, taken from the last transition of lane 0
+(the idle word before a header ends in 0 and the header starts with 1).
+
+At the end of the run every frame is checked against the model's records:
+
+* The fixed output delay is measured on the first frame with index 0 that
+  matches an F record: its header time less the release instant of its
+  record, which is the station instant of its first sample plus
+  ``tx_boundary_fs``. Both links share this one figure.
+* Every frame must then leave within 10 ps of a release instant plus that
+  delay, which places it at record k. This is the check that the slot
+  boundary leaves at the same time on both links and after every reset and
+  relock, measured against the station timeline rather than the preceding
+  marker edge, so that a missing or moved marker does not move the
+  reference.
+* A frame at an F record must have a good CRC and equal the record word for
+  word. The first difference is reported as its beam (0 to 7), sample and
+  index, with both values of I and Q.
+* A frame at an X record is accepted as it is. Frames before the first record
+  or after the last are counted only.
+* An F record with no frame is an error, unless its frame would overlap a
+  quiet window or end after the run.
+
+A quiet window starts at every ``resets.txt`` event and lasts its duration
+plus ``settle_fs``, and a SOFT_RESET write opens one of ``settle_fs``. Inside
+a quiet window a missing frame, a frame failing its CRC and an eye error are
+excused, because the pins may stop mid-frame. A frame that does arrive there
+must still match its record.
+
+End of run
+~~~~~~~~~~
+
+At ``sim_end_fs`` the testbench prints a summary for each link, the SRAM
+parts, the bus and the links, then ``TB RESULT: PASS`` with the number of
+checks, or ``TB RESULT: FAIL`` with the number of errors. It fails when any
+check failed, when no frame matched an index-0 record, or when no slot
+boundary was timed. ``+end_fs`` ends a run early.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb_four_state`` runs ``narni_top`` in Icarus for 60 us with the reference,
+a 1 us external reset, training words on both inbound links, an idle bus
+with pull-ups on D and the four SRAM parts. From 30 us it fails on any X or Z
+on ``bus_rdy``, ``bus_int_n``, ``sa_ce_n``, ``sa_we_n``, ``sb_ce_n``,
+``sb_we_n``, the SRAM clocks and the outbound clocks and lanes, and on any
+SRAM pin error from the start. In Icarus the part model folds its memory
+onto 4,096 words.
+
+Gate-level smoke run
+~~~~~~~~~~~~~~~~~~~~
+
+``--gate`` synthesizes ``narni_top`` with the read commands of the synthesis
+script, the slot length set to 480 and ``synth_ecp5``, writes the netlist
+with ``write_verilog`` and builds the same testbench around it with the yosys
+ECP5 cell library, the clock and gearing models above and a MULT18X18D model.
+It runs ``zero_delay`` up to three slots after ``check_from_fs``.
+
+Self-test
+~~~~~~~~~
+
+``--self-test`` plants one fault at a time in a copy of the stand-in top, or
+in its scenario, and requires the run to fail. The stand-in has the real
+clocking, a time base that decodes markers and rotates its gearbox, outbound
+framing, an SRAM loop on bank A and the ID registers. Its clean copy must
+pass.
+
+Limits
+~~~~~~
+
+* Pads have no delay in the primitive models. The SRAM part model adds the
+  budget's slow-corner figures, so the fast corner is not simulated. An FPGA
+  DQ driver appears at its register edge rather than 2.5 ns later at the
+  pad, which makes the two-driver check pessimistic from read to write and
+  optimistic from write to read by about 3.8 ns; the SRAM budget covers
+  those margins.
+* In Verilator two drivers are seen only where their values differ. A
+  driver that agrees with the part bit for bit is not seen.
+* The inbound lanes have no skew and the forwarded clocks no jitter.
+* A PLL keeps the same phase to the reference through every relock. The
+  relock variation comes from CLKDIVF alone.
+* The bus checks resolve 100 ps.
