@@ -38,22 +38,28 @@ module tx_link #(
     logic [1:0] remainder;
     remainder = 2'd0;
     for (int i = 4; i >= 0; i--)
-      remainder = 2'({remainder, value[2*i +: 2]} % 4'd3);
+      case ({remainder, value[2*i +: 2]})
+        4'd0, 4'd3, 4'd6, 4'd9:  remainder = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: remainder = 2'd1;
+        default:                 remainder = 2'd2;
+      endcase
     return remainder;
   endfunction
 
   // FRAME COLLECTION
   // Frames start on a 48-sample boundary and need 48 samples in sequence.
   // After a reset of either side collection starts at an output slot boundary.
+  logic             sample_valid;
   logic [23:0]      sample_slot;
   logic [13:0]      sample_index;
-  logic             frame_boundary;
+  logic [4*24-1:0]  sample_bits;
+  logic [3:0]       sample_muted;
+  logic             frame_boundary, index_zero, in_sequence;
+  logic [37:0]      successor;
   logic             started, collecting;
   logic [5:0]       sample_count;
   logic [1:0]       entry_phase;
   logic [3:0]       entry_word;
-  logic [23:0]      next_slot;
-  logic [13:0]      next_index;
   logic [23:0]      first_slot;
   logic [13:0]      first_index;
   logic [3:0]       unmuted;
@@ -67,25 +73,25 @@ module tx_link #(
   logic [2:0]       push_wait;
   logic [3:0]       dropped_seen, dropped_count, released_count;
 
-  assign sample_slot    = out_time[0][37:14];
-  assign sample_index   = out_time[0][13:0];
-  assign frame_boundary = sample_index[3:0] == 4'd0 && remainder_by_three(sample_index[13:4]) == 2'd0;
-  assign ring_free      = 3'(frames_written - frames_done) < 3'd4;
+  assign ring_free = 3'(frames_written - frames_done) < 3'd4;
 
-  always_comb begin
-    next_slot  = sample_slot;
-    next_index = sample_index + 14'd1;
-    if (sample_index == 14'(SLOT_SAMPLES - 1)) begin
-      next_index = '0;
-      next_slot  = sample_slot + 24'd1;
+  // input stage; the tests on a sample's time are registered with it
+  always_ff @(posedge clk_dp) begin
+    if (out_valid[0]) begin
+      {sample_slot, sample_index} <= out_time[0];
+      for (int b = 0; b < 4; b++) sample_bits[24*b +: 24] <= out_sample[b];
+      sample_muted   <= out_muted;
+      frame_boundary <= out_time[0][3:0] == 4'd0 && remainder_by_three(out_time[0][13:4]) == 2'd0;
+      index_zero     <= out_time[0][13:0] == 14'd0;
+      in_sequence    <= out_time[0] == successor;
     end
+    successor <= sample_index == 14'(SLOT_SAMPLES - 1) ? {sample_slot + 24'd1, 14'd0}
+                                                       : {sample_slot, sample_index + 14'd1};
   end
 
-  logic [23:0] expect_slot;
-  logic [13:0] expect_index;
-  logic        in_sequence;
-
-  assign in_sequence = sample_slot == expect_slot && sample_index == expect_index;
+  always_ff @(posedge clk_dp or posedge dp_side_rst)
+    if (dp_side_rst) sample_valid <= 1'b0;
+    else             sample_valid <= out_valid[0];
 
   always_ff @(posedge clk_dp or posedge dp_side_rst)
     if (dp_side_rst) begin
@@ -98,8 +104,6 @@ module tx_link #(
       frames_written <= '0;
       dropped_seen   <= '0;
       push_wait      <= '0;
-      expect_slot    <= '0;
-      expect_index   <= '0;
       first_slot     <= '0;
       first_index    <= '0;
       unmuted        <= '0;
@@ -118,11 +122,8 @@ module tx_link #(
         dropped_seen  <= dropped_seen + 4'd1;
       end
 
-      if (out_valid[0]) begin
-        expect_slot  <= next_slot;
-        expect_index <= next_index;
-
-        if (frame_boundary && (started || sample_index == '0)) begin
+      if (sample_valid) begin
+        if (frame_boundary && (started || index_zero)) begin
           started       <= 1'b1;
           collecting    <= ring_free;
           if (!ring_free) begin
@@ -131,18 +132,18 @@ module tx_link #(
           end
           first_slot    <= sample_slot;
           first_index   <= sample_index;
-          unmuted       <= ~out_muted;
+          unmuted       <= ~sample_muted;
           sample_count  <= 6'd1;
           entry_phase   <= 2'd1;
           entry_word    <= '0;
           write_buffer  <= frames_written[1:0];
-          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {out_sample[b], 24'b0};
+          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {sample_bits[24*b +: 24], 24'b0};
         end else if (collecting && in_sequence) begin
-          unmuted      <= unmuted & ~out_muted;
+          unmuted      <= unmuted & ~sample_muted;
           sample_count <= sample_count + 6'd1;
-          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {out_sample[b], pending[48*b+24 +: 24]};
+          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {sample_bits[24*b +: 24], pending[48*b+24 +: 24]};
           if (entry_phase == 2'd2) begin
-            for (int b = 0; b < 4; b++) entries[72*b +: 72] <= {out_sample[b], pending[48*b +: 48]};
+            for (int b = 0; b < 4; b++) entries[72*b +: 72] <= {sample_bits[24*b +: 24], pending[48*b +: 48]};
             entry_phase <= '0;
             entry_word  <= entry_word + 4'd1;
             write_word  <= entry_word;

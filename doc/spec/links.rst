@@ -110,12 +110,13 @@ as 130-bit entries (a 2-bit tag and a 128-bit word) through a ``cdc_fifo`` of
 
 The depth follows from the rates at 200 ppm and no idle slack.
 
-* Writer: at most one entry a word, since the verdict falls in the word
-  after the CRC word, which writes nothing. At 122.88 MHz + 200 ppm this is
+* Writer: at most one entry a word, since the verdict is written in the
+  word time of the CRC word, which writes nothing else. At 122.88 MHz + 200 ppm this is
   30.726 M entries/s, and a frame of 38 entries takes at least 38 words
   (1.237 us) even when frames follow each other with no idle words.
 * Reader: the frame store takes a header or verdict in one ``clk_dp`` cycle
-  and a payload word in two or three (one to take it, one a token). A beam
+  and a payload word in two or three cycles (one to take it and one for
+  each token that it completes). A beam
   block of 9 words yields 16 tokens, so 36 payload words need 100 cycles and
   a frame 103 cycles, 1.118 us.
 * The reader is 9.6% faster over a frame. Within a beam block it can fall
@@ -217,8 +218,10 @@ by ``rst_rx`` only, so a retrain does not look like a lost clock.
 
 The ``clk_rx`` side of the link is held in reset while ``rst_dp`` is
 asserted, while the clock counts as stopped, and for 16 ``clk_dp`` cycles
-after every retrain request. The hold enters the ``clk_rx`` domain through a
-``reset_sync``, so it asserts even when the clock is absent. The returning
+after every retrain request. The monitor starts from stopped, so after
+``rst_dp`` the hold lasts about 210 ``clk_dp`` cycles. The hold enters the
+``clk_rx`` domain through a ``reset_sync``, so it asserts even when the clock
+is absent. The returning
 clock is also reset by ``clock_reset``, which runs its start-up again.
 
 Outbound ports
