@@ -409,14 +409,14 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 3,356
+     - 2,938
      - 2,263
      - 72
      - 2
      - 1,800 LUT, 4 EBR
    * - ``tx_link``
-     - 1,745
-     - 1,693
+     - 1,776
+     - 1,835
      - 38
      - 2
      - 1,400 LUT, 2 EBR
@@ -424,42 +424,43 @@ each clock constrained a third above its own frequency (163.8 MHz for
 .. list-table::
    :header-rows: 1
 
-   * - Clock, target
+   * - Clock, target (MHz)
      - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-   * - ``rx_link`` ``clk_rx``, 163.8 MHz
-     - 184.6
-     - 186.7
-     - 183.6
-     - 178.1
-   * - ``rx_link`` ``clk_dp``, 122.9 MHz
-     - 144.0
-     - 144.5
-     - 142.7
-     - 144.8
-   * - ``tx_link`` ``clk_tx``, 163.8 MHz
+   * - ``rx_link`` ``clk_rx``, 163.8
+     - 174.4
+     - 184.9
+     - 186.1
+     - 170.9
+   * - ``rx_link`` ``clk_dp``, 122.9
+     - 136.1
+     - 134.7
+     - 142.2
+     - 139.2
+   * - ``tx_link`` ``clk_tx``, 163.8
      - 170.2
-     - 164.7
-     - 165.4
-     - 167.2
-   * - ``tx_link`` ``clk_dp``, 122.9 MHz
-     - 139.3
-     - 152.6
-     - 127.8
-     - 131.2
+     - 170.2
+     - 171.8
+     - 170.3
+   * - ``tx_link`` ``clk_dp``, 122.9
+     - 223.2
+     - 229.4
+     - 210.9
+     - 214.0
 
 The ``clk_tx`` limit is the frame RAM read: the DP16KD clock-to-out of
 4.26 ns (no output register) and the route to the first register leave
-1 to 4% of margin. Registering the RAM inside the DP16KD would need a
+about 4% of margin. Registering the RAM inside the DP16KD would need a
 direct instance, which the testbenches do not model.
 
-The inbound link is 1,556 LUTs above its estimate. The frame store takes
-1,774 of them, most in the token cutter (72 bits selected at 16 byte offsets
+The inbound link is 1,138 LUTs above its estimate. The frame store takes
+1,780 of them, most in the token cutter (72 bits selected at 16 byte offsets
 out of two words) and the frame descriptors. Lane alignment, deskew and the
-framer of eight lanes take about 1,240, the CRC 310 and the crossing FIFO 37
-with its 33 LUT RAMs. The inbound EBR count is half the estimate.
+framer of eight lanes take about 810, the CRC 310 and the crossing FIFO 37
+with its 33 LUT RAMs. The inbound EBR count is half the estimate. The
+outbound link is 376 LUTs above its estimate.
 
 Unit tests
 ~~~~~~~~~~
@@ -478,14 +479,54 @@ them is also run once against a planted fault and must fail there.
   words, computed bit by bit outside the testbench.
 * ``tb_link_loopback``: ``tx_link`` into ``rx_link`` at bit level, with a
   slipped group boundary, a fixed skew per lane, a bit error in every
-  seventh frame, the forwarded clock stopped for 1 to 5 us, each of
+  seventh frame (in a start-of-frame code, a payload word or the CRC word), the forwarded clock stopped for 1 to 5 us, each of
   ``rst_rx``, ``rst_dp`` and ``rst_tx`` asserted alone in mid-traffic with
   the datapath release at each sample phase, and ``wr_ready`` held low at
-  random. It checks the release time, header, payload and CRC of every
+  random. One run moves ``local_slot`` three slots away for two slots. It
+  checks the release time, header, payload and CRC of every
   outbound frame, the restart at index 0 after a TX reset, every token and
   mark against the source samples, zeros for every corrupted frame, one
-  ``crc_error`` for each and one ``lock_lost`` for each outage or reset.
+  ``crc_error`` for each, one ``lock_lost`` for each outage or reset, and
+  ``header_dropped`` only while the local slot is off.
 * ``tb_rx_drift``: ``rx_link`` fed by a model transmitter whose forwarded
   clock runs 200 ppm slow or fast, with and without idle words between
   frames. It checks every token and that the crossing FIFO never refuses a
   word.
+
+The last full run of ``run.sh`` passed all 20 checks, the five planted
+faults included. The loopback runs cover 16 to 20 short slots each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames sent
+     - Delivered
+     - Corrupted, CRC errors
+     - Result
+   * - loopback, seed 1
+     - 239
+     - 220
+     - 25, 25
+     - pass
+   * - loopback, 3 clock stops and 2 rounds of resets
+     - 307
+     - 277
+     - 27, 27
+     - pass
+   * - loopback, local slot three slots off
+     - 197
+     - 174
+     - 23, 23
+     - pass
+   * - drift 200 ppm slow, no idle words, no stall
+     - 90
+     - 90
+     - 17, 17
+     - pass
+
+Frames that are not delivered fall in the marked windows around an outage,
+a reset or the window test, or arrive before the first lock. Not covered by
+these tests: the IDDRX2F and ODDRX2F cells and the clock unit's start-up,
+which belong to the top-level testbench, and a four-state run, for which
+only compilation in Icarus is checked here.

@@ -92,6 +92,7 @@ if build tb_link_loopback $rtl "$tb/tb_link_loopback.sv"; then
   if [[ ${1:-} != quick ]]; then
     simulate "loopback skew 32, 45% stall" "$loop" PASS +verilator+seed+3 +max_skew=32 +stall=45
     simulate "loopback 3 stops, 2 reset rounds" "$loop" PASS +verilator+seed+4 +stops=3 +resets=2
+    simulate "loopback header window" "$loop" PASS +verilator+seed+6 +window_test=1 +stops=0 +resets=0
     simulate "loopback no errors, no stall" "$loop" PASS +verilator+seed+5 +stall=0 +max_skew=0 +stops=0 +corrupt_every=0 +resets=0
   fi
   simulate "loopback planted wrong expectation" "$loop" FAIL +verilator+seed+1 +bad_crc_check=1 +slots=6 +stops=0 +resets=0

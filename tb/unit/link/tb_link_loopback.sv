@@ -14,6 +14,7 @@ module tb_link_loopback;
   int unsigned corrupt_every = 7;
   int unsigned stops        = 2;
   int unsigned resets       = 1;                // rounds of RX, datapath and TX resets
+  int unsigned window_test  = 0;                // local slot three slots off for two slots
   int unsigned stall_percent = 10;
   int unsigned rotate       = 0;
   int unsigned max_skew     = 20;
@@ -105,7 +106,8 @@ module tb_link_loopback;
 
   logic [37:0] dp_now;
   assign dp_now     = timeline(dp_count / 3);
-  assign local_slot = dp_now[37:14];
+  logic [23:0] slot_offset = '0;            // moves the local slot for the window test
+  assign local_slot = dp_now[37:14] + slot_offset;
 
   rx_link #(.SLOT_SAMPLES(SLOT_SAMPLES)) receiver (
     .clk_rx, .rst_rx, .lane_bits(rx_lanes),
@@ -160,7 +162,7 @@ module tb_link_loopback;
   frame_record_t frames [longint];
   int errors = 0;
   int frames_sent = 0, frames_corrupted = 0, frames_delivered = 0, zero_frames = 0;
-  int crc_errors = 0, lock_losses = 0, drops_reported = 0;
+  int crc_errors = 0, lock_losses = 0, drops_reported = 0, headers_dropped = 0;
   int disturbing = 0;                          // no corruption, frames may be lost
   int crc_blind = 0;                           // CRC errors from the event itself
   longint first_locked_key = -1;
@@ -184,6 +186,7 @@ module tb_link_loopback;
   logic [127:0] monitor_words [38];
   int           monitor_count = -1;
   int           corrupt_countdown = 3;
+  int           corrupt_word = -1;           // header, a payload word or the CRC word
   longint       monitor_key;
 
   // a reset of either side cuts the frame on the line short
@@ -221,16 +224,21 @@ module tb_link_loopback;
       frames_sent++;
       monitor_words[0] = word;
       monitor_count = 1;
+
+      // one bit of a lane's word flips, in the start-of-frame code, the
+      // payload or the CRC word
+      corrupt_word = -1;
+      if (corrupt_every != 0 && frame_lock && disturbing == 0) corrupt_countdown--;
+      if (corrupt_every != 0 && frame_lock && disturbing == 0 && corrupt_countdown == 0) begin
+        corrupt_countdown = corrupt_every;
+        corrupt_word = $urandom_range(2) == 0 ? 0 : $urandom_range(1) == 0 ? 10 : 37;
+        frames[monitor_key].corrupt = 1;
+        frames_corrupted++;
+        if (corrupt_word == 0) flip_lane = $urandom_range(7);
+      end
     end else if (monitor_count > 0) begin
       monitor_words[monitor_count] = word;
-      if (monitor_count == 10 && corrupt_every != 0 && frame_lock && disturbing == 0) begin
-        if (--corrupt_countdown == 0) begin
-          corrupt_countdown = corrupt_every;
-          flip_lane = $urandom_range(7);
-          frames[monitor_key].corrupt = 1;
-          frames_corrupted++;
-        end
-      end
+      if (monitor_count == corrupt_word) flip_lane = $urandom_range(7);
       if (monitor_count == 37) begin
         // the last group of the CRC word leaves three cycles after this one
         automatic longint done_ps = $time + 3 * 8142;
@@ -273,6 +281,7 @@ module tb_link_loopback;
     if (crc_error && crc_blind == 0) crc_errors++;
     if (lock_lost) lock_losses++;
     if (frame_dropped) drops_reported++;
+    if (header_dropped) headers_dropped++;
 
     if (wr_valid && wr_ready) begin
       if (!wr_mark) begin
@@ -418,6 +427,7 @@ module tb_link_loopback;
     void'($value$plusargs("corrupt_every=%d", corrupt_every));
     void'($value$plusargs("stops=%d", stops));
     void'($value$plusargs("resets=%d", resets));
+    void'($value$plusargs("window_test=%d", window_test));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("rotate=%d", rotate));
     void'($value$plusargs("max_skew=%d", max_skew));
@@ -444,6 +454,29 @@ module tb_link_loopback;
       end
       repeat (run_slots * SLOT_SAMPLES * 4) @(posedge clk_tx);
     join
+
+    // headers three slots from the local slot are dropped, and the lock goes
+    if (window_test != 0) begin
+      disturbing++;
+      repeat (100 * 4) @(posedge clk_tx);
+      crc_blind++;
+      slot_offset = 24'd3;
+      expected_losses++;
+      repeat (SLOT_SAMPLES * 4 * 2) @(posedge clk_tx);
+      if (headers_dropped == 0) begin
+        errors++; $display("%t rx: no header dropped with the local slot three slots off", $time);
+      end
+      if (frame_lock) begin
+        errors++; $display("%t rx: still locked with the local slot three slots off", $time);
+      end
+      slot_offset = '0;
+      wait_lock(SLOT_SAMPLES + 8 * 48 + 1000);
+      repeat (60 * 4 * 4) @(posedge clk_tx);
+      disturbing--;
+      crc_blind--;
+    end else if (headers_dropped != 0) begin
+      errors++; $display("rx: %0d headers dropped", headers_dropped);
+    end
 
     for (int r = 0; r < resets * 3; r++) begin
       reset_domain(r % 3, r / 3);
@@ -477,8 +510,8 @@ module tb_link_loopback;
 
     $display("latency from the CRC word at the transmitter to the mark: %0.1f to %0.1f samples",
              real'(latency_min) / SAMPLE_PS, real'(latency_max) / SAMPLE_PS);
-    $display("tb_link_loopback: %0d frames sent, %0d delivered, %0d corrupted, %0d zero frames, %0d CRC errors, %0d lock losses, %0d errors",
-             frames_sent, frames_delivered, frames_corrupted, zero_frames, crc_errors, lock_losses, errors);
+    $display("tb_link_loopback: %0d frames sent, %0d delivered, %0d corrupted, %0d zero frames, %0d CRC errors, %0d lock losses, %0d headers dropped, %0d errors",
+             frames_sent, frames_delivered, frames_corrupted, zero_frames, crc_errors, lock_losses, headers_dropped, errors);
     if (errors == 0) $display("PASS"); else $display("FAIL");
     $finish;
   end
