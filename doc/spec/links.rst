@@ -482,18 +482,24 @@ them is also run once against a planted fault and must fail there.
   seventh frame (in a start-of-frame code, a payload word or the CRC word), the forwarded clock stopped for 1 to 5 us, each of
   ``rst_rx``, ``rst_dp`` and ``rst_tx`` asserted alone in mid-traffic with
   the datapath release at each sample phase, and ``wr_ready`` held low at
-  random. One run moves ``local_slot`` three slots away for two slots. It
+  random. One run moves ``local_slot`` three slots away for two slots, and
+  another slips every lane by two bits, as a receive divider that skips an
+  edge-clock cycle would. It
   checks the release time, header, payload and CRC of every
   outbound frame, the restart at index 0 after a TX reset, every token and
   mark against the source samples, zeros for every corrupted frame, one
   ``crc_error`` for each, one ``lock_lost`` for each outage or reset, and
   ``header_dropped`` only while the local slot is off.
+* ``tb_link_xcheck``: both links looped lane for lane in Icarus with four
+  states, checking that no control output, outbound lane or valid token is
+  unknown from 20 cycles after reset, and that the link locks. The planted
+  fault drives unknown lane bits for one cycle.
 * ``tb_rx_drift``: ``rx_link`` fed by a model transmitter whose forwarded
   clock runs 200 ppm slow or fast, with and without idle words between
   frames. It checks every token and that the crossing FIFO never refuses a
   word.
 
-The last full run of ``run.sh`` passed all 20 checks, the five planted
+The last full run of ``run.sh`` passed all 23 checks, the five planted
 faults included. The loopback runs cover 16 to 20 short slots each.
 
 .. list-table::
@@ -528,5 +534,4 @@ faults included. The loopback runs cover 16 to 20 short slots each.
 Frames that are not delivered fall in the marked windows around an outage,
 a reset or the window test, or arrive before the first lock. Not covered by
 these tests: the IDDRX2F and ODDRX2F cells and the clock unit's start-up,
-which belong to the top-level testbench, and a four-state run, for which
-only compilation in Icarus is checked here.
+which belong to the top-level testbench.

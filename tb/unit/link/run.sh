@@ -93,11 +93,20 @@ if build tb_link_loopback $rtl "$tb/tb_link_loopback.sv"; then
     simulate "loopback skew 32, 45% stall" "$loop" PASS +verilator+seed+3 +max_skew=32 +stall=45
     simulate "loopback 3 stops, 2 reset rounds" "$loop" PASS +verilator+seed+4 +stops=3 +resets=2
     simulate "loopback header window" "$loop" PASS +verilator+seed+6 +window_test=1 +stops=0 +resets=0
+    simulate "loopback receive divider slip" "$loop" PASS +verilator+seed+7 +slip_test=1 +stops=0 +resets=0
     simulate "loopback no errors, no stall" "$loop" PASS +verilator+seed+5 +stall=0 +max_skew=0 +stops=0 +corrupt_every=0 +resets=0
   fi
   simulate "loopback planted wrong expectation" "$loop" FAIL +verilator+seed+1 +bad_crc_check=1 +slots=6 +stops=0 +resets=0
 else
   report "loopback build" "FAILED, see $out/build_tb_link_loopback.log"
+fi
+
+# FOUR-STATE
+if iverilog -g2012 -o "$out/xcheck.vvp" $rtl "$tb/tb_link_xcheck.sv" > "$out/build_xcheck.log" 2>&1; then
+  simulate "four-state outputs after reset (Icarus)" vvp PASS -n "$out/xcheck.vvp"
+  simulate "four-state planted fault (unknown lane bits)" vvp FAIL -n "$out/xcheck.vvp" +bad_input=1
+else
+  report "four-state build" "FAILED, see $out/build_xcheck.log"
 fi
 
 # DRIFT

@@ -15,6 +15,7 @@ module tb_link_loopback;
   int unsigned stops        = 2;
   int unsigned resets       = 1;                // rounds of RX, datapath and TX resets
   int unsigned window_test  = 0;                // local slot three slots off for two slots
+  int unsigned slip_test    = 0;                // every lane slips by two bits once
   int unsigned stall_percent = 10;
   int unsigned rotate       = 0;
   int unsigned max_skew     = 20;
@@ -428,6 +429,7 @@ module tb_link_loopback;
     void'($value$plusargs("stops=%d", stops));
     void'($value$plusargs("resets=%d", resets));
     void'($value$plusargs("window_test=%d", window_test));
+    void'($value$plusargs("slip_test=%d", slip_test));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("rotate=%d", rotate));
     void'($value$plusargs("max_skew=%d", max_skew));
@@ -454,6 +456,22 @@ module tb_link_loopback;
       end
       repeat (run_slots * SLOT_SAMPLES * 4) @(posedge clk_tx);
     join
+
+    // a receive divider that slips by one edge-clock cycle shifts every lane
+    // by two bits; the link must lose the lock and find it again
+    if (slip_test != 0) begin
+      disturbing++;
+      repeat (100 * 4) @(posedge clk_tx);
+      crc_blind++;
+      expected_losses++;
+      @(negedge clk_tx);
+      for (int l = 0; l < 8; l++) repeat (2) lane_queue[l].push_front(1'b0);
+      repeat (8 * 48 * 4) @(posedge clk_tx);
+      wait_lock(SLOT_SAMPLES + 8 * 48 + 1000);
+      repeat (60 * 4 * 4) @(posedge clk_tx);
+      disturbing--;
+      crc_blind--;
+    end
 
     // headers three slots from the local slot are dropped, and the lock goes
     if (window_test != 0) begin
