@@ -134,11 +134,34 @@ module frame_store #(
                        index_split[11:10] == 2'd0;
   end
 
-  // token extraction, one of 16 byte offsets
-  logic [255:0] token_window;
+  // TOKEN CUTTER
+  // Every token lies in the 24 bytes formed by the newer word over the upper
+  // half of the older one, starting at byte token_select. The selection is
+  // built as two 4-way steps, which takes half the LUTs of a shifter.
+  logic [191:0] token_source;
+  logic [3:0]   token_select;
+  logic [167:0] token_fine;              // 21 bytes, shifted by token_select[1:0]
   logic [71:0]  token_bits;
-  assign token_window = token_straddles ? {word_last, word_prev} : {128'b0, word_last};
-  assign token_bits   = 72'(token_window >> {token_offset[6:3], 3'b000});
+
+  assign token_source = {word_last, word_prev[127:64]};
+  assign token_select = token_offset[6:3] ^ 4'b1000;
+
+  always_comb begin
+    for (int j = 0; j < 21; j++)
+      case (token_select[1:0])
+        2'd0:    token_fine[8*j +: 8] = token_source[8*j      +: 8];
+        2'd1:    token_fine[8*j +: 8] = token_source[8*j + 8  +: 8];
+        2'd2:    token_fine[8*j +: 8] = token_source[8*j + 16 +: 8];
+        default: token_fine[8*j +: 8] = token_source[8*j + 24 +: 8];
+      endcase
+    for (int b = 0; b < 9; b++)
+      case (token_select[3:2])
+        2'd0:    token_bits[8*b +: 8] = token_fine[8*b      +: 8];
+        2'd1:    token_bits[8*b +: 8] = token_fine[8*b + 32 +: 8];
+        2'd2:    token_bits[8*b +: 8] = token_fine[8*b + 64 +: 8];
+        default: token_bits[8*b +: 8] = token_fine[8*b + 96 +: 8];
+      endcase
+  end
 
   logic        token_write;
   logic [8:0]  token_address;
