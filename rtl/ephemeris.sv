@@ -86,7 +86,7 @@ module ephemeris #(
   // U - P - 3, and the results reach the outputs three samples later.
   logic [2:0] phase;                     // one-hot, equal to dp_phase
   time_t      eval_time, target_time;
-  logic       restart;
+  logic       restart;             // a cycle after realign or the fall of sram_ready
   logic       sram_ready_last;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -102,7 +102,9 @@ module ephemeris #(
       sram_ready_last <= sram_ready;
     end
 
-  assign restart = realign || (sram_ready_last && !sram_ready);
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) restart <= 1'b0;
+    else        restart <= realign || (sram_ready_last && !sram_ready);
 
   // COMMITS AND DECISIONS
   // Decisions for the slot starting at target_time are taken on phase 1 and
@@ -117,6 +119,8 @@ module ephemeris #(
   logic [7:0][1:0]  report_outcome;
   logic [7:0][23:0] report_slot;
   logic [2:0]       report_beam;
+  logic             report_load;
+  logic [7:0]       slot_behind;
 
   assign decide_step = target_time.index == '0;
 
@@ -128,6 +132,8 @@ module ephemeris #(
   logic [2:0]  req_term;
   logic [1:0]  req_word;
   logic [7:0]  commit_mask;
+  logic [7:0]  commit_taken;         // commit_mask a cycle later, when the commit becomes pending
+  logic [23:0] commit_slot;
 
   assign req_op      = req_data[42:41];
   assign req_address = req_data[40:32];
@@ -135,12 +141,14 @@ module ephemeris #(
   assign req_beam    = req_address[7:5];
   assign req_term    = req_address[4:2];
   assign req_word    = req_address[1:0];
-  assign commit_mask = (req_valid && req_op == OP_COMMIT) ? req_value[31:24] & ~pend : '0;
+  assign commit_mask = (req_valid && req_op == OP_COMMIT) ? req_value[31:24] & ~pend & ~commit_taken : '0;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       pend           <= '0;
       pend_slot      <= '0;
+      commit_taken   <= '0;
+      commit_slot    <= '0;
       run            <= '0;
       starting       <= '0;
       accept_pre     <= '0;
@@ -153,24 +161,24 @@ module ephemeris #(
       report_outcome <= '0;
       report_slot    <= '0;
     end else begin
-      // report sent, before any new report of the same beam below
-      if (report_valid && report_ready)
+      // report taken into the output register, before any new report of the same beam below
+      if (report_load)
         report_pending[report_beam] <= 1'b0;
 
       // new commits
+      commit_taken <= commit_mask;
+      commit_slot  <= req_value[23:0];
       for (int b = 0; b < BEAMS; b++)
-        if (commit_mask[b]) begin
+        if (commit_taken[b]) begin
           pend[b]      <= 1'b1;
-          pend_slot[b] <= req_value[23:0];
+          pend_slot[b] <= commit_slot;
         end
 
       // compare on phase 1
       if (phase[1]) begin
         for (int b = 0; b < BEAMS; b++) begin
-          logic [23:0] ahead;
-          ahead         = pend_slot[b] - target_time.slot;
-          accept_pre[b] <= decide_step && pend[b] && ahead == '0;
-          late_pre[b]   <= decide_step && pend[b] && ahead[23];
+          accept_pre[b] <= decide_step && pend[b] && pend_slot[b] == target_time.slot;
+          late_pre[b]   <= decide_step && pend[b] && slot_behind[b];
         end
       end
 
@@ -220,23 +228,38 @@ module ephemeris #(
         late_pre   <= '0;
         pend       <= '0;
         for (int b = 0; b < BEAMS; b++)
-          if (pend[b] || commit_mask[b]) begin
+          if (pend[b] || commit_taken[b]) begin
             report_pending[b] <= 1'b1;
             report_outcome[b] <= CANCELLED;
-            report_slot[b]    <= pend[b] ? pend_slot[b] : req_value[23:0];
+            report_slot[b]    <= pend[b] ? pend_slot[b] : commit_slot;
           end
       end
     end
 
-  // decision reports, lowest beam first
+  // slot already started: pend_slot - target_slot in the upper half
+  always_comb
+    for (int b = 0; b < BEAMS; b++)
+      slot_behind[b] = 1'((pend_slot[b] - target_time.slot) >> 23);
+
+  // decision reports, lowest beam first, through one output register
   always_comb begin
     report_beam = '0;
     for (int b = BEAMS - 1; b >= 0; b--)
       if (report_pending[b]) report_beam = 3'(b);
   end
 
-  assign report_valid = report_pending != '0;
-  assign report_data  = {report_beam, report_outcome[report_beam], report_slot[report_beam]};
+  assign report_load = report_pending != '0 && (!report_valid || report_ready);
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      report_valid <= 1'b0;
+      report_data  <= '0;
+    end else if (report_load) begin
+      report_valid <= 1'b1;
+      report_data  <= {report_beam, report_outcome[report_beam], report_slot[report_beam]};
+    end else if (report_ready) begin
+      report_valid <= 1'b0;
+    end
   assign started      = run;
 
   // SHADOW PAGES
@@ -255,10 +278,44 @@ module ephemeris #(
     shadow_read <= shadow_copy[req_address[7:0]];
   end
 
+  // The flip-flop pages are written two cycles later through registered
+  // track and word enables, because they spread over the whole unit. The
+  // page lock keeps any load far from a write.
+  logic               write_go;
+  logic [7:0]         write_address;
+  logic [15:0]        write_value, write_held;
+  logic [TRACKS-1:0]  write_track;
+  logic [15:0]        write_word;         // {term within the track, word}
+
+  always_ff @(posedge clk_dp) begin
+    if (shadow_write) begin
+      write_address <= req_address[7:0];
+      write_value   <= req_value[15:0];
+    end
+    write_held <= write_value;
+  end
+
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) shadow <= '0;
-    else if (shadow_write)
-      shadow[{req_beam, req_term[2]}][req_term[1:0]][16*req_word +: 16] <= req_value[15:0];
+    if (rst_dp) begin
+      write_go    <= 1'b0;
+      write_track <= '0;
+      write_word  <= '0;
+    end else begin
+      write_go    <= shadow_write;
+      write_track <= write_go ? TRACKS'(1) << {write_address[7:5], write_address[4]} : '0;
+      write_word  <= write_go ? 16'(1) << write_address[3:0] : '0;
+    end
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      shadow <= '0;
+    end else begin
+      for (int t = 0; t < TRACKS; t++)
+        for (int m = 0; m < 4; m++)
+          for (int w = 0; w < 4; w++)
+            if (write_track[t] && write_word[4*m + w])
+              shadow[t][m][16*w +: 16] <= write_held;
+    end
 
   // TRACK RINGS
   // Each track keeps its three running terms in a ring that turns once a
@@ -266,19 +323,33 @@ module ephemeris #(
   // the next term before that term is itself updated. T3 holds still.
   logic [TRACKS-1:0][63:0] ring0, ring1, ring2, term3;
 
+  // flags of the load step, seen one cycle ahead for the registered selects
+  logic [7:0] start_ahead, swap_ahead;
+
+  always_comb begin
+    start_ahead = phase[2] ? accept_pre & ~run : start_now;
+    swap_ahead  = phase[2] ? accept_pre & run  : swap_now;
+    if (restart || (phase[2] && load_step)) begin
+      start_ahead = '0;
+      swap_ahead  = '0;
+    end
+  end
+
   for (genvar j = 0; j < TRACKS; j++) begin : g_track
     localparam int BEAM     = j / 2;
     localparam bit IS_PHASE = (j % 2) == 1;
 
-    logic [63:0] next_term, sum, page;
-    logic        load;
+    logic [63:0] next_term, sum;
+    logic [1:0]  pick;                    // next T: 0 the sum, 1 + c page term c
 
     assign next_term = phase[2] ? term3[j] : ring1[j];
     assign sum       = ring0[j] + 64'($signed(next_term) >>> 16);
-    assign page      = phase[0] ? shadow[j][0] : phase[1] ? shadow[j][1] : shadow[j][2];
-    assign load      = (phase[0] && start_now[BEAM]) ||
-                       (phase[1] && (start_now[BEAM] || (swap_now[BEAM] && !IS_PHASE))) ||
-                       (phase[2] && (start_now[BEAM] || swap_now[BEAM]));
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) pick <= '0;
+      else if (phase[2]) pick <= start_ahead[BEAM] ? 2'd1 : 2'd0;
+      else if (phase[0]) pick <= (start_ahead[BEAM] || (swap_ahead[BEAM] && !IS_PHASE)) ? 2'd2 : 2'd0;
+      else               pick <= (start_ahead[BEAM] || swap_ahead[BEAM]) ? 2'd3 : 2'd0;
 
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
@@ -289,7 +360,12 @@ module ephemeris #(
       end else begin
         ring0[j] <= ring1[j];
         ring1[j] <= ring2[j];
-        ring2[j] <= load ? page : sum;
+        case (pick)
+          2'd0: ring2[j] <= sum;
+          2'd1: ring2[j] <= shadow[j][0];
+          2'd2: ring2[j] <= shadow[j][1];
+          2'd3: ring2[j] <= shadow[j][2];
+        endcase
         if (phase[2] && (start_now[BEAM] || swap_now[BEAM]))
           term3[j] <= shadow[j][3];
       end
@@ -333,11 +409,23 @@ module ephemeris #(
   logic [15:0] state_pick, term3_pick;
   logic        read_here;
 
-  assign read_track  = {read_address[7:5], read_address[4]};
-  assign read_target = 6'(3 * ((16 - int'(read_track)) % 16)) + 6'(read_address[3:2]);
+  // tap position of a track's T0: 3 x (16 - track) mod 48
+  logic [3:0] read_back;
 
-  always_ff @(posedge clk_dp)
-    term3_pick <= term3[read_track][16*read_address[1:0] +: 16];
+  assign read_track  = {read_address[7:5], read_address[4]};
+  assign read_back   = 4'd0 - read_track;
+  assign read_target = {read_back, 1'b0} + {2'b0, read_back} + {4'b0, read_address[3:2]};
+
+  // T3 read in three registered steps: track within its group of four, group, word
+  logic [3:0][63:0] term3_group;
+  logic [63:0]      term3_track;
+
+  always_ff @(posedge clk_dp) begin
+    for (int g = 0; g < 4; g++)
+      term3_group[g] <= term3[4*g + int'(read_track[1:0])];
+    term3_track <= term3_group[read_track[3:2]];
+    term3_pick  <= term3_track[16*read_address[1:0] +: 16];
+  end
 
   always_comb begin
     if (read_address[8])
@@ -373,13 +461,13 @@ module ephemeris #(
                 request   <= RESPOND;
               end
               OP_COMMIT: begin
-                rsp_data  <= {req_value[31:24] & pend, 16'b0};
+                rsp_data  <= {req_value[31:24] & (pend | commit_taken), 16'b0};
                 rsp_valid <= 1'b1;
                 request   <= RESPOND;
               end
               OP_SHADOW: request <= READ_SHADOW;
               default: begin
-                read_wait <= 2'd2;
+                read_wait <= 2'd3;
                 request   <= READ_STATE;
               end
             endcase
@@ -393,7 +481,7 @@ module ephemeris #(
 
         READ_STATE:
           if (load_step || capture_step) begin
-            read_wait <= 2'd2;
+            read_wait <= 2'd3;
           end else if (read_wait != 0) begin
             read_wait <= read_wait - 1'b1;
           end else if (read_here) begin
@@ -437,6 +525,7 @@ module ephemeris #(
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     logic [63:0]         delay;
+    logic                fraction_any, below_limit, at_limit;
     logic [11:0]         phase_top [9:2];
     logic [9:1]          flag_run, flag_start;
     logic [9:2]          flag_range;
@@ -453,11 +542,14 @@ module ephemeris #(
     logic [13:0]         read_index;
     logic [23:0]         read_slot;
 
-    // stage 1: terms of sample U
+    // stage 1: terms of sample U, with the compares that need only the delay
     always_ff @(posedge clk_dp) begin
       if (phase[0]) begin
-        delay        <= ring0[2*b];
-        phase_top[2] <= ring0[2*b+1][47:36];
+        delay         <= ring0[2*b];
+        phase_top[2]  <= ring0[2*b+1][47:36];
+        fraction_any  <= ring0[2*b][31:0] != '0;
+        below_limit   <= !ring0[2*b][63] && ring0[2*b][62:32] < 31'(LIMIT);
+        at_limit      <= ring0[2*b][62:32] == 31'(LIMIT);
       end
     end
 
@@ -476,10 +568,9 @@ module ephemeris #(
 
     // stage 2: range, fraction and the whole delay with the fixed latency
     always_ff @(posedge clk_dp) begin
-      flag_range[2] <= !delay[63] && (delay[62:32] < 31'(LIMIT) ||
-                       (delay[62:32] == 31'(LIMIT) && delay[31:0] == '0));
+      flag_range[2] <= below_limit || (at_limit && !fraction_any);
       mu[2]         <= 16'((33'h1_0000_0000 - {1'b0, delay[31:0]}) >> 16);
-      x             <= X_BITS'(LATENCY) + X_BITS'(delay[32 +: X_BITS - 1]) + X_BITS'(delay[31:0] != '0);
+      x             <= X_BITS'(LATENCY) + X_BITS'(delay[32 +: X_BITS - 1]) + X_BITS'(fraction_any);
       phase_top[3]  <= phase_top[2];
     end
 

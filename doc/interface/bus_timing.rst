@@ -46,7 +46,7 @@ Each access is a four-phase handshake:
    * - strobe low to RDY high, STATE and STATE_SLOT
      -
      - 1 us
-     - 646 ns seen; a state read waits up to 48 ``clk_dp`` cycles for its word
+     - 748 ns seen; a state read waits up to 48 ``clk_dp`` cycles for its word
    * - read data valid before RDY rises
      - 1 T
      -

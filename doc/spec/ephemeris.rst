@@ -34,7 +34,8 @@ Times below are the time base's ``dp_time`` and ``dp_phase``.
      - ``ev_valid`` and every ``ev_*`` output
    * - Decision for slot s
      - (s, 0) - P - 5, phase 1
-     - takes the commits received up to phase 0 of that sample
+     - takes the commits received up to phase 2 of the sample before, since
+       a commit becomes pending a cycle after it arrives
    * - Load step
      - (s, 0) - P - 4
      - the step from (s, 0) - 1 to (s, 0) takes the set's terms
@@ -85,15 +86,15 @@ beams as cancelled.
 
 The "Commit rules" section counts a commit from when it is written to the bus.
 The bus stretches the COMMIT write until the evaluator has taken the commit,
-so we count it from the rise of RDY. The evaluator takes a commit between 76
-and 114 ns before that rise (one ``clk_dp`` cycle, the two-stage crossing and
-two control cycles). The decision takes commits up to 4 samples plus 21.7 ns
-before (s, 0) - P. Hence:
+so we count it from the rise of RDY. A commit becomes pending between 65 and
+103 ns before that rise (the two-stage crossing back to ``clk_ctl`` and two
+control cycles, with the pin delay). The decision takes the commits pending
+4 samples plus 21.7 ns before (s, 0) - P. Hence:
 
-* RDY at least P + 4 samples before the boundary: the commit was taken at
-  least 76 ns earlier, before the decision, and is accepted;
-* RDY later than P samples before the boundary: the commit was taken at most
-  114 ns earlier, after the decision, and is refused as late.
+* RDY at least P + 4 samples before the boundary: the commit became pending
+  at least 65 ns earlier, before the decision, and is accepted;
+* RDY later than P samples before the boundary: it became pending at most
+  103 ns earlier, after the decision, and is refused as late.
 
 The register testbench swept the COMMIT write across this window. Commits whose
 RDY rose 34.7 samples or more ahead of the boundary were accepted, and those
@@ -142,14 +143,9 @@ Resources
 ~~~~~~~~~
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
-multipliers. Out of context at full size it needs the figures of the table
-below (``tb/unit/control/ooc.py``). The difference is in the flip-flop
-terms. Each of the 1,024 track bits has a 2:1 choice of the adder's upper term
-and a 4:1 choice of its next value (sum or one of three page terms), and each
-of the 1,024 bits entering the state chain a 2:1 choice, about 4,100 LUTs in
-all. The 4,096 shadow bits and 4,096 ring and T3 bits are flip-flops without
-logic. Holding the pages or the running terms in block RAM does not fit,
-because a boundary loads 1,024 bits a cycle.
+multipliers. Out of context at full size (``tb/unit/control/ooc.py``) it
+takes the figures below and closes ``clk_dp`` at 126.4 MHz on seed 1 and
+132.3 MHz on seed 2, against 122.9 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -157,18 +153,32 @@ because a boundary loads 1,024 bits a cycle.
    * - Resource
      - Estimate
      - Out of context
-   * - LUT4
+   * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
-     - see the run record
+     - 11,428 (8,272 LUT4 and 1,371 CCU2C)
    * - Flip-flops
      -
-     - see the run record
+     - 17,561
    * - DP16KD
      - 8
      - 1
    * - MULT18X18D
      - 8
      - 8
+
+The excess is in the choices around the flip-flop terms:
+
+* a 4:1 choice of each ring bit's next value (the sum or one of three page
+  terms), about 2,050 LUTs;
+* the sixteen 64-bit adders and the 2:1 choice of their upper term, about
+  1,700;
+* the 2:1 choice at the entry of the state chain, about 1,020;
+* the eight read-index pipelines, about 2,500 with their carry chains.
+
+A boundary can load 1,024 page bits a cycle and a step reads 1,024 term bits
+a cycle, which no block RAM provides, so neither the pages nor the running
+terms can move to block RAM. The 4,096 shadow bits, the ring and T3 bits and
+the state chain are flip-flops that cost no logic of their own.
 
 Verification
 ~~~~~~~~~~~~

@@ -51,7 +51,7 @@ Ports
        every index-0 sample
    * - ``locked``, ``realign``
      - ``clk_dp``
-     - copy locked; one-cycle pulse when it takes a new timing
+     - copy locked, and a one-cycle pulse when it takes a new timing
 
 Decoding
 ~~~~~~~~

@@ -151,6 +151,9 @@ def simulate(records, end, start_slot, reset_cycles=3):
     flag_run = [[False] * 10 for _ in range(BEAMS)]
     flag_start = [[False] * 10 for _ in range(BEAMS)]
     sram_ready = sram_last = 1
+    restart_next = False
+    commit_taken = [False] * BEAMS
+    taken_slot = 0
     shadow = [[0] * 8 for _ in range(BEAMS)]
     tracks = [Track() for _ in range(BEAMS)]
     run_history = {}
@@ -168,7 +171,9 @@ def simulate(records, end, start_slot, reset_cycles=3):
 
         if cycle in sram_levels:
             sram_ready = sram_levels[cycle]
-        restart = cycle in realigns or (sram_last == 1 and sram_ready == 0)
+        # the evaluator registers its restart condition
+        restart = restart_next
+        restart_next = cycle in realigns or (sram_last == 1 and sram_ready == 0)
 
         # results leave with the flags of nine cycles earlier
         for b in range(BEAMS):
@@ -191,15 +196,17 @@ def simulate(records, end, start_slot, reset_cycles=3):
                 responses.append(("state", cycle, address))
             else:
                 mask = value >> 24
-                responses.append((mask & sum(1 << b for b in range(BEAMS) if pend[b])) << 16)
-                commit_mask = [bool(mask >> b & 1) and not pend[b] for b in range(BEAMS)]
+                busy = [pend[b] or commit_taken[b] for b in range(BEAMS)]
+                responses.append((mask & sum(1 << b for b in range(BEAMS) if busy[b])) << 16)
+                commit_mask = [bool(mask >> b & 1) and not busy[b] for b in range(BEAMS)]
 
+        # a commit becomes pending a cycle after its request
         new_pend = list(pend)
         new_pend_slot = list(pend_slot)
         for b in range(BEAMS):
-            if commit_mask[b]:
+            if commit_taken[b]:
                 new_pend[b] = True
-                new_pend_slot[b] = value & 0xFFFFFF
+                new_pend_slot[b] = taken_slot
 
         new_accept, new_late = list(accept_pre), list(late_pre)
         if phase == 1:
@@ -256,8 +263,8 @@ def simulate(records, end, start_slot, reset_cycles=3):
             new_accept = [False] * BEAMS
             new_late = [False] * BEAMS
             for b in range(BEAMS):
-                if pend[b] or commit_mask[b]:
-                    slot = pend_slot[b] if pend[b] else value & 0xFFFFFF
+                if pend[b] or commit_taken[b]:
+                    slot = pend_slot[b] if pend[b] else taken_slot
                     reports[b].append((CANCELLED, slot, cycle))
                     # an accepted report of this same edge is replaced
                     if len(reports[b]) >= 2 and reports[b][-2][2] == cycle:
@@ -267,6 +274,9 @@ def simulate(records, end, start_slot, reset_cycles=3):
                 flag_start[b] = [False] * 10
 
         pend, pend_slot = new_pend, new_pend_slot
+        commit_taken = commit_mask
+        if request is not None:
+            taken_slot = request[3] & 0xFFFFFF
         accept_pre, late_pre = new_accept, new_late
         start_now, swap_now = new_start, new_swap
         load_step, capture_step = new_load_step, new_capture_step

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the control unit testbenches: time base, ephemeris and register bus."""
 import argparse
+import os
 import random
 import subprocess
 import sys
@@ -48,6 +49,24 @@ def verdict(name, output):
     return 0 if passed and not errors else 1
 
 
+# ELABORATION
+# Synthesis reads the RTL with slang, which is stricter than Verilator about
+# declaration order, so every unit is elaborated there first.
+def run_elaborate(args):
+    failures = 0
+    for unit in ("time_base", "ephemeris", "reg_bus"):
+        script = f"read_slang {RTL / 'narni_pkg.sv'} {RTL / 'cdc.sv'} {RTL / (unit + '.sv')} --top {unit}"
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                                env={**os.environ, "TMPDIR": "/tmp"})
+        if result.returncode != 0:
+            sys.stderr.write(result.stdout + result.stderr)
+            print(f"elaborate: {unit} failed")
+            failures += 1
+        else:
+            print(f"elaborate: {unit} elaborated by slang")
+    return failures
+
+
 # TIME BASE
 def run_time_base(args):
     work = args.work / "time_base"
@@ -79,7 +98,7 @@ class Script:
 
     def deadline(self, slot):
         """Last interval in which a commit for `slot` is decided at its boundary."""
-        return 3 * (self.linear(slot) - self.start_slot * ref.SLOT - ref.LEAD - 5)
+        return 3 * (self.linear(slot) - self.start_slot * ref.SLOT - ref.LEAD - 5) - 1
 
     def request(self, op, address, data, at=None):
         if at is None:
@@ -247,7 +266,7 @@ def scripted(records, expect, script):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tests", nargs="*", default=["time_base", "ephemeris", "reg_bus"])
+    parser.add_argument("tests", nargs="*", default=["elaborate", "time_base", "ephemeris", "reg_bus"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/control/unit")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
@@ -257,7 +276,9 @@ def main():
 
     failures = 0
     for test in args.tests:
-        if test == "time_base":
+        if test == "elaborate":
+            failures += run_elaborate(args) != 0
+        elif test == "time_base":
             failures += run_time_base(args) != 0
         elif test == "ephemeris":
             failures += run_ephemeris(args) != 0
