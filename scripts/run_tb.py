@@ -260,7 +260,8 @@ def gate(args):
     params = dict(line.split() for line in (case_folder / "params.txt").read_text().splitlines())
     end = int(params["check_from_fs"]) + SMOKE_SLOTS_CHECKED * args.slot_samples * 97_656_250 // 3
     log = folder / "smoke.log"
-    ok, reason, seconds = simulate(binary, case_folder, log, args.seed, args.timeout, [f"+end_fs={end}"])
+    ok, reason, seconds = simulate(binary, case_folder, log, args.seed, args.timeout,
+                                   [f"+end_fs={end}", "+no_drive_check"])
     print(f"gate-level {SMOKE_CASE:13s} {seconds:7.1f} s  {'pass' if ok else 'FAIL'}  {reason if not ok else ''}".rstrip())
     for line in summary_lines(log):
         print("    | " + line)
@@ -290,7 +291,7 @@ FAULTS = [
 
 FOUR_STATE_FAULTS = [
     ("clean, four-state", None, None),
-    ("outbound lanes not reset, four-state", "        previous[link] <= '0;\n        lanes_out[link] <= '0;\n", ""),
+    ("gearbox rotation not reset, four-state", "      rotate <= '0;\n", ""),
 ]
 
 

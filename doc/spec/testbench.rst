@@ -165,12 +165,26 @@ slow-corner figures of the SRAM budget, which are assumed figures:
    * - FPGA input register setup and hold
      - 0.317, 0.258 ns
      - widen the invalid window
+   * - FPGA tristate register to its pad
+     - 2.790 ns
+     - both turning on and turning off
 
 Every violation is reported with the part and the time. The part also checks
 that CE_N is never unknown on an edge, that address and WE_N are known when
-CE_N is low, that write data is driven, and that no other driver is on DQ
-while it drives. It drives DQ weakly, so an FPGA driver at the same time shows
-as a difference on any bit where the two values differ.
+CE_N is low and that write data is driven.
+
+Two drivers on DQ are found by time, not by value. Before any clock runs,
+each part names its 36 pins to the FPGA: from 10 fs it drives them high, then
+an 8-bit pin number one bit each 10 fs, then low. Every BB model that sees
+such a sequence on its pad keeps the number and from then on reports each
+change of its tristate control, so the part knows when the FPGA drives any of
+its pins. Both sides' drive intervals are moved to the FPGA's DQ pads, as
+the I/O budget compares them: the part's by its clock path and the trace
+back (2.477 + 0.6 + 0.6 ns, then T_CLZ to T_CHZ) and the FPGA's by the
+tristate register to pad delay (2.790 ns). Any overlap is an error. A part that does not find all 36 of its pins at
+BB cells fails the run, because the check could not run; the gate-level run,
+whose netlist has no BB models, switches the check off with
+``+no_drive_check`` and says so.
 
 ECP5 primitive models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -300,13 +314,13 @@ Limits
 ~~~~~~
 
 * Pads have no delay in the primitive models. The SRAM part model adds the
-  budget's slow-corner figures, so the fast corner is not simulated. An FPGA
-  DQ driver appears at its register edge rather than 2.5 ns later at the
-  pad, which makes the two-driver check pessimistic from read to write and
-  optimistic from write to read by about 3.8 ns; the SRAM budget covers
-  those margins.
-* In Verilator two drivers are seen only where their values differ. A
-  driver that agrees with the part bit for bit is not seen.
+  budget's slow-corner figures, so the fast corner is not simulated, and the
+  two-driver check takes the slow tristate delay for both turning on and
+  turning off.
+* Verilator resolves two drivers on a net as the OR of their values, even
+  with drive strengths, when one side drives single bits. The captured data
+  is then wrong, but the two-driver check does not depend on it. The bus
+  master's keeper works because the image drives D as one vector.
 * The inbound lanes have no skew and the forwarded clocks no jitter.
 * A PLL keeps the same phase to the reference through every relock. The
   relock variation comes from CLKDIVF alone.

@@ -17,8 +17,8 @@ module sram_zbt #(
   parameter longint T_RETURN    = 0,           // FPGA clock pin to the part, and the part's DQ back to the FPGA register
   parameter longint T_IN_SETUP  = 0,           // FPGA input register window, added to the invalid time
   parameter longint T_IN_HOLD   = 0,
-  parameter longint T_CLOCK_IN  = 0,           // FPGA clock register to the part's clock pin
-  parameter longint T_DRIVE_IN  = 0            // FPGA tristate register to the part's DQ pin
+  parameter longint T_CLOCK_PAD = 0,           // FPGA clock register to the part's clock pin, plus the trace back
+  parameter longint T_DRIVE_PAD = 0            // FPGA tristate register to its DQ pad
 ) (
   input  wire        clk,
   input  wire [20:0] addr,
@@ -148,7 +148,7 @@ module sram_zbt #(
   logic        output_on = 1'b0;   // the part's output drove in the cycle now ending
   logic [35:0] output_word = '0;
 
-  // Drive intervals at the part's pins, for the two-driver check
+  // Drive intervals at the FPGA's pads, for the two-driver check
   localparam longint OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
 
   longint part_from = 0;
@@ -174,7 +174,9 @@ module sram_zbt #(
     #10;
     naming = 1'b0;
     #10;
-    if (!$test$plusargs("no_drive_check") && ecp5_sim_pkg::group_pins[PART] != 36)
+    if ($test$plusargs("no_drive_check"))
+      $display("NOTE: %s: two-driver check off", NAME);
+    else if (ecp5_sim_pkg::group_pins[PART] != 36)
       fail($sformatf("%0d of 36 DQ pins found at FPGA BB cells, so two drivers cannot be checked",
                      ecp5_sim_pkg::group_pins[PART]));
   end
@@ -233,8 +235,8 @@ module sram_zbt #(
       schedule(start, 1'b1, invalid(output_word));
       schedule(stop, 1'b0, '0);
     end
-    if (read1 && !output_on) part_from = $time - CLOCK_DELAY + T_CLOCK_IN + T_CLZ;
-    if (!read1 && output_on) close_part($time - CLOCK_DELAY + T_CLOCK_IN + T_CHZ);
+    if (read1 && !output_on) part_from = $time - CLOCK_DELAY + T_CLOCK_PAD + T_CLZ;
+    if (!read1 && output_on) close_part($time - CLOCK_DELAY + T_CLOCK_PAD + T_CHZ);
     output_on = read1;
     check_fpga();
 
@@ -259,16 +261,17 @@ module sram_zbt #(
   end
 
   // TWO DRIVERS
-  // Drive intervals of both sides are compared at the part's pins: the
-  // part's from its clock pin, the FPGA's from its BB cells' tristate
-  // control plus T_DRIVE_IN. Each interval is checked when it closes against
-  // the other side's recent and open intervals.
+  // Drive intervals of both sides are compared at the FPGA's DQ pads, as
+  // the I/O budget does: the part's from its clock pin plus the trace, the
+  // FPGA's from its BB cells' tristate control plus T_DRIVE_PAD. Each
+  // interval is checked when it closes against the other side's recent and
+  // open intervals.
   int fpga_checked = 0;
 
   function automatic void report(longint from, longint to);
     contentions++;
     if (contentions <= REPORT_LIMIT)
-      $display("ERROR: %s: two drivers on DQ from %0d to %0d ps at the part's pins", NAME, from / 1000, to / 1000);
+      $display("ERROR: %s: two drivers on DQ from %0d to %0d ps at the FPGA's pads", NAME, from / 1000, to / 1000);
   endfunction
 
   function automatic void against_part(longint from, longint to);
@@ -294,10 +297,10 @@ module sram_zbt #(
     for (int n = first; n <= ecp5_sim_pkg::closed_count[PART]; n++) begin
       longint other_from, other_to;
       if (n < ecp5_sim_pkg::closed_count[PART]) begin
-        other_from = ecp5_sim_pkg::closed_from[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_IN;
-        other_to = ecp5_sim_pkg::closed_to[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_IN;
+        other_from = ecp5_sim_pkg::closed_from[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_PAD;
+        other_to = ecp5_sim_pkg::closed_to[PART][n % ecp5_sim_pkg::KEPT] + T_DRIVE_PAD;
       end else if (ecp5_sim_pkg::group_on[PART] > 0) begin
-        other_from = ecp5_sim_pkg::group_from[PART] + T_DRIVE_IN;
+        other_from = ecp5_sim_pkg::group_from[PART] + T_DRIVE_PAD;
         other_to = OPEN;
       end else begin
         break;
@@ -320,8 +323,8 @@ module sram_zbt #(
   // FPGA intervals that closed since the last edge
   function automatic void check_fpga();
     for (; fpga_checked < ecp5_sim_pkg::closed_count[PART]; fpga_checked++)
-      against_part(ecp5_sim_pkg::closed_from[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_IN,
-                   ecp5_sim_pkg::closed_to[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_IN);
+      against_part(ecp5_sim_pkg::closed_from[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_PAD,
+                   ecp5_sim_pkg::closed_to[PART][fpga_checked % ecp5_sim_pkg::KEPT] + T_DRIVE_PAD);
   endfunction
 
 endmodule

@@ -25,8 +25,8 @@ module tb_top;
   localparam longint SRAM_T_RETURN    = 4_914_000;   // 2.477 + 0.6 + 0.6 + 1.237 ns
   localparam longint SRAM_T_IN_SETUP  = 317_000;
   localparam longint SRAM_T_IN_HOLD   = 258_000;
-  localparam longint SRAM_T_CLOCK_IN  = 3_077_000;   // 2.477 + 0.6 ns
-  localparam longint SRAM_T_DRIVE_IN  = 3_390_000;   // tristate register 2.790 + 0.6 ns
+  localparam longint SRAM_T_CLOCK_PAD = 3_677_000;   // 2.477 + 0.6 + 0.6 ns
+  localparam longint SRAM_T_DRIVE_PAD = 2_790_000;   // tristate register to pad
 
   // PINS
   logic        ref_clk = 1'b0;
@@ -83,7 +83,7 @@ module tb_top;
       .T_CO (SRAM_T_CO), .T_DOH (SRAM_T_DOH), .T_CLZ (SRAM_T_CLZ), .T_CHZ (SRAM_T_CHZ), \
       .T_CLOCK_LAG (SRAM_T_CLOCK_LAG), .T_RETURN (SRAM_T_RETURN), \
       .T_IN_SETUP (SRAM_T_IN_SETUP), .T_IN_HOLD (SRAM_T_IN_HOLD), \
-      .T_CLOCK_IN (SRAM_T_CLOCK_IN), .T_DRIVE_IN (SRAM_T_DRIVE_IN) \
+      .T_CLOCK_PAD (SRAM_T_CLOCK_PAD), .T_DRIVE_PAD (SRAM_T_DRIVE_PAD) \
     ) INST (.clk(CLK), .addr(ADDR), .ce_n(CE_N), .we_n(WE_N), .dq(DQ));
 
   `SRAM_PART(sram_a0, "SRAM A0", 0, sa_clk, sa_addr, sa_ce_n, sa_we_n, sa_dq[35:0])

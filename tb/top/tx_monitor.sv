@@ -230,9 +230,12 @@ module tx_monitor #(
 
     // Every frame on the release grid, then against its record
     foreach (seen_time[n]) begin
-      t = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample);
-      k = int'((t + tb_pkg::samples_fs(24)) / tb_pkg::samples_fs(48));
-      if (t + tb_pkg::samples_fs(24) < 0) k = -1;
+      t = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample) + tb_pkg::samples_fs(24);
+      k = t >= 0 ? int'(t / tb_pkg::samples_fs(48)) : -int'((tb_pkg::samples_fs(48) - 1 - t) / tb_pkg::samples_fs(48));
+      if (k < 0 || k >= record_slot.size()) begin
+        unchecked++;
+        continue;
+      end
       offset = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample + 48 * k);
       if (offset > TIME_TOLERANCE || offset < -TIME_TOLERANCE) begin
         off_grid++;
@@ -241,10 +244,6 @@ module tx_monitor #(
         continue;
       end
       if (seen_index(n) == 0) tb_pkg::boundary_count++;
-      if (k < 0 || k >= record_slot.size()) begin
-        unchecked++;
-        continue;
-      end
       record_seen[k] = 1'b1;
       if (!record_known[k]) begin
         on_x_records++;
@@ -273,6 +272,7 @@ module tx_monitor #(
         tb_pkg::error($sformatf("tx%0d: frame %0d/%0d missing, due at %0d ns", LINK, record_slot[k], record_index[k], t / 1_000_000));
     end
     if (missing > 5) tb_pkg::error($sformatf("tx%0d: %0d frames missing in all", LINK, missing));
+    tb_pkg::checks += matched;
 
     $display("tx%0d: %0d frames: %0d matched, %0d mismatched, %0d on X records, %0d CRC errors, %0d off the grid, %0d outside the records",
              LINK, frames, matched, mismatched, on_x_records, crc_errors, off_grid, unchecked);
