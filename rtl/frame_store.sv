@@ -137,7 +137,7 @@ module frame_store #(
   // TOKEN CUTTER
   // Every token lies in the 24 bytes formed by the newer word over the upper
   // half of the older one, starting at byte token_select. The selection is
-  // built as two 4-way steps, which takes half the LUTs of a shifter.
+  // built as two 4-way steps, which yosys maps smaller than a shifter.
   logic [191:0] token_source;
   logic [3:0]   token_select;
   logic [167:0] token_fine;              // 21 bytes, shifted by token_select[1:0]
