@@ -9,6 +9,7 @@ module frame_store #(
   // link words from the crossing FIFO
   input  logic         in_valid,
   output logic         in_ready,
+  input  logic         in_crc_ok,        // with a verdict
   input  logic [1:0]   in_tag,
   input  logic [127:0] in_word,
 
@@ -291,7 +292,7 @@ module frame_store #(
       if (take && in_tag == TAG_END && receiving) begin
         decide_pending <= 1'b1;
         decide_missing <= 1'b0;
-        decide_crc_ok  <= in_word[0] && frame_written;
+        decide_crc_ok  <= in_crc_ok && frame_written;
         receiving      <= 1'b0;
         window_ok      <= in_window(header_slot, local_slot);
         expect_window_ok <= in_window(expect_slot, local_slot);

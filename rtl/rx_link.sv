@@ -232,7 +232,8 @@ module rx_link #(
   logic [31:0]  crc_received;
 
   logic         fifo_valid, fifo_ready;
-  logic [129:0] fifo_data;
+  logic [2:0]   fifo_tag;                // verdict, then the tag
+  logic [127:0] fifo_word;
 
   logic         frame_strobe, header_like;
   logic [127:0] frame_word;
@@ -268,7 +269,8 @@ module rx_link #(
       crc_shift     <= '0;
       crc_received  <= '0;
       crc_upper_zero <= 1'b0;
-      fifo_data     <= '0;
+      fifo_tag      <= '0;
+      fifo_word     <= '0;
     end else begin
       fifo_valid    <= 1'b0;
       crc_word_seen <= 1'b0;
@@ -284,18 +286,21 @@ module rx_link #(
         crc_shift <= {crc_shift[95:0], 32'b0};
       end
 
+      // the word goes with every entry and means nothing in a verdict or a
+      // missing-frame report
       if (frame_strobe) begin
+        fifo_word   <= frame_word;
         quiet_words <= quiet_words + 7'd1;
         if (!in_frame && header_like) begin
           in_frame    <= 1'b1;
           frame_words <= 6'd1;
           quiet_words <= '0;
           fifo_valid  <= 1'b1;
-          fifo_data   <= {TAG_HEADER, frame_word};
+          fifo_tag    <= {1'b0, TAG_HEADER};
         end else if (in_frame && frame_words != 6'd37) begin
           frame_words <= frame_words + 6'd1;
           fifo_valid  <= 1'b1;
-          fifo_data   <= {TAG_PAYLOAD, frame_word};
+          fifo_tag    <= {1'b0, TAG_PAYLOAD};
         end else if (in_frame) begin
           in_frame       <= 1'b0;
           crc_word_seen  <= 1'b1;
@@ -304,23 +309,23 @@ module rx_link #(
         end else if (quiet_words == 7'(MISSING_WORDS - 1)) begin
           quiet_words <= '0;
           fifo_valid  <= 1'b1;
-          fifo_data   <= {TAG_MISSING, 128'b0};
+          fifo_tag    <= {1'b0, TAG_MISSING};
         end
       end
 
       if (crc_word_seen) begin
         fifo_valid <= 1'b1;
-        fifo_data  <= {TAG_END, 127'b0, crc_upper_zero && crc_value == crc_received};
+        fifo_tag   <= {crc_upper_zero && crc_value == crc_received, TAG_END};
       end
     end
 
   // CROSSING
   logic         store_valid, store_ready;
-  logic [129:0] store_data;
+  logic [130:0] store_data;
 
-  cdc_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) crossing (
+  cdc_fifo #(.WIDTH(131), .DEPTH_LOG2(4)) crossing (
     .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_valid(fifo_valid), .wr_ready(fifo_ready),
-    .wr_data(fifo_data),
+    .wr_data({fifo_tag, fifo_word}),
     .rd_clk(clk_dp), .rd_rst(rst_dp), .rd_valid(store_valid), .rd_ready(store_ready),
     .rd_data(store_data));
 
@@ -379,7 +384,7 @@ module rx_link #(
   frame_store #(.SLOT_SAMPLES(SLOT_SAMPLES)) store (
     .clk_dp, .rst_dp, .rx_down,
     .in_valid(store_valid), .in_ready(store_ready),
-    .in_tag(store_data[129:128]), .in_word(store_data[127:0]),
+    .in_crc_ok(store_data[130]), .in_tag(store_data[129:128]), .in_word(store_data[127:0]),
     .local_slot,
     .wr_valid, .wr_ready, .wr_mark, .wr_beam, .wr_slot, .wr_word, .wr_data,
     .frame_lock, .crc_error, .header_dropped, .lock_lost,

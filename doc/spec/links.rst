@@ -105,8 +105,8 @@ Crossing FIFO
 ~~~~~~~~~~~~~
 
 Header words, payload words, the CRC verdict and missing-frame reports cross
-as 130-bit entries (a 2-bit tag and a 128-bit word) through a ``cdc_fifo`` of
-16 entries. Idle words and the CRC word itself do not cross.
+as 131-bit entries (a verdict bit, a 2-bit tag and a 128-bit word) through a
+``cdc_fifo`` of 16 entries. Idle words and the CRC word itself do not cross.
 
 The depth follows from the rates at 200 ppm and no idle slack.
 
