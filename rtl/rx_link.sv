@@ -132,10 +132,19 @@ module rx_link #(
     end
 
   // header start seen per lane: training, then the start-of-frame code
-  logic [7:0] sof_here;
+  logic [7:0] sof_here, sof_fresh;
+  logic       sof_any, sof_all;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_sof
     always_ff @(posedge clk_rx)
       sof_here[lane] <= common[lane][15:8] == SOF && delayed1[lane] == TRAINING;
+  end
+
+  // the window tests are registered once more, since they fan in from all lanes
+  always_ff @(posedge clk_rx) begin
+    sof_fresh <= sof_here & ~arrived;
+    sof_any   <= sof_here != 8'b0;
+    sof_all   <= (arrived | sof_here) == 8'hFF;
   end
 
   logic [1:0] latest;
@@ -165,9 +174,9 @@ module rx_link #(
           end
         DESKEW: begin
           // arrivals are counted in words from the first lane to show its header
-          if (cycle == 2'd1) begin
+          if (cycle == 2'd2) begin
             if (!window_open) begin
-              if (sof_here != 8'b0) begin
+              if (sof_any) begin
                 window_open <= 1'b1;
                 window_age  <= 2'd1;
                 arrived     <= sof_here;
@@ -176,17 +185,17 @@ module rx_link #(
               end
             end else begin
               for (int l = 0; l < 8; l++)
-                if (sof_here[l] && !arrived[l]) begin
+                if (sof_fresh[l]) begin
                   arrived[l] <= 1'b1;
                   arrival[l] <= window_age;
                 end
-              if ((sof_here & ~arrived) != 8'b0)
+              if (sof_fresh != 8'b0)
                 latest <= window_age;
               window_age <= window_age + 2'd1;
               if (window_age == 2'd2) begin
                 window_open <= 1'b0;
                 window_done <= 1'b1;
-                all_arrived <= (arrived | sof_here) == 8'hFF;
+                all_arrived <= sof_all;
               end
             end
           end

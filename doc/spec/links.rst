@@ -409,8 +409,8 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 2,963
-     - 2,255
+     - 2,917
+     - 2,267
      - 72
      - 2
      - 1,800 LUT, 4 EBR
@@ -430,15 +430,15 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - Seed 3
      - Seed 4
    * - ``rx_link`` ``clk_rx``, 163.8
-     - 183.1
-     - 175.6
-     - 177.0
-     - 171.1
+     - 200.2
+     - 180.4
+     - 205.0
+     - 186.7
    * - ``rx_link`` ``clk_dp``, 122.9
-     - 145.7
-     - 143.6
-     - 152.2
-     - 148.1
+     - 141.2
+     - 145.3
+     - 144.3
+     - 139.6
    * - ``tx_link`` ``clk_tx``, 163.8
      - 170.2
      - 170.2
@@ -455,11 +455,11 @@ The ``clk_tx`` limit is the frame RAM read: the DP16KD clock-to-out of
 about 4% of margin. Registering the RAM inside the DP16KD would need a
 direct instance, which the testbenches do not model.
 
-The inbound link is 1,163 LUTs above its estimate. Synthesized alone, the
+The inbound link is 1,117 LUTs above its estimate. Synthesized alone, the
 frame store takes 1,464 LUTs, most in the token cutter (72 bits selected at
 16 byte offsets out of 24 bytes) and the frame descriptors, the CRC 310 and
 the crossing FIFO 37 with its 33 LUT RAMs. Lane alignment, deskew and the
-framer of eight lanes take the remaining 1,150 or so. The inbound EBR count
+framer of eight lanes take the remaining 1,100 or so. The inbound EBR count
 is half the estimate. The outbound link is 376 LUTs above its estimate.
 
 Unit tests
