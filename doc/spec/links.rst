@@ -387,9 +387,12 @@ out.
      - 26 samples
 
 The crossing and the token stream each exceed their own allocation, and the
-word side makes up for them, which leaves 0.2 samples for the IDDRX2F. That
-margin is smaller than one ``clk_rx`` cycle, so the gearing must add at most
-one cycle. Stalls of ``wr_ready`` add to the last step one for one.
+word side makes up for most of it. That leaves 0.2 samples (0.8 ``clk_rx``
+cycle) for the IDDRX2F gearing, which needs at least one cycle, so the
+inbound link runs over its total allocation by a fraction of a sample. The
+latency budget's margin in L covers it, but the model's rule that a tap is
+valid from t_f + 125 has less slack than the table suggests. Stalls of
+``wr_ready`` add to the last step one for one.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
