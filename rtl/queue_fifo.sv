@@ -20,36 +20,36 @@ module queue_fifo #(
 
   // STORAGE
   // A word leaves the block RAM two cycles after its read, one for the array
-  // and one for the output register, so the head buffer takes three words to
-  // keep one word a cycle flowing.
+  // and one for the output register. The head buffer holds four words, so a
+  // read can start from registered counts alone and still keep one word a
+  // cycle flowing. A pop only moves the head pointer.
   logic [WIDTH-1:0]    storage [DEPTH];
   logic [DEPTH_LOG2:0] write_pointer, read_pointer;
-  logic                store_empty, store_full, push, fetch;
+  logic                store_empty, store_full, push, fetch, pop;
   logic [WIDTH-1:0]    array_out, fetched;
-  logic [1:0]          in_flight;           // reads not yet in the head buffer
+  logic [1:0]          in_flight;
   logic                array_valid, fetched_valid;
+  logic [WIDTH-1:0]    head [4];
+  logic [1:0]          head_read, head_write;
+  logic [2:0]          head_count;
 
   assign store_empty = write_pointer == read_pointer;
   assign store_full  = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
   assign in_ready    = !rst && !store_full;
   assign push        = in_valid && in_ready;
+  assign fetch       = !store_empty && (head_count + 3'(in_flight) < 3'd4);
+  assign pop         = out_valid && out_ready;
+  assign out_valid   = head_count != 0;
+  assign out_data    = head[head_read];
 
   always_ff @(posedge clk) begin
     if (push)
       storage[write_pointer[DEPTH_LOG2-1:0]] <= in_data;
     array_out <= storage[read_pointer[DEPTH_LOG2-1:0]];
     fetched   <= array_out;
+    if (fetched_valid)
+      head[head_write] <= fetched;
   end
-
-  // HEAD BUFFER
-  logic [WIDTH-1:0] head [3];
-  logic [1:0]       head_count;
-  logic             pop;
-
-  assign pop       = out_valid && out_ready;
-  assign out_valid = head_count != 0;
-  assign out_data  = head[0];
-  assign fetch     = !store_empty && (3'(head_count) + 3'(in_flight) - 3'(pop) < 3'd3);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -58,6 +58,8 @@ module queue_fifo #(
       array_valid   <= 1'b0;
       fetched_valid <= 1'b0;
       in_flight     <= '0;
+      head_read     <= '0;
+      head_write    <= '0;
       head_count    <= '0;
     end else begin
       if (push)
@@ -67,16 +69,11 @@ module queue_fifo #(
       array_valid   <= fetch;
       fetched_valid <= array_valid;
       in_flight     <= in_flight + 2'(fetch) - 2'(fetched_valid);
-      head_count    <= head_count + 2'(fetched_valid) - 2'(pop);
+      if (fetched_valid)
+        head_write <= head_write + 1'b1;
+      if (pop)
+        head_read <= head_read + 1'b1;
+      head_count <= head_count + 3'(fetched_valid) - 3'(pop);
     end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      head[0] <= head[1];
-      head[1] <= head[2];
-    end
-    if (fetched_valid)
-      head[head_count - 2'(pop)] <= fetched;
-  end
 
 endmodule

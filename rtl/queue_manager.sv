@@ -88,21 +88,46 @@ module queue_manager
   logic       last_read, last_write;
   logic [5:0] age;
   logic [3:0] burst_left;
+  logic       burst_active;          // burst_left is not zero
   logic [1:0] round_robin;
   logic       read_waiting, burst, head_is_mark;
   logic [1:0] read_beam;
   op_t        pick;
 
-  assign read_waiting = |rq_valid;
-  assign burst        = burst_left != 0 && wq_valid;
-  assign head_is_mark = wq_valid && wq_mark;
+  // READ ARBITER
+  // Round robin over the four beams into a two-word queue, so that S0 finds
+  // one read head in registers.
+  logic [1:0]  arbiter_beam;
+  logic        arbiter_push, read_queue_ready;
+  slot_t       read_slot;
+  logic [12:0] read_word;
 
   always_comb begin
-    read_beam = round_robin;
+    arbiter_beam = round_robin;
     for (int i = 3; i >= 0; i--)
       if (rq_valid[2'(round_robin + 2'(i))])
-        read_beam = 2'(round_robin + 2'(i));
+        arbiter_beam = 2'(round_robin + 2'(i));
   end
+
+  assign arbiter_push = |rq_valid && read_queue_ready;
+
+  always_comb
+    for (int b = 0; b < 4; b++)
+      rq_ready[b] = arbiter_push && arbiter_beam == 2'(b);
+
+  queue_skid #(.WIDTH(2 + SLOT_BITS + 13)) read_queue (
+    .clk       (clk_sram),
+    .rst       (rst_sram),
+    .in_valid  (|rq_valid),
+    .in_ready  (read_queue_ready),
+    .in_data   ({arbiter_beam, rq_slot[arbiter_beam], rq_word[arbiter_beam]}),
+    .out_valid (read_waiting),
+    .out_ready (pick == OP_R),
+    .out_data  ({read_beam, read_slot, read_word})
+  );
+
+  assign burst        = burst_active && wq_valid;
+  assign head_is_mark = wq_valid && wq_mark;
 
   // A read never follows a write directly, nor a write a read: the idle
   // cycle is filled by a slot word or a mark when one waits.
@@ -124,11 +149,7 @@ module queue_manager
   end
 
   assign take_slot_word = pick == OP_INV || pick == OP_INV_ALL;
-  assign wq_ready       = !rst_sram && (pick == OP_W || pick == OP_M);
-
-  always_comb
-    for (int b = 0; b < 4; b++)
-      rq_ready[b] = !rst_sram && pick == OP_R && read_beam == 2'(b);
+  assign wq_ready       = pick == OP_W || pick == OP_M;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
@@ -136,26 +157,31 @@ module queue_manager
       last_write  <= 1'b0;
       age         <= '0;
       burst_left  <= '0;
+      burst_active <= 1'b0;
       round_robin <= '0;
       t_known     <= 1'b0;
     end else begin
       last_read  <= pick == OP_R;
       last_write <= pick == OP_W;
 
-      if (pick == OP_R)
-        round_robin <= read_beam + 1'b1;
+      if (arbiter_push)
+        round_robin <= arbiter_beam + 1'b1;
 
       if (!wq_valid || wq_ready)
         age <= '0;
       else if (age != 6'(AGE_LIMIT))
         age <= age + 1'b1;
 
-      if (!wq_valid)
-        burst_left <= '0;
-      else if (burst_left == 0 && age == 6'(AGE_LIMIT))
-        burst_left <= 4'(BURST_WORDS);
-      else if (burst_left != 0 && wq_ready)
-        burst_left <= burst_left - 1'b1;
+      if (!wq_valid) begin
+        burst_left   <= '0;
+        burst_active <= 1'b0;
+      end else if (!burst_active && age == 6'(AGE_LIMIT)) begin
+        burst_left   <= 4'(BURST_WORDS);
+        burst_active <= 1'b1;
+      end else if (burst_active && wq_ready) begin
+        burst_left   <= burst_left - 1'b1;
+        burst_active <= burst_left != 4'd1;
+      end
 
       if (take_slot_word)
         t_known <= 1'b1;
@@ -183,10 +209,10 @@ module queue_manager
     case (pick)
       OP_R: begin
         s1_beam  <= read_beam;
-        s1_slot  <= rq_slot[read_beam];
-        s1_word  <= rq_word[read_beam];
-        s1_place <= rq_slot[read_beam][5:0];
-        s1_frame <= rq_word[read_beam][12:4];
+        s1_slot  <= read_slot;
+        s1_word  <= read_word;
+        s1_place <= read_slot[5:0];
+        s1_frame <= read_word[12:4];
       end
       OP_INV, OP_INV_ALL: begin
         s1_beam  <= wq_beam;
@@ -205,64 +231,116 @@ module queue_manager
     endcase
   end
 
-  // slot_high with the S2 claim bypass
-  logic        claim;
-  logic [5:0]  s2_place;
+  // S1 FORWARDING
+  // The tables change at S3, so S1 misses the changes of the two ops ahead.
+  // slot_high takes them by forwarding. The op at S2 forwards its slot when
+  // it is an in-window W, not only when it claims: when it does not claim,
+  // the place is already owned by the same slot or reaches the next op
+  // invalid, and the forward condition is made of registers only.
+  logic        forward_near, forward_far;
+  op_t         s2_op;
+  logic [5:0]  s2_place, s3_place;
   slot_t       s2_slot;
+  logic [17:0] s3_high;
+  logic        s2_w_window, s3_claim;
+  logic [8:0]  s2_frame;
+  logic [5:0]  clear_place;
   logic [17:0] s1_high;
   logic        s1_in_window;
   slot_t       s1_distance;
 
-  assign s1_high      = (claim && s2_place == s1_place) ? s2_slot[23:6] : slot_high[s1_place];
+  assign forward_near = s2_w_window && s2_place == s1_place;
+  assign forward_far  = s3_claim && s3_place == s1_place;
+  assign s1_high      = slot_high[s1_place];
   assign s1_distance  = s1_slot - t;
   assign s1_in_window = t_known && (s1_distance >= 24'hFF_FFFD || s1_distance <= 24'd2);
 
+  // The run that the op at S2 leaves behind: a W makes its own slot and frame
+  // the run, an M ends the run. S1 compares against it, so S2 finds the
+  // comparisons in registers.
+  logic       next_run_active;
+  slot_t      next_run_slot;
+  logic [8:0] next_run_frame;
+
+  assign next_run_active = s2_op == OP_W ? 1'b1 : s2_op == OP_M ? 1'b0 : run_active;
+  assign next_run_slot   = s2_op == OP_W ? s2_slot : run_slot;
+  assign next_run_frame  = s2_op == OP_W ? s2_frame : run_frame;
+
   // S2 DECIDE
-  op_t         s2_op;
   logic [1:0]  s2_beam;
   logic [12:0] s2_word;
   logic [71:0] s2_data;
-  logic [8:0]  s2_frame;
-  logic [17:0] s2_high;
-  logic        s2_in_window;
+  logic        s2_in_window, s2_match, s2_new_run;
+  logic        s2_same_near, s2_same_far, s2_same_clear;
+  logic        s2_valid_read, s2_pending_read;
+  logic [63:0] s2_select;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram) s2_op <= OP_NOP;
-    else          s2_op <= s1_op;
+    if (rst_sram) begin
+      s2_op       <= OP_NOP;
+      s2_w_window <= 1'b0;
+    end else begin
+      s2_op       <= s1_op;
+      s2_w_window <= s1_op == OP_W && s1_in_window;
+    end
 
   always_ff @(posedge clk_sram) begin
-    s2_beam      <= s1_beam;
-    s2_slot      <= s1_slot;
-    s2_word      <= s1_word;
-    s2_data      <= s1_data;
-    s2_place     <= s1_place;
-    s2_frame     <= s1_frame;
-    s2_high      <= s1_high;
-    s2_in_window <= s1_in_window;
+    s2_beam         <= s1_beam;
+    s2_slot         <= s1_slot;
+    s2_word         <= s1_word;
+    s2_data         <= s1_data;
+    s2_place        <= s1_place;
+    s2_frame        <= s1_frame;
+    s2_in_window    <= s1_in_window;
+    s2_match        <= forward_near ? s2_slot[23:6] == s1_slot[23:6] :
+                       forward_far  ? s3_high == s1_slot[23:6] : s1_high == s1_slot[23:6];
+    s2_new_run      <= !next_run_active || next_run_slot != s1_slot || next_run_frame != s1_frame;
+    s2_same_near    <= s2_place == s1_place;
+    s2_same_far     <= s3_place == s1_place;
+    s2_same_clear   <= clear_place == s1_place;
+    s2_valid_read   <= valid[s1_place];
+    s2_pending_read <= pending[s1_place];
+    s2_select       <= 64'd1 << s1_place;
+  end
+
+  // valid and pending were read at S1. The op now at S3 has decided but not
+  // yet written, and the op after it and the clear engine wrote as the read
+  // was taken, so their changes are applied here, the older first. S2 then
+  // sees every earlier change, as if it read the flip-flops itself.
+  logic s3_all, s3_drop;
+  logic s4_all, s4_claim, s4_drop, last_cleared;
+  logic place_valid, place_pending;
+
+  always_comb begin
+    place_valid   = s2_valid_read;
+    place_pending = s2_pending_read;
+    if (last_cleared && s2_same_clear) place_pending = 1'b0;
+    if (s4_claim && s2_same_far)       place_valid   = 1'b1;
+    if (s4_drop && s2_same_far)        {place_valid, place_pending} = 2'b01;
+    if (s4_all)                        {place_valid, place_pending} = 2'b01;
+    if (s3_claim && s2_same_near)      place_valid   = 1'b1;
+    if (s3_drop && s2_same_near)       {place_valid, place_pending} = 2'b01;
+    if (s3_all)                        {place_valid, place_pending} = 2'b01;
   end
 
   logic own, free, held_by_other;
-  logic written, evict, set_bit, new_run, in_order;
+  logic written, claim, evict, drop, set_bit, new_run, in_order;
 
-  assign own           = valid[s2_place] && s2_high == s2_slot[23:6];
-  assign free          = !valid[s2_place] && !pending[s2_place];
-  assign held_by_other = valid[s2_place] && !own;
+  assign own           = place_valid && s2_match;
+  assign free          = !place_valid && !place_pending;
+  assign held_by_other = place_valid && !s2_match;
 
-  assign written = s2_op == OP_W && s2_in_window && (own || free);
-  assign claim   = s2_op == OP_W && s2_in_window && free;
-  assign evict   = s2_op == OP_W && s2_in_window && held_by_other;
-  assign set_bit = s2_op == OP_M && own && s2_in_window && run_active &&
-                   run_slot == s2_slot && run_frame == s2_frame &&
+  assign written = s2_w_window && (own || free);
+  assign claim   = s2_w_window && free;
+  assign evict   = s2_w_window && held_by_other;
+  assign drop    = s2_op == OP_INV || evict;
+  assign set_bit = s2_op == OP_M && own && s2_in_window && !s2_new_run &&
                    run_count == 7'd64 && run_good;
 
   // the k-th word of a run carries {beam, word in frame} = k
-  assign new_run  = !run_active || run_slot != s2_slot || run_frame != s2_frame;
+  assign new_run  = s2_new_run;
   assign in_order = {s2_beam, s2_word[3:0]} == (new_run ? 6'd0 : run_count[5:0]) &&
                     (new_run || run_count != 7'd64);
-
-  always_ff @(posedge clk_sram)
-    if (claim)
-      slot_high[s2_place] <= s2_slot[23:6];
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
@@ -283,16 +361,63 @@ module queue_manager
       run_frame <= s2_frame;
     end
 
+  // S3 ISSUE AND TABLE WRITES
+  logic        s3_access, s3_write, s3_read, s3_set_bit, s3_own;
+  logic [1:0]  s3_beam;
+  logic [20:0] s3_addr;
+  logic [71:0] s3_data;
+  logic [14:0] s3_bit_addr;
+  logic [63:0] s3_select;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      s3_access  <= 1'b0;
+      s3_write   <= 1'b0;
+      s3_read    <= 1'b0;
+      s3_set_bit <= 1'b0;
+      s3_claim   <= 1'b0;
+      s3_drop    <= 1'b0;
+      s3_all     <= 1'b0;
+      s4_claim   <= 1'b0;
+      s4_drop    <= 1'b0;
+      s4_all     <= 1'b1;
+    end else begin
+      s3_access  <= written || s2_op == OP_R;
+      s3_write   <= written;
+      s3_read    <= s2_op == OP_R;
+      s3_set_bit <= set_bit;
+      s3_claim   <= claim;
+      s3_drop    <= drop;
+      s3_all     <= s2_op == OP_INV_ALL;
+      s4_claim   <= s3_claim;
+      s4_drop    <= s3_drop;
+      s4_all     <= s3_all;
+    end
+
+  always_ff @(posedge clk_sram) begin
+    s3_beam     <= s2_beam;
+    s3_own      <= own;
+    s3_place    <= s2_place;
+    s3_high     <= s2_slot[23:6];
+    s3_addr     <= {s2_beam, s2_place, s2_word};
+    s3_data     <= s2_data;
+    s3_bit_addr <= {s2_place, s2_frame};
+    s3_select   <= s2_select;
+  end
+
+  always_ff @(posedge clk_sram)
+    if (s3_claim)
+      slot_high[s3_place] <= s3_high;
+
   // CLEAR ENGINE
   // The engine zeroes the bitmap of one pending place at a time through
   // port B. A place's pending bit drops with its last zero.
-  logic [5:0] clear_place;
   logic [8:0] clear_frame;
   logic       clearing, clear_write, clear_done, restart_clear;
 
   assign clear_write   = clearing;
   assign clear_done    = clearing && clear_frame == 9'(FRAMES - 1);
-  assign restart_clear = s2_op == OP_INV_ALL;
+  assign restart_clear = s3_all;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
@@ -317,51 +442,34 @@ module queue_manager
     end
 
   // VALID AND PENDING
+  // A set pending bit wins over the engine's clear in the same cycle.
+  logic [63:0] clear_select;
+
+  assign clear_select = clear_done ? 64'd1 << clear_place : 64'd0;
+
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       valid   <= '0;
       pending <= '1;
-    end else if (s2_op == OP_INV_ALL) begin
+    end else if (s3_all) begin
       valid   <= '0;
       pending <= '1;
     end else begin
-      if (clear_done)
-        pending[clear_place] <= 1'b0;
-      if (claim)
-        valid[s2_place] <= 1'b1;
-      if (s2_op == OP_INV || evict) begin
-        valid[s2_place]   <= 1'b0;
-        pending[s2_place] <= 1'b1;
+      for (int p = 0; p < 64; p++) begin
+        if (s3_select[p] && s3_drop)
+          valid[p] <= 1'b0;
+        else if (s3_select[p] && s3_claim)
+          valid[p] <= 1'b1;
+        if (s3_select[p] && s3_drop)
+          pending[p] <= 1'b1;
+        else if (clear_select[p])
+          pending[p] <= 1'b0;
       end
     end
 
-  // S3 ISSUE
-  logic        s3_access, s3_write, s3_read, s3_set_bit, s3_own;
-  logic [1:0]  s3_beam;
-  logic [20:0] s3_addr;
-  logic [71:0] s3_data;
-  logic [14:0] s3_bit_addr;
-
   always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram) begin
-      s3_access  <= 1'b0;
-      s3_write   <= 1'b0;
-      s3_read    <= 1'b0;
-      s3_set_bit <= 1'b0;
-    end else begin
-      s3_access  <= written || s2_op == OP_R;
-      s3_write   <= written;
-      s3_read    <= s2_op == OP_R;
-      s3_set_bit <= set_bit;
-    end
-
-  always_ff @(posedge clk_sram) begin
-    s3_beam     <= s2_beam;
-    s3_own      <= own;
-    s3_addr     <= {s2_beam, s2_place, s2_word};
-    s3_data     <= s2_data;
-    s3_bit_addr <= {s2_place, s2_frame};
-  end
+    if (rst_sram) last_cleared <= 1'b0;
+    else          last_cleared <= clear_done && !restart_clear;
 
   assign cmd_valid = s3_access;
   assign cmd_write = s3_write;

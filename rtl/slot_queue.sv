@@ -121,8 +121,8 @@ module slot_queue
   for (genvar link = 0; link < LINKS; link++) begin : bank
 
     // write staging
-    logic                  crossed_valid, crossed_ready;
-    logic [TOKEN_BITS-1:0] crossed_token, head_token;
+    logic                  crossed_valid, crossed_ready, backlog_valid, backlog_ready;
+    logic [TOKEN_BITS-1:0] crossed_token, backlog_token, head_token;
     logic                  wq_valid, wq_ready;
 
     cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4)) write_crossing (
@@ -144,6 +144,17 @@ module slot_queue
       .in_valid  (crossed_valid),
       .in_ready  (crossed_ready),
       .in_data   (crossed_token),
+      .out_valid (backlog_valid),
+      .out_ready (backlog_ready),
+      .out_data  (backlog_token)
+    );
+
+    queue_skid #(.WIDTH(TOKEN_BITS)) write_head (
+      .clk       (clk_sram),
+      .rst       (rst_sram),
+      .in_valid  (backlog_valid),
+      .in_ready  (backlog_ready),
+      .in_data   (backlog_token),
       .out_valid (wq_valid),
       .out_ready (wq_ready),
       .out_data  (head_token)
@@ -168,6 +179,9 @@ module slot_queue
       logic request_ready, answer_ready;
       /* verilator lint_on UNUSEDSIGNAL */
 
+      logic                    request_valid, request_taken;
+      logic [REQUEST_BITS-1:0] request;
+
       cdc_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_LOG2(4)) request_crossing (
         .wr_clk   (clk_dp),
         .wr_rst   (rst_dp),
@@ -176,19 +190,38 @@ module slot_queue
         .wr_data  ({rd_req_slot[B], rd_req_word[B]}),
         .rd_clk   (clk_sram),
         .rd_rst   (rst_sram),
-        .rd_valid (rq_valid[beam]),
-        .rd_ready (rq_ready[beam]),
-        .rd_data  ({rq_slot[beam], rq_word[beam]})
+        .rd_valid (request_valid),
+        .rd_ready (request_taken),
+        .rd_data  (request)
       );
 
-      assign answer_valid = resp_valid && resp_beam == 2'(beam);
+      queue_skid #(.WIDTH(REQUEST_BITS)) request_head (
+        .clk       (clk_sram),
+        .rst       (rst_sram),
+        .in_valid  (request_valid),
+        .in_ready  (request_taken),
+        .in_data   (request),
+        .out_valid (rq_valid[beam]),
+        .out_ready (rq_ready[beam]),
+        .out_data  ({rq_slot[beam], rq_word[beam]})
+      );
+
+      // one register between the bank's response and the four crossings
+      logic [72:0] answer;
+
+      always_ff @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) answer_valid <= 1'b0;
+        else          answer_valid <= resp_valid && resp_beam == 2'(beam);
+
+      always_ff @(posedge clk_sram)
+        answer <= {resp_ok, resp_data};
 
       cdc_fifo #(.WIDTH(73), .DEPTH_LOG2(4)) response_crossing (
         .wr_clk   (clk_sram),
         .wr_rst   (rst_sram),
         .wr_valid (answer_valid),
         .wr_ready (answer_ready),
-        .wr_data  ({resp_ok, resp_data}),
+        .wr_data  (answer),
         .rd_clk   (clk_dp),
         .rd_rst   (rst_dp),
         .rd_valid (rd_rsp_valid[B]),

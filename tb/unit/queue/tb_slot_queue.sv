@@ -314,6 +314,22 @@ module tb_slot_queue;
     repeat (cycles) @(posedge clk_dp);
   endtask
 
+  // +run_in=<slots> shortens the first phase, and +fault=<n> plants a fault
+  // in bank A to see the checks fail: 1 marks set no bit, 2 a read may follow
+  // a write directly, 3 every place looks owned.
+  int run_in = 62, fault = 0;
+
+  initial begin
+    void'($value$plusargs("run_in=%d", run_in));
+    if ($value$plusargs("fault=%d", fault)) $display("planted fault %0d", fault);
+    case (fault)
+      1: force dut.bank[0].manager.set_bit = 1'b0;
+      2: force dut.bank[0].manager.last_write = 1'b0;
+      3: force dut.bank[0].manager.own = 1'b1;
+      default: ;
+    endcase
+  end
+
   initial begin
     wr_beam = '0; wr_slot = '0; wr_word = '0; wr_data = '0;
     realign = 1'b0;
@@ -326,7 +342,7 @@ module tb_slot_queue;
     all_event.push_back(now);
 
     // run in long enough to read 60 slots back
-    wait_cycles(62 * SLOT_CYCLES + 200);
+    wait_cycles(run_in * SLOT_CYCLES + 200);
 
     // SRAM side reset in mid-traffic
     $display("SRAM reset at cycle %0d", now);
@@ -355,6 +371,18 @@ module tb_slot_queue;
     report();
   end
 
+  // bank A load: accesses, and idle cycles spent while work was waiting
+  int load_reads = 0, load_writes = 0, load_gaps = 0, load_cycles = 0;
+
+  always @(posedge clk_sram)
+    if (!rst_sram) begin
+      load_cycles++;
+      if (dut.bank[0].manager.pick == 3) load_reads++;
+      if (dut.bank[0].manager.pick == 1) load_writes++;
+      if (dut.bank[0].manager.pick == 0 &&
+          (dut.bank[0].manager.read_waiting || dut.bank[0].manager.wq_valid)) load_gaps++;
+    end
+
   int capture_count [2][72];
 
   for (genvar i = 0; i < 72; i++) begin : capture_probe
@@ -372,6 +400,8 @@ module tb_slot_queue;
     $display("responses %0d: %0d checked ok, %0d checked not ok, %0d near an event; first-cycle requests %0d",
              responses, checked_ok, checked_not_ok, unchecked, first_cycle_requests);
     $display("errors: %0d wrong ok, %0d wrong data, %0d missing responses", wrong_ok, wrong_data, missing);
+    $display("bank A cycles %0d: reads %0d, writes %0d, idle with work waiting %0d",
+             load_cycles, load_reads, load_writes, load_gaps);
     $display("longest response %0d clk_dp cycles (limit %0d)", max_latency, RESPONSE_LIMIT);
     $display("bank A part: %0d writes, %0d reads, setup %0d hold %0d contention %0d first-edge CE %0d",
              part_a.writes, part_a.reads, part_a.setup_violations, part_a.hold_violations,

@@ -11,7 +11,7 @@ cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
 # SYNTHESIS
-sources="rtl/narni_pkg.sv rtl/cdc.sv rtl/queue_fifo.sv rtl/queue_manager.sv rtl/sram_io.sv rtl/sram_ctrl.sv rtl/slot_queue.sv"
+sources="rtl/narni_pkg.sv rtl/cdc.sv rtl/queue_fifo.sv rtl/queue_skid.sv rtl/queue_manager.sv rtl/sram_io.sv rtl/sram_ctrl.sv rtl/slot_queue.sv"
 library="--dir-prefix /usr/local/share/yosys/ -v ecp5/cells_bb.v -v $root/tb/unit/queue/ecp5_blackbox.sv"
 yosys -q -l "$work/yosys.log" -p "read_slang $library --top slot_queue $sources" \
   -p "synth_ecp5 -top slot_queue" -p "tee -o $work/stat.txt stat" -p "write_json $work/slot_queue.json"
@@ -28,7 +28,7 @@ yosys -q -l "$work/yosys.log" -p "read_slang $library --top slot_queue $sources"
 } > "$work/slot_queue.lpf"
 
 # PLACE AND ROUTE
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 2 --seed "$seed" \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed "$seed" \
   --json "$work/slot_queue.json" --lpf "$work/slot_queue.lpf" --lpf-allow-unconstrained \
   --report "$work/report.json" --log "$work/pnr.log"
 
