@@ -100,7 +100,7 @@ module frame_store #(
   logic [5:0]   need_word;               // last payload word the token needs
   logic [127:0] word_last, word_prev;
   logic         token_ready, token_straddles, frame_written;
-  logic         decide_pending;
+  logic         decide;                  // a verdict is taken this cycle
   logic         verdict_ready;           // the verdict just made is on the tail buffer
 
   logic [23:0]  header_slot;
@@ -115,11 +115,11 @@ module frame_store #(
   assign next_word       = token_offset >= 7'd56 ? token_word + 6'd1 : token_word;
   assign token_straddles = token_offset > 7'd56;
   assign frame_written   = token_count == 6'd0 && words_in == 6'd36;
-  assign token_ready     = receiving && !frame_written && need_word < words_in;
+  // need_word never passes words_in, so an equality test does for the order
+  assign token_ready     = receiving && !frame_written && need_word != words_in;
 
   logic take;
-  assign in_ready = !rx_down && !decide_pending &&
-                    !(in_tag != TAG_HEADER && in_tag != TAG_MISSING && token_ready);
+  assign in_ready = !rx_down && !(in_tag != TAG_HEADER && in_tag != TAG_MISSING && token_ready);
   assign take = in_valid && in_ready;
 
   // header fields
@@ -178,7 +178,7 @@ module frame_store #(
 
   // VERDICT
   logic        decide_missing, decide_crc_ok;
-  logic        window_ok, match;
+  logic        window_ok, match;         // registered every cycle
   lock_state_t lock_state;
   logic [23:0] expect_slot;
   logic [8:0]  expect_frame;
@@ -187,8 +187,20 @@ module frame_store #(
   logic [8:0]  next_frame, header_next_frame;
   logic        expect_window_ok;
 
-  // verdict on the frame just ended or found missing
+  // The verdict is taken in the cycle that the end of a frame or a missing
+  // frame leaves the FIFO. Its inputs from the header and the prediction are
+  // registered all the time, and are settled long before the frame ends.
   logic verdict_good, verdict_store, verdict_data, verdict_zeros, verdict_bad;
+
+  assign decide         = take && ((in_tag == TAG_END && receiving) || in_tag == TAG_MISSING);
+  assign decide_missing = in_tag == TAG_MISSING;
+  assign decide_crc_ok  = in_crc_ok && frame_written;
+
+  always_ff @(posedge clk_dp) begin
+    window_ok        <= in_window(header_slot, local_slot);
+    expect_window_ok <= in_window(expect_slot, local_slot);
+    match            <= header_slot == expect_slot && header_frame == expect_frame;
+  end
 
   always_comb begin
     verdict_good  = decide_crc_ok && header_index_ok && !decide_missing;
@@ -225,12 +237,6 @@ module frame_store #(
       head            <= '0;
       receiving       <= 1'b0;
       holding         <= 1'b0;
-      decide_pending  <= 1'b0;
-      decide_missing  <= 1'b0;
-      decide_crc_ok   <= 1'b0;
-      window_ok       <= 1'b0;
-      expect_window_ok <= 1'b0;
-      match           <= 1'b0;
       receive_buffer  <= '0;
       header_slot     <= '0;
       header_index    <= '0;
@@ -289,29 +295,11 @@ module frame_store #(
       end
 
       // frame end or missing frame
-      if (take && in_tag == TAG_END && receiving) begin
-        decide_pending <= 1'b1;
-        decide_missing <= 1'b0;
-        decide_crc_ok  <= in_crc_ok && frame_written;
-        receiving      <= 1'b0;
-        window_ok      <= in_window(header_slot, local_slot);
-        expect_window_ok <= in_window(expect_slot, local_slot);
-        match          <= header_slot == expect_slot && header_frame == expect_frame;
-      end
-      if (take && in_tag == TAG_MISSING) begin
-        decide_pending <= 1'b1;
-        decide_missing <= 1'b1;
-        decide_crc_ok  <= 1'b0;
-        receiving      <= 1'b0;
-        holding        <= 1'b0;
-        expect_window_ok <= in_window(expect_slot, local_slot);
-        if (holding)
-          job_mode[receive_buffer] <= JOB_NONE;
-      end
+      if (decide)
+        receiving <= 1'b0;
 
       // lock rules
-      if (decide_pending) begin
-        decide_pending <= 1'b0;
+      if (decide) begin
         holding        <= 1'b0;
         crc_error      <= !decide_missing && !decide_crc_ok;
         header_dropped <= verdict_good && !window_ok;
@@ -370,7 +358,6 @@ module frame_store #(
           job_mode[receive_buffer] <= JOB_NONE;
         receiving      <= 1'b0;
         holding        <= 1'b0;
-        decide_pending <= 1'b0;
         lock_state     <= UNLOCKED;
         lock_lost      <= lock_state == LOCKED;
         bad_run        <= '0;

@@ -380,19 +380,16 @@ out.
      - 3.5 ``clk_dp`` cycles, 1.2 samples
      - 1 sample
    * - verdict taken to mark out
-     - 68 ``clk_dp`` cycles, 22.7 samples
+     - 67 ``clk_dp`` cycles, 22.3 samples
      - 22 samples
    * - total
-     - 25.8 samples
+     - 25.4 samples
      - 26 samples
 
 The crossing and the token stream each exceed their own allocation, and the
-word side makes up for most of it. That leaves 0.2 samples (0.8 ``clk_rx``
-cycle) for the IDDRX2F gearing, which needs at least one cycle, so the
-inbound link runs over its total allocation by a fraction of a sample. The
-latency budget's margin in L covers it, but the model's rule that a tap is
-valid from t_f + 125 has less slack than the table suggests. Stalls of
-``wr_ready`` add to the last step one for one.
+word side makes up for them. That leaves 0.6 samples (2.4 ``clk_rx``
+cycles) of the total for the IDDRX2F gearing. Stalls of ``wr_ready`` add to
+the last step one for one.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,8 +409,8 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 2,917
-     - 2,267
+     - 2,838
+     - 2,264
      - 72
      - 2
      - 1,800 LUT, 4 EBR
@@ -433,15 +430,15 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - Seed 3
      - Seed 4
    * - ``rx_link`` ``clk_rx``, 163.8
-     - 200.2
-     - 180.4
-     - 205.0
-     - 186.7
+     - 187.6
+     - 190.1
+     - 202.2
+     - 186.0
    * - ``rx_link`` ``clk_dp``, 122.9
-     - 141.2
-     - 145.3
-     - 144.3
-     - 139.6
+     - 142.1
+     - 135.5
+     - 140.5
+     - 145.1
    * - ``tx_link`` ``clk_tx``, 163.8
      - 170.2
      - 170.2
@@ -458,11 +455,11 @@ The ``clk_tx`` limit is the frame RAM read: the DP16KD clock-to-out of
 about 4% of margin. Registering the RAM inside the DP16KD would need a
 direct instance, which the testbenches do not model.
 
-The inbound link is 1,117 LUTs above its estimate. Synthesized alone, the
-frame store takes 1,464 LUTs, most in the token cutter (72 bits selected at
+The inbound link is 1,038 LUTs above its estimate. Synthesized alone, the
+frame store takes 1,624 LUTs, most in the token cutter (72 bits selected at
 16 byte offsets out of 24 bytes) and the frame descriptors, the CRC 310 and
 the crossing FIFO 37 with its 33 LUT RAMs. Lane alignment, deskew and the
-framer of eight lanes take the remaining 1,100 or so. The inbound EBR count
+framer of eight lanes take the remaining 870 or so. The inbound EBR count
 is half the estimate. The outbound link is 376 LUTs above its estimate.
 
 Unit tests
@@ -514,13 +511,13 @@ faults included. The loopback runs cover 16 to 20 short slots each.
      - Corrupted, CRC errors
      - Result
    * - loopback, seed 1
-     - 239
-     - 220
+     - 236
+     - 217
      - 25, 25
      - pass
    * - loopback, 3 clock stops and 2 rounds of resets
      - 307
-     - 277
+     - 276
      - 27, 27
      - pass
    * - loopback, local slot three slots off
