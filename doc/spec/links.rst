@@ -118,8 +118,8 @@ The depth follows from the rates at 200 ppm and no idle slack.
   and a payload word in two or three cycles (one to take it and one for
   each token that it completes). A beam
   block of 9 words yields 16 tokens, so 36 payload words need 100 cycles and
-  a frame 103 cycles, 1.118 us.
-* The reader is 9.6% faster over a frame. Within a beam block it can fall
+  a frame 102 cycles, 1.107 us.
+* The reader is 11.7% faster over a frame. Within a beam block it can fall
   behind by at most one entry, and the pointer synchronizers add two
   ``clk_dp`` cycles and one ``clk_rx`` cycle, so the fill stays below four
   entries.
