@@ -315,8 +315,8 @@ module tb_slot_queue;
   endtask
 
   // +run_in=<slots> shortens the first phase, and +fault=<n> plants a fault
-  // in bank A to see the checks fail: 1 marks set no bit, 2 a read may follow
-  // a write directly, 3 every place looks owned.
+  // in bank A to see the checks fail: 1 marks set no bit, 2 a write may follow
+  // a read directly, 3 every place looks owned.
   int run_in = 62, fault = 0;
 
   initial begin
@@ -324,7 +324,7 @@ module tb_slot_queue;
     if ($value$plusargs("fault=%d", fault)) $display("planted fault %0d", fault);
     case (fault)
       1: force dut.bank[0].manager.set_bit = 1'b0;
-      2: force dut.bank[0].manager.last_write = 1'b0;
+      2: force dut.bank[0].manager.last_read = 1'b0;
       3: force dut.bank[0].manager.own = 1'b1;
       default: ;
     endcase
