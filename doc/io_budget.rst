@@ -223,14 +223,16 @@ response register      7
 What was checked
 ~~~~~~~~~~~~~~~~
 
-The unit testbench runs both banks against a model of the parts and the
-board with the figures above at their nominal values, and the I/O-cell models
-carry the database delays. It checks setup and hold at the parts and at the
-input registers, two drivers on DQ, and CE_N high at the first clock edge. It
-fails at φ = 0, at φ = 1.0 ns, at φ = 5.9 ns and without the idle cycle.
-Neither corner is simulated, the clock insertion delays of the full design
-are not yet measured (the ±0.30 ns skew stands for them), and output
-switching noise and board crosstalk are covered only by the assumed 0.15 ns.
+The unit testbenches run the banks against a model of the parts and the
+board with the figures above at their nominal values, and the I/O-cell
+models carry the database delays. They check setup and hold at the parts and
+at the input registers, two drivers on DQ, and CE_N high at the first clock
+edge. The controller bench (20,000 random commands on one bank) fails at
+φ = 0, 1.0 and 5.9 ns and without the idle cycle, and the slot queue bench
+passes with no pin error over 90,000 reads and writes a bank. Neither corner
+is simulated, the clock insertion delays of the full design are not yet
+measured (the ±0.30 ns skew stands for them), and output switching noise and
+board crosstalk are covered only by the assumed 0.15 ns.
 
 Epoch marker
 ------------
