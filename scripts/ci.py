@@ -13,6 +13,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from checks import QUICK, UNIT, cases, sim
+
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
@@ -45,22 +47,13 @@ def run(name, command, timeout):
 
 def main():
     misses = known_misses()
-    cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
     jobs = int(os.environ.get("CI_JOBS", "6"))
     results = []
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         synth = pool.submit(run, "synth", ["make", "-s", "synth"], 3600)
-        quick = [
-            pool.submit(run, "pins", ["make", "-s", "pins"], 300),
-            pool.submit(run, "lint", ["make", "-s", "lint"], 600),
-            pool.submit(run, "model-test", ["make", "-s", "model-test"], 900),
-            pool.submit(run, "check-tests", ["make", "-s", "check-tests"], 300),
-        ]
-        sims = [pool.submit(run, f"sim/{case}",
-                            [sys.executable, "scripts/run_tb.py",
-                             "--slot-samples", "480", "--jobs", "2", case], 3600)
-                for case in cases]
+        quick = [pool.submit(run, *check) for check in QUICK + UNIT]
+        sims = [pool.submit(run, *sim(case)) for case in cases()]
         for future in quick + sims:
             results.append(future.result())
         results.append(synth.result())

@@ -16,7 +16,10 @@ import shutil
 import subprocess
 import sys
 import tomllib
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from checks import UNIT, cases, sim
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults" / "table.toml"
@@ -145,51 +148,49 @@ def copy_tree(tree):
 
 
 def checks_for(row):
-    cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
     if row["kind"] == "flow":
-        steps = [["make", "-s", "pins"], ["make", "-s", "pack"]]
-    else:
-        steps = [["make", "-s", "lint"]]
-        steps += [[sys.executable, "scripts/run_tb.py", "--slot-samples", "480",
-                   "--jobs", "2", "--quiet", case] for case in cases]
-        steps += [["make", "-s", "pack"]]
+        return [["make", "-s", "pins"], ["make", "-s", "pack"]]
+    steps = [["make", "-s", "lint"]]
+    steps += [command for _, command, _ in UNIT]
+    steps += [sim(case, quiet=True)[1] for case in cases()]
+    steps += [["make", "-s", "synth"], ["make", "-s", "pack"]]
     return steps
+
+
+def check_one(row):
+    tree = WORK / row["id"]
+    copy_tree(tree)
+    if row["kind"] == "flow":
+        synth = ROOT / "build" / "synth" / "narni.json"
+        if synth.is_file():
+            (tree / "build" / "synth").mkdir(parents=True)
+            shutil.copy2(synth, tree / "build" / "synth" / "narni.json")
+    try:
+        mutant = apply(row, tree)
+    except ValueError as error:
+        return f"{row['id']}: cannot plant: {error}", False
+    for step in checks_for(row):
+        result = subprocess.run(step, cwd=tree, stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL)
+        if result.returncode != 0:
+            return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
+                    f"-> caught by {' '.join(step)}"), True
+    return f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> NOT CAUGHT", False
 
 
 def run(args):
     rows = [r for r in load_table() if r.get("status", "active") != "removed"]
     if args.ids:
         rows = [r for r in rows if r["id"] in args.ids]
-    if len(rows) < 3:
+    if len(rows) < 3 and not args.ids:
         print(f"faults: {len(rows)} rows in the table, at least three are required")
         return 1
-    escaped = []
-    for row in rows:
-        tree = WORK / row["id"]
-        copy_tree(tree)
-        if row["kind"] == "flow":
-            synth = ROOT / "build" / "synth" / "narni.json"
-            if synth.is_file():
-                (tree / "build" / "synth").mkdir(parents=True)
-                shutil.copy2(synth, tree / "build" / "synth" / "narni.json")
-        try:
-            mutant = apply(row, tree)
-        except ValueError as error:
-            print(f"{row['id']}: cannot plant: {error}")
-            escaped.append(row["id"])
-            continue
-        caught_by = None
-        for step in checks_for(row):
-            result = subprocess.run(step, cwd=tree, stdout=subprocess.DEVNULL,
-                                    stderr=subprocess.DEVNULL)
-            if result.returncode != 0:
-                caught_by = " ".join(step[-1:] if step[0] != "make" else step[2:])
-                break
-        state = f"caught by {caught_by}" if caught_by else "NOT CAUGHT"
-        print(f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> {state}")
-        if not caught_by:
-            escaped.append(row["id"])
-    print(f"faults: {len(rows) - len(escaped)} passed, {len(escaped)} failed")
+    with ThreadPoolExecutor(max_workers=len(rows)) as pool:
+        outcomes = list(pool.map(check_one, rows))
+    for line, _ in outcomes:
+        print(line)
+    escaped = sum(1 for _, caught in outcomes if not caught)
+    print(f"faults: {len(rows) - escaped} passed, {escaped} failed")
     return 1 if escaped else 0
 
 

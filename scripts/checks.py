@@ -1,0 +1,30 @@
+"""The checks that CI runs, shared by the CI runner and the planted faults."""
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PY = sys.executable
+
+UNIT = [
+    ("unit/link", ["bash", "tb/unit/link/run.sh"], 1800),
+    ("unit/beam", [PY, "tb/unit/beam/run.py"], 1800),
+    ("unit/control", [PY, "tb/unit/control/run.py"], 1800),
+    ("unit/queue-sram", ["bash", "tb/unit/queue/run.sh", "tb_sram_ctrl"], 1800),
+    ("unit/queue", ["bash", "tb/unit/queue/run.sh", "tb_slot_queue"], 1800),
+]
+
+QUICK = [
+    ("pins", ["make", "-s", "pins"], 300),
+    ("lint", ["make", "-s", "lint"], 600),
+    ("model-test", ["make", "-s", "model-test"], 900),
+    ("check-tests", ["make", "-s", "check-tests"], 300),
+]
+
+
+def cases():
+    return (ROOT / "tests" / "ci_cases.txt").read_text().split()
+
+
+def sim(case, quiet=False):
+    command = [PY, "scripts/run_tb.py", "--slot-samples", "480", "--jobs", "2"]
+    return (f"sim/{case}", command + (["--quiet"] if quiet else []) + [case], 3600)
