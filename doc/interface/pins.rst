@@ -7,7 +7,10 @@ the LFE5U-85F, and the constraint file ``constraints/narni.lpf`` is the
 authority for each port's site, I/O standard and clock frequency. The pin
 check (``scripts/check_pins.py``) reads that file, the top-level port list and
 the package database, and fails on any rule in this section that the file
-breaks.
+breaks, on a constraint line it cannot parse, and when the database is
+missing. Its test (``tests/pins/test_check_pins.py``) runs it on the committed
+file and on 14 corrupted copies, and each copy must fail with its own
+message.
 
 Banks
 ~~~~~
