@@ -117,7 +117,6 @@ module ephemeris #(
   logic             load_step, capture_step, decide_step;
   logic [7:0]       report_pending;
   logic [7:0][1:0]  report_outcome;
-  logic [7:0][23:0] report_slot;
   logic [2:0]       report_beam;
   logic             report_load;
   logic [7:0]       slot_behind;
@@ -141,7 +140,10 @@ module ephemeris #(
   assign req_beam    = req_address[7:5];
   assign req_term    = req_address[4:2];
   assign req_word    = req_address[1:0];
-  assign commit_mask = (req_valid && req_op == OP_COMMIT) ? req_value[31:24] & ~pend & ~commit_taken : '0;
+  // A beam whose report has not left yet takes no commit, because the report
+  // carries the slot from pend_slot.
+  assign commit_mask = (req_valid && req_op == OP_COMMIT) ?
+                       req_value[31:24] & ~pend & ~commit_taken & ~report_pending : '0;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -159,7 +161,6 @@ module ephemeris #(
       capture_step   <= 1'b0;
       report_pending <= '0;
       report_outcome <= '0;
-      report_slot    <= '0;
     end else begin
       // report taken into the output register, before any new report of the same beam below
       if (report_load)
@@ -193,7 +194,6 @@ module ephemeris #(
             pend[b]           <= 1'b0;
             report_pending[b] <= 1'b1;
             report_outcome[b] <= LATE;
-            report_slot[b]    <= pend_slot[b];
           end
         accept_pre <= '0;
         late_pre   <= '0;
@@ -214,7 +214,6 @@ module ephemeris #(
             pend[b]           <= 1'b0;
             report_pending[b] <= 1'b1;
             report_outcome[b] <= ACCEPTED;
-            report_slot[b]    <= pend_slot[b];
           end
       end
 
@@ -231,7 +230,6 @@ module ephemeris #(
           if (pend[b] || commit_taken[b]) begin
             report_pending[b] <= 1'b1;
             report_outcome[b] <= CANCELLED;
-            report_slot[b]    <= pend[b] ? pend_slot[b] : commit_slot;
           end
       end
     end
@@ -256,7 +254,7 @@ module ephemeris #(
       report_data  <= '0;
     end else if (report_load) begin
       report_valid <= 1'b1;
-      report_data  <= {report_beam, report_outcome[report_beam], report_slot[report_beam]};
+      report_data  <= {report_beam, report_outcome[report_beam], pend_slot[report_beam]};
     end else if (report_ready) begin
       report_valid <= 1'b0;
     end
@@ -323,6 +321,8 @@ module ephemeris #(
   // the next term before that term is itself updated. T3 holds still.
   logic [TRACKS-1:0][63:0] ring0, ring1, ring2, term3;
 
+  logic chain_takes [TRACKS];             // capture select of each track's chain entry
+
   // flags of the load step, seen one cycle ahead for the registered selects
   logic [7:0] start_ahead, swap_ahead;
 
@@ -341,8 +341,22 @@ module ephemeris #(
 
     logic [63:0] next_term, sum;
     logic [1:0]  pick;                    // next T: 0 the sum, 1 + c page term c
+    logic        upper_is_t3;
 
-    assign next_term = phase[2] ? term3[j] : ring1[j];
+    // Every track has its own copies of the phase and capture selects, which
+    // would otherwise drive a thousand LUTs each. Their reset values differ by
+    // track so that synthesis keeps them apart. They agree from the second
+    // cycle after reset, when no track holds a set yet.
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) begin
+        upper_is_t3    <= j % 2;
+        chain_takes[j] <= j % 2;
+      end else begin
+        upper_is_t3    <= phase[1];
+        chain_takes[j] <= (load_step && phase[2]) || (capture_step && !phase[2]);
+      end
+
+    assign next_term = upper_is_t3 ? term3[j] : ring1[j];
     assign sum       = ring0[j] + 64'($signed(next_term) >>> 16);
 
     always_ff @(posedge clk_dp or posedge rst_dp)
@@ -387,7 +401,7 @@ module ephemeris #(
       latched_slot <= '0;
     end else begin
       for (int j = 0; j < TRACKS; j++) begin
-        chain[j][2] <= capture_step ? ring0[j] : chain[(j + TRACKS - 1) % TRACKS][0];
+        chain[j][2] <= chain_takes[j] ? ring0[j] : chain[(j + TRACKS - 1) % TRACKS][0];
         chain[j][1] <= chain[j][2];
         chain[j][0] <= chain[j][1];
       end
@@ -461,7 +475,7 @@ module ephemeris #(
                 request   <= RESPOND;
               end
               OP_COMMIT: begin
-                rsp_data  <= {req_value[31:24] & (pend | commit_taken), 16'b0};
+                rsp_data  <= {req_value[31:24] & (pend | commit_taken | report_pending), 16'b0};
                 rsp_valid <= 1'b1;
                 request   <= RESPOND;
               end
@@ -499,8 +513,14 @@ module ephemeris #(
     end
 
   // READ INDEX, FRACTION AND RANGE
-  // Nine stages from the ring's phase 0 to the outputs.
-  localparam int X_BITS = 23;
+  // Sample U is taken from the rings on phase 0 and presented nine cycles
+  // later. Fraction, phase and range go through per-beam registers that
+  // step once a sample. The read index takes three pipelines of six stages,
+  // each serving three beams on successive cycles, so every beam's index
+  // lands in its output register on one of the three cycles before the
+  // presentation and is held over it.
+  localparam int X_BITS = 24;
+  localparam int Z_BITS = 26;
 
   logic [9:1]  stage_valid;
   time_t       stage_time [9:1];
@@ -523,35 +543,30 @@ module ephemeris #(
   assign ev_valid = stage_valid[9];
   assign ev_time  = stage_time[9];
 
-  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic [63:0]         delay;
-    logic                fraction_any, below_limit, at_limit;
-    logic [11:0]         phase_top [9:2];
-    logic [9:1]          flag_run, flag_start;
-    logic [9:2]          flag_range;
-    logic [15:0]         mu [9:2];
-    logic [X_BITS-1:0]   x;
-    logic [X_BITS:0]     y, y_less;
-    logic [9:3]          positive;
-    logic [13:0]         negative_index [8:3];
-    logic [X_BITS:0]     y_keep [7:4];
-    logic [X_BITS-SHIFT:0] divide_in;
-    logic [X_BITS-SHIFT+13:0] product;
-    logic [6:0]          whole_slots [8:6];
-    logic [20+SHIFT:0]   whole_samples;
-    logic [13:0]         read_index;
-    logic [23:0]         read_slot;
+  // per beam
+  logic [7:0][X_BITS-1:0] reach;          // L + D_int
+  logic [7:0]             fraction_any;
 
-    // stage 1: terms of sample U, with the compares that need only the delay
-    always_ff @(posedge clk_dp) begin
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    logic        below_limit, at_limit, fraction_low_zero;
+    logic [15:0] fraction_high;
+    logic [11:0] phase_top;
+    logic [9:1]  flag_run, flag_start;
+    logic [2:0]  held_range;
+    logic [2:0][15:0] held_mu;
+    logic [2:0][11:0] held_phase;
+
+    // terms of sample U, with the compares that need only the delay
+    always_ff @(posedge clk_dp)
       if (phase[0]) begin
-        delay         <= ring0[2*b];
-        phase_top[2]  <= ring0[2*b+1][47:36];
-        fraction_any  <= ring0[2*b][31:0] != '0;
-        below_limit   <= !ring0[2*b][63] && ring0[2*b][62:32] < 31'(LIMIT);
-        at_limit      <= ring0[2*b][62:32] == 31'(LIMIT);
+        reach[b]          <= X_BITS'(LATENCY) + X_BITS'(ring0[2*b][32 +: 22]);
+        fraction_any[b]   <= ring0[2*b][31:0] != '0;
+        fraction_high     <= ring0[2*b][31:16];
+        fraction_low_zero <= ring0[2*b][15:0] == '0;
+        below_limit       <= !ring0[2*b][63] && ring0[2*b][62:32] < 31'(LIMIT);
+        at_limit          <= ring0[2*b][62:32] == 31'(LIMIT);
+        phase_top         <= ring0[2*b+1][47:36];
       end
-    end
 
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
@@ -566,71 +581,92 @@ module ephemeris #(
         end
       end
 
-    // stage 2: range, fraction and the whole delay with the fixed latency
-    always_ff @(posedge clk_dp) begin
-      flag_range[2] <= below_limit || (at_limit && !fraction_any);
-      mu[2]         <= 16'((33'h1_0000_0000 - {1'b0, delay[31:0]}) >> 16);
-      x             <= X_BITS'(LATENCY) + X_BITS'(delay[32 +: X_BITS - 1]) + X_BITS'(fraction_any);
-      phase_top[3]  <= phase_top[2];
-    end
-
-    // stage 3: distance back from the start of U's slot
-    always_ff @(posedge clk_dp) begin
-      y                 <= {1'b0, x} - (X_BITS+1)'(stage_time[2].index);
-      y_less            <= {1'b0, x} - (X_BITS+1)'(stage_time[2].index) - 1'b1;
-      positive[3]       <= x > X_BITS'(stage_time[2].index);
-      negative_index[3] <= 14'(stage_time[2].index - x[13:0]);
-      flag_range[3]     <= flag_range[2];
-      mu[3]             <= mu[2];
-    end
-
-    // stage 4: multiplier input; stage 5: its output
-    always_ff @(posedge clk_dp) begin
-      divide_in <= (X_BITS-SHIFT+1)'(y_less >> SHIFT);
-      product   <= divide_in * (X_BITS-SHIFT+14)'(RECIPROCAL);
-    end
-
-    // stage 6: whole slots back, k = floor((y - 1) / SLOT_SAMPLES) + 1
-    always_ff @(posedge clk_dp) begin
-      whole_slots[6] <= 7'(product >> 16) + 7'd1;
-      whole_slots[7] <= whole_slots[6];
-      whole_slots[8] <= whole_slots[7];
-    end
-
-    // stage 7: k x SLOT_SAMPLES
+    // mu = (2^32 - D_frac) mod 2^32 >> 16, range and phase, one step a sample
     always_ff @(posedge clk_dp)
-      whole_samples <= (21+SHIFT)'(({14'b0, whole_slots[6]} << 4) - {14'b0, whole_slots[6]}) << SHIFT;
-
-    // stage 8: read index as a timeline index
-    always_ff @(posedge clk_dp) begin
-      read_index <= positive[7] ? 14'(whole_samples - (21+SHIFT)'(y_keep[7])) : negative_index[7];
-      read_slot  <= positive[7] ? stage_time[7].slot - 24'(whole_slots[7]) : stage_time[7].slot;
-    end
-
-    // carried alongside
-    always_ff @(posedge clk_dp) begin
-      y_keep[4] <= y;
-      for (int s = 5; s <= 7; s++) y_keep[s] <= y_keep[s-1];
-      for (int s = 4; s <= 9; s++) begin
-        positive[s]   <= positive[s-1];
-        flag_range[s] <= flag_range[s-1];
-        mu[s]         <= mu[s-1];
-        phase_top[s]  <= phase_top[s-1];
+      if (phase[1]) begin
+        held_mu[0]    <= ~fraction_high + 16'(fraction_low_zero);
+        held_range[0] <= below_limit || (at_limit && !fraction_any[b]);
+        held_phase[0] <= phase_top;
+        held_mu[2:1]    <= held_mu[1:0];
+        held_range[2:1] <= held_range[1:0];
+        held_phase[2:1] <= held_phase[1:0];
       end
-      for (int s = 4; s <= 8; s++) negative_index[s] <= negative_index[s-1];
-    end
 
-    // stage 9: outputs
     always_ff @(posedge clk_dp) begin
-      ev_read[b]     <= '{slot: read_slot, index: read_index};
-      ev_mu[b]       <= mu[8];
-      ev_phase[b]    <= phase_top[8];
-      ev_range_ok[b] <= flag_range[8];
+      ev_mu[b]       <= held_mu[2];
+      ev_phase[b]    <= held_phase[2];
+      ev_range_ok[b] <= held_range[2];
     end
 
     assign ev_start[b] = flag_start[9];
     assign ev_run[b]   = flag_run[9];
   end
+
+  // shared index pipelines
+  // With z = L + D_int + (D_frac != 0) - u_i - 1, n_int is (u_s, u_i - x)
+  // = (u_s, ~z) when z < 0, and (u_s - k, k S + ~z) with k = z / S + 1 otherwise.
+  time_t      sample_time;                // U, held over the three entry cycles
+  logic [2:0][2:0] index_beam;
+  logic [2:0]      index_live;
+  time_t [2:0]     index_read;
+  logic [1:0] entry;                      // beam of the group entering, 0 to 2
+
+  always_ff @(posedge clk_dp) begin
+    if (phase[0]) sample_time <= eval_time;
+    entry <= phase[0] ? 2'd0 : (entry == 2'd2) ? 2'd2 : entry + 1'b1;
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_index
+    logic [2:0]              beam [5:1];
+    logic                    live [5:1];
+    logic signed [Z_BITS-1:0] z [5:1];
+    logic [23:0]             slot [5:1];
+    logic [Z_BITS-SHIFT-1:0] divide_in;
+    logic [Z_BITS-SHIFT+12:0] product;
+    logic [6:0]              whole_slots [5:4];
+    logic [21+SHIFT:0]       whole_samples;
+    int                      pick;
+
+    assign pick = 3 * p + int'(entry);
+
+    always_ff @(posedge clk_dp) begin
+      // 1: entry
+      beam[1] <= 3'(pick);
+      live[1] <= primed && pick < BEAMS;
+      z[1]    <= $signed({2'b0, reach[pick % BEAMS]}) + Z_BITS'(fraction_any[pick % BEAMS])
+                 - $signed({12'b0, sample_time.index}) - Z_BITS'(1);
+      slot[1] <= sample_time.slot;
+
+      // 2: multiplier input; 3: its output
+      divide_in <= (Z_BITS-SHIFT)'(z[1] >>> SHIFT);
+      product   <= divide_in * (Z_BITS-SHIFT+13)'(RECIPROCAL);
+
+      // 4: whole slots back; 5: k x SLOT_SAMPLES
+      whole_slots[4] <= 7'(product >> 16) + 7'd1;
+      whole_slots[5] <= whole_slots[4];
+      whole_samples  <= (22+SHIFT)'((({15'b0, whole_slots[4]} << 4) - {15'b0, whole_slots[4]}) << SHIFT);
+
+      for (int s = 2; s <= 5; s++) begin
+        beam[s] <= beam[s-1];
+        live[s] <= live[s-1];
+      end
+      for (int s = 2; s <= 5; s++) z[s] <= z[s-1];
+      for (int s = 2; s <= 5; s++) slot[s] <= slot[s-1];
+    end
+
+    // 6: the read index
+    assign index_beam[p] = beam[5];
+    assign index_live[p] = live[5];
+    assign index_read[p] = z[5] < 0 ? '{slot: slot[5], index: 14'(~z[5])}
+                                    : '{slot: slot[5] - 24'(whole_slots[5]),
+                                        index: 14'(whole_samples + (22+SHIFT)'(~z[5]))};
+  end
+
+  // beam b is served by pipeline b / 3
+  always_ff @(posedge clk_dp)
+    for (int b = 0; b < BEAMS; b++)
+      if (index_live[b / 3] && index_beam[b / 3] == 3'(b))
+        ev_read[b] <= index_read[b / 3];
 
   // Out-of-range delay of a running beam at an output slot boundary
   always_ff @(posedge clk_dp or posedge rst_dp)

@@ -55,8 +55,10 @@ n_int is (u_s, u_i - x) when x <= u_i, and otherwise (u_s - k, k S - (x -
 u_i)) with k = floor((x - u_i - 1) / S) + 1. S = ``SLOT_SAMPLES`` must be 15
 times a power of two (15,360 and 480 are), so the division is a shift and a
 multiplication by 4,370, exact for every quotient below 4,681, far above the
-41 slots that a delay in range needs. There is one multiplier a beam.
-``ev_read`` is valid while ``ev_range_ok`` is set.
+41 slots that a delay in range needs. Three pipelines of six stages compute
+it, each for three beams on successive cycles, so each beam's ``ev_read``
+is written on one of the three cycles before its presentation and holds
+through it. ``ev_read`` is valid while ``ev_range_ok`` is set.
 
 ``ev_range_ok`` is set when 0 <= D <= ``DELAY_SLOTS`` x ``SLOT_SAMPLES``
 samples, both ends included. ``range_event`` pulses when a result of sample
@@ -72,6 +74,8 @@ A commit names a slot s and a beam mask. For each beam of the mask:
   carries the beam in its refused mask;
 * otherwise the commit is pending, and its page refuses writes until the load
   step has read it;
+* a beam whose last decision report has not yet left also refuses it at
+  once, because the report takes its slot from the pending commit;
 * at the decision for slot t, a pending commit for s = t is accepted, one for a
   slot that has already started (s - t modulo 2^24 in the upper half) is
   refused as late, and any other waits;
@@ -144,8 +148,8 @@ Resources
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
 multipliers. Out of context at full size (``tb/unit/control/ooc.py``) it
-takes the figures below and closes ``clk_dp`` at 126.4 MHz on seed 1 and
-132.3 MHz on seed 2, against 122.9 MHz.
+takes the figures below and closes ``clk_dp`` at 135.4 MHz on seed 1 and
+134.2 MHz on seed 2, against 122.9 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -155,30 +159,31 @@ takes the figures below and closes ``clk_dp`` at 126.4 MHz on seed 1 and
      - Out of context
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
-     - 11,428 (8,272 LUT4 and 1,371 CCU2C)
+     - 9,937 (7,805 LUT4 and 937 CCU2C)
    * - Flip-flops
      -
-     - 17,561
+     - 14,928
    * - DP16KD
      - 8
      - 1
    * - MULT18X18D
      - 8
-     - 8
+     - 3
 
-The excess is in the choices around the flip-flop terms:
+The excess is in the choices around the flip-flop terms. Trial syntheses
+with one part taken out show where the LUTs go:
 
-* a 4:1 choice of each ring bit's next value (the sum or one of three page
-  terms), about 2,050 LUTs;
-* the sixteen 64-bit adders and the 2:1 choice of their upper term, about
-  1,700;
+* the page loads, each ring bit's 4:1 choice of its next value with the
+  shadow write enables, about 3,050;
+* the T3 read, about 1,050;
 * the 2:1 choice at the entry of the state chain, about 1,020;
-* the eight read-index pipelines, about 2,500 with their carry chains.
+* the 2:1 choice of each adder's upper term, about 660.
 
-A boundary can load 1,024 page bits a cycle and a step reads 1,024 term bits
-a cycle, which no block RAM provides, so neither the pages nor the running
-terms can move to block RAM. The 4,096 shadow bits, the ring and T3 bits and
-the state chain are flip-flops that cost no logic of their own.
+The sixteen 64-bit adders take 512 carry cells more. A boundary can load
+1,024 page bits a cycle and a step reads 1,024 term bits a cycle, which no
+block RAM provides, so neither the pages nor the running terms can move to
+block RAM. The 4,096 shadow bits, the ring and T3 bits and the state chain
+are flip-flops with no logic of their own.
 
 Verification
 ~~~~~~~~~~~~
