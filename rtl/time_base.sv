@@ -34,7 +34,7 @@ module time_base #(
 
   // Line figures in bit times of 2.0345 ns
   localparam int ARM_GROUPS  = 345;               // 2.8 us of low, in four-bit groups
-  localparam int MARKER_MIN  = 88;                // 180 ns
+  localparam int MARKER_MIN  = 88;                // 179 ns
   localparam int MARKER_MAX  = 108;               // 220 ns
   localparam int GAP_END     = 221;               // 450 ns after the rising edge
   localparam int TAG_FIRST   = 270;               // centre of tag bit 23, 550 ns
