@@ -198,7 +198,8 @@ before, at and after the deadline of their slots, a commit for a slot already
 started, a commit while one is pending, a shadow write straight after a
 commit, a late commit and its recovery, swaps on slots 0x000000 and 0x000001,
 a delay ramp out of range, state and shadow reads, a realignment with a commit
-pending and a fall of ``sram_ready``. It runs once with decision reports taken
-at once and once with their crossing stalled at random. Both runs matched
-21,786 results of running beams, 16 reports and 452 responses. A flipped
-fraction bit in one logged result makes the comparison fail.
+pending, in which the time base jumps 100 slots two cycles into a sample, and
+a fall of ``sram_ready``. It runs once with decision reports taken at once
+and once with their crossing stalled at random. Both runs matched 20,942
+results of running beams, 16 reports and 452 responses. A flipped fraction
+bit in one logged result makes the comparison fail.

@@ -92,6 +92,23 @@ class Track:
         return self.terms
 
 
+class TimeBase:
+    """Time base of the testbench: phase and linear sample by cycle, with jumps at realignments."""
+
+    def __init__(self, start_slot, realigns, end):
+        self.phase, self.linear = {-1: 2}, {-1: start_slot * SLOT - 1}
+        phase, linear = 0, start_slot * SLOT
+        jumps = dict(realigns)
+        for cycle in range(0, end + 2):
+            if cycle in jumps:
+                ahead = (jumps[cycle] - (linear // SLOT)) % WRAP
+                phase, linear = 0, (linear // SLOT + ahead) * SLOT
+            self.phase[cycle], self.linear[cycle] = phase, linear
+            if phase == 2:
+                linear += 1
+            phase = (phase + 1) % 3
+
+
 def parse_log(path):
     records = {"Q": [], "A": [], "S": [], "P": [], "D": [], "E": [], "X": [], "ERROR": []}
     end = None
@@ -107,7 +124,7 @@ def parse_log(path):
         elif kind == "Q":
             records["Q"].append((int(parts[1]), int(parts[2]), int(parts[3], 16), int(parts[4], 16)))
         elif kind == "A":
-            records["A"].append(int(parts[1]))
+            records["A"].append((int(parts[1]), int(parts[2], 16)))
         elif kind == "S":
             records["S"].append((int(parts[1]), int(parts[2])))
         elif kind == "P":
@@ -135,9 +152,9 @@ def simulate(records, end, start_slot, reset_cycles=3):
     (cycle, beam), range events and latched-state captures.
     """
     requests = {q[0]: q for q in records["Q"]}
-    realigns = set(records["A"])
+    realigns = {cycle for cycle, _ in records["A"]}
     sram_levels = {cycle: level for cycle, level in records["S"]}
-    start_linear = start_slot * SLOT
+    clock = TimeBase(start_slot, records["A"], end)
 
     pend = [False] * BEAMS
     pend_slot = [0] * BEAMS
@@ -160,11 +177,13 @@ def simulate(records, end, start_slot, reset_cycles=3):
 
     responses, reports = [], [[] for _ in range(BEAMS)]
     captures = []          # (cycle after capture, slot, terms per beam or None)
+    captured_time = {}     # sample U taken from the rings, by cycle
+    decided_boundary = None
 
     for cycle in range(reset_cycles, end + 1):
-        phase = cycle % 3
-        dp_linear = start_linear + cycle // 3
-        previous_linear = start_linear + (cycle - 1) // 3
+        # the evaluator's phase and times are registered from the time base
+        phase = (clock.phase[cycle - 1] + 1) % 3
+        previous_linear = clock.linear[cycle - 1]
         target = previous_linear + LEAD + 5
         target_slot, target_index = (target // SLOT) % WRAP, target % SLOT
         decide = target_index == 0
@@ -214,6 +233,8 @@ def simulate(records, end, start_slot, reset_cycles=3):
                 ahead = (pend_slot[b] - target_slot) % WRAP
                 new_accept[b] = decide and pend[b] and ahead == 0
                 new_late[b] = decide and pend[b] and ahead >= WRAP // 2
+            if decide:
+                decided_boundary = target
 
         new_start, new_swap = list(start_now), list(swap_now)
         new_load_step, new_capture_step = load_step, capture_step
@@ -237,7 +258,7 @@ def simulate(records, end, start_slot, reset_cycles=3):
         if phase == 2 and load_step:
             new_start = [False] * BEAMS
             new_swap = [False] * BEAMS
-            boundary = dp_linear + LEAD + 4       # sample (s, 0)
+            boundary = decided_boundary           # sample (s, 0)
             for b in range(BEAMS):
                 if start_now[b] or swap_now[b]:
                     new_pend[b] = False
@@ -246,8 +267,10 @@ def simulate(records, end, start_slot, reset_cycles=3):
                         tracks[b].loads.append(Load(boundary, start_now[b], tuple(shadow[b])))
                         tracks[b].linear = None
 
+        if phase == 0:
+            captured_time[cycle] = previous_linear + LEAD + 4
         if capture_step and phase == 2:
-            captured_linear = dp_linear + LEAD + 3
+            captured_linear = previous_linear + LEAD + 3
             state = [tracks[b].at(captured_linear) if run[b] else None for b in range(BEAMS)]
             captures.append((cycle, (captured_linear // SLOT) % WRAP, state))
 
@@ -283,13 +306,13 @@ def simulate(records, end, start_slot, reset_cycles=3):
         run, starting = new_run, new_starting
         sram_last = sram_ready
 
-    return responses, reports, run_history, tracks, captures
+    return responses, reports, run_history, tracks, captures, captured_time
 
 
 def check(records, end, start_slot):
     """Compare the DUT log with the reference. Returns a list of error strings."""
     errors = list(records["ERROR"])
-    responses, reports, run_history, tracks, captures = simulate(records, end, start_slot)
+    responses, reports, run_history, tracks, captures, captured_time = simulate(records, end, start_slot)
 
     # responses in order
     seen = records["P"]
@@ -316,8 +339,8 @@ def check(records, end, start_slot):
     results = 0
     range_events = set()
     for cycle, slot, index, b, run, start, range_ok, read_slot, read_index, mu, phase in records["E"]:
-        linear = start_slot * SLOT + cycle // 3 + LEAD
-        if (slot, index) != ((linear // SLOT) % WRAP, linear % SLOT):
+        linear = captured_time.get(cycle - 9)
+        if linear is None or (slot, index) != ((linear // SLOT) % WRAP, linear % SLOT):
             errors.append(f"cycle {cycle}: ev_time {slot:06x}:{index}, expected sample {linear}")
             continue
         want_run, want_start = run_history.get((cycle, b), (False, False))

@@ -114,8 +114,8 @@ class Script:
     def commit(self, mask, slot, at=None):
         self.request(ref.OP_COMMIT, 0, mask << 24 | slot, at)
 
-    def realign(self, at):
-        self.lines.append((at, "A"))
+    def realign(self, at, jump=0):
+        self.lines.append((at, f"A {jump}"))
 
     def sram(self, at, level):
         self.lines.append((at, f"S {level}"))
@@ -201,17 +201,21 @@ def ephemeris_script(seed):
     # realignment cancels a pending commit and stops every beam
     after(11, 0.1)
     script.commit(0x01, slot(13))
-    script.realign(int(3 * ref.SLOT * 11.6))
+    # The time base jumps 100 slots, two cycles into a sample, as the
+    # time-tag receiver does when the station renumbers its slots.
+    script.realign(int(3 * ref.SLOT * 11.6) + 2, 100)
     expect["realign"] = (0, (ref.CANCELLED, slot(13)))
     after(11, 0.8)
-    script.commit(0x01, slot(13))
-    script.commit(0x02, slot(14))
+    script.commit(0x01, slot(113))
+    script.commit(0x02, slot(114))
+    expect["start after the realignment"] = (0, (ref.ACCEPTED, slot(113)))
 
     # SRAM reset stops them again
     script.sram(int(3 * ref.SLOT * 14.5), 0)
     script.sram(int(3 * ref.SLOT * 14.6), 1)
     after(15, 0.1)
-    script.commit(0x04, slot(16))
+    script.commit(0x04, slot(116))
+    expect["start after the SRAM reset"] = (2, (ref.ACCEPTED, slot(116)))
     script.sram(int(3 * ref.SLOT * 17.5), 1)
     return script, expect
 

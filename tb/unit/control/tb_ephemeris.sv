@@ -35,9 +35,18 @@ module tb_ephemeris;
   longint cycle = 0;
   int     start_slot;
 
+  // A realignment loads a new time as the time base does: the new slot at
+  // index 0 and phase 0 in the cycle of the realign pulse.
+  bit jump_request = 0;
+  int jump_slots = 0;
+
   always @(posedge clk_dp) begin
-    cycle <= cycle + 1;
-    if (dp_phase == 2) begin
+    cycle   <= cycle + 1;
+    realign <= jump_request;
+    if (jump_request) begin
+      dp_time  <= '{slot: dp_time.slot + 24'(jump_slots), index: '0};
+      dp_phase <= 0;
+    end else if (dp_phase == 2) begin
       dp_phase <= 0;
       if (dp_time.index == SLOT - 1) begin
         dp_time.index <= 0;
@@ -51,7 +60,7 @@ module tb_ephemeris;
   end
 
   // STIMULUS
-  // Lines: <cycle> R <op> <address> <data> | <cycle> A | <cycle> S <level>.
+  // Lines: <cycle> R <op> <address> <data> | <cycle> A <slot jump> | <cycle> S <level>.
   // A request waits for the previous response, and the log gives the cycle
   // at which each one was really issued.
   int  stimulus, log_file;
@@ -91,9 +100,10 @@ module tb_ephemeris;
           req_valid <= 0;
         end
         "A": begin
-          realign <= 1;
+          void'($fscanf(stimulus, "%d", jump_slots));
+          jump_request = 1;
           @(posedge clk_dp);
-          realign <= 0;
+          jump_request = 0;
         end
         "S": begin
           sram_ready <= level[0];
@@ -115,7 +125,7 @@ module tb_ephemeris;
     if (!rst_dp && req_valid)
       $fdisplay(log_file, "Q %0d %0d %03h %08h", cycle, req_data[42:41], req_data[40:32], req_data[31:0]);
     if (realign)
-      $fdisplay(log_file, "A %0d", cycle);
+      $fdisplay(log_file, "A %0d %06h", cycle, dp_time.slot);
     if (sram_ready != sram_ready_last)
       $fdisplay(log_file, "S %0d %0d", cycle, sram_ready);
     sram_ready_last <= sram_ready;
