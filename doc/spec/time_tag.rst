@@ -158,6 +158,13 @@ copy at the next TX slot boundary without a ``realign`` pulse, and ``locked``
 stays low until then. A TX reset drops ``locked`` within two ``clk_dp``
 cycles.
 
+Resources
+~~~~~~~~~
+
+Out of context at full size (``tb/unit/control/ooc.py``, seed 1) the unit
+takes 1,110 LUT and carry cells and 395 flip-flops, and closes ``clk_tx`` at
+190.9 MHz against 163.8 MHz and ``clk_dp`` at 250.7 MHz against 122.9 MHz.
+
 Verification
 ~~~~~~~~~~~~
 
