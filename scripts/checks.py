@@ -18,6 +18,7 @@ QUICK = [
     ("lint", ["make", "-s", "lint"], 600),
     ("model-test", ["make", "-s", "model-test"], 900),
     ("check-tests", ["make", "-s", "check-tests"], 300),
+    ("docs", [PY, "scripts/check_docs.py"], 300),
 ]
 
 

@@ -84,3 +84,17 @@ class FaultOperators(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class Docs(unittest.TestCase):
+    def test_malformed_table_fails(self):
+        bad = ROOT / "doc" / "_malformed_test.rst"
+        bad.write_text("Title\n=====\n\n.. list-table::\n\n   * - a\n  * - b\n")
+        try:
+            result = run(["scripts/check_docs.py", "doc/_malformed_test.rst"])
+        finally:
+            bad.unlink()
+        self.assertNotEqual(result.returncode, 0)
+
+    def test_missing_document_fails(self):
+        self.assertNotEqual(run(["scripts/check_docs.py", "doc/none.rst"]).returncode, 0)
