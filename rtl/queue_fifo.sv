@@ -25,22 +25,25 @@ module queue_fifo #(
   // cycle flowing. A pop only moves the head pointer.
   logic [WIDTH-1:0]    storage [DEPTH];
   logic [DEPTH_LOG2:0] write_pointer, read_pointer;
-  logic                store_empty, store_full, push, fetch, pop;
+  logic                store_empty, push, fetch, pop;
+  logic [DEPTH_LOG2:0] store_count;
   logic [WIDTH-1:0]    array_out, fetched;
   logic [1:0]          in_flight;
   logic                array_valid, fetched_valid;
   logic [WIDTH-1:0]    head [4];
   logic [1:0]          head_read, head_write;
-  logic [2:0]          head_count;
+  logic [2:0]          head_count, head_count_next;
 
   assign store_empty = write_pointer == read_pointer;
-  assign store_full  = write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
-  assign in_ready    = !rst && !store_full;
+  assign store_count = write_pointer - read_pointer;
   assign push        = in_valid && in_ready;
   assign fetch       = !store_empty && (head_count + 3'(in_flight) < 3'd4);
   assign pop         = out_valid && out_ready;
-  assign out_valid   = head_count != 0;
   assign out_data    = head[head_read];
+
+  // out_valid and in_ready are flip-flops, so neither neighbour sees count
+  // logic. in_ready leaves one word spare for the push it cannot yet see.
+  assign head_count_next = head_count + 3'(fetched_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (push)
@@ -61,6 +64,8 @@ module queue_fifo #(
       head_read     <= '0;
       head_write    <= '0;
       head_count    <= '0;
+      out_valid     <= 1'b0;
+      in_ready      <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
@@ -73,7 +78,9 @@ module queue_fifo #(
         head_write <= head_write + 1'b1;
       if (pop)
         head_read <= head_read + 1'b1;
-      head_count <= head_count + 3'(fetched_valid) - 3'(pop);
+      head_count <= head_count_next;
+      in_ready   <= store_count < (DEPTH_LOG2 + 1)'(DEPTH - 2);
+      out_valid  <= head_count_next != 0;
     end
 
 endmodule

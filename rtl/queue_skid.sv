@@ -1,4 +1,4 @@
-// Two-word buffer with its head and ready in flip-flops, between a FIFO and the scheduler.
+// Two-word buffer whose pop and push move only pointers, between a FIFO and the scheduler.
 
 module queue_skid #(
   parameter int WIDTH = 37
@@ -15,31 +15,35 @@ module queue_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
+  // The words stay where they were written. out_valid and in_ready are
+  // flip-flops, so a pop reaches three flip-flops and no data enable.
+  logic [WIDTH-1:0] word [2];
+  logic             write_index, read_index;
+  logic [1:0]       count, count_next;
   logic             push, pop;
 
-  assign in_ready = !spare_valid;
-  assign push     = in_valid && in_ready;
-  assign pop      = out_valid && out_ready;
+  assign push       = in_valid && in_ready;
+  assign pop        = out_valid && out_ready;
+  assign count_next = count + 2'(push) - 2'(pop);
+  assign out_data   = word[read_index];
 
-  // The head refills from the spare word first, then from the input.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      write_index <= 1'b0;
+      read_index  <= 1'b0;
+      count       <= '0;
       out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!out_valid || pop) begin
-      out_valid   <= spare_valid || push;
-      spare_valid <= 1'b0;
-    end else if (push) begin
-      spare_valid <= 1'b1;
+      in_ready    <= 1'b0;
+    end else begin
+      if (push) write_index <= !write_index;
+      if (pop)  read_index  <= !read_index;
+      count     <= count_next;
+      out_valid <= count_next != 0;
+      in_ready  <= count_next != 2'd2;
     end
 
-  always_ff @(posedge clk) begin
-    if (!out_valid || pop)
-      out_data <= spare_valid ? spare_data : in_data;
-    if (push && out_valid && !pop)
-      spare_data <= in_data;
-  end
+  always_ff @(posedge clk)
+    if (push)
+      word[write_index] <= in_data;
 
 endmodule

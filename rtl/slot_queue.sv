@@ -121,9 +121,17 @@ module slot_queue
   for (genvar link = 0; link < LINKS; link++) begin : bank
 
     // write staging
-    logic                  crossed_valid, crossed_ready, backlog_valid, backlog_ready;
-    logic [TOKEN_BITS-1:0] crossed_token, backlog_token, head_token;
-    logic                  wq_valid, wq_ready;
+    logic                  crossed_valid, crossed_ready, entry_valid, entry_ready;
+    logic [TOKEN_BITS-1:0] crossed_token, entry_token;
+    logic                  wq_valid, wq_ready, wq_mark, wq_new_run;
+    logic [1:0]            wq_beam;
+    slot_t                 wq_slot;
+    logic [12:0]           wq_word;
+    logic                  wd_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                  wd_valid;        // checked in simulation only
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [71:0]           wd_data;
 
     cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4)) write_crossing (
       .wr_clk   (clk_dp),
@@ -138,30 +146,79 @@ module slot_queue
       .rd_data  (crossed_token)
     );
 
-    queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9)) write_backlog (
+    queue_skid #(.WIDTH(TOKEN_BITS)) write_entry (
       .clk       (clk_sram),
       .rst       (rst_sram),
       .in_valid  (crossed_valid),
       .in_ready  (crossed_ready),
       .in_data   (crossed_token),
-      .out_valid (backlog_valid),
-      .out_ready (backlog_ready),
-      .out_data  (backlog_token)
+      .out_valid (entry_valid),
+      .out_ready (entry_ready),
+      .out_data  (entry_token)
     );
 
-    queue_skid #(.WIDTH(TOKEN_BITS)) write_head (
+    // RUN FLAG
+    // A token continues the run when the token before it was a word of the
+    // same slot and frame. The flag travels with the token, so the manager
+    // makes no wide comparison for its frame run.
+    logic        entry_mark, entry_new_run, previous_word;
+    logic [1:0]  entry_beam;
+    slot_t       entry_slot, previous_slot;
+    logic [12:0] entry_word;
+    logic [71:0] entry_data;
+    logic [8:0]  entry_frame, previous_frame;
+    logic        token_ready, data_ready, entry_push;
+
+    assign {entry_mark, entry_beam, entry_slot, entry_word, entry_data} = entry_token;
+    assign entry_frame   = entry_mark ? entry_word[8:0] : entry_word[12:4];
+    assign entry_new_run = !(previous_word && previous_slot == entry_slot &&
+                             previous_frame == entry_frame);
+    assign entry_ready   = token_ready && data_ready;
+    assign entry_push    = entry_valid && entry_ready;
+
+    always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram)        previous_word <= 1'b0;
+      else if (entry_push) previous_word <= !entry_mark;
+
+    always_ff @(posedge clk_sram)
+      if (entry_push) begin
+        previous_slot  <= entry_slot;
+        previous_frame <= entry_frame;
+      end
+
+    // The token and its data word wait in two FIFOs that are pushed
+    // together. The data leaves one cycle after its token, at S1, so the
+    // scheduler's pop never reaches the 72 data bits.
+    queue_fifo #(.WIDTH(1 + 1 + 2 + SLOT_BITS + WORD_BITS), .DEPTH_LOG2(9)) token_backlog (
       .clk       (clk_sram),
       .rst       (rst_sram),
-      .in_valid  (backlog_valid),
-      .in_ready  (backlog_ready),
-      .in_data   (backlog_token),
+      .in_valid  (entry_valid && data_ready),
+      .in_ready  (token_ready),
+      .in_data   ({entry_new_run, entry_mark, entry_beam, entry_slot, entry_word}),
       .out_valid (wq_valid),
       .out_ready (wq_ready),
-      .out_data  (head_token)
+      .out_data  ({wq_new_run, wq_mark, wq_beam, wq_slot, wq_word})
     );
 
+    queue_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) data_backlog (
+      .clk       (clk_sram),
+      .rst       (rst_sram),
+      .in_valid  (entry_valid && token_ready),
+      .in_ready  (data_ready),
+      .in_data   (entry_data),
+      .out_valid (wd_valid),
+      .out_ready (wd_ready),
+      .out_data  (wd_data)
+    );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_sram)
+      if (!rst_sram && wd_ready && !wd_valid)
+        $error("slot_queue: data word missing behind its token");
+`endif
+
     // read staging
-    logic [3:0]         rq_valid, rq_ready;
+    logic [3:0]         rq_valid, rq_ready, rq_arriving;
     slot_t [3:0]        rq_slot;
     logic [3:0][12:0]   rq_word;
     logic               resp_valid, resp_ok;
@@ -194,6 +251,8 @@ module slot_queue
         .rd_ready (request_taken),
         .rd_data  (request)
       );
+
+      assign rq_arriving[beam] = request_valid && request_taken;
 
       queue_skid #(.WIDTH(REQUEST_BITS)) request_head (
         .clk       (clk_sram),
@@ -240,12 +299,15 @@ module slot_queue
       .rst_sram   (rst_sram),
       .wq_valid   (wq_valid),
       .wq_ready   (wq_ready),
-      .wq_mark    (head_token[TOKEN_BITS-1]),
-      .wq_beam    (head_token[TOKEN_BITS-2 -: 2]),
-      .wq_slot    (head_token[TOKEN_BITS-4 -: SLOT_BITS]),
-      .wq_word    (head_token[72 +: WORD_BITS]),
-      .wq_data    (head_token[71:0]),
+      .wq_mark    (wq_mark),
+      .wq_beam    (wq_beam),
+      .wq_slot    (wq_slot),
+      .wq_word    (wq_word),
+      .wq_new_run (wq_new_run),
+      .wd_data    (wd_data),
+      .wd_ready   (wd_ready),
       .rq_valid   (rq_valid),
+      .rq_arriving(rq_arriving),
       .rq_ready   (rq_ready),
       .rq_slot    (rq_slot),
       .rq_word    (rq_word),

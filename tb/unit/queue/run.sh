@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench=$1
 shift
-work=$root/build/queue/$bench
+work=${QUEUE_BUILD:-$root/build/queue}/$bench
 mkdir -p "$work"
 
 sources=(

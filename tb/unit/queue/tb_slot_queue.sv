@@ -147,6 +147,7 @@ module tb_slot_queue;
       forever begin
         slot_t slot;
         int    frame, kind, first;
+        time   first_time;
         // wait for the next frame time of the current slot
         @(posedge clk_dp);
         while (now % FRAME_CYCLES != 10) @(posedge clk_dp);
@@ -159,6 +160,7 @@ module tb_slot_queue;
                (slot % 7 == 2 && frame == 6) ? 2 :
                (slot % 6 == 4 && frame == 8 && link == 1) ? 3 : 0;
         first = now;
+        first_time = $time;
         if (kind != 2) begin
           for (int k = 0; k < 65; k++) begin
             int beam, word;
@@ -176,6 +178,8 @@ module tb_slot_queue;
           end
           wr_valid[link] <= 1'b0;
         end
+        if (kind != 2 && !near_event(first, now))
+          mark_due[link][{slot[5:0], 9'(frame)}] = first_time + 64 * DP_PERIOD;
         frames[link][slot][frame].first_token = first;
         frames[link][slot][frame].mark_time  = now;
         frames[link][slot][frame].zeroed     = kind == 1;
@@ -189,6 +193,31 @@ module tb_slot_queue;
         endcase
       end
     end
+  end
+
+  // WRITE LATENCY
+  // From the cycle in which the frame store would emit the mark (its first
+  // token plus 64 cycles) to the mark at S4, where its bit is written after
+  // the frame's last write has been issued.
+  localparam time SAMPLE_PERIOD = 3 * DP_PERIOD;
+  time mark_due [2][logic [14:0]];
+  int  marks_timed = 0;
+  real latency_sum = 0.0, latency_worst = 0.0;
+
+  for (genvar link = 0; link < 2; link++) begin : mark_timer
+    always @(posedge clk_sram)
+      if (!rst_sram && dut.bank[link].manager.s4_mark) begin
+        logic [14:0] key;
+        key = dut.bank[link].manager.s4_bit_addr;
+        if (mark_due[link].exists(key)) begin
+          real latency;
+          latency = real'($time - mark_due[link][key]) / real'(SAMPLE_PERIOD);
+          latency_sum += latency;
+          if (latency > latency_worst) latency_worst = latency;
+          marks_timed++;
+          mark_due[link].delete(key);
+        end
+      end
   end
 
   // READERS
@@ -210,9 +239,14 @@ module tb_slot_queue;
 
   always @(posedge clk_dp) sram_ready_before <= sram_ready;
 
+  bit fast;
+  initial fast = $test$plusargs("fast");
+
   for (genvar b = 0; b < 8; b++) begin : reader
     int word_index = 0;
     int pace = 0;
+    int interval = 9;
+    initial if (fast) interval = 3;
     initial rd_req_valid[b] = 1'b0;
 
     always @(posedge clk_dp) begin
@@ -222,11 +256,14 @@ module tb_slot_queue;
 
       rd_req_valid[b] <= 1'b0;
       pace = pace + 1;
-      // a request in the first cycle after a reset, then one every 9 cycles
-      send = sram_ready && (pace >= 9 || !sram_ready_before);
+      // a request in the first cycle after a reset, then one every 9 cycles,
+      // or with +fast two in 9 cycles, 3 and 6 apart, as a lane whose read
+      // index steps by two samples every sample
+      send = sram_ready && (pace >= interval || !sram_ready_before);
       if (send && !sram_ready_before) first_cycle_requests++;
       if (send) begin
         pace = 0;
+        if (fast) interval = interval == 3 ? 6 : 3;
         depth = depth_choice[(b % 4 + now / 997) % 5];
         slot = slot_at(now + 2) - 24'(depth);
         word_index = (word_index + 7) % (SLOT_SAMPLES / 3);
@@ -374,13 +411,26 @@ module tb_slot_queue;
   // bank A load: accesses, and idle cycles spent while work was waiting
   int load_reads = 0, load_writes = 0, load_gaps = 0, load_cycles = 0;
 
+  int window_busy = 0, window_cycles = 0, worst_busy = 0;
+  localparam int WINDOW_CYCLES = 240;                   // clk_sram cycles of one frame
+
   always @(posedge clk_sram)
     if (!rst_sram) begin
+      logic busy;
       load_cycles++;
       if (dut.bank[0].manager.pick == 3) load_reads++;
       if (dut.bank[0].manager.pick == 1) load_writes++;
       if (dut.bank[0].manager.pick == 0 &&
           (dut.bank[0].manager.read_waiting || dut.bank[0].manager.wq_valid)) load_gaps++;
+      busy = dut.bank[0].manager.pick != 0 || dut.bank[0].manager.read_waiting ||
+             dut.bank[0].manager.wq_valid;
+      window_busy += int'(busy);
+      window_cycles++;
+      if (window_cycles == WINDOW_CYCLES) begin
+        if (window_busy > worst_busy) worst_busy = window_busy;
+        window_busy = 0;
+        window_cycles = 0;
+      end
     end
 
   int capture_count [2][72];
@@ -402,6 +452,9 @@ module tb_slot_queue;
     $display("errors: %0d wrong ok, %0d wrong data, %0d missing responses", wrong_ok, wrong_data, missing);
     $display("bank A cycles %0d: reads %0d, writes %0d, idle with work waiting %0d",
              load_cycles, load_reads, load_writes, load_gaps);
+    $display("bank A busy in the worst frame: %0d of %0d cycles", worst_busy, WINDOW_CYCLES);
+    $display("write latency over %0d marks: mean %0.2f, worst %0.2f samples",
+             marks_timed, latency_sum / (marks_timed > 0 ? marks_timed : 1), latency_worst);
     $display("longest response %0d clk_dp cycles (limit %0d)", max_latency, RESPONSE_LIMIT);
     $display("bank A part: %0d writes, %0d reads, setup %0d hold %0d contention %0d first-edge CE %0d",
              part_a.writes, part_a.reads, part_a.setup_violations, part_a.hold_violations,

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
-work=$root/build/queue/timing
+work=${QUEUE_BUILD:-$root/build/queue}/timing$seed
 mkdir -p "$work"
 cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
