@@ -317,10 +317,11 @@ Commit rules:
 * A commit names a slot number and a beam mask. It is accepted for a beam when
   the evaluator sees it before it computes that beam's sample (s, 0), that is
   before output time (s, 0) - P.
-* A commit written to the bus at least P + 4 samples before the output slot
-  boundary is accepted. One written later than P samples before it is refused
-  as late. In between, either outcome can occur and the decision report says
-  which.
+* A commit whose bus access completes (RDY rises) at least P + 4 samples
+  before the output slot boundary is accepted. One completed later than P
+  samples before it is refused as late. In between, either outcome can occur
+  and the decision report says which. RDY is the reference because the
+  COMMIT write is acknowledged only once the evaluator holds it.
 * A commit whose slot has already started is refused as late at the next slot
   boundary. The beam keeps extrapolating its current set.
 * From the commit until its decision is reported, the beam's shadow page

@@ -425,6 +425,12 @@ module time_base #(
   logic [INDEX_BITS-1:0] dp_index;
   logic                  loaded;
 
+  // the copy is one cycle either side of (s, 0) phase 0 when the word arrives
+  logic agrees;
+  assign agrees = (dp_slot == word[23:0] && dp_index == '0 && dp_phase == 2'd0) ||
+                  (dp_slot + 1'b1 == word[23:0] && dp_index == INDEX_BITS'(SLOT_SAMPLES - 1) &&
+                   dp_phase != 2'd0);
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       dp_slot     <= '0;
@@ -450,9 +456,9 @@ module time_base #(
         dp_phase <= dp_phase + 1'b1;
       end
 
-      if (!tx_locked_dp) begin
-        loaded <= 1'b0;
-      end else if (word_valid && word[25] && (word[24] || !loaded)) begin
+      // A fresh timing that agrees with the running copy is kept without a
+      // realignment, so a TX reset alone does not restart the beams.
+      if (tx_locked_dp && word_valid && word[25] && (word[24] || !loaded) && !(loaded && agrees)) begin
         dp_slot     <= word[23:0];
         dp_index    <= '0;
         dp_phase    <= '0;

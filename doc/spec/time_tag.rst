@@ -114,8 +114,12 @@ once as misplaced, while one bit of movement counts nothing. A doubled marker
 counts once.
 
 Every load of the flywheel, the first lock included, sends a fresh word to the
-datapath copy, which pulses ``realign`` and so restarts every beam and
-invalidates every SRAM place. ``tt_realigned`` (FLAGS bit 5) is pulsed only
+datapath copy. When the copy is not running, or runs on another timing, it
+takes the word and pulses ``realign``, which restarts every beam and
+invalidates every SRAM place. When the copy already runs within one
+``clk_dp`` cycle of the word's timing, it keeps running and no ``realign``
+follows, so a TX reset alone under an unchanged marker timeline leaves the
+beams and the queue untouched. ``tt_realigned`` (FLAGS bit 5) is pulsed only
 when the time base was already locked. A change of TT_CONTROL[1:0] while
 locked moves the expected position of later markers. A change of one bit is
 absorbed, a larger one leads to a realignment after N markers.
@@ -156,7 +160,7 @@ crossing's uncertainty moves the copy by at most one ``clk_dp`` cycle between
 loads and never changes a sample index. A datapath reset alone reloads the
 copy at the next TX slot boundary without a ``realign`` pulse, and ``locked``
 stays low until then. A TX reset drops ``locked`` within two ``clk_dp``
-cycles.
+cycles, and the copy flywheels on until the TX side locks again.
 
 Resources
 ~~~~~~~~~

@@ -345,6 +345,22 @@ module tb_time_base;
     $display("jitter: output boundary %0d bit times after the nominal marker edge in all 20 runs",
              reference_offset);
 
+    // 8. A TX reset alone under an unchanged marker timeline: the datapath copy
+    //    flywheels through it and takes no realignment
+    clear_line();
+    base = ($floor(($realtime + 10_000.0) / (4 * BIT_NS)) + 1) * 4 * BIT_NS + BIT_NS;
+    add_markers(base, 24'h600000, 16);
+    run_ns(base + 6 * SLOT_NS + 4000.0 - $realtime);
+    check(locked && dp_time.slot == 24'h600006, "the datapath copy has not taken the new timing");
+    count_before = realigns_dp;
+    run_ns(SLOT_NS / 2);
+    reset_tx(200.0);
+    run_ns(base + 14 * SLOT_NS + 4000.0 - $realtime);
+    check(tx_locked, "no relock after a TX reset alone");
+    check(realigns_dp == count_before,
+          $sformatf("a TX reset alone gave %0d realign pulses", realigns_dp - count_before));
+    $display("TX reset alone: %0d realign pulses on the datapath", realigns_dp - count_before);
+
     if (errors == 0) $display("PASS tb_time_base");
     else             $display("FAIL tb_time_base: %0d errors", errors);
     $finish;
