@@ -245,9 +245,9 @@ The rest follows from the rules of the specification.
    * - TX (122.88 MHz)
      - SOFT_RESET bit 4, start-up
      - The time-tag receiver, the TX sample counter and the outbound framers
-       restart. The datapath's time base is not locked until the receiver
-       locks again on two markers one slot apart, and takes that lock as a
-       realignment, which starts every beam again. Outbound frames are
+       restart. The datapath copy of the time base flywheels on, and when the
+       receiver locks again on two markers one slot apart on the same timing,
+       no realignment takes place and the beams run on. Outbound frames are
        dropped while TX is not ready, and emission restarts at an output slot
        boundary.
    * - Control (61.44 MHz)
