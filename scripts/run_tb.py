@@ -145,7 +145,8 @@ def run_cases(args):
     passed = failed = 0
     for case in args.cases:
         folder = ROOT / "build" / "sim" / (f"{case}" if args.slot_samples == 480 else f"{case}_{args.slot_samples}")
-        log = BUILD / "logs" / f"{case}_{args.slot_samples}_seed{args.seed}.log"
+        label = Path(args.sim_dir).name if args.sim_dir else case
+        log = BUILD / "logs" / f"{label}_{args.slot_samples}_seed{args.seed}.log"
         log.parent.mkdir(parents=True, exist_ok=True)
         try:
             if args.sim_dir:
@@ -173,8 +174,7 @@ MODEL_FILES = ["tb/ecp5/ecp5_sim_pkg.sv", "tb/ecp5/ehxplll.sv", "tb/ecp5/clockin
 
 def icarus_run(args, sources, top, folder, defines=(), timeout=None):
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["iverilog", "-g2012", "-o", str(folder / "sim"), "-s", top, f"-I{ROOT / 'rtl'}",
-               f"-Ptb_four_state.SLOT_SAMPLES={args.slot_samples}"]
+    command = ["iverilog", "-g2012", "-o", str(folder / "sim"), "-s", top, f"-I{ROOT / 'rtl'}"]
     command += [f"-D{d}" for d in defines] + [str(f) for f in sources]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
@@ -197,10 +197,47 @@ def icarus_run(args, sources, top, folder, defines=(), timeout=None):
     return ok
 
 
+def yosys_read_lines(slot_samples):
+    synth = (ROOT / "scripts" / "synth.ys").read_text()
+    read = [l for l in synth.splitlines() if l.startswith(("read_verilog", "read_slang"))]
+    if len(read) != 2:
+        raise RuntimeError("scripts/synth.ys: expected one read_verilog and one read_slang line")
+    read[1] = read[1].replace("read_slang", f"read_slang -G SLOT_SAMPLES={slot_samples}", 1)
+    return read
+
+
+def run_yosys(commands, folder, name):
+    script = folder / f"{name}.ys"
+    script.write_text("\n".join(commands) + "\n")
+    env = dict(os.environ, TMPDIR="/tmp")
+    with open(folder / f"{name}.log", "w") as log:
+        result = subprocess.run(["yosys", "-q", "-s", str(script)], cwd=ROOT, stdout=log,
+                                stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0:
+        tail = (folder / f"{name}.log").read_text(errors="replace").splitlines()[-20:]
+        raise RuntimeError(f"yosys {name} failed:\n" + "\n".join(tail))
+
+
+# Icarus cannot parse the project's SystemVerilog, so yosys elaborates it and
+# writes it back as plain Verilog at RTL level: processes become flip-flops
+# with their resets and no initial values, primitives stay instances.
+def lower_rtl(args, folder):
+    rtl = rtl_files()
+    netlist = folder / f"narni_rtl_{args.slot_samples}_{digest(rtl, [str(args.slot_samples)])}.v"
+    if not netlist.is_file():
+        say("elaborating the RTL for Icarus", args.quiet)
+        run_yosys(yosys_read_lines(args.slot_samples) + [
+            "hierarchy -top narni_top", "proc", "bwmuxmap", "bmuxmap", "demuxmap", "opt_clean",
+            f"write_verilog -noattr {netlist}"], folder, "lower")
+    return netlist
+
+
 def four_state(args):
-    design = [ROOT / STANDIN] if args.standin else rtl_files()
+    folder = BUILD / "four_state"
+    folder.mkdir(parents=True, exist_ok=True)
+    design = [ROOT / STANDIN] if args.standin else [lower_rtl(args, folder)]
     sources = [ROOT / f for f in MODEL_FILES] + design + [ROOT / "tb/top/tb_four_state.sv"]
-    ok = icarus_run(args, sources, "tb_four_state", BUILD / "four_state")
+    ok = icarus_run(args, sources, "tb_four_state", folder)
     return (1, 0) if ok else (0, 1)
 
 
@@ -218,23 +255,10 @@ def synthesize(args, folder):
     netlist = folder / f"narni_gate_{args.slot_samples}_{key}.v"
     if netlist.is_file():
         return netlist
-    synth = (ROOT / "scripts" / "synth.ys").read_text()
-    read = [l for l in synth.splitlines() if l.startswith(("read_verilog", "read_slang"))]
-    if len(read) != 2:
-        raise RuntimeError("scripts/synth.ys: expected one read_verilog and one read_slang line")
-    read[1] = read[1].replace("read_slang", f"read_slang -G SLOT_SAMPLES={args.slot_samples}", 1)
-    script = folder / "gate.ys"
-    script.write_text("\n".join(read + ["synth_ecp5 -top narni_top",
-                                        f"tee -o {folder / 'stat.txt'} stat",
-                                        f"write_verilog -noattr {netlist}"]) + "\n")
     say("synthesizing the netlist", args.quiet)
-    env = dict(os.environ, TMPDIR="/tmp")
-    with open(folder / "yosys.log", "w") as log:
-        result = subprocess.run(["yosys", "-q", "-s", str(script)], cwd=ROOT, stdout=log,
-                                stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0 or not netlist.is_file():
-        tail = (folder / "yosys.log").read_text(errors="replace").splitlines()[-20:]
-        raise RuntimeError("synthesis failed:\n" + "\n".join(tail))
+    run_yosys(yosys_read_lines(args.slot_samples) + [
+        "synth_ecp5 -top narni_top", f"tee -o {folder / 'stat.txt'} stat",
+        f"write_verilog -noattr {netlist}"], folder, "gate")
     return netlist
 
 

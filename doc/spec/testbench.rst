@@ -261,8 +261,11 @@ At the end of the run every frame is checked against the model's records:
 * A frame at an F record must have a good CRC and equal the record word for
   word. The first difference is reported as its beam (0 to 7), sample and
   index, with both values of I and Q.
-* A frame at an X record is accepted as it is. Frames before the first record
-  or after the last are counted only.
+* A frame nearest to an X record is accepted as it is, at any time and with
+  any header, because the model cannot predict it (after a relock the image
+  numbers and times its frames from its own restarted time base until the
+  markers lock it again). Frames before the first record or after the last
+  are counted only.
 * An F record with no frame is an error, unless its frame would overlap a
   quiet window or end after the run.
 

@@ -94,7 +94,8 @@ module EHXPLLL #(
   int  ref_count;
   int  acquire_count;
   int  hold_count;
-  bit  running, locked;
+  bit  running;
+  logic locked;
   real anchor;
   int  generation;
 
@@ -106,8 +107,13 @@ module EHXPLLL #(
     acquire_count = 0;
     hold_count = 0;
     running = 1'b0;
-    locked = 1'b0;
     generation = 0;
+
+    // LOCK is unknown for the first femtosecond, so every asynchronous reset
+    // derived from it sees an edge once all processes are waiting, as the
+    // configuration's global reset would give it.
+    #1;
+    locked = 1'b0;
   end
 
 

@@ -3,7 +3,6 @@ module tb_four_state;
   timeunit 1fs;
   timeprecision 1fs;
 
-  parameter int     SLOT_SAMPLES = 480;
   parameter longint RESET_FS     = 1_000_000_000;    // external reset held
   parameter longint CHECK_FS     = 30_000_000_000;   // PLLs locked and every domain out of reset
   parameter longint END_FS       = 60_000_000_000;
@@ -12,7 +11,7 @@ module tb_four_state;
   localparam longint SAMPLE_DEN = 3;
 
   logic        ref_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        rx_clk = 1'b0;
   logic [7:0]  rx_data = '0;
   logic        tt_in = 1'b0;
@@ -28,7 +27,7 @@ module tb_four_state;
 
   pullup bus_pull [15:0] (bus_data);
 
-  narni_top #(.SLOT_SAMPLES(SLOT_SAMPLES)) dut (
+  narni_top dut (
     .ref_clk, .rst_n,
     .rx0_clk(rx_clk), .rx0_data(rx_data), .rx1_clk(rx_clk), .rx1_data(rx_data),
     .tx0_clk, .tx0_data, .tx1_clk, .tx1_data,
@@ -53,7 +52,11 @@ module tb_four_state;
     end
   end
 
+  // The reset falls just after time zero, so every asynchronous reset sees
+  // an edge once all processes wait, as after configuration.
   initial begin
+    #1_000;
+    rst_n = 1'b0;
     #(RESET_FS);
     rst_n = 1'b1;
   end

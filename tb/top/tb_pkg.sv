@@ -56,10 +56,14 @@ package tb_pkg;
   int errors = 0;
   int checks = 0;
 
+  // +error_limit=N raises the number of errors printed.
+  int report_limit = -1;
+
   function automatic void error(string message);
+    if (report_limit < 0 && !$value$plusargs("error_limit=%d", report_limit)) report_limit = REPORT_LIMIT;
     errors++;
-    if (errors <= REPORT_LIMIT) $display("ERROR: %0t: %s", $time, message);
-    else if (errors == REPORT_LIMIT + 1) $display("ERROR: further errors are counted only");
+    if (errors <= report_limit) $display("ERROR: %0t: %s", $time, message);
+    else if (errors == report_limit + 1) $display("ERROR: further errors are counted only");
   endfunction
 
   function automatic void note(string message);

@@ -236,6 +236,12 @@ module tx_monitor #(
         unchecked++;
         continue;
       end
+      // An X record takes any frame at any time near it
+      if (!record_known[k]) begin
+        record_seen[k] = 1'b1;
+        on_x_records++;
+        continue;
+      end
       offset = seen_time[n] - release_fs - tb_pkg::sample_time(first_sample + 48 * k);
       if (offset > TIME_TOLERANCE || offset < -TIME_TOLERANCE) begin
         off_grid++;
@@ -245,10 +251,6 @@ module tx_monitor #(
       end
       if (seen_index(n) == 0) tb_pkg::boundary_count++;
       record_seen[k] = 1'b1;
-      if (!record_known[k]) begin
-        on_x_records++;
-        continue;
-      end
       if (!seen_crc_ok[n]) begin
         crc_errors++;
         if (!tb_pkg::in_quiet(seen_time[n]) && !tb_pkg::in_quiet(seen_time[n] + tb_pkg::samples_fs(FRAME_WORDS)))
