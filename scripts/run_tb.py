@@ -34,7 +34,7 @@ STANDIN = "tb/top/standin_top.sv"
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--no-sched-zero-delay", "--timescale", "1ns/1fs",
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
-    "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT",
+    "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT", "-MAKEFLAGS", "OPT_FAST=-O2",
 ]
 
 RESULT = re.compile(r"^TB RESULT: (PASS|FAIL)")
@@ -134,7 +134,7 @@ def simulate(binary, folder, log, seed, timeout, extra=()):
 
 
 def summary_lines(log):
-    keep = ("tx0:", "tx1:", "sram:", "bus:", "links:", "ERROR", "TB RESULT", "NOTE")
+    keep = ("tx0:", "tx1:", "sram:", "bus:", "links:", "ecp5:", "ERROR", "TB RESULT", "NOTE")
     lines = [l for l in log.read_text(errors="replace").splitlines() if l.startswith(keep)]
     return lines[:40]
 

@@ -66,6 +66,7 @@ module CLKDIVF #(
 );
   timeunit 1fs;
   timeprecision 1fs;
+  import ecp5_sim_pkg::count_divider_start;
 
   int unsigned seed = 1;
   int unsigned releases = 0;
@@ -89,6 +90,7 @@ module CLKDIVF #(
       was_reset <= 1'b0;
       releases <= releases + 1;
       skip = ecp5_sim_pkg::mix(path_hash, releases) & 1;
+      count_divider_start(skip);
       if (!skip) divided <= 1'b1;
     end else if (ALIGNWD && !align_seen) begin
       align_seen <= 1'b1;

@@ -37,6 +37,16 @@ package ecp5_sim_pkg;
     return found;
   endfunction
 
+  // DIVIDER STARTS
+  // Releases of every CLKDIVF, and how many started on the second edge.
+  int divider_releases = 0;
+  int divider_late = 0;
+
+  function automatic void count_divider_start(bit late);
+    divider_releases = divider_releases + 1;
+    divider_late = divider_late + late;
+  endfunction
+
   // INPUT SAMPLING
   // Inputs that change inside the capture window of a DDR input register are
   // counted here and captured with a seeded random value.

@@ -187,9 +187,9 @@ module tb_top;
     $display("bus: %0d accesses, %0d started late", bus.accesses, bus.late);
     $display("links: %0d and %0d words sent, %0d markers, %0d slot-boundary frames on the grid, output delay %0d fs",
              rx0.words_sent, rx1.words_sent, tb_pkg::markers.size(), tb_pkg::boundary_count, tb_pkg::boundary_delay);
-    $display("ecp5: %0d inputs inside a DDR capture window", ecp5_sim_pkg::window_hits);
-    foreach (tb_pkg::quiet_from[i])
-      $display("quiet window %0d to %0d ns", tb_pkg::quiet_from[i] / 1_000_000, tb_pkg::quiet_to[i] / 1_000_000);
+    $display("ecp5: %0d inputs inside a DDR capture window, %0d CLKDIVF releases, %0d of them starting on the second edge",
+             ecp5_sim_pkg::window_hits, ecp5_sim_pkg::divider_releases, ecp5_sim_pkg::divider_late);
+    $display("resets: %0d quiet windows", tb_pkg::quiet_from.size());
     if (tb_pkg::boundary_count == 0) tb_pkg::error("no slot-boundary frame was timed");
     if (tb_pkg::errors + sram_errors == 0)
       $display("TB RESULT: PASS (%0d checks)", tb_pkg::checks);
