@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Runs the Murphi models of the slot queue, then the faulty copies that each
+# property must catch.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+models=$root/models/murphi
+out=$root/build/murphi
+limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-2}
+mkdir -p "$out"
+
+for tool in rumur cc timeout python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "run_models: $tool not found" >&2
+    exit 1
+  fi
+done
+
+status=0
+report=()
+
+# BUILD AND RUN ONE MODEL
+# verify <name> <model file> <pass|fail>
+verify() {
+  local name=$1 model=$2 expect=$3
+  local log=$out/$name.log rc=0 states result
+
+  rm -f "$out/$name" "$out/$name.c"
+  if ! rumur --threads "$threads" --deadlock-detection stuck --output "$out/$name.c" "$model" \
+      > "$out/$name.rumur.log" 2>&1; then
+    echo "run_models: rumur failed on $name, see $out/$name.rumur.log" >&2
+    status=1
+    report+=("$name: rumur failed")
+    return
+  fi
+  if ! cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
+    echo "run_models: cc failed on $name, see $out/$name.cc.log" >&2
+    status=1
+    report+=("$name: cc failed")
+    return
+  fi
+
+  timeout "$limit" "$out/$name" > "$log" 2>&1 || rc=$?
+  states=$(grep -A2 '^State Space Explored:' "$log" | grep -Eo '[0-9]+ states, [0-9]+ rules fired in [0-9.]+s' || true)
+  if [ "$rc" -eq 124 ]; then
+    result="time-out after ${limit}s"
+  elif [ -z "$states" ]; then
+    result="undecided, no state count (exit $rc)"
+  elif [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then
+    result="no error"
+  elif [ "$rc" -ne 0 ] && grep -q 'error(s) found' "$log"; then
+    result="error: $(grep -m1 -A2 'error trace for the error' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+  else
+    result="undecided (exit $rc)"
+  fi
+
+  case "$expect:$result" in
+    pass:"no error"|fail:error:*) ;;
+    *) status=1 ;;
+  esac
+  report+=("$name ($expect expected): $result${states:+, $states}")
+}
+
+# FAULTY COPY
+# mutant <name> <model file> <expect> <old text> <new text>
+mutant() {
+  local name=$1 model=$2 copy=$out/$1.m
+  if ! python3 - "$model" "$copy" "$4" "$5" <<'EOF'
+import sys
+source, copy, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"fault text found {text.count(old)} times in {source}")
+open(copy, "w").write(text.replace(old, new))
+EOF
+  then
+    status=1
+    report+=("$name: fault not applied")
+    return
+  fi
+  verify "$name" "$copy" "$3"
+}
+
+# MODELS
+verify queue_messages "$models/queue_messages.m" pass
+verify queue_pipeline "$models/queue_pipeline.m" pass
+
+# FAULTS THE MODELS MUST CATCH
+mutant no_boundary_invalidation "$models/queue_messages.m" fail \
+  "    invalidate((ts_slot + 1) % PLACES);" ""
+
+mutant run_survives_invalidation "$models/queue_messages.m" fail \
+  "  if run_on & place_of(run_slot) = p then
+    run_good := false;
+  endif;" ""
+
+mutant mark_without_run "$models/queue_messages.m" fail \
+  "       & run_count = WORDS & run_good then" "       then"
+
+mutant no_claim_bypass "$models/queue_pipeline.m" fail \
+  "    if claim & place_of(s2.slot) = p then" "    if false then"
+
+mutant early_clear_done "$models/queue_pipeline.m" fail \
+  "      if clear_frame = FRAMES - 1 then
+        pending[clear_place] := false;" "      if true then
+        pending[clear_place] := false;"
+
+for line in "${report[@]}"; do
+  echo "$line"
+done
+if [ "$status" -ne 0 ]; then
+  echo "run_models: FAILED" >&2
+fi
+exit "$status"
