@@ -54,7 +54,7 @@ def rtl_files():
 def digest(files, extra):
     h = hashlib.sha256()
     for f in files:
-        h.update(str(f.relative_to(ROOT)).encode())
+        h.update(str(f.relative_to(ROOT) if f.is_relative_to(ROOT) else f).encode())
         h.update(f.read_bytes())
     for f in sorted((ROOT / "rtl").glob("*.svh")):
         h.update(f.read_bytes())

@@ -288,12 +288,25 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 ``tb_four_state`` runs ``narni_top`` in Icarus for 60 us with the reference,
-a 1 us external reset, training words on both inbound links, an idle bus
-with pull-ups on D and the four SRAM parts. From 30 us it fails on any X or Z
-on ``bus_rdy``, ``bus_int_n``, ``sa_ce_n``, ``sa_we_n``, ``sb_ce_n``,
-``sb_we_n``, the SRAM clocks and the outbound clocks and lanes, and on any
-SRAM pin error from the start. In Icarus the part model folds its memory
-onto 4,096 words.
+training words on both inbound links, an idle bus with pull-ups on D and the
+four SRAM parts. From 30 us it fails on any X or Z on ``bus_rdy``,
+``bus_int_n``, ``sa_ce_n``, ``sa_we_n``, ``sb_ce_n``, ``sb_we_n``, the SRAM
+clocks and the outbound clocks and lanes, and it fails on any SRAM pin error
+from the first clock edge on, which covers an unknown CE_N at the first edge.
+
+Icarus cannot parse the project's SystemVerilog, so the runner has yosys
+elaborate it with the read commands of the synthesis script and write it
+back as plain Verilog at RTL level (``proc`` and the multiplexer maps only).
+Flip-flops keep their resets and start unknown, and primitives stay
+instances of the models above. In Icarus the part model folds its memory onto
+4,096 words.
+
+Time zero needs care in a four-state run. A reset that is already high when
+the processes start gives no edge, and an asynchronous reset then takes
+effect only at the first clock edge. The testbench therefore holds ``rst_n``
+high at time zero and pulls it low at 1 ps for 1 us, and the PLL model keeps
+LOCK unknown for its first femtosecond. Both stand for the configuration's
+global reset.
 
 Gate-level smoke run
 ~~~~~~~~~~~~~~~~~~~~
@@ -312,6 +325,36 @@ in its scenario, and requires the run to fail. The stand-in has the real
 clocking, a time base that decodes markers and rotates its gearbox, outbound
 framing, an SRAM loop on bank A and the ID registers. Its clean copy must
 pass.
+
+Run times
+~~~~~~~~~
+
+Measured on one core of the shared build machine, with the testbench
+compiled at -O2 (``OPT_FAST``), which runs zero_delay in 17.1 s against
+23.8 s at the default -Os. Two Verilator threads gave 25.9 s, so the runner
+uses one. The build takes about two minutes on two cores and is shared by
+every scenario of the same sources.
+
+RUN_TIMES_TABLE
+
+Choices made here
+~~~~~~~~~~~~~~~~~
+
+The specification leaves these to the testbench:
+
+* The fixed output delay is measured against the station timeline, not the
+  preceding marker edge, and one figure must hold on both links for the
+  whole run.
+* A missing frame, a CRC error or an eye error is excused in a quiet window
+  after a reset or an unlock. A frame that arrives there is still checked.
+* A frame near an X record is accepted at any time, with any header.
+* A bus access whose time has passed starts at once and is counted as late,
+  not failed, because RDY timing is the image's.
+* PLL outputs stay low until lock and stop four reference cycles after an
+  unlock. A relock keeps the PLL's phase to the reference.
+* The IDDRX2F capture window is 150 ps either side of an ECLK edge, and a
+  change inside it captures a seeded random bit rather than failing, because
+  the time-tag line is asynchronous to the edge clock between markers.
 
 Limits
 ~~~~~~

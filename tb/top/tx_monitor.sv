@@ -284,28 +284,39 @@ module tx_monitor #(
       $display("tx%0d: %0d words outside frames neither idle nor header, %0d realignments", LINK, stray_words, realigns);
   endfunction
 
-  function automatic void compare(int n, int k);
+  // The first differing sample, as text, or an empty string
+  function automatic string first_difference(int n, int k);
     logic [23:0] got, want;
-    if (seen_slot(n) != record_slot[k] || seen_index(n) != record_index[k] || seen_word(n, 0) !== want_word(k, 0)) begin
-      mismatched++;
-      tb_pkg::error($sformatf("tx%0d: record %0d wants frame %0d/%0d, got %0d/%0d, header %h, expected %h",
-                              LINK, k, record_slot[k], record_index[k], seen_slot(n), seen_index(n),
-                              seen_word(n, 0), want_word(k, 0)));
-      return;
-    end
     for (int beam = 0; beam < 4; beam++)
       for (int j = 0; j < 48; j++) begin
         got = seen_sample(n, beam, j);
         want = want_sample(k, beam, j);
-        if (got !== want) begin
-          mismatched++;
-          tb_pkg::error($sformatf("tx%0d: frame %0d/%0d first differs at beam %0d, sample %0d (index %0d): I %0d Q %0d, expected I %0d Q %0d",
-                                  LINK, record_slot[k], record_index[k], 4 * LINK + beam, j, record_index[k] + j,
-                                  $signed(got[23:12]), $signed(got[11:0]), $signed(want[23:12]), $signed(want[11:0])));
-          return;
-        end
+        if (got !== want)
+          return $sformatf("first differs at beam %0d, sample %0d (index %0d): I %0d Q %0d, expected I %0d Q %0d",
+                           4 * LINK + beam, j, record_index[k] + j,
+                           $signed(got[23:12]), $signed(got[11:0]), $signed(want[23:12]), $signed(want[11:0]));
       end
-    matched++;
+    return "";
+  endfunction
+
+  function automatic void compare(int n, int k);
+    string difference;
+    difference = first_difference(n, k);
+    if (seen_slot(n) != record_slot[k] || seen_index(n) != record_index[k]) begin
+      mismatched++;
+      tb_pkg::error($sformatf("tx%0d: record %0d wants frame %0d/%0d, got %0d/%0d",
+                              LINK, k, record_slot[k], record_index[k], seen_slot(n), seen_index(n)));
+    end else if (seen_word(n, 0) !== want_word(k, 0)) begin
+      mismatched++;
+      tb_pkg::error($sformatf("tx%0d: frame %0d/%0d beam flags %02h, expected %02h%s%s", LINK,
+                              record_slot[k], record_index[k], seen_word(n, 0)[87:80], want_word(k, 0)[87:80],
+                              difference.len() > 0 ? "; " : "", difference));
+    end else if (difference.len() > 0) begin
+      mismatched++;
+      tb_pkg::error($sformatf("tx%0d: frame %0d/%0d %s", LINK, record_slot[k], record_index[k], difference));
+    end else begin
+      matched++;
+    end
   endfunction
 
 endmodule
