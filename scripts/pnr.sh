@@ -31,11 +31,13 @@ fi
 
 # PLACE AND ROUTE
 # A run with --timing-allow-fail leaves a marker, so that its figures are
-# never taken for a closed design.
+# never taken for a closed design. The default router still had 252,000 of
+# 260,000 arcs to route after 97 minutes on the full design, so router2 is
+# named.
 if [ ${#allow_fail[@]} -gt 0 ]; then
   echo "seed $seed routed with --timing-allow-fail" > "$out/TIMING_ALLOW_FAIL"
 fi
-nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --seed "$seed" "${allow_fail[@]}" \
+nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --router router2 --seed "$seed" "${allow_fail[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/narni.config" --log "$out/pnr.log"
 
