@@ -59,7 +59,6 @@ module queue_manager
   // TABLES
   logic [63:0]        valid, pending;
   (* ram_style = "distributed" *) logic [17:0] slot_high [64];
-  (* no_rw_check *) logic bitmap [32768];
   slot_t              t_low;             // t - 3, the window's first slot
   logic               t_known;
 
@@ -170,7 +169,6 @@ module queue_manager
       burst_left   <= '0;
       burst_active <= 1'b0;
       read_beam    <= '0;
-      t_known      <= 1'b0;
     end else begin
       last_read  <= take_read;
       last_write <= take_write;
@@ -194,21 +192,15 @@ module queue_manager
         burst_active <= burst_left != 4'd1;
       end
 
-      if (take_slot_word)
-        t_known <= 1'b1;
     end
-
-  always_ff @(posedge clk_sram)
-    if (take_slot_word)
-      t_low <= hold_low;
 
   // S1 LOOK-UP
   logic        s1_read, s1_write, s1_mark, s1_inv, s1_all;
   logic [1:0]  s1_beam;
   slot_t       s1_slot;
   logic [12:0] s1_word;
-  logic [5:0]  s1_place;
-  logic [8:0]  s1_frame;
+  logic [5:0]  s1_place, s1_hold_place;
+  slot_t       s1_hold_low;
   logic        s1_new_run;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
@@ -230,10 +222,24 @@ module queue_manager
     s1_beam    <= take_read ? read_beam : wq_beam;
     s1_slot    <= take_read ? read_slot : wq_slot;
     s1_word    <= take_read ? read_word : wq_word;
-    s1_place   <= take_read ? read_slot[5:0] : take_slot_word ? hold_place : wq_slot[5:0];
-    s1_frame   <= take_read ? read_word[12:4] : wq_mark ? wq_word[8:0] : wq_word[12:4];
-    s1_new_run <= wq_new_run;
+    s1_hold_place <= hold_place;
+    s1_hold_low   <= hold_low;
+    s1_new_run    <= wq_new_run;
   end
+
+  // An INV takes its place from the slot word at S2, and t moves when the
+  // INV or INV_ALL is at S1, so no wide register waits for the S0 decision.
+  // The ops ahead of it have left S1 and the ops behind it reach S1 later, so
+  // each sees the same t as at S0.
+  assign s1_place = s1_slot[5:0];
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)               t_known <= 1'b0;
+    else if (s1_inv || s1_all)  t_known <= 1'b1;
+
+  always_ff @(posedge clk_sram)
+    if (s1_inv || s1_all)
+      t_low <= s1_hold_low;
 
   // the data word of a token leaves its FIFO when the token is at S1
   assign wd_ready = s1_write || s1_mark;
@@ -241,26 +247,21 @@ module queue_manager
   // The tables change at the end of S4, so the three ops ahead of S1 have not
   // yet written what S1 reads. S1 compares its place and slot with theirs, and
   // S2 and S3 apply their changes in order.
-  logic        s2_read, s2_write, s2_mark, s2_inv, s2_all, s2_w_window;
+  logic        s2_read, s2_write, s2_mark, s2_inv, s2_all, s2_t_known;
   logic [1:0]  s2_beam;
   logic [17:0] s2_high;
   logic [12:0] s2_word;
   logic [5:0]  s2_place;
   logic [8:0]  s2_frame;
-  logic        s2_new_run, s2_in_window;
+  logic        s2_new_run;
+  slot_t       s2_distance;            // slot - (t - 3), in the window when below 6
   logic [71:0] s2_data;
   logic [17:0] s2_high_read;
-  logic        s2_valid_read, s2_pending_read;
+  logic [7:0]  s2_valid_group, s2_pending_group;   // the place's bit of each group of eight
   logic [2:0]  s2_same_place, s2_same_high;  // against the ops at S2, S3, S4
 
   logic [5:0]  s3_place, s4_place;
   logic [17:0] s3_high, s4_high;
-  slot_t       distance;
-  logic        in_window;
-
-  assign distance  = s1_slot - t_low;
-  assign in_window = t_known && distance < 24'd6;
-
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       s2_read     <= 1'b0;
@@ -268,28 +269,30 @@ module queue_manager
       s2_mark     <= 1'b0;
       s2_inv      <= 1'b0;
       s2_all      <= 1'b0;
-      s2_w_window <= 1'b0;
+      s2_t_known  <= 1'b0;
     end else begin
       s2_read     <= s1_read;
       s2_write    <= s1_write;
       s2_mark     <= s1_mark;
       s2_inv      <= s1_inv;
       s2_all      <= s1_all;
-      s2_w_window <= s1_write && in_window;
+      s2_t_known  <= t_known;
     end
 
   always_ff @(posedge clk_sram) begin
     s2_beam          <= s1_beam;
     s2_high          <= s1_slot[23:6];
     s2_word          <= s1_word;
-    s2_place         <= s1_place;
-    s2_frame         <= s1_frame;
+    s2_place         <= s1_inv ? s1_hold_place : s1_place;
+    s2_frame         <= s1_mark ? s1_word[8:0] : s1_word[12:4];
     s2_new_run       <= s1_new_run;
-    s2_in_window     <= in_window;
+    s2_distance      <= s1_slot - t_low;
     s2_data          <= wd_data;
     s2_high_read     <= slot_high[s1_place];
-    s2_valid_read    <= valid[s1_place];
-    s2_pending_read  <= pending[s1_place];
+    for (int g = 0; g < 8; g++) begin
+      s2_valid_group[g]   <= valid[{3'(g), s1_place[2:0]}];
+      s2_pending_group[g] <= pending[{3'(g), s1_place[2:0]}];
+    end
     s2_same_place[0] <= s1_place == s2_place;
     s2_same_place[1] <= s1_place == s3_place;
     s2_same_place[2] <= s1_place == s4_place;
@@ -308,13 +311,17 @@ module queue_manager
   logic [2:0]  hit;
   logic        forward_match, seen_valid, seen_pending;
 
+  logic in_window;
+
+  assign in_window = s2_t_known && s2_distance[23:3] == '0 && s2_distance[2:1] != 2'b11;
   assign hit = s2_same_place & {s5_w_window, s4_w_window, s3_w_window};
   assign forward_match = hit[0] ? s2_same_high[0] : hit[1] ? s2_same_high[1] : s2_same_high[2];
 
-  // the op now at S5 wrote last cycle, the one at S4 writes in this one
+  // The 64-way read of valid and pending is split over S1 and S2. The op now
+  // at S5 wrote last cycle, the one at S4 writes in this one.
   always_comb begin
-    seen_valid   = s2_valid_read;
-    seen_pending = s2_pending_read;
+    seen_valid   = s2_valid_group[s2_place[5:3]];
+    seen_pending = s2_pending_group[s2_place[5:3]];
     if (s5_claim && s2_same_place[2])           seen_valid = 1'b1;
     if ((s5_drop && s2_same_place[2]) || s5_all) {seen_valid, seen_pending} = 2'b01;
     if (s4_claim && s2_same_place[1])           seen_valid = 1'b1;
@@ -342,7 +349,7 @@ module queue_manager
       s3_mark     <= s2_mark;
       s3_inv      <= s2_inv;
       s3_all      <= s2_all;
-      s3_w_window <= s2_w_window;
+      s3_w_window <= s2_write && in_window;
     end
 
   always_ff @(posedge clk_sram) begin
@@ -352,7 +359,7 @@ module queue_manager
     s3_place        <= s2_place;
     s3_frame        <= s2_frame;
     s3_new_run      <= s2_new_run;
-    s3_in_window    <= s2_in_window;
+    s3_in_window    <= in_window;
     s3_data         <= s2_data;
     s3_match        <= |hit ? forward_match : s2_high_read == s2_high;
     s3_valid_seen   <= seen_valid;
@@ -458,25 +465,31 @@ module queue_manager
 
   // CLEAR ENGINE
   // The engine zeroes the bitmap of one pending place at a time through
-  // port B. A place's pending bit drops with its last zero.
+  // port B. A place's pending bit drops with its last zero. The engine spends
+  // one cycle reading a place's pending bit and one deciding on it, so the
+  // 64-way read is split over two cycles.
   logic [5:0] clear_place;
   logic [8:0] clear_frame;
   logic       clearing, clear_last, clear_done, restart_clear;
+  logic       clear_looked;
+  logic [7:0] clear_group;               // pending of clear_place's bit in each group of eight
 
   assign clear_done    = clearing && clear_last;
   assign restart_clear = s4_all;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
-      clear_place <= '0;
-      clear_frame <= '0;
-      clearing    <= 1'b0;
-      clear_last  <= 1'b0;
+      clear_place  <= '0;
+      clear_frame  <= '0;
+      clearing     <= 1'b0;
+      clear_last   <= 1'b0;
+      clear_looked <= 1'b0;
     end else if (restart_clear) begin
-      clear_place <= t_known ? t_low[5:0] : 6'd0;
-      clear_frame <= '0;
-      clearing    <= 1'b0;
-      clear_last  <= 1'b0;
+      clear_place  <= t_known ? t_low[5:0] : 6'd0;
+      clear_frame  <= '0;
+      clearing     <= 1'b0;
+      clear_last   <= 1'b0;
+      clear_looked <= 1'b0;
     end else if (clearing) begin
       clear_frame <= clear_frame + 1'b1;
       clear_last  <= clear_frame == 9'(FRAMES - 2);
@@ -484,13 +497,22 @@ module queue_manager
         clearing    <= 1'b0;
         clear_place <= clear_place + 1'b1;
       end
-    end else if (pending[clear_place]) begin
-      clearing    <= 1'b1;
-      clear_frame <= '0;
-      clear_last  <= FRAMES == 1;
+    end else if (!clear_looked) begin
+      clear_looked <= 1'b1;
     end else begin
-      clear_place <= clear_place + 1'b1;
+      clear_looked <= 1'b0;
+      if (clear_group[clear_place[5:3]]) begin
+        clearing    <= 1'b1;
+        clear_frame <= '0;
+        clear_last  <= FRAMES == 1;
+      end else begin
+        clear_place <= clear_place + 1'b1;
+      end
     end
+
+  always_ff @(posedge clk_sram)
+    for (int g = 0; g < 8; g++)
+      clear_group[g] <= pending[{3'(g), clear_place[2:0]}];
 
   // VALID AND PENDING
   // A set pending bit wins over the engine's clear in the same cycle.
@@ -522,20 +544,19 @@ module queue_manager
   // BITMAP
   // Port A takes the marks and the read checks at S4, port B the clear
   // engine. Both address {place, frame} with the frame kept at nine bits.
-  logic bitmap_read;
+  logic bitmap_read;                     // at S6
 
-  always_ff @(posedge clk_sram) begin
-    if (s4_set_bit)
-      bitmap[s4_bit_addr] <= 1'b1;
-    bitmap_read <= bitmap[s4_bit_addr];
-  end
-
-  always_ff @(posedge clk_sram)
-    if (clearing)
-      bitmap[{clear_place, clear_frame}] <= 1'b0;
+  queue_bitmap bitmap (
+    .clk       (clk_sram),
+    .a_address (s4_bit_addr),
+    .a_write   (s4_set_bit),
+    .a_read    (bitmap_read),
+    .b_address ({clear_place, clear_frame}),
+    .b_write   (clearing)
+  );
 
   // S5 AND S6 TAG
-  logic       s5_read, s5_own, s6_read, s6_own, s6_bit;
+  logic       s5_read, s5_own, s6_read, s6_own;
   logic [1:0] s5_beam, s6_beam;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
@@ -552,7 +573,6 @@ module queue_manager
     s5_own  <= s4_own;
     s6_beam <= s5_beam;
     s6_own  <= s5_own;
-    s6_bit  <= bitmap_read;
   end
 
   // RESPONSE PAIRING
@@ -574,11 +594,101 @@ module queue_manager
 
   always_ff @(posedge clk_sram)
     if (s6_read)
-      tag_store[tag_tail] <= {s6_beam, s6_own && s6_bit};
+      tag_store[tag_tail] <= {s6_beam, s6_own && bitmap_read};
 
   assign resp_valid = rsp_valid;
   assign resp_beam  = tag_store[tag_head][2:1];
   assign resp_ok    = tag_store[tag_head][0];
   assign resp_data  = rsp_data;
+
+endmodule
+
+// Frame bitmap of one link, 32,768 x 1 in two DP16KD, port A read through its output register.
+
+module queue_bitmap (
+  input  logic        clk,
+  input  logic [14:0] a_address,
+  input  logic        a_write,          // writes a one
+  output logic        a_read,           // two edges after a_address
+  input  logic [14:0] b_address,
+  input  logic        b_write           // writes a zero
+);
+
+  logic [1:0] half_out;
+  logic       half_seen, half_used;
+
+  always_ff @(posedge clk) begin
+    half_seen <= a_address[14];
+    half_used <= half_seen;
+  end
+
+  assign a_read = half_out[half_used];
+
+`ifdef SYNTHESIS
+  for (genvar half = 0; half < 2; half++) begin : ebr
+    DP16KD #(
+      .DATA_WIDTH_A(1), .DATA_WIDTH_B(1), .REGMODE_A("OUTREG"), .REGMODE_B("NOREG"),
+      .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
+    ) memory (
+        .CLKA(clk), .WEA(a_write && a_address[14] == 1'(half)), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
+        .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+        .CLKB(clk), .WEB(b_write && b_address[14] == 1'(half)), .CEB(1'b1), .OCEB(1'b0), .RSTB(1'b0),
+        .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+        .ADA0(a_address[0]), .ADB0(b_address[0]),
+        .ADA1(a_address[1]), .ADB1(b_address[1]),
+        .ADA2(a_address[2]), .ADB2(b_address[2]),
+        .ADA3(a_address[3]), .ADB3(b_address[3]),
+        .ADA4(a_address[4]), .ADB4(b_address[4]),
+        .ADA5(a_address[5]), .ADB5(b_address[5]),
+        .ADA6(a_address[6]), .ADB6(b_address[6]),
+        .ADA7(a_address[7]), .ADB7(b_address[7]),
+        .ADA8(a_address[8]), .ADB8(b_address[8]),
+        .ADA9(a_address[9]), .ADB9(b_address[9]),
+        .ADA10(a_address[10]), .ADB10(b_address[10]),
+        .ADA11(a_address[11]), .ADB11(b_address[11]),
+        .ADA12(a_address[12]), .ADB12(b_address[12]),
+        .ADA13(a_address[13]), .ADB13(b_address[13]),
+        .DIA0(1'b1), .DIB0(1'b0),
+        .DIA1(1'b0), .DIB1(1'b0),
+        .DIA2(1'b0), .DIB2(1'b0),
+        .DIA3(1'b0), .DIB3(1'b0),
+        .DIA4(1'b0), .DIB4(1'b0),
+        .DIA5(1'b0), .DIB5(1'b0),
+        .DIA6(1'b0), .DIB6(1'b0),
+        .DIA7(1'b0), .DIB7(1'b0),
+        .DIA8(1'b0), .DIB8(1'b0),
+        .DIA9(1'b0), .DIB9(1'b0),
+        .DIA10(1'b0), .DIB10(1'b0),
+        .DIA11(1'b0), .DIB11(1'b0),
+        .DIA12(1'b0), .DIB12(1'b0),
+        .DIA13(1'b0), .DIB13(1'b0),
+        .DIA14(1'b0), .DIB14(1'b0),
+        .DIA15(1'b0), .DIB15(1'b0),
+        .DIA16(1'b0), .DIB16(1'b0),
+        .DIA17(1'b0), .DIB17(1'b0),
+        .DOA0(half_out[half])
+    );
+  end
+`else
+  (* no_rw_check *) logic storage [32768];
+  logic array_out;
+
+  always_ff @(posedge clk) begin
+    if (a_write)
+      storage[a_address] <= 1'b1;
+    array_out <= storage[a_address];
+  end
+
+  always_ff @(posedge clk)
+    if (b_write)
+      storage[b_address] <= 1'b0;
+
+  // the output register of the half that was read
+  always_ff @(posedge clk) begin
+    half_out[0] <= array_out;
+    half_out[1] <= array_out;
+  end
+`endif
 
 endmodule

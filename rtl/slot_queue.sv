@@ -49,7 +49,7 @@ module slot_queue
   inout  wire  [71:0]                   sb_dq
 );
 
-  localparam int TOKEN_BITS   = 1 + 2 + SLOT_BITS + WORD_BITS + 72;
+  localparam int TOKEN_BITS   = 1 + 1 + 2 + SLOT_BITS + WORD_BITS;
   localparam int REQUEST_BITS = SLOT_BITS + WORD_BITS;
 
   // SRAM READY
@@ -121,80 +121,87 @@ module slot_queue
   for (genvar link = 0; link < LINKS; link++) begin : bank
 
     // write staging
-    logic                  crossed_valid, crossed_ready, entry_valid, entry_ready;
-    logic [TOKEN_BITS-1:0] crossed_token, entry_token;
-    logic                  wq_valid, wq_ready, wq_mark, wq_new_run;
-    logic [1:0]            wq_beam;
-    slot_t                 wq_slot;
-    logic [12:0]           wq_word;
-    logic                  wd_ready;
+    logic        wq_valid, wq_ready, wq_mark, wq_new_run;
+    logic [1:0]  wq_beam;
+    slot_t       wq_slot;
+    logic [12:0] wq_word;
+    logic        wd_ready;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic                  wd_valid;        // checked in simulation only
+    logic        wd_valid;                  // checked in simulation only
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [71:0]           wd_data;
+    logic [71:0] wd_data;
+
+    // RUN FLAG
+    // A token continues the run when the token accepted before it was a word
+    // of the same slot and frame. The flag is worked out here and travels
+    // with the token, so the manager makes no wide comparison for its frame
+    // run. Tokens flushed by a reset can leave a flag that claims a run the
+    // manager never saw, which only costs that frame its bit.
+    logic       previous_word, token_accept;
+    slot_t      previous_slot;
+    logic [8:0] previous_frame, token_frame;
+    logic       token_new_run;
+
+    assign token_frame   = wr_mark[link] ? wr_word[link][8:0] : wr_word[link][12:4];
+    assign token_new_run = !(previous_word && previous_slot == wr_slot[link] &&
+                             previous_frame == token_frame);
+    assign token_accept  = wr_valid[link] && wr_ready[link];
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp)            previous_word <= 1'b0;
+      else if (!sram_ready)  previous_word <= 1'b0;
+      else if (token_accept) previous_word <= !wr_mark[link];
+
+    always_ff @(posedge clk_dp)
+      if (token_accept) begin
+        previous_slot  <= wr_slot[link];
+        previous_frame <= token_frame;
+      end
+
+    // The token and its data cross in two FIFOs that are written together
+    // and read together, and wait in two backlog FIFOs that are pushed
+    // together. The data leaves one cycle after its token, at S1, so neither
+    // the scheduler's pop nor a crossing's head load spans all 113 bits.
+    logic                  token_space, data_space;
+    logic                  token_crossed, data_crossed, token_ready, data_ready, both_push;
+    logic [TOKEN_BITS-1:0] crossed_token;
+    logic [71:0]           crossed_data;
+
+    assign wr_ready[link] = token_space && data_space;
+    assign both_push      = token_crossed && data_crossed && token_ready && data_ready;
 
     cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4)) write_crossing (
       .wr_clk   (clk_dp),
       .wr_rst   (rst_dp),
-      .wr_valid (wr_valid[link]),
-      .wr_ready (wr_ready[link]),
-      .wr_data  ({wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link], wr_data[link]}),
+      .wr_valid (wr_valid[link] && data_space),
+      .wr_ready (token_space),
+      .wr_data  ({token_new_run, wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link]}),
       .rd_clk   (clk_sram),
       .rd_rst   (rst_sram),
-      .rd_valid (crossed_valid),
-      .rd_ready (crossed_ready),
+      .rd_valid (token_crossed),
+      .rd_ready (both_push),
       .rd_data  (crossed_token)
     );
 
-    queue_skid #(.WIDTH(TOKEN_BITS)) write_entry (
-      .clk       (clk_sram),
-      .rst       (rst_sram),
-      .in_valid  (crossed_valid),
-      .in_ready  (crossed_ready),
-      .in_data   (crossed_token),
-      .out_valid (entry_valid),
-      .out_ready (entry_ready),
-      .out_data  (entry_token)
+    cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) data_crossing (
+      .wr_clk   (clk_dp),
+      .wr_rst   (rst_dp),
+      .wr_valid (wr_valid[link] && token_space),
+      .wr_ready (data_space),
+      .wr_data  (wr_data[link]),
+      .rd_clk   (clk_sram),
+      .rd_rst   (rst_sram),
+      .rd_valid (data_crossed),
+      .rd_ready (both_push),
+      .rd_data  (crossed_data)
     );
 
-    // RUN FLAG
-    // A token continues the run when the token before it was a word of the
-    // same slot and frame. The flag travels with the token, so the manager
-    // makes no wide comparison for its frame run.
-    logic        entry_mark, entry_new_run, previous_word;
-    logic [1:0]  entry_beam;
-    slot_t       entry_slot, previous_slot;
-    logic [12:0] entry_word;
-    logic [71:0] entry_data;
-    logic [8:0]  entry_frame, previous_frame;
-    logic        token_ready, data_ready, entry_push;
-
-    assign {entry_mark, entry_beam, entry_slot, entry_word, entry_data} = entry_token;
-    assign entry_frame   = entry_mark ? entry_word[8:0] : entry_word[12:4];
-    assign entry_new_run = !(previous_word && previous_slot == entry_slot &&
-                             previous_frame == entry_frame);
-    assign entry_ready   = token_ready && data_ready;
-    assign entry_push    = entry_valid && entry_ready;
-
-    always_ff @(posedge clk_sram or posedge rst_sram)
-      if (rst_sram)        previous_word <= 1'b0;
-      else if (entry_push) previous_word <= !entry_mark;
-
-    always_ff @(posedge clk_sram)
-      if (entry_push) begin
-        previous_slot  <= entry_slot;
-        previous_frame <= entry_frame;
-      end
-
-    // The token and its data word wait in two FIFOs that are pushed
-    // together. The data leaves one cycle after its token, at S1, so the
-    // scheduler's pop never reaches the 72 data bits.
-    queue_fifo #(.WIDTH(1 + 1 + 2 + SLOT_BITS + WORD_BITS), .DEPTH_LOG2(9)) token_backlog (
+    queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9)) token_backlog (
       .clk       (clk_sram),
       .rst       (rst_sram),
-      .in_valid  (entry_valid && data_ready),
+      .in_valid  (both_push),
       .in_ready  (token_ready),
-      .in_data   ({entry_new_run, entry_mark, entry_beam, entry_slot, entry_word}),
+      .in_data   (crossed_token),
       .out_valid (wq_valid),
       .out_ready (wq_ready),
       .out_data  ({wq_new_run, wq_mark, wq_beam, wq_slot, wq_word})
@@ -203,9 +210,9 @@ module slot_queue
     queue_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) data_backlog (
       .clk       (clk_sram),
       .rst       (rst_sram),
-      .in_valid  (entry_valid && token_ready),
+      .in_valid  (both_push),
       .in_ready  (data_ready),
-      .in_data   (entry_data),
+      .in_data   (crossed_data),
       .out_valid (wd_valid),
       .out_ready (wd_ready),
       .out_data  (wd_data)

@@ -55,17 +55,26 @@ Inputs on the SRAM clock
    * - Signal (``clk_sram``)
      - Width
      - Meaning
-   * - ``wq_valid``, ``wq_ready``
-     - 1, 1
-     - head of the link's write token FIFO (``cdc_fifo``, first word fall
-       through), fields as in the ``rx_link`` token stream
+   * - ``wq_valid``, ``wq_ready``, ``wq_mark``, ``wq_beam``, ``wq_slot``,
+       ``wq_word``
+     - 1, 1, 1, 2, 24, 13
+     - head of the link's write token backlog, fields as in the ``rx_link``
+       token stream without the data
+   * - ``wq_new_run``
+     - 1
+     - the token does not continue a run (below)
+   * - ``wd_data``, ``wd_ready``
+     - 72, 1
+     - head of the link's write data backlog, taken when the token is at S1
    * - ``rq_valid[b]``, ``rq_ready[b]``, ``rq_slot[b]``, ``rq_word[b]``
      - 1, 1, 24, 13
-     - head of beam b's read request FIFO
+     - head of beam b's read request buffer
+   * - ``rq_arriving[b]``
+     - 1
+     - beam b's head is valid from the next cycle
    * - ``ts_valid``, ``ts_realign``, ``ts_slot``
      - 1, 1, 24
-     - slot word from the ``cdc_handshake`` of the time base, taken with
-       ``ts_ready``
+     - slot word from the ``cdc_handshake`` of the time base
 
 The ``clk_dp`` side sends a slot word with the new ``local_slot`` at every
 ``slot_boundary``, and a slot word with ``ts_realign`` set and the new local
@@ -74,9 +83,26 @@ slot at every ``realign``. It also sends the current local slot, with
 reset. A word still waiting when the next event comes is replaced by the newer
 slot and keeps its realign bit.
 
-The write token FIFO must hold at least 128 tokens (two frames), so that the
-frame store is not held back by the short waits of the write stream behind
-read groups.
+Write staging. The token fields and the 72 data bits of a write token cross
+to ``clk_sram`` in two ``cdc_fifo`` cells that are written together on
+``clk_dp`` and read together, and then wait in two backlog FIFOs of 512 words
+(one DP16KD pair each) that are pushed together. The scheduler pops only the
+token backlog. The data backlog is popped when the token reaches S1, and its
+head joins the token at S2, so no pop ever reaches the 72 data bits. Each
+backlog keeps its head in four registers and has registered ``out_valid`` and
+``in_ready``, and holds at most 511 words. It must hold at least 128 tokens
+(two frames), so that the frame store is not held back by the short waits of
+the write stream behind read groups.
+
+The run flag ``wq_new_run`` is worked out on ``clk_dp`` as each token is
+accepted. It is clear when the token accepted just before was a W of the same
+slot and frame (the frame of an M is ``wr_word[8:0]``), and set otherwise,
+also for the first token after a reset of either side. Tokens flushed by an
+SRAM reset can leave the flag clear for a token whose run the manager never
+saw. The manager then finds the run not good and sets no bit for that frame.
+
+Read staging. Each beam's requests cross in a ``cdc_fifo`` and wait in a
+two-word buffer whose push and pop move only pointers.
 
 Tables
 ~~~~~~
@@ -96,33 +122,33 @@ slot number's low six bits.
    * - ``valid``
      - 64 x 1
      - flip-flops
-     - S2
-     - S2 (claim, INV, INV_ALL), reset to 0
+     - S1 and S2 (two halves of the 64-way read)
+     - S4 (claim, INV, INV_ALL), reset to 0
    * - ``pending`` (clear pending)
      - 64 x 1
      - flip-flops
-     - S2, clear engine
-     - S2 sets it, the clear engine clears it, reset sets every bit
+     - S1 and S2, clear engine
+     - S4 sets it, the clear engine clears it, reset sets every bit
    * - ``slot_high``
      - 64 x 18
      - distributed RAM, 20 ``TRELLIS_DPR16X4``
      - S1 (asynchronous read, registered)
-     - S2 (claim)
+     - S4 (claim)
    * - ``bitmap``
      - 64 x 512 x 1, frames 0 to 319 used
-     - two DP16KD as 16K x 1
-     - S3, port A
-     - S3 port A (mark), port B (clear engine)
+     - two DP16KD as 16K x 1, port A output register on
+     - S4, port A, data at S6
+     - S4 port A (mark), port B (clear engine)
    * - ``run``
-     - slot 24, frame 9, count 7, good 1
+     - count 7, good 1
      - flip-flops
-     - S2
-     - S2
+     - S3
+     - S3
    * - ``t``
-     - 24, with a known bit
+     - 24 (kept as t - 3), with a known bit
      - flip-flops
-     - S0, S1
-     - S0, from the slot word
+     - S1
+     - S1, from the slot word
 
 The bitmap address is {place, frame}, 15 bits, so 64 x 512 = 32,768 bits
 take two 16,384-bit EBRs a link and four for both links. The frame field is
@@ -132,9 +158,10 @@ read every cycle, so it sits in distributed RAM where a read costs no EBR port
 and no extra stage. ``valid`` and ``pending`` are flip-flops because
 INV_ALL and reset change all 64 places in one cycle.
 
-Flip-flops for both links come to 2 x (64 + 64 + 41 + 25) = 388 for the tables,
-plus the six pipeline stages (about 140 bits each with the 72-bit write data)
-and the clear engines.
+The run keeps no slot or frame, because the run flag travels with each
+token. Every DP16KD of the queue (backlogs and bitmap) is instantiated with
+its output register on, because the DP16KD clock to out is 4.25 ns without it
+and 0.72 ns with it.
 
 Pipeline
 ~~~~~~~~
@@ -147,44 +174,54 @@ Pipeline
      - Reads
      - Writes
    * - S0 select
-     - The scheduler picks one operation and pops its FIFO. Takes the slot
-       word with an INV or INV_ALL and updates ``t``.
-     - FIFO heads
-     - ``t``
+     - The scheduler picks one operation and pops its head. An INV or
+       INV_ALL takes the slot word.
+     - heads
+     -
    * - S1 look-up
-     - Reads ``slot_high`` of the place, with the S2 bypass. Decodes frame
-       and place. For W and M, checks the write window against ``t``.
-     - ``slot_high``, ``t``
+     - Reads ``slot_high`` and the first half of ``valid`` and ``pending``
+       of the place. Compares the place and the slot number with those of
+       the three operations ahead (at S2, S3 and S4). Takes the write data.
+       Forms slot - (t - 3) for the write window. An INV or INV_ALL moves
+       ``t`` to its slot word at the end of this stage.
+     - ``slot_high``, ``valid``, ``pending``, ``t``
+     - ``t``
+   * - S2 compare
+     - Forms the slot match with the forwarding below, finishes the window
+       test, selects ``valid`` and ``pending`` of the place and applies the
+       changes of the operations at S5 and S4. An INV takes its place here.
      -
-   * - S2 decide
-     - Compares the slot, reads ``valid`` and ``pending`` of the place, takes
-       the outcome below, updates the tables and the frame run.
-     - ``valid``, ``pending``, ``run``
-     - ``valid``, ``pending``, ``slot_high``, ``run``
-   * - S3 issue
-     - Hands W and R to the controller. A mark writes its bit through port A,
-       a read presents its bit address on port A.
+     -
+   * - S3 decide
+     - Applies the change of the operation at S4, takes the outcome below
+       and updates the run.
+     - ``run``
+     - ``run``
+   * - S4 issue
+     - Hands W and R to the controller and writes ``valid``, ``pending`` and
+       ``slot_high``. A mark writes its bit through port A, a read presents
+       its bit address on port A.
      - ``bitmap``
-     - ``bitmap``, controller command
-   * - S4
-     - Registers the EBR outputs.
+     - ``valid``, ``pending``, ``slot_high``, ``bitmap``, controller
+       command
+   * - S5
+     - The bitmap array is read.
      -
      -
-   * - S5 tag
-     - Forms ``ok`` = slot match and bit, and pushes {beam, ok} into the
-       response delay line.
+   * - S6 tag
+     - Takes the bit from the DP16KD output register, forms ``ok`` = slot
+       match and bit, and pushes {beam, ok} into the response list.
      -
      -
 
-The delay line matches the controller's fixed read latency, so each read's
-tag meets its data and the beam's responses leave in issue order. W, M, INV,
-INV_ALL and NOP push nothing.
+The response list holds 16 entries and pairs each tag with the controller's
+read word in issue order. W, M, INV, INV_ALL and NOP push nothing.
 
-A read counts as issued at S3. The frame bit it sees there was written by
+A read counts as issued at S4. The frame bit it sees there was written by
 every mark ahead of it in the pipeline and by none behind it, and every word
-of such a frame was handed to the controller at an earlier S3.
+of such a frame was handed to the controller at an earlier S4.
 
-Outcomes at S2
+Outcomes at S3
 ~~~~~~~~~~~~~~
 
 Let ``own`` be ``valid[p]`` and a match of ``slot_high[p]`` with the
@@ -214,13 +251,13 @@ operation's slot[23:6], and ``free`` be neither ``valid[p]`` nor
      - dropped, the run is broken
    * - M
      - ``own``, in the window, and the run is complete for its slot and frame
-     - the frame's bit is set at S3
+     - the frame's bit is set at S4
    * - M
      - any other case
      - no change
    * - R
      - any
-     - slot match = ``own``, carried to S5
+     - slot match = ``own``, carried to S6
    * - INV
      - place (t + 3) mod 64
      - ``valid[p]`` cleared, ``pending[p]`` set
@@ -237,13 +274,13 @@ held, so that frame is lost. With the write window below this row cannot be
 reached in normal operation.
 
 Frame run. A mark sets its bit only when the 64 data tokens just before it
-were all written and belong to its slot and frame. The run register holds the
-slot and frame of the current run, the count of its tokens and a good bit. A W
-whose slot or frame differs from the run starts a new run. The k-th token of a
-run must carry {``wr_beam``, ``wr_word[3:0]``} = k, and a token that is
-dropped or out of order clears the good bit. An M is complete when its slot
-and frame equal the run's, the count is 64 and the good bit is set. Every M
-ends the run. Without this check a frame whose first words were dropped (for
+were all written and belong to its slot and frame. A W with ``wq_new_run``
+set starts a new run, and the run register holds the count of its tokens and
+a good bit. The k-th token of a run must carry {``wr_beam``,
+``wr_word[3:0]``} = k, and a token that is dropped or out of order clears the
+good bit. An M is complete when its ``wq_new_run`` is clear, the count is 64
+and the good bit is set. Every M ends the run, because the token after an M
+always has ``wq_new_run`` set. Without this check a frame whose first words were dropped (for
 example while its place was still being cleared) would be marked with stale
 words in the SRAM.
 
@@ -280,21 +317,29 @@ presenting its sample:
 
 1. A read request, taken round robin over the link's four beams.
 2. An INV or INV_ALL, when a slot word is waiting.
-3. A write token (W or M), except that a W may not follow an R directly.
+3. A write token (W or M), except that a W may not follow an R directly, and
+   no W is taken while any beam's read head is valid.
 4. A NOP.
 
-A W needs one idle data-bus cycle after an R. The gap is filled by an M, INV
-or INV_ALL when one is waiting, and otherwise by a NOP. No gap is needed
-between a write and a read.
+The round robin is a pointer to one beam. After a read, or while its beam's
+head is empty, the pointer moves to the nearest following beam whose head is
+valid or arrives in this cycle (``rq_arriving``), so a request normally finds
+the pointer on its beam when it reaches its head. A request that meets the
+pointer elsewhere waits at most one cycle per other waiting beam, and the
+cycle is filled by a slot word or a mark when one waits.
+
+A W needs one idle data-bus cycle after an R, and an R one after a W. The
+gap is filled by an M, INV or INV_ALL when one is waiting, and otherwise by a
+NOP.
 
 Writes age. When the head of the write FIFO has waited 40 cycles, the next 8
 write tokens go ahead of reads. This happens only when the read load exceeds
 the bank, and then reads are late and muted in any case.
 
 Reads of a bank arrive in groups of at most four, one a beam, once a sample
-(five cycles). A request that reaches the head of its FIFO enters S0 within
-four cycles (three other reads and one operation already selected) and reaches
-S3 three cycles later, unless an aged write burst runs.
+(five cycles). A request that reaches the head of its buffer enters S0 within
+five cycles (three other reads, one gap and one operation already selected)
+and reaches S4 four cycles later, unless an aged write burst runs.
 
 Bank load, average, per bank and second:
 
@@ -322,25 +367,33 @@ more than the bursts of 32 words that the plan assumed, and it is the price of
 checking every read within two samples. The 40 M free cycles a second let the
 write stream catch up after a frame burst.
 
-Bypasses and stalls
-~~~~~~~~~~~~~~~~~~~
+Forwarding and stalls
+~~~~~~~~~~~~~~~~~~~~~
 
-There is one bypass and no stall:
+The tables are read at S1 and written at the end of S4, so the three
+operations ahead of an operation X at its look-up (at S2, S3 and S4) have
+not written yet. There is no stall. X takes their changes as follows:
 
-* S2 to S1. ``slot_high`` is written at the end of S2 and read at S1, so an
-  operation at S1 on the place that S2 claims in the same cycle takes the
-  value being written. Without it the second word of every new slot would
-  find ``valid`` set with the old number and invalidate the place it has just
-  claimed.
+* ``slot_high``. S1 compares X's place and slot[23:6] with those of the
+  three operations ahead. At S2 the nearest of them that is an in-window W on
+  the same place decides the match (equal slot[23:6] or not), whether it
+  claims or not: when it does not claim, the place already holds its slot or
+  reaches X invalid. Without one, X compares with the value read at S1.
+* ``valid`` and ``pending``. S2 applies the decisions of the operations then
+  at S5 (written at the end of X's look-up cycle) and at S4 (written in this
+  cycle), the older first. S3 applies the decision of the operation then at
+  S4. A claim sets ``valid``, an INV or an eviction of the same place clears
+  ``valid`` and sets ``pending``, and an INV_ALL does so for every place.
+* The clear engine. A pending bit that the engine clears after X's look-up is
+  not seen by X. X then treats the place as still pending, which can only drop
+  a W that would otherwise have claimed the place.
 
-Every other race is settled by order or by the masks above:
+X therefore decides on the tables as they stand after every operation ahead
+of it. Every other race is settled by order or by the masks above:
 
 * A mark and a read check of the same frame never meet in one cycle, because
-  both use port A at S3 and only one operation is at S3. A read behind the
+  both use port A at S4 and only one operation is at S4. A read behind the
   mark sees the bit, and a read ahead of it does not.
-* ``valid`` and ``pending`` are read at S2 straight from the flip-flops, so
-  S2 sees every earlier claim, invalidation and clear completion without a
-  bypass.
 * An invalidation racing a write of the same place. The write ahead of the
   INV is written and its data becomes unreadable with the place. The write
   behind it finds ``pending`` and is dropped.
@@ -348,28 +401,29 @@ Every other race is settled by order or by the masks above:
   ``pending`` set, which have ``valid`` clear, so any read of them is
   answered with ``ok`` = 0 whatever port A returns. Port A and port B may
   address the same bit in one cycle only for such a read.
-* A mark and the clear engine. A mark that passed S2 with ``own`` writes its
-  bit at S3 no later than the cycle in which a following INV sets
-  ``pending``, and the engine starts on that place one cycle later at the
+* A mark and the clear engine. A mark that passed S3 with ``own`` writes its
+  bit at S4 no later than the cycle in which a following INV sets
+  ``pending``, and the engine reads that bit two cycles later at the
   earliest, so the engine's zeros always land after the mark.
 * A claim and the clear engine. ``pending[p]`` is cleared in the cycle of the
-  engine's last zero for place p, so a claim seen at S2 in the next cycle
-  finds a cleared bitmap.
+  engine's last zero for place p, and a W sees the cleared bit only when its
+  look-up comes later, so a claim always finds a cleared bitmap.
 
 Clear engine
 ~~~~~~~~~~~~
 
 Each link has a clear engine on port B of its bitmap. It scans the places with
-a six-bit pointer. At a place with ``pending`` set it writes zero to the
-place's frames 0 to ``FRAMES`` - 1 (320, or 10 in the short configuration),
-one a cycle, and then clears ``pending``. At other places it moves on in one
-cycle. After INV_ALL and after reset the pointer restarts at place
+a six-bit pointer and spends two cycles on each place, one to read its
+``pending`` bit and one to decide. At a place with ``pending`` set it writes
+zero to the place's frames 0 to ``FRAMES`` - 1 (320, or 10 in the short
+configuration), one a cycle, and then clears ``pending``. At other places it
+moves on. After INV_ALL and after reset the pointer restarts at place
 (t - 3) mod 64, or at place 0 while ``t`` is unknown, so the write window's
 places are usable first.
 
-A single INV is cleared within 63 + 320 cycles. A full clear takes at most
-64 x 321 = 20,544 cycles (134 us) at full size and 64 x 11 = 704 cycles in the
-short configuration. Writes to a place that is still pending are dropped, so
+A single INV is cleared within 2 x 63 + 2 + 320 cycles. A full clear takes at
+most 64 x 322 = 20,608 cycles (134 us) at full size and 64 x 12 = 768 cycles
+in the short configuration. Writes to a place that is still pending are dropped, so
 after a realignment or an SRAM reset the first frames of the window can be
 lost. Every beam is muted by those events in any case.
 
@@ -377,8 +431,8 @@ Reset
 ~~~~~
 
 ``rst_sram`` clears ``valid``, sets every ``pending``, marks ``t`` unknown,
-ends the run, empties the pipeline and the tag delay line and restarts the
-clear engine at place 0. ``slot_high``, the bitmap and the SRAM keep their
+ends the run, empties the pipeline, the backlogs and the response list and
+restarts the clear engine at place 0. ``slot_high``, the bitmap and the SRAM keep their
 contents, which every set ``pending`` makes unreadable. The crossing FIFOs are
 flushed on both sides by their own cells, so requests in flight get no
 response, and the beam lanes treat the missing words as invalid taps.
