@@ -5,10 +5,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 models=$root/models/murphi
-out=$root/build/murphi
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
-mkdir -p "$out"
 
 for tool in rumur cc timeout python3; do
   if ! command -v "$tool" >/dev/null; then
@@ -16,6 +14,11 @@ for tool in rumur cc timeout python3; do
     exit 1
   fi
 done
+
+# Each run gets its own folder, because two runs of make model in one
+# checkout would otherwise overwrite each other's logs.
+mkdir -p "$root/build/murphi"
+out=$(mktemp -d "$root/build/murphi/run.XXXXXX")
 
 status=0
 report=()
@@ -50,7 +53,7 @@ verify() {
   elif [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then
     result="no error"
   elif [ "$rc" -ne 0 ] && grep -q 'error(s) found' "$log"; then
-    result="error: $(grep -m1 -A2 'error trace for the error' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+    result="error: $(grep -m1 -E 'failed|violated' "$log" | sed 's/^[[:space:]]*//' || true)"
   else
     result="undecided (exit $rc)"
   fi
@@ -106,6 +109,12 @@ mutant early_clear_done "$models/queue_pipeline.m" fail \
         pending[clear_place] := false;" "      if true then
         pending[clear_place] := false;"
 
+mutant stuck_clear "$models/queue_messages.m" fail \
+  "    pending[p]
+  ==>" "    pending[p] & p != 0
+  ==>"
+
+echo "logs in $out"
 for line in "${report[@]}"; do
   echo "$line"
 done

@@ -52,9 +52,9 @@ var
   run_count: count_t;
   run_good: boolean;
 
-  -- The checker follows the words of one frame of one place, chosen at the
-  -- start. Nothing in the design reads them, so checking every choice in
-  -- turn covers every frame.
+  -- The checker follows the words of one frame of place 0, chosen at the
+  -- start. Nothing in the design reads them, so checking each frame in turn
+  -- covers the place.
   watch_place: place_t;
   watch_frame: frame_t;
   realigned: boolean;
@@ -109,7 +109,7 @@ end;
 procedure post_slot(s: slot_t; realign: boolean);
 begin
   if ts_full then
-    ts_realign := ts_realign | realign;
+    ts_realign := true;
   else
     ts_realign := realign;
   endif;
@@ -142,7 +142,9 @@ begin
 end;
 
 -- START
-ruleset wp: place_t do
+-- Moving every slot number by one only renames the places, and an SRAM reset
+-- reaches the start state at every local slot, so place 0 stands for all.
+ruleset wp: 0..0 do
 ruleset wf0: frame_t do
 startstate "reset"
 begin

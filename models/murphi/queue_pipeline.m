@@ -218,8 +218,9 @@ begin
 end;
 
 -- START
--- Moving every slot number by one only renames the places, so the checker
--- watches the words of place 0, one frame a run.
+-- Moving every slot number by one only renames the places, and an SRAM reset
+-- reaches the start state at every local slot, so the checker watches the
+-- words of place 0, one frame a run.
 ruleset wp: 0..0 do
 ruleset wf0: frame_t do
 startstate "reset"
