@@ -81,7 +81,8 @@ The ``clk_dp`` side sends a slot word with the new ``local_slot`` at every
 slot at every ``realign``. It also sends the current local slot, with
 ``ts_realign`` set, as soon as the handshake is ready after either side's
 reset. A word still waiting when the next event comes is replaced by the newer
-slot and keeps its realign bit.
+slot with its realign bit set, so that the queue manager invalidates every
+place rather than miss the place of a skipped boundary.
 
 Write staging. The token fields and the 72 data bits of a write token cross
 to ``clk_sram`` in two ``cdc_fifo`` cells that are written together on
@@ -284,6 +285,12 @@ always has ``wq_new_run`` set. Without this check a frame whose first words were
 example while its place was still being cleared) would be marked with stale
 words in the SRAM.
 
+An INV_ALL, and an INV of the place of the run's tokens, clears the good bit.
+The run register keeps the place of the run's first token (six bits) for this
+test. Without it a run whose token stream pauses while its place is
+invalidated and cleared can claim the place again and set the bit, with the
+words before the pause left over from the place's previous use.
+
 Write window
 ~~~~~~~~~~~~
 
@@ -436,3 +443,162 @@ restarts the clear engine at place 0. ``slot_high``, the bitmap and the SRAM kee
 contents, which every set ``pending`` makes unreadable. The crossing FIFOs are
 flushed on both sides by their own cells, so requests in flight get no
 response, and the beam lanes treat the missing words as invalid taps.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The slot queue protocol and its pipeline are checked with two Murphi models
+in ``models/murphi``. ``make model`` runs both with rumur (two threads,
+deadlock detection for states without a successor), compiles the verifiers
+with ``cc -O2 -mcx16``, and gives each model 300 s. It fails on an error, a
+time-out or a log without a state count, and it then runs six faulty copies of
+the models, each of which must fail. The logs go to a new folder under
+``build/murphi`` on every run.
+
+Both models use three places, a slot number modulo six, two frames a slot and
+two tokens a frame. The scaled write window is slots t - 1 and t, the
+boundary into slot t invalidates place (t + 1) mod 3, and a beam reads slot
+now or now - 1. The window, the read range and the invalidated place must fall
+on different places, which takes three places, and the slot counter must be a
+multiple of the place count (as 64 divides 2^24) and larger than it. Six is
+the smallest count at which a place can hold a number that matches again after
+a wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contains
+     - Leaves out
+   * - Messages (``queue_messages.m``)
+     - A link that locks on any frame of the current slot or on the last frame
+       of the previous one, loses lock at any token (so frames are cut) and
+       drops late headers. The queue manager's outcome table, write window,
+       frame run, invalidations and clear-pending places. The slot word
+       crossing. One realignment a run, back one slot or on two or three. SRAM
+       reset at any point. One beam reading either of the two newest slots.
+     - Crossing FIFOs of tokens and reads (a token is taken as it is sent, a
+       read is answered at once), a second realignment, and the clear engine's
+       bit-by-bit clear (a place is cleared in one step).
+   * - Pipeline (``queue_pipeline.m``)
+     - The six-stage pipeline of the first issue of this section, cycle by
+       cycle: the S0 policy (reads round robin, slot word, writes with the
+       read-to-write gap), the S1 look-up with the S2 bypass, the S2 decision
+       and table writes, S3 issue with port A of the bitmap, the clear engine
+       on port B one frame a cycle, and the response stage. One beam with two
+       reads in flight, SRAM reset, one realignment two slots on.
+     - Link loss, more than one input event between two clock edges, the
+       aging of writes, the controller latency (one stage), and the
+       seven-stage pipeline with forwarding from S2, S3 and S4 that this
+       section now describes.
+
+Both models take three timing facts of the design as conditions on the slot
+boundary:
+
+* The slot word is taken before the next boundary.
+* The clear engine finishes within a slot (a full clear takes 134 us of
+  500 us, and 768 cycles of 2,400 in the short configuration).
+* A locked link has finished every frame of a slot but the last by the end of
+  the slot.
+
+The checker follows the SRAM words of one frame of place 0, one run for each
+frame, and forgets them when the place is invalidated. Nothing in the design
+reads them. Moving every slot number by one only renames the places, and an
+SRAM reset reaches the start state at every local slot, so place 0 stands for
+every place.
+
+Properties:
+
+* A valid place holds a slot of its own place and is not pending. In the
+  pipeline its ``slot_high`` also equals the claimed slot, and S2 never
+  decides on a ``slot_high`` that differs from the table.
+* A valid place holds slot t or t - 1, so no number older than the window can
+  match a read after a wrap. In the pipeline this waits for an INV or INV_ALL
+  in flight, because the slot word moves ``t`` before its invalidation lands.
+* A marked frame holds its slot's words, and a valid read returns the words
+  written for its slot since the place was claimed.
+* A place that is neither valid nor pending has a clear bitmap.
+* A slot word that does not follow the last one, an unknown token and a
+  response without a request are errors. Responses return in request order.
+* No state lacks a successor. From every state a state is reachable where a
+  frame of the current slot is readable, and in the pipeline one where every
+  read has been answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Messages
+     - 3,093,045
+     - 29,834,654
+     - 79 s
+     - no error
+   * - Pipeline
+     - 11,208,936
+     - 22,414,974
+     - 177 s
+     - no error
+
+The times are from a shared machine and vary by about a quarter between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Model
+     - Caught by
+   * - no invalidation at the slot boundary
+     - messages
+     - place older than the window
+   * - the run survives an invalidation of its place
+     - messages
+     - marked frame holds its slot's words
+   * - a mark sets its bit without a complete run
+     - messages
+     - marked frame holds its slot's words
+   * - no S2 to S1 bypass of ``slot_high``
+     - pipeline
+     - S2 decides on a stale ``slot_high``
+   * - the clear engine clears ``pending`` after one frame
+     - pipeline
+     - free place with a set bit
+   * - the clear engine never finishes place 0
+     - messages
+     - a frame of the current slot is readable again (liveness)
+
+Counterexamples and fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame run across an invalidation of its place (message model). The link sent
+word 0 of frame (s, f), which claimed place p. A realignment then invalidated
+every place and the clear engine freed p. Word 1 claimed p again, continued
+the run, and the mark set the bit, so word 0 counted as written although it
+was written before the invalidation. An earlier version of the model, without
+the link timing condition, found the same fault with a link that stalled
+mid-frame while the slot counter wrapped, where word 0 belongs to another
+slot. The fix is the rule above that an INV_ALL or an INV
+of the run's place clears the good bit. Scenario
+``tests/cases/queue_realign_mid_frame.toml`` realigns by 64 slots, so every
+slot keeps its place under a new number, at D = 0 while the last frames before
+the boundary pass through the queue manager. The top-level testbench cannot
+hold the write stream long enough for the clear engine to free the place, so
+the fault itself needs a unit test: hold the write tokens for 1,000 cycles
+after the first word of a frame, let a slot word with the realign bit through,
+then release the rest of the frame. The frame's bit must stay clear.
+
+Two other counterexamples were faults of the checker, not of the design, and
+the models were corrected:
+
+* Realignments that move local time by a whole wrap of the model's slot
+  counter while a read is in flight change no number that the hardware sees,
+  but an extended slot number in the checker made the read look stale. The
+  models now use the hardware's slot number and the window property, and take
+  one realignment a run.
+* In the pipeline, a W ahead of an INV_ALL claimed a place after the slot word
+  had moved ``t``, so for two cycles the place was outside the new window. The
+  design is consistent because every operation sees ``t`` and the tables in
+  pipeline order, so the window property now waits for the invalidation.
