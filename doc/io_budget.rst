@@ -202,8 +202,11 @@ Pin stages
 Each bank has two fabric register stages between its queue manager and its
 pins in each direction: the controller's issue register and the pipe
 register next to the pins on the way out, and the pipe register and the
-response register on the way in. Write data waits two cycles in the data
-pipe, because the part takes it two edges after its command. Bank B keeps
+response register on the way in. The manager's own S4 register, which
+drives the issue register with no logic between them, makes a third hop on
+the way out. Write data waits two cycles in the data pipe, because the part
+takes it two edges after its command, so it has five registers between S4
+and its I/O cell that the placer can spread along the route. Bank B keeps
 its address and control pipe and its data pipe apart, so that the
 floorplan can place the first on the bottom side (bank 4) and the second on
 the left (banks 6 and 8).

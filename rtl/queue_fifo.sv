@@ -29,7 +29,7 @@ module queue_fifo #(
   // cycle flowing. A pop only moves the head pointer.
   logic [DEPTH_LOG2:0] write_pointer, read_pointer;
   logic                store_empty, push, fetch, pop;
-  logic [DEPTH_LOG2:0] store_count;
+  logic [DEPTH_LOG2-4:0] store_sixteens;   // words stored, in sixteens, rounded up or down
   logic [WIDTH-1:0]    fetched;
   logic [1:0]          in_flight;
   logic                array_valid, fetched_valid;
@@ -38,14 +38,15 @@ module queue_fifo #(
   logic [2:0]          head_count, head_count_next;
 
   assign store_empty = write_pointer == read_pointer;
-  assign store_count = write_pointer - read_pointer;
+  assign store_sixteens = write_pointer[DEPTH_LOG2:4] - read_pointer[DEPTH_LOG2:4];
   assign push        = in_valid && in_ready;
   assign fetch       = !store_empty && (head_count + 3'(in_flight) < 3'd4);
   assign pop         = out_valid && out_ready;
   assign out_data    = head[head_read];
 
   // out_valid and in_ready are flip-flops, so neither neighbour sees count
-  // logic. in_ready leaves one word spare for the push it cannot yet see.
+  // logic. in_ready compares only the pointers' upper bits, which keeps its
+  // carry short: it is high below 480 words and low from 496.
   assign head_count_next = head_count + 3'(fetched_valid) - 3'(pop);
 
   queue_ram #(.WIDTH(WIDTH)) block_ram (
@@ -86,7 +87,7 @@ module queue_fifo #(
       if (pop)
         head_read <= head_read + 1'b1;
       head_count <= head_count_next;
-      in_ready   <= store_count < (DEPTH_LOG2 + 1)'(DEPTH - 2);
+      in_ready   <= store_sixteens < (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
       out_valid  <= head_count_next != 0;
     end
 

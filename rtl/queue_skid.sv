@@ -17,7 +17,7 @@ module queue_skid #(
 
   // The words stay where they were written. out_valid and in_ready are
   // flip-flops, so a pop reaches three flip-flops and no data enable.
-  logic [WIDTH-1:0] word [2];
+  (* ram_style = "logic" *) logic [WIDTH-1:0] word [2];   // flip-flops, not LUT RAM
   logic             write_index, read_index;
   logic [1:0]       count, count_next;
   logic             push, pop;

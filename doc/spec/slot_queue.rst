@@ -91,7 +91,7 @@ to ``clk_sram`` in two ``cdc_fifo`` cells that are written together on
 token backlog. The data backlog is popped when the token reaches S1, and its
 head joins the token at S2, so no pop ever reaches the 72 data bits. Each
 backlog keeps its head in four registers and has registered ``out_valid`` and
-``in_ready``, and holds at most 511 words. It must hold at least 128 tokens
+``in_ready``, and takes words while it holds fewer than 480. It must hold at least 128 tokens
 (two frames), so that the frame store is not held back by the short waits of
 the write stream behind read groups.
 
