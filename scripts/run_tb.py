@@ -63,13 +63,13 @@ def digest(files, extra):
 
 
 # VERILATOR BUILD
-def build(args, sources, top="tb_top", defines=(), name="tb"):
+def build(args, sources, top="tb_top", defines=(), name="tb", includes=()):
     files = [ROOT / f for f in TB_FILES] + sources
     for f in files:
         if not f.is_file():
             raise RuntimeError(f"missing source {f.relative_to(ROOT)}")
     flags = VERILATOR_FLAGS + [f"-GSLOT_SAMPLES={args.slot_samples}", "--top-module", top,
-                               f"-I{ROOT / 'rtl'}"] + [f"-D{d}" for d in defines]
+                               f"-I{ROOT / 'rtl'}"] + [f"-I{i}" for i in includes] + [f"-D{d}" for d in defines]
     if args.threads > 1:
         flags += ["--threads", str(args.threads)]
     key = digest(files, flags)
@@ -262,21 +262,42 @@ def synthesize(args, folder):
     return netlist
 
 
+# The yosys ECP5 library in one file, without the I/O cell wrappers the
+# netlist no longer uses and without TRELLIS_IO, whose test of T against Z
+# Verilator cannot take; tb/ecp5/trellis_io.sv stands in for it.
+def gate_library(datdir, folder):
+    parts = []
+    for name in ("common_sim.vh", "ccu2c_sim.vh", "cells_sim.v"):
+        path = datdir / "ecp5" / name
+        if not path.is_file():
+            raise RuntimeError(f"no yosys cell library file {path}")
+        text = path.read_text()
+        text = re.sub(r"(?m)^`include .*$", "", text)
+        text = re.sub(r"\(\* keep \*\)\s*module TRELLIS_IO\(.*?endmodule", "", text, flags=re.S)
+        parts.append(text)
+    if "module TRELLIS_IO" in "".join(parts):
+        raise RuntimeError("could not take TRELLIS_IO out of the yosys library")
+    library = folder / "cells_gate.v"
+    library.write_text("\n".join(parts))
+    return library
+
+
 def gate(args):
     folder = BUILD / "gate"
     folder.mkdir(parents=True, exist_ok=True)
     netlist = synthesize(args, folder)
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
-    library = Path(datdir) / "ecp5" / "cells_sim.v"
-    if not library.is_file():
-        raise RuntimeError(f"no yosys cell library at {library}")
+    library = gate_library(Path(datdir), folder)
+    generic = Path(datdir) / "simcells.v"
+    if not generic.is_file():
+        raise RuntimeError(f"no yosys cell library at {generic}")
     models = [ROOT / f for f in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv", "tb/ecp5/gearing.sv",
-                                 "tb/ecp5/mult18x18d.sv")]
+                                 "tb/ecp5/mult18x18d.sv", "tb/ecp5/trellis_io.sv")]
     saved = list(TB_FILES)
     TB_FILES[:] = [f for f in TB_FILES if f not in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
                                                     "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv")]
     try:
-        binary = build(args, models + [library, netlist], defines=["GATE_NETLIST"], name="gate")
+        binary = build(args, models + [library, generic, netlist], defines=["GATE_NETLIST"], name="gate")
     finally:
         TB_FILES[:] = saved
     case_folder = ROOT / "build" / "sim" / f"{SMOKE_CASE}_gate"

@@ -330,12 +330,108 @@ Run times
 ~~~~~~~~~
 
 Measured on one core of the shared build machine, with the testbench
-compiled at -O2 (``OPT_FAST``), which runs zero_delay in 17.1 s against
-23.8 s at the default -Os. Two Verilator threads gave 25.9 s, so the runner
-uses one. The build takes about two minutes on two cores and is shared by
-every scenario of the same sources.
+compiled at -O2 (``OPT_FAST``), which ran zero_delay in 17.1 s against
+23.8 s at the default -Os. The table's 19.0 s comes from a busier moment.
+Two Verilator threads gave 25.9 s, so the runner uses one. The build takes
+about two minutes on two cores and is shared by every scenario of the same
+sources.
 
-RUN_TIMES_TABLE
+The short scenarios at 480 samples a slot, each after its model files were
+written, run at 8 to 15 us of simulated time a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Slots
+     - Simulated (us)
+     - Run (s)
+     - Result
+   * - ``clock_stop``
+     - 18
+     - 307
+     - 29.0
+     - pass
+   * - ``coefficient_swaps``
+     - 26
+     - 432
+     - 37.6
+     - pass
+   * - ``commit_deadline``
+     - 10
+     - 182
+     - 17.4
+     - pass
+   * - ``crc_errors``
+     - 12
+     - 213
+     - 19.2
+     - pass
+   * - ``datapath_reset``
+     - 20
+     - 338
+     - 26.1
+     - pass
+   * - ``delay_leaves_range``
+     - 14
+     - 245
+     - 19.4
+     - fail: six beams muted from mid-slot, the model mutes them at the next boundary
+   * - ``delay_ramps``
+     - 14
+     - 245
+     - 20.7
+     - pass
+   * - ``doppler_ramps``
+     - 14
+     - 245
+     - 24.3
+     - pass
+   * - ``late_commit``
+     - 14
+     - 245
+     - 23.6
+     - pass
+   * - ``long_outage``
+     - 90
+     - 1432
+     - 95.0
+     - pass
+   * - ``max_delay``
+     - 50
+     - 807
+     - 56.8
+     - pass
+   * - ``quiet``
+     - 12
+     - 213
+     - 15.2
+     - pass
+   * - ``read_stream_breaks``
+     - 11
+     - 198
+     - 17.9
+     - pass
+   * - ``realign``
+     - 24
+     - 401
+     - 39.3
+     - pass
+   * - ``timetag_faults``
+     - 14
+     - 245
+     - 22.0
+     - pass
+   * - ``tx_resets``
+     - 107
+     - 1698
+     - 130.2
+     - pass
+   * - ``zero_delay``
+     - 12
+     - 213
+     - 19.0
+     - pass
 
 Choices made here
 ~~~~~~~~~~~~~~~~~

@@ -132,17 +132,16 @@ module ODDRX1F #(
 
   initial Q = 1'b0;
 
-  always @(posedge SCLK or posedge RST)
+  always @(posedge SCLK or negedge SCLK or posedge RST)
     if (RST) begin
       Q <= 1'b0;
       second <= 1'b0;
-    end else begin
+    end else if (SCLK) begin
       Q <= D0;
       second <= D1;
+    end else begin
+      Q <= second;
     end
-
-  always @(negedge SCLK)
-    if (!RST) Q <= second;
 endmodule
 
 
