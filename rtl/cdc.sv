@@ -9,15 +9,15 @@ module cdc_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  (* ASYNC_REG = "TRUE" *) logic [WIDTH-1:0] chain [STAGES];
+  (* ASYNC_REG = "TRUE" *) logic [WIDTH-1:0] sync_stages [STAGES];
 
   always_ff @(posedge clk) begin
-    chain[0] <= d;
+    sync_stages[0] <= d;
     for (int i = 1; i < STAGES; i++)
-      chain[i] <= chain[i-1];
+      sync_stages[i] <= sync_stages[i-1];
   end
 
-  assign q = chain[STAGES-1];
+  assign q = sync_stages[STAGES-1];
 
 endmodule
 
@@ -28,13 +28,13 @@ module reset_sync (
   output logic rst_out
 );
 
-  (* ASYNC_REG = "TRUE" *) logic [1:0] chain;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] sync_stages;
 
   always_ff @(posedge clk or posedge rst_in)
-    if (rst_in) chain <= 2'b11;
-    else        chain <= {chain[0], 1'b0};
+    if (rst_in) sync_stages <= 2'b11;
+    else        sync_stages <= {sync_stages[0], 1'b0};
 
-  assign rst_out = chain[1];
+  assign rst_out = sync_stages[1];
 
 endmodule
 
@@ -62,20 +62,20 @@ module cdc_pulse (
     else if (src_pulse) toggle <= ~toggle;
 
   // DESTINATION
-  (* ASYNC_REG = "TRUE" *) logic [1:0] chain;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] sync_stages;
 
   always_ff @(posedge dst_clk or posedge dst_side_rst)
     if (dst_side_rst) begin
-      chain       <= '0;
+      sync_stages       <= '0;
       toggle_seen <= 1'b0;
       dst_pulse   <= 1'b0;
     end else begin
-      chain       <= {chain[0], toggle};
+      sync_stages       <= {sync_stages[0], toggle};
       toggle_seen <= toggle_sync;
       dst_pulse   <= toggle_sync ^ toggle_seen;
     end
 
-  assign toggle_sync = chain[1];
+  assign toggle_sync = sync_stages[1];
 
 endmodule
 

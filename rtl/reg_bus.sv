@@ -137,12 +137,19 @@ module reg_bus (
   logic [15:0] late_count;
   logic        late_ready, late_valid;
   logic [15:0] late_amount;
+  logic [7:0]  late_taken;
   logic [3:0]  late_now;
 
-  always_comb begin
-    late_now = '0;
-    for (int b = 0; b < 8; b++) late_now += 4'(read_late[b]);
-  end
+  // The eight lanes sit across the die, so their pulses are registered here
+  // and summed a cycle later.
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      late_taken <= '0;
+      late_now   <= '0;
+    end else begin
+      late_taken <= read_late;
+      late_now   <= 4'($countones(late_taken));
+    end
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) late_count <= '0;

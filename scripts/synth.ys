@@ -7,8 +7,14 @@
 read_verilog -lib -specify +/ecp5/cells_sim.v
 read_slang -Wno-undefined-param-override --dir-prefix /usr/local/share/yosys/ --dir-prefix /usr/share/yosys/ -v ecp5/cells_bb.v -v ecp5/cells_ff.vh -v ecp5/cells_io.vh --blackboxed-module FD1P3AX --blackboxed-module FD1P3AY --blackboxed-module FD1P3BX --blackboxed-module FD1P3DX --blackboxed-module FD1P3IX --blackboxed-module FD1P3JX --blackboxed-module FD1S3AX --blackboxed-module FD1S3AY --blackboxed-module FD1S3BX --blackboxed-module FD1S3DX --blackboxed-module FD1S3IX --blackboxed-module FD1S3JX --blackboxed-module IFS1P3BX --blackboxed-module IFS1P3DX --blackboxed-module IFS1P3IX --blackboxed-module IFS1P3JX --blackboxed-module OFS1P3BX --blackboxed-module OFS1P3DX --blackboxed-module OFS1P3IX --blackboxed-module OFS1P3JX --blackboxed-module IB --blackboxed-module IBPU --blackboxed-module IBPD --blackboxed-module OB --blackboxed-module OBZ --blackboxed-module OBZPU --blackboxed-module OBZPD --blackboxed-module OBCO --blackboxed-module BB --blackboxed-module BBPU --blackboxed-module BBPD --blackboxed-module ILVDS --blackboxed-module OLVDS -I rtl --top narni_top rtl/narni_pkg.sv rtl/*.sv
 
+# SYNCHRONIZERS
+# Each synchronizer flip-flop is kept on its own. Merged as equivalent, one
+# reset synchronizer drove the crossings of both SRAM banks across the die.
+proc
+setattr -set keep 1 w:*sync_stages* %ci1 c:* %i
+
 # SYNTHESIS
-synth_ecp5 -top narni_top
+synth_ecp5 -top narni_top -nowidelut
 
 # REPORTS AND NETLIST
 tee -o build/synth/stat.txt stat
