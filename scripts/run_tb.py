@@ -34,7 +34,7 @@ STANDIN = "tb/top/standin_top.sv"
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--no-sched-zero-delay", "--timescale", "1ns/1fs",
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
-    "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT", "-MAKEFLAGS", "OPT_FAST=-O2",
+    "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT",
 ]
 
 RESULT = re.compile(r"^TB RESULT: (PASS|FAIL)")
@@ -63,12 +63,13 @@ def digest(files, extra):
 
 
 # VERILATOR BUILD
-def build(args, sources, top="tb_top", defines=(), name="tb", includes=()):
+def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optimize="-O2"):
     files = [ROOT / f for f in TB_FILES] + sources
     for f in files:
         if not f.is_file():
             raise RuntimeError(f"missing source {f.relative_to(ROOT)}")
-    flags = VERILATOR_FLAGS + [f"-GSLOT_SAMPLES={args.slot_samples}", "--top-module", top,
+    flags = VERILATOR_FLAGS + ["-MAKEFLAGS", f"OPT_FAST={optimize}",
+                               f"-GSLOT_SAMPLES={args.slot_samples}", "--top-module", top,
                                f"-I{ROOT / 'rtl'}"] + [f"-I{i}" for i in includes] + [f"-D{d}" for d in defines]
     if args.threads > 1:
         flags += ["--threads", str(args.threads)]
@@ -297,7 +298,9 @@ def gate(args):
     TB_FILES[:] = [f for f in TB_FILES if f not in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
                                                     "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv")]
     try:
-        binary = build(args, models + [library, generic, netlist], defines=["GATE_NETLIST"], name="gate")
+        # The flat netlist compiles for hours at -O2 and the run is short.
+        binary = build(args, models + [library, generic, netlist], defines=["GATE_NETLIST"], name="gate",
+                       optimize="-O0")
     finally:
         TB_FILES[:] = saved
     case_folder = ROOT / "build" / "sim" / f"{SMOKE_CASE}_gate"
