@@ -64,9 +64,11 @@ module queue_manager
 
   logic        run_good, run_full;       // run_full: the count is 64
   logic [6:0]  run_count;
+  logic [5:0]  run_place;                // place of the run's first token
 
   // SLOT WORD HOLD
-  // A word not yet taken is replaced by the newer slot and keeps its realign.
+  // A word not yet taken is replaced by the newer slot with the realign bit
+  // set, so that a skipped boundary cannot leave its place valid.
   logic       hold_valid, hold_realign, take_slot_word;
   slot_t      hold_low;
   logic [5:0] hold_place;
@@ -77,7 +79,7 @@ module queue_manager
       hold_realign <= 1'b0;
     end else if (ts_valid) begin
       hold_valid   <= 1'b1;
-      hold_realign <= ts_realign || (hold_realign && !take_slot_word);
+      hold_realign <= ts_realign || (hold_valid && !take_slot_word);
     end else if (take_slot_word) begin
       hold_valid   <= 1'b0;
       hold_realign <= 1'b0;
@@ -404,7 +406,16 @@ module queue_manager
       run_good  <= (s3_new_run || run_good) && written && in_order;
       run_count <= s3_new_run ? 7'd1 : (run_count == 7'd127 ? run_count : run_count + 1'b1);
       run_full  <= !s3_new_run && run_count == 7'd63;
+    end else if (s3_all || (s3_inv && s3_place == run_place)) begin
+      run_good  <= 1'b0;
     end
+
+  // An invalidation of the run's place breaks the run. Without it a run that
+  // pauses while its place is invalidated and cleared could claim the place
+  // again and mark a frame whose first words went to the place's old use.
+  always_ff @(posedge clk_sram)
+    if (s3_write && s3_new_run)
+      run_place <= s3_place;
 
   // S4 ISSUE AND TABLE WRITES
   logic        s4_access, s4_write, s4_read, s4_set_bit, s4_own;

@@ -71,7 +71,8 @@ module slot_queue
   // Every boundary and realignment sends the new local slot. When the ready
   // returns after a reset of either side, the current slot goes with the
   // realign bit, so the manager invalidates every place before it trusts its
-  // slot again.
+  // slot again. A word replaced before it was sent also takes the realign
+  // bit, because the place of the boundary it skipped would stay valid.
   logic  word_pending, word_realign, word_after_reset, sram_ready_seen;
   logic  word_send, word_ready, word_arrived;
   slot_t word_slot;
@@ -97,7 +98,7 @@ module slot_queue
         word_after_reset <= 1'b1;
       if (slot_boundary || realign) begin
         word_pending <= 1'b1;
-        word_realign <= realign || (word_realign && !word_send);
+        word_realign <= realign || (word_pending && !word_send);
       end
     end
 
