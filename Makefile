@@ -41,6 +41,7 @@ check-tests:
 
 pins:
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --iodb $(IODB) --top rtl/narni_top.sv
+	$(PYTHON) scripts/check_pin_plan.py --lpf $(LPF)
 	$(PYTHON) tests/pins/test_check_pins.py
 
 sim:

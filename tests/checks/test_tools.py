@@ -98,3 +98,24 @@ class Docs(unittest.TestCase):
 
     def test_missing_document_fails(self):
         self.assertNotEqual(run(["scripts/check_docs.py", "doc/none.rst"]).returncode, 0)
+
+
+class PinPlan(unittest.TestCase):
+    def check(self, lpf_text):
+        with tempfile.NamedTemporaryFile("w", suffix=".lpf", delete=False) as lpf:
+            lpf.write(lpf_text)
+        try:
+            return run(["scripts/check_pin_plan.py", "--lpf", lpf.name]).returncode
+        finally:
+            os.unlink(lpf.name)
+
+    def test_committed_file_matches(self):
+        self.assertEqual(self.check((ROOT / "constraints" / "narni.lpf").read_text()), 0)
+
+    def test_moved_pin_fails(self):
+        text = (ROOT / "constraints" / "narni.lpf").read_text()
+        self.assertNotEqual(self.check(text.replace('SITE "C28"', 'SITE "C29"')), 0)
+
+    def test_changed_standard_fails(self):
+        text = (ROOT / "constraints" / "narni.lpf").read_text()
+        self.assertNotEqual(self.check(text.replace('"tt_in" IO_TYPE=LVDS', '"tt_in" IO_TYPE=LVCMOS25')), 0)
