@@ -211,17 +211,23 @@ its address and control pipe and its data pipe apart, so that the
 floorplan can place the first on the bottom side (bank 4) and the second on
 the left (banks 6 and 8).
 
-=====================  ============================================
-Event                  ``clk_sram`` edge, counted from the issue
-                       register taking the command
-=====================  ============================================
-pipe register          1
-address at the pins    2
-write data at the pins 4
-read word captured     5
-read word in the pipe  6
-response register      7
-=====================  ============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk_sram`` edge, counted from the issue register taking the command
+   * - pipe register
+     - 1
+   * - address at the pins
+     - 2
+   * - write data at the pins
+     - 4
+   * - read word captured
+     - 5
+   * - read word in the pipe
+     - 6
+   * - response register
+     - 7
 
 What was checked
 ~~~~~~~~~~~~~~~~

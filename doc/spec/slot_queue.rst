@@ -374,6 +374,46 @@ more than the bursts of 32 words that the plan assumed, and it is the price of
 checking every read within two samples. The 40 M free cycles a second let the
 write stream catch up after a frame burst.
 
+Measured load and write latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot queue testbench counts bank A's cycles and times every mark from
+the cycle in which the frame store would emit it (its frame's first token
+plus 64 cycles) to its arrival at S4, where the frame's last write has been
+issued and its bit is written. The latency allocation of that step is 9
+samples. Frames written within reach of a reset or realignment are left out.
+The beams request one word every 9 ``clk_dp`` cycles in the normal run, and
+two words in 9 cycles (3 and 6 apart, all four beams of a bank in the same
+cycle) with ``+fast``, as lanes whose read index steps by two samples every
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank A accesses (R, W) in 169,775 cycles
+     - Idle with work waiting
+     - Busiest frame (240 cycles)
+     - Write latency, mean and worst (samples)
+   * - normal
+     - 45,240, 44,600
+     - 4,929
+     - 157
+     - 2.34, 2.91
+   * - ``+fast``
+     - 90,476, 44,556
+     - 18,099
+     - 240
+     - 19.49, 19.51
+
+At the fastest step the bank is busy in every cycle of its busiest frames,
+and about 90% of all cycles carry an access or a gap. Reads still return in
+at most 16 ``clk_dp`` cycles, but writes run at a steady 19.5 samples, so
+the 9-sample allocation is exceeded by 10.5 samples. The excess comes out of
+the 34 samples of margin that L keeps for a beam at D = 0, which leaves 23.5.
+Writes wait for the aging rule while read groups arrive on every sample, and
+every change of direction costs a gap.
+
 Forwarding and stalls
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -602,3 +642,95 @@ the models were corrected:
   had moved ``t``, so for two cycles the place was outside the new window. The
   design is consistent because every operation sees ``t`` and the tables in
   pipeline order, so the window property now waits for the invalidation.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/queue/timing.sh <seed>`` synthesizes ``slot_queue`` alone and places
+and routes it out of context, with the SRAM pins on their sites from the pin
+plan, ``clk_sram`` constrained to 204.8 MHz and ``clk_dp`` to 122.9 MHz.
+Synthesized alone, both banks take 3,579 LUT4, 253 CCU2C, 332 LUT RAMs
+(``TRELLIS_DPR16X4``), 6,958 flip-flops and 12 DP16KD. That is well inside
+the estimates of the queue manager, the eight stagings and the two
+controllers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Seed
+     - ``clk_sram`` (MHz)
+     - ``clk_dp`` (MHz)
+   * - six-stage pipeline
+     - 1
+     - 115.5
+     - 137.0
+   * - seven stages, before the run's place test
+     - 1
+     - 186.8
+     - 195.7
+   * - seven stages, before the run's place test
+     - 2
+     - 179.5
+     - 196.7
+   * - this section
+     - 1
+     - 152.0
+     - 163.7
+   * - this section
+     - 2
+     - 159.3
+     - 161.1
+   * - this section
+     - 3
+     - 174.4
+     - 161.9
+
+``clk_dp`` is met on every seed. ``clk_sram`` misses its 204.8 MHz target on
+every seed, by 15% to 26%, and seed 1 is below the 153.6 MHz clock itself.
+The worst path of seeds 1 and 2 is the same, and it sets the spread between
+the runs:
+
+.. code-block:: text
+
+   clk-to-q  0.40  0.40 Source bank[0].data_crossing.rd_reset.rst_out_TRELLIS_FF_Q.Q
+   routing   4.59  4.98 Net slot_word_crossing.dst_side_rst (58,20) -> (5,69)
+   logic     0.18  5.16 Source bank[1].lane[2].response_crossing.write_LUT4_Z.F
+   routing   1.15  6.31 Net bank[1].lane[2].response_crossing.write (5,69) -> (5,81)
+   setup     0.27  6.58 Source bank[1].lane[2].response_crossing.storage...WRE
+
+Every ``cdc_fifo`` and ``cdc_handshake`` of the unit synchronizes the same
+reset (``rst_dp`` or ``rst_sram``) on ``clk_sram``, so yosys merges their
+synchronizers into one flip-flop, which then drives the write enables of
+crossings on both banks, up to 53 columns away. Where the placer puts that
+flip-flop decides the figure, which is why the last change, which adds only
+a six-bit register and a comparison at S3, moved seed 1 from 186.8 to
+152.0 MHz. One synchronizer a crossing, kept apart with a ``keep`` attribute
+in the crossing cells, should remove the path, but that has not been tried.
+
+The worst path of seed 3 (5.73 ns) is the data backlog's fill test: the
+read pointer travels 27 columns to the subtraction of the pointers' upper
+bits. Placing the backlog's pointers next to its block RAMs is the next step
+there. A fill count kept in a register that the push and the fetch move was
+tried and was slower (163.9 MHz on seed 1), because its carry then follows
+the fetch decision.
+Earlier runs also showed the scheduler's decision (a read buffer's count
+through ``take_read`` and ``take_mark`` to a head pointer's enable, 5.4 ns)
+near the top, because the manager spreads over some 30 columns.
+
+The paths removed so far, and how:
+
+* The scheduler's pop into the 112-bit write head (8.7 ns). Pops now move
+  only pointers, the data has its own FIFO and is taken at S1, and the
+  scheduler's decisions are flat functions of flip-flops.
+* The DP16KD reads (4.25 ns clock to out before any route). Every block RAM
+  of the unit runs with its output register.
+* The slot comparison and the write window at S1 (6.6 ns). The window
+  subtraction and its test, and the ``slot_high`` read and its comparison,
+  now take a stage each.
+* The 64-way reads of ``valid`` and ``pending`` at S1 and in the clear engine
+  (6.0 ns), now split over two cycles.
+* The write crossing's head load into a 112-bit buffer (7.1 ns). The token
+  and the data cross in two cells, and the run comparison moved to
+  ``clk_dp``.
+* ``t`` loading on the scheduler's decision (5.6 ns), now loaded at S1.
