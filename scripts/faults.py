@@ -15,6 +15,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -148,13 +149,36 @@ def copy_tree(tree):
 
 
 def checks_for(row):
+    """Groups of checks, cheapest first; the checks of one group run side by side."""
     if row["kind"] == "flow":
-        return [["make", "-s", "pins"], ["make", "-s", "pack"]]
-    steps = [["make", "-s", "lint"]]
-    steps += [command for _, command, _ in UNIT]
-    steps += [sim(case, quiet=True)[1] for case in cases()]
-    steps += [["make", "-s", "synth"], ["make", "-s", "pack"]]
-    return steps
+        return [[["make", "-s", "pins"]], [["make", "-s", "pack"]]]
+    return [[["make", "-s", "lint"]],
+            [command for _, command, _ in UNIT],
+            [sim(case, quiet=True)[1] for case in cases()]]
+
+
+def first_failure(group, tree):
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        codes = list(pool.map(lambda step: subprocess.run(
+            step, cwd=tree, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode, group))
+    for step, code in zip(group, codes):
+        if code != 0:
+            return step
+    return None
+
+
+BASELINE = {}
+BASELINE_LOCK = threading.Lock()
+
+
+def clean_result(step):
+    """Exit code of a step on an unfaulted copy, so that a check failing anyway catches nothing."""
+    key = tuple(step)
+    with BASELINE_LOCK:
+        if key not in BASELINE:
+            BASELINE[key] = subprocess.run(step, cwd=WORK / "clean", stdout=subprocess.DEVNULL,
+                                           stderr=subprocess.DEVNULL).returncode
+        return BASELINE[key]
 
 
 def check_one(row):
@@ -169,10 +193,12 @@ def check_one(row):
         mutant = apply(row, tree)
     except ValueError as error:
         return f"{row['id']}: cannot plant: {error}", False
-    for step in checks_for(row):
-        result = subprocess.run(step, cwd=tree, stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL)
-        if result.returncode != 0:
+    for group in checks_for(row):
+        step = first_failure(group, tree)
+        if step and clean_result(step) != 0:
+            return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
+                    f"-> {' '.join(step)} fails on the clean tree too, so it catches nothing"), False
+        if step:
             return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
                     f"-> caught by {' '.join(step)}"), True
     return f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> NOT CAUGHT", False
@@ -185,6 +211,7 @@ def run(args):
     if len(rows) < 3 and not args.ids:
         print(f"faults: {len(rows)} rows in the table, at least three are required")
         return 1
+    copy_tree(WORK / "clean")
     with ThreadPoolExecutor(max_workers=len(rows)) as pool:
         outcomes = list(pool.map(check_one, rows))
     for line, _ in outcomes:
