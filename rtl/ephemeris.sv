@@ -62,6 +62,8 @@ module ephemeris #(
 
   localparam int SHIFT      = slot_shift();
   localparam int LIMIT      = DELAY_SLOTS * SLOT_SAMPLES;          // delay limit in samples
+  localparam int REACH_LOW  = -SLOT_SAMPLES;                       // D_int bounds of the read index
+  localparam int REACH_HIGH = RING_PLACES * SLOT_SAMPLES;
   localparam int RECIPROCAL = 4370;                                // ceil(2^16 / 15)
 
   if (SHIFT < 0) begin : g_bad_slot
@@ -349,8 +351,8 @@ module ephemeris #(
     // cycle after reset, when no track holds a set yet.
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
-        upper_is_t3    <= j % 2;
-        chain_takes[j] <= j % 2;
+        upper_is_t3    <= 1'(j % 2);
+        chain_takes[j] <= 1'(j % 2);
       end else begin
         upper_is_t3    <= phase[1];
         chain_takes[j] <= (load_step && phase[2]) || (capture_step && !phase[2]);
@@ -544,11 +546,12 @@ module ephemeris #(
   assign ev_time  = stage_time[9];
 
   // per beam
-  logic [7:0][X_BITS-1:0] reach;          // L + D_int
+  logic [7:0][X_BITS-1:0] reach;          // L + D_int, signed
   logic [7:0]             fraction_any;
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     logic        below_limit, at_limit, fraction_low_zero;
+    logic        reach_low, reach_high;
     logic [15:0] fraction_high;
     logic [11:0] phase_top;
     logic [9:1]  flag_run, flag_start;
@@ -556,10 +559,20 @@ module ephemeris #(
     logic [2:0][15:0] held_mu;
     logic [2:0][11:0] held_phase;
 
+    // D_int is held to REACH_LOW .. REACH_HIGH for the read index. Inside
+    // those bounds the index is exact, and outside them no tap can be valid.
+    // The compares take the delay from ring1 a cycle before it reaches ring0.
+    always_ff @(posedge clk_dp)
+      if (phase[2]) begin
+        reach_low  <= $signed(ring1[2*b][63:32]) < REACH_LOW;
+        reach_high <= $signed(ring1[2*b][63:32]) > REACH_HIGH;
+      end
+
     // terms of sample U, with the compares that need only the delay
     always_ff @(posedge clk_dp)
       if (phase[0]) begin
-        reach[b]          <= X_BITS'(LATENCY) + X_BITS'(ring0[2*b][32 +: 22]);
+        reach[b]          <= X_BITS'(LATENCY) + (reach_low  ? X_BITS'(REACH_LOW)  :
+                                                 reach_high ? X_BITS'(REACH_HIGH) : ring0[2*b][32 +: X_BITS]);
         fraction_any[b]   <= ring0[2*b][31:0] != '0;
         fraction_high     <= ring0[2*b][31:16];
         fraction_low_zero <= ring0[2*b][15:0] == '0;
@@ -604,7 +617,8 @@ module ephemeris #(
 
   // shared index pipelines
   // With z = L + D_int + (D_frac != 0) - u_i - 1, n_int is (u_s, u_i - x)
-  // = (u_s, ~z) when z < 0, and (u_s - k, k S + ~z) with k = z / S + 1 otherwise.
+  // = (u_s, ~z) when -S <= z < 0, (u_s + 1, ~z - S) when z < -S, and
+  // (u_s - k, k S + ~z) with k = z / S + 1 otherwise.
   time_t      sample_time;                // U, held over the three entry cycles
   logic [2:0][2:0] index_beam;
   logic [2:0]      index_live;
@@ -621,6 +635,8 @@ module ephemeris #(
     logic                    live [5:1];
     logic signed [Z_BITS-1:0] z [5:1];
     logic [23:0]             slot [5:1];
+    logic                    ahead [5:2];        // n_int in the next slot
+    logic [INDEX_BITS-1:0]   ahead_index [5:2];
     logic [Z_BITS-SHIFT-1:0] divide_in;
     logic [Z_BITS-SHIFT+12:0] product;
     logic [6:0]              whole_slots [5:4];
@@ -633,31 +649,38 @@ module ephemeris #(
       // 1: entry
       beam[1] <= 3'(pick);
       live[1] <= primed && pick < BEAMS;
-      z[1]    <= $signed({2'b0, reach[pick % BEAMS]}) + Z_BITS'(fraction_any[pick % BEAMS])
-                 - $signed({12'b0, sample_time.index}) - Z_BITS'(1);
+      z[1]    <= $signed({{(Z_BITS-X_BITS){reach[pick % BEAMS][X_BITS-1]}}, reach[pick % BEAMS]})
+                 + Z_BITS'(fraction_any[pick % BEAMS]) - $signed({12'b0, sample_time.index}) - Z_BITS'(1);
       slot[1] <= sample_time.slot;
 
-      // 2: multiplier input; 3: its output
-      divide_in <= (Z_BITS-SHIFT)'(z[1] >>> SHIFT);
+      // 2: multiplier input, or the next slot; 3: its output
+      divide_in      <= (Z_BITS-SHIFT)'(z[1] >>> SHIFT);
+      ahead[2]       <= z[1] < -SLOT_SAMPLES;
+      ahead_index[2] <= INDEX_BITS'(~z[1] - Z_BITS'(SLOT_SAMPLES));
       product   <= divide_in * (Z_BITS-SHIFT+13)'(RECIPROCAL);
 
       // 4: whole slots back; 5: k x SLOT_SAMPLES
       whole_slots[4] <= 7'(product >> 16) + 7'd1;
       whole_slots[5] <= whole_slots[4];
-      whole_samples  <= (22+SHIFT)'((({15'b0, whole_slots[4]} << 4) - {15'b0, whole_slots[4]}) << SHIFT);
+      whole_samples  <= (22+SHIFT)'(((32'(whole_slots[4]) << 4) - 32'(whole_slots[4])) << SHIFT);
 
       for (int s = 2; s <= 5; s++) begin
         beam[s] <= beam[s-1];
         live[s] <= live[s-1];
       end
       for (int s = 2; s <= 5; s++) z[s] <= z[s-1];
+      for (int s = 3; s <= 5; s++) begin
+        ahead[s]       <= ahead[s-1];
+        ahead_index[s] <= ahead_index[s-1];
+      end
       for (int s = 2; s <= 5; s++) slot[s] <= slot[s-1];
     end
 
     // 6: the read index
     assign index_beam[p] = beam[5];
     assign index_live[p] = live[5];
-    assign index_read[p] = z[5] < 0 ? '{slot: slot[5], index: 14'(~z[5])}
+    assign index_read[p] = ahead[5] ? '{slot: slot[5] + 1'b1, index: ahead_index[5]}
+                         : z[5] < 0 ? '{slot: slot[5], index: 14'(~z[5])}
                                     : '{slot: slot[5] - 24'(whole_slots[5]),
                                         index: 14'(whole_samples + (22+SHIFT)'(~z[5]))};
   end

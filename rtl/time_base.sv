@@ -59,8 +59,8 @@ module time_base #(
     logic signed [3:0] diff;
     diff = $signed({2'b0, seen_p}) - $signed({2'b0, expected_p});
     if (cycles == 0)                                   return diff >= -1 && diff <= 1;
-    if (cycles == 1 || cycles == -(CYCLES - 1))        return diff == -3;
-    if (cycles == -1 || cycles == CYCLES - 1)          return diff == 3;
+    if (cycles == (CYC_BITS+2)'(1) || cycles == (CYC_BITS+2)'(-(CYCLES - 1)))  return diff == -3;
+    if (cycles == (CYC_BITS+2)'(-1) || cycles == (CYC_BITS+2)'(CYCLES - 1))    return diff == 3;
     return 1'b0;
   endfunction
 
