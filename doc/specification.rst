@@ -121,17 +121,22 @@ step is the allocation that its unit must meet.
      - 22
      - t_f + 116
    * - Write FIFO to 153.6 MHz, last write issued, mark taken
-     - 9
-     - t_f + 125
+     - 20
+     - t_f + 136
+
+The write step was first allocated 9 samples. With four beams of a bank
+reading at the fastest step, the scheduler's idle cycles between reads and
+writes stretch it to 19.5 samples in the slot queue's unit testbench, so it is
+allocated 20.
 
 The newest tap of output sample T at D = 0 is n = T - L + 3. The worst case is
 a newest tap that is the first sample of its frame, t_f = n, which becomes
-valid at T - L + 128. The read for it is checked by the queue manager at most
+valid at T - L + 139. The read for it is checked by the queue manager at most
 two samples after the evaluator presents the sample, at T - P + 2, so
 
-.. math:: L \ge 126 + P = 158
+.. math:: L \ge 137 + P = 169
 
-With P = 32 we take L = 192, which leaves 34 samples for the units' actual
+With P = 32 we take L = 192, which leaves 23 samples for the units' actual
 latencies to exceed their allocations before a beam at D = 0 mutes.
 
 P covers the read path and the lane. The taps are used R = 12 samples after
