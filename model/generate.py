@@ -26,7 +26,7 @@ RELEASE_FS = us_fs(1.5)         # SOFT_RESET write to the release of its domain,
 DECISION_READ_FS = us_fs(0.5)   # after the boundary, for the decision to reach the register
 COMMIT_MARGIN_FS = us_fs(1.0)   # last setup write to the commit
 WRITTEN_EARLIEST = 48 + FRAME_WORDS    # samples after t_f
-WRITTEN_LATEST = 125
+WRITTEN_LATEST = 136
 NO_REFRESH, ABSOLUTE_TERMS, WHOLE_PAGE = 0, 1, 2
 
 # EVENT KINDS
@@ -344,7 +344,7 @@ class Model:
         """(state, value) of one tap read at output-time sample read_sample.
 
         A frame is written no earlier than its CRC word's arrival, t_f + 86, and
-        no later than t_f + 125, the latency budget's allocation. Between the two
+        no later than t_f + 136, the latency budget's allocation. Between the two
         the model cannot say.
         """
         link = self.links[beam.link]

@@ -276,7 +276,7 @@ What the model predicts
 
 Each inbound frame is written with its data, written as zeros (CRC error
 while locked), lost, or unknown. A tap is valid when its frame was written by
-the read, that is when the read at T - P is at least t_f + 125 after the
+the read, that is when the read at T - P is at least t_f + 136 after the
 frame's first sample, and invalid when T - P + 2 is before t_f + 86, the
 arrival of its CRC word. A reset that invalidates every place (SRAM,
 datapath, realignment and hard resets) makes every frame written before it
@@ -319,7 +319,7 @@ first frame whose release time t_o + ``FRAME_LEAD`` plus one frame period of
      - from two frames before the event to 8 frames after ``settle_fs`` or,
        for a hard reset or realignment, after the latest lock time
      - crossings are flushed at an unknown point
-   * - Tap read between t_f + 84 and t_f + 125
+   * - Tap read between t_f + 84 and t_f + 136
      - the tap
      - the frame's last write is issued somewhere in that span
    * - TX soft reset alone

@@ -88,12 +88,12 @@ class TapValidityTest(unittest.TestCase):
         beam = model.beams[0]
         frame = 4800
         self.assertEqual(model.links[0].frame_by_sample(frame).status, "data")
-        states = {read: model.tap_state(beam, frame + 7, read)[0] for read in range(frame + 80, frame + 130)}
+        states = {read: model.tap_state(beam, frame + 7, read)[0] for read in range(frame + 80, frame + 141)}
         expected = {read: ("invalid" if read + 2 < frame + ref.CRC_ARRIVAL else
                            "unknown" if read < frame + ref.WRITTEN else "valid") for read in states}
         self.assertEqual(states, expected)
         self.assertEqual(states[frame + 83], "invalid")
-        self.assertEqual(states[frame + 125], "valid")
+        self.assertEqual(states[frame + 136], "valid")
 
     def test_never_sent_is_invalid(self):
         model = model_of("quiet12", QUIET.format(slots=12))
