@@ -50,15 +50,36 @@ d3D, G and H from the page. ``ev_start`` marks (s, 0) of a start, and
 ``ev_run`` is set from (s, 0) of a start until the next restart.
 
 The read index of sample U is n_int = U - L - D_int - (D_frac != 0), computed
-afresh every sample. With x = L + D_int + (D_frac != 0) and U = (u_s, u_i),
-n_int is (u_s, u_i - x) when x <= u_i, and otherwise (u_s - k, k S - (x -
-u_i)) with k = floor((x - u_i - 1) / S) + 1. S = ``SLOT_SAMPLES`` must be 15
-times a power of two (15,360 and 480 are), so the division is a shift and a
-multiplication by 4,370, exact for every quotient below 4,681, far above the
-41 slots that a delay in range needs. Three pipelines of six stages compute
-it, each for three beams on successive cycles, so each beam's ``ev_read``
-is written on one of the three cycles before its presentation and holds
-through it. ``ev_read`` is valid while ``ev_range_ok`` is set.
+afresh every sample. For the index alone, D_int is first held to the span
+from -S to 64 S, where S is ``SLOT_SAMPLES`` and 64 the ring length. With
+x = L + D_int + (D_frac != 0) and U = (u_s, u_i), n_int is
+
+* (u_s + 1, u_i - x - S) when u_i - x >= S,
+* (u_s, u_i - x) when 0 <= u_i - x < S,
+* (u_s - k, k S - (x - u_i)) with k = floor((x - u_i - 1) / S) + 1 when
+  x > u_i.
+
+S must be 15 times a power of two (15,360 and 480 are), so the division is a
+shift and a multiplication by 4,370, exact for every quotient below 4,681,
+far above the 65 slots that the span needs. Three pipelines of six stages
+compute it, each for three beams on successive cycles, so each beam's
+``ev_read`` is written on one of the three cycles before its presentation and
+holds through it.
+
+Inside the span ``ev_read`` is exact whether or not ``ev_range_ok`` is set.
+The range is tested only at an output slot boundary, so a beam whose delay
+leaves the range mid-slot keeps its taps and its read stream until the next
+boundary, and its index must stay right until then. The span covers every
+delay that a running beam can reach in that time. A boundary admits D_int
+from 0 to the delay limit, and each good step of the read stream moves D_int
+by at most one, so D_int stays between -S and the limit plus S - 1.
+
+Outside the span ``ev_read`` is the index of the nearer bound. It is a legal
+timeline index whose taps are never valid, because at -S it lies at least
+S - L - 1 samples ahead of the output time, and at 64 S it lies in a place
+that the ring has since reused or invalidated. Its step to the index of any
+delay in range is a break, so a beam cannot unmute on it, and the bound
+changes no output sample.
 
 ``ev_range_ok`` is set when 0 <= D <= ``DELAY_SLOTS`` x ``SLOT_SAMPLES``
 samples, both ends included. ``range_event`` pulses when a result of sample
@@ -197,9 +218,10 @@ the decision and load timing and the exact forward differences, and
 before, at and after the deadline of their slots, a commit for a slot already
 started, a commit while one is pending, a shadow write straight after a
 commit, a late commit and its recovery, swaps on slots 0x000000 and 0x000001,
-a delay ramp out of range, state and shadow reads, a realignment with a commit
-pending, in which the time base jumps 100 slots two cycles into a sample, and
-a fall of ``sram_ready``. It runs once with decision reports taken at once
-and once with their crossing stalled at random. Both runs matched 20,942
-results of running beams, 16 reports and 452 responses. A flipped fraction
-bit in one logged result makes the comparison fail.
+a delay that falls through zero and below -S, a delay beyond 64 S, state and
+shadow reads, a realignment with a commit pending, in which the time base
+jumps 100 slots two cycles into a sample, and a fall of ``sram_ready``. It
+runs once with decision reports taken at once and once with their crossing
+stalled at random. Both runs matched 20,942 results of running beams, read
+index included, 16 reports and 452 responses. A flipped fraction bit in one
+logged result makes the comparison fail.

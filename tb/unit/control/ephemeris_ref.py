@@ -16,6 +16,7 @@ SLOT = 480                 # short configuration
 LEAD = package_value("EVAL_LEAD")
 LATENCY = package_value("LATENCY")
 LIMIT = package_value("DELAY_SLOTS") * SLOT
+RING = package_value("RING_PLACES")
 BEAMS = 8
 WRAP = 1 << 24
 MASK48 = (1 << 48) - 1
@@ -43,7 +44,9 @@ def evaluate(linear, terms):
     whole = delay >> 32
     fraction = delay & 0xFFFF_FFFF
     range_ok = 0 <= delay <= LIMIT << 32
-    n = linear - LATENCY - whole - (1 if fraction else 0)
+    # D_int is limited to -S .. 64 S for the read index only
+    reach = min(max(whole, -SLOT), RING * SLOT)
+    n = linear - LATENCY - reach - (1 if fraction else 0)
     mu = ((1 << 32) - fraction) % (1 << 32) >> 16
     return range_ok, (n // SLOT) % WRAP, n % SLOT, mu, terms[4] >> 36
 
@@ -361,7 +364,7 @@ def check(records, end, start_slot):
         if got != (want_range, want_mu, want_phase):
             errors.append(f"cycle {cycle} beam {b}: range {range_ok} mu {mu:04x} phase {phase:03x}, "
                           f"expected {int(want_range)} {want_mu:04x} {want_phase:03x}")
-        elif want_range and (read_slot, read_index) != (want_slot, want_index):
+        elif (read_slot, read_index) != (want_slot, want_index):
             errors.append(f"cycle {cycle} beam {b}: read {read_slot:06x}:{read_index}, "
                           f"expected {want_slot:06x}:{want_index}")
         results += 1

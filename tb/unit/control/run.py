@@ -141,7 +141,9 @@ def ephemeris_script(seed):
 
     sets = [page(rng, 300 + 1537.37 * b + rng.random(), rng.uniform(-0.004, 0.004),
                  rng.uniform(-0.2, 0.2)) for b in range(8)]
-    sets[6] = page(rng, 120.25, -0.06, 0.01)           # ramps out of range
+    # beam 6 ramps through zero and below -S, beam 7 starts out of range and passes 64 S
+    sets[6] = page(rng, 120.25, -0.25, 0.01)
+    sets[7] = (int((ref.RING * ref.SLOT - 150.5) * 2**32), int(0.1 * 2**48)) + sets[7][2:]
     for b in range(8):
         script.write_set(b, sets[b])
     expect = {}
