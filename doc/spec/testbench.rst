@@ -324,7 +324,50 @@ Self-test
 in its scenario, and requires the run to fail. The stand-in has the real
 clocking, a time base that decodes markers and rotates its gearbox, outbound
 framing, an SRAM loop on bank A and the ID registers. Its clean copy must
-pass.
+pass. The last run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - First error of the failing run
+   * - none
+     - passes
+   * - read data taken one edge early
+     - the stand-in's own compare count, read as 0x088A where 0 is expected
+   * - SRAM clock at phase 0
+     - CE_N or WE_N hold at the part, from the first command
+   * - no idle cycle from read to write
+     - write data setup at the part, and two drivers on DQ for 1.04 ns at
+       the pads
+   * - no idle cycle from write to read
+     - two drivers on DQ for 0.66 ns at the pads
+   * - outbound gearbox not rotated, with relocks
+     - a slot-boundary frame 4,069,011 fs off the release grid after a relock
+   * - wrong samples on beams 1 to 3
+     - first differs at beam 1, sample 0, I 69 Q -70 against I 67 Q -68
+   * - CRC initial value
+     - every frame fails its CRC
+   * - forwarded clock in phase with the data
+     - data changes 0 ps before a clock edge
+   * - D driven after RD_N rises
+     - image drives D outside a read
+   * - wrong ID register
+     - read of 0x000 gave 4E55, expected 4E54
+   * - frame 96 never sent
+     - frame missing, due at its release time
+   * - marker on a capture edge, with relocks
+     - 20 captures inside the window, and the first slot-boundary frame
+       missing from its record
+   * - none, four-state
+     - passes
+   * - gearbox rotation not reset, four-state
+     - unknown outbound lanes from 30 us
+
+Outside the self-test, a record of the zero_delay model output edited by
+one bit (word 10 of frame 1010/0 on link 1) failed the real design's run
+with ``frame 1010/0 first differs at beam 5, sample 0 (index 0): I -193 Q
+23, expected I -193 Q 55``.
 
 Run times
 ~~~~~~~~~
