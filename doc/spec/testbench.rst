@@ -48,8 +48,8 @@ Files
      - 2M x 36 pipelined no-bus-latency SRAM with pin checks
    * - ``tb/ecp5/*.sv``
      - EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, DCCA, CLKDIVF, IDDRX2F, ODDRX2F,
-       ODDRX1F, IDDRX1F, DELAYG, DELAYF, I/O registers and buffers,
-       MULT18X18D (gate-level run only)
+       ODDRX1F, IDDRX1F, DELAYG, DELAYF, I/O registers and buffers, and
+       for the gate-level run only MULT18X18D and TRELLIS_IO
    * - ``tb/top/tb_four_state.sv``
      - Icarus four-state run
    * - ``tb/top/standin_top.sv``, ``tb/top/standin_case.py``
