@@ -157,14 +157,11 @@ def checks_for(row):
             [sim(case, quiet=True)[1] for case in cases()]]
 
 
-def first_failure(group, tree):
+def failures(group, tree):
     with ThreadPoolExecutor(max_workers=4) as pool:
         codes = list(pool.map(lambda step: subprocess.run(
             step, cwd=tree, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode, group))
-    for step, code in zip(group, codes):
-        if code != 0:
-            return step
-    return None
+    return [step for step, code in zip(group, codes) if code != 0]
 
 
 BASELINE = {}
@@ -193,15 +190,15 @@ def check_one(row):
         mutant = apply(row, tree)
     except ValueError as error:
         return f"{row['id']}: cannot plant: {error}", False
+    notes = []
     for group in checks_for(row):
-        step = first_failure(group, tree)
-        if step and clean_result(step) != 0:
-            return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
-                    f"-> {' '.join(step)} fails on the clean tree too, so it catches nothing"), False
-        if step:
-            return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
-                    f"-> caught by {' '.join(step)}"), True
-    return f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> NOT CAUGHT", False
+        for step in failures(group, tree):
+            if clean_result(step) == 0:
+                return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
+                        f"-> caught by {' '.join(step)}"), True
+            notes.append(f"{' '.join(step)} fails on the clean tree too")
+    notes = f" ({'; '.join(notes)})" if notes else ""
+    return f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> NOT CAUGHT{notes}", False
 
 
 def run(args):
