@@ -169,8 +169,8 @@ Resources
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
 multipliers. Out of context at full size (``tb/unit/control/ooc.py``) it
-takes the figures below and closes ``clk_dp`` at 135.4 MHz on seed 1 and
-134.2 MHz on seed 2, against 122.9 MHz.
+takes the figures below and closes ``clk_dp`` at 131.1 MHz on seed 1 and
+137.8 MHz on seed 2, against 122.9 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +180,10 @@ takes the figures below and closes ``clk_dp`` at 135.4 MHz on seed 1 and
      - Out of context
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
-     - 9,937 (7,805 LUT4 and 937 CCU2C)
+     - 10,767 (8,199 LUT4 and 1,112 CCU2C)
    * - Flip-flops
      -
-     - 14,928
+     - 15,120
    * - DP16KD
      - 8
      - 1
