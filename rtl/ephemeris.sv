@@ -655,7 +655,7 @@ module ephemeris #(
 
       // 2: multiplier input, or the next slot; 3: its output
       divide_in      <= (Z_BITS-SHIFT)'(z[1] >>> SHIFT);
-      ahead[2]       <= z[1] < -SLOT_SAMPLES;
+      ahead[2]       <= z[1] < Z_BITS'(-SLOT_SAMPLES);
       ahead_index[2] <= INDEX_BITS'(~z[1] - Z_BITS'(SLOT_SAMPLES));
       product   <= divide_in * (Z_BITS-SHIFT+13)'(RECIPROCAL);
 
