@@ -50,4 +50,57 @@ A stage reruns when the content of its inputs changes, not their dates.
 
 ## Status
 
-Work in progress. The status below is updated with each landing.
+Figures below come from commit e86e0a3 unless a line names another run. The
+CI figures are from `.ci/run` on a clean clone of e86e0a3 (29 of 31 checks
+passed there; the two failures, a lint width warning and the planted-fault
+check that lint then spoiled, were fixed in later commits, and the final CI
+run of this landing is the one that counts). Place-and-route figures are
+from run D of `runs/2026-12-21-first-full-size-pnr.md` (tree b58c421).
+
+### Met
+
+- The whole design synthesizes (yosys `synth_ecp5 -nowidelut`, about 6
+  minutes) and packs for the LFE5U-85F CABGA756 with the real pin file; every
+  port has its pin and I/O standard, checked against the Trellis package
+  database and against the pin plan of the interface specification.
+- The top-level testbench (Verilator, bit-level LVDS with drifting forwarded
+  clocks, time-tag line, register bus, SRAM part models with timing checks,
+  ECP5 primitive models with CLKDIVF starting on a random edge) matches the
+  bit-exact model frame for frame on both outbound links in all 18 short
+  scenarios of `tests/ci_cases.txt`, including delay ramps through whole
+  samples both ways, Doppler ramps, coefficient swaps, D = 0, D = 40 slots,
+  CRC errors with drift at the limit, twenty TX resets and relocks with the
+  slot-boundary frame at the same pin time, link clock loss and rejoin, a
+  datapath reset, a time-base realignment and time-tag faults.
+- Unit testbenches of the links, crossing cells, beam lane, evaluator, time
+  base, register block, SRAM controller and slot queue pass, and each was
+  seen to fail on planted faults.
+- The model's 134 unit tests, written from the specification, pass.
+- Both Murphi models of the slot queue pass `make model` (about 5 minutes);
+  each of their six planted faults is caught.
+- Every unit times out of context a third faster than its clock except the
+  slot queue (`clk_sram` 152 to 174 MHz against 204.8 MHz).
+- Planted faults: the table has three rows; F3 (a moved pin) is caught by
+  the pin-plan check.
+
+### Open
+
+- Timing is not met at full size. Run D reached `clk_dp` 75.0 to 84.2 MHz
+  (92.16 MHz needed) and `clk_sram` 91.5 to 100.2 MHz (153.6 MHz needed);
+  `clk_tx` and `clk_rx` pass or miss by a few percent by seed. The causes
+  found are the domain resets routed across the die to LSR pins and the beam
+  lanes' distributed-RAM delay lines spread over the die. Every run so far
+  used `--timing-allow-fail`.
+- No release run has been made: `make release` (four seeds without
+  allow-fail, full-length simulations, coverage, gate-level smoke test,
+  four-state run, bitstream) has not been run, and its coverage step needs a
+  coverage option in the testbench runner that does not exist yet.
+- The evaluator uses about 10,800 LUTs against the 3,000 estimated, because
+  its pages and running terms are flip-flops; EBR use (29) is far below the
+  estimate of 120.
+- The SRAM write step needs up to 19.5 samples at the fastest read step,
+  against the 9 first allocated; the allocation is now 20 and L's margin is
+  23 samples.
+- The Murphi pipeline model is being brought to the seven-stage queue
+  pipeline; until then it checks the six-stage pipeline first specified.
+- Hold is not reported by nextpnr-ecp5 for this device and is not checked.
