@@ -25,8 +25,10 @@ those checks exist and pass is stated in the README's status section.
      - Every SRAM I/O register is clocked at 153.6 MHz. The forwarded clock's
        phase, a fixed capture edge and the input delay come from the I/O
        budget.
-     - CI pack of the full design; SRAM part model with data-valid windows in
-       the top-level testbench; SRAM section of the I/O budget.
+     - CI pack of the full design; the SRAM part models of the top-level
+       testbench check setup, hold and data-valid windows in every scenario;
+       ``tb_sram_ctrl`` fails with the clock at phase 0; SRAM section of the
+       I/O budget.
    * - R2
      - The epoch marker was captured in two clocks, and CLKDIVF can start on
        either edge-clock phase, so output latency moved by 4.07 ns between
@@ -35,37 +37,40 @@ those checks exist and pass is stated in the README's status section.
      - The marker is sampled by an IDDRX2F on the TX edge clock, its edge
        position fixes output time to one bit and selects a two-bit rotation
        of the outbound gearbox. The 92.16 MHz copy passes a synchronizer.
-     - Scenario with twenty TX resets and relocks, CLKDIVF model starting on
-       a random edge, slot-boundary pin time compared each time.
+     - Scenario ``tx_resets`` (ten TX resets and ten main PLL relocks,
+       CLKDIVF starting on a random edge, every slot-boundary frame at the same
+       pin time); ``tb_time_base`` with twenty relocks on both CLKDIVF phases.
    * - R3
      - Valid bits held no slot number, so after an outage the reader played
        51 ms old data as live.
      - critical
      - Each place stores its slot number and a per-frame written bitmap.
-     - Link outage scenarios at D = 5 ms compared with the model.
+     - Scenarios ``clock_stop`` and ``long_outage`` (an outage longer than
+       the ring) compared with the model.
    * - R4
      - A ring of 102 places jumps at the 24-bit slot-number wrap and
        overwrote data still to be read.
      - major
      - 64 places, one 24-bit slot number everywhere, modular comparison with
        a half-range window.
-     - Scenario starting just before the slot-number wrap; Murphi models with
-       three places and a slot counter modulo four.
+     - Murphi models with three places and a slot number modulo six;
+       ``tb_slot_queue`` runs across the 2^24 wrap; the beam lane's ``wrap``
+       test. No top-level scenario yet starts before the wrap.
    * - R5
      - Rejoin after a lost link landed mid output slot, and the clock
        monitor's mute was not predictable by the model.
      - major
      - Mute per output sample from tap validity, unmute only at an output
        slot boundary; the clock monitor flags and resets the link only.
-     - Clock stop and rejoin scenario compared with the model.
+     - Scenario ``clock_stop`` compared with the model.
    * - R6
      - L was never bounded, so at D = 0 the read side reached a slot still
        arriving.
      - major
      - Per-frame validity, and L, P and the frame lead derived from the write
        path in the specification's latency budget.
-     - Scenario at D = 0 on all beams; the same scenario with L below the
-       bound must fail.
+     - Scenario ``zero_delay`` on all beams. The run with L below the bound,
+       which must fail, has not been made yet.
    * - R7
      - A commit reaching the datapath after the read side had used the old
        set gave a mixed set, writes after a commit tore the page, and
@@ -74,8 +79,10 @@ those checks exist and pass is stated in the README's status section.
      - One decision per beam and slot, deadline of P samples, shadow page
        locked until the decision, state latched at each boundary, decision
        reported with its slot number.
-     - Evaluator unit test with commits around the deadline, a shadow write
-       after a commit, a refusal and recovery, a commit across the wrap.
+     - ``tb_ephemeris`` with commits one cycle before, at and after the
+       deadline, a shadow write after a commit, a refusal and recovery and a
+       commit across the wrap; scenarios ``commit_deadline`` and
+       ``late_commit``.
    * - R8
      - The outbound framer released samples one by one and, after a TX reset,
        sent a head of FIFO up to a slot old.
@@ -83,7 +90,8 @@ those checks exist and pass is stated in the README's status section.
      - Whole frames released at their first sample plus the frame lead, older
        frames dropped and counted, newer ones wait, the writer drops while TX
        is not ready.
-     - TX reset scenario with latency equal before and after.
+     - Scenario ``tx_resets``; ``tb_link_loopback`` with the TX domain reset
+       alone in mid-traffic.
    * - R9
      - A tag containing 1 1 0 0 0 mimics a marker, and one bit error in the
        first tag shifted every beam by a slot.
@@ -91,8 +99,8 @@ those checks exist and pass is stated in the README's status section.
      - Arm after 2.8 us low, width checks, lock on two markers one slot apart
        with consecutive tags, realign only after several agreeing markers,
        header slot window of two slots.
-     - Time-tag unit test with reset during a 0xC00000 tag, tag bit errors,
-       moved, missing and doubled markers.
+     - ``tb_time_base`` with a reset during a 0xC00000 tag, tag bit errors,
+       moved, missing and doubled markers; scenario ``timetag_faults``.
    * - R10
      - Resetting one side of a crossing gave phantom FIFO entries, a sample
        offset and phantom commits.
@@ -100,83 +108,91 @@ those checks exist and pass is stated in the README's status section.
      - Both sides of a crossing held in reset together with a peer-not-ready
        handshake, staged words carry their index, the bus takes a strobe only
        after seeing it idle.
-     - Crossing cell unit test with one side reset in mid-traffic; domain
-       reset scenarios.
+     - ``tb_cdc`` with one side reset in mid-traffic; ``tb_link_loopback``
+       and ``tb_slot_queue`` with each domain reset alone; ``tb_reg_bus`` with
+       a strobe held across a reset; scenario ``datapath_reset``.
    * - R11
      - A 32-bit crossing at the payload rate overflowed on header and CRC
        words, and holding a frame for its CRC jumped a Gray pointer.
      - major
      - 128-bit crossing words drained faster than filled, and a single-clock
        frame store holds a frame until its CRC verdict.
-     - CRC error every Nth frame with drift at the limit and no idle slack.
+     - Scenario ``crc_errors`` at plus and minus 200 ppm; ``tb_rx_drift``
+       with no idle words.
    * - R12
      - One bit error in the frame delimiter lost a whole slot, and a slipped
        receive divider streamed zeros as valid.
      - major
      - Every expected frame written while locked, data or zeros; loss of lock
        after consecutive bad frames.
-     - Link unit test with single errors in header, payload and CRC words and
-       a slipped four-bit group boundary.
+     - ``tb_link_loopback`` with single errors in the start-of-frame code,
+       payload and CRC word, and a two-bit receive-divider slip.
    * - R13
      - A multiplexed bus behind synchronizers needs about 49 ns of address
        hold after ALE.
      - major
      - Non-multiplexed asynchronous bus with RDY and stated timing.
-     - Testbench bus model at minimum timing.
+     - ``tb_reg_bus`` at minimum bus timing; the top-level bus model checks
+       every access.
    * - R14
      - After a datapath reset a beam restarted from absolute terms of an
        earlier slot.
      - major
      - After a datapath reset a beam stays muted until a set committed after
        the reset reaches its slot.
-     - Datapath reset scenario with recommit.
+     - Scenario ``datapath_reset``.
    * - R15
      - An extrapolated delay drifted below 0 or past 20 ms and read stale
        places.
      - minor
      - A delay outside the range mutes the beam from the next output slot
        boundary and is flagged.
-     - Ramp through 0 with commits stopped.
+     - Scenario ``delay_leaves_range``; ``tb_ephemeris`` ramps through zero
+       and past 64 slots.
    * - R16
      - Bank B needs 96 pins and banks 4 and 6 have 88, and two counts of the
        plan were wrong.
      - minor
      - Bank B DQ[71:64] on bank 8 at 1.8 V with a 1.8 V configuration flash.
-     - Pin-plan check in CI; full-size place and route with the real pins.
+     - ``make pins`` in CI; full-size place and route with the real pin
+       file.
    * - R17
      - Wide counters read as two words tear at a carry.
      - minor
      - The high word is latched when the low word is read.
-     - Register unit test reading a counter across a carry.
+     - ``tb_reg_bus`` reads a counter across a carry and shows a high-word
+       first read tearing.
    * - R18
      - With the SRAM clock forwarded at phase 0, address and data change
        0.3 ns after the clock, less than the part's hold time.
      - major
      - Each bank's clock is forwarded from its own PLL output with the phase
        that the I/O budget sets.
-     - SRAM section of the I/O budget; setup and hold checks in the SRAM part
-       model.
+     - SRAM section of the I/O budget; the part models' setup and hold
+       checks; ``tb_sram_ctrl`` fails at phase 0, 1.0 and 5.9 ns.
    * - R19
      - After a read the SRAM still drives DQ when the FPGA turns its drivers
        on.
      - minor
      - One idle cycle between a read and a write, within the bandwidth
        budget.
-     - Bus-contention line of the I/O budget; the SRAM part model flags two
-       drivers.
+     - Bus-contention lines of the I/O budget; the part models flag two
+       drivers; ``tb_sram_ctrl`` fails without the idle cycle.
    * - R20
      - Two outbound CLKDIVFs start in independent phases, so the two links
        can leave 4.07 ns apart.
      - major
      - One CLKDIVF for both right banks through the ECLK bridge.
-     - Slot-boundary pin times of both links compared in the reset scenario.
+     - Scenario ``tx_resets`` compares the slot-boundary pin times of both
+       links.
    * - R21
      - One routed hop to a bank 8 DQ cell took 4.80 ns, and bank B's address
        and data are about 100 columns apart.
      - major
      - Two register stages each way per controller, with separate last
        stages for bank B's address and data.
-     - Worst 153.6 MHz paths of the full-size place and route.
+     - Worst 153.6 MHz paths of the first full-size runs, recorded; the
+       clock is not met yet.
    * - R22
      - An unregistered EBR read, a route across DSP rows and an unregistered
        multiplier filled a 92.16 MHz cycle.
@@ -184,7 +200,7 @@ those checks exist and pass is stated in the README's status section.
      - Every EBR output and multiplier input and output registered, one
        multiply per stage.
      - Each unit timed out of context at 122.9 MHz; worst 92.16 MHz paths of
-       the full-size run.
+       the first full-size runs, recorded; the clock is not met yet.
    * - S1
      - A marker edge on the boundary between two bits of the four-bit group
        is sampled in one bit after one reset and in the next after another,
@@ -193,8 +209,9 @@ those checks exist and pass is stated in the README's status section.
      - A board-calibrated bit offset (TT_CONTROL) before the two-bit decision
        keeps the thresholds away from the nominal edge, and markers that
        differ by one bit are accepted as agreeing.
-     - Time-tag unit test with the edge on a bit boundary and one bit of
-       jitter; reset scenario.
+     - ``tb_time_base``: the edge on a sample instant with one bit of jitter
+       over twenty relocks on both CLKDIVF phases leaves the same pin time,
+       and with the offset at 0 the same runs fail; scenario ``tx_resets``.
    * - S2
      - A link down for 2^24 slots (2 h 20 min) leaves its places holding slot
        numbers that match again at the wrap, and up to 32 ms of old samples
@@ -203,8 +220,9 @@ those checks exist and pass is stated in the README's status section.
      - At each output slot boundary the place (t + 3) mod 64 of both links is
        invalidated whether or not the link is up; realignment invalidates
        every place.
-     - Murphi message model with a link that stays down across the wrap;
-       queue unit test of the invalidation.
+     - Murphi message model, whose fault without the boundary invalidation
+       fails; the model's ``test_muting`` over a 2^24-slot outage;
+       ``tb_slot_queue`` checks the invalidation at every boundary.
    * - S3
      - After a time-base realignment the delay and phase are running sums
        for the old time, so beams resume with a delay error of hundreds of
@@ -212,7 +230,8 @@ those checks exist and pass is stated in the README's status section.
      - major
      - A realignment starts every beam: muted until a set committed after it
        reaches its slot, then that set's absolute terms are loaded.
-     - Realignment scenario compared with the model.
+     - Scenario ``realign``; ``tb_ephemeris`` with a 100-slot realignment;
+       ``tb_time_base`` shows a TX reset alone gives no realignment.
    * - S4
      - A 64-sample frame does not end on a three-sample SRAM word, so one
        word in three straddles two frames and is either stale after a loss or
@@ -220,4 +239,4 @@ those checks exist and pass is stated in the README's status section.
      - major
      - 48-sample frames, 320 a slot, 16 whole words a beam, 38 of 48 word
        times on the link.
-     - Clock stop at several points within a frame compared with the model.
+     - Scenario ``clock_stop`` compared with the model.
