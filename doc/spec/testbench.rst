@@ -315,7 +315,18 @@ Gate-level smoke run
 script, the slot length set to 480 and ``synth_ecp5``, writes the netlist
 with ``write_verilog`` and builds the same testbench around it with the yosys
 ECP5 cell library, the clock and gearing models above and a MULT18X18D model.
-It runs ``zero_delay`` up to three slots after ``check_from_fs``.
+It runs ``zero_delay`` up to three slots after ``check_from_fs``. The netlist
+takes the library without its TRELLIS_IO, whose test of T against Z
+Verilator cannot take, and yosys's generic cells for a leftover tristate
+buffer. It is compiled at -O0, because the flat netlist compiles for hours at
+-O2.
+
+In the last run the build took 452 s and the run 135 s. The time base
+locked, every frame left on the release grid with the same output delay as
+the RTL (60,017,904 fs), the first slot's muted frames matched and all 262
+bus accesses passed, but the parts saw no SRAM write, so the beams stayed
+muted and 38 frames failed from slot 1007 on. The cause, in the netlist or
+in the gate-level models, is not yet found.
 
 Self-test
 ~~~~~~~~~
