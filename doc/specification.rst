@@ -703,3 +703,4 @@ CLKDIVFs and the bridge, the start-up sequence and every domain's reset.
 .. include:: spec/farrow_design.rst
 .. include:: spec/clocks_resets.rst
 .. include:: spec/scenarios.rst
+.. include:: spec/testbench.rst
