@@ -79,7 +79,14 @@ four blocks, and the frame stores two each. The evaluator alone is about
 
 ## Placement
 
-`2026-12-21-first-full-size-pnr.png`: run D, seed 1, one tile four pixels.
+`2026-12-21-first-full-size-pnr.png`: run D, seed 1, one tile four pixels,
+drawn by `scripts/placement_png.py` from a second run of the same seed with
+`--write`, which gave the same six figures.
 Red is the slot queue, blue the beam lanes, orange the evaluator, green the
 inbound links, purple the outbound links, cyan the time base, grey the
 register block, black the clock and reset unit, and beige anything else.
+
+The picture shows what the worst paths say: the evaluator fills the middle of
+the die, so the beam lanes wrap around it and each lane's cells are spread
+over a wide band, and the slot queue is split between the top and bottom
+edges with its manager logic far from either bank's pins.
