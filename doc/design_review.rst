@@ -5,8 +5,12 @@ The plan was broken with concrete cases before design work began, and each
 fault found is kept here with its fix and the test or run that covers it.
 Entries R1 to R22 come from the first review of the plan. Entries S1 to S4
 come from a second reading of the plan and the requirements, in which nothing
-was run. The last column names the check that covers each entry. Which of
-those checks exist and pass is stated in the README's status section.
+was run. Entries C1 to C13 come from a review of the specification after the
+changes above, made from the requirements and the specification alone; their
+cases were worked by hand and by a cycle model of one bank's scheduler. The
+last column names the check that covers each entry, or says that it is still
+to be written. Which of those checks exist and pass is stated in the README's
+status section.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +244,127 @@ those checks exist and pass is stated in the README's status section.
      - 48-sample frames, 320 a slot, 16 whole words a beam, 38 of 48 word
        times on the link.
      - Scenario ``clock_stop`` compared with the model.
+   * - C1
+     - Four beams of a bank at a fast delay step (2 samples a sample) whose
+       word requests fall on different samples leave too few cycles for
+       writes, because every write needs an idle cycle on each side: about
+       0.20 writes a cycle against 0.27 needed. The write backlog grows
+       without bound, frames are discarded after about 85 us and every beam
+       of the link mutes. At one sample a sample with spread phases the write
+       step already takes the whole 20-sample allocation.
+     - major
+     - Open. Give writes a guaranteed window, for example a fixed 15-cycle
+       frame with at most 8 reads and a write run with its two gaps, then
+       derive R, the stream-start deadline and the load table again.
+     - To be written: slot queue unit bench at the fastest step with beam
+       phases (0, 0, 1, 1) and (0, 1, 2, 0), and at one sample a sample with
+       spread phases; backlog bounded and write latency at most 20 samples.
+   * - C2
+     - The read port has no ready. When an SRAM reset ends, a lane can send a
+       request in the cycle where its copy of ``sram_ready`` is already high
+       but the request crossing still refuses; the request is lost but stays
+       listed, every later response pairs with the request before it, and the
+       beam plays its input one word late, unmuted.
+     - major
+     - Open. Add a ready to the read port and list a request only when it is
+       taken, or make ``sram_ready`` the AND of every read crossing's ready.
+     - To be written: slot queue and lane bench releasing the SRAM reset at
+       each datapath phase against a running stream, checking each word
+       against its address.
+   * - C3
+     - TT_CONTROL[1:0], the board's marker offset, returns to zero at every
+       hard and control reset, and the time base locks before the controller
+       writes it, so on a board that needs offset 1 the boundary leaves 4.07
+       ns apart from one reset to the next.
+     - major
+     - Open. Make the offset a build parameter or keep it through resets, and
+       hold time-base lock until it is written.
+     - To be written: time-base bench with the edge at 4n + 1 and jitter,
+       twenty hard resets and control-then-TX resets with the offset written
+       after lock.
+   * - C4
+     - Out of context the slot queue reached 152 to 174 MHz against 204.8
+       MHz, its worst path one merged reset synchronizer driving crossings of
+       both banks.
+     - major
+     - The synthesis script keeps every synchronizer flip-flop apart (commit
+       084fde4). The whole-design 153.6 MHz clock is still not met; its worst
+       path is now the domain reset itself.
+     - Full-size runs of ``runs/2026-12-21-first-full-size-pnr.md``; not met.
+   * - C5
+     - The pipeline model checks the six-stage queue pipeline first
+       specified, not the seven-stage one with its forwarding from S2, S3 and
+       S4, so a wrong order of the S4 and S5 updates would pass.
+     - major
+     - The pipeline model is being brought to seven stages with those
+       bypasses.
+     - ``make model`` with planted faults of the new bypasses; see the slot
+       queue section for its state.
+   * - C6
+     - The commit window is stated against the datapath copy of the slot
+       boundary, which lags the marker edge by 2.5 to 3.7 samples, so a
+       commit refused by the stated rule can be accepted when judged from the
+       marker.
+     - minor
+     - Open. State the window against the marker edge.
+     - To be written: register and time-base bench sweeping RDY from 28 to 36
+       samples before the marker edge.
+   * - C7
+     - A delay below about -24 samples puts the newest tap in a frame not yet
+       written, so the beam mutes at once rather than at the next boundary as
+       the text on delays out of range suggests.
+     - minor
+     - Open. State that the tap rule mutes a delay below about -24 samples at
+       once; the model predicts tap validity from frame times and so predicts
+       it.
+     - Scenario ``delay_leaves_range`` stays above -20 samples until its
+       boundary; a faster ramp is to be added.
+   * - C8
+     - After a realignment that moves time back, frames already queued in the
+       outbound link are sent later with samples of the old timeline and
+       their beam flags set.
+     - minor
+     - Open. Drop queued frames on a realignment and restart collection at
+       index 0.
+     - To be written: scenario with a lasting marker move checking that no
+       unmuted flag appears before the recommit.
+   * - C9
+     - The outbound gearbox rotation is held until a TX or datapath reset, so
+       a realignment by two bits mod 4 leaves the boundary two bits off until
+       the next TX reset moves it.
+     - minor
+     - Open. Let the rotation follow the time base again after a realignment.
+     - To be written: bench with a 250-bit lasting move, a realignment and a
+       TX reset.
+   * - C10
+     - After a datapath reset the local slot is unknown until the copy
+       reloads, so every good inbound frame meanwhile is counted as a dropped
+       header and flagged.
+     - minor
+     - Open. Gate the header window and its count with the time base's lock.
+     - To be written: ``datapath_reset`` reading FLAGS and the header-dropped
+       counters.
+   * - C11
+     - The late-read counter crosses each event with a pulse synchronizer
+       that needs four destination cycles between pulses, so eight lanes late
+       for 100 samples count about 50 instead of 800.
+     - minor
+     - Open. Count on the datapath clock and cross the count.
+     - To be written: register bench with all eight lanes late for 100
+       samples.
+   * - C12
+     - The link section gives two outcomes for a missing frame while locked:
+       zeros at the expected frame with lock kept, or loss of lock and
+       retraining.
+     - minor
+     - Open. Choose one and make the table, text and model agree.
+     - To be written: loopback with one header corrupted on four lanes while
+       locked.
+   * - C13
+     - A commit for a beam whose previous decision report has not yet left is
+       refused at once with SHADOW_ERROR, which the interface specification
+       does not list.
+     - minor
+     - Open. List it, or queue reports so that a commit never waits on them.
+     - To be written: register bench committing right after a late commit's
+       RDY.
