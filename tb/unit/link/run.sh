@@ -123,5 +123,28 @@ else
   report "drift build" "FAILED, see $out/build_tb_rx_drift.log"
 fi
 
+# HEADER INDEX
+suffix=""
+index=$out/obj_tb_rx_index/Vtb_rx_index
+if build tb_rx_index $rtl "$tb/tb_rx_index.sv"; then
+  simulate "header index 200 ppm slow" "$index" PASS +verilator+seed+1
+  simulate "header index 200 ppm fast" "$index" PASS +verilator+seed+2 +drift_fast=1
+else
+  report "header index build" "FAILED, see $out/build_tb_rx_index.log"
+fi
+
+# an index test whose last && became || must be caught
+sed "s/\(header_index\[3:0\] == 4'd0\) &&\$/\1 ||/" "$root/rtl/frame_store.sv" > "$out/frame_store_index_or.sv"
+if cmp -s "$root/rtl/frame_store.sv" "$out/frame_store_index_or.sv"; then
+  report "header index planted fault" "FAILED, the fault was not planted"
+else
+  suffix=_planted
+  if build tb_rx_index ${rtl/"$root/rtl/frame_store.sv"/"$out/frame_store_index_or.sv"} "$tb/tb_rx_index.sv"; then
+    simulate "header index planted fault (&& to ||)" "$out/obj_tb_rx_index_planted/Vtb_rx_index" FAIL +verilator+seed+1
+  else
+    report "header index planted fault build" "FAILED, see $out/build_tb_rx_index_planted.log"
+  fi
+fi
+
 echo "$failures failed"
 exit $((failures > 0))
