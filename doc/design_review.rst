@@ -345,11 +345,14 @@ status section.
      - To be written: ``datapath_reset`` reading FLAGS and the header-dropped
        counters.
    * - C11
-     - The late-read counter crosses each event with a pulse synchronizer
-       that needs four destination cycles between pulses, so eight lanes late
-       for 100 samples count about 50 instead of 800.
+     - Read from the specification, the late-read counter would cross each
+       event with a pulse synchronizer that needs four destination cycles
+       between pulses, so eight lanes late for 100 samples would count about
+       50 instead of 800.
      - minor
-     - Open. Count on the datapath clock and cross the count.
+     - The register block already sums the eight lanes on the datapath clock
+       and crosses the count through a handshake; the specification is to say
+       so.
      - To be written: register bench with all eight lanes late for 100
        samples.
    * - C12
