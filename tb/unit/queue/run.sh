@@ -16,9 +16,19 @@ sources=(
   "$root/rtl/sram_io.sv"
   "$root/rtl/sram_ctrl.sv"
 )
+# QUEUE_RTL_SWAP names a scratch copy that stands in for the RTL file of the
+# same name, so that a planted fault never touches rtl/.
+swap=${QUEUE_RTL_SWAP:-}
 for file in "$root"/rtl/queue_*.sv "$root/rtl/slot_queue.sv"; do
+  if [[ -n $swap && $(basename "$file") == $(basename "$swap") ]]; then
+    file=$swap
+  fi
   [[ -f $file ]] && sources+=("$file")
 done
+if [[ -n $swap && ! " ${sources[*]} " == *" $swap "* ]]; then
+  echo "run.sh: $swap stands in for no RTL file" >&2
+  exit 1
+fi
 sources+=("$root/tb/unit/queue/$bench.sv")
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
