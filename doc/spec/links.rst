@@ -498,9 +498,16 @@ them is also run once against a planted fault and must fail there.
   clock runs 200 ppm slow or fast, with and without idle words between
   frames. It checks every token and that the crossing FIFO never refuses a
   word.
+* ``tb_rx_index``: ``rx_link`` fed with frames whose CRC is good but whose
+  first sample index is 48k + 8, 48k + 16, 48k + 24, the slot length or has
+  a high bit set, before lock and while locked, at 200 ppm slow and fast. No
+  such frame is written before lock, each writes zeros for the expected frame
+  while locked, and four in a row drop the lock once. It is also run on a
+  copy of the frame store whose index check has its second AND turned into
+  an OR, and must fail there.
 
-The last full run of ``run.sh`` passed all 23 checks, the five planted
-faults included. The loopback runs cover 16 to 20 short slots each.
+The last full run of ``run.sh`` passed all 26 checks, the six planted faults
+included. The loopback runs cover 16 to 20 short slots each.
 
 .. list-table::
    :header-rows: 1
