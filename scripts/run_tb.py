@@ -2,6 +2,7 @@
 """Build the top-level testbench and run scenarios through it.
 
   run_tb.py [--slot-samples N] [--jobs J] CASE...   Verilator runs against the model
+  run_tb.py --coverage TARGET CASE...               the same with line coverage of rtl/
   run_tb.py --four-state                            short Icarus run, no unknown control output
   run_tb.py --gate                                  smoke run of the synthesized netlist
   run_tb.py --self-test                             planted faults in the stand-in top
@@ -22,6 +23,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
+SIM = ROOT / "build" / "sim"
 
 TB_FILES = [
     "tb/ecp5/ecp5_sim_pkg.sv", "tb/top/tb_pkg.sv",
@@ -63,7 +65,7 @@ def digest(files, extra):
 
 
 # VERILATOR BUILD
-def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optimize="-O2"):
+def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optimize="-O2", extra_flags=()):
     files = [ROOT / f for f in TB_FILES] + sources
     for f in files:
         if not f.is_file():
@@ -71,6 +73,7 @@ def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optim
     flags = VERILATOR_FLAGS + ["-MAKEFLAGS", f"OPT_FAST={optimize}",
                                f"-GSLOT_SAMPLES={args.slot_samples}", "--top-module", top,
                                f"-I{ROOT / 'rtl'}"] + [f"-I{i}" for i in includes] + [f"-D{d}" for d in defines]
+    flags += list(extra_flags)
     if args.threads > 1:
         flags += ["--threads", str(args.threads)]
     key = digest(files, flags)
@@ -142,10 +145,14 @@ def summary_lines(log):
 
 def run_cases(args):
     sources = [ROOT / STANDIN] if args.standin else rtl_files()
-    binary = build(args, sources, name="standin" if args.standin else "tb")
+    if args.coverage is not None:
+        binary = build(args, sources, name="coverage", extra_flags=["--coverage-line"])
+        (BUILD / "coverage").mkdir(parents=True, exist_ok=True)
+    else:
+        binary = build(args, sources, name="standin" if args.standin else "tb")
     passed = failed = 0
     for case in args.cases:
-        folder = ROOT / "build" / "sim" / (f"{case}" if args.slot_samples == 480 else f"{case}_{args.slot_samples}")
+        folder = SIM / (f"{case}" if args.slot_samples == 480 else f"{case}_{args.slot_samples}")
         label = Path(args.sim_dir).name if args.sim_dir else case
         log = BUILD / "logs" / f"{label}_{args.slot_samples}_seed{args.seed}.log"
         log.parent.mkdir(parents=True, exist_ok=True)
@@ -154,7 +161,12 @@ def run_cases(args):
                 folder = Path(args.sim_dir)
             else:
                 generate(case, args.slot_samples, folder)
-            ok, reason, seconds = simulate(binary, folder, log, args.seed, args.timeout)
+            extra = []
+            if args.coverage is not None:
+                data = coverage_file(case, args)
+                data.unlink(missing_ok=True)
+                extra = [f"+verilator+coverage+file+{data}"]
+            ok, reason, seconds = simulate(binary, folder, log, args.seed, args.timeout, extra)
         except RuntimeError as error:
             ok, reason, seconds = False, str(error), 0.0
         if ok:
@@ -166,6 +178,110 @@ def run_cases(args):
             for line in summary_lines(log):
                 print("    | " + line)
     return passed, failed
+
+
+# LINE COVERAGE
+# Each case writes its own coverage file. verilator_coverage merges them and
+# annotates the sources, and the figures are taken from the merged file
+# itself: a line of a file under rtl/ counts when a line point covers it, and
+# it is covered when every point that covers it was reached in some instance.
+def coverage_file(case, args):
+    return BUILD / "coverage" / f"{case}_{args.slot_samples}_seed{args.seed}.dat"
+
+
+def coverage_points(path):
+    points = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        found = re.fullmatch(r"C '(.*)' (\d+)", line)
+        if not found:
+            raise RuntimeError(f"{path.name}:{number}: unparsed coverage line")
+        fields = dict(item.split("\x02", 1) for item in found.group(1).split("\x01") if item)
+        points.append((fields, int(found.group(2))))
+    return points
+
+
+def point_lines(fields):
+    if "S" not in fields:
+        return {int(fields["l"])}
+    lines = set()
+    for part in fields["S"].split(","):
+        first, _, last = part.partition("-")
+        lines.update(range(int(first), int(last or first) + 1))
+    return lines
+
+
+def coverage_report(args, cases):
+    folder = BUILD / "coverage"
+    files = [coverage_file(case, args) for case in cases]
+    missing = [f.name for f in files if not f.is_file()]
+    if missing:
+        raise RuntimeError("coverage: no coverage file from " + ", ".join(missing))
+    merged = folder / "merged.dat"
+    annotated = folder / "annotated"
+    shutil.rmtree(annotated, ignore_errors=True)
+    for command in (["verilator_coverage", "--write", str(merged)] + [str(f) for f in files],
+                    ["verilator_coverage", "--annotate", str(annotated), "--annotate-min", "1", str(merged)]):
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"{command[0]} {command[1]} failed:\n" + (result.stdout + result.stderr)[-2000:])
+    if not merged.is_file() or not any(annotated.glob("*.sv")):
+        raise RuntimeError("coverage: verilator_coverage wrote no merged file or annotation")
+
+    rtl = (ROOT / "rtl").resolve()
+    reached = {}
+    for fields, count in coverage_points(merged):
+        if not fields.get("page", "").startswith("v_line/"):
+            continue
+        if "f" not in fields or "l" not in fields:
+            raise RuntimeError("coverage: a line point without file or line")
+        source = (ROOT / fields["f"]).resolve()
+        if not source.is_relative_to(rtl):
+            continue
+        key = (source.name, fields["l"], fields.get("n", ""), fields.get("o", ""), fields.get("S", ""))
+        point = reached.setdefault(key, [point_lines(fields), 0])
+        point[1] += count
+    if not reached:
+        raise RuntimeError("coverage: no line point in any file under rtl/")
+
+    lines = {}
+    for (name, *_), (covered_lines, count) in reached.items():
+        for line in covered_lines:
+            lines.setdefault((name, line), []).append(count > 0)
+
+    per_file = {}
+    for (name, line), hits in lines.items():
+        total, hit, missed = per_file.setdefault(name, [0, 0, []])
+        per_file[name][0] += 1
+        if all(hits):
+            per_file[name][1] += 1
+        else:
+            missed.append(line)
+
+    report = [f"Line coverage of rtl/ over {len(cases)} cases ({', '.join(cases)}), "
+              f"{args.slot_samples} samples a slot, seed {args.seed}", "",
+              f"{'file':24s} {'lines':>7s} {'covered':>8s} {'percent':>8s}"]
+    all_lines = all_hit = 0
+    for name in sorted(per_file):
+        total, hit, missed = per_file[name]
+        all_lines += total
+        all_hit += hit
+        report.append(f"{name:24s} {total:7d} {hit:8d} {100 * hit / total:7.1f}%")
+    percent = 100 * all_hit / all_lines
+    report.append(f"{'total':24s} {all_lines:7d} {all_hit:8d} {percent:7.1f}%")
+    report += ["", "Lines not covered:"]
+    for name in sorted(per_file):
+        missed = sorted(per_file[name][2])
+        if missed:
+            report.append(f"{name}: " + " ".join(str(line) for line in missed))
+    (folder / "coverage.txt").write_text("\n".join(report) + "\n")
+    for line in report[2:3 + len(per_file) + 1]:
+        print("    " + line)
+    ok = percent >= args.coverage
+    print(f"{'line coverage':24s} {percent:6.1f}%   {'pass' if ok else 'FAIL'}  target {args.coverage:g}%, "
+          f"report in {(folder / 'coverage.txt').relative_to(ROOT) if folder.is_relative_to(ROOT) else folder}")
+    return ok
 
 
 # FOUR-STATE RUN
@@ -265,7 +381,9 @@ def synthesize(args, folder):
 
 # The yosys ECP5 library in one file, without the I/O cell wrappers the
 # netlist no longer uses and without TRELLIS_IO, whose test of T against Z
-# Verilator cannot take; tb/ecp5/trellis_io.sv stands in for it.
+# Verilator cannot take; tb/ecp5/trellis_io.sv stands in for it. The library
+# holds DP16KD only as an empty black box, whose outputs Verilator ties to
+# zero, so tb/ecp5/dp16kd.sv replaces it.
 def gate_library(datdir, folder):
     parts = []
     for name in ("common_sim.vh", "ccu2c_sim.vh", "cells_sim.v"):
@@ -275,25 +393,76 @@ def gate_library(datdir, folder):
         text = path.read_text()
         text = re.sub(r"(?m)^`include .*$", "", text)
         text = re.sub(r"\(\* keep \*\)\s*module TRELLIS_IO\(.*?endmodule", "", text, flags=re.S)
+        text = re.sub(r"\(\* blackbox \*\)\s*module DP16KD\(.*?endmodule", "", text, flags=re.S)
         parts.append(text)
-    if "module TRELLIS_IO" in "".join(parts):
-        raise RuntimeError("could not take TRELLIS_IO out of the yosys library")
+    for module in ("TRELLIS_IO", "DP16KD"):
+        if f"module {module}" in "".join(parts):
+            raise RuntimeError(f"could not take {module} out of the yosys library")
     library = folder / "cells_gate.v"
     library.write_text("\n".join(parts))
     return library
 
 
+# The queue instantiates DP16KD blocks under SYNTHESIS. Before the long
+# build, both branches of its two RAM wrappers run side by side on random
+# traffic, so a fault in the block model shows here and not as muted beams.
+RAM_WRAPPERS = [("rtl/queue_fifo.sv", "queue_ram"), ("rtl/queue_manager.sv", "queue_bitmap")]
+
+
+def ram_check(args, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    gate_text, rtl_text = ["`define SYNTHESIS\n"], ["`undef SYNTHESIS\n"]
+    for path, module in RAM_WRAPPERS:
+        found = re.search(rf"(?ms)^module {module}\b.*?^endmodule", (ROOT / path).read_text())
+        if not found:
+            raise RuntimeError(f"{path}: module {module} not found")
+        gate_text.append(found.group(0).replace(f"module {module}", f"module {module}_gate", 1))
+        rtl_text.append(found.group(0))
+    (folder / "wrappers_gate.sv").write_text("\n".join(gate_text) + "\n`undef SYNTHESIS\n")
+    (folder / "wrappers_rtl.sv").write_text("\n".join(rtl_text) + "\n")
+    sources = [folder / "wrappers_gate.sv", folder / "wrappers_rtl.sv", ROOT / "tb/ecp5/dp16kd.sv",
+               ROOT / "tb/ecp5/tb_dp16kd.sv"]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
+               "tb_dp16kd", "-j", str(args.jobs), "--Mdir", str(folder / "obj"), "-o", "tb_dp16kd"]
+    with open(folder / "build.log", "w") as log:
+        result = subprocess.run(command + [str(f) for f in sources], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        tail = (folder / "build.log").read_text(errors="replace").splitlines()[-20:]
+        raise RuntimeError("DP16KD check build failed:\n" + "\n".join(tail))
+    ok, reason, seconds = simulate(folder / "obj" / "tb_dp16kd", folder, folder / "run.log", args.seed, 600)
+    print(f"{'DP16KD model':24s} {seconds:7.1f} s  {'pass' if ok else 'FAIL'}  {reason if not ok else ''}".rstrip())
+    for line in summary_lines(folder / "run.log"):
+        print("    | " + line)
+    return ok
+
+
+# A block RAM written in the RTL must reach the netlist with its parameters.
+# Without them it is a x18 block with no output register, in the netlist and
+# in the bitstream alike, and the gate-level run would only show muted beams.
+def netlist_check(netlist):
+    bare = re.findall(r"(?m)^\s*DP16KD\s+([^#\s]\S*)\s*\(", netlist.read_text(errors="replace"))
+    for name in bare[:4]:
+        print(f"    | DP16KD without parameters in the netlist: {name}")
+    if bare:
+        print(f"netlist check             FAIL  {len(bare)} DP16KD instances lost their parameters in synthesis")
+    return not bare
+
+
 def gate(args):
     folder = BUILD / "gate"
     folder.mkdir(parents=True, exist_ok=True)
+    if not ram_check(args, folder / "dp16kd"):
+        return 0, 1
     netlist = synthesize(args, folder)
+    if not netlist_check(netlist):
+        return 0, 1
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     library = gate_library(Path(datdir), folder)
     generic = Path(datdir) / "simcells.v"
     if not generic.is_file():
         raise RuntimeError(f"no yosys cell library at {generic}")
     models = [ROOT / f for f in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv", "tb/ecp5/gearing.sv",
-                                 "tb/ecp5/mult18x18d.sv", "tb/ecp5/trellis_io.sv")]
+                                 "tb/ecp5/mult18x18d.sv", "tb/ecp5/trellis_io.sv", "tb/ecp5/dp16kd.sv")]
     saved = list(TB_FILES)
     TB_FILES[:] = [f for f in TB_FILES if f not in ("tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
                                                     "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv")]
@@ -303,7 +472,7 @@ def gate(args):
                        optimize="-O0")
     finally:
         TB_FILES[:] = saved
-    case_folder = ROOT / "build" / "sim" / f"{SMOKE_CASE}_gate"
+    case_folder = SIM / f"{SMOKE_CASE}_gate"
     generate(SMOKE_CASE, args.slot_samples, case_folder)
     params = dict(line.split() for line in (case_folder / "params.txt").read_text().splitlines())
     end = int(params["check_from_fs"]) + SMOKE_SLOTS_CHECKED * args.slot_samples * 97_656_250 // 3
@@ -416,7 +585,15 @@ def main():
     parser.add_argument("--four-state", action="store_true")
     parser.add_argument("--gate", action="store_true")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--build-dir", help="build folder in place of build/tb")
+    parser.add_argument("--coverage", type=float, metavar="TARGET",
+                        help="build with line coverage and fail below TARGET percent of the rtl/ lines")
     args = parser.parse_args()
+
+    global BUILD, SIM
+    if args.build_dir:
+        BUILD = Path(args.build_dir).resolve()
+        SIM = BUILD / "sim"
 
     try:
         if args.four_state:
@@ -430,9 +607,19 @@ def main():
             passed, failed = 0, 1
         else:
             passed, failed = run_cases(args)
+            if args.coverage is not None:
+                try:
+                    ok = coverage_report(args, args.cases)
+                except RuntimeError as error:
+                    print(error)
+                    ok = False
+                passed += ok
+                failed += not ok
     except RuntimeError as error:
         print(error)
         passed, failed = 0, max(1, len(args.cases))
+        if args.coverage is not None:
+            failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or passed == 0 else 0
 

@@ -49,7 +49,7 @@ Files
    * - ``tb/ecp5/*.sv``
      - EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, DCCA, CLKDIVF, IDDRX2F, ODDRX2F,
        ODDRX1F, IDDRX1F, DELAYG, DELAYF, I/O registers and buffers, and
-       for the gate-level run only MULT18X18D and TRELLIS_IO
+       for the gate-level run only DP16KD, MULT18X18D and TRELLIS_IO
    * - ``tb/top/tb_four_state.sv``
      - Icarus four-state run
    * - ``tb/top/standin_top.sv``, ``tb/top/standin_case.py``
@@ -233,6 +233,14 @@ the yosys ECP5 cell library.
      - flip-flops that power up at their REGSET value
    * - BB, IB, OB, OBZ, ILVDS, OLVDS
      - ideal buffers
+   * - DP16KD (gate-level run)
+     - 1,024 rows of 18 bits. Widths 1, 2, 4, 9, 18 and 36 with the x18 and
+       x36 byte enables on the low address bits, CSDECODE, the three write
+       modes, REGMODE, synchronous RST on the output register and the
+       control inversion parameters. In the x36 mode port A writes
+       {DIB, DIA} and port B reads onto {DOB, DOA}. The order of a x36
+       word's two rows is assumed, which matters only when the ports differ
+       in width. Other RESETMODE values and widths stop the run
 
 Outbound links
 ~~~~~~~~~~~~~~
@@ -317,16 +325,40 @@ with ``write_verilog`` and builds the same testbench around it with the yosys
 ECP5 cell library, the clock and gearing models above and a MULT18X18D model.
 It runs ``zero_delay`` up to three slots after ``check_from_fs``. The netlist
 takes the library without its TRELLIS_IO, whose test of T against Z
-Verilator cannot take, and yosys's generic cells for a leftover tristate
-buffer. It is compiled at -O0, because the flat netlist compiles for hours at
--O2.
+Verilator cannot take, and without its DP16KD, which is an empty black box
+there. yosys's generic cells serve a leftover tristate buffer. It is compiled
+at -O0, because the flat netlist compiles for hours at -O2.
 
-In the last run the build took 452 s and the run 135 s. The time base
-locked, every frame left on the release grid with the same output delay as
-the RTL (60,017,904 fs), the first slot's muted frames matched and all 262
-bus accesses passed, but the parts saw no SRAM write, so the beams stayed
-muted and 38 frames failed from slot 1007 on. The cause, in the netlist or
-in the gate-level models, is not yet found.
+Before the build, the DP16KD model is run against the behavioural branch of
+the queue's two RAM wrappers (``queue_ram`` at 72 bits and
+``queue_bitmap``), each compiled once with ``SYNTHESIS`` defined, for
+200,000 cycles of random traffic. A bitmap read in a cycle with a mark is not
+compared, because the block in its NORMAL write mode holds its last output
+there while the behavioural branch gives the old bit, and the queue does not
+use that read. With the output register of the model left out, the check
+fails on the seventh cycle.
+
+After synthesis the runner checks that every DP16KD of the netlist carries
+its parameter list, and stops the run with the names of those that do not.
+
+The first gate-level runs saw no SRAM write. The time base locked, every
+frame left on the release grid with the same output delay as the RTL
+(60,017,904 fs), the first slot's muted frames matched and all 262 bus
+accesses passed, but the beams stayed muted and 38 frames failed from slot
+1007 on. The yosys library declares DP16KD as a black box with ports and
+parameters only. Verilator took it as a module with undriven outputs, so
+every block RAM of the netlist, the queue's own DP16KD instances and the
+inferred ones alike, read zero. The DP16KD model above replaces it.
+
+The model alone does not make the run pass. The read commands of the
+synthesis script take DP16KD from the yosys simulation library, which gives
+slang a module without parameters, and the relaxed override check then drops
+every parameter of the queue's twelve DP16KD instances without a message.
+They reach the netlist, and so the bitstream, as x18 blocks with no output
+register and global reset on. The FIFO words and the frame bitmap then read
+wrong data in hardware as in the gate-level run. A declaration of DP16KD
+with its parameter list, read by slang ahead of the library, keeps them. The
+netlist check above fails on this until the synthesis script is changed.
 
 Self-test
 ~~~~~~~~~
