@@ -183,8 +183,10 @@ def run_cases(args):
 # LINE COVERAGE
 # Each case writes its own coverage file. verilator_coverage merges them and
 # annotates the sources, and the figures are taken from the merged file
-# itself: a line of a file under rtl/ counts when a line point covers it, and
-# it is covered when every point that covers it was reached in some instance.
+# itself. --coverage-line gives block and branch points, and both count. A
+# line of a file under rtl/ counts when a point covers it, and it is covered
+# when every point that covers it was reached in some instance, which is the
+# rule of the annotation as well.
 def coverage_file(case, args):
     return BUILD / "coverage" / f"{case}_{args.slot_samples}_seed{args.seed}.dat"
 
@@ -232,7 +234,7 @@ def coverage_report(args, cases):
     rtl = (ROOT / "rtl").resolve()
     reached = {}
     for fields, count in coverage_points(merged):
-        if not fields.get("page", "").startswith("v_line/"):
+        if fields.get("t") not in ("line", "branch"):
             continue
         if "f" not in fields or "l" not in fields:
             raise RuntimeError("coverage: a line point without file or line")

@@ -360,6 +360,139 @@ wrong data in hardware as in the gate-level run. A declaration of DP16KD
 with its parameter list, read by slang ahead of the library, keeps them. The
 netlist check above fails on this until the synthesis script is changed.
 
+Line coverage
+~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   python3 scripts/run_tb.py --slot-samples 480 --coverage 90 zero_delay tx_resets
+
+``--coverage TARGET`` builds the testbench with ``--coverage-line`` under its
+own build key, runs the named scenarios as usual, and has each write its own
+coverage file. ``verilator_coverage`` merges them into
+``coverage/merged.dat`` in the build folder and writes the annotated sources
+into ``coverage/annotated``. The runner then reads the merged file itself
+and counts only files under ``rtl/``, so the testbench and the cell models
+never enter the figure:
+
+* A line counts when at least one line point covers it, either on its own
+  line or through the point's line list.
+* A point is reached when its count, summed over every instance, is at least
+  one.
+* A line is covered when every point that covers it is reached.
+
+The figures per file and in total are printed and written, with the
+uncovered line numbers, to ``coverage/coverage.txt``. The coverage result is
+one more line of the pass and fail count. It fails when the total is below
+TARGET percent, and also when a scenario left no coverage file, when
+``verilator_coverage`` fails, when a line of the merged file cannot be
+parsed or when no point falls under ``rtl/``.
+
+Constant functions that only compute parameters at elaboration (the CRC
+masks in ``crc32``, the coefficient and table helpers of ``farrow``,
+``nco_mixer`` and ``ephemeris``) are instrumented by Verilator but never run,
+so they stay uncovered. We count them rather than exclude them, because an
+exclusion list would have to follow the RTL.
+
+A run of five scenarios at 480 samples a slot, seed 1, gave the figures
+below. The total passes a target of 90, and a run with ``--coverage 95``
+on the same build fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Covered
+     - Percent
+   * - beam_lane.sv
+     - 193
+     - 189
+     - 97.9
+   * - cdc.sv
+     - 78
+     - 78
+     - 100.0
+   * - clock_reset.sv
+     - 82
+     - 81
+     - 98.8
+   * - crc32.sv
+     - 26
+     - 8
+     - 30.8
+   * - ephemeris.sv
+     - 327
+     - 289
+     - 88.4
+   * - farrow.sv
+     - 78
+     - 63
+     - 80.8
+   * - frame_store.sv
+     - 216
+     - 207
+     - 95.8
+   * - narni_top.sv
+     - 1
+     - 1
+     - 100.0
+   * - nco_mixer.sv
+     - 42
+     - 34
+     - 81.0
+   * - queue_fifo.sv
+     - 35
+     - 35
+     - 100.0
+   * - queue_manager.sv
+     - 314
+     - 299
+     - 95.2
+   * - queue_skid.sv
+     - 16
+     - 16
+     - 100.0
+   * - reg_bus.sv
+     - 212
+     - 148
+     - 69.8
+   * - rx_link.sv
+     - 188
+     - 168
+     - 89.4
+   * - slot_queue.sv
+     - 41
+     - 41
+     - 100.0
+   * - sram_ctrl.sv
+     - 19
+     - 19
+     - 100.0
+   * - sram_io.sv
+     - 28
+     - 28
+     - 100.0
+   * - time_base.sv
+     - 224
+     - 201
+     - 89.7
+   * - tx_link.sv
+     - 209
+     - 208
+     - 99.5
+   * - total
+     - 2,329
+     - 2,113
+     - 90.7
+
+The scenarios were ``zero_delay``, ``clock_stop``, ``tx_resets``,
+``datapath_reset`` and ``realign``. The coverage build took 292 s on one
+core, and the scenarios ran in 16.7, 24.6, 109.6, 20.5 and 33.6 s. Most
+uncovered lines of ``reg_bus`` are reads of registers that these five
+scenarios never read, and the paths of a shadow write to a locked page or of
+a request that meets a datapath not ready.
+
 Self-test
 ~~~~~~~~~
 
