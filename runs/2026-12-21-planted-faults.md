@@ -43,3 +43,16 @@ comparison, so only a frame before lock shows the fault.
 Fix: a directed case in the link unit benches sends good-CRC frames with
 indices of 48k + 8, 48k + 16 and at or above the slot length, before lock and
 while locked.
+
+## Run 3: F1 caught
+
+Tree at ca24cbb, after the header-index bench (`tb_rx_index`) was added to
+`tb/unit/link/run.sh`.
+
+    F1 rtl/frame_store.sv: and_to_or: ... -> caught by bash tb/unit/link/run.sh
+    faults: 1 passed, 0 failed
+
+The bench's log on the faulty copy shows the fault at every stage: a frame of
+index 48k + 8 written with data while locked, a frame with a high index bit
+written before lock, and no lock loss after four bad-index frames. F2 and F3
+were caught in run 2 and their lines have not changed since.
