@@ -310,28 +310,41 @@ module beam_lane
   } line_t;
 
   line_t       line [16];
-  line_t       line_out;
-  logic [3:0]  first_address [3];
+  line_t       line_entry, line_out;
+  logic [3:0]  line_write, line_store, line_read, mu_read;
   logic [15:0] mu_line [16];
-  logic [3:0]  line_write;
+  logic [15:0] mu_entry, mu_out;
   line_t       check;
   logic [15:0] check_mu;
 
-  assign line_out = line[line_write - 4'(READ_DELAY + 1)];
-
+  // The RAM spreads over many slices, so its addresses, write data and read
+  // data are all registered. A write lands one cycle after its sample's phase
+  // 0 and each read one cycle before its use, so the latency is unchanged.
   always_ff @(posedge clk_dp) begin
-    if (rst_dp) line_write <= '0;
-    else if (phase == 2'd0) line_write <= line_write + 1'b1;
+    if (rst_dp) begin
+      line_write <= '0;
+      line_read  <= 4'(-(READ_DELAY + 1));
+      mu_read    <= 4'(-(READ_DELAY - 2));
+    end else if (phase == 2'd0) begin
+      line_write <= line_write + 1'b1;
+      line_read  <= line_read + 1'b1;
+      mu_read    <= mu_read + 1'b1;
+    end
 
     if (phase == 2'd0) begin
-      line[line_write] <= {in_time, window_entry, window_position, in_phase, stream_ok,
-                           sample_epoch, in_run, in_range_ok, at_boundary};
-      mu_line[line_write] <= in_mu;
-      check <= line_out;
-      for (int j = 0; j < 3; j++)
-        first_address[j] <= line_out.entry + 4'(j < int'(line_out.position));
+      line_store <= line_write;
+      line_entry <= {in_time, window_entry, window_position, in_phase, stream_ok,
+                     sample_epoch, in_run, in_range_ok, at_boundary};
+      mu_entry   <= in_mu;
+      check      <= line_out;
     end
-    if (phase == 2'd1) check_mu <= mu_line[line_write - 4'(READ_DELAY - 1)];
+    if (phase == 2'd1) begin
+      line[line_store]    <= line_entry;
+      mu_line[line_store] <= mu_entry;
+      check_mu            <= mu_out;
+    end
+    if (phase == 2'd2) line_out <= line[line_read];
+    if (phase == 2'd0) mu_out   <= mu_line[mu_read];
   end
 
   // TAP CHECK
@@ -358,13 +371,11 @@ module beam_lane
   // Taps 0 to 2 in the check cycle, taps 3 to 5 one word on in the next.
   logic signed [11:0] tap_i [6], tap_q [6];
 
-  logic second_read;
-
-  always_ff @(posedge clk_dp) second_read <= phase == 2'd1;
-
-  always_comb begin
-    for (int j = 0; j < 3; j++)
-      bank_address[j] = first_address[j] + 4'(second_read);
+  always_ff @(posedge clk_dp) begin
+    for (int j = 0; j < 3; j++) begin
+      if (phase == 2'd0)      bank_address[j] <= line_out.entry + 4'(j < int'(line_out.position));
+      else if (phase == 2'd1) bank_address[j] <= bank_address[j] + 1'b1;
+    end
   end
 
   always_ff @(posedge clk_dp) begin

@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: pnr.sh [--pack-only | --seed N] [--timing-allow-fail] [--netlist file.json] folder"
+usage="usage: pnr.sh [--pack-only | --seed N] [--threads N] [--timing-allow-fail] [--netlist file.json] folder"
 mode=route
 seed=1
+threads=2
 allow_fail=()
 netlist=build/synth/narni.json
 while [ $# -gt 1 ]; do
   case "$1" in
     --pack-only) mode=pack; shift ;;
     --seed) seed=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
     --timing-allow-fail) allow_fail=(--timing-allow-fail); shift ;;
     --netlist) netlist=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
@@ -20,7 +22,7 @@ out=$1
 mkdir -p "$out"
 rm -f "$out/TIMING_ALLOW_FAIL"
 
-device=(--85k --package CABGA756 --speed 8 --lpf constraints/narni.lpf --threads 2 --quiet)
+device=(--85k --package CABGA756 --speed 8 --lpf constraints/narni.lpf --threads "$threads" --quiet)
 
 # PACK
 if [ "$mode" = pack ]; then
@@ -28,6 +30,24 @@ if [ "$mode" = pack ]; then
     --write "$out/narni_pack.json" --log "$out/pack.log"
   exit 0
 fi
+
+# RESET DRIVERS
+# The datapath and SRAM domain resets each leave one flip-flop and reach
+# every corner of the die. The placer leaves such a driver next to its own
+# input, at the right edge, so it is held to the centre instead. A DCCA
+# cannot carry them, because nextpnr routes no global network to LSR pins.
+cat > "$out/preplace.py" <<'EOF'
+ctx.createRectangularRegion("reset_centre", 58, 42, 68, 52)
+held = []
+for name, cell in ctx.cells:
+    q = cell.ports["Q"].net if "Q" in cell.ports else None
+    if cell.type == "TRELLIS_FF" and q is not None and q.name in ("rst_dp", "rst_sram"):
+        ctx.constrainCellToRegion(name, "reset_centre")
+        held.append(q.name)
+if sorted(held) != ["rst_dp", "rst_sram"]:
+    raise SystemExit("reset drivers found: %s, expected rst_dp and rst_sram" % held)
+print("reset drivers held to the centre:", held)
+EOF
 
 # PLACE AND ROUTE
 # A run with --timing-allow-fail leaves a marker, so that its figures are
@@ -37,7 +57,8 @@ fi
 if [ ${#allow_fail[@]} -gt 0 ]; then
   echo "seed $seed routed with --timing-allow-fail" > "$out/TIMING_ALLOW_FAIL"
 fi
-nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --router router2 --seed "$seed" "${allow_fail[@]}" \
+nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --router router2 --seed "$seed" \
+  --pre-place "$out/preplace.py" "${allow_fail[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/narni.config" --log "$out/pnr.log"
 

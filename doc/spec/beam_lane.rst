@@ -70,7 +70,9 @@ Cycles are counted from the cycle in which ``ev_valid`` presents the sample
    * - 1, 2
      - word and position of n_int (division by three), step check
    * - 3
-     - stream decision, delay-line write
+     - stream decision, delay-line entry registered
+   * - 4
+     - delay-line write
    * - 5
      - ``rd_req_valid`` for the first word that the sample adds
    * - 41
@@ -246,13 +248,13 @@ the requirement's estimate for one Farrow and one NCO and mixer:
      - Lane
      - Estimate
    * - LUT4, two for each carry cell
-     - 2,151
+     - 2,160
      - 3,400
    * - Distributed RAM, 16 x 4
      - 40
      -
    * - Flip-flops
-     - 2,573
+     - 2,742
      -
    * - EBR
      - 1
@@ -265,10 +267,27 @@ The distributed RAM holds the 16-entry delay line (63 bits a sample and the
 16-bit mu), the tap store (72 bits) and the outstanding list (6 bits). The
 Farrow needs no EBR.
 
-We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``, on four
-seeds. Every seed meets the target, and nextpnr put the ten multipliers in one
-DSP row (Y10) across 33 to 36 columns. Three of the four worst paths pass
-through a multiplier, with 3.46 ns of logic from input to product register.
+In the full design the delay line's 20 RAM slices spread far apart, and a
+read address computed from the write counter, the RAM and the tap-store
+address adder in one cycle took 11.9 to 13.3 ns. Every RAM port is therefore
+registered, so that no path has more than one long hop:
+
+* the read addresses are counters of their own, kept at a fixed distance from
+  the write counter;
+* a sample's entry is registered in cycle 3 and written in cycle 4;
+* the check entry is read into a register one cycle before ``check`` takes
+  it, and mu one cycle before the Farrow takes it;
+* the three tap-store read addresses are registers, loaded for the first read
+  and incremented for the second.
+
+The lane's latency stays at 59 cycles, because a write still lands many
+samples before its read.
+
+We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``. Before
+the delay line was registered, four seeds met the target (170.1, 169.7, 156.9
+and 165.3 MHz), with the ten multipliers in one DSP row (Y10) across 33 to 36
+columns and 3.46 ns of logic from multiplier input to product register. With
+the registered delay line only seed 1 has been run again:
 
 .. list-table::
    :header-rows: 1
@@ -278,20 +297,8 @@ through a multiplier, with 3.46 ns of logic from input to product register.
      - Worst path
      - Logic, routing (ns)
    * - 1
-     - 170.1
-     - Farrow FIR multiplier
-     - 3.46, 2.42
-   * - 2
-     - 169.7
-     - Farrow power multiplier
-     - 3.46, 2.43
-   * - 3
-     - 156.9
+     - 165.7
      - step check
-     - 2.66, 3.71
-   * - 4
-     - 165.3
-     - mixer multiplier
-     - 3.46, 2.59
+     - 2.62, 3.42
 
 nextpnr reports no hold analysis for this device, so hold was not checked.

@@ -162,6 +162,16 @@ the target domain to 64 of its cycles, after which the release takes two
 more edges. A request to an RX domain whose forwarded clock is absent has no
 further effect, because that domain is already held.
 
+Each domain reset is one net from the last flip-flop of its ``reset_sync``
+to every reset pin of the domain, and nextpnr times it as a path within the
+clock. The SRAM reset reaches both banks and the datapath reset reaches all
+eight lanes and both links, so the place-and-route flow holds the two drivers
+of ``rst_sram`` and ``rst_dp`` in the centre of the die (columns 58 to 68,
+rows 42 to 52). Left alone, the placer keeps each driver beside its own input
+at the right edge. A primary clock network cannot carry these resets, because
+the LSR inputs of a slice take only networks 4 to 8, 14 and 15 and nextpnr
+routes no global network to them.
+
 Start-up sequence
 ~~~~~~~~~~~~~~~~~
 
