@@ -272,16 +272,18 @@ status section.
        each datapath phase against a running stream, checking each word
        against its address.
    * - C3
-     - TT_CONTROL[1:0], the board's marker offset, returns to zero at every
+     - TT_CONTROL[1:0], the board's marker offset, returned to zero at every
        hard and control reset, and the time base locks before the controller
-       writes it, so on a board that needs offset 1 the boundary leaves 4.07
-       ns apart from one reset to the next.
+       writes it, so on a board that needs offset 1 the boundary would leave
+       4.07 ns apart from one reset to the next.
      - major
-     - Open. Make the offset a build parameter or keep it through resets, and
-       hold time-base lock until it is written.
-     - To be written: time-base bench with the edge at 4n + 1 and jitter,
-       twenty hard resets and control-then-TX resets with the offset written
-       after lock.
+     - The offset's reset value is the top-level parameter MARKER_OFFSET, set
+       from the board's calibration, so every reset restores it before the
+       time base can lock.
+     - ``tb_reg_bus`` builds the register block with offset 1 and reads it
+       after the external and the control reset; it fails with the old
+       reset value. The twenty-reset pin-time run through the register block
+       is still to be written.
    * - C4
      - Out of context the slot queue reached 152 to 174 MHz against 204.8
        MHz, its worst path one merged reset synchronizer driving crossings of

@@ -162,8 +162,9 @@ latches the high word, so a counter read low word first is never torn.
    * - 0x006
      - TT_CONTROL
      - R/W
-     - [1:0] marker bit offset (board calibration), [7:4] agreeing markers
-       needed to realign (reset value 3)
+     - [1:0] marker bit offset (board calibration; reset value the top-level
+       parameter MARKER_OFFSET, so every reset restores the board's
+       figure), [7:4] agreeing markers needed to realign (reset value 3)
    * - 0x007
      - DECISION_PENDING
      - R

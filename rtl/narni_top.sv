@@ -2,7 +2,8 @@
 module narni_top
   import narni_pkg::*;
 #(
-  parameter int SLOT_SAMPLES = 15360
+  parameter int       SLOT_SAMPLES  = 15360,
+  parameter bit [1:0] MARKER_OFFSET = 2'd0    // board-calibrated marker bit offset
 ) (
   // REFERENCE AND RESET
   input  logic        ref_clk,
@@ -331,7 +332,7 @@ module narni_top
 
   assign bus_data = bus_data_oe ? bus_data_out : 'z;
 
-  reg_bus u_reg_bus (
+  reg_bus #(.MARKER_OFFSET(MARKER_OFFSET)) u_reg_bus (
     .clk_ctl         (clk_ctl),
     .rst_ctl         (rst_ctl),
     .bus_addr        (bus_addr),

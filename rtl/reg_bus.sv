@@ -1,5 +1,7 @@
 // Register block on the asynchronous controller bus, with status, counters, soft resets and the evaluator crossings.
-module reg_bus (
+module reg_bus #(
+  parameter logic [1:0] MARKER_OFFSET = 2'd0   // board calibration, TT_CONTROL[1:0] after reset
+) (
   input  logic              clk_ctl,
   input  logic              rst_ctl,
 
@@ -323,7 +325,7 @@ module reg_bus (
       ctl_reset_pending <= 1'b0;
       flags             <= '0;
       irq_enable        <= '0;
-      tt_control        <= 8'h30;
+      tt_control        <= {6'b001100, MARKER_OFFSET};
       slot_ctl          <= '0;
       slot_high         <= '0;
       commit_slot       <= '0;

@@ -76,7 +76,9 @@ module tb_reg_bus;
     end
   end
 
-  reg_bus dut (
+  localparam logic [1:0] BOARD_OFFSET = 2'd1;
+
+  reg_bus #(.MARKER_OFFSET(BOARD_OFFSET)) dut (
     .bus_data_in (bus_data),
     .local_slot  (dp_time.slot),
     .time_locked (time_locked),
@@ -314,7 +316,7 @@ module tb_reg_bus;
     //    the first control cycle after the reset ends.
     expect_read(12'h000, 16'h4E54, "ID after reset");
     expect_read(12'h001, 16'h0100, "VERSION");
-    expect_read(12'h006, 16'h0030, "TT_CONTROL reset value");
+    expect_read(12'h006, {14'h000C, BOARD_OFFSET}, "TT_CONTROL reset value");
     bus_write(12'h006, 16'hFFFF);
     expect_read(12'h006, 16'h00F3, "TT_CONTROL mask");
     check(tt_offset == 2'd3 && tt_agree == 4'hF, "TT_CONTROL outputs");
@@ -344,7 +346,7 @@ module tb_reg_bus;
     wait (rst_ctl === 1'b1);
     wait (rst_ctl === 1'b0);
     @(posedge clk_ctl);
-    expect_read(12'h006, 16'h0030, "first access after a control reset");
+    expect_read(12'h006, {14'h000C, BOARD_OFFSET}, "first access after a control reset");
 
     // 3. A strobe held across a reset is not taken as a new access
     auto_ctl_reset = 0;
