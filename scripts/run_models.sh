@@ -101,13 +101,26 @@ mutant run_survives_invalidation "$models/queue_messages.m" fail \
 mutant mark_without_run "$models/queue_messages.m" fail \
   "       & run_count = WORDS & run_good then" "       then"
 
-mutant no_claim_bypass "$models/queue_pipeline.m" fail \
-  "    if claim & place_of(s2.slot) = p then" "    if false then"
+mutant no_high_forward "$models/queue_pipeline.m" fail \
+  "    if !hit then" "    if true then"
+
+mutant no_s3_high_forward "$models/queue_pipeline.m" fail \
+  "    if s2.same_place[0] & in_window_write(s3) then" "    if false then"
+
+mutant no_s3_forward "$models/queue_pipeline.m" fail \
+  "    if claims(s4) & s3.same_near then
+      place_valid := true;
+    endif;
+    if (drops(s4) & s3.same_near) | s4.kind = ALL then
+      place_valid := false;
+      place_pending := true;
+    endif;" ""
+
+mutant run_survives_realign "$models/queue_pipeline.m" fail \
+  "  elsif s3.kind = ALL | (s3.kind = INV" "  elsif (s3.kind = INV"
 
 mutant early_clear_done "$models/queue_pipeline.m" fail \
-  "      if clear_frame = FRAMES - 1 then
-        pending[clear_place] := false;" "      if true then
-        pending[clear_place] := false;"
+  "  clear_done := clearing & clear_last;" "  clear_done := clearing;"
 
 mutant stuck_clear "$models/queue_messages.m" fail \
   "    pending[p]

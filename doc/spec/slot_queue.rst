@@ -491,8 +491,8 @@ The slot queue protocol and its pipeline are checked with two Murphi models
 in ``models/murphi``. ``make model`` runs both with rumur (two threads,
 deadlock detection for states without a successor), compiles the verifiers
 with ``cc -O2 -mcx16``, and gives each model 300 s. It fails on an error, a
-time-out or a log without a state count, and it then runs six faulty copies of
-the models, each of which must fail. The logs go to a new folder under
+time-out or a log without a state count, and it then runs nine faulty copies
+of the models, each of which must fail. The logs go to a new folder under
 ``build/murphi`` on every run.
 
 Both models use three places, a slot number modulo six, two frames a slot and
@@ -515,49 +515,110 @@ a wrap.
        of the previous one, loses lock at any token (so frames are cut) and
        drops late headers. The queue manager's outcome table, write window,
        frame run, invalidations and clear-pending places. The slot word
-       crossing. One realignment a run, back one slot or on two or three. SRAM
-       reset at any point. One beam reading either of the two newest slots.
+       crossing, where a word not yet taken is replaced by a realignment. One
+       realignment a run, back one slot or on two or three. SRAM reset at any
+       point. One beam reading either of the two newest slots.
      - Crossing FIFOs of tokens and reads (a token is taken as it is sent, a
        read is answered at once), a second realignment, and the clear engine's
        bit-by-bit clear (a place is cleared in one step).
    * - Pipeline (``queue_pipeline.m``)
-     - The six-stage pipeline of the first issue of this section, cycle by
-       cycle: the S0 policy (reads round robin, slot word, writes with the
-       read-to-write gap), the S1 look-up with the S2 bypass, the S2 decision
-       and table writes, S3 issue with port A of the bitmap, the clear engine
-       on port B one frame a cycle, and the response stage. One beam with two
-       reads in flight, SRAM reset, one realignment two slots on.
+     - The seven stages of this section, cycle by cycle. S0 with the slot word
+       hold, reads first, the slot word and marks in the gaps, no W directly
+       after an R nor an R after a W, and no W while a read head is valid.
+       The S1 look-up of ``slot_high``, ``valid`` and ``pending`` with the
+       comparisons against the ops at S2, S3 and S4, and ``t`` moved at S1.
+       The S2 forwarding of ``slot_high`` from the nearest in-window W at S3,
+       S4 or S5 and of ``valid`` and ``pending`` from S5 and S4. The S3
+       outcome with the op at S4 applied, the run with its count, good bit
+       and first place, and the run flag worked out as the link sends. Table
+       writes and port A at S4, the bit latched at the end of S4, and the
+       clear engine on port B at two cycles a place. SRAM reset at any point,
+       and one realignment a run at any time, two slots on or onto the same
+       slot number (as a jump by whole turns of the ring looks to the
+       tables).
      - Link loss, more than one input event between two clock edges, the
-       aging of writes, the controller latency (one stage), and the
-       seven-stage pipeline with forwarding from S2, S3 and S4 that this
-       section now describes.
+       aging of writes, the write data backlog (the data goes with its
+       token), the controller and the response list (the tag reaches the
+       beam at the end of S4, since S5 and S6 touch no table), and the
+       two-cycle split of the 64-way reads, which selects the same bit. Also
+       the cuts listed below.
+
+The first seven-stage model had two beams reading both frames and both
+slots, and an engine that scanned while idle. It was stopped at 18.4 million
+states after 165 s with its queue still growing, and the model was cut down
+until it finished in time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - States
+     - Outcome
+   * - two beams, both frames read and watched
+     - 18.4 M at 165 s
+     - stopped, queue growing
+   * - reads of the watched frame, beam 1 on the current slot, engine parked
+     - 16.9 M at 192 s
+     - stopped, queue growing
+   * - as above, last frame watched
+     - 18.1 M in 210 s
+     - stopped in the liveness pass with 33 M checks left at about 70,000 a
+       second
+   * - one beam, realignment two slots on only
+     - 4,604,261 in 82 s
+     - no error
+   * - one beam, realignment two slots on or onto the same slot
+     - 6,369,542 in 137 s
+     - no error (the model as committed)
+
+The committed model therefore leaves out the following:
+
+* One beam with one read in flight. The round robin and the ``rq_arriving``
+  look-ahead are in the model but have no choice to make, so the order of
+  reads across beams is not checked. The code still takes two beams, in which
+  case beam 1 reads only the current slot.
+* The checker watches the last frame of a slot, the one a locked link may
+  still be sending at the boundary, and the beam reads only that frame.
+  Frame 0 takes the same path through the pipeline, and the message model
+  watches both.
+* The clear engine is parked at place 0 while no place is pending. Its scan
+  position at the moment an INV lands is then fixed, so the model covers the
+  engine reading a pending bit in the cycle in which an INV of that place
+  lands only for place 0, the watched place.
 
 Both models take three timing facts of the design as conditions on the slot
 boundary:
 
-* The slot word is taken before the next boundary.
+* The slot word is taken, and in the pipeline has left S4, before the next
+  boundary.
 * The clear engine finishes within a slot (a full clear takes 134 us of
   500 us, and 768 cycles of 2,400 in the short configuration).
 * A locked link has finished every frame of a slot but the last by the end of
   the slot.
 
-The checker follows the SRAM words of one frame of place 0, one run for each
-frame, and forgets them when the place is invalidated. Nothing in the design
-reads them. Moving every slot number by one only renames the places, and an
-SRAM reset reaches the start state at every local slot, so place 0 stands for
-every place.
+The checker follows the SRAM words of one frame of place 0 and forgets them
+when the place is invalidated. Nothing in the design reads them. Moving every
+slot number by one only renames the places, and an SRAM reset reaches the
+start state at every local slot, so place 0 stands for every place. The
+message model watches each frame in its own run.
 
 Properties:
 
 * A valid place holds a slot of its own place and is not pending. In the
-  pipeline its ``slot_high`` also equals the claimed slot, and S2 never
-  decides on a ``slot_high`` that differs from the table.
+  pipeline its ``slot_high`` also equals the claimed slot.
+* In the pipeline, S3 decides on ``valid`` and ``slot_high`` as they stand
+  after every op ahead of it, and sees ``pending`` set wherever it is then
+  set. It may still see a pending bit that the clear engine has cleared since
+  the look-up.
 * A valid place holds slot t or t - 1, so no number older than the window can
-  match a read after a wrap. In the pipeline this waits for an INV or INV_ALL
-  in flight, because the slot word moves ``t`` before its invalidation lands.
+  match a read after a wrap. In the pipeline this waits while an INV or
+  INV_ALL is at S2 to S4, because ``t`` moves at S1 and the invalidation lands
+  at the end of S4.
 * A marked frame holds its slot's words, and a valid read returns the words
   written for its slot since the place was claimed.
-* A place that is neither valid nor pending has a clear bitmap.
+* A place that is neither valid nor pending has a clear bitmap. Port A and
+  port B never write one bit in the same cycle, and a read whose bit port B
+  writes in its S4 is not owned.
 * A slot word that does not follow the last one, an unknown token and a
   response without a request are errors. Responses return in request order.
 * No state lacks a successor. From every state a state is reachable where a
@@ -575,15 +636,16 @@ Properties:
    * - Messages
      - 3,093,045
      - 29,834,654
-     - 79 s
+     - 61 s
      - no error
    * - Pipeline
-     - 11,208,936
-     - 22,414,974
-     - 177 s
+     - 6,369,542
+     - 12,799,480
+     - 128 s
      - no error
 
-The times are from a shared machine and vary by about a quarter between runs.
+The times are from a shared machine and vary by about a quarter between runs
+(the pipeline took 128 s to 149 s in the last three runs of ``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +662,48 @@ The times are from a shared machine and vary by about a quarter between runs.
    * - a mark sets its bit without a complete run
      - messages
      - marked frame holds its slot's words
-   * - no S2 to S1 bypass of ``slot_high``
+   * - no forwarding of ``slot_high``, S2 uses the S1 read
      - pipeline
-     - S2 decides on a stale ``slot_high``
+     - S3 decides on a stale ``slot_high``
+   * - no ``slot_high`` forward from the op at S3
+     - pipeline
+     - S3 decides on a stale ``slot_high``
+   * - S3 does not apply the op at S4 to ``valid`` and ``pending``
+     - pipeline
+     - S3 decides on a stale ``valid`` or ``pending`` (the first found
+       varies with the thread order)
+   * - an INV_ALL leaves the run's good bit set
+     - pipeline
+     - marked frame holds its slot's words
    * - the clear engine clears ``pending`` after one frame
      - pipeline
      - free place with a set bit
    * - the clear engine never finishes place 0
      - messages
      - a frame of the current slot is readable again (liveness)
+
+Decisions in the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where this section leaves a detail open, the model takes it as follows:
+
+* ``slot_high`` of an invalidated place is forgotten. The design keeps the
+  old value, but no outcome reads it while the place is invalid, because a
+  claim always writes it and every claim between a look-up and its decision
+  is forwarded.
+* The look-up compares its place only with an INV or an in-window W ahead.
+  The design compares with every op, but the other ops carry no claim, drop
+  or window flag, so the comparison is masked.
+* A W outside the window and a mark that sets no bit leave the pipeline
+  after S3, because nothing from S4 on depends on them.
+* An INV is checked against ``t`` at S1, where ``t`` moves, and must name the
+  slot after it.
+* The first token after an SRAM reset has ``wq_new_run`` set, and the token
+  after a mark always has it set, as the run flag rule requires.
+* A realignment onto the same slot number stands for a realignment by whole
+  turns of the ring, which keeps every place and the window. It is the case
+  of the counterexample below, and a jump of two slots alone never reaches it
+  because the frame then leaves the window.
 
 Counterexamples and fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,9 +721,48 @@ of the run's place clears the good bit. Scenario
 slot keeps its place under a new number, at D = 0 while the last frames before
 the boundary pass through the queue manager. The top-level testbench cannot
 hold the write stream long enough for the clear engine to free the place, so
-the fault itself needs a unit test: hold the write tokens for 1,000 cycles
-after the first word of a frame, let a slot word with the realign bit through,
-then release the rest of the frame. The frame's bit must stay clear.
+the fault has its own unit bench, ``tb_queue_run_break``.
+
+The bench keeps local time on one slot, so only the realignment moves the
+tables. It writes frame 1 of that slot whole and reads it back, then sends
+word 0 of frame 2, raises ``realign`` 50 ``clk_dp`` cycles later, and holds
+the remaining 63 words and the mark until 1,000 cycles after word 0. By then
+the clear engine has freed the place again, and the bench checks that it has.
+Frame 2's bit must then stay clear and all 64 of its reads must come back with
+``ok`` = 0, and frame 3, written whole after the realignment, must read back
+with ``ok`` = 1 and its data. ``tb/unit/queue/run_break.sh`` runs the bench on
+the RTL, where it must pass, and on a scratch copy of ``queue_manager`` in
+which an INV_ALL leaves the good bit alone, where it must fail on frame 2.
+
+Results of ``run_break.sh`` (``ok`` = 1 answers of 64 for each frame):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Frame 1
+     - Frame 2
+     - Frame 3
+     - Frame 2 bit
+     - Result
+   * - as committed
+     - 64
+     - 0
+     - 64
+     - clear
+     - pass
+   * - INV_ALL rule removed
+     - 64
+     - 64
+     - 64
+     - set
+     - fail, as it must
+
+The whole bench runs 55 us of simulated time in about 5 s in Verilator.
+``run_break.sh`` is not yet a row of the CI checks, which run
+``tb_slot_queue`` only.
+
+The pipeline model with the same rule removed fails as well (table above).
 
 Two other counterexamples were faults of the checker, not of the design, and
 the models were corrected:
@@ -639,9 +773,11 @@ the models were corrected:
   models now use the hardware's slot number and the window property, and take
   one realignment a run.
 * In the pipeline, a W ahead of an INV_ALL claimed a place after the slot word
-  had moved ``t``, so for two cycles the place was outside the new window. The
-  design is consistent because every operation sees ``t`` and the tables in
-  pipeline order, so the window property now waits for the invalidation.
+  had moved ``t``, so for a few cycles the place was outside the new window.
+  The design is consistent because every operation sees ``t`` and the tables
+  in pipeline order, so the window property waits for the invalidation.
+
+The seven-stage pipeline model found no new counterexample.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

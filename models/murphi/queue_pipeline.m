@@ -5,9 +5,10 @@ const
   PLACES: 3;
   SLOTS: 6;
   FRAMES: 2;
-  WORDS: 2;        -- tokens of a frame, word k belongs to beam k
+  WORDS: 2;        -- tokens of a frame, word k carries {beam, word} = k
   BEAMS: 1;
-  OUTSTANDING: 2;  -- reads a beam may have in flight
+  OUTSTANDING: 1;  -- reads a beam may have in flight
+  AHEAD: 3;        -- operations between S1 and the table writes
 
 type
   place_t: 0..PLACES-1;
@@ -16,28 +17,44 @@ type
   word_t: 0..WORDS-1;
   count_t: 0..WORDS;
   beam_t: 0..BEAMS-1;
+  ahead_t: 0..AHEAD-1;
   kind_t: enum { NONE, R, W, M, INV, ALL };
 
   op_t: record
     kind: kind_t;
     slot: slot_t;
     frame: frame_t;
-    word: word_t;        -- word of a W, beam of an R
-    high: slot_t;        -- slot_high read at S1
-    window: boolean;     -- W or M inside the write window
-    hit: boolean;        -- S2 outcome: W written, M sets its bit, R slot match
+    word: word_t;                -- word of a W
+    beam: beam_t;                -- beam of an R
+    new_run: boolean;            -- W and M
+    place: place_t;              -- from S1 on
+
+    -- taken at S1
+    high_read: slot_t;
+    valid_read: boolean;
+    pending_read: boolean;
+    same_place: array [ahead_t] of boolean;  -- against the ops at S2, S3, S4
+    same_slot: array [ahead_t] of boolean;
+    window: boolean;
+
+    -- formed at S2
+    match: boolean;
+    seen_valid: boolean;
+    seen_pending: boolean;
+    same_near: boolean;          -- same place as the op at S3 then
+    w_window: boolean;           -- in-window W, forwarded from S3 to S5
+
+    -- decided at S3
+    claim: boolean;
+    drop: boolean;
+    written: boolean;
+    set_bit: boolean;
+    own: boolean;
   end;
 
   request_t: record
     slot: slot_t;
     frame: frame_t;
-  end;
-
-  response_t: record
-    valid: boolean;
-    beam: beam_t;
-    ok: boolean;
-    data: slot_t;
   end;
 
 var
@@ -49,23 +66,30 @@ var
   ws: slot_t;
   wf: frame_t;
   wk: count_t;
+  link_run: boolean;   -- the last token accepted was a W of the frame being sent
 
-  -- crossing FIFO heads
+  -- heads
   wq_full: boolean;
   wq: op_t;
   rq_full: array [beam_t] of boolean;
   rq: array [beam_t] of request_t;
-  ts_full: boolean;
+  arriving: array [beam_t] of boolean;   -- head valid from the next cycle
+  incoming: array [beam_t] of request_t;
+  ts_full: boolean;    -- slot word hold
   ts_slot: slot_t;
   ts_realign: boolean;
 
-  -- pipeline
+  -- scheduler
+  last_read: boolean;
+  last_write: boolean;
+  read_beam: beam_t;
+
+  -- pipeline, S1 to S5
   s1: op_t;
   s2: op_t;
   s3: op_t;
-  s4: response_t;      -- S4, S5 and the delay line, which touch no table
-  after_read: boolean; -- the last operation into S0 was an R
-  next_beam: beam_t;
+  s4: op_t;
+  s5: op_t;
 
   -- tables
   known: boolean;
@@ -74,13 +98,18 @@ var
   pending: array [place_t] of boolean;
   high: array [place_t] of slot_t;
   bitmap: array [place_t] of array [frame_t] of boolean;
-  run_on: boolean;
-  run_slot: slot_t;
-  run_frame: frame_t;
   run_count: count_t;
+  run_full: boolean;
   run_good: boolean;
+  run_place: place_t;
+
+  -- clear engine
   clear_place: place_t;
   clear_frame: frame_t;
+  clearing: boolean;
+  clear_last: boolean;
+  clear_looked: boolean;
+  clear_seen: boolean;
 
   -- checker
   watch_place: place_t;
@@ -103,22 +132,25 @@ begin
   return (a + SLOTS - b) % SLOTS;
 end;
 
+function table_op(o: op_t): boolean;
+begin
+  return o.kind = W | o.kind = M | o.kind = R;
+end;
+
+function slot_word(o: op_t): boolean;
+begin
+  return o.kind = INV | o.kind = ALL;
+end;
+
 procedure empty(var o: op_t);
 begin
   undefine o;
   o.kind := NONE;
 end;
 
-procedure end_run();
-begin
-  run_on := false;
-  undefine run_slot;
-  undefine run_frame;
-  undefine run_count;
-  undefine run_good;
-end;
-
 -- The checker forgets the watched words when their place is invalidated.
+-- slot_high keeps its value in the design, but no decision reads it while the
+-- place is invalid, so the model drops it.
 procedure invalidate(p: place_t);
 begin
   valid[p] := false;
@@ -127,9 +159,6 @@ begin
   undefine owner[p];
   if p = watch_place then
     undefine sram;
-  endif;
-  if run_on & place_of(run_slot) = p then
-    run_good := false;
   endif;
 end;
 
@@ -149,10 +178,15 @@ begin
   return (x + SLOTS - PLACES) % SLOTS;
 end;
 
+procedure back_slot(var x: slot_t);
+begin
+  if !isundefined(x) then x := back(x); endif;
+end;
+
 procedure back_op(var o: op_t);
 begin
-  if !isundefined(o.slot) then o.slot := back(o.slot); endif;
-  if !isundefined(o.high) then o.high := back(o.high); endif;
+  back_slot(o.slot);
+  back_slot(o.high_read);
 end;
 
 -- Moving every slot number by three keeps places, comparisons and the window.
@@ -160,27 +194,28 @@ procedure normalize();
 begin
   if now >= PLACES then
     now := back(now);
-    if !isundefined(ws) then ws := back(ws); endif;
+    back_slot(ws);
     back_op(wq);
     back_op(s1);
     back_op(s2);
     back_op(s3);
-    if !isundefined(s4.data) then s4.data := back(s4.data); endif;
+    back_op(s4);
+    back_op(s5);
     for b: beam_t do
-      if !isundefined(rq[b].slot) then rq[b].slot := back(rq[b].slot); endif;
+      back_slot(rq[b].slot);
+      back_slot(incoming[b].slot);
       for i: 0..OUTSTANDING-1 do
-        if !isundefined(sent[b][i].slot) then sent[b][i].slot := back(sent[b][i].slot); endif;
+        back_slot(sent[b][i].slot);
       endfor;
     endfor;
-    if !isundefined(ts_slot) then ts_slot := back(ts_slot); endif;
-    if !isundefined(t) then t := back(t); endif;
-    if !isundefined(run_slot) then run_slot := back(run_slot); endif;
+    back_slot(ts_slot);
+    back_slot(t);
     for p: place_t do
-      if !isundefined(high[p]) then high[p] := back(high[p]); endif;
-      if !isundefined(owner[p]) then owner[p] := back(owner[p]); endif;
+      back_slot(high[p]);
+      back_slot(owner[p]);
     endfor;
     for w: word_t do
-      if !isundefined(sram[w]) then sram[w] := back(sram[w]); endif;
+      back_slot(sram[w]);
     endfor;
   endif;
 end;
@@ -190,9 +225,12 @@ procedure sram_domain_reset();
 begin
   wq_full := false;
   empty(wq);
+  link_run := false;
   for b: beam_t do
     rq_full[b] := false;
     undefine rq[b];
+    arriving[b] := false;
+    undefine incoming[b];
     sent_n[b] := 0;
     undefine sent[b];
   endfor;
@@ -203,26 +241,35 @@ begin
   empty(s1);
   empty(s2);
   empty(s3);
-  undefine s4;
-  s4.valid := false;
-  after_read := false;
-  next_beam := 0;
+  empty(s4);
+  empty(s5);
+  last_read := false;
+  last_write := false;
+  read_beam := 0;
   known := false;
   undefine t;
-  end_run();
+  run_count := 0;
+  run_full := false;
+  run_good := false;
+  undefine run_place;
   for p: place_t do
     invalidate(p);
   endfor;
   clear_place := 0;
-  clear_frame := 0;
+  undefine clear_frame;
+  clearing := false;
+  clear_last := false;
+  clear_looked := false;
+  undefine clear_seen;
 end;
 
 -- START
 -- Moving every slot number by one only renames the places, and an SRAM reset
 -- reaches the start state at every local slot, so the checker watches the
--- words of place 0, one frame a run.
+-- words of place 0. It watches the last frame of a slot, the one that a
+-- locked link may still be sending at the boundary.
 ruleset wp: 0..0 do
-ruleset wf0: frame_t do
+ruleset wf0: FRAMES-1..FRAMES-1 do
 startstate "reset"
 begin
   watch_place := wp;
@@ -240,10 +287,37 @@ begin
       bitmap[p][f] := false;
     endfor;
   endfor;
-  end_run();
   sram_domain_reset();
 end;
 end;
+end;
+
+-- FLAGS OF AN OP BEYOND S3
+function in_window_write(o: op_t): boolean;
+begin
+  return o.kind = W & o.w_window;
+end;
+
+function claims(o: op_t): boolean;
+begin
+  return o.kind = W & o.claim;
+end;
+
+function drops(o: op_t): boolean;
+begin
+  return o.kind = INV | (o.kind = W & o.drop);
+end;
+
+-- an op whose place the look-up compares: an INV or an in-window W
+function placed(o: op_t): boolean;
+begin
+  if o.kind = W then
+    if isundefined(o.w_window) then
+      return o.window;
+    endif;
+    return o.w_window;
+  endif;
+  return o.kind = INV;
 end;
 
 -- CLOCK
@@ -254,24 +328,350 @@ var
   n1: op_t;
   n2: op_t;
   n3: op_t;
-  n4: response_t;
+  n4: op_t;
+  n5: op_t;
+  ok: boolean;
   p: place_t;
-  claim: boolean;
-  chosen: boolean;
   b: beam_t;
   i: 0..OUTSTANDING;
-  set_pending: array [place_t] of boolean;
+  found: boolean;
+  hit: boolean;
+  take_read: boolean;
+  take_write: boolean;
+  take_mark: boolean;
+  take_slot: boolean;
+  any_read: boolean;
+  free: boolean;
+  place_valid: boolean;
+  place_pending: boolean;
+  true_valid: boolean;
+  true_pending: boolean;
+  true_high: slot_t;
+  in_order: boolean;
+  clear_done: boolean;
+  clear_pending: boolean;
+  run_write: boolean;
+  next_good: boolean;
+  next_count: count_t;
+  next_full: boolean;
+  next_place: place_t;
+  move_t: boolean;
+  next_t: slot_t;
 begin
-  -- S5 to the beam
-  if s4.valid then
+  -- S4 ISSUE AND THE TAG
+  -- Port A reads the bit at the end of S4, before this edge's writes. S5
+  -- and S6 touch no table, so the model hands the read's tag to its beam
+  -- here, and only the forwarding flags of an in-window W go on to S5.
+  empty(n5);
+  switch s4.kind
+  case R:
     b := s4.beam;
     if sent_n[b] = 0 then
       error "response without a request";
     endif;
-    if s4.ok & watch_place = place_of(sent[b][0].slot) & watch_frame = sent[b][0].frame then
-      assert !isundefined(s4.data) "valid read of a word not written since the claim";
-      assert s4.data = sent[b][0].slot "valid read returned another slot's data";
+    assert place_of(sent[b][0].slot) = s4.place & sent[b][0].frame = s4.frame
+      "response out of request order";
+    ok := s4.own & bitmap[s4.place][s4.frame];
+    if ok & s4.place = watch_place & s4.frame = watch_frame then
+      assert !isundefined(sram[b]) "valid read of a word not written since the claim";
+      assert sram[b] = sent[b][0].slot "valid read returned another slot's data";
     endif;
+  case W:
+    n5.kind := W;
+    n5.w_window := true;
+    n5.claim := s4.claim;
+    n5.drop := s4.drop;
+  case INV, ALL:
+    n5.kind := s4.kind;
+  else
+  endswitch;
+
+  -- S3 DECIDE
+  -- Beside the design's decision the checker applies the op at S4 to the
+  -- tables directly, and the two must agree.
+  empty(n4);
+  run_write := false;
+  switch s3.kind
+  case W, M, R:
+    p := s3.place;
+    place_valid := s3.seen_valid;
+    place_pending := s3.seen_pending;
+    if claims(s4) & s3.same_near then
+      place_valid := true;
+    endif;
+    if (drops(s4) & s3.same_near) | s4.kind = ALL then
+      place_valid := false;
+      place_pending := true;
+    endif;
+
+    true_valid := valid[p];
+    true_pending := pending[p];
+    if !isundefined(high[p]) then true_high := high[p]; else undefine true_high; endif;
+    if s4.kind = ALL | (drops(s4) & s4.place = p) then
+      true_valid := false;
+      true_pending := true;
+    elsif claims(s4) & s4.place = p then
+      true_valid := true;
+      true_high := s4.slot;
+    endif;
+    assert place_valid = true_valid "S3 decided on a stale valid";
+    assert true_pending -> place_pending "S3 decided on a stale pending";
+    if true_valid then
+      assert !isundefined(true_high) & s3.match = (true_high = s3.slot) "S3 decided on a stale slot_high";
+    endif;
+
+    free := !place_valid & !place_pending;
+    n4.kind := s3.kind;
+    n4.place := p;
+    switch s3.kind
+    case R:
+      n4.frame := s3.frame;
+      n4.beam := s3.beam;
+      n4.own := place_valid & s3.match;
+    case W:
+      n4.w_window := s3.w_window;
+      n4.claim := s3.w_window & free;
+      n4.written := s3.w_window & (place_valid & s3.match | free);
+      n4.drop := s3.w_window & place_valid & !s3.match;
+      if s3.w_window then
+        n4.slot := s3.slot;
+      endif;
+      if n4.written then
+        n4.frame := s3.frame;
+        n4.word := s3.word;
+      endif;
+      if !n4.w_window then
+        undefine n4.place;
+      endif;
+
+      -- the run
+      run_write := true;
+      if s3.new_run then
+        in_order := s3.word = 0;
+      else
+        in_order := !run_full & s3.word = run_count;
+      endif;
+      next_good := (s3.new_run | run_good) & n4.written & in_order;
+      if s3.new_run then
+        next_count := 1;
+      elsif run_count < WORDS then
+        next_count := run_count + 1;
+      else
+        next_count := run_count;
+      endif;
+      next_full := !s3.new_run & run_count = WORDS - 1;
+      if s3.new_run then
+        next_place := p;
+      elsif !isundefined(run_place) then
+        next_place := run_place;
+      else
+        undefine next_place;
+      endif;
+    case M:
+      n4.set_bit := place_valid & s3.match & s3.window & !s3.new_run & run_full & run_good;
+      if n4.set_bit then
+        n4.frame := s3.frame;
+      else
+        undefine n4.place;
+      endif;
+    endswitch;
+  case INV:
+    n4.kind := INV;
+    n4.place := s3.place;
+  case ALL:
+    n4.kind := ALL;
+  else
+  endswitch;
+
+  -- A W outside the window and a mark that sets no bit change nothing from
+  -- S4 on.
+  if (n4.kind = W & !n4.w_window) | (n4.kind = M & !n4.set_bit) then
+    empty(n4);
+  endif;
+
+  -- S2 COMPARE
+  -- slot_high comes from the nearest in-window W ahead on the same place,
+  -- valid and pending take the op at S5 and then the op at S4.
+  empty(n3);
+  switch s2.kind
+  case W, M, R:
+    n3.kind := s2.kind;
+    n3.slot := s2.slot;
+    n3.frame := s2.frame;
+    n3.place := s2.place;
+    if s2.kind = W then
+      n3.word := s2.word;
+      n3.w_window := s2.window;
+    endif;
+    if s2.kind = W | s2.kind = M then
+      n3.new_run := s2.new_run;
+    endif;
+    if s2.kind = M then
+      n3.window := s2.window;
+    endif;
+    if s2.kind = R then
+      n3.beam := s2.beam;
+    endif;
+
+    hit := false;
+    if s2.same_place[0] & in_window_write(s3) then
+      n3.match := s2.same_slot[0];
+      hit := true;
+    elsif s2.same_place[1] & in_window_write(s4) then
+      n3.match := s2.same_slot[1];
+      hit := true;
+    elsif s2.same_place[2] & in_window_write(s5) then
+      n3.match := s2.same_slot[2];
+      hit := true;
+    endif;
+    if !hit then
+      n3.match := !isundefined(s2.high_read) & s2.high_read = s2.slot;
+    endif;
+
+    n3.seen_valid := s2.valid_read;
+    n3.seen_pending := s2.pending_read;
+    if claims(s5) & s2.same_place[2] then
+      n3.seen_valid := true;
+    endif;
+    if (drops(s5) & s2.same_place[2]) | s5.kind = ALL then
+      n3.seen_valid := false;
+      n3.seen_pending := true;
+    endif;
+    if claims(s4) & s2.same_place[1] then
+      n3.seen_valid := true;
+    endif;
+    if (drops(s4) & s2.same_place[1]) | s4.kind = ALL then
+      n3.seen_valid := false;
+      n3.seen_pending := true;
+    endif;
+    n3.same_near := s2.same_place[0];
+  case INV:
+    n3.kind := INV;
+    n3.place := s2.place;
+  case ALL:
+    n3.kind := ALL;
+  else
+  endswitch;
+
+  -- S1 LOOK-UP
+  -- The ops now at S2, S3 and S4 write the tables after this read.
+  empty(n2);
+  move_t := false;
+  switch s1.kind
+  case W, M, R:
+    n2 := s1;
+    p := place_of(s1.slot);
+    n2.place := p;
+    if isundefined(high[p]) then
+      undefine n2.high_read;
+    else
+      n2.high_read := high[p];
+    endif;
+    n2.valid_read := valid[p];
+    n2.pending_read := pending[p];
+    n2.same_place[0] := placed(s2) & s2.place = p;
+    n2.same_place[1] := placed(s3) & s3.place = p;
+    n2.same_place[2] := placed(s4) & s4.place = p;
+    n2.same_slot[0] := s2.kind = W & s2.window & s2.slot = s1.slot;
+    n2.same_slot[1] := in_window_write(s3) & s3.slot = s1.slot;
+    n2.same_slot[2] := in_window_write(s4) & s4.slot = s1.slot;
+    if s1.kind != R then
+      n2.window := known & behind(t, s1.slot) <= 1;
+    endif;
+  case INV:
+    n2.kind := INV;
+    n2.place := (s1.slot + 1) % PLACES;
+    if !(known & s1.slot = (t + 1) % SLOTS) then
+      error "slot word that does not follow the last one";
+    endif;
+    move_t := true;
+    next_t := s1.slot;
+  case ALL:
+    n2.kind := ALL;
+    move_t := true;
+    next_t := s1.slot;
+  else
+  endswitch;
+
+  -- S0 SELECT
+  -- Reads first, round robin. No W while any read head is valid, and no W
+  -- directly after an R nor an R directly after a W.
+  any_read := exists x: beam_t do rq_full[x] endexists;
+  take_read := false;
+  take_write := false;
+  take_mark := false;
+  take_slot := false;
+  if any_read then
+    if rq_full[read_beam] & !last_write then
+      take_read := true;
+    elsif ts_full then
+      take_slot := true;
+    elsif wq_full & wq.kind = M then
+      take_mark := true;
+    endif;
+  elsif ts_full then
+    take_slot := true;
+  elsif wq_full then
+    if wq.kind = M then
+      take_mark := true;
+    elsif !last_read then
+      take_write := true;
+    endif;
+  endif;
+
+  empty(n1);
+  if take_read then
+    n1.kind := R;
+    n1.slot := rq[read_beam].slot;
+    n1.frame := rq[read_beam].frame;
+    n1.beam := read_beam;
+  elsif take_slot then
+    if ts_realign then
+      n1.kind := ALL;
+    else
+      n1.kind := INV;
+    endif;
+    n1.slot := ts_slot;
+    ts_full := false;
+    undefine ts_slot;
+    undefine ts_realign;
+  elsif take_write | take_mark then
+    n1 := wq;
+    wq_full := false;
+    empty(wq);
+  endif;
+
+  -- the pointer moves after a read or while its head is empty
+  if take_read | !rq_full[read_beam] then
+    b := read_beam;
+    found := false;
+    for k: 0..BEAMS-1 do
+      if k != 0 & !found & (rq_full[(read_beam + k) % BEAMS] | arriving[(read_beam + k) % BEAMS]) then
+        b := (read_beam + k) % BEAMS;
+        found := true;
+      endif;
+    endfor;
+    if take_read then
+      rq_full[read_beam] := false;
+      undefine rq[read_beam];
+    endif;
+    read_beam := b;
+  endif;
+  last_read := take_read;
+  last_write := take_write;
+
+  for x: beam_t do
+    if arriving[x] then
+      rq_full[x] := true;
+      rq[x] := incoming[x];
+      arriving[x] := false;
+      undefine incoming[x];
+    endif;
+  endfor;
+
+  -- WRITES AT THE EDGE
+  if s4.kind = R then
+    b := s4.beam;
     i := 0;
     while i + 1 < OUTSTANDING do
       sent[b][i] := sent[b][i+1];
@@ -281,174 +681,111 @@ begin
     sent_n[b] := sent_n[b] - 1;
   endif;
 
-  -- S3 issue: SRAM access and bitmap port A
-  undefine n4;
-  n4.valid := false;
-  switch s3.kind
-  case R:
-    p := place_of(s3.slot);
-    n4.valid := true;
-    n4.beam := s3.word;
-    n4.ok := s3.hit & bitmap[p][s3.frame];
-    if n4.ok & p = watch_place & s3.frame = watch_frame then
-      n4.data := sram[s3.word];
+  -- controller and bitmap port A
+  if s4.kind = W & s4.written & s4.place = watch_place & s4.frame = watch_frame then
+    sram[s4.word] := s4.slot;
+  endif;
+  if clearing then
+    if s4.kind = M & s4.set_bit & s4.place = clear_place & s4.frame = clear_frame then
+      error "port A and port B write one bit";
     endif;
-  case W:
-    if s3.hit & place_of(s3.slot) = watch_place & s3.frame = watch_frame then
-      sram[s3.word] := s3.slot;
+    if s4.kind = R & s4.place = clear_place & s4.frame = clear_frame then
+      assert !s4.own "an owned read meets the clear engine";
     endif;
-  case M:
-    if s3.hit then
-      bitmap[place_of(s3.slot)][s3.frame] := true;
+  endif;
+  if s4.kind = M & s4.set_bit then
+    bitmap[s4.place][s4.frame] := true;
+  endif;
+
+  -- valid, pending and slot_high
+  clear_pending := pending[clear_place];
+  clear_done := clearing & clear_last;
+  if s4.kind = ALL then
+    for q: place_t do invalidate(q); endfor;
+  elsif drops(s4) then
+    invalidate(s4.place);
+  elsif claims(s4) then
+    valid[s4.place] := true;
+    high[s4.place] := s4.slot;
+    owner[s4.place] := s4.slot;
+  endif;
+
+  -- the run at S3
+  if run_write then
+    run_good := next_good;
+    run_count := next_count;
+    run_full := next_full;
+    if isundefined(next_place) then
+      undefine run_place;
+    else
+      run_place := next_place;
     endif;
+  elsif s3.kind = ALL | (s3.kind = INV & !isundefined(run_place) & s3.place = run_place) then
+    run_good := false;
+  endif;
+
+  -- clear engine on port B, restarted by an INV_ALL at S4 from t as it stands
+  if clearing then
+    bitmap[clear_place][clear_frame] := false;
+  endif;
+  if clear_done & s4.kind != ALL & !(drops(s4) & s4.place = clear_place) then
+    pending[clear_place] := false;
+  endif;
+  if s4.kind = ALL then
+    if known then
+      clear_place := (t + SLOTS - 1) % PLACES;
+    else
+      clear_place := 0;
+    endif;
+    undefine clear_frame;
+    clearing := false;
+    clear_last := false;
+    clear_looked := false;
+    undefine clear_seen;
+  elsif clearing then
+    if clear_last then
+      clearing := false;
+      clear_last := false;
+      undefine clear_frame;
+      clear_place := (clear_place + 1) % PLACES;
+    else
+      clear_last := clear_frame = FRAMES - 2;
+      clear_frame := clear_frame + 1;
+    endif;
+  elsif !clear_looked then
+    clear_looked := true;
+    clear_seen := clear_pending;
   else
-  endswitch;
-
-  -- S2 decide
-  if s2.kind = W | s2.kind = M | s2.kind = R then
-    p := place_of(s2.slot);
-    if valid[p] then
-      assert !isundefined(s2.high) & s2.high = high[p] "S2 decided on a stale slot_high";
-    endif;
-  endif;
-  n3 := s2;
-  claim := false;
-  for q: place_t do set_pending[q] := false; endfor;
-  switch s2.kind
-  case W:
-    p := place_of(s2.slot);
-    n3.hit := false;
-    if !s2.window then
-      n3.hit := false;
-    elsif valid[p] & !isundefined(s2.high) & s2.high = s2.slot then
-      n3.hit := true;
-    elsif !valid[p] & !pending[p] then
-      claim := true;
-      n3.hit := true;
-    elsif valid[p] then
-      set_pending[p] := true;
-    endif;
-    if !run_on | run_slot != s2.slot | run_frame != s2.frame then
-      run_on := true;
-      run_slot := s2.slot;
-      run_frame := s2.frame;
-      run_count := 0;
-      run_good := true;
-    endif;
-    if run_count != s2.word | !n3.hit then
-      run_good := false;
-    endif;
-    if run_count < WORDS then
-      run_count := run_count + 1;
+    clear_looked := false;
+    if clear_seen then
+      clearing := true;
+      clear_frame := 0;
+      clear_last := FRAMES = 1;
     else
-      run_good := false;
-    endif;
-  case M:
-    p := place_of(s2.slot);
-    n3.hit := s2.window & valid[p] & !isundefined(s2.high) & s2.high = s2.slot
-              & run_on & run_slot = s2.slot & run_frame = s2.frame
-              & run_count = WORDS & run_good;
-    end_run();
-  case R:
-    p := place_of(s2.slot);
-    n3.hit := valid[p] & !isundefined(s2.high) & s2.high = s2.slot;
-  case INV:
-    set_pending[place_of((s2.slot + 1) % SLOTS)] := true;
-  case ALL:
-    for q: place_t do set_pending[q] := true; endfor;
-  else
-  endswitch;
-
-  -- S1 look-up, with the bypass of this cycle's claim at S2
-  n2 := s1;
-  if s1.kind = W | s1.kind = M | s1.kind = R then
-    p := place_of(s1.slot);
-    if claim & place_of(s2.slot) = p then
-      n2.high := s2.slot;
-    elsif isundefined(high[p]) then
-      undefine n2.high;
-    else
-      n2.high := high[p];
-    endif;
-    n2.window := known & behind(t, s1.slot) <= 1;
-  endif;
-
-  -- S0 select: reads round robin, then the slot word, then the write stream
-  empty(n1);
-  chosen := false;
-  for i: beam_t do
-    b := (next_beam + i) % BEAMS;
-    if !chosen & rq_full[b] then
-      n1.kind := R;
-      n1.slot := rq[b].slot;
-      n1.frame := rq[b].frame;
-      n1.word := b;
-      rq_full[b] := false;
-      undefine rq[b];
-      next_beam := (b + 1) % BEAMS;
-      chosen := true;
-    endif;
-  endfor;
-  if !chosen & ts_full then
-    if ts_realign then
-      n1.kind := ALL;
-    else
-      n1.kind := INV;
-      n1.slot := ts_slot;
-      if !(known & ts_slot = (t + 1) % SLOTS) then
-        error "slot word that does not follow the last one";
-      endif;
-    endif;
-    known := true;
-    t := ts_slot;
-    ts_full := false;
-    undefine ts_slot;
-    undefine ts_realign;
-    chosen := true;
-  endif;
-  if !chosen & wq_full & !(wq.kind = W & after_read) then
-    n1 := wq;
-    wq_full := false;
-    empty(wq);
-    chosen := true;
-  endif;
-  after_read := n1.kind = R;
-
-  -- table writes at the end of S2
-  if claim then
-    p := place_of(s2.slot);
-    valid[p] := true;
-    high[p] := s2.slot;
-    owner[p] := s2.slot;
-  endif;
-  for q: place_t do
-    if set_pending[q] then invalidate(q); endif;
-  endfor;
-  if s2.kind = ALL then
-    clear_place := (t + SLOTS - 1) % PLACES;
-    clear_frame := 0;
-  endif;
-
-  -- clear engine on port B
-  if s2.kind != ALL then
-    if pending[clear_place] & !set_pending[clear_place] then
-      bitmap[clear_place][clear_frame] := false;
-      if clear_frame = FRAMES - 1 then
-        pending[clear_place] := false;
-        clear_frame := 0;
-        clear_place := (clear_place + 1) % PLACES;
-      else
-        clear_frame := clear_frame + 1;
-      endif;
-    elsif !pending[clear_place] then
       clear_place := (clear_place + 1) % PLACES;
     endif;
+    undefine clear_seen;
+  endif;
+
+  -- An idle engine is parked at place 0 to keep its scan phase out of the
+  -- state count.
+  if !clearing & (forall q: place_t do !pending[q] endforall) then
+    clear_place := 0;
+    clear_looked := false;
+    undefine clear_seen;
+  endif;
+
+  -- t at the end of S1
+  if move_t then
+    known := true;
+    t := next_t;
   endif;
 
   s1 := n1;
   s2 := n2;
   s3 := n3;
   s4 := n4;
+  s5 := n5;
   moved := false;
 end;
 
@@ -460,8 +797,15 @@ begin
     | behind(now, ws) > SLOTS / 2;
 end;
 
+function slot_word_in_flight(): boolean;
+begin
+  return slot_word(s1) | slot_word(s2) | slot_word(s3) | slot_word(s4);
+end;
+
+-- A slot is far longer than the pipeline and than a clear, so the previous
+-- slot word has landed and every place is clear by the next boundary.
 rule "slot boundary"
-  !moved & !ts_full
+  !moved & !ts_full & !slot_word_in_flight()
   & (forall p: place_t do !pending[p] endforall)
   & link_on_time()
 ==>
@@ -472,17 +816,20 @@ begin
   normalize();
 end;
 
--- One realignment a run, two slots on. The message model covers the other
--- jumps.
-rule "realign"
-  !moved & !realigned
-==>
-begin
-  moved := true;
-  now := (now + 2) % SLOTS;
-  post_slot(now, true);
-  realigned := true;
-  normalize();
+-- One realignment a run at any time, either two slots on or onto the same
+-- slot number, which is what a jump by whole turns of the ring looks like to
+-- the tables. The message model covers the other jumps.
+ruleset jump: 0..1 do
+  rule "realign"
+    !moved & !realigned
+  ==>
+  begin
+    moved := true;
+    now := (now + 2 * jump) % SLOTS;
+    post_slot(now, true);
+    realigned := true;
+    normalize();
+  end;
 end;
 
 rule "sram reset"
@@ -537,6 +884,8 @@ begin
   endif;
 end;
 
+-- The run flag is worked out as each token is accepted: clear after a W of
+-- the same frame, set otherwise and for the first token after a reset.
 rule "link sends word"
   !moved & up & active & wk < WORDS & !wq_full
 ==>
@@ -547,6 +896,8 @@ begin
   wq.slot := ws;
   wq.frame := wf;
   wq.word := wk;
+  wq.new_run := !link_run;
+  link_run := true;
   wq_full := true;
   wk := wk + 1;
 end;
@@ -560,6 +911,8 @@ begin
   wq.kind := M;
   wq.slot := ws;
   wq.frame := wf;
+  wq.new_run := !link_run;
+  link_run := false;
   wq_full := true;
   active := false;
   undefine wk;
@@ -572,20 +925,22 @@ begin
 end;
 
 -- BEAMS
+-- A request reaches its head one cycle after it shows as arriving.
+-- The beams read the watched frame only, because the other frame's reads
+-- take the same path and are checked in the run that watches it. Beam 0
+-- reads either slot, the others the current one.
 ruleset b: beam_t do
   ruleset d: 0..1 do
-    ruleset f: frame_t do
-      rule "beam requests"
-        !moved & !rq_full[b] & sent_n[b] < OUTSTANDING
-      ==>
-      begin
-        moved := true;
-        rq_full[b] := true;
-        rq[b].slot := (now + SLOTS - d) % SLOTS;
-        rq[b].frame := f;
-        sent[b][sent_n[b]] := rq[b];
-        sent_n[b] := sent_n[b] + 1;
-      end;
+    rule "beam requests"
+      !moved & !arriving[b] & sent_n[b] < OUTSTANDING & (b = 0 | d = 0)
+    ==>
+    begin
+      moved := true;
+      arriving[b] := true;
+      incoming[b].slot := (now + SLOTS - d) % SLOTS;
+      incoming[b].frame := watch_frame;
+      sent[b][sent_n[b]] := incoming[b];
+      sent_n[b] := sent_n[b] + 1;
     end;
   end;
 end;
@@ -596,10 +951,10 @@ invariant "a place holds one slot of its own"
     valid[p] -> (place_of(owner[p]) = p & high[p] = owner[p] & !pending[p])
   endforall;
 
--- The slot word moves t at S0 and invalidates at S2, so the check waits until
--- an invalidation in S1 or S2 has landed.
+-- The slot word moves t at the end of S1 and invalidates at the end of S4,
+-- so the check waits until an invalidation in S2 to S4 has landed.
 invariant "a place is never older than the window"
-  (s1.kind != INV & s1.kind != ALL & s2.kind != INV & s2.kind != ALL) ->
+  (!slot_word(s2) & !slot_word(s3) & !slot_word(s4)) ->
     forall p: place_t do
       valid[p] -> behind(t, owner[p]) <= 1
     endforall;
