@@ -733,6 +733,8 @@ Frame 2's bit must then stay clear and all 64 of its reads must come back with
 with ``ok`` = 1 and its data. ``tb/unit/queue/run_break.sh`` runs the bench on
 the RTL, where it must pass, and on a scratch copy of ``queue_manager`` in
 which an INV_ALL leaves the good bit alone, where it must fail on frame 2.
+The script itself fails when the scratch copy passes, which was seen once with
+a copy that kept the rule.
 
 Results of ``run_break.sh`` (``ok`` = 1 answers of 64 for each frame):
 

@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
-# Runs tb_queue_run_break on the RTL, where it must pass, and on a scratch
-# copy of the queue manager in which an INV_ALL leaves the run's good bit
-# alone, where it must fail.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${QUEUE_BUILD:-$root/build/queue}
 
+# RTL AS COMMITTED
 bash "$root/tb/unit/queue/run.sh" tb_queue_run_break
 
+# SCRATCH COPY WHERE AN INV_ALL LEAVES THE RUN'S GOOD BIT ALONE
 fault=$build/run_break_fault
 mkdir -p "$fault"
 python3 - "$root/rtl/queue_manager.sv" "$fault/queue_manager.sv" <<'PY'
