@@ -354,11 +354,48 @@ The model alone does not make the run pass. The read commands of the
 synthesis script take DP16KD from the yosys simulation library, which gives
 slang a module without parameters, and the relaxed override check then drops
 every parameter of the queue's twelve DP16KD instances without a message.
-They reach the netlist, and so the bitstream, as x18 blocks with no output
-register and global reset on. The FIFO words and the frame bitmap then read
-wrong data in hardware as in the gate-level run. A declaration of DP16KD
-with its parameter list, read by slang ahead of the library, keeps them. The
-netlist check above fails on this until the synthesis script is changed.
+They reach the netlist with the primitive's defaults, x18 blocks with no
+output register and global reset on, and the FIFO words and the frame bitmap
+read wrong data. The full-size flow reads the RTL with the same commands, so
+the fault is not the simulation's alone, although we have not inspected a
+placed design for it. A declaration of DP16KD with its parameter list, read
+by slang ahead of the library, keeps them. The netlist check above fails on
+this until the synthesis script is changed.
+
+To see the rest of the netlist work, we synthesized it once by hand with
+such a declaration added to the slang read and ran the smoke test on it with
+the DP16KD model. Both links matched every frame that the shortened run
+could check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - DP16KD model
+     - none (empty black box)
+     - tb/ecp5/dp16kd.sv
+   * - DP16KD parameters in the netlist
+     - 17 of 29 instances
+     - 29 of 29
+   * - SRAM writes and reads
+     - 0 and 0
+     - 8,832 and 2,648
+   * - Frames matched, each link
+     - those of the first, muted slot
+     - 29
+   * - Frames failed
+     - 38
+     - 0
+   * - Result
+     - fail
+     - pass (67 checks)
+
+The build took 509 s on two cores and the run 131.8 s. The output delay was
+60,017,904 fs as in the RTL. The runner's own synthesis, which takes the
+read commands of the synthesis script unchanged, still stops at the netlist
+check.
 
 Line coverage
 ~~~~~~~~~~~~~
