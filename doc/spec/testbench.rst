@@ -50,6 +50,9 @@ Files
      - EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, DCCA, CLKDIVF, IDDRX2F, ODDRX2F,
        ODDRX1F, IDDRX1F, DELAYG, DELAYF, I/O registers and buffers, and
        for the gate-level run only DP16KD, MULT18X18D and TRELLIS_IO
+   * - ``tb/ecp5/tb_dp16kd.sv``
+     - random compare of the DP16KD model against the queue's behavioural
+       RAMs, run before the gate-level build
    * - ``tb/top/tb_four_state.sv``
      - Icarus four-state run
    * - ``tb/top/standin_top.sv``, ``tb/top/standin_case.py``
