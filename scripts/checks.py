@@ -11,6 +11,7 @@ UNIT = [
     ("unit/control", [PY, "tb/unit/control/run.py"], 1800),
     ("unit/queue-sram", ["bash", "tb/unit/queue/run.sh", "tb_sram_ctrl"], 1800),
     ("unit/queue", ["bash", "tb/unit/queue/run.sh", "tb_slot_queue"], 1800),
+    ("unit/queue-run-break", ["bash", "tb/unit/queue/run_break.sh"], 1800),
 ]
 
 QUICK = [
