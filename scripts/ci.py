@@ -58,8 +58,11 @@ def main():
             results.append(future.result())
         results.append(synth.result())
         if results[-1][1] == 0:
+            results.append(run("netlist", [sys.executable, "scripts/check_netlist.py",
+                                           "build/synth/narni.json"], 300))
             results.append(run("pack", ["make", "-s", "pack"], 1800))
         else:
+            results.append(("netlist", "not run: synthesis failed", 0.0, None))
             results.append(("pack", "not run: synthesis failed", 0.0, None))
         results.append(run("faults", [sys.executable, "scripts/faults.py", "run"], 5400))
 

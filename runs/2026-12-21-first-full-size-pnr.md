@@ -7,6 +7,14 @@ LFE5U-85F, speed grade 8, CABGA756 with the real pin file. Every run here used
 meets timing. Each synthesis read the working tree at the commit named, which
 then also held edits that other units had not yet committed.
 
+In runs C and D the slot queue's twelve directly instantiated DP16KD blocks
+reached the netlist without their parameters (x18, no output register, GSR
+on), because the synthesis read declared DP16KD without a parameter list and
+dropped the overrides silently. The gate-level smoke run found it afterwards.
+Those twelve blocks therefore did not implement the RTL, and the queue's
+paths through them were timed with the slower unregistered output. The read
+now keeps the parameters, and CI checks the netlist for cells without them.
+
 ## Runs
 
 | Run | Tree | Synthesis | Router | Seeds | Result |
