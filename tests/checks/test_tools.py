@@ -1,4 +1,5 @@
 """The project's own checking scripts, each shown to fail on a bad input."""
+import json
 import os
 import subprocess
 import sys
@@ -119,3 +120,27 @@ class PinPlan(unittest.TestCase):
     def test_changed_standard_fails(self):
         text = (ROOT / "constraints" / "narni.lpf").read_text()
         self.assertNotEqual(self.check(text.replace('"tt_in" IO_TYPE=LVDS', '"tt_in" IO_TYPE=LVCMOS25')), 0)
+
+
+class Netlist(unittest.TestCase):
+    def check(self, cells):
+        design = {"modules": {"narni_top": {"attributes": {"top": "1"}, "cells": cells}}}
+        with tempfile.NamedTemporaryFile("w", suffix=".json", delete=False) as netlist:
+            json.dump(design, netlist)
+        try:
+            return run(["scripts/check_netlist.py", netlist.name]).returncode
+        finally:
+            os.unlink(netlist.name)
+
+    PLL = {"type": "EHXPLLL", "parameters": {"CLKI_DIV": "1", "CLKFB_DIV": "8", "CLKOP_DIV": "3"}}
+    RAM = {"type": "DP16KD", "parameters": {"DATA_WIDTH_A": "36", "DATA_WIDTH_B": "36",
+                                            "REGMODE_A": "OUTREG", "REGMODE_B": "OUTREG"}}
+
+    def test_cells_with_parameters_pass(self):
+        self.assertEqual(self.check({"pll": self.PLL, "ram": self.RAM}), 0)
+
+    def test_ram_without_parameters_fails(self):
+        self.assertNotEqual(self.check({"pll": self.PLL, "ram": {"type": "DP16KD", "parameters": {}}}), 0)
+
+    def test_netlist_without_rams_fails(self):
+        self.assertNotEqual(self.check({"pll": self.PLL}), 0)
