@@ -51,15 +51,17 @@ module beam_lane
   // PHASE AND SAMPLE TOKENS
   // The token line carries ev_valid to each later step, so that nothing left
   // in the distributed RAM before a reset is taken for a sample.
-  logic [1:0]            phase;
+  // The phase is one-hot because it enables registers all over the lane, and
+  // a decoded count cost a second long hop on the way.
+  logic [2:0]            phase;
   logic [NCO_CYCLE-1:0]  token;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
-      phase <= '0;
+      phase <= 3'b001;
       token <= '0;
     end else begin
-      phase <= ev_valid ? 2'd1 : (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      phase <= ev_valid ? 3'b010 : {phase[1:0], phase[2]};
       token <= {token[NCO_CYCLE-2:0], ev_valid};
     end
   end
@@ -108,8 +110,8 @@ module beam_lane
   assign {quotient_low, remainder_low} = divide_part(remainder_high, in_read.index[6:0]);
 
   always_ff @(posedge clk_dp) begin
-    if (phase == 2'd1) {quotient_high, remainder_high} <= divide_part(2'd0, in_read.index[13:7]);
-    if (phase == 2'd2) begin
+    if (phase[1]) {quotient_high, remainder_high} <= divide_part(2'd0, in_read.index[13:7]);
+    if (phase[2]) begin
       read_word     <= WORD_BITS'({quotient_high, quotient_low});
       read_position <= remainder_low;
     end
@@ -127,7 +129,7 @@ module beam_lane
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       previous_run <= 1'b0;
-    end else if (phase == 2'd1 && token[0]) begin
+    end else if (phase[1] && token[0]) begin
       logic signed [INDEX_BITS+1:0] step_same, step_next;
       step_same = $signed({2'b00, in_read.index}) - $signed({2'b00, previous_index});
       step_next = $signed({2'b00, in_read.index}) + $signed({1'b0, previous_to_end});
@@ -158,7 +160,7 @@ module beam_lane
   logic                 issue_now;
   logic [3:0]           issue_entry;
 
-  assign issue_now   = phase == 2'd1 && pending != '0;
+  assign issue_now   = phase[1] && pending != '0;
   assign issue_entry = next_word[3:0];
 
   always_ff @(posedge clk_dp) begin
@@ -166,7 +168,7 @@ module beam_lane
       active  <= 1'b0;
       pending <= '0;
       epoch   <= '0;
-    end else if (phase == 2'd0 && token[2]) begin
+    end else if (phase[0] && token[2]) begin
       logic restart, carry_on;
       restart  = in_run && (in_start || (!active && at_boundary && (step_ok || fresh)));
       carry_on = in_run && active && step_ok;
@@ -325,26 +327,26 @@ module beam_lane
       line_write <= '0;
       line_read  <= 4'(-(READ_DELAY + 1));
       mu_read    <= 4'(-(READ_DELAY - 2));
-    end else if (phase == 2'd0) begin
+    end else if (phase[0]) begin
       line_write <= line_write + 1'b1;
       line_read  <= line_read + 1'b1;
       mu_read    <= mu_read + 1'b1;
     end
 
-    if (phase == 2'd0) begin
+    if (phase[0]) begin
       line_store <= line_write;
       line_entry <= {in_time, window_entry, window_position, in_phase, stream_ok,
                      sample_epoch, in_run, in_range_ok, at_boundary};
       mu_entry   <= in_mu;
       check      <= line_out;
     end
-    if (phase == 2'd1) begin
+    if (phase[1]) begin
       line[line_store]    <= line_entry;
       mu_line[line_store] <= mu_entry;
       check_mu            <= mu_out;
     end
-    if (phase == 2'd2) line_out <= line[line_read];
-    if (phase == 2'd0) mu_out   <= mu_line[mu_read];
+    if (phase[2]) line_out <= line[line_read];
+    if (phase[0]) mu_out   <= mu_line[mu_read];
   end
 
   // TAP CHECK
@@ -353,7 +355,7 @@ module beam_lane
   logic taps_ok, taps_late;
 
   always_ff @(posedge clk_dp) begin
-    if (phase == 2'd1) begin
+    if (phase[1]) begin
       logic [3:0] second, third;
       logic       present, ok;
       second  = check.entry + 4'd1;
@@ -373,15 +375,15 @@ module beam_lane
 
   always_ff @(posedge clk_dp) begin
     for (int j = 0; j < 3; j++) begin
-      if (phase == 2'd0)      bank_address[j] <= line_out.entry + 4'(j < int'(line_out.position));
-      else if (phase == 2'd1) bank_address[j] <= bank_address[j] + 1'b1;
+      if (phase[0])      bank_address[j] <= line_out.entry + 4'(j < int'(line_out.position));
+      else if (phase[1]) bank_address[j] <= bank_address[j] + 1'b1;
     end
   end
 
   always_ff @(posedge clk_dp) begin
     for (int i = 0; i < 3; i++) begin
-      if (phase == 2'd1) {tap_i[i], tap_q[i]} <= bank_data[rotate(check.position, 2'(i))];
-      if (phase == 2'd2) {tap_i[i + 3], tap_q[i + 3]} <= bank_data[rotate(check.position, 2'(i))];
+      if (phase[1]) {tap_i[i], tap_q[i]} <= bank_data[rotate(check.position, 2'(i))];
+      if (phase[2]) {tap_i[i + 3], tap_q[i + 3]} <= bank_data[rotate(check.position, 2'(i))];
     end
   end
 
@@ -400,7 +402,7 @@ module beam_lane
       read_late <= 1'b0;
     end else begin
       read_late <= unexpected;
-      if (phase == 2'd2 && token[MUTE_CYCLE-1]) begin
+      if (phase[2] && token[MUTE_CYCLE-1]) begin
         if (muted)
           muted <= !(check.boundary && taps_ok && check.stream_ok && check.run && check.range_ok);
         else
@@ -428,7 +430,7 @@ module beam_lane
   logic [4:0]  side_muted;
 
   always_ff @(posedge clk_dp) begin
-    if (phase == 2'd0) begin
+    if (phase[0]) begin
       side_time[0]  <= check.sample_time;
       side_phase[0] <= check.phase;
       for (int s = 1; s < 5; s++) begin
@@ -437,7 +439,7 @@ module beam_lane
       end
     end
     if (rst_dp)              side_muted <= '1;
-    else if (phase == 2'd0)  side_muted <= {side_muted[3:0], muted};
+    else if (phase[0])  side_muted <= {side_muted[3:0], muted};
   end
 
   nco_mixer mixer (

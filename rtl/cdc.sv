@@ -102,23 +102,26 @@ module cdc_handshake #(
   reset_sync dst_reset (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(dst_side_rst));
 
   // SOURCE
+  // The ready is a register, so that the source's own enable logic starts at
+  // a flip-flop. It rises one cycle after the side reset ends and one cycle
+  // after the acknowledge is seen, and drops in the cycle after a transfer.
   (* ASYNC_REG = "TRUE" *) logic [1:0] ack_chain;
 
   always_ff @(posedge src_clk or posedge src_side_rst)
     if (src_side_rst) begin
       request   <= 1'b0;
       ack_chain <= '0;
+      src_ready <= 1'b0;
     end else begin
       ack_chain <= {ack_chain[0], acknowledge};
       if (src_valid && src_ready)
         request <= ~request;
+      src_ready <= (request ^ (src_valid && src_ready)) == ack_chain[1];
     end
 
   always_ff @(posedge src_clk)
     if (src_valid && src_ready)
       held <= src_data;
-
-  assign src_ready = !src_side_rst && (request == ack_chain[1]);
 
   // DESTINATION
   (* ASYNC_REG = "TRUE" *) logic [1:0] req_chain;

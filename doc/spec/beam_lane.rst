@@ -248,13 +248,13 @@ the requirement's estimate for one Farrow and one NCO and mixer:
      - Lane
      - Estimate
    * - LUT4, two for each carry cell
-     - 2,160
+     - 2,157
      - 3,400
    * - Distributed RAM, 16 x 4
      - 40
      -
    * - Flip-flops
-     - 2,742
+     - 2,743
      -
    * - EBR
      - 1
@@ -287,7 +287,8 @@ We placed and routed the lane at 122.9 MHz, a third above ``clk_dp``. Before
 the delay line was registered, four seeds met the target (170.1, 169.7, 156.9
 and 165.3 MHz), with the ten multipliers in one DSP row (Y10) across 33 to 36
 columns and 3.46 ns of logic from multiplier input to product register. With
-the registered delay line only seed 1 has been run again:
+the registered delay line and a one-hot cycle phase, seeds 1 and 2 have been
+run again and seeds 3 and 4 have not:
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +298,12 @@ the registered delay line only seed 1 has been run again:
      - Worst path
      - Logic, routing (ns)
    * - 1
-     - 165.7
-     - step check
-     - 2.62, 3.42
+     - 171.3
+     - Farrow power multiplier
+     - 3.46, 2.38
+   * - 2
+     - 167.3
+     - Farrow power multiplier
+     - 3.46, 2.52
 
 nextpnr reports no hold analysis for this device, so hold was not checked.
