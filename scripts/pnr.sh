@@ -60,7 +60,7 @@ fi
 nextpnr-ecp5 "${device[@]}" --json "$netlist" --placer static --router router2 --seed "$seed" \
   --pre-place "$out/preplace.py" "${allow_fail[@]}" \
   --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/narni.config" --log "$out/pnr.log"
+  --write "$out/narni_routed.json" --textcfg "$out/narni.config" --log "$out/pnr.log"
 
 # BITSTREAM
 ecppack --compress "$out/narni.config" "$out/narni.bit"
