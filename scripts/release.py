@@ -46,8 +46,12 @@ def clock_figures(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", default="1 2 3 4")
+    parser.add_argument("--committed-seed", default="1")
     args = parser.parse_args()
     seeds = args.seeds.split()
+    if args.committed_seed not in seeds or len(seeds) < 2:
+        print(f"the seeds must hold the committed seed {args.committed_seed} and at least one other")
+        return 1
     results = []
 
     results.append(run("synth", ["make", "-s", "synth"], 7200))
@@ -60,18 +64,20 @@ def main():
                            ["bash", "scripts/pnr.sh", "--seed", seed, f"build/release/seed{seed}"],
                            4 * 3600) for seed in seeds]
         cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
-        sims = [pool.submit(run, "sim/short", [PY, "scripts/run_tb.py", "--slot-samples", "480",
-                                               "--jobs", "4"] + cases, 4 * 3600),
-                pool.submit(run, "sim/full", [PY, "scripts/run_tb.py", "--slot-samples", "15360",
-                                              "--jobs", "4"] + FULL_CASES, 8 * 3600),
-                pool.submit(run, "coverage", [PY, "scripts/run_tb.py", "--slot-samples", "480",
-                                              "--jobs", "4", "--coverage",
-                                              str(COVERAGE_TARGET)] + cases, 4 * 3600),
-                pool.submit(run, "gate", [PY, "scripts/run_tb.py", "--gate"], 4 * 3600),
-                pool.submit(run, "four-state", [PY, "scripts/run_tb.py", "--four-state"], 3600)]
+        tb = [PY, "scripts/run_tb.py", "--jobs", "4", "--build-dir"]
+        sims = [pool.submit(run, "sim/short", tb + ["build/release/tb-short", "--slot-samples", "480"]
+                            + cases, 4 * 3600),
+                pool.submit(run, "sim/full", tb + ["build/release/tb-full", "--slot-samples", "15360"]
+                            + FULL_CASES, 8 * 3600),
+                pool.submit(run, "coverage", tb + ["build/release/tb-coverage", "--slot-samples", "480",
+                                                   "--coverage", str(COVERAGE_TARGET)] + cases,
+                            4 * 3600),
+                pool.submit(run, "gate", tb + ["build/release/tb-gate", "--gate"], 4 * 3600),
+                pool.submit(run, "four-state", tb + ["build/release/tb-four-state", "--four-state"],
+                            3600)]
         results += [f.result() for f in pnr + sims]
 
-    met_seeds = 0
+    met_seeds = []
     for seed in seeds:
         report = ROOT / "build" / "release" / f"seed{seed}" / "report.json"
         if not report.is_file():
@@ -79,11 +85,15 @@ def main():
             continue
         figures = clock_figures(report)
         misses = [name for name, (achieved, target) in figures.items() if achieved < target]
-        met_seeds += not misses
+        if not misses and figures:
+            met_seeds.append(seed)
         for name, (achieved, target) in sorted(figures.items()):
             print(f"seed {seed} {name:28s} {achieved:8.2f} MHz of {target:7.2f}")
-    if met_seeds == 0:
-        results.append(("timing", "no seed meets every clock", 0.0, None))
+    others = [seed for seed in met_seeds if seed != args.committed_seed]
+    if args.committed_seed not in met_seeds:
+        results.append(("timing", f"the committed seed {args.committed_seed} misses a clock", 0.0, None))
+    elif not others:
+        results.append(("timing", "no other seed meets every clock", 0.0, None))
     else:
         results.append(("timing", 0, 0.0, None))
 
