@@ -48,6 +48,11 @@ module ephemeris #(
   localparam logic [1:0] LATE      = 2'd2;
   localparam logic [1:0] CANCELLED = 2'd3;
 
+  // Decisions are taken this many samples before the load step. It centres
+  // the commit window on the marker edge, which the datapath copy of the
+  // slot boundary follows by 2.2 to 3.7 samples.
+  localparam int DECIDE_EARLY = 3;
+
   // SLOT_SAMPLES = 15 x 2^SHIFT, so the read index needs only a division by 15.
   function automatic int slot_shift();
     int value, shift;
@@ -87,8 +92,8 @@ module ephemeris #(
   // The ring steps sample U on phases 0 to 2 while the time base reads
   // U - P - 3, and the results reach the outputs three samples later.
   logic [2:0] phase;                     // one-hot, equal to dp_phase
-  time_t      eval_time, target_time;
-  logic       restart;             // a cycle after realign or the fall of sram_ready
+  time_t      eval_time, target_time;    // sample in the ring, sample of the next load step
+  logic       restart;                   // a cycle after realign or the fall of sram_ready
   logic       sram_ready_last;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -108,43 +113,66 @@ module ephemeris #(
     if (rst_dp) restart <= 1'b0;
     else        restart <= realign || (sram_ready_last && !sram_ready);
 
-  // COMMITS AND DECISIONS
-  // Decisions for the slot starting at target_time are taken on phase 1 and
-  // loaded on the next sample's three phases, one sample before the ring
-  // reaches the boundary.
-  logic [7:0]       pend, run, starting;
-  logic [7:0][23:0] pend_slot;
-  logic [7:0]       accept_pre, late_pre;
-  logic [7:0]       start_now, swap_now;
-  logic             load_step, capture_step, decide_step;
-  logic [7:0]       report_pending;
-  logic [7:0][1:0]  report_outcome;
-  logic [2:0]       report_beam;
-  logic             report_load;
-  logic [7:0]       slot_behind;
+  // REQUEST REGISTER
+  // The crossing sits in the register block, so every request is taken
+  // into a local register before it reaches the commit and page logic.
+  logic        request_valid;
+  logic [42:0] request;
 
-  assign decide_step = target_time.index == '0;
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      request_valid <= 1'b0;
+      request       <= '0;
+    end else begin
+      request_valid <= req_valid;
+      if (req_valid) request <= req_data;
+    end
 
-  // request fields
   logic [1:0]  req_op;
   logic [8:0]  req_address;
   logic [31:0] req_value;
   logic [2:0]  req_beam;
   logic [2:0]  req_term;
   logic [1:0]  req_word;
-  logic [7:0]  commit_mask;
-  logic [7:0]  commit_taken;         // commit_mask a cycle later, when the commit becomes pending
-  logic [23:0] commit_slot;
 
-  assign req_op      = req_data[42:41];
-  assign req_address = req_data[40:32];
-  assign req_value   = req_data[31:0];
+  assign req_op      = request[42:41];
+  assign req_address = request[40:32];
+  assign req_value   = request[31:0];
   assign req_beam    = req_address[7:5];
   assign req_term    = req_address[4:2];
   assign req_word    = req_address[1:0];
+
+  // COMMITS AND DECISIONS
+  // A commit is pending two cycles after its request. The decision for slot
+  // s is taken on phase 1 of the sample in which target_time is DECIDE_EARLY
+  // samples short of (s, 0), and an accepted commit is loaded when
+  // target_time reaches (s, 0), one sample before the ring does.
+  // decide_slot is registered, so it lags target_time by a cycle, but it
+  // changes only at index 0, far from the decision.
+  logic [7:0]       pend, run, starting, accepted;
+  logic [7:0][23:0] pend_slot;
+  logic [7:0]       accept_pre, late_pre;
+  logic [7:0]       start_now, swap_now;
+  logic             decide_step, load_ahead, load_step, capture_step;
+  logic [23:0]      decide_slot;      // target_time.slot + 1
+  logic [7:0]       slot_behind;
+
+  logic [7:0]  commit_mask;
+  logic [7:0]  commit_taken;         // commit_mask a cycle later
+  logic [23:0] commit_slot;
+
+  logic [7:0]       report_pending;
+  logic [7:0][1:0]  report_outcome;
+  logic [2:0]       report_pick;      // lowest pending beam, a cycle old
+  logic             report_pick_valid;
+  logic             report_load;
+
+  assign decide_step = target_time.index == INDEX_BITS'(SLOT_SAMPLES - DECIDE_EARLY);
+  assign load_ahead  = target_time.index == '0;
+
   // A beam whose report has not left yet takes no commit, because the report
   // carries the slot from pend_slot.
-  assign commit_mask = (req_valid && req_op == OP_COMMIT) ?
+  assign commit_mask = (request_valid && req_op == OP_COMMIT) ?
                        req_value[31:24] & ~pend & ~commit_taken & ~report_pending : '0;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -155,6 +183,7 @@ module ephemeris #(
       commit_slot    <= '0;
       run            <= '0;
       starting       <= '0;
+      accepted       <= '0;
       accept_pre     <= '0;
       late_pre       <= '0;
       start_now      <= '0;
@@ -163,14 +192,18 @@ module ephemeris #(
       capture_step   <= 1'b0;
       report_pending <= '0;
       report_outcome <= '0;
+      decide_slot    <= '0;
     end else begin
+      decide_slot <= target_time.slot + 1'b1;
+
       // report taken into the output register, before any new report of the same beam below
       if (report_load)
-        report_pending[report_beam] <= 1'b0;
+        report_pending[report_pick] <= 1'b0;
 
       // new commits
       commit_taken <= commit_mask;
-      commit_slot  <= req_value[23:0];
+      if (request_valid && req_op == OP_COMMIT)
+        commit_slot <= req_value[23:0];
       for (int b = 0; b < BEAMS; b++)
         if (commit_taken[b]) begin
           pend[b]      <= 1'b1;
@@ -180,25 +213,28 @@ module ephemeris #(
       // compare on phase 1
       if (phase[1]) begin
         for (int b = 0; b < BEAMS; b++) begin
-          accept_pre[b] <= decide_step && pend[b] && pend_slot[b] == target_time.slot;
-          late_pre[b]   <= decide_step && pend[b] && slot_behind[b];
+          accept_pre[b] <= decide_step && pend[b] && !accepted[b] && pend_slot[b] == decide_slot;
+          late_pre[b]   <= decide_step && pend[b] && !accepted[b] && slot_behind[b];
         end
       end
 
-      // decide on phase 2; a late commit is reported at once
+      // decide on phase 2, and set the load flags a sample before the load step
       if (phase[2]) begin
-        load_step    <= decide_step;
-        capture_step <= load_step;
-        start_now    <= accept_pre & ~run;
-        swap_now     <= accept_pre & run;
         for (int b = 0; b < BEAMS; b++)
           if (late_pre[b]) begin
             pend[b]           <= 1'b0;
             report_pending[b] <= 1'b1;
             report_outcome[b] <= LATE;
           end
-        accept_pre <= '0;
-        late_pre   <= '0;
+        accept_pre   <= '0;
+        late_pre     <= '0;
+        accepted     <= (load_ahead ? '0 : accepted) | accept_pre;
+        load_step    <= load_ahead;
+        capture_step <= load_step;
+        if (load_ahead) begin
+          start_now <= accepted & ~run;
+          swap_now  <= accepted & run;
+        end
       end
 
       // run flags change on the load step, after its own sample was tagged
@@ -225,6 +261,7 @@ module ephemeris #(
         starting   <= '0;
         start_now  <= '0;
         swap_now   <= '0;
+        accepted   <= '0;
         accept_pre <= '0;
         late_pre   <= '0;
         pend       <= '0;
@@ -236,19 +273,26 @@ module ephemeris #(
       end
     end
 
-  // slot already started: pend_slot - target_slot in the upper half
+  // slot already started: pend_slot - decide_slot in the upper half
   always_comb
     for (int b = 0; b < BEAMS; b++)
-      slot_behind[b] = 1'((pend_slot[b] - target_time.slot) >> 23);
+      slot_behind[b] = 1'((pend_slot[b] - decide_slot) >> 23);
 
-  // decision reports, lowest beam first, through one output register
-  always_comb begin
-    report_beam = '0;
-    for (int b = BEAMS - 1; b >= 0; b--)
-      if (report_pending[b]) report_beam = 3'(b);
-  end
+  // DECISION REPORTS
+  // Reports leave lowest beam first. The pick is registered to keep the
+  // priority encoder out of the output multiplexer's path, so it sits out
+  // the cycle after each load, in which the loaded beam's bit is still set.
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      report_pick       <= '0;
+      report_pick_valid <= 1'b0;
+    end else begin
+      report_pick_valid <= report_pending != '0 && !report_load;
+      for (int b = BEAMS - 1; b >= 0; b--)
+        if (report_pending[b]) report_pick <= 3'(b);
+    end
 
-  assign report_load = report_pending != '0 && (!report_valid || report_ready);
+  assign report_load = report_pick_valid && (!report_valid || report_ready);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -256,20 +300,22 @@ module ephemeris #(
       report_data  <= '0;
     end else if (report_load) begin
       report_valid <= 1'b1;
-      report_data  <= {report_beam, report_outcome[report_beam], pend_slot[report_beam]};
+      report_data  <= {report_pick, report_outcome[report_pick], pend_slot[report_pick]};
     end else if (report_ready) begin
       report_valid <= 1'b0;
     end
-  assign started      = run;
+
+  assign started = run;
 
   // SHADOW PAGES
-  // Flip-flops feed the loads, and a copy in block RAM answers reads.
-  logic [TRACKS-1:0][3:0][63:0] shadow;
-  logic [15:0]                  shadow_copy [256];
-  logic [15:0]                  shadow_read;
-  logic                         shadow_write;
+  // Each track's page is a pair of block RAMs, one 32-bit half of every
+  // term each, written a 16-bit word at a time and read a whole term a
+  // cycle at the load step. A copy in one more block RAM answers reads.
+  logic [15:0] shadow_copy [256];
+  logic [15:0] shadow_read;
+  logic        shadow_write;
 
-  assign shadow_write = req_valid && req_op == OP_WRITE && !pend[req_beam] &&
+  assign shadow_write = request_valid && req_op == OP_WRITE && !pend[req_beam] &&
                         !(req_term == 3'd4 && req_word == 2'd3);
 
   always_ff @(posedge clk_dp) begin
@@ -278,44 +324,52 @@ module ephemeris #(
     shadow_read <= shadow_copy[req_address[7:0]];
   end
 
-  // The flip-flop pages are written two cycles later through registered
-  // track and word enables, because they spread over the whole unit. The
-  // page lock keeps any load far from a write.
-  logic               write_go;
-  logic [7:0]         write_address;
-  logic [15:0]        write_value, write_held;
-  logic [TRACKS-1:0]  write_track;
-  logic [15:0]        write_word;         // {term within the track, word}
-
-  always_ff @(posedge clk_dp) begin
-    if (shadow_write) begin
-      write_address <= req_address[7:0];
-      write_value   <= req_value[15:0];
-    end
-    write_held <= write_value;
-  end
+  // write port, one register stage from the request
+  logic [TRACKS-1:0][1:0] page_write;    // per track and half
+  logic [1:0]             page_write_term;
+  logic [3:0]             page_write_bytes;
+  logic [15:0]            page_write_value;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      write_go    <= 1'b0;
-      write_track <= '0;
-      write_word  <= '0;
-    end else begin
-      write_go    <= shadow_write;
-      write_track <= write_go ? TRACKS'(1) << {write_address[7:5], write_address[4]} : '0;
-      write_word  <= write_go ? 16'(1) << write_address[3:0] : '0;
-    end
-
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      shadow <= '0;
-    end else begin
+    if (rst_dp) page_write <= '0;
+    else
       for (int t = 0; t < TRACKS; t++)
-        for (int m = 0; m < 4; m++)
-          for (int w = 0; w < 4; w++)
-            if (write_track[t] && write_word[4*m + w])
-              shadow[t][m][16*w +: 16] <= write_held;
+        for (int h = 0; h < 2; h++)
+          page_write[t][h] <= shadow_write && {req_beam, req_term[2]} == 4'(t) && req_word[1] == 1'(h);
+
+  always_ff @(posedge clk_dp)
+    if (shadow_write) begin
+      page_write_term  <= req_term[1:0];
+      page_write_bytes <= req_word[0] ? 4'b1100 : 4'b0011;
+      page_write_value <= req_value[15:0];
     end
+
+  // Read address of the load: T0 and T1 on the last two phases before the
+  // load step, T2 and T3 on its first two, each two edges before use.
+  logic [1:0] page_term;
+  logic       load_step_next;
+
+  assign load_step_next = phase[2] ? load_ahead : load_step;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) page_term <= '0;
+    else        page_term <= load_step_next ? (phase[2] ? 2'd2 : 2'd3) : (phase[0] ? 2'd0 : 2'd1);
+
+  logic [TRACKS-1:0][63:0] page_out;
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_page
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      ephemeris_page_ram u_ram (
+        .clk           (clk_dp),
+        .write         (page_write[t][h]),
+        .write_address (page_write_term),
+        .write_bytes   (page_write_bytes),
+        .write_data    ({2{page_write_value}}),
+        .read_address  (page_term),
+        .read_data     (page_out[t][32*h +: 32])
+      );
+    end
+  end
 
   // TRACK RINGS
   // Each track keeps its three running terms in a ring that turns once a
@@ -323,77 +377,78 @@ module ephemeris #(
   // the next term before that term is itself updated. T3 holds still.
   logic [TRACKS-1:0][63:0] ring0, ring1, ring2, term3;
 
-  logic chain_takes [TRACKS];             // capture select of each track's chain entry
-
   // flags of the load step, seen one cycle ahead for the registered selects
   logic [7:0] start_ahead, swap_ahead;
+  logic [7:0] term3_take;                 // load T3 on the first phase of the capture step
 
   always_comb begin
-    start_ahead = phase[2] ? accept_pre & ~run : start_now;
-    swap_ahead  = phase[2] ? accept_pre & run  : swap_now;
+    start_ahead = phase[2] ? (load_ahead ? accepted & ~run : '0) : start_now;
+    swap_ahead  = phase[2] ? (load_ahead ? accepted & run  : '0) : swap_now;
     if (restart || (phase[2] && load_step)) begin
       start_ahead = '0;
       swap_ahead  = '0;
     end
   end
 
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)                       term3_take <= '0;
+    else if (phase[2] && load_step)   term3_take <= (start_now | swap_now) & ~{8{restart}};
+    else                              term3_take <= '0;
+
+  // capture select, per beam; a beam that does not run latches nothing new
+  logic [7:0] chain_takes;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) chain_takes <= '0;
+    else        chain_takes <= {8{(load_step && phase[2]) || (capture_step && !phase[2])}} & run;
+
   for (genvar j = 0; j < TRACKS; j++) begin : g_track
     localparam int BEAM     = j / 2;
     localparam bit IS_PHASE = (j % 2) == 1;
 
-    logic [63:0] next_term, sum;
-    logic [1:0]  pick;                    // next T: 0 the sum, 1 + c page term c
-    logic        upper_is_t3;
+    logic [63:0] addend, sum;
+    logic        load;                    // ring2 takes the page word
+    logic [2:0]  tag;                     // marks T2 as it turns with the ring
 
-    // Every track has its own copies of the phase and capture selects, which
-    // would otherwise drive a thousand LUTs each. Their reset values differ by
-    // track so that synthesis keeps them apart. They agree from the second
-    // cycle after reset, when no track holds a set yet.
+    // The tag that travels with T2 tells each track on its own when the
+    // adder needs T3 next, which keeps the select local to the track.
     always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) begin
-        upper_is_t3    <= 1'(j % 2);
-        chain_takes[j] <= 1'(j % 2);
-      end else begin
-        upper_is_t3    <= phase[1];
-        chain_takes[j] <= (load_step && phase[2]) || (capture_step && !phase[2]);
-      end
-
-    assign next_term = upper_is_t3 ? term3[j] : ring1[j];
-    assign sum       = ring0[j] + 64'($signed(next_term) >>> 16);
+      if (rst_dp) load <= 1'b0;
+      else if (phase[2]) load <= start_ahead[BEAM];
+      else if (phase[0]) load <= start_ahead[BEAM] || (swap_ahead[BEAM] && !IS_PHASE);
+      else               load <= start_ahead[BEAM] || swap_ahead[BEAM];
 
     always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) pick <= '0;
-      else if (phase[2]) pick <= start_ahead[BEAM] ? 2'd1 : 2'd0;
-      else if (phase[0]) pick <= (start_ahead[BEAM] || (swap_ahead[BEAM] && !IS_PHASE)) ? 2'd2 : 2'd0;
-      else               pick <= (start_ahead[BEAM] || swap_ahead[BEAM]) ? 2'd3 : 2'd0;
+      if (rst_dp) tag <= '0;
+      else        tag <= {load ? phase[2] : tag[0], tag[2:1]};
+
+    assign sum = ring0[j] + 64'($signed(addend) >>> 16);
 
     always_ff @(posedge clk_dp or posedge rst_dp)
       if (rst_dp) begin
+        addend   <= '0;
         ring0[j] <= '0;
         ring1[j] <= '0;
         ring2[j] <= '0;
         term3[j] <= '0;
       end else begin
+        addend   <= tag[1] ? term3[j] : ring2[j];
         ring0[j] <= ring1[j];
         ring1[j] <= ring2[j];
-        case (pick)
-          2'd0: ring2[j] <= sum;
-          2'd1: ring2[j] <= shadow[j][0];
-          2'd2: ring2[j] <= shadow[j][1];
-          2'd3: ring2[j] <= shadow[j][2];
-        endcase
-        if (phase[2] && (start_now[BEAM] || swap_now[BEAM]))
-          term3[j] <= shadow[j][3];
+        ring2[j] <= load ? page_out[j] : sum;
+        if (term3_take[BEAM])
+          term3[j] <= page_out[j];
       end
   end
 
   // LATCHED STATE
-  // T0 to T2 of sample (s, 0) enter one long chain on the three capture
-  // phases and then circulate through it, so a read waits at one tap for its
-  // term instead of a multiplexer over every track. T3 changes only on a
-  // load and is read from the track itself.
-  logic [TRACKS-1:0][2:0][63:0] chain;
-  logic [5:0]                   chain_count;   // entry at the tap, 3 x (16 - track) + term
+  // The four terms of sample (s, 0) enter one long chain on the three
+  // capture phases, T0 to T2 from the ring and T3 from its register, and
+  // then circulate through it, so a read waits at a tap for its term instead
+  // of a multiplexer over every track. Taps after tracks 0 and 8 halve the
+  // wait.
+  logic [TRACKS-1:0][3:0][63:0] chain;
+  logic [5:0]                   chain_count;   // word at the first tap, 4 x (16 - track) + term
   logic [23:0]                  latched_slot;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
@@ -403,44 +458,33 @@ module ephemeris #(
       latched_slot <= '0;
     end else begin
       for (int j = 0; j < TRACKS; j++) begin
-        chain[j][2] <= chain_takes[j] ? ring0[j] : chain[(j + TRACKS - 1) % TRACKS][0];
+        chain[j][3] <= chain_takes[j / 2] ? term3[j] : chain[(j + TRACKS - 1) % TRACKS][0];
+        chain[j][2] <= chain_takes[j / 2] ? ring0[j] : chain[j][3];
         chain[j][1] <= chain[j][2];
         chain[j][0] <= chain[j][1];
       end
-      if (capture_step)                  chain_count <= '0;
-      else if (chain_count == 6'd47)     chain_count <= '0;
-      else                               chain_count <= chain_count + 1'b1;
-      if (capture_step && phase[2])      latched_slot <= eval_time.slot;
+      if (capture_step)              chain_count <= '0;
+      else                           chain_count <= chain_count + 1'b1;
+      if (capture_step && phase[2])  latched_slot <= eval_time.slot;
     end
 
   // REQUESTS
   // Reads of the latched state wait out the load and capture steps, so a
   // read sees either the old state and slot or the new ones.
-  typedef enum logic [1:0] {READY, READ_SHADOW, READ_STATE, RESPOND} request_t;
+  typedef enum logic [2:0] {READY, READ_SHADOW, READ_STATE, RESPOND} request_t;
 
-  request_t    request;
+  request_t    request_state;
   logic [8:0]  read_address;
-  logic [3:0]  read_track;
   logic [5:0]  read_target;
-  logic [15:0] state_pick, term3_pick;
-  logic        read_here;
+  logic        at_tap, second_tap;        // the word is at a tap in this cycle, and which
+  logic [15:0] state_pick;
 
-  // tap position of a track's T0: 3 x (16 - track) mod 48
-  logic [3:0] read_back;
-
-  assign read_track  = {read_address[7:5], read_address[4]};
-  assign read_back   = 4'd0 - read_track;
-  assign read_target = {read_back, 1'b0} + {2'b0, read_back} + {4'b0, read_address[3:2]};
-
-  // T3 read in three registered steps: track within its group of four, group, word
-  logic [3:0][63:0] term3_group;
-  logic [63:0]      term3_track;
-
+  // The word is at the first tap on count read_target and at the second 32
+  // counts later. The compare is registered a cycle ahead.
   always_ff @(posedge clk_dp) begin
-    for (int g = 0; g < 4; g++)
-      term3_group[g] <= term3[4*g + int'(read_track[1:0])];
-    term3_track <= term3_group[read_track[3:2]];
-    term3_pick  <= term3_track[16*read_address[1:0] +: 16];
+    at_tap     <= (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]} ||
+                  (capture_step ? 6'd0 : chain_count + 1'b1) == read_target;
+    second_tap <= (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]};
   end
 
   always_comb begin
@@ -448,51 +492,51 @@ module ephemeris #(
       state_pick = read_address[0] ? {8'b0, latched_slot[23:16]} : latched_slot[15:0];
     else if (read_address[4:0] == 5'b10011)
       state_pick = '0;                    // word 3 of Phi
-    else if (read_address[3:2] == 2'd3)
-      state_pick = term3_pick;
+    else if (second_tap)
+      state_pick = chain[8][0][16*read_address[1:0] +: 16];
     else
       state_pick = chain[0][0][16*read_address[1:0] +: 16];
   end
-
-  assign read_here = read_address[8] || read_address[3:2] == 2'd3 || chain_count == read_target;
 
   logic [1:0] read_wait;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
-      request      <= READY;
-      rsp_valid    <= 1'b0;
-      rsp_data     <= '0;
-      read_address <= '0;
-      read_wait    <= '0;
+      request_state <= READY;
+      rsp_valid     <= 1'b0;
+      rsp_data      <= '0;
+      read_address  <= '0;
+      read_target   <= '0;
+      read_wait     <= '0;
     end else begin
-      case (request)
+      case (request_state)
         READY:
-          if (req_valid) begin
+          if (request_valid) begin
             read_address <= req_address;
+            read_target  <= {4'd0 - {req_address[7:5], req_address[4]}, req_address[3:2]};
             case (req_op)
               OP_WRITE: begin
-                rsp_data  <= {7'b0, pend[req_beam], 16'b0};
-                rsp_valid <= 1'b1;
-                request   <= RESPOND;
+                rsp_data      <= {7'b0, pend[req_beam], 16'b0};
+                rsp_valid     <= 1'b1;
+                request_state <= RESPOND;
               end
               OP_COMMIT: begin
-                rsp_data  <= {req_value[31:24] & (pend | commit_taken | report_pending), 16'b0};
-                rsp_valid <= 1'b1;
-                request   <= RESPOND;
+                rsp_data      <= {req_value[31:24] & (pend | commit_taken | report_pending), 16'b0};
+                rsp_valid     <= 1'b1;
+                request_state <= RESPOND;
               end
-              OP_SHADOW: request <= READ_SHADOW;
+              OP_SHADOW: request_state <= READ_SHADOW;
               default: begin
-                read_wait <= 2'd3;
-                request   <= READ_STATE;
+                read_wait     <= 2'd3;
+                request_state <= READ_STATE;
               end
             endcase
           end
 
         READ_SHADOW: begin
-          rsp_data  <= {8'b0, (read_address[4:0] == 5'b10011) ? 16'b0 : shadow_read};
-          rsp_valid <= 1'b1;
-          request   <= RESPOND;
+          rsp_data      <= {8'b0, (read_address[4:0] == 5'b10011) ? 16'b0 : shadow_read};
+          rsp_valid     <= 1'b1;
+          request_state <= RESPOND;
         end
 
         READ_STATE:
@@ -500,17 +544,19 @@ module ephemeris #(
             read_wait <= 2'd3;
           end else if (read_wait != 0) begin
             read_wait <= read_wait - 1'b1;
-          end else if (read_here) begin
-            rsp_data  <= {8'b0, state_pick};
-            rsp_valid <= 1'b1;
-            request   <= RESPOND;
+          end else if (read_address[8] || read_address[4:0] == 5'b10011 || at_tap) begin
+            rsp_data      <= {8'b0, state_pick};
+            rsp_valid     <= 1'b1;
+            request_state <= RESPOND;
           end
 
         RESPOND:
           if (rsp_ready) begin
-            rsp_valid <= 1'b0;
-            request   <= READY;
+            rsp_valid     <= 1'b0;
+            request_state <= READY;
           end
+
+        default: request_state <= READY;
       endcase
     end
 
@@ -695,5 +741,99 @@ module ephemeris #(
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) range_event <= 1'b0;
     else        range_event <= ev_valid && ev_time.index == '0 && (ev_run & ~ev_range_ok) != '0;
+
+endmodule
+
+
+// Half of one track's shadow page: 32 bits of each of the four terms, in one block RAM.
+module ephemeris_page_ram (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [1:0]  write_address,
+  input  logic [3:0]  write_bytes,
+  input  logic [31:0] write_data,
+  input  logic [1:0]  read_address,
+  output logic [31:0] read_data       // two edges after read_address
+);
+
+`ifdef SYNTHESIS
+  // A DP16KD as 512 x 36 with byte enables on ADA[3:0] and its output
+  // register on, which cuts its clock to out to 0.72 ns. yosys does not use
+  // that register when it maps an inferred RAM, so the block is placed here.
+  logic [35:0] data_in, data_out;
+
+  for (genvar k = 0; k < 4; k++) begin : g_byte
+    assign data_in[9*k +: 9]   = {1'b0, write_data[8*k +: 8]};
+    assign read_data[8*k +: 8] = data_out[9*k +: 8];
+  end
+
+  DP16KD #(
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+    .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
+  ) memory (
+      .CLKA(clk), .WEA(1'b1), .CEA(write), .OCEA(1'b1), .RSTA(1'b0),
+      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+      .CLKB(clk), .WEB(1'b0), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0),
+      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+      .ADA0(write_bytes[0]), .ADA1(write_bytes[1]), .ADA2(write_bytes[2]), .ADA3(write_bytes[3]),
+      .ADA4(1'b0), .ADA5(write_address[0]), .ADA6(write_address[1]),
+      .ADA7(1'b0), .ADA8(1'b0), .ADA9(1'b0), .ADA10(1'b0), .ADA11(1'b0), .ADA12(1'b0), .ADA13(1'b0),
+      .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
+      .ADB5(read_address[0]), .ADB6(read_address[1]),
+      .ADB7(1'b0), .ADB8(1'b0), .ADB9(1'b0), .ADB10(1'b0), .ADB11(1'b0), .ADB12(1'b0), .ADB13(1'b0),
+      .DIA0(data_in[0]),   .DIB0(data_in[18]),
+      .DIA1(data_in[1]),   .DIB1(data_in[19]),
+      .DIA2(data_in[2]),   .DIB2(data_in[20]),
+      .DIA3(data_in[3]),   .DIB3(data_in[21]),
+      .DIA4(data_in[4]),   .DIB4(data_in[22]),
+      .DIA5(data_in[5]),   .DIB5(data_in[23]),
+      .DIA6(data_in[6]),   .DIB6(data_in[24]),
+      .DIA7(data_in[7]),   .DIB7(data_in[25]),
+      .DIA8(data_in[8]),   .DIB8(data_in[26]),
+      .DIA9(data_in[9]),   .DIB9(data_in[27]),
+      .DIA10(data_in[10]), .DIB10(data_in[28]),
+      .DIA11(data_in[11]), .DIB11(data_in[29]),
+      .DIA12(data_in[12]), .DIB12(data_in[30]),
+      .DIA13(data_in[13]), .DIB13(data_in[31]),
+      .DIA14(data_in[14]), .DIB14(data_in[32]),
+      .DIA15(data_in[15]), .DIB15(data_in[33]),
+      .DIA16(data_in[16]), .DIB16(data_in[34]),
+      .DIA17(data_in[17]), .DIB17(data_in[35]),
+      .DOA0(data_out[0]),   .DOB0(data_out[18]),
+      .DOA1(data_out[1]),   .DOB1(data_out[19]),
+      .DOA2(data_out[2]),   .DOB2(data_out[20]),
+      .DOA3(data_out[3]),   .DOB3(data_out[21]),
+      .DOA4(data_out[4]),   .DOB4(data_out[22]),
+      .DOA5(data_out[5]),   .DOB5(data_out[23]),
+      .DOA6(data_out[6]),   .DOB6(data_out[24]),
+      .DOA7(data_out[7]),   .DOB7(data_out[25]),
+      .DOA8(data_out[8]),   .DOB8(data_out[26]),
+      .DOA9(data_out[9]),   .DOB9(data_out[27]),
+      .DOA10(data_out[10]), .DOB10(data_out[28]),
+      .DOA11(data_out[11]), .DOB11(data_out[29]),
+      .DOA12(data_out[12]), .DOB12(data_out[30]),
+      .DOA13(data_out[13]), .DOB13(data_out[31]),
+      .DOA14(data_out[14]), .DOB14(data_out[32]),
+      .DOA15(data_out[15]), .DOB15(data_out[33]),
+      .DOA16(data_out[16]), .DOB16(data_out[34]),
+      .DOA17(data_out[17]), .DOB17(data_out[35])
+  );
+`else
+  logic [31:0] storage [4];
+  logic [31:0] array_out;
+
+  // zero after configuration, as the block is
+  initial
+    for (int a = 0; a < 4; a++) storage[a] = '0;
+
+  always_ff @(posedge clk) begin
+    if (write)
+      for (int k = 0; k < 4; k++)
+        if (write_bytes[k]) storage[write_address][8*k +: 8] <= write_data[8*k +: 8];
+    array_out <= storage[read_address];
+    read_data <= array_out;
+  end
+`endif
 
 endmodule

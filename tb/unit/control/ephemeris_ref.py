@@ -12,8 +12,17 @@ def package_value(name):
     return int(match.group(1))
 
 
+def evaluator_value(name):
+    text = (Path(__file__).resolve().parents[3] / "rtl/ephemeris.sv").read_text()
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        raise ValueError(f"{name} not found in ephemeris.sv")
+    return int(match.group(1))
+
+
 SLOT = 480                 # short configuration
 LEAD = package_value("EVAL_LEAD")
+EARLY = evaluator_value("DECIDE_EARLY")
 LATENCY = package_value("LATENCY")
 LIMIT = package_value("DELAY_SLOTS") * SLOT
 RING = package_value("RING_PLACES")
@@ -154,7 +163,9 @@ def simulate(records, end, start_slot, reset_cycles=3):
     Returns the expected responses, reports per beam, results keyed by
     (cycle, beam), range events and latched-state captures.
     """
-    requests = {q[0]: q for q in records["Q"]}
+    # a request is logged in the interval in which it reaches the evaluator,
+    # which takes it into its own register for the next interval
+    requests = {q[0] + 1: q for q in records["Q"]}
     realigns = {cycle for cycle, _ in records["A"]}
     sram_levels = {cycle: level for cycle, level in records["S"]}
     clock = TimeBase(start_slot, records["A"], end)
@@ -163,6 +174,7 @@ def simulate(records, end, start_slot, reset_cycles=3):
     pend_slot = [0] * BEAMS
     run = [False] * BEAMS
     starting = [False] * BEAMS
+    accepted = [False] * BEAMS
     accept_pre = [False] * BEAMS
     late_pre = [False] * BEAMS
     start_now = [False] * BEAMS
@@ -181,15 +193,16 @@ def simulate(records, end, start_slot, reset_cycles=3):
     responses, reports = [], [[] for _ in range(BEAMS)]
     captures = []          # (cycle after capture, slot, terms per beam or None)
     captured_time = {}     # sample U taken from the rings, by cycle
-    decided_boundary = None
+    load_boundary = None
 
     for cycle in range(reset_cycles, end + 1):
         # the evaluator's phase and times are registered from the time base
         phase = (clock.phase[cycle - 1] + 1) % 3
         previous_linear = clock.linear[cycle - 1]
-        target = previous_linear + LEAD + 5
-        target_slot, target_index = (target // SLOT) % WRAP, target % SLOT
-        decide = target_index == 0
+        decide_target = previous_linear + LEAD + 5 + EARLY
+        decide_slot, decide = (decide_target // SLOT) % WRAP, decide_target % SLOT == 0
+        load_target = previous_linear + LEAD + 5
+        load_ahead = load_target % SLOT == 0
 
         if cycle in sram_levels:
             sram_ready = sram_levels[cycle]
@@ -222,7 +235,7 @@ def simulate(records, end, start_slot, reset_cycles=3):
                 responses.append((mask & sum(1 << b for b in range(BEAMS) if busy[b])) << 16)
                 commit_mask = [bool(mask >> b & 1) and not busy[b] for b in range(BEAMS)]
 
-        # a commit becomes pending a cycle after its request
+        # a commit is pending a cycle after it is taken
         new_pend = list(pend)
         new_pend_slot = list(pend_slot)
         for b in range(BEAMS):
@@ -233,25 +246,27 @@ def simulate(records, end, start_slot, reset_cycles=3):
         new_accept, new_late = list(accept_pre), list(late_pre)
         if phase == 1:
             for b in range(BEAMS):
-                ahead = (pend_slot[b] - target_slot) % WRAP
-                new_accept[b] = decide and pend[b] and ahead == 0
-                new_late[b] = decide and pend[b] and ahead >= WRAP // 2
-            if decide:
-                decided_boundary = target
+                ahead = (pend_slot[b] - decide_slot) % WRAP
+                new_accept[b] = decide and pend[b] and not accepted[b] and ahead == 0
+                new_late[b] = decide and pend[b] and not accepted[b] and ahead >= WRAP // 2
 
         new_start, new_swap = list(start_now), list(swap_now)
+        new_accepted = list(accepted)
         new_load_step, new_capture_step = load_step, capture_step
         if phase == 2:
-            new_load_step = decide
-            new_capture_step = load_step
-            new_start = [accept_pre[b] and not run[b] for b in range(BEAMS)]
-            new_swap = [accept_pre[b] and run[b] for b in range(BEAMS)]
             for b in range(BEAMS):
                 if late_pre[b]:
                     new_pend[b] = False
                     reports[b].append((LATE, pend_slot[b], cycle))
             new_accept = [False] * BEAMS
             new_late = [False] * BEAMS
+            new_accepted = [(accepted[b] and not load_ahead) or accept_pre[b] for b in range(BEAMS)]
+            new_load_step = load_ahead
+            new_capture_step = load_step
+            if load_ahead:
+                new_start = [accepted[b] and not run[b] for b in range(BEAMS)]
+                new_swap = [accepted[b] and run[b] for b in range(BEAMS)]
+                load_boundary = load_target      # sample (s, 0)
 
         new_run, new_starting = list(run), list(starting)
         if phase == 0:
@@ -261,13 +276,12 @@ def simulate(records, end, start_slot, reset_cycles=3):
         if phase == 2 and load_step:
             new_start = [False] * BEAMS
             new_swap = [False] * BEAMS
-            boundary = decided_boundary           # sample (s, 0)
             for b in range(BEAMS):
                 if start_now[b] or swap_now[b]:
                     new_pend[b] = False
                     reports[b].append((ACCEPTED, pend_slot[b], cycle))
                     if not restart:
-                        tracks[b].loads.append(Load(boundary, start_now[b], tuple(shadow[b])))
+                        tracks[b].loads.append(Load(load_boundary, start_now[b], tuple(shadow[b])))
                         tracks[b].linear = None
 
         if phase == 0:
@@ -286,11 +300,12 @@ def simulate(records, end, start_slot, reset_cycles=3):
             new_starting = [False] * BEAMS
             new_start = [False] * BEAMS
             new_swap = [False] * BEAMS
+            new_accepted = [False] * BEAMS
             new_accept = [False] * BEAMS
             new_late = [False] * BEAMS
             for b in range(BEAMS):
                 if pend[b] or commit_taken[b]:
-                    slot = pend_slot[b] if pend[b] else taken_slot
+                    slot = taken_slot if commit_taken[b] else pend_slot[b]
                     reports[b].append((CANCELLED, slot, cycle))
                     # an accepted report of this same edge is replaced
                     if len(reports[b]) >= 2 and reports[b][-2][2] == cycle:
@@ -301,9 +316,10 @@ def simulate(records, end, start_slot, reset_cycles=3):
 
         pend, pend_slot = new_pend, new_pend_slot
         commit_taken = commit_mask
-        if request is not None:
+        if request is not None and request[1] == OP_COMMIT:
             taken_slot = request[3] & 0xFFFFFF
         accept_pre, late_pre = new_accept, new_late
+        accepted = new_accepted
         start_now, swap_now = new_start, new_swap
         load_step, capture_step = new_load_step, new_capture_step
         run, starting = new_run, new_starting

@@ -55,7 +55,8 @@ def verdict(name, output):
 def run_elaborate(args):
     failures = 0
     for unit in ("time_base", "ephemeris", "reg_bus"):
-        script = f"read_slang {RTL / 'narni_pkg.sv'} {RTL / 'cdc.sv'} {RTL / (unit + '.sv')} --top {unit}"
+        script = (f"read_slang -Wno-undefined-param-override -v {ROOT / 'scripts/synth_cells.v'} "
+                  f"{RTL / 'narni_pkg.sv'} {RTL / 'cdc.sv'} {RTL / (unit + '.sv')} --top {unit}")
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 env={**os.environ, "TMPDIR": "/tmp"})
         if result.returncode != 0:
@@ -97,8 +98,13 @@ class Script:
         return (self.start_slot + ahead) * ref.SLOT
 
     def deadline(self, slot):
-        """Last interval in which a commit for `slot` is decided at its boundary."""
-        return 3 * (self.linear(slot) - self.start_slot * ref.SLOT - ref.LEAD - 5) - 1
+        """Last interval in which a commit for `slot` is decided at its boundary.
+
+        The evaluator registers the request and takes the commit a cycle
+        later. The decision for the slot is taken on phase 1 of the sample
+        that is P + 5 + DECIDE_EARLY samples ahead of it.
+        """
+        return 3 * (self.linear(slot) - self.start_slot * ref.SLOT - ref.LEAD - 5 - ref.EARLY) - 2
 
     def request(self, op, address, data, at=None):
         if at is None:
@@ -223,16 +229,21 @@ def ephemeris_script(seed):
 
 
 def run_ephemeris(args):
+    sources = [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv", HERE / "tb_ephemeris.sv"]
+    binary = verilate("tb_ephemeris", sources, args.work / "ephemeris", args.jobs)
+    # The pages again through the DP16KD instances that synthesis reads, on
+    # the block RAM model of the gate-level run.
+    blocks = verilate("tb_ephemeris", [ROOT / "tb/ecp5/dp16kd.sv", *sources], args.work / "ephemeris_dp16kd",
+                      args.jobs, defines=["SYNTHESIS"])
     work = args.work / "ephemeris"
-    binary = verilate("tb_ephemeris", [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv",
-                                       HERE / "tb_ephemeris.sv"], work, args.jobs)
     failures = 0
-    for variant, plusargs in (("plain", []), ("stalled reports", ["+stall_reports"])):
+    for variant, program, plusargs in (("plain", binary, []), ("stalled reports", binary, ["+stall_reports"]),
+                                       ("DP16KD pages", blocks, ["+stall_reports"])):
         script, expect = ephemeris_script(args.seed)
         stimulus = work / "stimulus.txt"
         log = work / "log.txt"
         stimulus.write_text(script.text())
-        simulate(binary, f"+stimulus={stimulus}", f"+log={log}", f"+start_slot={script.start_slot}")
+        simulate(program, f"+stimulus={stimulus}", f"+log={log}", f"+start_slot={script.start_slot}", *plusargs)
         records, end = ref.parse_log(log)
         if args.plant:
             # one fraction LSB flipped in one running result

@@ -8,6 +8,8 @@ module tb_reg_bus;
   localparam int  SLOT      = 480;
   localparam real HALF_TICK = 1000.0 / 368.64 / 2.0;
   localparam real SAMPLE_NS = 1000.0 / 30.72;
+  localparam real LAG_MIN   = 2.2;      // marker edge to datapath boundary, samples
+  localparam real LAG_MAX   = 3.7;
 
   // CLOCKS, all from one tick train
   logic clk_ctl = 0, clk_dp = 0, clk_tx = 0;
@@ -448,8 +450,11 @@ module tb_reg_bus;
     bus_write(shadow_address(0, 1, 0), 16'h5555);
     expect_read(12'h033, 16'h0000, "a write after the decision is taken");
 
-    // 8. Commit timing: RDY at least P + 4 samples before the boundary is
-    //    accepted, RDY later than P samples before it is refused.
+    // 8. Commit timing. The rule counts from the marker edge, which this
+    //    bench does not have. The datapath boundary follows that edge by
+    //    LAG_MIN to LAG_MAX samples, so RDY at least P + 4 + LAG_MIN samples
+    //    before the datapath boundary must be accepted and RDY later than
+    //    P + LAG_MAX samples before it must be refused.
     begin
       real latest_accepted, earliest_refused;
       latest_accepted  = 1.0e9;     // least lead among accepted commits
@@ -473,9 +478,9 @@ module tb_reg_bus;
         check(slot == target, "decision for another slot");
         if (decision[1:0] == 2'd1 && lead < latest_accepted)  latest_accepted  = lead;
         if (decision[1:0] == 2'd2 && lead > earliest_refused) earliest_refused = lead;
-        if (lead >= EVAL_LEAD + 4)
+        if (lead >= EVAL_LEAD + 4 + LAG_MIN)
           check(decision[1:0] == 2'd1, $sformatf("commit with RDY %0.2f samples ahead refused", lead));
-        if (lead < EVAL_LEAD)
+        if (lead < EVAL_LEAD + LAG_MAX)
           check(decision[1:0] == 2'd2, $sformatf("commit with RDY %0.2f samples ahead accepted", lead));
         check(decision[1:0] inside {2'd1, 2'd2}, "commit neither accepted nor refused");
       end
