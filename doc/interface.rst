@@ -200,8 +200,8 @@ latches the high word, so a counter read low word first is never torn.
    * - 0x033
      - SHADOW_ERROR
      - R, W1C
-     - sticky bit per beam: a shadow write or a commit was refused while a
-       commit was pending
+     - sticky bit per beam: a shadow write or a COMMIT was refused because
+       the beam's last commit had no report in DECISION[b] yet
    * - 0x034
      - COMMIT_LATE
      - R, W1C

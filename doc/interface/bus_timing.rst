@@ -42,11 +42,12 @@ Each access is a four-phase handshake:
    * - strobe low to RDY high, SHADOW and COMMIT
      -
      - 300 ns
-     - 211.5 ns seen
+     - 227.8 ns seen
    * - strobe low to RDY high, STATE and STATE_SLOT
      -
      - 1 us
-     - 748 ns seen; a state read waits up to 48 ``clk_dp`` cycles for its word
+     - 487.8 ns seen; a state read waits up to 32 ``clk_dp`` cycles for its
+       word
    * - read data valid before RDY rises
      - 1 T
      -
@@ -104,14 +105,27 @@ outcome depends on timing, are listed below.
        in the same control cycle in which DECISION[b] changes, so a write
        made after reading the new report is always taken. A write made
        before that read may go either way, and SHADOW_ERROR tells which.
-   * - COMMIT to a beam with a commit pending
-     - Refused at once for that beam, with SHADOW_ERROR[b] and FLAGS bit 7.
-       The pending commit stands and other beams of the mask go ahead.
+   * - COMMIT to a beam whose last commit has no report in DECISION[b] yet
+     - Refused at once for that beam, with SHADOW_ERROR[b] and FLAGS bit 7,
+       from the earlier COMMIT access until its report reaches DECISION[b],
+       whatever that report says. A commit already decided late but not yet
+       reported is refused in the same way. The earlier commit stands and
+       other beams of the mask go ahead. After a control reset the block
+       has forgotten the earlier commit, and the evaluator refuses the new
+       one with the same outcome while the earlier one is pending or its
+       report has not left.
    * - COMMIT near the deadline of its slot
-     - Accepted when RDY rose at least P + 4 samples before the output slot
-       boundary, refused as late when it rose later than P samples before
-       it, either in between. DECISION[b] says which (see the evaluator's
-       commits).
+     - Accepted when RDY rose at least P + 4 samples before the rising edge
+       of the slot's marker at the ``tt_in`` pin, refused as late when it
+       rose later than P samples before that edge, either in between.
+       DECISION[b] says which. The evaluator's commit window derives the
+       margins.
+   * - Late reads on several lanes in one cycle
+     - Each lane counts one in every ``clk_dp`` cycle in which its
+       ``read_late`` is set. The eight bits are summed on ``clk_dp`` and the
+       running sum crosses to ``clk_ctl`` through a handshake, so no event is
+       lost however close together they come. Eight lanes late once a sample
+       for 100 samples count 800.
    * - COMMIT or shadow access while the datapath is in reset
      - The access completes. Reads give zero and writes are dropped. A
        COMMIT is reported at once as cancelled (outcome 3) with COMMIT_SLOT.
@@ -162,4 +176,8 @@ the strobe rises as RDY is seen and the next access starts as RDY falls), and
 again with random gaps. It checks every outcome of the table above except the
 flag and decision-report coincidences, which it does not time, and it flags
 any cycle in which both sides drive D. Read high word first, the counter
-read across a carry fails the check, as it must.
+read across a carry fails the check, as it must. Its commit sweep counts to
+the datapath boundary, as it has no marker, and so checks the window widened
+by the lag of that boundary. ``tb_commit_window`` checks it against the marker
+edge through the time base, and ``tb_commit_report`` and ``tb_late_count``
+check the late-commit and late-read rows.

@@ -10,10 +10,13 @@ updated. T3 (d3D or H) stays in its own register and feeds the adder on
 phase 2. Phi is carried in 64 bits and only its low 48 are used, which keeps
 the delay and phase tracks alike.
 
-The shadow pages are flip-flops, written 16 bits at a time, because a boundary
-can load every track in the same sample. A copy of them in one block RAM
-answers shadow reads. The latched state circulates in one chain of 48 words,
-read at a single tap.
+Each track's shadow page sits in two DP16KD blocks, one 32-bit half of every
+term each, with the output register on. The page is written 16 bits at a time
+through the byte enables and read one whole term a cycle for the load. The
+read address is T0 and T1 in the last two cycles before the load step and T2
+and T3 in its first two, two edges before each word is used. A copy of all
+pages in one more block RAM answers shadow reads. The latched state circulates
+in one chain of 64 words, read at two taps.
 
 Timing
 ~~~~~~
@@ -33,9 +36,13 @@ Times below are the time base's ``dp_time`` and ``dp_phase``.
      - U - P, phase 0
      - ``ev_valid`` and every ``ev_*`` output
    * - Decision for slot s
-     - (s, 0) - P - 5, phase 1
-     - takes the commits received up to phase 2 of the sample before, since
-       a commit becomes pending a cycle after it arrives
+     - (s, 0) - P - 8, phase 1
+     - takes the commits whose requests arrived up to phase 1 of the sample
+       before, since the request is registered and a commit becomes pending
+       two cycles after it arrives
+   * - Load flags
+     - (s, 0) - P - 5, phase 2
+     - accepted beams are marked to start or swap
    * - Load step
      - (s, 0) - P - 4
      - the step from (s, 0) - 1 to (s, 0) takes the set's terms
@@ -93,37 +100,66 @@ A commit names a slot s and a beam mask. For each beam of the mask:
 
 * a beam with a commit pending refuses the new one at once, and its response
   carries the beam in its refused mask;
-* otherwise the commit is pending, and its page refuses writes until the load
-  step has read it;
 * a beam whose last decision report has not yet left also refuses it at
   once, because the report takes its slot from the pending commit;
+* otherwise the commit is pending, and its page refuses writes until the load
+  step has read it;
 * at the decision for slot t, a pending commit for s = t is accepted, one for a
-  slot that has already started (s - t modulo 2^24 in the upper half) is
+  slot whose decision has passed (s - t modulo 2^24 in the upper half) is
   refused as late, and any other waits;
 * an accepted commit is reported at the end of its load step, a late one at
   once.
 
-Decision reports leave lowest beam first. A restart, that is a ``realign``
-pulse or a fall of ``sram_ready``, stops every track (``ev_run`` clears on the
-next result) and cancels every pending commit with report outcome 3. A
-datapath reset clears everything, and the register block reports its locked
-beams as cancelled.
+A commit that arrives after the decision for its slot therefore waits for the
+next decision, a slot later, and is refused there. The register block refuses
+a commit itself while the beam's last commit has no report in DECISION[b], so
+the evaluator's own refusals are seen only after a control reset.
 
-The "Commit rules" section counts a commit from when it is written to the bus.
-The bus stretches the COMMIT write until the evaluator has taken the commit,
-so we count it from the rise of RDY. A commit becomes pending between 65 and
-103 ns before that rise (the two-stage crossing back to ``clk_ctl`` and two
-control cycles, with the pin delay). The decision takes the commits pending
-4 samples plus 21.7 ns before (s, 0) - P. Hence:
+Decision reports leave lowest beam first. The lowest pending beam is picked a
+cycle before its report is loaded, so reports leave at most every second
+cycle, far faster than the crossing takes them. A restart, that is a
+``realign`` pulse or a fall of ``sram_ready``, stops every track (``ev_run``
+clears on the next result) and cancels every pending commit with report
+outcome 3. A datapath reset clears everything, and the register block reports
+its locked beams as cancelled.
 
-* RDY at least P + 4 samples before the boundary: the commit became pending
-  at least 65 ns earlier, before the decision, and is accepted;
-* RDY later than P samples before the boundary: it became pending at most
-  103 ns earlier, after the decision, and is refused as late.
+Commit window
+~~~~~~~~~~~~~
 
-The register testbench swept the COMMIT write across this window. Commits whose
-RDY rose 34.7 samples or more ahead of the boundary were accepted, and those
-at 33.7 samples or less were refused (P = 32).
+The "Commit rules" section counts from the rise of RDY at the end of the
+COMMIT write to the output slot boundary. We take that boundary to be the
+rising edge of the marker of slot s at the ``tt_in`` pin, because the
+controller can see that edge and cannot see the datapath copy of it. The
+datapath copy follows the marker edge by 2.2 to 3.7 samples:
+
+* the TX boundary comes 16 to 24 bit times after the edge, by the output
+  timing of the time-tag receiver, depending on where the edge falls in its
+  four-bit group and on TT_CONTROL[1:0], plus the IDDRX2F's own delay;
+* the datapath copy comes 1.25 to 1.92 samples after the TX boundary.
+
+The bus stretches the COMMIT write until the evaluator has answered, and a
+commit becomes pending between 65 and 103 ns (2.00 to 3.16 samples) before
+RDY rises, which is the two-stage crossing back to ``clk_ctl``, two control
+cycles and the pin delay. The decision reads the pending commits on phase 1
+of (s, 0) - P - 8, which is P + 7.67 samples before the datapath copy of the
+boundary and so P + 3.97 to P + 5.47 samples before the marker edge. Hence:
+
+* RDY at least P + 5.47 - 2.00 = P + 3.47 samples before the marker edge: the
+  commit was pending before the decision and is accepted;
+* RDY later than P + 3.97 - 3.16 = P + 0.81 samples before it: the commit
+  became pending after the decision and is refused as late.
+
+Both bounds lie inside the rule of P + 4 and P samples, with 0.53 and 0.81
+samples to spare. ``DECIDE_EARLY`` (3) sets the decision that many samples
+ahead of the load step. With 2 a commit with RDY P - 0.19 samples before the
+edge could still be accepted, and with 4 one at P + 4.47 could be refused, so
+3 is the only value that meets the rule.
+
+The register testbench has no marker and counts to the datapath boundary.
+There the rule becomes accepted from P + 4 + 2.2 and refused below P + 3.7
+samples, and the derivation above gives P + 5.67 and P + 4.51. Its sweep of 24
+commits accepted them with RDY down to 37.69 samples ahead and refused them
+from 37.19 (P = 32).
 
 Register-block crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,56 +191,64 @@ cells. It has at most one request outstanding.
 Latched state
 ~~~~~~~~~~~~~
 
-On the capture step the T0, T1 and T2 of every track enter a chain of 48
-64-bit words, three a track, which then turns once a cycle. A STATE read waits
-at the chain's tap for its word, at most 48 cycles. T3 changes only on a load
-and is read from the track. State reads wait out the load and capture steps,
-so every read returns either the old state with the old STATE_SLOT or the new
-state with the new one. STATE_SLOT is the same for every beam. The controller
-reads STATE_SLOT, the terms and STATE_SLOT again, and repeats when they
-differ. A beam that is not running latches terms of no meaning.
+On the three capture cycles the T0, T1 and T2 of every running track enter a
+chain of 64 words of 64 bits from the ring, and its T3 enters from its own
+register, four words a track. The chain then turns once a cycle. It has taps
+after tracks 0 and 8, so a STATE read waits at most 32 cycles for its word.
+State reads wait out the load and capture steps, so every read returns either
+the old state with the old STATE_SLOT or the new state with the new one.
+STATE_SLOT is the same for every beam. The controller reads STATE_SLOT, the
+terms and STATE_SLOT again, and repeats when they differ. A beam that is not
+running latches terms of no meaning.
 
 Resources
 ~~~~~~~~~
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
-multipliers. Out of context at full size (``tb/unit/control/ooc.py``) it
-takes the figures below and closes ``clk_dp`` at 131.1 MHz on seed 1 and
-137.8 MHz on seed 2, against 122.9 MHz.
+multipliers. Out of context at full size (``tb/unit/control/ooc.py``, static
+placer and router2) it takes the figures below and closes ``clk_dp`` at
+138.0 MHz on seed 1 and 150.9 MHz on seed 2, against 122.9 MHz. The worst
+path on seed 1 runs from the state-read tap compare to the response register,
+7.25 ns with 5.95 ns of routing. The figures before the pages moved to block
+RAM come from the same script run on the flip-flop pages.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Estimate
-     - Out of context
+     - Pages in flip-flops
+     - Pages in DP16KD
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
-     - 10,767 (8,199 LUT4 and 1,112 CCU2C)
+     - 10,767
+     - 8,550 (5,984 LUT4 and 1,116 CCU2C in synthesis)
    * - Flip-flops
      -
      - 15,120
+     - 12,586
    * - DP16KD
      - 8
      - 1
+     - 33
    * - MULT18X18D
      - 8
      - 3
+     - 3
 
-The excess is in the choices around the flip-flop terms. Trial syntheses
-with one part taken out show where the LUTs go:
+A load reads 1,024 page bits a cycle for four cycles and one DP16KD gives at
+most 36, so the pages take 32 blocks, two a track, where the plan counted 8.
+The shadow-read copy takes one more.
 
-* the page loads, each ring bit's 4:1 choice of its next value with the
-  shadow write enables, about 3,050;
-* the T3 read, about 1,050;
-* the 2:1 choice at the entry of the state chain, about 1,020;
-* the 2:1 choice of each adder's upper term, about 660.
+The LUTs that remain above the estimate sit around the running terms, which
+stay in flip-flops because all 16 tracks step every three cycles. Each of
+the following is a 2:1 choice over 1,024 bits:
 
-The sixteen 64-bit adders take 512 carry cells more. A boundary can load
-1,024 page bits a cycle and a step reads 1,024 term bits a cycle, which no
-block RAM provides, so neither the pages nor the running terms can move to
-block RAM. The 4,096 shadow bits, the ring and T3 bits and the state chain
-are flip-flops with no logic of their own.
+* each ring bit's choice between the page word and the adder's sum;
+* each adder's choice of its upper term, T2 or T3;
+* the entry of the state chain, for both the ring word and T3.
+
+The sixteen 64-bit adders take 512 carry cells more.
 
 Verification
 ~~~~~~~~~~~~
@@ -221,7 +265,13 @@ commit, a late commit and its recovery, swaps on slots 0x000000 and 0x000001,
 a delay that falls through zero and below -S, a delay beyond 64 S, state and
 shadow reads, a realignment with a commit pending, in which the time base
 jumps 100 slots two cycles into a sample, and a fall of ``sram_ready``. It
-runs once with decision reports taken at once and once with their crossing
-stalled at random. Both runs matched 20,942 results of running beams, read
-index included, 16 reports and 452 responses. A flipped fraction bit in one
-logged result makes the comparison fail.
+runs three times: with decision reports taken at once, with their crossing
+stalled at random, and stalled again with the pages built from the DP16KD
+instances that synthesis reads, on the block RAM model of the gate-level run.
+All three matched 20,942 results of running beams, read index included, 16
+reports and 452 responses. A flipped fraction bit in one logged result makes
+the comparison fail.
+
+``tb_reg_bus`` sweeps the COMMIT write across the window (see the commit
+window above), and with ``DECIDE_EARLY`` set to 1 its sweep fails on a commit
+accepted with RDY 35.69 samples ahead of the datapath boundary.
