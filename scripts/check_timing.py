@@ -659,6 +659,14 @@ def reset_chain(netlist, cell):
     return list(reversed(chain))
 
 
+def single_input_register(graph, node):
+    # A LUT with one live input (an inverter or a buffer) cannot glitch, so it
+    # drives a synchronizer as a register would when that input is a register.
+    inputs = [start for start, _, _ in graph.comb_in.get(node, ())
+              if start in graph.driver and not graph.names[graph.driver[start][0]][0].startswith(CONSTANT_CELLS)]
+    return len(inputs) == 1 and graph.driver[inputs[0]][0] in graph.launch
+
+
 def second_stage_problem(netlist, cell):
     loads = netlist.users.get(netlist.net_of.get((cell, "Q")), [])
     if not loads:
@@ -694,7 +702,8 @@ def check_crossings(check, plan, graph, arrival, times, netlist, report, domain_
             continue
         cell, port = graph.names[data]
         driver = graph.driver.get(data, (None,))[0]
-        direct = driver is not None and (driver in graph.launch or driver not in graph.comb_in)
+        direct = driver is not None and (driver in graph.launch or driver not in graph.comb_in
+                                         or single_input_register(graph, driver))
         sources = [graph.names[node][0] for node in launch_sources(graph, data, set())]
 
         # ROLE OF THE ENDPOINT

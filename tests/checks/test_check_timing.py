@@ -59,6 +59,7 @@ class TimingCheck(unittest.TestCase):
             plain = pool.submit(synthesize, scratch / "plain", "crossings", crossings, {"GLUE": 0})
             glued = pool.submit(synthesize, scratch / "glued", "crossings", crossings, {"GLUE": 1})
             raw = pool.submit(synthesize, scratch / "raw", "crossings", crossings, {"RAW": 1})
+            inverted = pool.submit(synthesize, scratch / "inverted", "crossings", crossings, {"INVERT": 1})
             late_capture = pool.submit(synthesize, scratch / "late_capture", "skew", [CASES / "skew.sv"],
                                        {"LATE_CAPTURE": 1})
             late_launch = pool.submit(synthesize, scratch / "late_launch", "skew", [CASES / "skew.sv"],
@@ -67,6 +68,8 @@ class TimingCheck(unittest.TestCase):
                 "good": pool.submit(place_and_route, scratch / "good", plain.result(), CASES / "crossings.lpf"),
                 "glue": pool.submit(place_and_route, scratch / "glue", glued.result(), CASES / "crossings.lpf"),
                 "raw": pool.submit(place_and_route, scratch / "raw", raw.result(), CASES / "crossings.lpf"),
+                "inverted": pool.submit(place_and_route, scratch / "inverted", inverted.result(),
+                                        CASES / "crossings.lpf"),
                 "unrouted": pool.submit(place_and_route, scratch / "unrouted", plain.result(),
                                         CASES / "crossings.lpf", "--no-route"),
                 "fast": pool.submit(place_and_route, scratch / "fast", plain.result(), fast_lpf),
@@ -175,6 +178,11 @@ class TimingCheck(unittest.TestCase):
     def test_logic_before_synchronizer_fails(self):
         self.assertFails(check(self.runs["glue"], self.spec), "logic before synchronizer level_crossing")
 
+    def test_inverter_before_synchronizer_passes(self):
+        code, output = check(self.runs["inverted"], self.spec)
+        self.assertEqual(code, 0, output)
+        self.assertIn("crossing level_crossing: cdc_sync", output)
+
     def test_unsynchronized_crossing_fails(self):
         self.assertFails(check(self.runs["raw"], self.spec), "unlisted crossing from clk_a to clk_b at 1 endpoints")
 
@@ -194,6 +202,18 @@ class TimingCheck(unittest.TestCase):
         with tempfile.TemporaryDirectory() as scratch:
             spec = self.spec_with(scratch, "     - Gray pointer\n", "     - 0.1 ns\n")
             self.assertFails(check(self.runs["good"], spec), "over the bound 0.100 ns")
+
+    # SPECIFICATION
+    def test_specification_tables_read(self):
+        result = subprocess.run(
+            [sys.executable, "-c",
+             "import sys; sys.path.insert(0, 'scripts'); import check_timing as c; "
+             "tables = [t for p in c.SPECS if p.exists() for t in c.spec_tables(p)]; "
+             "frequency, kinds = c.clock_plan(tables); plan = c.crossing_plan(tables); "
+             "print(len(kinds), 'clocks,', len(plan), 'crossings')"],
+            cwd=ROOT, capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertRegex(result.stdout, r"^\d+ clocks, \d+ crossings")
 
     # UNREADABLE INPUT
     def test_missing_report_fails(self):

@@ -1,8 +1,9 @@
 // Two clocks joined by one of each crossing cell, for the timing check's tests.
 
 module crossings #(
-  parameter bit GLUE = 1'b0,            // 1 puts a gate in front of the level synchronizer
-  parameter bit RAW  = 1'b0             // 1 samples a clk_a register straight into clk_b
+  parameter bit GLUE   = 1'b0,          // 1 puts a gate in front of the level synchronizer
+  parameter bit INVERT = 1'b0,          // 1 puts an inverter there, which cannot glitch
+  parameter bit RAW    = 1'b0           // 1 samples a clk_a register straight into clk_b
 ) (
   input  logic clk_a,
   input  logic clk_b,
@@ -35,7 +36,11 @@ module crossings #(
   // LEVEL
   logic level_b;
 
-  cdc_sync level_crossing (.clk(clk_b), .d(GLUE ? flag_a & mask_a : flag_a), .q(level_b));
+  logic level_a;
+
+  assign level_a = GLUE ? flag_a & mask_a : INVERT ? !flag_a : flag_a;
+
+  cdc_sync level_crossing (.clk(clk_b), .d(level_a), .q(level_b));
 
   // PULSE
   logic pulse_b;
