@@ -61,9 +61,9 @@ compared with the report's net delays and must agree to within 5 ps. For each
 register input the earliest arrival from a register of the same clock
 (clock tree, clock-to-out time and routing) must come after the latest clock
 arrival at the capturing register plus its hold time. The spread of the clock
-path that both registers share is given back. Every clock must have analysed
-endpoints, and a register on a falling edge fails, because only rising edges
-are timed.
+path that both registers share is given back. The check fails when it
+analyses no endpoint at all, and on any register clocked on a falling edge,
+because it times rising edges only.
 
 Clock crossings
 ^^^^^^^^^^^^^^^
@@ -74,18 +74,44 @@ The instance names are those of the flattened netlist, with ``[*]`` standing
 for any index, and the number of instances found must equal the table's.
 Each endpoint of a crossing is one of these:
 
-* a synchronizer, the data input of the first stage of a ``cdc.sv`` cell,
-  which must be driven by a register of the other clock with no logic between
-  and whose output must go only to the second stage;
-* a reset, the asynchronous reset of a ``reset_sync`` stage;
+* a synchronizer, the data input of a first stage (a ``sync_stages`` or
+  ``*_chain`` flip-flop), which must be driven by a register of the other
+  clock with no logic between and whose output must go only to the second
+  stage;
+* a reset, the asynchronous reset of a reset synchronizer stage;
 * storage, the distributed RAM of a crossing FIFO, written in one clock and
   read in the other;
 * data, a register that takes a value the cell's protocol holds steady while
   it is taken (a handshake's word, a FIFO word, a bus sample, a gearing
   reset).
 
-An endpoint of any other kind, or one of a kind that its cell does not have,
-fails. The bound applies to the routed delay from the launching clock edge to
+A LUT with a single live input (an inverter) may stand before a
+synchronizer, because it cannot glitch. Each kind of cell allows the
+endpoints below, and an endpoint of any other kind fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Endpoints
+   * - cdc_sync, gray count
+     - synchronizer
+   * - cdc_pulse, domain reset
+     - synchronizer, reset
+   * - cdc_handshake
+     - synchronizer, reset, data
+   * - cdc_fifo
+     - synchronizer, reset, data, storage
+   * - reset_sync, reset chain
+     - reset
+   * - block RAM
+     - storage
+   * - bus sample, gearing reset
+     - data
+
+A gray count is a Gray counter with its own two-stage chain outside
+``cdc.sv``, a reset chain a reset synchronizer written in place, and a domain
+reset the ``domain_reset`` block of ``clock_reset``. The bound applies to the routed delay from the launching clock edge to
 the endpoint, clock-to-out time included, as the report's net timing gives
 it:
 
@@ -101,8 +127,9 @@ the synchronized strobes show the access, so their samples have no bound.
 Each gearing cell moves its words between the edge clock and the divided
 clock inside the I/O cell, and the start-up sequence releases the divider and
 the gearing while the edge clock is stopped. That transfer has no routed path.
-The gearing resets come from the ``clk_ctl`` sequencer and change only while
-the edge clock is stopped, so they have no bound either.
+The gearing resets come from the ``clk_ctl`` sequencer, which releases them
+only while the edge clock is stopped, so they have no bound either. The PLL
+lock outputs have no launching edge, so their synchronizer has no bound.
 
 .. list-table::
    :header-rows: 1
