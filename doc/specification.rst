@@ -323,8 +323,9 @@ Commit rules:
   the evaluator sees it before it computes that beam's sample (s, 0), that is
   before output time (s, 0) - P.
 * A commit whose bus access completes (RDY rises) at least P + 4 samples
-  before the output slot boundary is accepted. One completed later than P
-  samples before it is refused as late. In between, either outcome can occur
+  before the rising edge of the slot's marker at the time-tag pin is
+  accepted. One completed later than P samples before that edge is refused
+  as late. In between, either outcome can occur
   and the decision report says which. RDY is the reference because the
   COMMIT write is acknowledged only once the evaluator holds it.
 * A commit whose slot has already started is refused as late at the next slot
