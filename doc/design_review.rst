@@ -352,11 +352,11 @@ status section.
        between pulses, so eight lanes late for 100 samples would count about
        50 instead of 800.
      - minor
-     - The register block already sums the eight lanes on the datapath clock
-       and crosses the count through a handshake; the specification is to say
-       so.
-     - To be written: register bench with all eight lanes late for 100
-       samples.
+     - The interface specification now states that the eight ``read_late``
+       bits are summed on ``clk_dp`` and the sum crosses to ``clk_ctl``
+       through a handshake.
+     - ``tb_late_count`` counts 800, 1,600 and 4,000, and 800 again after a
+       control reset. It fails when cycles are counted in place of lanes.
    * - C12
      - The link section gives two outcomes for a missing frame while locked:
        zeros at the expected frame with lock kept, or loss of lock and
@@ -370,6 +370,10 @@ status section.
        refused at once with SHADOW_ERROR, which the interface specification
        does not list.
      - minor
-     - Open. List it, or queue reports so that a commit never waits on them.
-     - To be written: register bench committing right after a late commit's
-       RDY.
+     - Listed in the interface specification: a COMMIT for a beam whose last
+       commit has no report in DECISION[b] yet, a late one included, is
+       refused with SHADOW_ERROR[b] and FLAGS bit 7, and after a control
+       reset the evaluator refuses it in the same way.
+     - ``tb_commit_report``: beam 7 is refused up to 500 ns after its
+       decision and taken from 600 ns on, after its report is read. It fails
+       when a commit may replace a pending one.
