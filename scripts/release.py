@@ -79,21 +79,25 @@ def main():
 
     met_seeds = []
     for seed in seeds:
-        report = ROOT / "build" / "release" / f"seed{seed}" / "report.json"
-        if not report.is_file():
+        folder = ROOT / "build" / "release" / f"seed{seed}"
+        report = folder / "report.json"
+        if report.is_file():
+            for name, (achieved, target) in sorted(clock_figures(report).items()):
+                print(f"seed {seed} {name:28s} {achieved:8.2f} MHz of {target:7.2f}")
+        else:
             print(f"seed {seed}: no timing report")
-            continue
-        figures = clock_figures(report)
-        misses = [name for name, (achieved, target) in figures.items() if achieved < target]
-        if not misses and figures:
+        # Fmax, hold, every crossing synchronized and bounded, no allow-fail
+        # Every seed is reported; the timing line below decides.
+        name, code, seconds, log = run(f"signoff/seed{seed}", [PY, "scripts/check_timing.py", str(folder)],
+                                       1800)
+        print(f"seed {seed} sign-off: {'pass' if code == 0 else f'FAIL ({code})'}, {log}")
+        if code == 0:
             met_seeds.append(seed)
-        for name, (achieved, target) in sorted(figures.items()):
-            print(f"seed {seed} {name:28s} {achieved:8.2f} MHz of {target:7.2f}")
     others = [seed for seed in met_seeds if seed != args.committed_seed]
     if args.committed_seed not in met_seeds:
-        results.append(("timing", f"the committed seed {args.committed_seed} misses a clock", 0.0, None))
+        results.append(("timing", f"the committed seed {args.committed_seed} does not sign off", 0.0, None))
     elif not others:
-        results.append(("timing", "no other seed meets every clock", 0.0, None))
+        results.append(("timing", "no other seed signs off", 0.0, None))
     else:
         results.append(("timing", 0, 0.0, None))
 

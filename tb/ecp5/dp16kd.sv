@@ -60,21 +60,87 @@ module DP16KD (
   // and matters only when the two ports use different widths.
   logic bits [18432];
 
-  localparam logic [319:0] INITVAL [64] = '{
-    INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
-    INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
-    INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
-    INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
-    INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
-    INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
-    INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
-    INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F};
+  // Icarus takes no unpacked array parameter, so the 64 vectors are picked by
+  // a case.
+  function automatic logic [319:0] initval(int index);
+    case (index)
+      0: initval = INITVAL_00;
+      1: initval = INITVAL_01;
+      2: initval = INITVAL_02;
+      3: initval = INITVAL_03;
+      4: initval = INITVAL_04;
+      5: initval = INITVAL_05;
+      6: initval = INITVAL_06;
+      7: initval = INITVAL_07;
+      8: initval = INITVAL_08;
+      9: initval = INITVAL_09;
+      10: initval = INITVAL_0A;
+      11: initval = INITVAL_0B;
+      12: initval = INITVAL_0C;
+      13: initval = INITVAL_0D;
+      14: initval = INITVAL_0E;
+      15: initval = INITVAL_0F;
+      16: initval = INITVAL_10;
+      17: initval = INITVAL_11;
+      18: initval = INITVAL_12;
+      19: initval = INITVAL_13;
+      20: initval = INITVAL_14;
+      21: initval = INITVAL_15;
+      22: initval = INITVAL_16;
+      23: initval = INITVAL_17;
+      24: initval = INITVAL_18;
+      25: initval = INITVAL_19;
+      26: initval = INITVAL_1A;
+      27: initval = INITVAL_1B;
+      28: initval = INITVAL_1C;
+      29: initval = INITVAL_1D;
+      30: initval = INITVAL_1E;
+      31: initval = INITVAL_1F;
+      32: initval = INITVAL_20;
+      33: initval = INITVAL_21;
+      34: initval = INITVAL_22;
+      35: initval = INITVAL_23;
+      36: initval = INITVAL_24;
+      37: initval = INITVAL_25;
+      38: initval = INITVAL_26;
+      39: initval = INITVAL_27;
+      40: initval = INITVAL_28;
+      41: initval = INITVAL_29;
+      42: initval = INITVAL_2A;
+      43: initval = INITVAL_2B;
+      44: initval = INITVAL_2C;
+      45: initval = INITVAL_2D;
+      46: initval = INITVAL_2E;
+      47: initval = INITVAL_2F;
+      48: initval = INITVAL_30;
+      49: initval = INITVAL_31;
+      50: initval = INITVAL_32;
+      51: initval = INITVAL_33;
+      52: initval = INITVAL_34;
+      53: initval = INITVAL_35;
+      54: initval = INITVAL_36;
+      55: initval = INITVAL_37;
+      56: initval = INITVAL_38;
+      57: initval = INITVAL_39;
+      58: initval = INITVAL_3A;
+      59: initval = INITVAL_3B;
+      60: initval = INITVAL_3C;
+      61: initval = INITVAL_3D;
+      62: initval = INITVAL_3E;
+      63: initval = INITVAL_3F;
+      default: initval = '0;
+    endcase
+  endfunction
 
   // Each INITVAL holds 16 rows of 20 bits, of which the low 18 are used.
-  initial
-    for (int row = 0; row < 1024; row++)
+  initial begin
+    logic [319:0] vector;
+    for (int row = 0; row < 1024; row++) begin
+      vector = initval(row / 16);
       for (int c = 0; c < 18; c++)
-        bits[18 * row + c] = INITVAL[row / 16][20 * (row % 16) + c];
+        bits[18 * row + c] = vector[20 * (row % 16) + c];
+    end
+  end
 
   function automatic int unsigned bit_index(int width, logic [13:0] address, int k);
     int unsigned data_bit, row;
@@ -181,8 +247,12 @@ module DP16KD (
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = port_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = port_b;
 
+  function automatic bit width_supported(int width);
+    return width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
+  endfunction
+
   initial begin
-    if (!(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18, 36}))
+    if (!width_supported(DATA_WIDTH_A) || !width_supported(DATA_WIDTH_B))
       $fatal(1, "DP16KD %m: data width %0d/%0d not supported", DATA_WIDTH_A, DATA_WIDTH_B);
   end
 
