@@ -22,6 +22,7 @@ module beam_lane
   output logic        rd_req_valid,
   output slot_t       rd_req_slot,
   output logic [WORD_BITS-1:0] rd_req_word,
+  input  logic        rd_req_ready,
   input  logic        rd_rsp_valid,
   input  logic [71:0] rd_rsp_data,
   input  logic        rd_rsp_ok,
@@ -213,8 +214,10 @@ module beam_lane
 
   // REQUESTS AND RESPONSES
   // Each tap store entry counts its requests, so a response to an entry that
-  // has since been requested again is dropped. Requests that cannot be sent
-  // still claim their entry, which then stays absent.
+  // has since been requested again is dropped. A request joins the
+  // outstanding list only in the cycle in which the port takes it. Requests
+  // that cannot be sent or are refused still claim their entry, which then
+  // stays absent.
   localparam int OUTSTANDING = 16;
 
   logic [1:0]  entry_count [16];
@@ -223,6 +226,8 @@ module beam_lane
   logic [3:0]  outstanding_head, outstanding_tail;
   logic [4:0]  outstanding_used;
   logic        send_now, response_now, unexpected;
+  logic [5:0]  request_tag;                 // entry and count of the request on the port
+  logic        request_taken;
 
   logic        rsp_valid;
   logic [71:0] rsp_data;
@@ -235,9 +240,10 @@ module beam_lane
   // count compared per entry in the next cycle, to keep the list read and a
   // wide multiplexer off that path. The data is written whatever the count,
   // because a later request to the same entry is answered later.
-  assign send_now     = issue_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
-  assign response_now = rd_rsp_valid && sram_ready && outstanding_used != '0;
-  assign unexpected   = rd_rsp_valid && sram_ready && outstanding_used == '0;
+  assign send_now      = issue_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
+  assign request_taken = rd_req_valid && rd_req_ready;
+  assign response_now  = rd_rsp_valid && sram_ready && outstanding_used != '0;
+  assign unexpected    = rd_rsp_valid && sram_ready && outstanding_used == '0;
 
   always_ff @(posedge clk_dp) begin
     rsp_valid  <= response_now && !rst_dp;
@@ -250,8 +256,9 @@ module beam_lane
     if (issue_now) begin
       rd_req_slot <= next_slot;
       rd_req_word <= next_word;
+      request_tag <= {issue_entry, entry_count[issue_entry] + 2'd1};
     end
-    if (send_now) outstanding[outstanding_tail] <= {issue_entry, entry_count[issue_entry] + 2'd1};
+    if (request_taken) outstanding[outstanding_tail] <= request_tag;
 
     if (rst_dp) begin
       rd_req_valid     <= 1'b0;
@@ -268,8 +275,8 @@ module beam_lane
         outstanding_used <= '0;
       end else begin
         outstanding_head <= outstanding_head + 4'(response_now);
-        outstanding_tail <= outstanding_tail + 4'(send_now);
-        outstanding_used <= outstanding_used + 5'(send_now) - 5'(response_now);
+        outstanding_tail <= outstanding_tail + 4'(request_taken);
+        outstanding_used <= outstanding_used + 5'(request_taken) - 5'(response_now);
       end
       for (int e = 0; e < 16; e++) begin
         if (rsp_valid && rsp_select[e] && entry_count[e] == rsp_count) begin

@@ -9,9 +9,9 @@ module cdc_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  (* ASYNC_REG = "TRUE" *) logic [WIDTH-1:0] sync_stages [STAGES];
+  (* ASYNC_REG = "TRUE" *) logic [STAGES-1:0][WIDTH-1:0] sync_stages;   // packed, so keep reaches every bit
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     sync_stages[0] <= d;
     for (int i = 1; i < STAGES; i++)
       sync_stages[i] <= sync_stages[i-1];
@@ -30,11 +30,32 @@ module reset_sync (
 
   (* ASYNC_REG = "TRUE" *) logic [1:0] sync_stages;
 
-  always_ff @(posedge clk or posedge rst_in)
+  (* keep *) always_ff @(posedge clk or posedge rst_in)
     if (rst_in) sync_stages <= 2'b11;
     else        sync_stages <= {sync_stages[0], 1'b0};
 
   assign rst_out = sync_stages[1];
+
+endmodule
+
+
+// Reset of one side of a crossing, held while either side's reset is.
+module crossing_reset (
+  input  logic clk,
+  input  logic rst_own,          // this side's domain reset
+  input  logic rst_other,        // the other side's domain reset
+  output logic rst_out
+);
+
+  // The other side's reset passes a synchronizer of this crossing first, so
+  // the OR below has an input of its own. An OR of the two domain resets
+  // alone is the same in every crossing, and yosys merges them all into one
+  // LUT that then drives synchronizers across the die. A release of the
+  // other side reaches rst_out on the fourth edge of clk.
+  logic other_held;
+
+  reset_sync other_sync (.clk(clk), .rst_in(rst_other), .rst_out(other_held));
+  reset_sync side_sync (.clk(clk), .rst_in(rst_own | other_held), .rst_out(rst_out));
 
 endmodule
 
@@ -53,8 +74,8 @@ module cdc_pulse (
   logic toggle_sync;
 
   // Either reset clears both toggles together, so a reset never shows as a pulse.
-  reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst), .rst_out(src_side_rst));
-  reset_sync dst_reset (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(dst_side_rst));
+  crossing_reset src_reset (.clk(src_clk), .rst_own(src_rst), .rst_other(dst_rst), .rst_out(src_side_rst));
+  crossing_reset dst_reset (.clk(dst_clk), .rst_own(dst_rst), .rst_other(src_rst), .rst_out(dst_side_rst));
 
   // SOURCE
   always_ff @(posedge src_clk or posedge src_side_rst)
@@ -98,8 +119,8 @@ module cdc_handshake #(
   logic             request, acknowledge;
   logic [WIDTH-1:0] held;
 
-  reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst), .rst_out(src_side_rst));
-  reset_sync dst_reset (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(dst_side_rst));
+  crossing_reset src_reset (.clk(src_clk), .rst_own(src_rst), .rst_other(dst_rst), .rst_out(src_side_rst));
+  crossing_reset dst_reset (.clk(dst_clk), .rst_own(dst_rst), .rst_other(src_rst), .rst_out(dst_side_rst));
 
   // SOURCE
   // The ready is a register, so that the source's own enable logic starts at
@@ -147,7 +168,8 @@ endmodule
 
 module cdc_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit STATUS_REGISTERED = 1'b0    // each side sees the other's moves one cycle later
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -173,32 +195,52 @@ module cdc_fifo #(
 
   // Both sides restart from empty together, so neither can see the other's
   // pointer jump at reset as entries.
-  reset_sync wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_side_rst));
-  reset_sync rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_side_rst));
+  crossing_reset wr_reset (.clk(wr_clk), .rst_own(wr_rst), .rst_other(rd_rst), .rst_out(wr_side_rst));
+  crossing_reset rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(wr_rst), .rst_out(rd_side_rst));
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
   pointer_t wr_binary, wr_gray, rd_binary, rd_gray;
 
   // WRITE SIDE
   (* ASYNC_REG = "TRUE" *) pointer_t rd_gray_chain [2];
-  logic full, write;
+  logic     space, write;
+  pointer_t wr_gray_after, full_gray;       // wr_gray after the next write, wr_gray when full
 
-  assign full     = wr_gray == {~rd_gray_chain[1][DEPTH_LOG2 -: 2], rd_gray_chain[1][DEPTH_LOG2-2:0]};
-  assign wr_ready = !wr_side_rst && !full;
-  assign write    = wr_valid && wr_ready;
+  assign full_gray = {~rd_gray_chain[1][DEPTH_LOG2 -: 2], rd_gray_chain[1][DEPTH_LOG2-2:0]};
+  assign wr_ready  = space;
+  assign write     = wr_valid && wr_ready;
+
+  // STATUS_REGISTERED takes the pointer comparisons out of wr_ready and the
+  // read side's load, which enable whole registers. Each comparison is then
+  // registered against the pointer that this cycle's transfer leaves, and
+  // against the far pointer after its second synchronizer stage, so no
+  // logic follows a first stage.
+  if (STATUS_REGISTERED) begin : registered_space
+    logic space_next;
+
+    assign space_next = write ? wr_gray_after != full_gray : wr_gray != full_gray;
+
+    always_ff @(posedge wr_clk or posedge wr_side_rst)
+      if (wr_side_rst) space <= 1'b0;
+      else             space <= space_next;
+  end else begin : direct_space
+    assign space = !wr_side_rst && wr_gray != full_gray;
+  end
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
       wr_binary        <= '0;
       wr_gray          <= '0;
+      wr_gray_after    <= to_gray(pointer_t'(1));
       rd_gray_chain[0] <= '0;
       rd_gray_chain[1] <= '0;
     end else begin
       rd_gray_chain[0] <= rd_gray;
       rd_gray_chain[1] <= rd_gray_chain[0];
       if (write) begin
-        wr_binary <= wr_binary + 1'b1;
-        wr_gray   <= to_gray(wr_binary + 1'b1);
+        wr_binary     <= wr_binary + 1'b1;
+        wr_gray       <= wr_gray_after;
+        wr_gray_after <= to_gray(wr_binary + pointer_t'(2));
       end
     end
 
@@ -208,15 +250,28 @@ module cdc_fifo #(
 
   // READ SIDE
   (* ASYNC_REG = "TRUE" *) pointer_t wr_gray_chain [2];
-  logic empty, load;
+  logic     filled, load;
+  pointer_t rd_gray_after;                  // rd_gray after the next load
 
-  assign empty    = rd_gray == wr_gray_chain[1];
-  assign load     = !empty && (!rd_valid || rd_ready);
+  assign load = filled && (!rd_valid || rd_ready);
+
+  if (STATUS_REGISTERED) begin : registered_filled
+    logic filled_next;
+
+    assign filled_next = load ? rd_gray_after != wr_gray_chain[1] : rd_gray != wr_gray_chain[1];
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) filled <= 1'b0;
+      else             filled <= filled_next;
+  end else begin : direct_filled
+    assign filled = rd_gray != wr_gray_chain[1];
+  end
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
       rd_binary        <= '0;
       rd_gray          <= '0;
+      rd_gray_after    <= to_gray(pointer_t'(1));
       rd_valid         <= 1'b0;
       wr_gray_chain[0] <= '0;
       wr_gray_chain[1] <= '0;
@@ -224,9 +279,10 @@ module cdc_fifo #(
       wr_gray_chain[0] <= wr_gray;
       wr_gray_chain[1] <= wr_gray_chain[0];
       if (load) begin
-        rd_binary <= rd_binary + 1'b1;
-        rd_gray   <= to_gray(rd_binary + 1'b1);
-        rd_valid  <= 1'b1;
+        rd_binary     <= rd_binary + 1'b1;
+        rd_gray       <= rd_gray_after;
+        rd_gray_after <= to_gray(rd_binary + pointer_t'(2));
+        rd_valid      <= 1'b1;
       end else if (rd_ready) begin
         rd_valid  <= 1'b0;
       end

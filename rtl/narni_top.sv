@@ -214,7 +214,7 @@ module narni_top
   );
 
   // BEAM LANES
-  logic [BEAMS-1:0]              rd_req_valid, rd_rsp_valid, rd_rsp_ok;
+  logic [BEAMS-1:0]              rd_req_valid, rd_req_ready, rd_rsp_valid, rd_rsp_ok;
   slot_t [BEAMS-1:0]             rd_req_slot;
   logic [BEAMS-1:0][WORD_BITS-1:0] rd_req_word;
   logic [BEAMS-1:0][71:0]        rd_rsp_data;
@@ -238,6 +238,7 @@ module narni_top
       .rd_req_valid (rd_req_valid[beam]),
       .rd_req_slot  (rd_req_slot[beam]),
       .rd_req_word  (rd_req_word[beam]),
+      .rd_req_ready (rd_req_ready[beam]),
       .rd_rsp_valid (rd_rsp_valid[beam]),
       .rd_rsp_data  (rd_rsp_data[beam]),
       .rd_rsp_ok    (rd_rsp_ok[beam]),
@@ -307,6 +308,7 @@ module narni_top
     .rd_req_valid  (rd_req_valid),
     .rd_req_slot   (rd_req_slot),
     .rd_req_word   (rd_req_word),
+    .rd_req_ready  (rd_req_ready),
     .rd_rsp_valid  (rd_rsp_valid),
     .rd_rsp_data   (rd_rsp_data),
     .rd_rsp_ok     (rd_rsp_ok),

@@ -27,8 +27,9 @@ module queue_fifo #(
   // and one for the output register. The head buffer holds four words, so a
   // read can start from registered counts alone and still keep one word a
   // cycle flowing. A pop only moves the head pointer.
-  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
-  logic                store_empty, push, fetch, pop;
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer, read_pointer_next;
+  logic                store_empty, one_stored, push, fetch, pop;
+  logic [DEPTH_LOG2:4]  write_sixteens, read_sixteens;   // pointer copies beside the fill test
   logic [DEPTH_LOG2-4:0] store_sixteens;   // words stored, in sixteens, rounded up or down
   logic [WIDTH-1:0]    fetched;
   logic [1:0]          in_flight;
@@ -37,8 +38,10 @@ module queue_fifo #(
   logic [1:0]          head_read, head_write;
   logic [2:0]          head_count, head_count_next;
 
-  assign store_empty = write_pointer == read_pointer;
-  assign store_sixteens = write_pointer[DEPTH_LOG2:4] - read_pointer[DEPTH_LOG2:4];
+  // store_empty is a register, so the fetch waits for no pointer
+  // comparison. The comparison with one word stored is made beside it.
+  assign one_stored  = write_pointer == read_pointer_next;
+  assign store_sixteens = write_sixteens - read_sixteens;
   assign push        = in_valid && in_ready;
   assign fetch       = !store_empty && (head_count + 3'(in_flight) < 3'd4);
   assign pop         = out_valid && out_ready;
@@ -46,7 +49,10 @@ module queue_fifo #(
 
   // out_valid and in_ready are flip-flops, so neither neighbour sees count
   // logic. in_ready compares only the pointers' upper bits, which keeps its
-  // carry short: it is high below 480 words and low from 496.
+  // carry short: it is high below 480 words and low from 496. It works on
+  // copies of the pointers taken a cycle earlier, because each pointer sits
+  // by the block RAM that it addresses and the two can be far apart. The
+  // test then lags by two pushes, which the 16 words above 496 absorb.
   assign head_count_next = head_count + 3'(fetched_valid) - 3'(pop);
 
   queue_ram #(.WIDTH(WIDTH)) block_ram (
@@ -58,27 +64,59 @@ module queue_fifo #(
     .read_data     (fetched)
   );
 
-  always_ff @(posedge clk)
-    if (fetched_valid)
-      head[head_write] <= fetched;
+  // HEAD WRITE
+  // The entry enables are decoded a cycle early into registers, one set for
+  // each 36-bit slice and kept apart in synthesis, because a single decode
+  // drove all the head's enables across the block RAMs' rows.
+  localparam int SLICES = (WIDTH + 35) / 36;
+
+  logic [1:0] head_write_next;
+
+  assign head_write_next = head_write + 2'(fetched_valid);
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : head_slice
+    localparam int LOW  = 36 * slice;
+    localparam int BITS = (WIDTH - LOW < 36) ? WIDTH - LOW : 36;
+
+    logic [3:0] enable;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) enable <= '0;
+      else     enable <= array_valid ? 4'b0001 << head_write_next : 4'b0000;
+
+    always_ff @(posedge clk)
+      for (int k = 0; k < 4; k++)
+        if (enable[k])
+          head[k][LOW +: BITS] <= fetched[LOW +: BITS];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
+      store_empty   <= 1'b1;
       array_valid   <= 1'b0;
       fetched_valid <= 1'b0;
       in_flight     <= '0;
       head_read     <= '0;
       head_write    <= '0;
       head_count    <= '0;
+      write_sixteens <= '0;
+      read_sixteens  <= '0;
       out_valid     <= 1'b0;
       in_ready      <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
-      if (fetch)
-        read_pointer <= read_pointer + 1'b1;
+      if (fetch) begin
+        read_pointer      <= read_pointer_next;
+        read_pointer_next <= read_pointer_next + 1'b1;
+      end
+      if (push && !fetch)
+        store_empty <= 1'b0;
+      else if (fetch && !push)
+        store_empty <= one_stored;
       array_valid   <= fetch;
       fetched_valid <= array_valid;
       in_flight     <= in_flight + 2'(fetch) - 2'(fetched_valid);
@@ -86,8 +124,10 @@ module queue_fifo #(
         head_write <= head_write + 1'b1;
       if (pop)
         head_read <= head_read + 1'b1;
-      head_count <= head_count_next;
-      in_ready   <= store_sixteens < (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
+      head_count     <= head_count_next;
+      write_sixteens <= write_pointer[DEPTH_LOG2:4];
+      read_sixteens  <= read_pointer[DEPTH_LOG2:4];
+      in_ready       <= store_sixteens < (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
       out_valid  <= head_count_next != 0;
     end
 

@@ -22,6 +22,7 @@ module slot_queue
 
   // READ PORTS, one a beam
   input  logic [BEAMS-1:0]              rd_req_valid,
+  output logic [BEAMS-1:0]              rd_req_ready,
   input  slot_t [BEAMS-1:0]             rd_req_slot,
   input  logic [BEAMS-1:0][WORD_BITS-1:0] rd_req_word,
   output logic [BEAMS-1:0]              rd_rsp_valid,
@@ -53,19 +54,19 @@ module slot_queue
   localparam int REQUEST_BITS = SLOT_BITS + WORD_BITS;
 
   // SRAM READY
-  // A reset of either side holds the ready low, and its release takes one
-  // stage more than the crossing cells' own, so no request is offered before
-  // the request crossings take it.
+  // A reset of either side holds the ready low. Its release takes one stage
+  // more than the write side of a request crossing, so a lane normally finds
+  // its crossing open, but only rd_req_ready says that a request was taken.
   logic       not_ready;
-  logic [2:0] ready_chain;
+  logic [5:0] ready_chain;
 
   assign not_ready = rst_dp || rst_sram;
 
   always_ff @(posedge clk_dp or posedge not_ready)
     if (not_ready) ready_chain <= '0;
-    else           ready_chain <= {ready_chain[1:0], 1'b1};
+    else           ready_chain <= {ready_chain[4:0], 1'b1};
 
-  assign sram_ready = ready_chain[2];
+  assign sram_ready = ready_chain[5];
 
   // SLOT WORD
   // Every boundary and realignment sends the new local slot. When the ready
@@ -171,7 +172,7 @@ module slot_queue
     assign wr_ready[link] = token_space && data_space;
     assign both_push      = token_crossed && data_crossed && token_ready && data_ready;
 
-    cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4)) write_crossing (
+    cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) write_crossing (
       .wr_clk   (clk_dp),
       .wr_rst   (rst_dp),
       .wr_valid (wr_valid[link] && data_space),
@@ -184,7 +185,7 @@ module slot_queue
       .rd_data  (crossed_token)
     );
 
-    cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) data_crossing (
+    cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) data_crossing (
       .wr_clk   (clk_dp),
       .wr_rst   (rst_dp),
       .wr_valid (wr_valid[link] && token_space),
@@ -237,21 +238,23 @@ module slot_queue
       localparam int B = 4 * link + beam;
       logic answer_valid;
 
-      // A request refused by a full or resetting crossing is lost, and the
-      // lane counts its word as late. The response side never fills,
-      // because clk_dp takes a response every cycle.
+      // A request is taken only in a cycle with rd_req_ready, which is low
+      // while either side of the crossing is in reset or the crossing is
+      // full. The response side never fills, because clk_dp takes a
+      // response every cycle. Every crossing here registers its pointer
+      // tests, which costs a cycle each way and keeps them off the enables.
       /* verilator lint_off UNUSEDSIGNAL */
-      logic request_ready, answer_ready;
+      logic answer_ready;
       /* verilator lint_on UNUSEDSIGNAL */
 
       logic                    request_valid, request_taken;
       logic [REQUEST_BITS-1:0] request;
 
-      cdc_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_LOG2(4)) request_crossing (
+      cdc_fifo #(.WIDTH(REQUEST_BITS), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) request_crossing (
         .wr_clk   (clk_dp),
         .wr_rst   (rst_dp),
         .wr_valid (rd_req_valid[B]),
-        .wr_ready (request_ready),
+        .wr_ready (rd_req_ready[B]),
         .wr_data  ({rd_req_slot[B], rd_req_word[B]}),
         .rd_clk   (clk_sram),
         .rd_rst   (rst_sram),
@@ -283,7 +286,7 @@ module slot_queue
       always_ff @(posedge clk_sram)
         answer <= {resp_ok, resp_data};
 
-      cdc_fifo #(.WIDTH(73), .DEPTH_LOG2(4)) response_crossing (
+      cdc_fifo #(.WIDTH(73), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) response_crossing (
         .wr_clk   (clk_sram),
         .wr_rst   (rst_sram),
         .wr_valid (answer_valid),

@@ -37,11 +37,13 @@ module sram_ctrl (
         issue_we_n <= !cmd_write;
     end
 
-  always_ff @(posedge clk_sram)
-    if (cmd_valid) begin
-      issue_addr <= cmd_addr;
-      issue_data <= cmd_data;
-    end
+  // The address and data load every cycle. An enable from cmd_valid reached
+  // all 93 of them in one long route, and with CE_N high the part ignores
+  // what they hold.
+  always_ff @(posedge clk_sram) begin
+    issue_addr <= cmd_addr;
+    issue_data <= cmd_data;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_sram)

@@ -14,7 +14,8 @@ Ports
 
 The lane has the ports of the unit interface table and three more:
 ``sram_ready`` from the slot queue, ``read_late`` to the counters, and the
-slot queue's read port for its beam.
+slot queue's read port for its beam, whose handshake the slot queue section
+states.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,15 @@ slot queue's read port for its beam.
    * - ``sram_ready``
      - 1
      - in
-     - the SRAM domain is out of reset
+     - the datapath and SRAM domains are both out of reset
    * - ``rd_req_valid``, ``rd_req_slot``, ``rd_req_word``
      - 1, 24, 13
      - out
      - one word request, at most one in three cycles
+   * - ``rd_req_ready``
+     - 1
+     - in
+     - the read port takes the request on ``rd_req_valid`` in this cycle
    * - ``rd_rsp_valid``, ``rd_rsp_data``, ``rd_rsp_ok``
      - 1, 72, 1
      - in
@@ -143,13 +148,16 @@ and in the timeline because a slot holds a multiple of 16 words.
 
 * A request claims its entry: the entry becomes absent and its two-bit
   request count is incremented. The entry and count join an outstanding list
-  of 16.
+  of 16 in the cycle in which the port takes the request, that is with
+  ``rd_req_valid`` and ``rd_req_ready`` both set.
 * A response takes the head of the list. Its data is written, and the entry
   becomes present with ``rd_rsp_ok`` as its flag only when the count still
   matches, so a response to an entry that has since been claimed again is
   dropped.
 * A request that cannot be sent, because 16 are outstanding or
-  ``sram_ready`` is low, still claims its entry, which stays absent.
+  ``sram_ready`` is low, still claims its entry, which stays absent. So does
+  a request that the port refuses: ``rd_req_valid`` is held for one cycle
+  only, the request is not listed, and its word becomes an invalid tap.
 * While ``sram_ready`` is low the outstanding list is emptied and responses
   are ignored, because the slot queue's crossings lose the requests in
   flight.

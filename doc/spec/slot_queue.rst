@@ -103,7 +103,53 @@ SRAM reset can leave the flag clear for a token whose run the manager never
 saw. The manager then finds the run not good and sets no bit for that frame.
 
 Read staging. Each beam's requests cross in a ``cdc_fifo`` and wait in a
-two-word buffer whose push and pop move only pointers.
+two-word buffer whose push and pop move only pointers. Every crossing of the
+slot queue registers its full and empty tests (``STATUS_REGISTERED``), so
+each side sees the other's moves one cycle later and no pointer comparison
+lies between a crossing's status and the enables of its registers. The beam
+lane sees its own read port on ``clk_dp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (``clk_dp``)
+     - Width
+     - Direction
+     - Meaning
+   * - ``rd_req_valid``, ``rd_req_slot``, ``rd_req_word``
+     - 1, 24, 13
+     - in
+     - one word request
+   * - ``rd_req_ready``
+     - 1
+     - out
+     - the request crossing takes a request in this cycle
+   * - ``rd_rsp_valid``, ``rd_rsp_data``, ``rd_rsp_ok``
+     - 1, 72, 1
+     - out
+     - one response, in the order in which the requests were taken
+   * - ``sram_ready``
+     - 1
+     - out
+     - both domains are out of reset, one signal for all eight ports
+
+A request is taken in a cycle in which ``rd_req_valid`` and ``rd_req_ready``
+are both set, and only a taken request is answered. ``rd_req_ready`` is a
+register on the write side of the beam's request crossing. It is low while
+either side of that crossing is held in reset and while the crossing holds 16
+requests. After a reset it rises on the fifth ``clk_dp`` edge after
+``rst_sram`` ends, or on the third after ``rst_dp`` ends if that is later.
+The lane must therefore list a request as outstanding only in the cycle in
+which it is taken. A request that is refused is lost, and its word becomes
+an invalid tap.
+
+``sram_ready`` falls as soon as either domain reset is asserted and rises on
+the sixth ``clk_dp`` edge after both have ended, at least one edge after
+``rd_req_ready``. It tells the lanes when to empty their outstanding lists
+and when to start again. The two releases pass separate synchronizers and
+take different routes, so a lane can still see ``rd_req_ready`` low for a
+cycle after ``sram_ready`` has risen. Listing on ``sram_ready`` alone would
+then pair every later response with the request before it.
 
 Tables
 ~~~~~~
@@ -483,6 +529,17 @@ restarts the clear engine at place 0. ``slot_high``, the bitmap and the SRAM kee
 contents, which every set ``pending`` makes unreadable. The crossing FIFOs are
 flushed on both sides by their own cells, so requests in flight get no
 response, and the beam lanes treat the missing words as invalid taps.
+
+Each side of a crossing cell is held while either domain reset is asserted.
+The other side's reset passes a synchronizer of the cell before it joins the
+cell's own reset, so that every cell has its own OR and its own
+synchronizers, and the side is released on the second edge of its clock after
+its own reset ends and on the fourth after the other side's does. After a
+datapath reset alone the manager finishes the reads that had already left a
+request crossing within about 20 ``clk_sram`` cycles, and their responses are
+dropped at the response crossing. That crossing is held for the whole reset,
+and a datapath reset lasts at least the 64 ``clk_dp`` cycles of a soft
+reset, so none of those responses reaches a lane.
 
 Model checking
 ~~~~~~~~~~~~~~

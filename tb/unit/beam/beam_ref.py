@@ -89,9 +89,10 @@ class Timeline:
         return None
 
 
-def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
+def lane(events, slot_samples, words, default_latency, low_cycles, coeffs, refused_cycles=()):
     """events: dicts with cycle, time, read, mu, phase, start, run, range_ok.
     words: {(slot, word): (ok, latency)}. low_cycles: set of cycles with sram_ready low.
+    refused_cycles: cycles with rd_req_ready low and sram_ready high.
     Returns the expected requests, outputs and read_late cycles."""
     line = Timeline(slot_samples)
     active = False
@@ -129,7 +130,9 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
 
     # Read port, cycle by cycle: the lane keeps at most OUTSTANDING requests
     # and forgets them while sram_ready is low, and the port answers in order
-    # and loses what it holds while sram_ready is low.
+    # and loses what it holds while sram_ready is low. A request counts as
+    # outstanding from the cycle in which the port takes it, and one that the
+    # port refuses is never answered.
     arrival = {}
     by_issue = {r[0] - 1: r for r in requests}
     used = 0
@@ -145,9 +148,11 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs):
         send = request is not None and not low and used != OUTSTANDING
         if request is not None:
             request[3] = send
-        used = 0 if low else used + int(send) - int(response_now)
         visible = by_issue.get(cycle - 1)
-        if visible is not None and visible[3] and not low:
+        taken = (visible is not None and visible[3] and not low
+                 and cycle not in refused_cycles)
+        used = 0 if low else used + int(taken) - int(response_now)
+        if taken:
             ok, latency = words.get((visible[1], visible[2]), (1, default_latency))
             ready = max(cycle + latency, last + 1)
             last = ready

@@ -143,6 +143,12 @@ def lane_scenario(name, slot_samples, seed):
     first_low = events[sram_low]["cycle"] + 7
     low = set(range(first_low, first_low + 12))
 
+    # request crossing still closed for three cycles after sram_ready returns,
+    # and closed for twelve cycles in a running stream
+    refused = set(range(first_low + 12, first_low + 15))
+    first_refused = events[at(8, 0.3)]["cycle"]
+    refused |= set(range(first_refused, first_refused + 12))
+
     # datapath reset for ten cycles after sample cut, then an evaluator
     # sample in the first cycle out of reset and a restart at the next boundary
     reset = None
@@ -155,28 +161,29 @@ def lane_scenario(name, slot_samples, seed):
             if n < boundary[5]:
                 event["run"] = 0
             event["start"] = int(n in (boundary[5], mid_start))
-    return events, words, low, reset
+    return events, words, low, refused, reset
 
 
 def run_lane(args, coeffs, include, name, slot_samples):
     work = args.work / f"lane_{name}"
     binary = verilate("tb_beam_lane", [ROOT / "rtl/narni_pkg.sv", ROOT / "rtl/farrow.sv",
-                                       ROOT / "rtl/nco_mixer.sv", ROOT / "rtl/beam_lane.sv",
+                                       ROOT / "rtl/nco_mixer.sv", args.beam_lane,
                                        HERE / "tb_beam_lane.sv"],
                       include, work, args.jobs, parameters={"SLOT_SAMPLES": slot_samples})
-    events, words, low, reset = lane_scenario(name, slot_samples, args.seed)
+    events, words, low, refused, reset = lane_scenario(name, slot_samples, args.seed)
     (work / "events.txt").write_text("".join(
         f"{e['cycle']} {e['time'][0]} {e['time'][1]} {e['read'][0]} {e['read'][1]} "
         f"{e['mu']} {e['phase']} {e['start']} {e['run']} {e['range_ok']}\n" for e in events))
     (work / "words.txt").write_text("".join(
         f"{slot} {word} {ok} {latency}\n" for (slot, word), (ok, latency) in words.items()))
-    ranges = []
-    for cycle in sorted(low):
-        if ranges and ranges[-1][1] == cycle - 1:
-            ranges[-1][1] = cycle
-        else:
-            ranges.append([cycle, cycle])
-    (work / "ready.txt").write_text("".join(f"{a} {b}\n" for a, b in ranges))
+    for file, cycles in (("ready.txt", low), ("refused.txt", refused)):
+        ranges = []
+        for cycle in sorted(cycles):
+            if ranges and ranges[-1][1] == cycle - 1:
+                ranges[-1][1] = cycle
+            else:
+                ranges.append([cycle, cycle])
+        (work / file).write_text("".join(f"{a} {b}\n" for a, b in ranges))
     plusargs = [f"+folder={work}", f"+latency={args.latency}"]
     if reset:
         plusargs += [f"+reset_first={reset[0]}", f"+reset_last={reset[1]}"]
@@ -188,18 +195,18 @@ def run_lane(args, coeffs, include, name, slot_samples):
         before = [e for e in events if e["cycle"] < reset[0]]
         after = [e for e in events if e["cycle"] > reset[1]]
         requests, outputs, late, responses = beam_ref.lane(before, slot_samples, words,
-                                                           args.latency, low, coeffs)
+                                                           args.latency, low, coeffs, refused)
         requests = [r for r in requests if r[0] <= reset[0]]
         outputs = [o for o in outputs if o[0] <= reset[0]]
         late = [c for c in late if c <= reset[0]]
         late += [c + 1 for c in responses if c > reset[1]]
-        more = beam_ref.lane(after, slot_samples, words, args.latency, low, coeffs)
+        more = beam_ref.lane(after, slot_samples, words, args.latency, low, coeffs, refused)
         requests += more[0]
         outputs += more[1]
         late += more[2]
     else:
         requests, outputs, late, _ = beam_ref.lane(events, slot_samples, words, args.latency,
-                                                   low, coeffs)
+                                                   low, coeffs, refused)
     seen_requests = [tuple(map(int, line.split()))
                      for line in (work / "requests.txt").read_text().splitlines() if line]
     seen_outputs = []
@@ -219,9 +226,14 @@ def run_lane(args, coeffs, include, name, slot_samples):
         for n, e, s in bad[:8]:
             print(f"lane {name}: {what} {n} expected {e} got {s}")
         errors += len(bad)
+    # a run in which no request met a closed port has not tested the ready
+    refusals = sum(r[0] in refused for r in seen_requests)
+    if refusals == 0:
+        print(f"lane {name}: no request was refused")
+        errors += 1
     muted = sum(o[4] for o in outputs)
     print(f"lane {name}: {len(outputs)} samples ({muted} muted), {len(requests)} requests, "
-          f"{len(late)} late, {errors} mismatches")
+          f"{refusals} refused, {len(late)} late, {errors} mismatches")
     return errors
 
 
@@ -232,6 +244,8 @@ def main():
                         default=["datapath", "lane", "lane_full", "wrap", "reset"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
     parser.add_argument("--coeffs", type=Path, default=ROOT / "rtl/farrow_coeffs.svh")
+    parser.add_argument("--beam-lane", type=Path, default=ROOT / "rtl/beam_lane.sv",
+                        help="lane source to test in place of rtl/beam_lane.sv, for a planted fault")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--samples", type=int, default=2000)
     parser.add_argument("--jobs", type=int, default=2)

@@ -15,7 +15,7 @@ module tb_beam_lane
   time_t       ev_time = '0, ev_read = '0;
   logic [15:0] ev_mu = '0;
   logic [11:0] ev_phase = '0;
-  logic        sram_ready = 1;
+  logic        sram_ready = 1, rd_req_ready = 1;
   logic        rd_req_valid, rd_rsp_valid = 0, rd_rsp_ok = 0;
   slot_t       rd_req_slot;
   logic [WORD_BITS-1:0] rd_req_word;
@@ -27,7 +27,7 @@ module tb_beam_lane
   beam_lane #(.SLOT_SAMPLES(SLOT_SAMPLES)) dut (
     .clk_dp(clk), .rst_dp(rst),
     .ev_valid, .ev_time, .ev_read, .ev_mu, .ev_phase, .ev_start, .ev_run, .ev_range_ok,
-    .sram_ready, .rd_req_valid, .rd_req_slot, .rd_req_word,
+    .sram_ready, .rd_req_valid, .rd_req_slot, .rd_req_word, .rd_req_ready,
     .rd_rsp_valid, .rd_rsp_data, .rd_rsp_ok,
     .out_valid, .out_time, .out_sample, .out_muted, .read_late);
 
@@ -49,6 +49,7 @@ module tb_beam_lane
   int          word_ok [logic [36:0]];
   int          word_latency [logic [36:0]];
   int          low_first [$], low_last [$];
+  int          refused_first [$], refused_last [$];
   int          reset_first = -1, reset_last = -1;
   int          default_latency = 20;
   string       folder;
@@ -90,11 +91,25 @@ module tb_beam_lane
       else if (count > 0) $fatal(1, "bad line in ready.txt");
     end
     $fclose(file);
+
+    file = $fopen({folder, "/refused.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open refused.txt");
+    while (!$feof(file)) begin
+      count = $fscanf(file, "%d %d\n", a, b);
+      if (count == 2) begin refused_first.push_back(a); refused_last.push_back(b); end
+      else if (count > 0) $fatal(1, "bad line in refused.txt");
+    end
+    $fclose(file);
   end
 
   function automatic bit ready_at(int at_cycle);
     foreach (low_first[i]) if (at_cycle >= low_first[i] && at_cycle <= low_last[i]) return 0;
     return 1;
+  endfunction
+
+  function automatic bit refused_at(int at_cycle);
+    foreach (refused_first[i]) if (at_cycle >= refused_first[i] && at_cycle <= refused_last[i]) return 1;
+    return 0;
   endfunction
 
   // CYCLE LOOP
@@ -124,9 +139,10 @@ module tb_beam_lane
     automatic int now = cycle;
     if (started) begin
       rst <= (now + 1 >= reset_first && now + 1 <= reset_last);
+      // only a request that the port takes is answered
       if (rd_req_valid) begin
         $fdisplay(request_file, "%0d %0d %0d", now, rd_req_slot, rd_req_word);
-        if (ready_at(now)) begin
+        if (rd_req_ready) begin
           automatic logic [36:0] key = {rd_req_slot, rd_req_word};
           automatic int latency = word_latency.exists(key) ? word_latency[key] : default_latency;
           automatic int ready = now + latency > last_response + 1 ? now + latency : last_response + 1;
@@ -144,8 +160,11 @@ module tb_beam_lane
         last_response = now;
       end
 
-      // inputs for the next cycle
-      sram_ready <= ready_at(now + 1);
+      // inputs for the next cycle; the port refuses requests while its
+      // crossing is held in reset and, in the refused cycles, while
+      // sram_ready is already high
+      sram_ready   <= ready_at(now + 1);
+      rd_req_ready <= ready_at(now + 1) && !refused_at(now + 1);
       rd_rsp_valid <= 0;
       if (responses.size() != 0 && responses[0].ready == now + 1) begin
         automatic logic [36:0] key = responses[0].key;

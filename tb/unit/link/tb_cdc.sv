@@ -14,15 +14,9 @@ module tb_cdc;
   always #(b_half) b_clk = ~b_clk;
 
   // DEVICES UNDER TEST
-  logic             wr_valid, wr_ready, rd_valid, rd_ready;
-  logic [WIDTH-1:0] wr_data, rd_data;
   logic             src_pulse, dst_pulse;
   logic             hs_valid, hs_ready, hs_dst_valid;
   logic [15:0]      hs_data, hs_dst_data;
-
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(3)) fifo (
-    .wr_clk(a_clk), .wr_rst(a_rst), .wr_valid, .wr_ready, .wr_data,
-    .rd_clk(b_clk), .rd_rst(b_rst), .rd_valid, .rd_ready, .rd_data);
 
   cdc_pulse pulse (
     .src_clk(a_clk), .src_rst(a_rst), .src_pulse,
@@ -36,43 +30,58 @@ module tb_cdc;
     return {n[7:0] ^ 8'h5A, n};
   endfunction
 
-  // WRITER
-  int unsigned written = 0, flushed_below = 0;
-  int unsigned write_percent = 50;
+  // FIFOS
+  // Both variants, with the pointer comparisons in the enables and with
+  // them registered, see the same traffic.
+  int unsigned write_percent = 50, read_percent = 50;
+  int unsigned written [2] = '{0, 0}, flushed_below [2] = '{0, 0};
+  int unsigned last_read [2] = '{0, 0}, reads [2] = '{0, 0};
+  logic [1:0]  wr_ready;
 
-  always_ff @(posedge a_clk) begin
-    if (wr_valid && wr_ready) written <= written + 1;
-    wr_valid <= ($urandom_range(99) < write_percent);
-  end
+  for (genvar v = 0; v < 2; v++) begin : variant
+    logic             wr_valid, rd_valid, rd_ready;
+    logic [WIDTH-1:0] wr_data, rd_data;
 
-  assign wr_data = pattern(written + 1);
+    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(3), .STATUS_REGISTERED(v == 1)) fifo (
+      .wr_clk(a_clk), .wr_rst(a_rst), .wr_valid, .wr_ready(wr_ready[v]), .wr_data,
+      .rd_clk(b_clk), .rd_rst(b_rst), .rd_valid, .rd_ready, .rd_data);
 
-  // READER
-  int unsigned last_read = 0, reads = 0;
-  int unsigned read_percent = 50;
+    // writer
+    always_ff @(posedge a_clk) begin
+      if (wr_valid && wr_ready[v]) written[v] <= written[v] + 1;
+      wr_valid <= ($urandom_range(99) < write_percent);
+    end
 
-  always_ff @(posedge b_clk) begin
-    rd_ready <= ($urandom_range(99) < read_percent);
-    if (rd_valid && rd_ready) begin
-      automatic int unsigned value = rd_data[31:0];
-      reads <= reads + 1;
-      if (rd_data != pattern(value)) begin
-        errors++; $display("%t fifo: corrupt word %h", $time, rd_data);
-      end else if (value <= last_read || value > written) begin
-        errors++; $display("%t fifo: phantom or reordered %0d after %0d (written %0d)", $time, value, last_read, written);
-      end else if (value != last_read + 1 && value - 1 > flushed_below) begin
-        errors++; $display("%t fifo: lost %0d to %0d outside a reset", $time, last_read + 1, value - 1);
+    assign wr_data = pattern(written[v] + 1);
+
+    // reader
+    always_ff @(posedge b_clk) begin
+      rd_ready <= ($urandom_range(99) < read_percent);
+      if (rd_valid && rd_ready) begin
+        automatic int unsigned value = rd_data[31:0];
+        reads[v] <= reads[v] + 1;
+        if (rd_data != pattern(value)) begin
+          errors++; $display("%t fifo %0d: corrupt word %h", $time, v, rd_data);
+        end else if (value <= last_read[v] || value > written[v]) begin
+          errors++; $display("%t fifo %0d: phantom or reordered %0d after %0d (written %0d)", $time, v, value, last_read[v], written[v]);
+        end else if (value != last_read[v] + 1 && value - 1 > flushed_below[v]) begin
+          errors++; $display("%t fifo %0d: lost %0d to %0d outside a reset", $time, v, last_read[v] + 1, value - 1);
+        end
+        last_read[v] <= value;
       end
-      last_read <= value;
+    end
+
+    // ports closed while either side is in reset
+    always @(posedge a_clk) if (a_rst || b_rst) if (wr_ready[v]) begin
+      errors++; $display("%t fifo %0d: write side ready during reset", $time, v);
+    end
+    always @(posedge b_clk) if (a_rst || b_rst) if (rd_valid) begin
+      errors++; $display("%t fifo %0d: read side valid during reset", $time, v);
     end
   end
 
-  // ports closed while either side is in reset
-  always @(posedge a_clk) if (a_rst || b_rst) if (wr_ready || hs_ready) begin
-    errors++; $display("%t write side ready during reset", $time);
-  end
-  always @(posedge b_clk) if (a_rst || b_rst) if (rd_valid) begin
-    errors++; $display("%t read side valid during reset", $time);
+  always @(posedge a_clk) if (a_rst || b_rst) if (hs_ready) begin
+    errors++; $display("%t handshake: source ready during reset", $time);
   end
 
   // PULSES
@@ -110,13 +119,13 @@ module tb_cdc;
   task automatic reset_side(bit side_a, int cycles);
     if (side_a) begin
       @(negedge a_clk); #($urandom_range(3000));
-      flushed_below = written + 1;
+      flushed_below = '{written[0] + 1, written[1] + 1};
       a_rst = 1;
       repeat (cycles) @(posedge a_clk);
       a_rst <= 0;
     end else begin
       @(negedge b_clk); #($urandom_range(3000));
-      flushed_below = written + 1;
+      flushed_below = '{written[0] + 1, written[1] + 1};
       b_rst = 1;
       repeat (cycles) @(posedge b_clk);
       b_rst <= 0;
@@ -125,8 +134,8 @@ module tb_cdc;
 
   task automatic wait_ready_after_reset();
     int waited = 0;
-    while (!wr_ready && waited < 20) begin @(posedge a_clk); waited++; end
-    if (!wr_ready) begin errors++; $display("%t write side not ready 20 cycles after reset", $time); end
+    while (wr_ready != 2'b11 && waited < 20) begin @(posedge a_clk); waited++; end
+    if (wr_ready != 2'b11) begin errors++; $display("%t write side not ready 20 cycles after reset", $time); end
   endtask
 
   initial begin
@@ -160,10 +169,12 @@ module tb_cdc;
     // drain
     write_percent = 0; read_percent = 100;
     repeat (100) @(posedge b_clk);
-    if (last_read != written) begin errors++; $display("fifo: %0d written, %0d read at the end", written, last_read); end
-    if (reads < 2000) begin errors++; $display("fifo: only %0d reads", reads); end
+    for (int v = 0; v < 2; v++) begin
+      if (last_read[v] != written[v]) begin errors++; $display("fifo %0d: %0d written, %0d read at the end", v, written[v], last_read[v]); end
+      if (reads[v] < 2000) begin errors++; $display("fifo %0d: only %0d reads", v, reads[v]); end
+    end
 
-    $display("tb_cdc: %0d words, %0d pulses, %0d handshakes, %0d errors", reads, pulses_seen, hs_expect - 1, errors);
+    $display("tb_cdc: %0d and %0d words, %0d pulses, %0d handshakes, %0d errors", reads[0], reads[1], pulses_seen, hs_expect - 1, errors);
     if (errors == 0) $display("PASS"); else $display("FAIL");
     $finish;
   end
