@@ -48,9 +48,11 @@ Registers with no such attribute stay in the fabric.
      - LVCMOS18 output and bidirectional buffers, ``T`` high releases
      - see the figures below
 
-No pin register has a reset. CE_N, WE_N and the tristate registers power up
-high, and their fabric stage is held at the idle value by ``rst_sram``, so
-the first clock edge after configuration already deasserts CE_N.
+No pin register has a reset, and neither has the fabric stage in front of
+it. CE_N, WE_N, the tristate registers and the fabric stages that feed them
+power up high, and the fabric stages follow the controller's issue register,
+which ``rst_sram`` holds idle. The first clock edge after configuration
+therefore keeps CE_N high.
 
 Figures
 ~~~~~~~
@@ -128,9 +130,10 @@ The address window is φ = 2.44 to 5.49 ns at the slow corner and 3.05 to
 φ = 2.85 to 4.27 ns, so every margin is positive for φ = 3.05 to 4.27 ns. We
 take its middle in the PLL's steps of the 614.4 MHz VCO (1.628 ns coarse,
 0.2035 ns fine): two coarse and two fine steps, 3.662 ns. Both banks use the
-same phase. The values are ``CLOCK_PHASE_COARSE`` and ``CLOCK_PHASE_FINE`` in
-``rtl/sram_io.sv``, and the clock and reset unit adds them to the CPHASE and
-FPHASE of CLKOS and CLKOS2.
+same phase. The values are ``SRAM_PHASE_COARSE`` and ``SRAM_PHASE_FINE`` in
+``rtl/narni_pkg.sv``. The clock and reset unit adds them to the CPHASE and
+FPHASE of CLKOS and CLKOS2, and ``sram_io`` stops elaboration when they leave
+15 to 21 fine steps (3.05 to 4.27 ns), the window of its capture edge.
 
 Read capture
 ~~~~~~~~~~~~
@@ -171,9 +174,11 @@ Margins at φ = 3.662 ns
      - +5.102
      - +4.507
 
-``tb/unit/queue/sram_budget.py`` computes this table from the figures above
-and the localparams of ``rtl/sram_io.sv``, and exits with an error when any
-margin is negative (for example with ``--coarse 0 --fine 0``).
+``tb/unit/queue/sram_budget.py`` computes this table from the figures above,
+the phase in ``rtl/narni_pkg.sv`` and the capture edge in ``rtl/sram_io.sv``,
+and exits with an error when any margin is negative (for example with
+``--coarse 0 --fine 0``). Its ``--sweep`` lists the worst margin of every
+phase step, from which the window of 15 to 21 steps is taken.
 
 Bus handover
 ~~~~~~~~~~~~
@@ -210,6 +215,14 @@ and its I/O cell that the placer can spread along the route. Bank B keeps
 its address and control pipe and its data pipe apart, so that the
 floorplan can place the first on the bottom side (bank 4) and the second on
 the left (banks 6 and 8).
+
+The tristate release has a chain of three registers from the issue register
+for each byte lane, kept apart in synthesis, so each chain can lie along the
+route to its own nine pins. In run E of the record "Timing pass 1", one
+release chain served the whole of bank B, and its last register sat at
+(61,92) in the middle of the bottom edge and reached the DQ[60] tristate on
+the left edge in one 8.10 ns hop. The read valid chain also starts at the
+issue register, so no part of the read return is tied to the address pins.
 
 .. list-table::
    :header-rows: 1

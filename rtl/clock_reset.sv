@@ -1,9 +1,8 @@
 // Clock and reset unit: both PLLs, the outbound edge clocks, the edge-clock start-up and every domain reset.
 
-module clock_reset #(
-  parameter int SRAM_PHASE_COARSE = 2,       // forwarded SRAM clocks, as CLOCK_PHASE_COARSE in sram_io
-  parameter int SRAM_PHASE_FINE   = 2        // and CLOCK_PHASE_FINE
-) (
+module clock_reset
+  import narni_pkg::*;
+(
   // REFERENCE AND EXTERNAL RESET
   input  logic       ref_clk,
   input  logic       rst_n,

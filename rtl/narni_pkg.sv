@@ -25,6 +25,12 @@ package narni_pkg;
   localparam int FRAME_LEAD  = 56;
   localparam int DELAY_SLOTS = 40;      // delay limit, 20 ms at full size
 
+  // SRAM CLOCK PHASE
+  // Lag of both forwarded SRAM clocks behind clk_sram, in periods of the
+  // 614.4 MHz VCO (1.628 ns) and eighths of one: 3.662 ns.
+  localparam int SRAM_PHASE_COARSE = 2;
+  localparam int SRAM_PHASE_FINE   = 2;
+
   // LINK CODES
   localparam logic [15:0] TRAINING_WORD = 16'hFF00;
   localparam logic [7:0]  SOF_CODE      = 8'hA5;

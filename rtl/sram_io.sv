@@ -1,6 +1,8 @@
 // Pin stage and I/O cells of one 72-bit SRAM bank.
 
-module sram_io (
+module sram_io
+  import narni_pkg::*;
+(
   input  logic        clk_sram,
   input  logic        clk_sram_fwd,      // phase-shifted copy for the SRAM clock pin
   input  logic        rst_sram,
@@ -19,14 +21,18 @@ module sram_io (
   inout  wire  [71:0] sram_dq
 );
 
-  // SRAM PLL settings for the forwarded clock of each bank, in steps of the
-  // 614.4 MHz VCO (1.628 ns coarse, 0.2035 ns fine): 3.662 ns after clk_sram.
-  localparam int CLOCK_PHASE_COARSE = 2;
-  localparam int CLOCK_PHASE_FINE   = 2;
-
   // The input register takes a read word on the third clk_sram edge after the
   // address register launched its command. No input delay cell is used.
   localparam int CAPTURE_CYCLES = 3;
+
+  // That edge holds only for a forwarded clock 15 to 21 fine steps late
+  // (3.05 to 4.27 ns), so another phase stops elaboration.
+  localparam int PHASE_STEPS = 8 * SRAM_PHASE_COARSE + SRAM_PHASE_FINE;
+
+  if (PHASE_STEPS < 15 || PHASE_STEPS > 21) begin : phase_check
+    $fatal(1, "sram_io: SRAM clock phase of %0d fine steps is outside the window of the capture edge",
+           PHASE_STEPS);
+  end
 
   // The part takes write data two edges after its command.
   localparam int WRITE_DATA_CYCLES = 2;
@@ -34,40 +40,41 @@ module sram_io (
   // COMMAND PIPE
   // The pipe stages sit next to their pins. Bank B has its address and data
   // pins about 100 columns apart, so the two pipes are kept separate.
+  // No stage that feeds a pin register has a reset, because rst_sram comes
+  // from the die centre and would be the longest route of its domain. They
+  // power up idle and follow the issue register, which rst_sram holds idle.
   logic [20:0] command_addr;
-  logic        command_ce_n, command_we_n;
+  logic        command_ce_n = 1'b1;
+  logic        command_we_n = 1'b1;
 
-  always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram) begin
-      command_ce_n <= 1'b1;
-      command_we_n <= 1'b1;
-    end else begin
-      command_ce_n <= ce_n;
-      command_we_n <= we_n;
-    end
-
-  always_ff @(posedge clk_sram)
+  always_ff @(posedge clk_sram) begin
     command_addr <= addr;
+    command_ce_n <= ce_n;
+    command_we_n <= we_n;
+  end
 
   // DATA PIPE
-  // Write data waits for its edge here. One release flag a byte lane, so no
-  // flag fans out to all 72 pins.
-  logic [71:0] write_delay [WRITE_DATA_CYCLES];
-  logic        write_pending [WRITE_DATA_CYCLES];
-  logic [71:0] data_out;
-  (* keep *) logic [7:0] data_release;
-  logic [71:0] data_in;
+  // Write data waits for its edge here. Each byte lane has its own release
+  // chain, kept apart in synthesis, so that every copy can sit along the
+  // route to its own nine pins. Bank B has lanes on the left and the bottom.
+  localparam int BYTE_LANES = 8;
 
-  always_ff @(posedge clk_sram or posedge rst_sram)
-    if (rst_sram) begin
-      write_pending <= '{default: 1'b0};
-      data_release  <= '1;
-    end else begin
-      write_pending[0] <= !ce_n && !we_n;
-      for (int i = 1; i < WRITE_DATA_CYCLES; i++)
-        write_pending[i] <= write_pending[i-1];
-      data_release <= {8{!write_pending[WRITE_DATA_CYCLES-1]}};
+  logic [71:0]           write_delay [WRITE_DATA_CYCLES];
+  logic [71:0]           data_out;
+  logic [BYTE_LANES-1:0] data_release;
+  logic [71:0]           data_in;
+
+  for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : byte_lane
+    logic [WRITE_DATA_CYCLES-1:0] release_delay = '1;
+    logic                         release_out = 1'b1;
+
+    (* keep *) always_ff @(posedge clk_sram) begin
+      release_delay <= {release_delay[WRITE_DATA_CYCLES-2:0], ce_n || we_n};
+      release_out   <= release_delay[WRITE_DATA_CYCLES-1];
     end
+
+    assign data_release[lane] = release_out;
+  end
 
   always_ff @(posedge clk_sram) begin
     write_delay[0] <= write_data;
@@ -77,18 +84,19 @@ module sram_io (
   end
 
   // READ RETURN
-  // read_pending[0] loads with the address register, so stage k follows the
-  // pins by k edges and the read pipe by one more than the capture.
-  logic [CAPTURE_CYCLES+1:0] read_pending;
+  // read_pending[0] loads with the command pipe, so stage k follows the pins
+  // by k - 1 edges and the read pipe by one more than the capture. The chain
+  // starts at the issue register, not at the pins.
+  logic [CAPTURE_CYCLES+2:0] read_pending;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) read_pending <= '0;
-    else          read_pending <= {read_pending[CAPTURE_CYCLES:0], !command_ce_n && command_we_n};
+    else          read_pending <= {read_pending[CAPTURE_CYCLES+1:0], !ce_n && we_n};
 
   always_ff @(posedge clk_sram)
     read_data <= data_in;
 
-  assign read_valid = read_pending[CAPTURE_CYCLES+1];
+  assign read_valid = read_pending[CAPTURE_CYCLES+2];
 
   // CLOCK PIN
   logic clock_to_pad;
@@ -98,8 +106,8 @@ module sram_io (
   OB clock_buffer (.I(clock_to_pad), .O(sram_clk));
 
   // ADDRESS AND CONTROL PINS
-  // Pin registers have no reset. CE_N and WE_N power up high and take the
-  // reset value of their pipe on the first clock edge.
+  // Pin registers have no reset. CE_N and WE_N power up high, as do the
+  // pipe stages in front of them, so the first clock edge keeps CE_N high.
   logic [20:0] addr_to_pad;
   logic        ce_n_to_pad, we_n_to_pad;
 

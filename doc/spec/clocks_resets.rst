@@ -114,10 +114,11 @@ periods (CPHASE) and eighths of a VCO period (FPHASE).
      - 3 + 2, 2
      - 153.6 MHz, (2 x 8 + 2) x 0.2035 ns = 3.662 ns late
 
-The SRAM clock phase is the I/O budget's choice. The SRAM I/O cell keeps it
-as ``CLOCK_PHASE_COARSE`` and ``CLOCK_PHASE_FINE``, and ``clock_reset`` takes
-the same two numbers as ``SRAM_PHASE_COARSE`` and ``SRAM_PHASE_FINE``. Both
-banks use one phase.
+The SRAM clock phase is the I/O budget's choice and is set once, as
+``SRAM_PHASE_COARSE`` and ``SRAM_PHASE_FINE`` in ``narni_pkg``.
+``clock_reset`` adds them to the CPHASE and FPHASE of CLKOS and CLKOS2, and
+``sram_io`` stops elaboration when they leave the window of its read capture
+edge. Both banks use one phase.
 
 Edge clocks and gearing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +172,12 @@ rows 42 to 52). Left alone, the placer keeps each driver beside its own input
 at the right edge. A primary clock network cannot carry these resets, because
 the LSR inputs of a slice take only networks 4 to 8, 14 and 15 and nextpnr
 routes no global network to them.
+
+The SRAM pipe stages that feed the pin registers take no reset at all,
+because from the centre the route to bank B's data pins alone would take
+most of the 6.51 ns period. They power up idle and follow the controller's
+issue register, which ``rst_sram`` holds idle, so CE_N is high at the pins
+from the second edge of a reset on.
 
 Start-up sequence
 ~~~~~~~~~~~~~~~~~
@@ -226,7 +233,10 @@ What a reset does elsewhere
 Every crossing cell holds both of its sides in reset while either side's
 reset is asserted, so a domain reset also empties each crossing that it
 shares, and the far side reports its peer not ready until both are released.
-The rest follows from the rules of the specification.
+Each side takes the other side's reset through a synchronizer of its own
+before the OR with its own reset, so a side is released on the second edge of
+its clock after its own reset ends and on the fourth after the other side's
+does. The rest follows from the rules of the specification.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,9 @@
 """SRAM interface timing margins at the slow and fast corners.
 
 Prints every margin of doc/io_budget.rst for the phase, capture edge and
-input delay given on the command line (defaults are the values in
-rtl/sram_io.sv) and exits nonzero when any margin is negative or when the
-localparams in rtl/sram_io.sv cannot be read.
+input delay given on the command line (defaults are the phase in
+rtl/narni_pkg.sv and the capture edge in rtl/sram_io.sv) and exits nonzero
+when any margin is negative or when those values cannot be read.
 """
 import argparse
 import re
@@ -41,13 +41,15 @@ SRAM_TCLZ = 1.3
 
 
 def localparams():
-    text = (ROOT / "rtl" / "sram_io.sv").read_text()
     values = {}
-    for name in ("CLOCK_PHASE_COARSE", "CLOCK_PHASE_FINE", "CAPTURE_CYCLES"):
-        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
-        if not match:
-            sys.exit(f"sram_budget: localparam {name} not found in rtl/sram_io.sv")
-        values[name] = int(match.group(1))
+    for file, names in (("narni_pkg.sv", ("SRAM_PHASE_COARSE", "SRAM_PHASE_FINE")),
+                        ("sram_io.sv", ("CAPTURE_CYCLES",))):
+        text = (ROOT / "rtl" / file).read_text()
+        for name in names:
+            match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+            if not match:
+                sys.exit(f"sram_budget: localparam {name} not found in rtl/{file}")
+            values[name] = int(match.group(1))
     return values
 
 
@@ -118,8 +120,8 @@ def corner_fast():
 def main():
     params = localparams()
     parser = argparse.ArgumentParser()
-    parser.add_argument("--coarse", type=int, default=params["CLOCK_PHASE_COARSE"])
-    parser.add_argument("--fine", type=int, default=params["CLOCK_PHASE_FINE"])
+    parser.add_argument("--coarse", type=int, default=params["SRAM_PHASE_COARSE"])
+    parser.add_argument("--fine", type=int, default=params["SRAM_PHASE_FINE"])
     parser.add_argument("--capture", type=int, default=params["CAPTURE_CYCLES"])
     parser.add_argument("--taps", type=int, default=0,
                         help="DELAYG value in the read path")

@@ -12,9 +12,11 @@ module tb_sram_ctrl;
   initial #1 rst_sram = 1'b1;
 
   initial forever #(PERIOD / 2) clk_sram = !clk_sram;
-  // +phase=<ps> moves the forwarded clock off the budget value (3662 ps) and
-  // +no_turnaround removes the idle cycle, to see the part checks fail
-  time phase = 3662;
+  // The forwarded clock lags by the package's SRAM phase, in VCO periods of
+  // 1627.6 ps and eighths of one (3662 ps). +phase=<ps> moves it off that
+  // value and +no_turnaround removes the idle cycle, to see the part checks
+  // fail.
+  time phase = time'(narni_pkg::SRAM_PHASE_COARSE * 1627.6 + narni_pkg::SRAM_PHASE_FINE * 203.45);
 
   initial begin
     if ($value$plusargs("phase=%d", phase)) $display("forwarded clock phase %0d ps", phase);
