@@ -14,6 +14,7 @@ module frame_store #(
   input  logic [127:0] in_word,
 
   input  logic [23:0]  local_slot,
+  input  logic         time_locked,
 
   // write tokens
   output logic         wr_valid,
@@ -179,6 +180,7 @@ module frame_store #(
   // VERDICT
   logic        decide_missing, decide_crc_ok;
   logic        window_ok, match;         // registered every cycle
+  logic        window_counted;
   lock_state_t lock_state;
   logic [23:0] expect_slot;
   logic [8:0]  expect_frame;
@@ -198,6 +200,7 @@ module frame_store #(
 
   always_ff @(posedge clk_dp) begin
     window_ok        <= in_window(header_slot, local_slot);
+    window_counted   <= time_locked;
     expect_window_ok <= in_window(expect_slot, local_slot);
     match            <= header_slot == expect_slot && header_frame == expect_frame;
   end
@@ -302,7 +305,9 @@ module frame_store #(
       if (decide) begin
         holding        <= 1'b0;
         crc_error      <= !decide_missing && !decide_crc_ok;
-        header_dropped <= verdict_good && !window_ok;
+        // Until the time base locks, local_slot may be a count from reset,
+        // so a frame outside the window is dropped without a count.
+        header_dropped <= verdict_good && !window_ok && window_counted;
 
         if (verdict_store)
           job_mode[receive_buffer] <= JOB_NONE;
@@ -344,7 +349,9 @@ module frame_store #(
         if (!verdict_bad) bad_run <= '0;
         else              bad_run <= bad_run + 3'd1;
 
-        if (decide_missing || (verdict_bad && bad_run == 3'd3)) begin
+        // A missing frame while locked is one more bad frame, written as
+        // zeros, since a header lost to bit errors leaves the lanes aligned.
+        if ((decide_missing && lock_state != LOCKED) || (verdict_bad && bad_run == 3'd3)) begin
           lock_state <= UNLOCKED;
           lock_lost  <= lock_state == LOCKED;
           retrain    <= 1'b1;

@@ -9,6 +9,7 @@ module rx_link #(
   input  logic            clk_dp,
   input  logic            rst_dp,
   input  logic [23:0]     local_slot,
+  input  logic            time_locked = 1'b1,   // local_slot is counted on
 
   output logic            wr_valid,
   input  logic            wr_ready,
@@ -394,7 +395,7 @@ module rx_link #(
     .clk_dp, .rst_dp, .rx_down,
     .in_valid(store_valid), .in_ready(store_ready),
     .in_crc_ok(store_data[130]), .in_tag(store_data[129:128]), .in_word(store_data[127:0]),
-    .local_slot,
+    .local_slot, .time_locked,
     .wr_valid, .wr_ready, .wr_mark, .wr_beam, .wr_slot, .wr_word, .wr_data,
     .frame_lock, .crc_error, .header_dropped, .lock_lost,
     .retrain(store_retrain));

@@ -4,6 +4,7 @@ module tx_link #(
 ) (
   input  logic             clk_dp,
   input  logic             rst_dp,
+  input  logic             time_locked = 1'b1,  // time base locked, clk_dp
   input  logic [3:0]       out_valid,
   input  logic [3:0][37:0] out_time,
   input  logic [3:0][23:0] out_sample,
@@ -48,32 +49,40 @@ module tx_link #(
 
   // FRAME COLLECTION
   // Frames start on a 48-sample boundary and need 48 samples in sequence.
-  // After a reset of either side collection starts at an output slot boundary.
-  logic             sample_valid;
+  // Collection starts again at an output slot boundary after a reset, after
+  // the time base was unlocked and after any jump of output time, on either
+  // clock.
+  logic             sample_valid, sample_locked;
   logic [23:0]      sample_slot;
   logic [13:0]      sample_index;
   logic [4*24-1:0]  sample_bits;
   logic [3:0]       sample_muted;
   logic             frame_boundary, index_zero, in_sequence;
   logic [37:0]      successor;
-  logic             started, collecting;
-  logic [5:0]       sample_count;
-  logic [1:0]       entry_phase;
-  logic [3:0]       entry_word;
+  logic             started, collecting, restart;
+  logic [5:0]       sample_count;          // samples taken, 1 to 48
+  logic [2:0]       group_position;        // sample of the current group of eight
+  logic [4:0]       entry_number;          // entries of each beam emitted so far
   logic [23:0]      first_slot;
   logic [13:0]      first_index;
   logic [3:0]       unmuted;
-  logic [4*48-1:0] pending;             // two samples a beam
-  logic [4*72-1:0] entries;
+  logic [4*88-1:0]  pack;                  // newest sample in the top 24 bits
+  logic             emit;
+  logic [2:0]       emit_position;
+  logic [4*64-1:0]  entries;
   logic [2:0]       write_step;
-  logic [3:0]       write_word;
+  logic [4:0]       write_word;
   logic [2:0]       frames_written, frames_done;
   logic [1:0]       write_buffer, entry_buffer;
   logic             ring_free, frame_complete;
+  logic             generation;            // TX epoch of the frames collected
+  logic             jump_count;            // flips at every jump of out_time
+  logic             epoch_seen;
   logic [2:0]       push_wait;
   logic [3:0]       dropped_seen, dropped_count, released_count;
 
   assign ring_free = 3'(frames_written - frames_done) < 3'd4;
+  assign restart   = !in_sequence || !sample_locked || generation != epoch_seen;
 
   // input stage; the tests on a sample's time are registered with it
   always_ff @(posedge clk_dp) begin
@@ -81,6 +90,7 @@ module tx_link #(
       {sample_slot, sample_index} <= out_time[0];
       for (int b = 0; b < 4; b++) sample_bits[24*b +: 24] <= out_sample[b];
       sample_muted   <= out_muted;
+      sample_locked  <= time_locked;
       frame_boundary <= out_time[0][3:0] == 4'd0 && remainder_by_three(out_time[0][13:4]) == 2'd0;
       index_zero     <= out_time[0][13:0] == 14'd0;
       in_sequence    <= out_time[0] == successor;
@@ -93,13 +103,26 @@ module tx_link #(
     if (dp_side_rst) sample_valid <= 1'b0;
     else             sample_valid <= out_valid[0];
 
+  // Eight samples of a beam fill three entries, emitted after samples 2, 5
+  // and 7 of the group.
+  function automatic logic [63:0] entry_of(logic [87:0] bits, logic [2:0] position);
+    case (position)
+      3'd2:    return bits[79:16];
+      3'd5:    return bits[71:8];
+      default: return bits[87:24];
+    endcase
+  endfunction
+
   always_ff @(posedge clk_dp or posedge dp_side_rst)
     if (dp_side_rst) begin
       started        <= 1'b0;
       collecting     <= 1'b0;
+      generation     <= 1'b0;
+      jump_count     <= 1'b0;
       sample_count   <= '0;
-      entry_phase    <= '0;
-      entry_word     <= '0;
+      group_position <= '0;
+      entry_number   <= '0;
+      emit           <= 1'b0;
       write_step     <= '0;
       frames_written <= '0;
       dropped_seen   <= '0;
@@ -107,7 +130,7 @@ module tx_link #(
       first_slot     <= '0;
       first_index    <= '0;
       unmuted        <= '0;
-      pending        <= '0;
+      pack           <= '0;
       entries        <= '0;
       entry_buffer   <= '0;
       frame_complete <= 1'b0;
@@ -115,6 +138,7 @@ module tx_link #(
     end else begin
       frame_complete <= 1'b0;
       frame_dropped  <= 1'b0;
+      emit           <= 1'b0;
 
       // late drops counted at the TX clock, one pulse each
       if (dropped_seen != dropped_count) begin
@@ -123,34 +147,43 @@ module tx_link #(
       end
 
       if (sample_valid) begin
-        if (frame_boundary && (started || index_zero)) begin
-          started       <= 1'b1;
-          collecting    <= ring_free;
+        for (int b = 0; b < 4; b++) pack[88*b +: 88] <= {sample_bits[24*b +: 24], pack[88*b+24 +: 64]};
+
+        // The TX side discards every frame of an old epoch. A new epoch
+        // starts at the first TX slot boundary after a jump of TX time, and
+        // the datapath copy of the time reloads in the sample after that
+        // boundary, so collection in the new epoch starts from the reloaded
+        // time.
+        generation <= epoch_seen;
+        if (!in_sequence && started) jump_count <= ~jump_count;
+
+        if (!sample_locked) begin
+          started    <= 1'b0;
+          collecting <= 1'b0;
+        end else if (frame_boundary && ((started && !restart) || index_zero)) begin
+          started        <= 1'b1;
+          collecting     <= ring_free;
           if (!ring_free) begin
             frame_dropped <= 1'b1;
             dropped_seen  <= dropped_seen;
           end
-          first_slot    <= sample_slot;
-          first_index   <= sample_index;
-          unmuted       <= ~sample_muted;
-          sample_count  <= 6'd1;
-          entry_phase   <= 2'd1;
-          entry_word    <= '0;
-          write_buffer  <= frames_written[1:0];
-          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {sample_bits[24*b +: 24], 24'b0};
-        end else if (collecting && in_sequence) begin
-          unmuted      <= unmuted & ~sample_muted;
-          sample_count <= sample_count + 6'd1;
-          for (int b = 0; b < 4; b++) pending[48*b +: 48] <= {sample_bits[24*b +: 24], pending[48*b+24 +: 24]};
-          if (entry_phase == 2'd2) begin
-            for (int b = 0; b < 4; b++) entries[72*b +: 72] <= {sample_bits[24*b +: 24], pending[48*b +: 48]};
-            entry_phase <= '0;
-            entry_word  <= entry_word + 4'd1;
-            write_word  <= entry_word;
-            entry_buffer <= write_buffer;
-            write_step  <= 3'd4;
-          end else begin
-            entry_phase <= entry_phase + 2'd1;
+          first_slot     <= sample_slot;
+          first_index    <= sample_index;
+          unmuted        <= ~sample_muted;
+          sample_count   <= 6'd1;
+          group_position <= 3'd1;
+          entry_number   <= '0;
+          write_buffer   <= frames_written[1:0];
+        end else if (collecting && !restart) begin
+          unmuted        <= unmuted & ~sample_muted;
+          sample_count   <= sample_count + 6'd1;
+          group_position <= group_position + 3'd1;
+          if (group_position == 3'd2 || group_position == 3'd5 || group_position == 3'd7) begin
+            emit          <= 1'b1;
+            emit_position <= group_position;
+            entry_number  <= entry_number + 5'd1;
+            write_word    <= entry_number;
+            entry_buffer  <= write_buffer;
           end
           if (sample_count == 6'd47) begin
             collecting     <= 1'b0;
@@ -158,10 +191,17 @@ module tx_link #(
           end
         end else begin
           collecting <= 1'b0;
+          if (restart) started <= 1'b0;
         end
       end
 
-      if (write_step != 3'd0) write_step <= write_step - 3'd1;
+      // entries are cut from the shifted samples a cycle after the decision
+      if (emit) begin
+        for (int b = 0; b < 4; b++) entries[64*b +: 64] <= entry_of(pack[88*b +: 88], emit_position);
+        write_step <= 3'd4;
+      end else if (write_step != 3'd0) begin
+        write_step <= write_step - 3'd1;
+      end
 
       // the descriptor waits until the last four entries are in the RAM
       if (frame_complete)          push_wait <= 3'd6;
@@ -170,19 +210,29 @@ module tx_link #(
     end
 
   // FRAME BUFFER
-  // Four frames of 64 entries, each three samples of one beam.
-  (* ram_style = "block" *) logic [71:0] frame_ram [256];
+  // Four frames of 72 entries in buffers of 128, beam-major, each entry two
+  // 32-bit chunks of the payload string.
+  (* ram_style = "block" *) logic [63:0] frame_ram [512];
   logic        ram_write;
-  logic [7:0]  ram_write_address;
-  logic [71:0] ram_write_data;
+  logic [8:0]  ram_write_address;
+  logic [63:0] ram_write_data;
   logic [1:0]  write_beam;
 
   assign write_beam = 2'(3'd4 - write_step);
 
+  function automatic logic [6:0] beam_base(logic [1:0] beam);
+    case (beam)
+      2'd0:    return 7'd0;
+      2'd1:    return 7'd18;
+      2'd2:    return 7'd36;
+      default: return 7'd54;
+    endcase
+  endfunction
+
   always_ff @(posedge clk_dp) begin
     ram_write         <= write_step != 3'd0;
-    ram_write_address <= {entry_buffer, write_beam, write_word};
-    ram_write_data    <= entries[72*write_beam +: 72];
+    ram_write_address <= {entry_buffer, beam_base(write_beam) + 7'(write_word)};
+    ram_write_data    <= entries[64*write_beam +: 64];
     if (ram_write)
       frame_ram[ram_write_address] <= ram_write_data;
   end
@@ -190,7 +240,7 @@ module tx_link #(
   // DESCRIPTORS TO THE TX CLOCK
   logic [23:0] decide_slot;
   logic [13:0] decide_index;
-  logic [79:0] descriptor_in, descriptor;
+  logic [81:0] descriptor_in, descriptor;
   logic        descriptor_valid, descriptor_take, descriptor_ready;
   logic        descriptor_push;
 
@@ -207,9 +257,9 @@ module tx_link #(
 
   always_ff @(posedge clk_dp)
     if (frame_complete)
-      descriptor_in <= {first_slot, first_index, unmuted, decide_slot, decide_index};
+      descriptor_in <= {generation, jump_count, first_slot, first_index, unmuted, decide_slot, decide_index};
 
-  cdc_fifo #(.WIDTH(80), .DEPTH_LOG2(2)) descriptors (
+  cdc_fifo #(.WIDTH(82), .DEPTH_LOG2(2)) descriptors (
     .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_valid(descriptor_push), .wr_ready(descriptor_ready),
     .wr_data(descriptor_in),
     .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_valid(descriptor_valid), .rd_ready(descriptor_take),
@@ -242,143 +292,211 @@ module tx_link #(
   assign released_count = gray_to_binary(released_chain[1]);
   assign frames_done    = released_count[2:0];
 
+  // TX TIME, LOCAL COPIES
+  // The time base sits far from both links at full size, so its outputs
+  // land in plain registers here and every test starts from those. phase
+  // repeats tx_phase exactly while it steps by one, and a jump of tx_phase
+  // shows as phase_jump two cycles later. The release test compares with
+  // the sample after the registered time, which is the sample in progress
+  // when the decision is taken.
+  logic [37:0] time_in;
+  logic [1:0]  phase_in;
+  logic [1:0]  phase;
+  logic        period_end, phase_jump, rotate_wanted;
+  (* keep *) logic send_load, crc_load_word;   // copies of period_end for the word registers
+  logic [23:0] coming_slot, coming_slot_next;
+  logic [13:0] coming_index;
+  logic [37:0] time_previous;
+  logic        time_jump, relocking, stale, epoch;
+  logic        jump_count_now;
+
+  always_ff @(posedge clk_tx) begin
+    time_in       <= tx_time;
+    phase_in      <= tx_phase;
+    rotate_wanted <= tx_rotate;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    phase         <= phase_in + 2'd2;
+    period_end    <= phase == 2'd2;
+    send_load     <= phase == 2'd2;
+    crc_load_word <= phase == 2'd2;
+    if (time_in[13:0] == 14'(SLOT_SAMPLES - 1)) begin
+      coming_slot      <= time_in[37:14] + 24'd1;
+      coming_slot_next <= time_in[37:14] + 24'd2;
+      coming_index     <= '0;
+    end else begin
+      coming_slot      <= time_in[37:14];
+      coming_slot_next <= time_in[37:14] + 24'd1;
+      coming_index     <= time_in[13:0] + 14'd1;
+    end
+  end
+
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst) phase_jump <= 1'b0;
+    else             phase_jump <= phase_in + 2'd1 != phase;
+
+  // EPOCHS
+  // Every frame queued or collected before a realignment of TX time belongs
+  // to the old timeline. From the jump to the next TX slot boundary every
+  // frame is discarded, and the boundary starts a new epoch. Both jump
+  // tests look at the same pair of cycles.
+  //
+  // The first jump after a TX domain reset is the time base locking again.
+  // The datapath copy kept its timing through that reset, so the frames
+  // collected meanwhile are kept. Should the relock take another timing,
+  // the copy jumps at the next TX slot boundary, and jump_count then
+  // discards the frames still queued.
+  always_ff @(posedge clk_tx) time_previous <= time_in;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx)         relocking <= 1'b1;
+    else if (time_jump) relocking <= 1'b0;
+
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst) begin
+      time_jump <= 1'b0;
+      stale     <= 1'b0;
+      epoch     <= 1'b0;
+    end else begin
+      time_jump <= phase_in + 2'd1 != phase ||
+                   (phase_in == 2'd0 ? time_in != {coming_slot, coming_index} : time_in != time_previous);
+      if (time_jump && !relocking) begin
+        stale <= 1'b1;
+      end else if (stale && time_in[13:0] == 14'd0 && phase_in == 2'd0) begin
+        stale <= 1'b0;
+        epoch <= ~epoch;
+      end
+    end
+
+  cdc_sync epoch_crossing (.clk(clk_dp), .d(epoch), .q(epoch_seen));
+  cdc_sync jump_crossing (.clk(clk_tx), .d(jump_count), .q(jump_count_now));
+
   // WORD PIPELINE
   // A word is built in one sample period, fed to the CRC in the next and sent
   // in the third. Every stage moves on the last cycle of a period.
   typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, CHECK} kind_t;
 
-  logic          period_end;
-  kind_t         build_kind, crc_kind;
+  kind_t         build_kind, crc_kind, send_kind;
   logic [127:0]  build_word, crc_word, send_word;
   logic [5:0]    build_count;                 // payload word being built, 1 to 36
   logic [1:0]    frame_buffer;
+  logic [3:0]    frame_flags;
   logic [3:0]    released, dropped;
-  logic          sent_any;
   logic [31:0]   crc_value;
+  logic          crc_capture;
 
-  assign period_end = tx_phase == 2'd3;
-
-  // release test, registered a cycle ahead of the period end
-  logic [23:0] slot_difference;
-  logic        due, wait_more;
+  // release test, on registered inputs; the decision itself is registered in
+  // the cycle before the period end, so the FIFO's head enable starts at a
+  // flip-flop. A head is judged only after two cycles at the head, the depth
+  // of the comparison.
+  logic        head_fresh, head_settled, current;
+  logic        slot_same, slot_after, index_same, index_later, due, wait_more;
+  logic        start_frame, drop_frame, discard_frame, load_training;
+  logic        head_generation, head_jump_count;
   logic [23:0] head_slot, head_decide_slot;
   logic [13:0] head_index, head_decide_index;
   logic [3:0]  head_flags;
+  logic        deciding;
 
-  assign {head_slot, head_index, head_flags, head_decide_slot, head_decide_index} = descriptor;
-  assign slot_difference = head_decide_slot - tx_time[37:14];
-
-  logic head_settled;
-
-  always_ff @(posedge clk_tx) begin
-    head_settled <= descriptor_valid && !descriptor_take;
-    due       <= slot_difference == 24'd0 && head_decide_index == tx_time[13:0];
-    wait_more <= (slot_difference == 24'd0 && head_decide_index > tx_time[13:0]) ||
-                 slot_difference == 24'd1;
-  end
-
-  logic start_frame, drop_frame;
-  assign start_frame     = period_end && build_kind == IDLE && head_settled && due;
-  assign drop_frame      = period_end && build_kind == IDLE && head_settled && !due && !wait_more;
-  assign descriptor_take = start_frame || drop_frame;
-
-  // entry prefetch for the gearbox
-  logic [6:0]  fetch_count;
-  logic [3:0]  frame_flags;
-  logic        fetch_beam_on;
-  logic        fetch_issue, fetch_valid, fetch_ready_valid;
-  logic [71:0] fetch_data, fetch_ready_data;
-  logic [71:0] queue [4];
-  logic [1:0]  queue_write, queue_read;
-  logic [2:0]  queue_count;
-  logic        queue_pop;
-
-  assign fetch_issue = fetch_count != 7'd64 &&
-                       (queue_count + 3'(fetch_valid) + 3'(fetch_ready_valid) < 3'd4);
+  assign {head_generation, head_jump_count, head_slot, head_index, head_flags, head_decide_slot,
+          head_decide_index} = descriptor;
 
   always_ff @(posedge clk_tx) begin
-    if (fetch_issue) begin
-      fetch_data    <= frame_ram[{frame_buffer, fetch_count[5:0]}];
-      fetch_beam_on <= frame_flags[fetch_count[5:4]];
-    end
-    fetch_ready_data <= fetch_beam_on ? fetch_data : 72'b0;
-    if (fetch_ready_valid)
-      queue[queue_write] <= fetch_ready_data;
+    head_fresh   <= descriptor_valid && !descriptor_take;
+    head_settled <= head_fresh && descriptor_valid && !descriptor_take;
+    slot_same    <= head_decide_slot == coming_slot;
+    slot_after   <= head_decide_slot == coming_slot_next;
+    index_same   <= head_decide_index == coming_index;
+    index_later  <= head_decide_index > coming_index;
+    due          <= slot_same && index_same;
+    wait_more    <= (slot_same && index_later) || slot_after;
+    current      <= head_generation == epoch && head_jump_count == jump_count_now && !stale;
   end
 
-  // gearbox, 72 bits in and 32 bits out a cycle; a beam with its flag clear
-  // is sent as zeros
-  logic [103:0] gear;
-  logic [6:0]   gear_fill;
-  logic [103:0] gear_merged;
-  logic         gear_take;
-
-  assign gear_take   = build_kind == PAYLOAD && gear_fill < 7'd32;
-  assign gear_merged = gear_take ? gear | (104'(queue[queue_read]) << {gear_fill[4:3], 3'b000}) : gear;
-  assign queue_pop   = gear_take;
+  assign deciding = phase == 2'd2 && build_kind == IDLE && head_settled;
 
   always_ff @(posedge clk_tx or posedge tx_side_rst)
     if (tx_side_rst) begin
-      build_kind        <= IDLE;
-      crc_kind          <= IDLE;
-      build_word        <= {8{TRAINING}};
-      crc_word          <= {8{TRAINING}};
-      send_word         <= {8{TRAINING}};
-      build_count       <= '0;
-      released          <= '0;
-      dropped           <= '0;
-      sent_any          <= 1'b0;
-      fetch_count       <= 7'd64;
-      fetch_valid       <= 1'b0;
-      fetch_ready_valid <= 1'b0;
-      queue_write       <= '0;
-      queue_read        <= '0;
-      queue_count       <= '0;
-      gear_fill         <= '0;
-      gear              <= '0;
-      frame_buffer      <= '0;
-      frame_flags       <= '0;
+      start_frame     <= 1'b0;
+      drop_frame      <= 1'b0;
+      discard_frame   <= 1'b0;
+      descriptor_take <= 1'b0;
+      load_training   <= 1'b0;
     end else begin
-      fetch_valid       <= fetch_issue;
-      fetch_ready_valid <= fetch_valid;
-      if (fetch_issue) fetch_count <= fetch_count + 7'd1;
-      if (fetch_ready_valid) queue_write <= queue_write + 2'd1;
-      if (queue_pop) queue_read <= queue_read + 2'd1;
-      queue_count <= queue_count + 3'(fetch_ready_valid) - 3'(queue_pop);
+      start_frame     <= deciding && current && due;
+      drop_frame      <= deciding && current && !due && !wait_more;
+      discard_frame   <= deciding && !current;
+      descriptor_take <= deciding && (!current || due || !wait_more);
+      load_training   <= phase == 2'd2 && (build_kind == IDLE || build_kind == CHECK) &&
+                         !(deciding && current && due);
+    end
 
-      if (drop_frame) begin
-        released <= released + 4'd1;
-        dropped  <= dropped + 4'd1;
-      end
+  // payload entries, read two cycles before their first chunk is needed
+  logic [6:0]  read_entry;
+  logic [1:0]  read_beam;
+  logic [4:0]  read_in_beam;
+  logic        read_now, read_on;
+  logic [63:0] read_data, entry;
+  logic        entry_on;
+  logic [31:0] chunk;
 
-      // payload chunks, least significant first
-      if (build_kind == PAYLOAD) begin
-        build_word <= {gear_merged[31:0], build_word[127:32]};
-        gear       <= gear_merged >> 32;
-        gear_fill  <= (gear_take ? gear_fill + 7'd72 : gear_fill) - 7'd32;
+  assign read_now = !phase[0] && (build_kind == PAYLOAD || (build_kind == HEADER && phase[1]));
+
+  always_ff @(posedge clk_tx) begin
+    if (read_now) begin
+      read_data <= frame_ram[{frame_buffer, read_entry}];
+      read_on   <= frame_flags[read_beam];
+    end
+    entry    <= read_data;
+    entry_on <= read_on;
+  end
+
+  // a beam whose flag is clear is sent as zeros
+  assign chunk = !entry_on ? 32'b0 : phase[0] ? entry[63:32] : entry[31:0];
+
+  // a buffer returns at the end of its payload, at a drop or discard, and
+  // when a jump of the time base cuts its frame
+  logic payload_ends, release_one;
+
+  assign payload_ends = period_end && build_kind == PAYLOAD && build_count == 6'd36;
+  assign release_one  = drop_frame || discard_frame || payload_ends ||
+                        (phase_jump && (start_frame || build_kind == HEADER || build_kind == PAYLOAD));
+
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst) begin
+      build_kind   <= IDLE;
+      crc_kind     <= IDLE;
+      send_kind    <= IDLE;
+      build_count  <= '0;
+      released     <= '0;
+      dropped      <= '0;
+      frame_buffer <= '0;
+      frame_flags  <= '0;
+      read_entry   <= '0;
+      read_beam    <= '0;
+      read_in_beam <= '0;
+    end else begin
+      if (release_one) released <= released + 4'd1;
+      if (drop_frame)  dropped  <= dropped + 4'd1;
+
+      if (read_now) begin
+        read_entry   <= read_entry + 7'd1;
+        read_in_beam <= read_in_beam == 5'd17 ? 5'd0 : read_in_beam + 5'd1;
+        if (read_in_beam == 5'd17) read_beam <= read_beam + 2'd1;
       end
 
       if (period_end) begin
-        send_word <= crc_word;
+        send_kind <= crc_kind;
         crc_kind  <= build_kind;
-        crc_word  <= build_kind == PAYLOAD ? {gear_merged[31:0], build_word[127:32]} : build_word;
 
         if (start_frame) begin
           build_kind   <= HEADER;
-          sent_any     <= 1'b1;
           frame_buffer <= released[1:0];
           frame_flags  <= head_flags;
-          fetch_count  <= '0;
-          gear_fill    <= '0;
-          for (int l = 0; l < 8; l++) build_word[16*l+8 +: 8] <= SOF;
-          build_word[7:0]     <= head_slot[23:16];
-          build_word[23:16]   <= head_slot[15:8];
-          build_word[39:32]   <= head_slot[7:0];
-          build_word[55:48]   <= {2'b00, head_index[13:8]};
-          build_word[71:64]   <= head_index[7:0];
-          build_word[87:80]   <= {4'b0, head_flags};
-          build_word[103:96]  <= 8'h00;
-          build_word[119:112] <= 8'h00;
+          read_entry   <= '0;
+          read_beam    <= '0;
+          read_in_beam <= '0;
         end else begin
           case (build_kind)
             HEADER: begin
@@ -386,56 +504,103 @@ module tx_link #(
               build_count <= 6'd1;
             end
             PAYLOAD:
-              if (build_count == 6'd36) begin
-                build_kind <= CHECK;
-                released   <= released + 4'd1;
-              end else begin
-                build_count <= build_count + 6'd1;
-              end
-            default: begin
+              if (build_count == 6'd36) build_kind  <= CHECK;
+              else                      build_count <= build_count + 6'd1;
+            default:
               build_kind <= IDLE;
-              build_word <= {8{TRAINING}};
-            end
           endcase
         end
       end
 
-      // the CRC word takes the value left by the last payload word
-      if (crc_kind == CHECK && tx_phase == 2'd1)
-        crc_word <= {96'b0, crc_value};
+      // A jump of the time base cuts the frame on the line before its CRC
+      // word, so it fails at the receiver instead of arriving shifted with
+      // a good CRC.
+      if (phase_jump) begin
+        build_kind <= IDLE;
+        crc_kind   <= IDLE;
+        send_kind  <= IDLE;
+      end
     end
 
-  // CRC over the header and payload words, most significant chunk first
-  logic [31:0]  crc_chunk;
+  // WORDS
+  // payload chunks, least significant first
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst) begin
+      build_word <= {8{TRAINING}};
+    end else if (build_kind == PAYLOAD) begin
+      build_word <= {chunk, build_word[127:32]};
+    end else if (start_frame) begin
+      for (int l = 0; l < 8; l++) build_word[16*l+8 +: 8] <= SOF;
+      build_word[7:0]     <= head_slot[23:16];
+      build_word[23:16]   <= head_slot[15:8];
+      build_word[39:32]   <= head_slot[7:0];
+      build_word[55:48]   <= {2'b00, head_index[13:8]};
+      build_word[71:64]   <= head_index[7:0];
+      build_word[87:80]   <= {4'b0, head_flags};
+      build_word[103:96]  <= 8'h00;
+      build_word[119:112] <= 8'h00;
+    end else if (load_training) begin
+      build_word <= {8{TRAINING}};
+    end
+
+  // the CRC word takes the value left by the last payload word
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst)
+      crc_word <= {8{TRAINING}};
+    else if (crc_load_word)
+      crc_word <= build_kind == PAYLOAD ? {chunk, build_word[127:32]} : build_word;
+    else if (crc_capture)
+      crc_word <= {96'b0, crc_value};
+
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst)    send_word <= {8{TRAINING}};
+    else if (send_load) send_word <= crc_word;
+
+  // CRC over the header and payload words, most significant chunk first.
+  // The shift register loads in the cycle after the period end, from the
+  // registered CRC-stage word, so the chunks enter a cycle late and the last
+  // one lands in the next period's first cycle.
   logic [127:0] crc_shift;
+  logic [2:0]   crc_feed;
+  logic         crc_load, crc_clear;
 
-  always_ff @(posedge clk_tx)
-    crc_shift <= period_end ? (build_kind == PAYLOAD ? {gear_merged[31:0], build_word[127:32]} : build_word)
-                            : {crc_shift[95:0], 32'b0};
-  logic        crc_enable;
+  always_ff @(posedge clk_tx) begin
+    crc_load    <= period_end;
+    crc_clear   <= crc_load && crc_kind == HEADER;
+    crc_capture <= crc_kind == CHECK && phase == 2'd1;
+    crc_shift   <= crc_load ? crc_word : {crc_shift[95:0], 32'b0};
+  end
 
-  assign crc_chunk  = crc_shift[127:96];
-  assign crc_enable = crc_kind == HEADER || crc_kind == PAYLOAD;
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst)
+      crc_feed <= '0;
+    else if (crc_load)
+      crc_feed <= (crc_kind == HEADER || crc_kind == PAYLOAD) ? 3'd4 : 3'd0;
+    else if (crc_feed != 3'd0)
+      crc_feed <= crc_feed - 3'd1;
 
   crc32 #(.WIDTH(32)) frame_crc (
-    .clk(clk_tx), .clear(crc_kind == HEADER && tx_phase == 2'd0), .enable(crc_enable),
-    .data(crc_chunk), .crc(crc_value));
+    .clk(clk_tx), .clear(crc_clear), .enable(crc_feed != 3'd0),
+    .data(crc_shift[127:96]), .crc(crc_value));
 
   assign released_gray = released ^ (released >> 1);
   assign dropped_gray  = dropped ^ (dropped >> 1);
 
   // OUTPUT GEARING
-  // The rotation is taken only while nothing has been sent since the reset,
-  // so a change of tx_rotate never breaks a frame on the line.
+  // The rotation changes only between two idle words, so a frame on the
+  // line is never shifted, and it follows the time base after every
+  // realignment.
   logic [31:0] group, group_previous;     // four bits a lane
 
   always_comb
     for (int l = 0; l < 8; l++)
-      group[4*l +: 4] = send_word[16*l + 15 - 4*tx_phase -: 4];
+      group[4*l +: 4] = send_word[16*l + 15 - 4*phase -: 4];
 
   always_ff @(posedge clk_tx or posedge tx_side_rst)
-    if (tx_side_rst) rotated <= 1'b0;
-    else if (!sent_any && period_end) rotated <= tx_rotate;
+    if (tx_side_rst)
+      rotated <= 1'b0;
+    else if (period_end && send_kind == IDLE && crc_kind == IDLE)
+      rotated <= rotate_wanted;
 
   always_ff @(posedge clk_tx) begin
     for (int l = 0; l < 8; l++) begin

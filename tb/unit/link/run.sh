@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Unit tests of the crossing cells, the CRC and the links.
-# Usage: run.sh [quick]
+# Usage: run.sh [quick]; LINK_BUILD moves the output folder from build/link.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/link/unit
+out=${LINK_BUILD:-$root/build/link}/unit
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 rtl="$root/rtl/narni_pkg.sv $root/rtl/cdc.sv $root/rtl/crc32.sv $root/rtl/frame_store.sv $root/rtl/rx_link.sv $root/rtl/tx_link.sv"
@@ -61,8 +61,8 @@ else
 fi
 
 # a FIFO whose sides reset separately must be caught
-sed 's/rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst)/rd_reset (.clk(rd_clk), .rst_in(rd_rst)/;
-     s/wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst)/wr_reset (.clk(wr_clk), .rst_in(wr_rst)/' \
+sed 's/wr_reset (.clk(wr_clk), .rst_own(wr_rst), .rst_other(rd_rst)/wr_reset (.clk(wr_clk), .rst_own(wr_rst), .rst_other(1'"'"'b0)/;
+     s/rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(wr_rst)/rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(1'"'"'b0)/' \
   "$root/rtl/cdc.sv" > "$out/cdc_separate_resets.sv"
 if cmp -s "$root/rtl/cdc.sv" "$out/cdc_separate_resets.sv"; then
   report "cdc planted fault" "FAILED, the fault was not planted"
@@ -93,6 +93,7 @@ if build tb_link_loopback $rtl "$tb/tb_link_loopback.sv"; then
     simulate "loopback skew 32, 45% stall" "$loop" PASS +verilator+seed+3 +max_skew=32 +stall=45
     simulate "loopback 3 stops, 2 reset rounds" "$loop" PASS +verilator+seed+4 +stops=3 +resets=2
     simulate "loopback header window" "$loop" PASS +verilator+seed+6 +window_test=1 +stops=0 +resets=0
+    simulate "loopback header window, time base unlocked" "$loop" PASS +verilator+seed+8 +window_test=1 +window_unlocked=1 +stops=0 +resets=0
     simulate "loopback receive divider slip" "$loop" PASS +verilator+seed+7 +slip_test=1 +stops=0 +resets=0
     simulate "loopback no errors, no stall" "$loop" PASS +verilator+seed+5 +stall=0 +max_skew=0 +stops=0 +corrupt_every=0 +resets=0
   fi
@@ -100,6 +101,57 @@ if build tb_link_loopback $rtl "$tb/tb_link_loopback.sv"; then
 else
   report "loopback build" "FAILED, see $out/build_tb_link_loopback.log"
 fi
+
+# a frame store that counts dropped headers with the time base unlocked must be caught
+sed 's/header_dropped <= verdict_good \&\& !window_ok \&\& window_counted;/header_dropped <= verdict_good \&\& !window_ok;/' \
+  "$root/rtl/frame_store.sv" > "$out/frame_store_counts_unlocked.sv"
+if cmp -s "$root/rtl/frame_store.sv" "$out/frame_store_counts_unlocked.sv"; then
+  report "header window planted fault" "FAILED, the fault was not planted"
+else
+  suffix=_planted
+  if build tb_link_loopback ${rtl/"$root/rtl/frame_store.sv"/"$out/frame_store_counts_unlocked.sv"} "$tb/tb_link_loopback.sv"; then
+    simulate "loopback planted fault (counted while unlocked)" "$out/obj_tb_link_loopback_planted/Vtb_link_loopback" FAIL \
+      +verilator+seed+8 +window_test=1 +window_unlocked=1 +stops=0 +resets=0 +slots=4
+  else
+    report "header window planted fault build" "FAILED, see $out/build_tb_link_loopback_planted.log"
+  fi
+fi
+suffix=""
+
+# OUTBOUND REALIGNMENT
+# Output time jumps back on the TX side and then on the datapath side, the
+# gearbox rotation changes, tx_phase jumps and TX resets with the time base
+# unlocked. Each planted fault undoes one of the rules.
+realign_bin=$out/obj_tb_tx_realign/Vtb_tx_realign
+tx_rtl="$root/rtl/narni_pkg.sv $root/rtl/cdc.sv $root/rtl/crc32.sv"
+if build tb_tx_realign $tx_rtl "$root/rtl/tx_link.sv" "$tb/tb_tx_realign.sv"; then
+  simulate "outbound realignment seed 1" "$realign_bin" PASS +verilator+seed+1
+  simulate "outbound realignment seed 2" "$realign_bin" PASS +verilator+seed+2
+else
+  report "outbound realignment build" "FAILED, see $out/build_tb_tx_realign.log"
+fi
+
+plant_tx() {
+  local key=$1 name=$2 expression=$3
+  sed "$expression" "$root/rtl/tx_link.sv" > "$out/tx_link_$key.sv"
+  if cmp -s "$root/rtl/tx_link.sv" "$out/tx_link_$key.sv"; then
+    report "outbound planted fault ($name)" "FAILED, the fault was not planted"
+    return
+  fi
+  suffix=_$key
+  if build tb_tx_realign $tx_rtl "$out/tx_link_$key.sv" "$tb/tb_tx_realign.sv"; then
+    simulate "outbound planted fault ($name)" "$out/obj_tb_tx_realign_$key/Vtb_tx_realign" FAIL +verilator+seed+1
+  else
+    report "outbound planted fault ($name) build" "FAILED, see $out/build_tb_tx_realign_$key.log"
+  fi
+  suffix=""
+}
+
+plant_tx kept "old frames kept" 's/current      <= head_generation == epoch \&\& .*;/current      <= 1'"'"'b1;/'
+plant_tx unlocked "collected unlocked" 's/sample_locked  <= time_locked;/sample_locked  <= 1'"'"'b1;/'
+plant_tx held "rotation held" 's/else if (period_end \&\& send_kind == IDLE \&\& crc_kind == IDLE)/else if (period_end \&\& send_kind == IDLE \&\& crc_kind == IDLE \&\& released == 4'"'"'d0)/'
+plant_tx stuck "frames never resume" 's/        stale <= 1'"'"'b0;/        stale <= 1'"'"'b1;/'
+plant_tx nocut "no cut at a phase jump" 's/      if (phase_jump) begin/      if (1'"'"'b0) begin/'
 
 # FOUR-STATE
 if iverilog -g2012 -o "$out/xcheck.vvp" $rtl "$tb/tb_link_xcheck.sv" > "$out/build_xcheck.log" 2>&1; then

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Usage: run_review.sh [unit|top]   (both when no argument is given)
-# RTL_DIR replaces rtl/ for the unit benches only.
+# RTL_DIR replaces rtl/ for the unit benches only, and REVIEW_BUILD moves the output folder.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/test-links/review
+out=${REVIEW_BUILD:-$root/build/test-links/review}
 rtl_dir=${RTL_DIR:-$root/rtl}
 tb=$root/tb/unit/link
 part=${1:-all}

@@ -15,6 +15,7 @@ module tb_link_loopback;
   int unsigned stops        = 2;
   int unsigned resets       = 1;                // rounds of RX, datapath and TX resets
   int unsigned window_test  = 0;                // local slot three slots off for two slots
+  int unsigned window_unlocked = 0;             // and the time base unlocked meanwhile
   int unsigned slip_test    = 0;                // every lane slips by two bits once
   int unsigned stall_percent = 10;
   int unsigned rotate       = 0;
@@ -108,11 +109,12 @@ module tb_link_loopback;
   logic [37:0] dp_now;
   assign dp_now     = timeline(dp_count / 3);
   logic [23:0] slot_offset = '0;            // moves the local slot for the window test
+  logic        time_locked = 1'b1;
   assign local_slot = dp_now[37:14] + slot_offset;
 
   rx_link #(.SLOT_SAMPLES(SLOT_SAMPLES)) receiver (
     .clk_rx, .rst_rx, .lane_bits(rx_lanes),
-    .clk_dp, .rst_dp, .local_slot,
+    .clk_dp, .rst_dp, .local_slot, .time_locked,
     .wr_valid, .wr_ready, .wr_mark, .wr_beam, .wr_slot, .wr_word, .wr_data,
     .frame_lock, .crc_error, .header_dropped, .lock_lost);
 
@@ -429,6 +431,7 @@ module tb_link_loopback;
     void'($value$plusargs("stops=%d", stops));
     void'($value$plusargs("resets=%d", resets));
     void'($value$plusargs("window_test=%d", window_test));
+    void'($value$plusargs("window_unlocked=%d", window_unlocked));
     void'($value$plusargs("slip_test=%d", slip_test));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("rotate=%d", rotate));
@@ -473,17 +476,23 @@ module tb_link_loopback;
       crc_blind--;
     end
 
-    // headers three slots from the local slot are dropped, and the lock goes
+    // headers three slots from the local slot are dropped, and the lock
+    // goes; they are counted only while the time base is locked
     if (window_test != 0) begin
       disturbing++;
       repeat (100 * 4) @(posedge clk_tx);
       crc_blind++;
       slot_offset = 24'd3;
+      time_locked = window_unlocked == 0;
       expected_losses++;
       repeat (SLOT_SAMPLES * 4 * 2) @(posedge clk_tx);
-      if (headers_dropped == 0) begin
+      if (window_unlocked == 0 && headers_dropped == 0) begin
         errors++; $display("%t rx: no header dropped with the local slot three slots off", $time);
       end
+      if (window_unlocked != 0 && headers_dropped != 0) begin
+        errors++; $display("%t rx: %0d headers counted as dropped with the time base unlocked", $time, headers_dropped);
+      end
+      time_locked = 1'b1;
       if (frame_lock) begin
         errors++; $display("%t rx: still locked with the local slot three slots off", $time);
       end
