@@ -5,7 +5,7 @@ from . import bus as regs
 from . import farrow, nco
 from .constants import (BEAMS, BEAMS_PER_LINK, DELAY_SLOTS, EVAL_LEAD, FRAME_LEAD, FRAME_SAMPLES,
                         FRAME_WORDS, LATENCY, LINKS, READ_DELAY, SAMPLE_DEN, SAMPLE_NUM, SAMPLE_RATE,
-                        TAG_OFFSET_FS)
+                        SOF_CODE, TAG_OFFSET_FS)
 from .frame import frame_words, pack_sample
 from .ideal import Trajectory
 from .inbound import InboundLink
@@ -35,6 +35,11 @@ RESTARTS = ("datapath", "sram", "realign") + HARD
 INVALIDATES = RESTARTS
 PAGE_CLEARS = ("datapath", "control") + HARD
 PASSIVE = ("clock_stop", "rx0", "rx1", "tx")
+
+
+def is_header_like(word):
+    """At least five lanes carry the start-of-frame code, as the receiver's framer counts them."""
+    return sum((word >> (16 * lane + 8)) & 0xFF == SOF_CODE for lane in range(8)) >= 5
 
 
 class Disturbance:
@@ -262,14 +267,45 @@ class Model:
         link = self.links[int(event["link"])]
         frame = link.frame_by_sample(int(event["slot"]) * self.slot + int(event["frame"]) * FRAME_SAMPLES)
         word = int(event["word"])
-        bit = int(event["bit"])
-        link.events.append((frame.header_word + word, "bit_flip", bit))
-        sof = word == 0 and bit % 16 >= 8
-        if sof:
+        bits = event["bit"] if isinstance(event["bit"], list) else [event["bit"]]
+        bits = sorted({int(bit) for bit in bits})
+        for bit in bits:
+            if not 0 <= bit < 128:
+                raise SystemExit(f"bit_flip: bit {bit} is not in a 128-bit word")
+            link.events.append((frame.header_word + word, "bit_flip", bit))
+        damaged_lanes = {bit // 16 for bit in bits if bit % 16 >= 8} if word == 0 else set()
+        if frame.status != "data":
+            return
+        if len(damaged_lanes) < 4:
+            # five or more lanes still carry the start code, so the frame opens and fails its CRC
+            frame.status = "zeros"
+            return
+        # A missing frame. The locked link counts it as a bad frame, writes zeros
+        # in its place and keeps its lock. A payload word that looks like a header
+        # would open a frame of its own and hide the next real header, so the
+        # frames up to a relock are then not predicted.
+        if any(is_header_like(w) for w in self.frame_body(link, frame)):
             start = link.word_time(frame.header_word)
             self.mark_frames(link, start, start + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
-        elif frame.status == "data":
+        else:
             frame.status = "zeros"
+
+    def frame_body(self, link, frame):
+        """Payload and CRC words of a frame as they leave the sender."""
+        beams_by_link = [self.beams[link.link * BEAMS_PER_LINK + j] for j in range(BEAMS_PER_LINK)]
+        beams = []
+        flags = 0
+        for j, beam in enumerate(beams_by_link):
+            if self.carries(beam):
+                flags |= 1 << j
+                beams.append([pack_sample(int(beam.waveform[frame.sample + k].real),
+                                          int(beam.waveform[frame.sample + k].imag))
+                              for k in range(FRAME_SAMPLES)])
+            else:
+                beams.append([0] * FRAME_SAMPLES)
+        words = frame_words(self.timeline.slot_number(frame.sample), self.timeline.index(frame.sample),
+                            flags, beams)
+        return words[1:]
 
     def event_reset(self, event):
         domain = event["domain"]
@@ -288,7 +324,7 @@ class Model:
         elif domain == "datapath":
             # The time base copy reloads at the next boundary, and collection starts at the one after.
             self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.outbound_hit(start_fs),
-                         (self.boundary_after(release_fs) + 1) * self.slot)
+                         (self.boundary_after(release_fs) + 1) * self.slot, self.reload_fs(release_fs))
         elif domain == "sram":
             # Every track stops on the first evaluator result after sram_ready falls.
             self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.sample_at(start_fs),
@@ -299,7 +335,7 @@ class Model:
     def hard_reset(self, kind, start_fs, duration_fs):
         end_fs = self.time_base_locked_fs(start_fs + duration_fs + READY_FS)
         self.disturb(kind, start_fs, end_fs, [0, 1], self.outbound_hit(start_fs),
-                     (self.boundary_after(end_fs) + 1) * self.slot)
+                     (self.boundary_after(end_fs) + 1) * self.slot, self.reload_fs(end_fs))
 
     def event_ext_reset(self, event):
         start_fs = self.event_fs(event)
@@ -326,17 +362,32 @@ class Model:
         jump = slot * self.slot
         end_fs = self.boundary_fs(slot + agreeing - 1) + TAG_DONE_FS
         self.disturb("realign", self.boundary_fs(slot) - us_fs(1.0), end_fs, [0, 1], jump,
-                     (self.boundary_after(end_fs) + 1) * self.slot)
+                     (self.boundary_after(end_fs) + 1) * self.slot, self.reload_fs(end_fs))
 
     def event_tx_resets(self, event):
         pass
 
-    def disturb(self, kind, start_fs, end_fs, links, gap_from=None, gap_to=None):
+    def disturb(self, kind, start_fs, end_fs, links, gap_from=None, gap_to=None, reload_fs=None):
+        # Until the datapath copy of the time base reloads, inbound headers are
+        # judged against a local slot counted from reset or from the old
+        # numbering, so the links cannot lock before it.
+        inbound_end = max(end_fs, reload_fs or end_fs)
         for l in links:
             link = self.links[l]
             self.mark_frames(link, start_fs - samples_fs(2 * FRAME_SAMPLES),
-                             end_fs + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
+                             inbound_end + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
         self.disturbances.append(Disturbance(kind, start_fs, end_fs, links, gap_from, gap_to))
+
+    def reload_fs(self, after_fs):
+        """Latest load of the datapath time base copy by a TX slot boundary after after_fs."""
+        return self.boundary_fs(self.boundary_after(after_fs)) + samples_fs(FRAME_SAMPLES)
+
+    def event_read(self, event):
+        self.bus.read(self.event_fs(event), int(event["address"]), int(event["expect"]),
+                      int(event.get("mask", 0xFFFF)))
+
+    def event_write(self, event):
+        self.bus.write(self.event_fs(event), int(event["address"]), int(event["data"]))
 
     # TAP VALIDITY
 

@@ -205,5 +205,39 @@ class PlaceRuleTest(unittest.TestCase):
         self.assertFalse(readable(90))
 
 
+HEADER_FLIP = QUIET + """
+[[event]]
+kind = "bit_flip"
+link = 1
+slot = 6
+frame = 4
+word = 0
+bit = {bits}
+"""
+
+
+class LostHeaderTest(unittest.TestCase):
+
+    def frame_states(self, lanes):
+        bits = [16 * lane + 9 for lane in lanes]
+        model = model_of(f"header_{len(lanes)}", HEADER_FLIP.format(slots=12, bits=bits))
+        link = model.links[1]
+        flips = [e for e in link.events if e[1] == "bit_flip"]
+        self.assertEqual(len(flips), len(lanes))
+        lost = link.frame_by_sample(6 * model.slot + 4 * 48)
+        return model, link, lost
+
+    def test_header_lost_on_four_lanes_keeps_lock(self):
+        model, link, lost = self.frame_states([0, 2, 5, 7])
+        self.assertEqual(lost.status, "zeros")
+        for n in (-3, -2, -1, 1, 2, 3, 8):
+            self.assertEqual(link.frame_by_sample(lost.sample + 48 * n).status, "data")
+
+    def test_header_on_three_lanes_fails_its_crc(self):
+        model, link, lost = self.frame_states([1, 3, 6])
+        self.assertEqual(lost.status, "zeros")
+        self.assertEqual(link.frame_by_sample(lost.sample + 48).status, "data")
+
+
 if __name__ == "__main__":
     unittest.main()
