@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import shutil
 import subprocess
 import sys
@@ -11,11 +12,30 @@ ROOT = HERE.parents[2]
 RTL = ROOT / "rtl"
 ECP5 = ROOT / "tb" / "ecp5"
 
-# Commit window of the interface specification ("Where requests meet", COMMIT
-# near the deadline), in samples from the rise of RDY to the marker edge.
+# Commit window in samples from the rise of RDY: the commit rules count to the
+# marker edge at the time-tag pin, and the evaluator's derivation of its own
+# window counts to the datapath copy of the boundary.
 EVAL_LEAD = 32
-ACCEPT_LEAD = EVAL_LEAD + 4
-REFUSE_LEAD = EVAL_LEAD
+WINDOW = [f"+accept_lead={EVAL_LEAD + 4}", f"+refuse_lead={EVAL_LEAD}",
+          f"+copy_accept_lead={EVAL_LEAD + 5.67:.2f}", f"+copy_refuse_lead={EVAL_LEAD + 4.51:.2f}"]
+
+# Decision time faults of the evaluator, with the line that must catch each.
+# One sample either way stays inside the commit rules and is caught by the
+# evaluator's window, larger moves break the commit rules themselves.
+DECISION_FAULTS = [
+    ("decision one sample late",
+     "target_time     <= time_add(dp_time, EVAL_LEAD + 5);", "target_time     <= time_add(dp_time, EVAL_LEAD + 4);",
+     "samples before the datapath boundary, accepted"),
+    ("decision one sample early",
+     "localparam int DECIDE_EARLY = 3;", "localparam int DECIDE_EARLY = 4;",
+     "samples before the datapath boundary, refused"),
+    ("decision two samples early",
+     "localparam int DECIDE_EARLY = 3;", "localparam int DECIDE_EARLY = 5;",
+     "samples before the marker edge, refused"),
+    ("decision three samples late",
+     "target_time     <= time_add(dp_time, EVAL_LEAD + 5);", "target_time     <= time_add(dp_time, EVAL_LEAD + 2);",
+     "samples before the marker edge, accepted"),
+]
 
 
 class BenchError(Exception):
@@ -76,13 +96,13 @@ def planted_copy(work, name, old, new):
     return copy
 
 
-def expect_caught(name, output, marker):
+def expect_caught(name, output, marker, fault="the planted fault"):
     lines = output.splitlines()
     caught = any(line.startswith(f"FAIL {name}") for line in lines) and any(marker in line for line in lines)
     if caught:
-        print(f"{name}: the planted fault fails the bench, as it must")
+        print(f"{name}: {fault} fails the bench, as it must")
     else:
-        print(f"{name}: the planted fault was not caught")
+        print(f"{name}: {fault} was not caught")
     return caught
 
 
@@ -90,19 +110,22 @@ def expect_caught(name, output, marker):
 def run_commit_window(args):
     sources = [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "time_base.sv", RTL / "ephemeris.sv",
                RTL / "reg_bus.sv", HERE / "tb_commit_window.sv"]
-    binary = verilate("tb_commit_window", sources, args.work / "commit_window", args.jobs)
-    rule = [f"+accept_lead={ACCEPT_LEAD}", f"+refuse_lead={REFUSE_LEAD}"]
-    passed = verdict("tb_commit_window", simulate(binary, *rule))
+    binaries = [verilate("tb_commit_window", sources, args.work / "commit_window", args.jobs)]
+    for number, (_, old, new, _) in enumerate(DECISION_FAULTS):
+        plant = args.work / f"commit_window_plant{number}"
+        moved = planted_copy(plant, "ephemeris.sv", old, new)
+        planted = [moved if s.name == "ephemeris.sv" else s for s in sources]
+        binaries.append(verilate("tb_commit_window", planted, plant, args.jobs))
 
-    # the decision taken one sample late must break the window
-    plant = args.work / "commit_window_plant"
-    late = planted_copy(plant, "ephemeris.sv", "target_time     <= time_add(dp_time, EVAL_LEAD + 5);",
-                        "target_time     <= time_add(dp_time, EVAL_LEAD + 4);")
-    sources = [late if s.name == "ephemeris.sv" else s for s in sources]
-    binary = verilate("tb_commit_window", sources, plant, args.jobs)
-    output = simulate(binary, *rule)
-    verdict("tb_commit_window", output, quiet=True)
-    return passed & expect_caught("tb_commit_window", output, "samples before the marker edge, accepted")
+    # each run takes one to two minutes, so two run at a time
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(2, args.jobs))) as pool:
+        outputs = list(pool.map(lambda binary: simulate(binary, *WINDOW, timeout=1200), binaries))
+
+    passed = verdict("tb_commit_window", outputs[0])
+    for (fault, _, _, marker), output in zip(DECISION_FAULTS, outputs[1:]):
+        verdict("tb_commit_window", output, quiet=True)
+        passed &= expect_caught("tb_commit_window", output, marker, fault)
+    return passed
 
 
 # C11: LATE-READ COUNTER
@@ -167,7 +190,7 @@ BENCHES = {
 def main():
     parser = argparse.ArgumentParser(description="Control benches of the specification review")
     parser.add_argument("benches", nargs="*", default=list(BENCHES), help=", ".join(BENCHES))
-    parser.add_argument("--work", type=Path, default=ROOT / "build/control/review")
+    parser.add_argument("--work", type=Path, default=ROOT / "build/test-control/review")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
