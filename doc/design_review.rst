@@ -308,9 +308,18 @@ status section.
        commit refused by the stated rule can be accepted when judged from the
        marker.
      - minor
-     - Open. State the window against the marker edge.
-     - To be written: register and time-base bench sweeping RDY from 28 to 36
-       samples before the marker edge.
+     - The commit rules now count to the rising edge of the slot's marker at
+       the time-tag pin. The evaluator decides three samples before the load
+       step (``DECIDE_EARLY``), which the evaluator section derives to accept
+       from P + 3.47 and refuse below P + 0.81 samples before the edge, and
+       P + 5.67 and P + 4.51 against the datapath boundary.
+     - ``tb_commit_window`` at 134 marker positions over a sample and every
+       TT_CONTROL[1:0] value: RDY 0.02 to 0.46 samples outside P + 4 is
+       always accepted and 0.04 to 0.48 inside P always refused. It fails
+       with the decision one sample early or late (derived window) and two
+       early or three late (rule probes). The measured marker lag was 2.34 to
+       3.02 samples, so the worst cases of the derivation, which rule out
+       ``DECIDE_EARLY`` of 2 and 4, were not reached by the bench.
    * - C7
      - A delay below about -24 samples puts the newest tap in a frame not yet
        written, so the beam mutes at once rather than at the next boundary as
