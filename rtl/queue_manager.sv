@@ -49,8 +49,8 @@ module queue_manager
 );
 
   localparam int FRAMES      = SLOT_SAMPLES / FRAME_SAMPLES;
-  localparam int AGE_LIMIT   = 40;
-  localparam int BURST_WORDS = 8;
+  localparam int WRITE_TURN  = 12;       // write-side ops a turn keeps while reads wait
+  localparam int READ_TURN   = 24;       // reads a waiting write lets pass before its turn
 
   typedef enum logic [2:0] {
     OP_NOP, OP_W, OP_M, OP_R, OP_INV, OP_INV_ALL
@@ -95,11 +95,11 @@ module queue_manager
   // Every decision below is a few gates of flip-flops, and a pop only moves
   // a head pointer, so the scheduler stays off the wide paths.
   logic       last_read, last_write;
-  logic [5:0] age;
-  logic [3:0] burst_left;
-  logic       burst_active;          // burst_left is not zero
-  logic       burst, read_waiting, read_here;
-  logic       take_read, take_write, take_mark;
+  logic       turn_open, turn_spent, turn_last, turn_close, read_due;
+  logic [3:0] turn_left;
+  logic [4:0] read_count;
+  logic       read_waiting, read_here, read_go, write_waiting, filler;
+  logic       take_read, take_write, take_mark, take_op;
   logic [1:0] read_beam, next_beam;
   slot_t      read_slot;
   logic [12:0] read_word;
@@ -107,34 +107,23 @@ module queue_manager
   op_t        pick;                  // for the testbench's load count
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_waiting = |rq_valid;
-  assign read_here    = rq_valid[read_beam];
-  assign read_slot    = rq_slot[read_beam];
-  assign read_word    = rq_word[read_beam];
-  assign burst        = burst_active && wq_valid;
+  assign read_waiting  = |rq_valid;
+  assign read_here     = rq_valid[read_beam];
+  assign read_slot     = rq_slot[read_beam];
+  assign read_word     = rq_word[read_beam];
+  assign write_waiting = wq_valid || hold_valid;
 
-  // A read never follows a write directly, nor a write a read: the idle
-  // cycle is filled by a slot word or a mark when one waits.
-  always_comb begin
-    take_read      = 1'b0;
-    take_write     = 1'b0;
-    take_mark      = 1'b0;
-    take_slot_word = 1'b0;
-    if (burst) begin
-      if (wq_mark)         take_mark      = 1'b1;
-      else if (!last_read) take_write     = 1'b1;
-      else if (hold_valid) take_slot_word = 1'b1;
-    end else if (read_waiting) begin
-      if (read_here && !last_write) take_read = 1'b1;
-      else if (hold_valid) take_slot_word = 1'b1;
-      else if (wq_valid && wq_mark) take_mark = 1'b1;
-    end else if (hold_valid) begin
-      take_slot_word = 1'b1;
-    end else if (wq_valid) begin
-      if (wq_mark)         take_mark      = 1'b1;
-      else if (!last_read) take_write     = 1'b1;
-    end
-  end
+  // Outside a write turn reads go first, and a cycle that cannot take a
+  // read is filled by a mark or the slot word. In a turn the order is mark,
+  // slot word, W.
+  assign read_go = read_here && !last_write;
+  assign filler  = !turn_open && !read_go;
+
+  assign take_read      = !turn_open && read_go;
+  assign take_mark      = wq_valid && wq_mark && (turn_open || filler);
+  assign take_slot_word = hold_valid && !(wq_valid && wq_mark) && (turn_open || filler);
+  assign take_write     = turn_open && wq_valid && !wq_mark && !hold_valid && !last_read;
+  assign take_op        = take_write || take_mark || take_slot_word;
 
   always_comb
     if (take_read)           pick = OP_R;
@@ -163,14 +152,27 @@ module queue_manager
         next_beam = 2'(read_beam + 2'(i));
   end
 
+  // WRITE TURN
+  // The turn opens one cycle after write-side work is seen waiting with no
+  // read head valid, or after it has waited through READ_TURN reads. It keeps
+  // WRITE_TURN write-side ops while reads wait and any number while none
+  // does, so writes get at least WRITE_TURN of every READ_TURN + WRITE_TURN + 3
+  // cycles at any read load. The open decision is registered to keep the
+  // read heads off the pop, and the cycle it costs is usually the gap that a
+  // W needs after a read anyway.
+  assign turn_close = read_waiting && (turn_spent || (turn_last && take_op) || !write_waiting);
+
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
-      last_read    <= 1'b0;
-      last_write   <= 1'b0;
-      age          <= '0;
-      burst_left   <= '0;
-      burst_active <= 1'b0;
-      read_beam    <= '0;
+      last_read  <= 1'b0;
+      last_write <= 1'b0;
+      turn_open  <= 1'b0;
+      turn_left  <= '0;
+      turn_spent <= 1'b1;
+      turn_last  <= 1'b0;
+      read_count <= '0;
+      read_due   <= 1'b0;
+      read_beam  <= '0;
     end else begin
       last_read  <= take_read;
       last_write <= take_write;
@@ -178,22 +180,27 @@ module queue_manager
       if (take_read || !read_here)
         read_beam <= next_beam;
 
-      if (!wq_valid || wq_ready)
-        age <= '0;
-      else if (age != 6'(AGE_LIMIT))
-        age <= age + 1'b1;
-
-      if (!wq_valid) begin
-        burst_left   <= '0;
-        burst_active <= 1'b0;
-      end else if (!burst_active && age == 6'(AGE_LIMIT)) begin
-        burst_left   <= 4'(BURST_WORDS);
-        burst_active <= 1'b1;
-      end else if (burst_active && wq_ready) begin
-        burst_left   <= burst_left - 1'b1;
-        burst_active <= burst_left != 4'd1;
+      if (!turn_open) begin
+        turn_open  <= write_waiting && (!read_waiting || read_due);
+        turn_left  <= 4'(WRITE_TURN);
+        turn_spent <= 1'b0;
+        turn_last  <= 1'b0;
+      end else begin
+        turn_open <= !turn_close;
+        if (take_op && !turn_spent) begin
+          turn_left  <= turn_left - 1'b1;
+          turn_spent <= turn_last;
+          turn_last  <= turn_left == 4'd2;
+        end
       end
 
+      if (turn_open) begin
+        read_count <= '0;
+        read_due   <= 1'b0;
+      end else if (take_read && write_waiting && !read_due) begin
+        read_count <= read_count + 1'b1;
+        read_due   <= read_count == 5'(READ_TURN - 1);
+      end
     end
 
   // S1 LOOK-UP

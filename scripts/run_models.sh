@@ -17,8 +17,9 @@ done
 
 # Each run gets its own folder, because two runs of make model in one
 # checkout would otherwise overwrite each other's logs.
-mkdir -p "$root/build/murphi"
-out=$(mktemp -d "$root/build/murphi/run.XXXXXX")
+logs=${MODEL_BUILD:-$root/build/murphi}
+mkdir -p "$logs"
+out=$(mktemp -d "$logs/run.XXXXXX")
 
 status=0
 report=()
@@ -53,7 +54,11 @@ verify() {
   elif [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then
     result="no error"
   elif [ "$rc" -ne 0 ] && grep -q 'error(s) found' "$log"; then
-    result="error: $(grep -m1 -E 'failed|violated' "$log" | sed 's/^[[:space:]]*//' || true)"
+    # an invariant or assertion names itself on one line, an error statement
+    # on the line after the trace heading
+    result="error: $( { grep -m1 -E 'failed|violated' "$log" ||
+                        grep -A2 'error trace for the error:' "$log" | sed -n 3p; } |
+                      sed 's/^[[:space:]]*//' || true)"
   else
     result="undecided (exit $rc)"
   fi
@@ -121,6 +126,16 @@ mutant run_survives_realign "$models/queue_pipeline.m" fail \
 
 mutant early_clear_done "$models/queue_pipeline.m" fail \
   "  clear_done := clearing & clear_last;" "  clear_done := clearing;"
+
+mutant turn_ignores_count "$models/queue_pipeline.m" fail \
+  "    turn_close := any_read & (turn_left = 0 | (turn_left = 1 & take_op) | !write_waiting);" \
+  "    turn_close := any_read & !write_waiting;"
+
+mutant turn_over_reads "$models/queue_pipeline.m" fail \
+  "    if write_waiting & (!any_read | read_count = READ_TURN) then" "    if write_waiting then"
+
+mutant read_after_write "$models/queue_pipeline.m" fail \
+  "  read_go := rq_full[read_beam] & !last_write;" "  read_go := rq_full[read_beam];"
 
 mutant stuck_clear "$models/queue_messages.m" fail \
   "    pending[p]

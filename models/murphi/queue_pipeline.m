@@ -9,6 +9,9 @@ const
   BEAMS: 1;
   OUTSTANDING: 1;  -- reads a beam may have in flight
   AHEAD: 3;        -- operations between S1 and the table writes
+  WRITE_TURN: 2;   -- ops a write turn keeps while a read waits, 12 in the design
+  READ_TURN: 1;    -- reads a waiting write lets pass, 24 in the design
+  READ_WAIT: WRITE_TURN + 1;   -- edges a read head may wait at S0, one beam
 
 type
   place_t: 0..PLACES-1;
@@ -82,6 +85,9 @@ var
   -- scheduler
   last_read: boolean;
   last_write: boolean;
+  turn_open: boolean;
+  turn_left: 0..WRITE_TURN;              -- while the turn is open
+  read_count: 0..READ_TURN;              -- reads that a waiting write let pass
   read_beam: beam_t;
 
   -- pipeline, S1 to S5
@@ -120,6 +126,7 @@ var
   sent_n: array [beam_t] of 0..OUTSTANDING;
   realigned: boolean;
   moved: boolean;                        -- an input event since the last edge
+  read_wait: array [beam_t] of 0..READ_WAIT;   -- while the head is valid
 
 -- HELPERS
 function place_of(s: slot_t): place_t;
@@ -233,6 +240,7 @@ begin
     undefine incoming[b];
     sent_n[b] := 0;
     undefine sent[b];
+    undefine read_wait[b];
   endfor;
   ts_full := false;
   undefine ts_slot;
@@ -245,6 +253,9 @@ begin
   empty(s5);
   last_read := false;
   last_write := false;
+  turn_open := false;
+  undefine turn_left;
+  read_count := 0;
   read_beam := 0;
   known := false;
   undefine t;
@@ -340,7 +351,12 @@ var
   take_write: boolean;
   take_mark: boolean;
   take_slot: boolean;
+  take_op: boolean;
   any_read: boolean;
+  read_go: boolean;
+  filler: boolean;
+  write_waiting: boolean;
+  turn_close: boolean;
   free: boolean;
   place_valid: boolean;
   place_pending: boolean;
@@ -594,30 +610,59 @@ begin
   endswitch;
 
   -- S0 SELECT
-  -- Reads first, round robin. No W while any read head is valid, and no W
-  -- directly after an R nor an R directly after a W.
+  -- Outside a write turn reads go first, round robin, and a cycle that
+  -- cannot take a read takes a mark or the slot word. In a turn the order is
+  -- mark, slot word, W. No W directly after an R nor an R directly after a W.
   any_read := exists x: beam_t do rq_full[x] endexists;
-  take_read := false;
-  take_write := false;
-  take_mark := false;
-  take_slot := false;
-  if any_read then
-    if rq_full[read_beam] & !last_write then
-      take_read := true;
-    elsif ts_full then
-      take_slot := true;
-    elsif wq_full & wq.kind = M then
-      take_mark := true;
+  write_waiting := wq_full | ts_full;
+  read_go := rq_full[read_beam] & !last_write;
+  filler := !turn_open & !read_go;
+  take_read := !turn_open & read_go;
+  take_mark := wq_full & wq.kind = M & (turn_open | filler);
+  take_slot := ts_full & !(wq_full & wq.kind = M) & (turn_open | filler);
+  take_write := turn_open & wq_full & wq.kind = W & !ts_full & !last_read;
+  take_op := take_write | take_mark | take_slot;
+
+  if take_read & last_write | take_write & last_read then
+    error "an R and a W on consecutive cycles";
+  endif;
+
+  -- The turn opens on the next edge when the write side waits and no read
+  -- head is valid, or when it has waited through READ_TURN reads. It keeps
+  -- WRITE_TURN ops while reads wait.
+  if turn_open then
+    read_count := 0;
+    turn_close := any_read & (turn_left = 0 | (turn_left = 1 & take_op) | !write_waiting);
+    if turn_close then
+      turn_open := false;
+      undefine turn_left;
+    elsif take_op & turn_left > 0 then
+      turn_left := turn_left - 1;
     endif;
-  elsif ts_full then
-    take_slot := true;
-  elsif wq_full then
-    if wq.kind = M then
-      take_mark := true;
-    elsif !last_read then
-      take_write := true;
+  else
+    if write_waiting & (!any_read | read_count = READ_TURN) then
+      turn_open := true;
+      turn_left := WRITE_TURN;
+    endif;
+    if take_read & write_waiting & read_count < READ_TURN then
+      read_count := read_count + 1;
     endif;
   endif;
+
+  -- the wait of every read head that is not taken
+  for x: beam_t do
+    if rq_full[x] & !(take_read & read_beam = x) then
+      if isundefined(read_wait[x]) then
+        read_wait[x] := 1;
+      elsif read_wait[x] = READ_WAIT then
+        error "a read head waits longer than a write turn and its gaps";
+      else
+        read_wait[x] := read_wait[x] + 1;
+      endif;
+    else
+      undefine read_wait[x];
+    endif;
+  endfor;
 
   empty(n1);
   if take_read then

@@ -34,7 +34,7 @@ module tb_queue_run_break;
   slot_t [1:0]             wr_slot;
   logic [1:0][12:0]        wr_word;
   logic [1:0][71:0]        wr_data;
-  logic [7:0]              rd_req_valid, rd_rsp_valid, rd_rsp_ok;
+  logic [7:0]              rd_req_valid, rd_req_ready, rd_rsp_valid, rd_rsp_ok;
   slot_t [7:0]             rd_req_slot;
   logic [7:0][12:0]        rd_req_word;
   logic [7:0][71:0]        rd_rsp_data;

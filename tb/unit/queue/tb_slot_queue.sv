@@ -18,6 +18,7 @@ module tb_slot_queue;
   localparam int  SETTLE_EVENT = 120;
   localparam int  SETTLE_CLEAR = 1200;                  // after a clear of every place
   localparam int  RESPONSE_LIMIT = 3 * READ_DELAY;
+  localparam real WRITE_ALLOCATION = 20.0;              // samples, write step of the latency budget
 
   // CLOCKS AND RESETS
   logic clk_dp = 1'b0, clk_sram = 1'b0;
@@ -40,7 +41,7 @@ module tb_slot_queue;
   slot_t [1:0]             wr_slot;
   logic [1:0][12:0]        wr_word;
   logic [1:0][71:0]        wr_data;
-  logic [7:0]              rd_req_valid, rd_rsp_valid, rd_rsp_ok;
+  logic [7:0]              rd_req_valid, rd_req_ready, rd_rsp_valid, rd_rsp_ok;
   slot_t [7:0]             rd_req_slot;
   logic [7:0][12:0]        rd_req_word;
   logic [7:0][71:0]        rd_rsp_data;
@@ -139,6 +140,10 @@ module tb_slot_queue;
   // does: 64 words in beam order then the mark, one token a cycle.
   int frames_written = 0, frames_zeroed = 0, frames_missing = 0, frames_broken = 0;
 
+  // +frame_offset=<n> moves the frames' first tokens against the read grid
+  int frame_offset = 10;
+  initial void'($value$plusargs("frame_offset=%d", frame_offset));
+
   for (genvar link = 0; link < 2; link++) begin : writer
     initial begin
       wr_valid[link] = 1'b0;
@@ -150,7 +155,7 @@ module tb_slot_queue;
         time   first_time;
         // wait for the next frame time of the current slot
         @(posedge clk_dp);
-        while (now % FRAME_CYCLES != 10) @(posedge clk_dp);
+        while (now % FRAME_CYCLES != frame_offset) @(posedge clk_dp);
         slot  = slot_at(now);
         frame = (now % SLOT_CYCLES) / FRAME_CYCLES;
         if (!frames[link].exists(slot))
@@ -202,7 +207,7 @@ module tb_slot_queue;
   localparam time SAMPLE_PERIOD = 3 * DP_PERIOD;
   time mark_due [2][logic [14:0]];
   int  marks_timed = 0;
-  real latency_sum = 0.0, latency_worst = 0.0;
+  real latency_sum = 0.0, latency_worst = 0.0, latency_best = 1.0e9;
 
   for (genvar link = 0; link < 2; link++) begin : mark_timer
     always @(posedge clk_sram)
@@ -214,6 +219,7 @@ module tb_slot_queue;
           latency = real'($time - mark_due[link][key]) / real'(SAMPLE_PERIOD);
           latency_sum += latency;
           if (latency > latency_worst) latency_worst = latency;
+          if (latency < latency_best) latency_best = latency;
           marks_timed++;
           mark_due[link].delete(key);
         end
@@ -233,14 +239,39 @@ module tb_slot_queue;
   request_t outstanding [8][$];
   int depth_choice [5] = '{1, 2, 60, 61, 64};
   int checked_ok = 0, checked_not_ok = 0, unchecked = 0, responses = 0, max_latency = 0;
+  int min_latency = 1 << 30;
   int wrong_ok = 0, wrong_data = 0, missing = 0;
-  int first_cycle_requests = 0;
+  int first_cycle_requests = 0, refused = 0;
   logic sram_ready_before = 1'b0;
 
   always @(posedge clk_dp) sram_ready_before <= sram_ready;
 
-  bit fast;
-  initial fast = $test$plusargs("fast");
+  // +phase=<four digits> puts beam b of each link on the sample grid at
+  // phase digit b: it reads on the samples s with (s + phase) mod 3 of 0 (one
+  // word in three samples) or, with +fast, of 0 or 1 (two in three).
+  bit fast, phased;
+  string phase_text;
+  int phase [4] = '{0, 0, 0, 0};
+
+  initial begin
+    fast = $test$plusargs("fast");
+    phased = $value$plusargs("phase=%s", phase_text);
+    if (phased) begin
+      if (phase_text.len() != 4) $fatal(1, "+phase takes four digits, not %s", phase_text);
+      for (int b = 0; b < 4; b++) begin
+        phase[b] = phase_text[b] - "0";
+        if (phase[b] < 0 || phase[b] > 2) $fatal(1, "+phase digit %0d is not 0, 1 or 2", b);
+      end
+      $display("beam phases %s%s", phase_text, fast ? ", two words in three samples" : "");
+    end
+  end
+
+  function automatic bit on_grid(int beam, int cycle);
+    int position;
+    if (cycle % 3 != 0) return 1'b0;
+    position = (cycle / 3 + phase[beam % 4]) % 3;
+    return fast ? position != 2 : position == 0;
+  endfunction
 
   for (genvar b = 0; b < 8; b++) begin : reader
     int word_index = 0;
@@ -254,12 +285,19 @@ module tb_slot_queue;
       slot_t slot;
       int    depth;
 
+      // a request is listed in the cycle in which the port takes it
+      if (rd_req_valid[b] && !rd_req_ready[b])
+        refused++;
+      else if (rd_req_valid[b] && sram_ready && !rst_dp)
+        outstanding[b].push_back('{rd_req_slot[b], int'(rd_req_word[b]), now});
+
       rd_req_valid[b] <= 1'b0;
       pace = pace + 1;
       // a request in the first cycle after a reset, then one every 9 cycles,
       // or with +fast two in 9 cycles, 3 and 6 apart, as a lane whose read
       // index steps by two samples every sample
-      send = sram_ready && (pace >= interval || !sram_ready_before);
+      send = sram_ready && (!sram_ready_before ||
+                            (phased ? pace >= 3 && on_grid(b, now) : pace >= interval));
       if (send && !sram_ready_before) first_cycle_requests++;
       if (send) begin
         pace = 0;
@@ -270,18 +308,14 @@ module tb_slot_queue;
         rd_req_valid[b] <= 1'b1;
         rd_req_slot[b]  <= slot;
         rd_req_word[b]  <= 13'(word_index);
-        outstanding[b].push_back('{slot, word_index, now + 1});
       end
     end
   end
 
-  // flush on every reset: both sides of each crossing drop their words
-  always @(posedge clk_dp)
-    if (rst_dp || !sram_ready)
-      for (int b = 0; b < 8; b++) outstanding[b].delete();
-
   // RESPONSE CHECK
-  always @(posedge clk_dp)
+  // A response is checked before the reset flush of the same edge, because
+  // the sequence's reset can land on the edge that takes the last response.
+  always @(posedge clk_dp) begin
     for (int b = 0; b < 8; b++)
       if (rd_rsp_valid[b]) begin
         request_t request;
@@ -300,6 +334,7 @@ module tb_slot_queue;
         frame   = request.word / 16;
         record  = frame_of(link, request.slot, frame);
         if (now - request.time_issued > max_latency) max_latency = now - request.time_issued;
+        if (now - request.time_issued < min_latency) min_latency = now - request.time_issued;
 
         // expected ok: 1 yes, 0 no, -1 either
         if (record.state == 0 || record.state == 4)
@@ -334,6 +369,11 @@ module tb_slot_queue;
         end
       end
 
+    // flush on every reset: both sides of each crossing drop their words
+    if (rst_dp || !sram_ready)
+      for (int b = 0; b < 8; b++) outstanding[b].delete();
+  end
+
   // response deadline
   always @(posedge clk_dp)
     for (int b = 0; b < 8; b++)
@@ -353,7 +393,8 @@ module tb_slot_queue;
 
   // +run_in=<slots> shortens the first phase, and +fault=<n> plants a fault
   // in bank A to see the checks fail: 1 marks set no bit, 2 a write may follow
-  // a read directly, 3 every place looks owned.
+  // a read directly, 3 every place looks owned, 4 a write turn ends as soon as
+  // a read waits.
   int run_in = 62, fault = 0;
 
   initial begin
@@ -363,6 +404,7 @@ module tb_slot_queue;
       1: force dut.bank[0].manager.set_bit = 1'b0;
       2: force dut.bank[0].manager.last_read = 1'b0;
       3: force dut.bank[0].manager.own = 1'b1;
+      4: force dut.bank[0].manager.turn_spent = 1'b1;
       default: ;
     endcase
   end
@@ -411,6 +453,50 @@ module tb_slot_queue;
   // bank A load: accesses, and idle cycles spent while work was waiting
   int load_reads = 0, load_writes = 0, load_gaps = 0, load_cycles = 0;
 
+  // write backlog: tokens held in bank A's backlog, and cycles in which a
+  // link could not hand over its token while the SRAM side was up
+  int backlog_worst = 0, writer_held [2] = '{0, 0};
+
+  always @(posedge clk_sram)
+    if (!rst_sram) begin
+      int held;
+      held = int'(10'(dut.bank[0].token_backlog.write_pointer - dut.bank[0].token_backlog.read_pointer)) +
+             int'(dut.bank[0].token_backlog.head_count) + int'(dut.bank[0].token_backlog.in_flight);
+      if (held > backlog_worst) backlog_worst = held;
+    end
+
+  always @(posedge clk_dp)
+    for (int l = 0; l < 2; l++)
+      if (sram_ready && wr_valid[l] && !wr_ready[l]) writer_held[l]++;
+
+  // read wait at S0: cycles from a read head becoming valid to its pick
+  int head_age [4] = '{0, 0, 0, 0};
+  int read_wait_worst = 0;
+
+  always @(posedge clk_sram)
+    if (rst_sram)
+      head_age = '{0, 0, 0, 0};
+    else
+      for (int b = 0; b < 4; b++)
+        if (dut.bank[0].manager.rq_ready[b]) begin
+          if (head_age[b] > read_wait_worst) read_wait_worst = head_age[b];
+          head_age[b] = 0;
+        end else if (dut.bank[0].manager.rq_valid[b])
+          head_age[b]++;
+
+  // reads that a waiting write let pass, and turns that reads had to give
+  // way to
+  int read_run_worst = 0, forced_turns = 0;
+
+  always @(posedge clk_sram)
+    if (!rst_sram) begin
+      if (int'(dut.bank[0].manager.read_count) > read_run_worst)
+        read_run_worst = int'(dut.bank[0].manager.read_count);
+      if (!dut.bank[0].manager.turn_open && dut.bank[0].manager.read_due &&
+          dut.bank[0].manager.read_waiting && dut.bank[0].manager.write_waiting)
+        forced_turns++;
+    end
+
   int window_busy = 0, window_cycles = 0, worst_busy = 0;
   localparam int WINDOW_CYCLES = 240;                   // clk_sram cycles of one frame
 
@@ -447,15 +533,19 @@ module tb_slot_queue;
     foreach (capture_count[l, i]) captures += capture_count[l][i];
     $display("frames: %0d written, %0d zeroed, %0d missing, %0d broken",
              frames_written, frames_zeroed, frames_missing, frames_broken);
-    $display("responses %0d: %0d checked ok, %0d checked not ok, %0d near an event; first-cycle requests %0d",
-             responses, checked_ok, checked_not_ok, unchecked, first_cycle_requests);
+    $display("responses %0d: %0d checked ok, %0d checked not ok, %0d near an event; first-cycle requests %0d, refused %0d",
+             responses, checked_ok, checked_not_ok, unchecked, first_cycle_requests, refused);
     $display("errors: %0d wrong ok, %0d wrong data, %0d missing responses", wrong_ok, wrong_data, missing);
     $display("bank A cycles %0d: reads %0d, writes %0d, idle with work waiting %0d",
              load_cycles, load_reads, load_writes, load_gaps);
     $display("bank A busy in the worst frame: %0d of %0d cycles", worst_busy, WINDOW_CYCLES);
-    $display("write latency over %0d marks: mean %0.2f, worst %0.2f samples",
-             marks_timed, latency_sum / (marks_timed > 0 ? marks_timed : 1), latency_worst);
-    $display("longest response %0d clk_dp cycles (limit %0d)", max_latency, RESPONSE_LIMIT);
+    $display("write latency over %0d marks: best %0.2f, mean %0.2f, worst %0.2f samples",
+             marks_timed, latency_best, latency_sum / (marks_timed > 0 ? marks_timed : 1), latency_worst);
+    $display("response %0d to %0d clk_dp cycles (limit %0d)", min_latency, max_latency, RESPONSE_LIMIT);
+    $display("bank A write backlog worst %0d tokens; writers held %0d and %0d clk_dp cycles",
+             backlog_worst, writer_held[0], writer_held[1]);
+    $display("bank A read wait at S0 worst %0d clk_sram cycles, reads passing a waiting write %0d, turns forced by reads %0d",
+             read_wait_worst, read_run_worst, forced_turns);
     $display("bank A part: %0d writes, %0d reads, setup %0d hold %0d contention %0d first-edge CE %0d",
              part_a.writes, part_a.reads, part_a.setup_violations, part_a.hold_violations,
              part_a.contentions, part_a.ce_first_edge_errors);
@@ -466,6 +556,10 @@ module tb_slot_queue;
         part_a.ce_first_edge_errors + part_b.setup_violations + part_b.hold_violations +
         part_b.contentions + part_b.ce_first_edge_errors + captures != 0) begin
       $display("FAIL pin checks, capture register violations %0d", captures);
+      errors++;
+    end
+    if (latency_worst > WRITE_ALLOCATION) begin
+      $display("FAIL write latency above the %0.1f-sample allocation", WRITE_ALLOCATION);
       errors++;
     end
     if (checked_ok < 1000 || checked_not_ok < 200 || first_cycle_requests < 16) begin
