@@ -98,9 +98,10 @@ module queue_manager
   logic       turn_open, turn_spent, turn_last, turn_close, read_due;
   logic [3:0] turn_left;
   logic [4:0] read_count;
-  logic       read_waiting, read_here, read_go, write_waiting, filler;
+  logic       read_waiting, read_here, read_go, write_waiting, filler, read_free;
   logic       take_read, take_write, take_mark, take_op;
   logic [1:0] read_beam, next_beam;
+  logic [3:0] read_point;                // read_beam one-hot
   slot_t      read_slot;
   logic [12:0] read_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -114,13 +115,16 @@ module queue_manager
   assign write_waiting = wq_valid || hold_valid;
 
   // Outside a write turn reads go first, and a cycle that cannot take a
-  // read is filled by a mark or the slot word. In a turn the order is mark,
-  // slot word, W.
-  assign read_go = read_here && !last_write;
-  assign filler  = !turn_open && !read_go;
+  // read is filled by the slot word, or by a mark when no read head is valid
+  // or the cycle is the gap after a W. In a turn the order is mark, slot
+  // word, W. The pops see only the pointer's one-hot bit and flip-flops, not
+  // the pointer's multiplexers.
+  assign read_go   = read_here && !last_write;
+  assign filler    = !turn_open && !read_go;
+  assign read_free = turn_open || !read_waiting || last_write;   // no read this cycle
 
   assign take_read      = !turn_open && read_go;
-  assign take_mark      = wq_valid && wq_mark && (turn_open || filler);
+  assign take_mark      = wq_valid && wq_mark && read_free;
   assign take_slot_word = hold_valid && !(wq_valid && wq_mark) && (turn_open || filler);
   assign take_write     = turn_open && wq_valid && !wq_mark && !hold_valid && !last_read;
   assign take_op        = take_write || take_mark || take_slot_word;
@@ -134,9 +138,7 @@ module queue_manager
 
   assign wq_ready = take_write || take_mark;
 
-  always_comb
-    for (int b = 0; b < 4; b++)
-      rq_ready[b] = take_read && read_beam == 2'(b);
+  assign rq_ready = {4{!turn_open && !last_write}} & read_point & rq_valid;
 
   // Round robin. After a read, or while its beam is empty, the pointer moves
   // to the nearest beam whose head is valid or arrives in this cycle, so a
@@ -173,12 +175,15 @@ module queue_manager
       read_count <= '0;
       read_due   <= 1'b0;
       read_beam  <= '0;
+      read_point <= 4'b0001;
     end else begin
       last_read  <= take_read;
       last_write <= take_write;
 
-      if (take_read || !read_here)
-        read_beam <= next_beam;
+      if (take_read || !read_here) begin
+        read_beam  <= next_beam;
+        read_point <= 4'b0001 << next_beam;
+      end
 
       if (!turn_open) begin
         turn_open  <= write_waiting && (!read_waiting || read_due);
@@ -228,9 +233,9 @@ module queue_manager
     end
 
   always_ff @(posedge clk_sram) begin
-    s1_beam    <= take_read ? read_beam : wq_beam;
-    s1_slot    <= take_read ? read_slot : wq_slot;
-    s1_word    <= take_read ? read_word : wq_word;
+    s1_beam    <= read_free ? wq_beam : read_beam;
+    s1_slot    <= read_free ? wq_slot : read_slot;
+    s1_word    <= read_free ? wq_word : read_word;
     s1_hold_place <= hold_place;
     s1_hold_low   <= hold_low;
     s1_new_run    <= wq_new_run;
