@@ -102,7 +102,10 @@ module time_base #(
     else if (group != 4'b0)                          low_run <= '0;
     else if (low_run != 9'(ARM_GROUPS))              low_run <= low_run + 1'b1;
 
-  assign armed = low_run == 9'(ARM_GROUPS);
+  // armed is low_run == ARM_GROUPS, registered from the same inputs
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) armed <= 1'b0;
+    else        armed <= group == 4'b0 && low_run >= 9'(ARM_GROUPS - 1);
 
   // bits in time order
   logic [3:0] line;
@@ -124,6 +127,30 @@ module time_base #(
 
   logic [1:0]  first_one;
   logic        fall_found, fall_ok, high_after_fall, gap_high, tag_sample;
+  logic        edge_start;
+
+  // Width and gap tests for the next cycle, from rel a cycle early, so the
+  // decoder compares no counter. A new edge loads rel with 1 to 4, where
+  // every test has a known answer.
+  logic [3:0]  fall_in, gap_before;
+  logic        too_long, gap_done;
+
+  assign edge_start = state == IDLE && armed && line != 4'b0;
+
+  always_ff @(posedge clk_tx)
+    if (edge_start) begin
+      fall_in    <= '0;
+      gap_before <= '1;
+      too_long   <= 1'b0;
+      gap_done   <= 1'b0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        fall_in[j]    <= rel >= 12'(MARKER_MIN - j - 4) && rel <= 12'(MARKER_MAX - j - 4);
+        gap_before[j] <= rel < 12'(GAP_END - j - 4);
+      end
+      too_long <= rel > 12'(MARKER_MAX - 3 - 4);
+      gap_done <= rel >= 12'(GAP_END - 4 - 4);
+    end
 
   always_comb begin
     first_one = 2'd0;
@@ -139,7 +166,7 @@ module time_base #(
     for (int j = 0; j < 4; j++) begin
       if (!line[j] && !fall_found) begin
         fall_found = 1'b1;
-        fall_ok    = rel >= 12'(MARKER_MIN - j) && rel <= 12'(MARKER_MAX - j);
+        fall_ok    = fall_in[j];
       end else if (line[j] && fall_found) begin
         high_after_fall = 1'b1;
       end
@@ -149,7 +176,7 @@ module time_base #(
   always_comb begin
     gap_high = 1'b0;
     for (int j = 0; j < 4; j++)
-      if (line[j] && rel < 12'(GAP_END - j)) gap_high = 1'b1;
+      if (line[j] && gap_before[j]) gap_high = 1'b1;
   end
 
   assign tag_sample = state inside {GAP, TAG} && to_centre < 11'd4;
@@ -185,7 +212,7 @@ module time_base #(
 
       case (state)
         IDLE:
-          if (armed && line != 4'b0) begin
+          if (edge_start) begin
             state      <= HIGH;
             rel        <= 12'd4 - 12'(first_one);
             to_centre      <= 11'(TAG_FIRST - 4) + 11'(first_one);
@@ -207,7 +234,7 @@ module time_base #(
             end else begin
               state <= GAP;
             end
-          end else if (rel > 12'(MARKER_MAX - 3)) begin
+          end else if (too_long) begin
             state     <= IDLE;
             frame_bad <= 1'b1;
           end
@@ -216,7 +243,7 @@ module time_base #(
           if (gap_high) begin
             state     <= IDLE;
             frame_bad <= 1'b1;
-          end else if (rel >= 12'(GAP_END - 4)) begin
+          end else if (gap_done) begin
             state <= TAG;
           end
 
@@ -257,6 +284,8 @@ module time_base #(
   logic [23:0] result_tag;
 
   logic        verdict_fly, verdict_cand, load_fly;
+  logic        cand_enough;     // one more agreeing marker completes the candidate
+  cycle_t      cand_ahead;      // cycle_next(cand_cyc), a verdict never follows a candidate load
   logic [1:0]  disagree_now;
   logic [1:0]  disagree_pending;
   logic [3:0]  disagree_space;
@@ -265,8 +294,7 @@ module time_base #(
 
   assign verdict_fly  = tx_locked && result_ok && near_fly && tag_fly;
   assign verdict_cand = cand_valid && result_ok && near_cand && tag_cand;
-  assign load_fly     = result_ok && !verdict_fly && verdict_cand &&
-                        (cand_count + 1'b1 >= (tx_locked ? needed_locked : 4'd2));
+  assign load_fly     = result_ok && !verdict_fly && verdict_cand && cand_enough;
 
   always_comb begin
     disagree_now = '0;
@@ -293,6 +321,8 @@ module time_base #(
       cand_p           <= '0;
       cand_valid       <= 1'b0;
       cand_count       <= '0;
+      cand_enough      <= 1'b0;
+      cand_ahead       <= '0;
       pend_cyc         <= '0;
       pend_p           <= '0;
       tx_locked        <= 1'b0;
@@ -326,13 +356,16 @@ module time_base #(
 
       // A new edge starts the pending count so that the boundary lands LAG
       // (plus the carry of P) cycles after the group that held the edge.
-      if (state == IDLE && armed && line != 4'b0) begin
+      if (edge_start) begin
         pend_cyc  <= cycle_t'(CYCLES + 2 - LAG) - cycle_t'(position[2]);
         pend_p    <= position[1:0];
         near_wait <= 2'd2;
       end
 
       // closeness, taken when the counters have settled
+      cand_enough <= cand_count + 1'b1 >= (tx_locked ? needed_locked : 4'd2);
+      cand_ahead  <= cycle_next(cycle_next(cand_cyc));
+
       if (near_wait != 0) near_wait <= near_wait - 1'b1;
       fly_gap  <= $signed({2'b0, fly_cyc}) - $signed({2'b0, pend_cyc});
       cand_gap <= $signed({2'b0, cand_cyc}) - $signed({2'b0, pend_cyc});
@@ -368,7 +401,7 @@ module time_base #(
         if (verdict_fly) begin
           cand_valid <= 1'b0;
         end else if (load_fly) begin
-          fly_cyc      <= cycle_next(cand_cyc);
+          fly_cyc      <= cand_ahead;
           fly_slot     <= (cand_cyc == cycle_t'(CYCLES - 1)) ? cand_slot + 1'b1 : cand_slot;
           fly_p        <= cand_p;
           tx_rotate    <= cand_p[1];
@@ -421,24 +454,25 @@ module time_base #(
 
   cdc_sync u_locked (.clk(clk_dp), .d(tx_locked), .q(tx_locked_dp));
 
-  logic [23:0]           dp_slot;
+  logic [23:0]           dp_slot, dp_slot_next;   // dp_slot_next is dp_slot + 1
   logic [INDEX_BITS-1:0] dp_index;
   logic                  loaded;
 
   // the copy is one cycle either side of (s, 0) phase 0 when the word arrives
   logic agrees;
   assign agrees = (dp_slot == word[23:0] && dp_index == '0 && dp_phase == 2'd0) ||
-                  (dp_slot + 1'b1 == word[23:0] && dp_index == INDEX_BITS'(SLOT_SAMPLES - 1) &&
+                  (dp_slot_next == word[23:0] && dp_index == INDEX_BITS'(SLOT_SAMPLES - 1) &&
                    dp_phase != 2'd0);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
-      dp_slot     <= '0;
-      dp_index    <= '0;
-      dp_phase    <= '0;
-      dp_boundary <= 1'b0;
-      loaded      <= 1'b0;
-      realign     <= 1'b0;
+      dp_slot      <= '0;
+      dp_slot_next <= 24'd1;
+      dp_index     <= '0;
+      dp_phase     <= '0;
+      dp_boundary  <= 1'b0;
+      loaded       <= 1'b0;
+      realign      <= 1'b0;
     end else begin
       realign     <= 1'b0;
       dp_boundary <= 1'b0;
@@ -446,9 +480,10 @@ module time_base #(
       if (dp_phase == 2'd2) begin
         dp_phase <= 2'd0;
         if (dp_index == INDEX_BITS'(SLOT_SAMPLES - 1)) begin
-          dp_index    <= '0;
-          dp_slot     <= dp_slot + 1'b1;
-          dp_boundary <= 1'b1;
+          dp_index     <= '0;
+          dp_slot      <= dp_slot_next;
+          dp_slot_next <= dp_slot_next + 1'b1;
+          dp_boundary  <= 1'b1;
         end else begin
           dp_index <= dp_index + 1'b1;
         end
@@ -459,12 +494,13 @@ module time_base #(
       // A fresh timing that agrees with the running copy is kept without a
       // realignment, so a TX reset alone does not restart the beams.
       if (tx_locked_dp && word_valid && word[25] && (word[24] || !loaded) && !(loaded && agrees)) begin
-        dp_slot     <= word[23:0];
-        dp_index    <= '0;
-        dp_phase    <= '0;
-        dp_boundary <= 1'b1;
-        loaded      <= 1'b1;
-        realign     <= word[24];
+        dp_slot      <= word[23:0];
+        dp_slot_next <= word[23:0] + 1'b1;
+        dp_index     <= '0;
+        dp_phase     <= '0;
+        dp_boundary  <= 1'b1;
+        loaded       <= 1'b1;
+        realign      <= word[24];
       end
     end
 

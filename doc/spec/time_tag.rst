@@ -124,6 +124,11 @@ when the time base was already locked. A change of TT_CONTROL[1:0] while
 locked moves the expected position of later markers. A change of one bit is
 absorbed, a larger one leads to a realignment after N markers.
 
+At a realignment ``tx_time``, ``tx_phase`` and ``tx_rotate`` take the new
+timing in the same cycle. Each outbound link takes the new rotation at its
+next gap between frames and discards the frames of the old timeline, as the
+link section describes.
+
 Output timing
 ~~~~~~~~~~~~~
 
@@ -165,9 +170,30 @@ cycles, and the copy flywheels on until the TX side locks again.
 Resources
 ~~~~~~~~~
 
-Out of context at full size (``tb/unit/control/ooc.py``, seed 1) the unit
-takes 1,110 LUT and carry cells and 395 flip-flops, and closes ``clk_tx`` at
-190.9 MHz against 163.8 MHz and ``clk_dp`` at 250.7 MHz against 122.9 MHz.
+Out of context at full size (``tb/unit/link/ooc.sh time_base``, with
+``synth_ecp5 -nowidelut`` and the static placer and router2 of nextpnr) the
+unit takes 593 LUT4, 193 CCU2C and 452 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, target (MHz)
+     - Seed 1
+     - Seed 2
+   * - ``clk_tx``, 163.8
+     - 164.2
+     - 151.2 (missed)
+   * - ``clk_dp``, 122.9
+     - 133.6
+     - 129.3
+
+The decoder's width and gap tests, the arming count, the candidate's next
+cycle and its marker count are registered a cycle ahead of their use, and
+the datapath copy keeps its slot number plus one in a register. Before
+that, the same flow reached 139.5 MHz for ``clk_tx`` on seed 1 with a
+carry compare of ``rel`` in the decoder as the worst path. The worst
+``clk_tx`` path of seed 2 is now 6.62 ns over eight LUT levels, of which
+4.80 ns is routing, so ``clk_tx`` is not yet met on every seed.
 
 Verification
 ~~~~~~~~~~~~
