@@ -191,6 +191,20 @@ module cdc_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
+  // Written as gates, so that synthesis builds it from LUTs and not from a
+  // carry chain, whose hops between slices were the longest part of the
+  // pointer paths.
+  function automatic pointer_t increment(pointer_t binary);
+    pointer_t result;
+    logic     carry;
+    carry = 1'b1;
+    for (int i = 0; i <= DEPTH_LOG2; i++) begin
+      result[i] = binary[i] ^ carry;
+      carry     = carry & binary[i];
+    end
+    return result;
+  endfunction
+
   logic wr_side_rst, rd_side_rst;
 
   // Both sides restart from empty together, so neither can see the other's
@@ -199,7 +213,9 @@ module cdc_fifo #(
   crossing_reset rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(wr_rst), .rst_out(rd_side_rst));
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
-  pointer_t wr_binary, wr_gray, rd_binary, rd_gray;
+  pointer_t wr_gray, rd_gray;
+  pointer_t wr_binary_after, rd_binary_after;       // binary pointers after the next transfer
+  logic [DEPTH_LOG2-1:0] wr_address, rd_address;
 
   // WRITE SIDE
   (* ASYNC_REG = "TRUE" *) pointer_t rd_gray_chain [2];
@@ -229,7 +245,8 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
-      wr_binary        <= '0;
+      wr_address       <= '0;
+      wr_binary_after  <= pointer_t'(1);
       wr_gray          <= '0;
       wr_gray_after    <= to_gray(pointer_t'(1));
       rd_gray_chain[0] <= '0;
@@ -238,15 +255,16 @@ module cdc_fifo #(
       rd_gray_chain[0] <= rd_gray;
       rd_gray_chain[1] <= rd_gray_chain[0];
       if (write) begin
-        wr_binary     <= wr_binary + 1'b1;
-        wr_gray       <= wr_gray_after;
-        wr_gray_after <= to_gray(wr_binary + pointer_t'(2));
+        wr_address      <= wr_binary_after[DEPTH_LOG2-1:0];
+        wr_binary_after <= increment(wr_binary_after);
+        wr_gray         <= wr_gray_after;
+        wr_gray_after   <= to_gray(increment(wr_binary_after));
       end
     end
 
   always_ff @(posedge wr_clk)
     if (write)
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      storage[wr_address] <= wr_data;
 
   // READ SIDE
   (* ASYNC_REG = "TRUE" *) pointer_t wr_gray_chain [2];
@@ -269,7 +287,8 @@ module cdc_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
-      rd_binary        <= '0;
+      rd_address       <= '0;
+      rd_binary_after  <= pointer_t'(1);
       rd_gray          <= '0;
       rd_gray_after    <= to_gray(pointer_t'(1));
       rd_valid         <= 1'b0;
@@ -279,10 +298,11 @@ module cdc_fifo #(
       wr_gray_chain[0] <= wr_gray;
       wr_gray_chain[1] <= wr_gray_chain[0];
       if (load) begin
-        rd_binary     <= rd_binary + 1'b1;
-        rd_gray       <= rd_gray_after;
-        rd_gray_after <= to_gray(rd_binary + pointer_t'(2));
-        rd_valid      <= 1'b1;
+        rd_address      <= rd_binary_after[DEPTH_LOG2-1:0];
+        rd_binary_after <= increment(rd_binary_after);
+        rd_gray         <= rd_gray_after;
+        rd_gray_after   <= to_gray(increment(rd_binary_after));
+        rd_valid        <= 1'b1;
       end else if (rd_ready) begin
         rd_valid  <= 1'b0;
       end
@@ -291,6 +311,6 @@ module cdc_fifo #(
   // head register
   always_ff @(posedge rd_clk)
     if (load)
-      rd_data <= storage[rd_binary[DEPTH_LOG2-1:0]];
+      rd_data <= storage[rd_address];
 
 endmodule

@@ -29,31 +29,35 @@ module queue_fifo #(
   // cycle flowing. A pop only moves the head pointer.
   logic [DEPTH_LOG2:0] write_pointer, read_pointer, read_pointer_next;
   logic                store_empty, one_stored, push, fetch, pop;
-  logic [DEPTH_LOG2:4]  write_sixteens, read_sixteens;   // pointer copies beside the fill test
-  logic [DEPTH_LOG2-4:0] store_sixteens;   // words stored, in sixteens, rounded up or down
+  logic [DEPTH_LOG2:4]  write_sixteens;                   // pointer copy beside the fill test
+  logic [DEPTH_LOG2:4]  full_sixteens, over_sixteens;     // read pointer's sixteens plus 31 and 32
   logic [WIDTH-1:0]    fetched;
   logic [1:0]          in_flight;
   logic                array_valid, fetched_valid;
   (* ram_style = "logic" *) logic [WIDTH-1:0] head [4];   // flip-flops, not LUT RAM, for a short read
   logic [1:0]          head_read, head_write;
-  logic [2:0]          head_count, head_count_next;
+  logic [2:0]          head_count, head_count_next, head_count_kept;
 
   // store_empty is a register, so the fetch waits for no pointer
   // comparison. The comparison with one word stored is made beside it.
   assign one_stored  = write_pointer == read_pointer_next;
-  assign store_sixteens = write_sixteens - read_sixteens;
   assign push        = in_valid && in_ready;
   assign fetch       = !store_empty && (head_count + 3'(in_flight) < 3'd4);
   assign pop         = out_valid && out_ready;
   assign out_data    = head[head_read];
 
   // out_valid and in_ready are flip-flops, so neither neighbour sees count
-  // logic. in_ready compares only the pointers' upper bits, which keeps its
-  // carry short: it is high below 480 words and low from 496. It works on
-  // copies of the pointers taken a cycle earlier, because each pointer sits
-  // by the block RAM that it addresses and the two can be far apart. The
-  // test then lags by two pushes, which the 16 words above 496 absorb.
-  assign head_count_next = head_count + 3'(fetched_valid) - 3'(pop);
+  // logic. in_ready compares only the pointers' upper bits: it is high below
+  // 480 words and low from 496. It works on copies of the pointers taken a
+  // cycle earlier, because each pointer sits by the block RAM that it
+  // addresses and the two can be far apart. The test then lags by two
+  // pushes, which the 16 words above 496 absorb. The upper bits differ by
+  // at most 32, so the test is two equality comparisons against sums made
+  // with the copies, and no subtraction lies before in_ready.
+  // The pop comes late from the scheduler, so it only selects between
+  // counts worked out without it.
+  assign head_count_kept = head_count + 3'(fetched_valid);
+  assign head_count_next = pop ? head_count_kept - 3'd1 : head_count_kept;
 
   queue_ram #(.WIDTH(WIDTH)) block_ram (
     .clk           (clk),
@@ -103,7 +107,8 @@ module queue_fifo #(
       head_write    <= '0;
       head_count    <= '0;
       write_sixteens <= '0;
-      read_sixteens  <= '0;
+      full_sixteens  <= (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
+      over_sixteens  <= (DEPTH_LOG2 - 3)'(DEPTH / 16);
       out_valid     <= 1'b0;
       in_ready      <= 1'b0;
     end else begin
@@ -126,9 +131,10 @@ module queue_fifo #(
         head_read <= head_read + 1'b1;
       head_count     <= head_count_next;
       write_sixteens <= write_pointer[DEPTH_LOG2:4];
-      read_sixteens  <= read_pointer[DEPTH_LOG2:4];
-      in_ready       <= store_sixteens < (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
-      out_valid  <= head_count_next != 0;
+      full_sixteens  <= read_pointer[DEPTH_LOG2:4] + (DEPTH_LOG2 - 3)'(DEPTH / 16 - 1);
+      over_sixteens  <= read_pointer[DEPTH_LOG2:4] + (DEPTH_LOG2 - 3)'(DEPTH / 16);
+      in_ready       <= write_sixteens != full_sixteens && write_sixteens != over_sixteens;
+      out_valid      <= pop ? head_count_kept > 3'd1 : head_count_kept != 3'd0;
     end
 
 endmodule

@@ -19,12 +19,12 @@ module queue_skid #(
   // flip-flops, so a pop reaches three flip-flops and no data enable.
   (* ram_style = "logic" *) logic [WIDTH-1:0] word [2];   // flip-flops, not LUT RAM
   logic             write_index, read_index;
-  logic [1:0]       count, count_next;
+  logic [1:0]       count, count_kept;
   logic             push, pop;
 
   assign push       = in_valid && in_ready;
   assign pop        = out_valid && out_ready;
-  assign count_next = count + 2'(push) - 2'(pop);
+  assign count_kept = count + 2'(push);
   assign out_data   = word[read_index];
 
   always_ff @(posedge clk or posedge rst)
@@ -37,9 +37,10 @@ module queue_skid #(
     end else begin
       if (push) write_index <= !write_index;
       if (pop)  read_index  <= !read_index;
-      count     <= count_next;
-      out_valid <= count_next != 0;
-      in_ready  <= count_next != 2'd2;
+      // the pop, late from the scheduler, only selects
+      count     <= pop ? count_kept - 2'd1 : count_kept;
+      out_valid <= pop ? count_kept > 2'd1 : count_kept != 2'd0;
+      in_ready  <= pop ? 1'b1 : count_kept != 2'd2;
     end
 
   always_ff @(posedge clk)

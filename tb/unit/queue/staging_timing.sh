@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# usage: staging_timing.sh [seed] [shell|manager]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+seed=${1:-1}
+manager=${2:-shell}
+work=${QUEUE_BUILD:-$root/build/queue}/staging_${manager}_seed$seed
+mkdir -p "$work"
+cd "$root"
+export TMPDIR=${TMPDIR:-/tmp}
+
+# SYNTHESIS
+# With "shell" a register shell stands in for queue_manager, so that the
+# worst paths reported are those of the other files of the slot queue.
+case $manager in
+  shell)   manager_source=tb/unit/queue/queue_manager_shell.sv ;;
+  manager) manager_source=rtl/queue_manager.sv ;;
+  *)       echo "staging_timing.sh: no manager '$manager'" >&2; exit 2 ;;
+esac
+sources="rtl/narni_pkg.sv rtl/cdc.sv rtl/queue_fifo.sv rtl/queue_skid.sv $manager_source
+         rtl/sram_io.sv rtl/sram_ctrl.sv rtl/slot_queue.sv"
+library="--dir-prefix /usr/local/share/yosys/ -v ecp5/cells_bb.v -v tb/unit/queue/ecp5_blackbox.sv"
+
+yosys -q -l "$work/yosys.log" \
+  -p "read_slang -D SYNTHESIS $library --top slot_queue $(echo $sources)" \
+  -p "proc" \
+  -p "setattr -set keep 1 w:*sync_stages* %ci1 c:* %i" \
+  -p "synth_ecp5 -top slot_queue -nowidelut" \
+  -p "tee -q -o $work/stat.txt stat" \
+  -p "write_json $work/slot_queue.json" \
+  || { echo "synthesis failed, see $work/yosys.log"; exit 1; }
+
+# CONSTRAINTS
+# The SRAM pins keep their sites from the pin plan. Clocks a third above
+# their targets.
+{
+  grep -E '"s[ab]_' constraints/narni.lpf
+  echo 'FREQUENCY PORT "clk_sram" 204.8 MHz;'
+  echo 'FREQUENCY PORT "clk_sram_fwd[0]" 204.8 MHz;'
+  echo 'FREQUENCY PORT "clk_sram_fwd[1]" 204.8 MHz;'
+  echo 'FREQUENCY PORT "clk_dp" 122.9 MHz;'
+} > "$work/slot_queue.lpf"
+
+# PLACE AND ROUTE
+# The unit's other ports have no pins out of context, hence the unconstrained
+# allowance. A missed clock is reported below, not by nextpnr's exit code.
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --placer static --router router2 --threads 2 --seed "$seed" \
+  --json "$work/slot_queue.json" --lpf "$work/slot_queue.lpf" --lpf-allow-unconstrained \
+  --timing-allow-fail --report "$work/report.json" --log "$work/pnr.log" > /dev/null 2>&1
+status=$?
+if [[ $status -ne 0 ]]; then
+  echo "nextpnr failed ($status), see $work/pnr.log"
+  exit 1
+fi
+
+# RESULT
+python3 - "$work/pnr.log" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+found = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text)
+if not found:
+    sys.exit("no clock figures in the log")
+# the last report of each clock is the routed one
+last = {}
+for clock, fmax, verdict, target in found:
+    last[clock] = (float(fmax), verdict, float(target))
+failed = False
+for clock, (fmax, verdict, target) in sorted(last.items()):
+    print(f"{clock:20s} {fmax:7.1f} MHz against {target:.1f}  {verdict}")
+    failed |= verdict != "PASS"
+sys.exit(1 if failed else 0)
+PY
