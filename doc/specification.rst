@@ -492,7 +492,8 @@ resets are named by domain: ``clk_dp`` (92.16 MHz), ``clk_sram`` (153.6 MHz),
 ``rst_<domain>`` is active high, asserted asynchronously and released
 synchronously to its clock by the clock and reset unit. Every clock crossing
 uses the shared crossing cells, which hold both sides of a crossing in reset
-while either side's reset is asserted.
+while either side's reset is asserted. Each cell has its own OR of the two
+resets and its own synchronizers.
 
 Crossing cells (``rtl/cdc.sv``):
 
@@ -516,12 +517,14 @@ Crossing cells (``rtl/cdc.sv``):
      - ``src_clk, src_rst, src_valid, src_ready, src_data, dst_clk, dst_rst,
        dst_valid, dst_data``
      - one word at a time, ``src_ready`` low while a word is in flight
-   * - ``cdc_fifo #(WIDTH, DEPTH_LOG2)``
+   * - ``cdc_fifo #(WIDTH, DEPTH_LOG2, STATUS_REGISTERED=0)``
      - ``wr_clk, wr_rst, wr_valid, wr_ready, wr_data, rd_clk, rd_rst,
        rd_valid, rd_ready, rd_data``
      - Gray-pointer FIFO, first-word-fall-through, valid and ready handshake
        on both sides; ready and valid stay low until both sides are out of
-       reset
+       reset. With ``STATUS_REGISTERED`` set, ``wr_ready`` and ``rd_valid``
+       come from flip-flops and each side sees the other's moves one cycle
+       later.
 
 Inbound link ``rx_link`` (one a link): takes the lanes as four-bit groups from
 the I/O cells on ``clk_rx`` (``lane_bits[l][3]`` is the earliest bit in time)
