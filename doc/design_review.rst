@@ -266,11 +266,16 @@ status section.
        listed, every later response pairs with the request before it, and the
        beam plays its input one word late, unmuted.
      - major
-     - Open. Add a ready to the read port and list a request only when it is
-       taken, or make ``sram_ready`` the AND of every read crossing's ready.
-     - To be written: slot queue and lane bench releasing the SRAM reset at
-       each datapath phase against a running stream, checking each word
-       against its address.
+     - The read port has ``rd_req_ready``, a register of the request
+       crossing. The lane lists a request only when it is taken, a refused
+       request's word is an invalid tap, and ``sram_ready`` rises at least one
+       edge after the ready.
+     - The beam lane bench refuses three cycles after ``sram_ready`` returns
+       and twelve mid-stream; it fails when nothing is refused and when the
+       lane lists on send. ``tb_queue_read_ready`` releases the SRAM reset on
+       15 successive ``clk_sram`` edges against request bursts and finds no
+       wrong word in 65,285 taken requests; it fails on a late
+       ``rd_req_ready``.
    * - C3
      - TT_CONTROL[1:0], the board's marker offset, returned to zero at every
        hard and control reset, and the time base locks before the controller
@@ -289,10 +294,12 @@ status section.
        MHz, its worst path one merged reset synchronizer driving crossings of
        both banks.
      - major
-     - The synthesis script keeps every synchronizer flip-flop apart (commit
-       084fde4). The whole-design 153.6 MHz clock is still not met; its worst
-       path is now the domain reset itself.
-     - Full-size runs of ``runs/2026-12-21-first-full-size-pnr.md``; not met.
+     - Every crossing cell has its own reset OR and synchronizers, kept apart
+       in synthesis, and the queue's crossings register their full and empty
+       tests. The staging without the manager now reaches 195.2 to 215.9 MHz
+       out of context; with the manager 145.7 to 163.6 MHz.
+     - ``tb/unit/queue/staging_timing.sh`` and the full-size runs in
+       ``runs/``; not met.
    * - C5
      - The pipeline model checks the six-stage queue pipeline first
        specified, not the seven-stage one with its forwarding from S2, S3 and
