@@ -583,8 +583,16 @@ module tx_link #(
     .clk(clk_tx), .clear(crc_clear), .enable(crc_feed != 3'd0),
     .data(crc_shift[127:96]), .crc(crc_value));
 
-  assign released_gray = released ^ (released >> 1);
-  assign dropped_gray  = dropped ^ (dropped >> 1);
+  // Gray codes leave from flip-flops, since a Gray code decoded from a
+  // binary count can glitch on its way into the synchronizers.
+  always_ff @(posedge clk_tx or posedge tx_side_rst)
+    if (tx_side_rst) begin
+      released_gray <= '0;
+      dropped_gray  <= '0;
+    end else begin
+      released_gray <= released ^ (released >> 1);
+      dropped_gray  <= dropped ^ (dropped >> 1);
+    end
 
   // OUTPUT GEARING
   // The rotation changes only between two idle words, so a frame on the
