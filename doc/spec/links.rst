@@ -32,6 +32,10 @@ interface table.
    * - ``clk_dp``, ``rst_dp``, ``local_slot[23:0]``
      - ``clk_dp``
      - datapath clock, reset and output slot for the header window
+   * - ``time_locked``
+     - ``clk_dp``
+     - level, the datapath copy of the time base is locked, so
+       ``local_slot`` is the output slot
    * - ``wr_valid``, ``wr_ready``, ``wr_mark``, ``wr_beam``, ``wr_slot``,
        ``wr_word``, ``wr_data``
      - ``clk_dp``
@@ -133,8 +137,11 @@ Frame lock
 A frame is good when its CRC passes, its first sample index is a multiple of
 48 below ``SLOT_SAMPLES``, and its slot number is within two slots of
 ``local_slot`` (difference modulo 2^24 from -2 to +2). A frame whose CRC
-passes but whose slot is outside that window is dropped and flagged with
-``header_dropped``. Every failed CRC pulses ``crc_error``, locked or not.
+passes but whose slot is outside that window is dropped. It pulses
+``header_dropped`` only while ``time_locked`` is high, because until the
+datapath copy of the time base has loaded after a reset, ``local_slot``
+counts from zero and every good frame would fall outside the window. Every
+failed CRC pulses ``crc_error``, locked or not.
 
 .. list-table::
    :header-rows: 1
@@ -167,14 +174,21 @@ passes but whose slot is outside that window is dropped and flagged with
      - bad, missing, another frame, or outside the window
      - zeros at the expected frame when that frame is in the window
      - locked, unless this is the fourth bad frame in a row
+   * - unlocked or candidate
+     - missing
+     - none
+     - unlocked, retrain
 
 While locked, the expected frame advances by one at every verdict, so a
-corrupted header or slot number never moves the frame that is written. Four
-consecutive bad frames, a missing frame, or a reset of the link's ``clk_rx``
-side (including the retrain hold below) leave the lock. ``lock_lost`` pulses
-only when the link was locked. In every state four bad frames in a row or a
-missing frame start a retrain, so a link that aligned wrongly or lost its
-transmitter cannot stay stuck.
+corrupted header or slot number never moves the frame that is written. A
+missing frame while locked is one more bad frame: a header lost to bit
+errors on four or more lanes leaves the lanes aligned, so the link writes
+zeros for it and keeps its lock. Four consecutive bad frames, missing ones
+included, or a reset of the link's ``clk_rx`` side (including the retrain
+hold below) leave the lock, and ``lock_lost`` pulses only when the link was
+locked. Four bad frames in a row start a retrain in every state, and so
+does a missing frame while unlocked, so a link that aligned wrongly or lost
+its transmitter cannot stay stuck.
 
 Frame store
 ~~~~~~~~~~~
@@ -236,13 +250,17 @@ Outbound ports
    * - ``clk_dp``, ``rst_dp``
      - ``clk_dp``
      - datapath clock and reset
+   * - ``time_locked``
+     - ``clk_dp``
+     - level, the datapath copy of the time base is locked
    * - ``out_valid[3:0]``, ``out_time[3:0][37:0]``, ``out_sample[3:0][23:0]``,
        ``out_muted[3:0]``
      - ``clk_dp``
      - the four beam lanes of the link; beam 0's valid and time are used
    * - ``frame_dropped``
      - ``clk_dp``
-     - pulse for every frame that was not sent while TX was ready
+     - pulse for every frame dropped as late or for want of a buffer;
+       frames discarded at a realignment are not counted
    * - ``clk_tx``, ``rst_tx``
      - ``clk_tx``
      - TX system clock and reset
@@ -263,24 +281,31 @@ Frame collection
 ~~~~~~~~~~~~~~~~
 
 A frame starts at a sample whose index is a multiple of 48 and needs 48
-samples in sequence. A gap in ``out_time`` abandons the frame, and
-collection resumes at the next multiple of 48. After a reset of either side
-the first frame starts at an index 0, so emission restarts at an output slot
-boundary. Beam flag j is set when beam j was unmuted for all 48 samples, and
-a beam whose flag is clear is sent as zeros.
+samples in sequence. Beam flag j is set when beam j was unmuted for all 48
+samples, and a beam whose flag is clear is sent as zeros. Collection stops,
+abandons the open frame and starts again at the next sample with index 0,
+so emission restarts at an output slot boundary, after any of these:
 
-Samples are packed three to an entry of 72 bits, in the order of a write
-token, and each group of four entries is written in four consecutive cycles.
-A frame's descriptor (slot, first index, flags and its decision time) crosses
-to ``clk_tx`` through a ``cdc_fifo`` six cycles after the last entry is
-queued, when the last write has reached the RAM.
+* a reset of either side;
+* ``time_locked`` low, while it stays low;
+* a jump of ``out_time``;
+* the start of a new epoch on the TX side (see Realignment below).
+
+Eight samples of a beam fill three entries of 64 bits, so a beam's 48
+samples take 18 entries, which are the beam's 1,152 bits of the payload
+string in order. The four entries of one step are written in four
+consecutive cycles. A frame's descriptor (slot, first index, flags, its
+decision time, the epoch and the ``out_time`` jump count) crosses to
+``clk_tx`` through a ``cdc_fifo`` six cycles after the last entry is queued,
+when the last write has reached the RAM.
 
 Frame RAM
 ~~~~~~~~~
 
-The RAM holds four frames of 64 entries, 18,432 bits in two DP16KD, written
-on ``clk_dp`` and read on ``clk_tx``. A frame occupies its buffer from its
-first sample, about t_o - 8, until its last entry has been read at
+The RAM holds four frames of 72 entries in buffers of 128, 512 words of 64
+bits in two DP16KD, written on ``clk_dp`` and read on ``clk_tx``. A frame
+occupies its buffer from its first sample, about t_o - 8, until its last
+entry has been read at
 t_o + ``FRAME_LEAD`` + 34. With ``FRAME_LEAD`` = 56 that is 98 samples, so
 three frames at 48 samples apart can hold buffers at once, and the fourth
 covers a late frame. The ``clk_dp`` side takes a buffer only when fewer than
@@ -295,8 +320,11 @@ Release
 A word leaves three sample periods after it is chosen: one to build it, one
 to run it through the CRC and one to send it. The transmitter therefore
 decides on a frame when ``tx_time`` equals its first sample plus
-``FRAME_LEAD`` minus 3, in the last cycle of that sample period. With d the
-decision slot minus the slot of ``tx_time``, modulo 2^24:
+``FRAME_LEAD`` minus 3, in the last cycle of that sample period.
+``tx_time``, ``tx_phase`` and ``tx_rotate`` enter plain registers first,
+because the time base sits far from both links, and the decision is built
+over three more register stages. With d the decision slot minus the slot of
+``tx_time``, modulo 2^24:
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +348,46 @@ The header's first group appears on ``lane_bits`` in the ``clk_tx`` cycle
 after the one with ``tx_time`` = t_o + ``FRAME_LEAD`` and ``tx_phase`` = 0.
 The CRC word follows the last payload word with no gap.
 
+Realignment
+~~~~~~~~~~~
+
+When the time base realigns, ``tx_time`` jumps at once, and the datapath
+copy follows at the next TX slot boundary, so frames collected until then
+carry samples of the old timeline. The TX side therefore watches
+``tx_time`` and ``tx_phase`` for any step other than the next cycle.
+
+* From a jump to the next TX slot boundary every frame at the head is
+  discarded, without ``frame_dropped``.
+* That boundary starts a new epoch. The datapath side learns of it through
+  a ``cdc_sync``, abandons its open frame and starts collecting again at
+  the next index 0, which leaves after the copy has reloaded.
+* From then on a frame of an older epoch is discarded.
+
+Emission therefore restarts at the second output slot boundary after the
+realignment. A jump of ``tx_phase`` also cuts the frame on the line before
+its CRC word, so it fails at the receiver instead of arriving shifted with
+a good CRC.
+
+The first jump after ``rst_tx`` is the time base locking again and starts
+no epoch, since the datapath copy keeps its timing through a TX reset
+alone. Frames collected meanwhile are kept and leave when they are due
+after the lock. A jump of ``out_time`` flips a jump count that every
+descriptor carries, and a frame with an older count is discarded, which
+covers a relock onto another timing for the frames not yet sent. Frames
+sent between such a relock and the next TX slot boundary still carry the
+old timeline.
+
 Gearbox rotation
 ~~~~~~~~~~~~~~~~
 
 When ``rotated`` is set every lane sends its stream two bits later: the
 group sent is the last two bits of the previous group followed by the first
 two of the current one. The forwarded clock pattern 1010 is unchanged by a
-shift of two bits. ``rotated`` follows ``tx_rotate`` at every sample period
-until the first frame after a TX or datapath reset has been started, and
-then holds until the next reset. A receiver that aligned before the rotation
-settled realigns after its deskew fails.
+shift of two bits. ``rotated`` takes ``tx_rotate`` at the end of every
+sample period in which the CRC and send stages both hold idle words, so it
+changes only between frames and follows the time base after every
+realignment. A receiver that aligned before the rotation changed realigns
+after its deskew fails.
 
 Resets
 ~~~~~~
@@ -394,10 +452,11 @@ the last step one for one.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Each unit was synthesized alone (``synth_ecp5``) and placed and routed out of
-context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, on seeds 1 to 4,
-each clock constrained a third above its own frequency (163.8 MHz for
-``clk_rx`` and ``clk_tx``, 122.9 MHz for ``clk_dp``).
+Each unit was synthesized alone (``tb/unit/link/ooc.sh``: read_slang at the
+full slot length, ``synth_ecp5 -nowidelut``) and placed and routed out of
+context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, with the static
+placer and router2, each clock constrained a third above its own frequency
+(163.8 MHz for ``clk_rx`` and ``clk_tx``, 122.9 MHz for ``clk_dp``).
 
 .. list-table::
    :header-rows: 1
@@ -409,15 +468,15 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 2,838
-     - 2,264
+     - 2,670
+     - 2,287
      - 72
      - 2
      - 1,800 LUT, 4 EBR
    * - ``tx_link``
-     - 1,776
-     - 1,835
-     - 38
+     - 2,029
+     - 2,058
+     - 21
      - 2
      - 1,400 LUT, 2 EBR
 
@@ -428,39 +487,43 @@ each clock constrained a third above its own frequency (163.8 MHz for
      - Seed 1
      - Seed 2
      - Seed 3
-     - Seed 4
    * - ``rx_link`` ``clk_rx``, 163.8
-     - 187.6
-     - 190.1
-     - 202.2
-     - 186.0
+     - 169.2
+     - 156.1 (missed)
+     - not run
    * - ``rx_link`` ``clk_dp``, 122.9
-     - 142.1
-     - 135.5
-     - 140.5
-     - 145.1
+     - 120.4 (missed)
+     - 126.4
+     - not run
    * - ``tx_link`` ``clk_tx``, 163.8
-     - 170.2
-     - 170.2
-     - 171.8
-     - 170.3
+     - 141.6 (missed)
+     - 159.2 (missed)
+     - 136.6 (missed)
    * - ``tx_link`` ``clk_dp``, 122.9
-     - 223.2
-     - 229.4
-     - 210.9
-     - 214.0
+     - 152.4
+     - 153.9
+     - 140.2
 
-The ``clk_tx`` limit is the frame RAM read: the DP16KD clock-to-out of
-4.26 ns (no output register) and the route to the first register leave
-about 4% of margin. Registering the RAM inside the DP16KD would need a
-direct instance, which the testbenches do not model.
+The outbound release test no longer limits ``clk_tx``. ``tx_time`` enters
+plain registers, and the due compare and the CRC data term are each a
+register stage of their own. In a run of the same flow before the Gray
+codes were registered, seed 1 closed ``clk_tx`` at 176.2 MHz with the frame
+RAM read as its worst path (the DP16KD clock-to-out of 4.26 ns, no output
+register). The three runs above miss on long routes of high-fanout nets
+instead: on seed 1 and seed 3 the word pipeline's phase and decision
+registers (two routes of 2.3 to 3.7 ns), on seed 2 the TX-side reset into
+the CRC word register (5.6 ns of route). Replicating the phase register and
+taking the asynchronous reset off the three 128-bit word registers are the
+next steps.
 
-The inbound link is 1,038 LUTs above its estimate. Synthesized alone, the
-frame store takes 1,624 LUTs, most in the token cutter (72 bits selected at
-16 byte offsets out of 24 bytes) and the frame descriptors, the CRC 310 and
-the crossing FIFO 37 with its 33 LUT RAMs. Lane alignment, deskew and the
-framer of eight lanes take the remaining 870 or so. The inbound EBR count
-is half the estimate. The outbound link is 376 LUTs above its estimate.
+The worst ``clk_dp`` path of ``rx_link`` on seed 1 is the frame store's
+verdict into the write port of its job LUT RAM, 8.30 ns over eight LUT
+levels with 6.65 ns of routing, and the worst ``clk_rx`` path of seed 2 is
+the framer's header test over six LUT levels.
+
+The inbound link is 870 LUTs above its estimate, most of it in the frame
+store's token cutter and frame descriptors. The inbound EBR count is half
+the estimate. The outbound link is 629 LUTs above its estimate.
 
 Unit tests
 ~~~~~~~~~~
@@ -489,7 +552,22 @@ them is also run once against a planted fault and must fail there.
   outbound frame, the restart at index 0 after a TX reset, every token and
   mark against the source samples, zeros for every corrupted frame, one
   ``crc_error`` for each, one ``lock_lost`` for each outage or reset, and
-  ``header_dropped`` only while the local slot is off.
+  ``header_dropped`` only while the local slot is off. A further run holds
+  ``time_locked`` low while the local slot is off and must see no
+  ``header_dropped``; it fails on a frame store that counts regardless of
+  ``time_locked``.
+* ``tb_tx_realign``: ``tx_link`` alone with its two clocks' times moved
+  separately. Output time moves back by 30, 200 and 480 samples on the TX
+  side and a TX slot boundary later on the datapath side, the gearbox
+  rotation is switched on and off in mid-frame, ``tx_phase`` jumps by two
+  and by one cycle, and a TX reset falls while ``time_locked`` is low. It
+  checks every frame on ``send_word`` and on the lane bits at the rotation
+  in use, that no frame with a beam flag leaves between a realignment and
+  the unmuting, that the first frame after a restart has index 0, that every
+  frame of the slot after the next TX slot boundary leaves, and that a phase
+  jump cuts the frame on the line. Five planted faults must each fail it:
+  old frames kept, frames collected while unlocked, the rotation held after
+  the first frame, the epoch never renewed, and no cut at a phase jump.
 * ``tb_link_xcheck``: both links looped lane for lane in Icarus with four
   states, checking that no control output, outbound lane or valid token is
   unknown from 20 cycles after reset, and that the link locks. The planted
@@ -506,8 +584,16 @@ them is also run once against a planted fault and must fail there.
   copy of the frame store whose index check has its second AND turned into
   an OR, and must fail there.
 
-The last full run of ``run.sh`` passed all 26 checks, the six planted faults
-included. The loopback runs cover 16 to 20 short slots each.
+``tb/unit/link/run_review.sh unit`` runs two further benches written from
+the specification alone: ``tb_gearbox_realign`` (the time base and
+``tx_link`` through two lasting marker moves of 250 bits and a TX reset
+after each, checking the slot-boundary pin time and the beam flags after
+each realignment) and ``tb_missing_frame`` (a loopback with one header lost
+on four lanes while locked).
+
+The last full run of ``run.sh`` passed all 35 checks, the twelve planted
+faults included, and ``run_review.sh unit`` passed its eight. The loopback
+runs cover 16 to 20 short slots each.
 
 .. list-table::
    :header-rows: 1

@@ -1,26 +1,32 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis, placement and routing of one link unit.
-# Usage: ooc.sh rx_link|tx_link [seed] [frequency scale]
+# Out-of-context synthesis, placement and routing of one link unit or the time base.
+# Usage: ooc.sh rx_link|tx_link|time_base [seed] [frequency scale]
+# LINK_BUILD moves the output folder from build/link.
 set -euo pipefail
 
 unit=$1
 seed=${2:-1}
 scale=${3:-1.0}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/link/ooc/$unit
+out=${LINK_BUILD:-$root/build/link}/ooc/$unit/seed$seed
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
-rtl="$root/rtl/narni_pkg.sv $root/rtl/cdc.sv $root/rtl/crc32.sv"
+rtl="$root/rtl/narni_pkg.sv $root/rtl/cdc.sv"
 case $unit in
-  rx_link) rtl="$rtl $root/rtl/frame_store.sv $root/rtl/rx_link.sv"; clocks="clk_rx:163.8 clk_dp:122.9" ;;
-  tx_link) rtl="$rtl $root/rtl/tx_link.sv"; clocks="clk_tx:163.8 clk_dp:122.9" ;;
+  rx_link)   rtl="$rtl $root/rtl/crc32.sv $root/rtl/frame_store.sv $root/rtl/rx_link.sv"; clocks="clk_rx:163.8 clk_dp:122.9" ;;
+  tx_link)   rtl="$rtl $root/rtl/crc32.sv $root/rtl/tx_link.sv"; clocks="clk_tx:163.8 clk_dp:122.9" ;;
+  time_base) rtl="$rtl $root/rtl/time_base.sv"; clocks="clk_tx:163.8 clk_dp:122.9" ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac
 
-yosys -q -l "$out/yosys.log" \
-  -p "read_slang $rtl --top $unit; synth_ecp5 -top $unit -json $out/$unit.json; tee -o $out/stat.txt stat"
+# SYNTHESIS
+# full-size slot and the synchronizer handling of scripts/synth.ys
+yosys -q -l "$out/yosys.log" -p "read_slang $rtl --top $unit -G SLOT_SAMPLES=15360; proc;
+  setattr -set keep 1 w:*sync_stages* %ci1 c:* %i;
+  synth_ecp5 -top $unit -nowidelut -json $out/$unit.json; tee -o $out/stat.txt stat"
 
+# PLACE AND ROUTE
 : > "$out/clocks.py"
 for clock in $clocks; do
   name=${clock%%:*}
@@ -29,8 +35,8 @@ for clock in $clocks; do
 done
 
 # a unit that misses a clock still writes its report, and check_ooc.py fails it
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 2 --seed "$seed" \
-  --json "$out/$unit.json" --pre-pack "$out/clocks.py" --timing-allow-fail \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 \
+  --threads 1 --seed "$seed" --json "$out/$unit.json" --pre-pack "$out/clocks.py" --timing-allow-fail \
   --report "$out/report.json" -l "$out/nextpnr.log" > /dev/null 2>&1
 
 python3 "$root/tb/unit/link/check_ooc.py" "$out/nextpnr.log" "$out/stat.txt" $clocks --scale "$scale"
