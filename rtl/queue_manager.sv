@@ -109,19 +109,19 @@ module queue_manager
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign read_waiting  = |rq_valid;
-  assign read_here     = rq_valid[read_beam];
+  assign read_here     = |(rq_valid & read_point);
   assign read_slot     = rq_slot[read_beam];
   assign read_word     = rq_word[read_beam];
   assign write_waiting = wq_valid || hold_valid;
 
   // Outside a write turn reads go first, and a cycle that cannot take a
-  // read is filled by the slot word, or by a mark when no read head is valid
-  // or the cycle is the gap after a W. In a turn the order is mark, slot
-  // word, W. The pops see only the pointer's one-hot bit and flip-flops, not
-  // the pointer's multiplexers.
+  // read is filled by the slot word, or by a mark in the gap after a W. In a
+  // turn the order is mark, slot word, W. The token pop and the S1 field
+  // select see only flip-flops, and the read heads' pops only the pointer's
+  // one-hot bit.
   assign read_go   = read_here && !last_write;
   assign filler    = !turn_open && !read_go;
-  assign read_free = turn_open || !read_waiting || last_write;   // no read this cycle
+  assign read_free = turn_open || last_write;   // no read can go this cycle
 
   assign take_read      = !turn_open && read_go;
   assign take_mark      = wq_valid && wq_mark && read_free;

@@ -364,101 +364,176 @@ The window and the invalidation fit together as follows:
 Scheduler
 ~~~~~~~~~
 
-Each bank issues one operation a cycle. Reads go first, because the latency
-budget expects a read to be checked within about two samples of the evaluator
-presenting its sample:
+Each bank issues one operation a cycle. Reads are taken as they come, so
+that a word returns well within R samples, and the write side gets turns of
+its own, so that a frame is written within its allocation at any read load.
 
-1. A read request, taken round robin over the link's four beams.
-2. An INV or INV_ALL, when a slot word is waiting.
-3. A write token (W or M), except that a W may not follow an R directly, and
-   no W is taken while any beam's read head is valid.
+Outside a write turn S0 takes, in this order:
+
+1. A read, round robin over the link's four beams, unless the last operation
+   was a W.
+2. A mark at the head of the token backlog, when the last operation was a W.
+3. A waiting slot word (INV or INV_ALL).
 4. A NOP.
+
+Any other mark waits for a turn. The token backlog's pop and the select of
+the S1 fields then depend on flip-flops alone, not on the read heads, and
+the read heads' pops see only the pointer's one-hot bit.
+
+In a write turn it takes a mark, or else the slot word, or else a W unless the
+last operation was an R, or else a NOP.
+
+A turn opens on the edge after a cycle in which the write side has work (a
+token or a slot word) and either no read head is valid or the write side has
+waited through ``READ_TURN`` = 24 reads. While a read head is valid the turn
+takes at most ``WRITE_TURN`` = 12 operations and ends with the last of them,
+or at once when the write side has no work. While no read head is valid it
+stays open. The read count starts again at every turn and counts only reads
+taken while the write side waits. The opening is registered, which keeps the
+read heads out of the pop's logic. It costs at most one cycle a turn, and
+after a read that cycle is the gap that a W needs anyway.
 
 The round robin is a pointer to one beam. After a read, or while its beam's
 head is empty, the pointer moves to the nearest following beam whose head is
 valid or arrives in this cycle (``rq_arriving``), so a request normally finds
-the pointer on its beam when it reaches its head. A request that meets the
-pointer elsewhere waits at most one cycle per other waiting beam, and the
-cycle is filled by a slot word or a mark when one waits.
+the pointer on its beam when it reaches its head, and a waiting request is
+taken after at most one read of each other beam.
 
 A W needs one idle data-bus cycle after an R, and an R one after a W. The
-gap is filled by an M, INV or INV_ALL when one is waiting, and otherwise by a
+gap is filled by a mark or the slot word when one waits, and otherwise by a
 NOP.
 
-Writes age. When the head of the write FIFO has waited 40 cycles, the next 8
-write tokens go ahead of reads. This happens only when the read load exceeds
-the bank, and then reads are late and muted in any case.
+Write share. While the write side waits, at most ``READ_TURN`` + 1 = 25 reads
+go between two turns, the last of them in the cycle in which the opening is
+registered. A round is then 25 reads, the gap, 12 write-side operations and
+the gap after them, 39 cycles, so writes get 12 of every 39 cycles (30.8%)
+whatever the read load. A link needs 65 of every 240 (27.1%) for the 64 words
+and the mark of a frame. The backlog therefore stays bounded even when the
+lanes ask for more reads than the bank can serve, and it is then the reads
+that return late and mute their beams.
 
-Reads of a bank arrive in groups of at most four, one a beam, once a sample
-(five cycles). A request that reaches the head of its buffer enters S0 within
-five cycles (three other reads, one gap and one operation already selected)
-and reaches S4 four cycles later, unless an aged write burst runs.
+Read load. A lane requests at most one word a sample, and every lane in the
+same ``clk_dp`` cycle. At the fastest delay step (two samples a sample) a
+running stream requests at most two words in any three consecutive samples.
+A bank therefore sees at most four requests in every five cycles, and in any
+L cycles at most 8L/15 + 8 of them whatever the beams' phases. The bounds
+below take that load.
 
-Bank load, average, per bank and second:
+Read latency. A request at the head of its beam's buffer waits at S0 for at
+most the rest of a turn that was open or opening when it arrived (one gap
+and 12 operations), the gap after the turn and one read of each of the three
+other beams, 17 cycles in all. No second turn opens before it is taken,
+because no cycle is free of read heads while it waits and the read count
+started again with the turn. A request queued behind an earlier one of its
+own beam arrives at least a sample (five cycles) later and has the same bound.
+The rest of the read path is fixed. The slot queue testbench measures 15
+``clk_dp`` cycles from a request to its response when the request waits
+little, and at most 15 plus the wait at S0 in every run, so a response returns
+within 15 + 17 x 0.6 < 26 ``clk_dp`` cycles.
+
+The lane checks a steady-state word 36 cycles after it requests it (R = 12
+samples) and the last word of a start window 30 cycles after (cycles 11 and
+41 in the beam lane section). Both exceed 26 cycles, so R stays at 12, with
+10 cycles of margin in steady state and 4 at a stream start.
+
+Write latency. Let a frame's first token reach the head of the token backlog
+at cycle t_f and its mark leave S0 at t_m. The frame before it was finished
+well before t_f (frames are 240 cycles apart and the bound below is shorter),
+so at t_f at most one group of four reads waits. Let t_e be the last cycle
+before t_m in which the write side had no work, or t_f, and x = t_e - t_f.
+From t_e to t_m the write side waits without a break, so every turn but the
+first ends only after 12 operations, and S0 takes:
+
+* at most 66 - 0.6x write-side operations (the frame's tokens still to come,
+  which arrive at 0.6 a cycle, its mark and one slot word),
+* at most 12 idle cycles, one before and one after each of at most 7 turns,
+  less the gap after the last,
+* at most 8(L + 17)/15 + 8 reads for L = t_m - t_e, because every read
+  taken arrived at most 17 cycles before it was taken.
+
+With L <= 66 - 0.6x + 12 + 8L/15 + 17.1 we get t_m - t_f = x + L <= 204 -
+0.29x cycles. The mark reaches S4 four cycles after S0. The frame store emits
+the mark 106.7 cycles after the first token (64 ``clk_dp`` cycles), and the
+first token reaches the head after a fixed delay that the testbench's
+shortest write latency gives, 2.31 samples (11.6 cycles) with the four S0 to
+S4 cycles. The write step therefore ends at most 204 - 106.7 + 11.6 = 109
+cycles, 21.8 samples, after the frame store would emit the mark. That is
+above the 20 samples that the latency budget allocates to the step, although
+the testbench has not measured more than 14.1 samples at the fastest step
+(below). With 22 samples allocated the bound on L becomes 171, and L = 192
+keeps a margin of 21 samples, so ``LATENCY`` is unchanged.
+
+Bank load at the fastest step, average, per bank and second:
 
 .. list-table::
    :header-rows: 1
 
    * - Operation
      - Rate
+   * - R, 4 beams x 20.48 Mword/s
+     - 81.92 M
    * - W, 4 beams x 10.24 Mword/s
      - 40.96 M
    * - M, one per 64 words
      - 0.64 M
-   * - R, 4 beams x 10.24 Mword/s
-     - 40.96 M
-   * - Gap, at most one a sample
-     - 30.72 M
+   * - Idle, at most two a turn and seven turns a frame
+     - 8.96 M
    * - Total
-     - 113.28 M of 153.6 M (73.8%)
+     - 132.48 M of 153.6 M (86.3%)
 
-The gap row is the bound for reads that fall on every sample, which is the
-usual case because the four beams' delays put their word steps on different
-samples. Gaps and marks then take 31.36 M cycles, 20.4% of the bank, inside
-the 30% of overhead that the requirement's 70% efficiency allows. This is
-more than the bursts of 32 words that the plan assumed, and it is the price of
-checking every read within two samples. The 40 M free cycles a second let the
-write stream catch up after a frame burst.
+While reads wait, a turn carries 12 operations and a frame needs at most seven
+turns, which gives the idle row. At one sample a sample the read row halves
+and turns end early whenever the backlog runs dry, so the idle count is then
+set by the read groups rather than the turns, at most two a sample. The
+fastest step needs more than the requirement's 70% efficiency allows for the
+average load because every read is taken within a few cycles, but it fits in
+the bank.
 
-Measured load and write latency
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Measured load and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slot queue testbench counts bank A's cycles and times every mark from
 the cycle in which the frame store would emit it (its frame's first token
 plus 64 cycles) to its arrival at S4, where the frame's last write has been
-issued and its bit is written. The latency allocation of that step is 9
-samples. Frames written within reach of a reset or realignment are left out.
-The beams request one word every 9 ``clk_dp`` cycles in the normal run, and
-two words in 9 cycles (3 and 6 apart, all four beams of a bank in the same
-cycle) with ``+fast``, as lanes whose read index steps by two samples every
-sample.
+issued and its bit is written. Frames written within reach of a reset or
+realignment are left out. It fails when a mark is later than the 20-sample
+allocation of the latency budget or a response later than R samples. The
+beams request one word every 9 ``clk_dp`` cycles in the normal run. With
+``+fast +phase=<digits>`` each beam reads two words in three samples, on the
+samples that its phase digit selects, as a lane at the fastest step, and
+``+frame_offset`` moves the frames against the read grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Bank A accesses (R, W) in 169,775 cycles
-     - Idle with work waiting
-     - Busiest frame (240 cycles)
-     - Write latency, mean and worst (samples)
-   * - normal
-     - 45,240, 44,600
-     - 4,929
-     - 157
-     - 2.34, 2.91
-   * - ``+fast``
-     - 90,476, 44,556
-     - 18,099
-     - 240
-     - 19.49, 19.51
+     - Bank A R, W and idle with work waiting (% of cycles)
+     - Busiest frame (of 240 cycles)
+     - Write latency, worst (samples)
+     - Response, worst (``clk_dp`` cycles)
+     - Wait at S0, worst (cycles)
+   * - normal, whole sequence
+     - 26.6, 26.3, 6.6
+     - 163
+     - 3.11
+     - 19
+     - 6
+   * - ``+fast``, phases 0000, 0011 and 0120, frame offsets 1, 2, 4, 5, 7
+       and 8
+     - 53.1, 26.2, 4.6 to 5.8
+     - 211 to 215
+     - 14.11
+     - 25
+     - 16
 
-At the fastest step the bank is busy in every cycle of its busiest frames,
-and about 90% of all cycles carry an access or a gap. Reads still return in
-at most 16 ``clk_dp`` cycles, but writes run at a steady 19.5 samples, so
-the 9-sample allocation is exceeded by 10.5 samples. The excess comes out of
-the 34 samples of margin that L keeps for a beam at D = 0, which leaves 23.5.
-Writes wait for the aging rule while read groups arrive on every sample, and
-every change of direction costs a gap.
+The 18 runs with ``+fast`` use ``+run_in=8`` and count 40,175 cycles each.
+The write latency ranges from 10.78 to 14.11 samples over the frame offsets,
+and the worst is at phases 0000 and offset 7. No turn was forced by the read
+count in any run, and at most 16 reads passed a waiting write. With
+``+fault=4`` the turn ends as soon as a read waits, which is close to the
+rule that starved the writes before, and the ``+fast +phase=0120`` run fails:
+the backlog reaches 499 tokens, the writer is held for 4,960 cycles, marks
+arrive up to 540 samples late and frames read back as not written.
 
 Forwarding and stalls
 ~~~~~~~~~~~~~~~~~~~~~
@@ -548,9 +623,9 @@ The slot queue protocol and its pipeline are checked with two Murphi models
 in ``models/murphi``. ``make model`` runs both with rumur (two threads,
 deadlock detection for states without a successor), compiles the verifiers
 with ``cc -O2 -mcx16``, and gives each model 300 s. It fails on an error, a
-time-out or a log without a state count, and it then runs nine faulty copies
-of the models, each of which must fail. The logs go to a new folder under
-``build/murphi`` on every run.
+time-out or a log without a state count, and it then runs twelve faulty
+copies of the models, each of which must fail. The logs go to a new folder
+under ``build/murphi`` (or ``$MODEL_BUILD``) on every run.
 
 Both models use three places, a slot number modulo six, two frames a slot and
 two tokens a frame. The scaled write window is slots t - 1 and t, the
@@ -580,9 +655,10 @@ a wrap.
        bit-by-bit clear (a place is cleared in one step).
    * - Pipeline (``queue_pipeline.m``)
      - The seven stages of this section, cycle by cycle. S0 with the slot word
-       hold, reads first, the slot word and marks in the gaps, no W directly
-       after an R nor an R after a W, and no W while a read head is valid.
-       The S1 look-up of ``slot_high``, ``valid`` and ``pending`` with the
+       hold, the write turn with its registered opening, its operation count
+       (2) and read count (1), marks and the slot word in the gaps, and no W
+       directly after an R nor an R after a W. The S1 look-up of
+       ``slot_high``, ``valid`` and ``pending`` with the
        comparisons against the ops at S2, S3 and S4, and ``t`` moved at S1.
        The S2 forwarding of ``slot_high`` from the nearest in-window W at S3,
        S4 or S5 and of ``valid`` and ``pending`` from S5 and S4. The S3
@@ -594,7 +670,7 @@ a wrap.
        slot number (as a jump by whole turns of the ring looks to the
        tables).
      - Link loss, more than one input event between two clock edges, the
-       aging of writes, the write data backlog (the data goes with its
+       write data backlog (the data goes with its
        token), the controller and the response list (the tag reaches the
        beam at the end of S4, since S5 and S6 touch no table), and the
        two-cycle split of the 64-way reads, which selects the same bit. Also
@@ -626,6 +702,9 @@ until it finished in time:
      - no error
    * - one beam, realignment two slots on or onto the same slot
      - 6,369,542 in 137 s
+     - no error
+   * - as above, with the write turn and the read wait
+     - 10,255,504 in 172 s
      - no error (the model as committed)
 
 The committed model therefore leaves out the following:
@@ -633,7 +712,13 @@ The committed model therefore leaves out the following:
 * One beam with one read in flight. The round robin and the ``rq_arriving``
   look-ahead are in the model but have no choice to make, so the order of
   reads across beams is not checked. The code still takes two beams, in which
-  case beam 1 reads only the current slot.
+  case beam 1 reads only the current slot. A read is answered before the next
+  is requested, so a turn never opens in the cycle after a read and the gap
+  before a W is not reached in the model. The slot queue testbench covers it
+  (its planted fault 2 drives the data bus from both ends).
+* The turn keeps two operations and opens after one read, against 12 and 24
+  in the design. The counts change only how long each side waits, not the
+  order of operations at S0.
 * The checker watches the last frame of a slot, the one a locked link may
   still be sending at the boundary, and the beam reads only that frame.
   Frame 0 takes the same path through the pipeline, and the message model
@@ -678,6 +763,9 @@ Properties:
   writes in its S4 is not owned.
 * A slot word that does not follow the last one, an unknown token and a
   response without a request are errors. Responses return in request order.
+* An R and a W never issue in consecutive cycles, and a read head is taken
+  within ``WRITE_TURN`` + 2 edges of becoming valid (one beam, so no other
+  reads go ahead of it).
 * No state lacks a successor. From every state a state is reachable where a
   frame of the current slot is readable, and in the pipeline one where every
   read has been answered.
@@ -693,16 +781,17 @@ Properties:
    * - Messages
      - 3,093,045
      - 29,834,654
-     - 61 s
+     - 65 s
      - no error
    * - Pipeline
-     - 6,369,542
-     - 12,799,480
-     - 128 s
+     - 10,255,504
+     - 20,569,289
+     - 172 s
      - no error
 
-The times are from a shared machine and vary by about a quarter between runs
-(the pipeline took 128 s to 149 s in the last three runs of ``make model``).
+The times are from a shared machine with two threads and vary by about a
+quarter between runs. The pipeline took 172 s to 193 s in the last four runs
+of ``scripts/run_models.sh``, so it keeps about a third of its 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +827,15 @@ The times are from a shared machine and vary by about a quarter between runs
    * - the clear engine never finishes place 0
      - messages
      - a frame of the current slot is readable again (liveness)
+   * - a turn ignores its operation count while a read waits
+     - pipeline
+     - a read head waits longer than a turn and its gaps
+   * - a turn opens whenever the write side waits
+     - pipeline
+     - a read head waits longer than a turn and its gaps
+   * - a read may follow a W directly
+     - pipeline
+     - an R and a W on consecutive cycles
 
 Decisions in the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,3 +1027,33 @@ The paths removed so far, and how:
   and the data cross in two cells, and the run comparison moved to
   ``clk_dp``.
 * ``t`` loading on the scheduler's decision (5.6 ns), now loaded at S1.
+
+Scheduler paths. With the write turns in, ``tb/unit/queue/staging_timing.sh 1
+manager`` (the whole unit with this manager, static placer and router2,
+``clk_sram`` at 204.8 MHz) gave the figures below. Each step took the worst
+path of the run before it off the read heads' multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Manager
+     - ``clk_sram`` (MHz)
+     - Worst ``clk_sram`` path
+   * - write turns, read head test through the binary pointer
+     - 145.7
+     - ``read_beam`` to ``take_read`` (three LUTs) to a register enable,
+       6.86 ns
+   * - read head test through the one-hot pointer
+     - 151.9
+     - a read head's valid through the S1 field select (a net of 39 loads,
+       2.80 ns of route) to ``s1_slot``, 6.58 ns
+   * - S1 field select and token pop from flip-flops alone
+     - 162.8
+     - a read head's valid to ``take_read`` to a register enable, four LUTs,
+       6.14 ns
+
+The token backlog's pop no longer depends on the read heads, so the path
+from ``next_beam`` through ``take_read`` and ``take_mark`` into the
+backlog's ``head_count_next`` is gone. ``clk_sram`` still misses 204.8 MHz
+by 21%. Only seed 1 was run, and the remaining path, the read count's enable
+behind ``take_read``, has not been worked on.

@@ -611,15 +611,15 @@ begin
 
   -- S0 SELECT
   -- Outside a write turn reads go first, round robin. A cycle that cannot
-  -- take a read takes the slot word, or a mark when no read head is valid or
-  -- the last op was a W. In a turn the order is mark, slot word, W. No W
-  -- directly after an R nor an R directly after a W.
+  -- take a read takes the slot word, or a mark in the gap after a W. In a
+  -- turn the order is mark, slot word, W. No W directly after an R nor an R
+  -- directly after a W.
   any_read := exists x: beam_t do rq_full[x] endexists;
   write_waiting := wq_full | ts_full;
   read_go := rq_full[read_beam] & !last_write;
   filler := !turn_open & !read_go;
   take_read := !turn_open & read_go;
-  take_mark := wq_full & wq.kind = M & (turn_open | !any_read | last_write);
+  take_mark := wq_full & wq.kind = M & (turn_open | last_write);
   take_slot := ts_full & !(wq_full & wq.kind = M) & (turn_open | filler);
   take_write := turn_open & wq_full & wq.kind = W & !ts_full & !last_read;
   take_op := take_write | take_mark | take_slot;
