@@ -342,18 +342,22 @@ status section.
        outbound link are sent later with samples of the old timeline and
        their beam flags set.
      - minor
-     - Open. Drop queued frames on a realignment and restart collection at
-       index 0.
-     - To be written: scenario with a lasting marker move checking that no
-       unmuted flag appears before the recommit.
+     - From a jump of TX time to the next TX slot boundary the outbound link
+       discards every queued frame. That boundary starts a new epoch and
+       collection restarts at index 0. The first lock after a TX reset is
+       exempt.
+     - ``tb_tx_realign`` moves time back by 30, 200 and 480 samples and fails
+       with old frames kept or with frames never resuming;
+       ``tb_gearbox_realign``; scenario ``realign_back``.
    * - C9
      - The outbound gearbox rotation is held until a TX or datapath reset, so
        a realignment by two bits mod 4 leaves the boundary two bits off until
        the next TX reset moves it.
      - minor
-     - Open. Let the rotation follow the time base again after a realignment.
-     - To be written: bench with a 250-bit lasting move, a realignment and a
-       TX reset.
+     - The rotation takes ``tx_rotate`` at every frame period whose CRC and
+       send stages are idle.
+     - ``tb_gearbox_realign`` on both CLKDIVF phases and with offset 1;
+       ``tb_tx_realign`` fails with the rotation held.
    * - C10
      - After a datapath reset the local slot is unknown until the copy
        reloads, so every good inbound frame meanwhile is counted as a dropped
@@ -378,9 +382,12 @@ status section.
        zeros at the expected frame with lock kept, or loss of lock and
        retraining.
      - minor
-     - Open. Choose one and make the table, text and model agree.
-     - To be written: loopback with one header corrupted on four lanes while
-       locked.
+     - A missing frame while locked is a bad frame: it is written as zeros and
+       the lock is kept unless it is the fourth bad frame in a row. While
+       unlocked, a missing frame retrains. Table, text and model agree.
+     - ``tb_missing_frame`` (lock kept, retraining refused, three lanes with a
+       CRC error) and the model's ``LostHeaderTest``, which fails on a
+       retraining model.
    * - C13
      - A commit for a beam whose previous decision report has not yet left is
        refused at once with SHADOW_ERROR, which the interface specification
