@@ -46,7 +46,7 @@ verdict "read port, SRAM reset released at 15 phases" "$build/read_ready/tb_queu
 # PLANTED FAULTS
 # Each scratch copy stands in for its RTL file, and its bench must fail.
 # plant <copy> <source> <variant>...: a variant is a list of old and new text
-# pairs, joined by "||", and the first variant whose every old text is found
+# pairs, joined by "@@", and the first variant whose every old text is found
 # exactly once is applied.
 plant() {
   python3 - "$@" <<'PY'
@@ -54,7 +54,7 @@ import sys
 copy, source, *variants = sys.argv[1:]
 text = open(source).read()
 for variant in variants:
-    parts = variant.split("||")
+    parts = variant.split("@@")
     pairs = list(zip(parts[0::2], parts[1::2]))
     if all(text.count(old) == 1 for old, _ in pairs):
         for old, new in pairs:
@@ -85,8 +85,8 @@ if [[ ${1:-} == --faults ]]; then
   fault=$build/fault_no_write_turn
   mkdir -p "$fault"
   if plant "$fault/queue_manager.sv" "$root/rtl/queue_manager.sv" \
-       "turn_open  <= write_waiting && (!read_waiting || read_due);||turn_open  <= write_waiting && !read_waiting;||assign turn_close = read_waiting && (||assign turn_close = read_waiting || (" \
-       "assign burst        = burst_active && wq_valid;||assign burst        = 1'b0;"; then
+       "turn_open  <= write_waiting && (!read_waiting || read_due);@@turn_open  <= write_waiting && !read_waiting;@@assign turn_close = read_waiting && (@@assign turn_close = read_waiting || (" \
+       "assign burst        = burst_active && wq_valid;@@assign burst        = 1'b0;"; then
     QUEUE_RTL_SWAP=$fault/queue_manager.sv \
       bench "$fault" tb_queue_write_share +step=2 +phases_a=0011 +phases_b=0120 +frames=300
     expect_fail "write share on a scheduler without write turns" \
@@ -101,11 +101,11 @@ if [[ ${1:-} == --faults ]]; then
   mkdir -p "$fault"
   if plant "$fault/slot_queue.sv" "$root/rtl/slot_queue.sv" \
        "      logic answer_valid;
-||      logic answer_valid;
+@@      logic answer_valid;
       logic port_open;
 
       always_ff @(posedge clk_dp) rd_req_ready[B] <= port_open;
-||.wr_ready (rd_req_ready[B]),||.wr_ready (port_open),"; then
+@@.wr_ready (rd_req_ready[B]),@@.wr_ready (port_open),"; then
     QUEUE_RTL_SWAP=$fault/slot_queue.sv \
       bench "$fault" tb_queue_read_ready +releases=3
     expect_fail "read port with a late rd_req_ready" \
