@@ -121,27 +121,29 @@ step is the allocation that its unit must meet.
      - 22
      - t_f + 116
    * - Write FIFO to 153.6 MHz, last write issued, mark taken
-     - 20
-     - t_f + 136
+     - 22
+     - t_f + 138
 
 The write step was first allocated 9 samples. With four beams of a bank
-reading at the fastest step, the scheduler's idle cycles between reads and
-writes stretch it to 19.5 samples in the slot queue's unit testbench, so it is
-allocated 20.
+reading at the fastest step, the idle cycles between reads and writes
+stretched it to 19.5 samples, and four beams whose reads fall on different
+samples starved the writes. The scheduler now gives writes turns (slot queue
+section), which bounds the step at 21.8 samples by derivation, so it is
+allocated 22. The slot queue's unit testbench measures at most 14.1 samples.
 
 The newest tap of output sample T at D = 0 is n = T - L + 3. The worst case is
 a newest tap that is the first sample of its frame, t_f = n, which becomes
-valid at T - L + 139. The read for it is checked by the queue manager at most
+valid at T - L + 141. The read for it is checked by the queue manager at most
 two samples after the evaluator presents the sample, at T - P + 2, so
 
-.. math:: L \ge 137 + P = 169
+.. math:: L \ge 139 + P = 171
 
-With P = 32 we take L = 192, which leaves 23 samples for the units' actual
+With P = 32 we take L = 192, which leaves 21 samples for the units' actual
 latencies to exceed their allocations before a beam at D = 0 mutes.
 
 P covers the read path and the lane. The taps are used R = 12 samples after
 the evaluator presents the sample (a request crosses to 153.6 MHz, waits for
-at most one burst of the other beams, and returns through the I/O and the
+at most one write turn and one read of each other beam, and returns through the I/O and the
 crossing in about six samples), and the lane adds at most 12 samples of
 Farrow, NCO and mixer pipeline, so output sample T is ready at T - P + 24 =
 T - 8. An outbound frame's last sample t_o + 47 is then ready at t_o + 39,
