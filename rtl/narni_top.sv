@@ -84,6 +84,20 @@ module narni_top
     .rst_ctl          (rst_ctl)
   );
 
+  // RESET COPIES
+  // rst_dp reaches some 11,000 reset pins across the die. Every unit on
+  // clk_dp takes a copy of its own, asserted with rst_dp and released one
+  // edge after it, which the placer can put among the unit's loads. All of
+  // them take a copy, so the units still leave reset on the same edge.
+  localparam int DP_TIME = 0, DP_RX = 1, DP_EPHEMERIS = 3, DP_BEAM = 4, DP_TX = 12, DP_QUEUE = 14,
+                 DP_REGISTERS = 15, DP_COPIES = 16;
+
+  logic [DP_COPIES-1:0] dp_reset_copy;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) dp_reset_copy <= '1;
+    else        dp_reset_copy <= '0;
+
   // TIME BASE
   logic [3:0]  tt_bits;
   time_t       tx_time, dp_time;
@@ -114,7 +128,7 @@ module narni_top
     .tt_offset    (tt_offset),
     .tt_agree     (tt_agree),
     .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp),
+    .rst_dp       (dp_reset_copy[DP_TIME]),
     .dp_time      (dp_time),
     .dp_phase     (dp_phase),
     .dp_boundary  (dp_boundary),
@@ -153,8 +167,9 @@ module narni_top
       .rst_rx         (rst_rx[link]),
       .lane_bits      (rx_lane_bits[link]),
       .clk_dp         (clk_dp),
-      .rst_dp         (rst_dp),
+      .rst_dp         (dp_reset_copy[DP_RX + link]),
       .local_slot     (dp_time.slot),
+      .time_locked    (time_locked),
       .wr_valid       (wr_valid[link]),
       .wr_ready       (wr_ready[link]),
       .wr_mark        (wr_mark[link]),
@@ -188,7 +203,7 @@ module narni_top
 
   ephemeris #(.SLOT_SAMPLES(SLOT_SAMPLES)) u_ephemeris (
     .clk_dp       (clk_dp),
-    .rst_dp       (rst_dp),
+    .rst_dp       (dp_reset_copy[DP_EPHEMERIS]),
     .dp_time      (dp_time),
     .dp_phase     (dp_phase),
     .realign      (realign),
@@ -225,7 +240,7 @@ module narni_top
   for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
     beam_lane #(.SLOT_SAMPLES(SLOT_SAMPLES)) u_beam_lane (
       .clk_dp       (clk_dp),
-      .rst_dp       (rst_dp),
+      .rst_dp       (dp_reset_copy[DP_BEAM + beam]),
       .ev_valid     (ev_valid),
       .ev_time      (ev_time),
       .ev_read      (ev_read[beam]),
@@ -260,7 +275,8 @@ module narni_top
   for (genvar link = 0; link < LINKS; link++) begin : g_tx
     tx_link #(.SLOT_SAMPLES(SLOT_SAMPLES)) u_tx_link (
       .clk_dp        (clk_dp),
-      .rst_dp        (rst_dp),
+      .rst_dp        (dp_reset_copy[DP_TX + link]),
+      .time_locked   (time_locked),
       .out_valid     (out_valid[4*link +: 4]),
       .out_time      (out_time[4*link +: 4]),
       .out_sample    (out_sample[4*link +: 4]),
@@ -294,7 +310,7 @@ module narni_top
   // SLOT QUEUE AND SRAM
   slot_queue #(.SLOT_SAMPLES(SLOT_SAMPLES)) u_slot_queue (
     .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp),
+    .rst_dp        (dp_reset_copy[DP_QUEUE]),
     .clk_sram      (clk_sram),
     .rst_sram      (rst_sram),
     .clk_sram_fwd  (clk_sram_fwd),
@@ -334,6 +350,14 @@ module narni_top
 
   assign bus_data = bus_data_oe ? bus_data_out : 'z;
 
+  // The time base's lock is an AND of two registers, and the register block
+  // passes it straight to a synchronizer, so it is registered first.
+  logic time_locked_status;
+
+  always_ff @(posedge clk_dp or posedge dp_reset_copy[DP_REGISTERS])
+    if (dp_reset_copy[DP_REGISTERS]) time_locked_status <= 1'b0;
+    else                             time_locked_status <= time_locked;
+
   reg_bus #(.MARKER_OFFSET(MARKER_OFFSET)) u_reg_bus (
     .clk_ctl         (clk_ctl),
     .rst_ctl         (rst_ctl),
@@ -352,9 +376,9 @@ module narni_top
     .main_locked     (main_locked),
     .sram_locked     (sram_locked),
     .clk_dp          (clk_dp),
-    .rst_dp          (rst_dp),
+    .rst_dp          (dp_reset_copy[DP_REGISTERS]),
     .frame_lock      (frame_lock),
-    .time_locked     (time_locked),
+    .time_locked     (time_locked_status),
     .sram_ready      (sram_ready),
     .beam_mute       (out_muted),
     .beam_started    (beam_started),
