@@ -253,12 +253,19 @@ status section.
        of the link mutes. At one sample a sample with spread phases the write
        step already takes the whole 20-sample allocation.
      - major
-     - Open. Give writes a guaranteed window, for example a fixed 15-cycle
-       frame with at most 8 reads and a write run with its two gaps, then
-       derive R, the stream-start deadline and the load table again.
-     - To be written: slot queue unit bench at the fastest step with beam
-       phases (0, 0, 1, 1) and (0, 1, 2, 0), and at one sample a sample with
-       spread phases; backlog bounded and write latency at most 20 samples.
+     - Writes get turns. A turn opens when write work waits and no read head
+       is valid, or after 24 reads have passed a waiting write, and keeps 12
+       operations while reads wait, so writes hold at least 30.8% of the
+       bank (27.1% needed) at any read load. The read wait is at most 17
+       cycles, R stays 12, and the write step is at most 21.8 samples by
+       derivation, allocated 22, so L = 192 keeps 21 samples of margin.
+     - ``tb_slot_queue +fast`` at phases 0000, 0011 and 0120 and six frame
+       offsets (at most 14.11 samples), failing when a turn ends as soon as a
+       read waits; ``tb_queue_write_share`` at phases (0, 0, 1, 1) and
+       (0, 1, 2, 0) at the fastest step (13.65 samples) and with spread
+       phases at one sample a sample (3.45), failing when writes are shut
+       out while a read waits; the pipeline model's read-wait and bus-gap
+       properties with three planted turn faults.
    * - C2
      - The read port has no ready. When an SRAM reset ends, a lane can send a
        request in the cycle where its copy of ``sram_ready`` is already high
@@ -363,9 +370,12 @@ status section.
        reloads, so every good inbound frame meanwhile is counted as a dropped
        header and flagged.
      - minor
-     - Open. Gate the header window and its count with the time base's lock.
-     - To be written: ``datapath_reset`` reading FLAGS and the header-dropped
-       counters.
+     - The time base's lock gates the inbound header window and its
+       dropped-header count, and the outbound collection.
+     - ``tb_link_loopback`` with the time base unlocked, failing when headers
+       are counted while unlocked; scenario ``datapath_reset_counters``
+       reads FLAGS and the header-dropped counters through the register
+       bus (``tb/unit/link/run_review.sh``).
    * - C11
      - Read from the specification, the late-read counter would cross each
        event with a pulse synchronizer that needs four destination cycles
