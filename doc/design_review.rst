@@ -73,8 +73,12 @@ status section.
      - major
      - Per-frame validity, and L, P and the frame lead derived from the write
        path in the specification's latency budget.
-     - Scenario ``zero_delay`` on all beams. The run with L below the bound,
-       which must fail, has not been made yet.
+     - Scenario ``zero_delay`` on all beams, and
+       ``scripts/run_latency_bound.py``, which runs it on a copy of the tree
+       with L as committed, which must match every frame, and one below the
+       bound of the latency budget, which must leave frames unpredicted. At
+       the earlier bound of 169 it matched every frame at L = 192 and left
+       50 of 60 frames a link unpredicted at L = 168.
    * - R7
      - A commit reaching the datapath after the read side had used the old
        set gave a mixed set, writes after a commit tore the page, and
@@ -339,11 +343,12 @@ status section.
        written, so the beam mutes at once rather than at the next boundary as
        the text on delays out of range suggests.
      - minor
-     - Open. State that the tap rule mutes a delay below about -24 samples at
-       once; the model predicts tap validity from frame times and so predicts
-       it.
-     - Scenario ``delay_leaves_range`` stays above -20 samples until its
-       boundary; a faster ramp is to be added.
+     - The mute rules now state that a delay below about -24 samples within
+       a slot mutes at once by the tap rule; the model predicts tap validity
+       from frame times and so predicts it.
+     - Scenario ``delay_below_range``: the model mutes beams 2 and 5 from
+       index 144 and the RTL matches; a lane that mutes only at a boundary
+       fails with 7 mismatched frames a link.
    * - C8
      - After a realignment that moves time back, frames already queued in the
        outbound link are sent later with samples of the old timeline and

@@ -412,7 +412,9 @@ Each beam is either muted or running, and a muted beam sends zeros.
 * A running beam mutes at the first output sample that has any invalid tap, a
   read-stream break, or a delay outside 0 to the delay limit observed at an
   output slot boundary. Out-of-range delay is tested at each output slot
-  boundary and mutes from that boundary.
+  boundary and mutes from that boundary. A delay below about -24 samples
+  within a slot puts the newest tap in a frame not yet written, so the tap
+  rule mutes the beam at once, before that boundary.
 * A muted beam unmutes only at an output slot boundary whose sample has six
   valid taps, a started track, a delay in range and an unbroken read stream.
 * A starting beam stays muted until its first accepted set reaches its slot.
