@@ -14,6 +14,15 @@ UNIT = [
     ("unit/queue-run-break", ["bash", "tb/unit/queue/run_break.sh"], 1800),
 ]
 
+# The benches of the review findings, run in CI but not on planted faults,
+# which the unit benches above already catch.
+REVIEW = [
+    ("review/control", [PY, "tb/unit/control/run_review.py"], 1800),
+    ("review/links", ["bash", "tb/unit/link/run_review.sh"], 1800),
+    ("review/queue", ["bash", "tb/unit/queue/run_review.sh", "--faults"], 1800),
+    ("review/latency-bound", [PY, "scripts/run_latency_bound.py"], 3600),
+]
+
 QUICK = [
     ("pins", ["make", "-s", "pins"], 300),
     ("lint", ["make", "-s", "lint"], 600),

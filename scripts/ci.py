@@ -13,7 +13,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from checks import QUICK, UNIT, cases, sim
+from checks import QUICK, REVIEW, UNIT, cases, sim
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
@@ -52,7 +52,7 @@ def main():
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         synth = pool.submit(run, "synth", ["make", "-s", "synth"], 3600)
-        quick = [pool.submit(run, *check) for check in QUICK + UNIT]
+        quick = [pool.submit(run, *check) for check in QUICK + UNIT + REVIEW]
         sims = [pool.submit(run, *sim(case)) for case in cases()]
         for future in quick + sims:
             results.append(future.result())
