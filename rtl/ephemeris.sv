@@ -88,6 +88,11 @@ module ephemeris #(
     return result;
   endfunction
 
+  // Only valid bits, flags, state machines and counters take rst_dp. Terms,
+  // times, slots and other data are written before a flag that was reset can
+  // let them be used, so they take none, which keeps about 9,500 reset pins
+  // off the datapath reset net.
+
   // PHASE AND EVALUATION TIME
   // The ring steps sample U on phases 0 to 2 while the time base reads
   // U - P - 3, and the results reach the outputs three samples later.
@@ -99,15 +104,16 @@ module ephemeris #(
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       phase           <= 3'b001;
-      eval_time       <= '0;
-      target_time     <= '0;
       sram_ready_last <= 1'b0;
     end else begin
       phase           <= (dp_phase == 2'd0) ? 3'b010 : (dp_phase == 2'd1) ? 3'b100 : 3'b001;
-      eval_time       <= time_add(dp_time, EVAL_LEAD + 4);
-      target_time     <= time_add(dp_time, EVAL_LEAD + 5);
       sram_ready_last <= sram_ready;
     end
+
+  always_ff @(posedge clk_dp) begin
+    eval_time       <= time_add(dp_time, EVAL_LEAD + 4);
+    target_time     <= time_add(dp_time, EVAL_LEAD + 5);
+  end
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) restart <= 1'b0;
@@ -120,13 +126,11 @@ module ephemeris #(
   logic [42:0] request;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      request_valid <= 1'b0;
-      request       <= '0;
-    end else begin
-      request_valid <= req_valid;
-      if (req_valid) request <= req_data;
-    end
+    if (rst_dp) request_valid <= 1'b0;
+    else        request_valid <= req_valid;
+
+  always_ff @(posedge clk_dp)
+    if (req_valid) request <= req_data;
 
   logic [1:0]  req_op;
   logic [8:0]  req_address;
@@ -178,9 +182,7 @@ module ephemeris #(
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       pend           <= '0;
-      pend_slot      <= '0;
       commit_taken   <= '0;
-      commit_slot    <= '0;
       run            <= '0;
       starting       <= '0;
       accepted       <= '0;
@@ -191,24 +193,15 @@ module ephemeris #(
       load_step      <= 1'b0;
       capture_step   <= 1'b0;
       report_pending <= '0;
-      report_outcome <= '0;
-      decide_slot    <= '0;
     end else begin
-      decide_slot <= target_time.slot + 1'b1;
-
       // report taken into the output register, before any new report of the same beam below
       if (report_load)
         report_pending[report_pick] <= 1'b0;
 
       // new commits
       commit_taken <= commit_mask;
-      if (request_valid && req_op == OP_COMMIT)
-        commit_slot <= req_value[23:0];
       for (int b = 0; b < BEAMS; b++)
-        if (commit_taken[b]) begin
-          pend[b]      <= 1'b1;
-          pend_slot[b] <= commit_slot;
-        end
+        if (commit_taken[b]) pend[b] <= 1'b1;
 
       // compare on phase 1
       if (phase[1]) begin
@@ -224,7 +217,6 @@ module ephemeris #(
           if (late_pre[b]) begin
             pend[b]           <= 1'b0;
             report_pending[b] <= 1'b1;
-            report_outcome[b] <= LATE;
           end
         accept_pre   <= '0;
         late_pre     <= '0;
@@ -251,7 +243,6 @@ module ephemeris #(
           if (start_now[b] || swap_now[b]) begin
             pend[b]           <= 1'b0;
             report_pending[b] <= 1'b1;
-            report_outcome[b] <= ACCEPTED;
           end
       end
 
@@ -266,12 +257,26 @@ module ephemeris #(
         late_pre   <= '0;
         pend       <= '0;
         for (int b = 0; b < BEAMS; b++)
-          if (pend[b] || commit_taken[b]) begin
-            report_pending[b] <= 1'b1;
-            report_outcome[b] <= CANCELLED;
-          end
+          if (pend[b] || commit_taken[b]) report_pending[b] <= 1'b1;
       end
     end
+
+  // slots and outcomes, set on the same edges as the flags above
+  always_ff @(posedge clk_dp) begin
+    decide_slot <= target_time.slot + 1'b1;
+    if (request_valid && req_op == OP_COMMIT)
+      commit_slot <= req_value[23:0];
+    for (int b = 0; b < BEAMS; b++) begin
+      if (commit_taken[b])
+        pend_slot[b] <= commit_slot;
+      if (phase[2] && late_pre[b])
+        report_outcome[b] <= LATE;
+      if (phase[2] && load_step && (start_now[b] || swap_now[b]))
+        report_outcome[b] <= ACCEPTED;
+      if (restart && (pend[b] || commit_taken[b]))
+        report_outcome[b] <= CANCELLED;
+    end
+  end
 
   // slot already started: pend_slot - decide_slot in the upper half
   always_comb
@@ -283,27 +288,23 @@ module ephemeris #(
   // priority encoder out of the output multiplexer's path, so it sits out
   // the cycle after each load, in which the loaded beam's bit is still set.
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      report_pick       <= '0;
-      report_pick_valid <= 1'b0;
-    end else begin
-      report_pick_valid <= report_pending != '0 && !report_load;
-      for (int b = BEAMS - 1; b >= 0; b--)
-        if (report_pending[b]) report_pick <= 3'(b);
-    end
+    if (rst_dp) report_pick_valid <= 1'b0;
+    else        report_pick_valid <= report_pending != '0 && !report_load;
+
+  always_ff @(posedge clk_dp)
+    for (int b = BEAMS - 1; b >= 0; b--)
+      if (report_pending[b]) report_pick <= 3'(b);
 
   assign report_load = report_pick_valid && (!report_valid || report_ready);
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      report_valid <= 1'b0;
-      report_data  <= '0;
-    end else if (report_load) begin
-      report_valid <= 1'b1;
-      report_data  <= {report_pick, report_outcome[report_pick], pend_slot[report_pick]};
-    end else if (report_ready) begin
-      report_valid <= 1'b0;
-    end
+    if (rst_dp)              report_valid <= 1'b0;
+    else if (report_load)    report_valid <= 1'b1;
+    else if (report_ready)   report_valid <= 1'b0;
+
+  always_ff @(posedge clk_dp)
+    if (report_load)
+      report_data <= {report_pick, report_outcome[report_pick], pend_slot[report_pick]};
 
   assign started = run;
 
@@ -324,21 +325,26 @@ module ephemeris #(
     shadow_read <= shadow_copy[req_address[7:0]];
   end
 
-  // write port, one register stage from the request
-  logic [TRACKS-1:0][1:0] page_write;    // per track and half
-  logic [1:0]             page_write_term;
-  logic [3:0]             page_write_bytes;
-  logic [15:0]            page_write_value;
+  // Write port, two register stages from the request. The second stage is a
+  // copy per track, loaded only for that track's page, so the placer can put
+  // it beside the track's two blocks and the long route from the request
+  // ends in a flip-flop rather than in sixteen block RAMs. The write lands
+  // three edges after the request, long before the next bus access.
+  logic [TRACKS-1:0] page_select;        // one-hot, a write to this track is staged
+  logic              page_half;
+  logic [1:0]        page_write_term;
+  logic [3:0]        page_write_bytes;
+  logic [15:0]       page_write_value;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) page_write <= '0;
+    if (rst_dp) page_select <= '0;
     else
       for (int t = 0; t < TRACKS; t++)
-        for (int h = 0; h < 2; h++)
-          page_write[t][h] <= shadow_write && {req_beam, req_term[2]} == 4'(t) && req_word[1] == 1'(h);
+        page_select[t] <= shadow_write && {req_beam, req_term[2]} == 4'(t);
 
   always_ff @(posedge clk_dp)
     if (shadow_write) begin
+      page_half        <= req_word[1];
       page_write_term  <= req_term[1:0];
       page_write_bytes <= req_word[0] ? 4'b1100 : 4'b0011;
       page_write_value <= req_value[15:0];
@@ -351,20 +357,35 @@ module ephemeris #(
 
   assign load_step_next = phase[2] ? load_ahead : load_step;
 
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) page_term <= '0;
-    else        page_term <= load_step_next ? (phase[2] ? 2'd2 : 2'd3) : (phase[0] ? 2'd0 : 2'd1);
+  always_ff @(posedge clk_dp)
+    page_term <= load_step_next ? (phase[2] ? 2'd2 : 2'd3) : (phase[0] ? 2'd0 : 2'd1);
 
   logic [TRACKS-1:0][63:0] page_out;
 
   for (genvar t = 0; t < TRACKS; t++) begin : g_page
+    logic [1:0]  write;                  // per half
+    logic [1:0]  write_term;
+    logic [3:0]  write_bytes;
+    logic [15:0] write_value;
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp) write <= '0;
+      else        write <= {page_select[t] && page_half, page_select[t] && !page_half};
+
+    always_ff @(posedge clk_dp)
+      if (page_select[t]) begin
+        write_term  <= page_write_term;
+        write_bytes <= page_write_bytes;
+        write_value <= page_write_value;
+      end
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       ephemeris_page_ram u_ram (
         .clk           (clk_dp),
-        .write         (page_write[t][h]),
-        .write_address (page_write_term),
-        .write_bytes   (page_write_bytes),
-        .write_data    ({2{page_write_value}}),
+        .write         (write[h]),
+        .write_address (write_term),
+        .write_bytes   (write_bytes),
+        .write_data    ({2{write_value}}),
         .read_address  (page_term),
         .read_data     (page_out[t][32*h +: 32])
       );
@@ -390,17 +411,15 @@ module ephemeris #(
     end
   end
 
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp)                       term3_take <= '0;
-    else if (phase[2] && load_step)   term3_take <= (start_now | swap_now) & ~{8{restart}};
-    else                              term3_take <= '0;
+  always_ff @(posedge clk_dp)
+    if (phase[2] && load_step) term3_take <= (start_now | swap_now) & ~{8{restart}};
+    else                       term3_take <= '0;
 
   // capture select, per beam; a beam that does not run latches nothing new
   logic [7:0] chain_takes;
 
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) chain_takes <= '0;
-    else        chain_takes <= {8{(load_step && phase[2]) || (capture_step && !phase[2])}} & run;
+  always_ff @(posedge clk_dp)
+    chain_takes <= {8{(load_step && phase[2]) || (capture_step && !phase[2])}} & run;
 
   for (genvar j = 0; j < TRACKS; j++) begin : g_track
     localparam int BEAM     = j / 2;
@@ -411,34 +430,25 @@ module ephemeris #(
     logic [2:0]  tag;                     // marks T2 as it turns with the ring
 
     // The tag that travels with T2 tells each track on its own when the
-    // adder needs T3 next, which keeps the select local to the track.
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) load <= 1'b0;
-      else if (phase[2]) load <= start_ahead[BEAM];
+    // adder needs T3 next, which keeps the select local to the track. A start
+    // loads the ring for three cycles and so writes all of the tag.
+    always_ff @(posedge clk_dp) begin
+      if (phase[2])      load <= start_ahead[BEAM];
       else if (phase[0]) load <= start_ahead[BEAM] || (swap_ahead[BEAM] && !IS_PHASE);
       else               load <= start_ahead[BEAM] || swap_ahead[BEAM];
-
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) tag <= '0;
-      else        tag <= {load ? phase[2] : tag[0], tag[2:1]};
+      tag <= {load ? phase[2] : tag[0], tag[2:1]};
+    end
 
     assign sum = ring0[j] + 64'($signed(addend) >>> 16);
 
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp) begin
-        addend   <= '0;
-        ring0[j] <= '0;
-        ring1[j] <= '0;
-        ring2[j] <= '0;
-        term3[j] <= '0;
-      end else begin
-        addend   <= tag[1] ? term3[j] : ring2[j];
-        ring0[j] <= ring1[j];
-        ring1[j] <= ring2[j];
-        ring2[j] <= load ? page_out[j] : sum;
-        if (term3_take[BEAM])
-          term3[j] <= page_out[j];
-      end
+    always_ff @(posedge clk_dp) begin
+      addend   <= tag[1] ? term3[j] : ring2[j];
+      ring0[j] <= ring1[j];
+      ring1[j] <= ring2[j];
+      ring2[j] <= load ? page_out[j] : sum;
+      if (term3_take[BEAM])
+        term3[j] <= page_out[j];
+    end
   end
 
   // LATCHED STATE
@@ -451,18 +461,19 @@ module ephemeris #(
   logic [5:0]                   chain_count;   // word at the first tap, 4 x (16 - track) + term
   logic [23:0]                  latched_slot;
 
+  always_ff @(posedge clk_dp)
+    for (int j = 0; j < TRACKS; j++) begin
+      chain[j][3] <= chain_takes[j / 2] ? term3[j] : chain[(j + TRACKS - 1) % TRACKS][0];
+      chain[j][2] <= chain_takes[j / 2] ? ring0[j] : chain[j][3];
+      chain[j][1] <= chain[j][2];
+      chain[j][0] <= chain[j][1];
+    end
+
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
-      chain        <= '0;
       chain_count  <= '0;
       latched_slot <= '0;
     end else begin
-      for (int j = 0; j < TRACKS; j++) begin
-        chain[j][3] <= chain_takes[j / 2] ? term3[j] : chain[(j + TRACKS - 1) % TRACKS][0];
-        chain[j][2] <= chain_takes[j / 2] ? ring0[j] : chain[j][3];
-        chain[j][1] <= chain[j][2];
-        chain[j][0] <= chain[j][1];
-      end
       if (capture_step)              chain_count <= '0;
       else                           chain_count <= chain_count + 1'b1;
       if (capture_step && phase[2])  latched_slot <= eval_time.slot;
@@ -470,19 +481,24 @@ module ephemeris #(
 
   // REQUESTS
   // Reads of the latched state wait out the load and capture steps, so a
-  // read sees either the old state and slot or the new ones.
-  typedef enum logic [2:0] {READY, READ_SHADOW, READ_STATE, RESPOND} request_t;
+  // read sees either the old state and slot or the new ones. The word at the
+  // tap is registered before it goes to the response, a cycle more of read
+  // latency that keeps the tap test off the response's enables.
+  typedef enum logic [2:0] {READY, READ_SHADOW, READ_STATE, ANSWER_STATE, RESPOND} request_t;
 
   request_t    request_state;
   logic [8:0]  read_address;
   logic [5:0]  read_target;
   logic        at_tap, second_tap;        // the word is at a tap in this cycle, and which
-  logic [15:0] state_pick;
+  logic [15:0] state_pick, state_word;
+  logic [1:0]  read_wait;
 
   // The word is at the first tap on count read_target and at the second 32
-  // counts later. The compare is registered a cycle ahead.
+  // counts later. The compare is registered a cycle ahead. STATE_SLOT and
+  // word 3 of Phi need no tap.
   always_ff @(posedge clk_dp) begin
-    at_tap     <= (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]} ||
+    at_tap     <= read_address[8] || read_address[4:0] == 5'b10011 ||
+                  (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]} ||
                   (capture_step ? 6'd0 : chain_count + 1'b1) == read_target;
     second_tap <= (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]};
   end
@@ -498,30 +514,17 @@ module ephemeris #(
       state_pick = chain[0][0][16*read_address[1:0] +: 16];
   end
 
-  logic [1:0] read_wait;
-
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       request_state <= READY;
       rsp_valid     <= 1'b0;
-      rsp_data      <= '0;
-      read_address  <= '0;
-      read_target   <= '0;
       read_wait     <= '0;
     end else begin
       case (request_state)
         READY:
-          if (request_valid) begin
-            read_address <= req_address;
-            read_target  <= {4'd0 - {req_address[7:5], req_address[4]}, req_address[3:2]};
+          if (request_valid)
             case (req_op)
-              OP_WRITE: begin
-                rsp_data      <= {7'b0, pend[req_beam], 16'b0};
-                rsp_valid     <= 1'b1;
-                request_state <= RESPOND;
-              end
-              OP_COMMIT: begin
-                rsp_data      <= {req_value[31:24] & (pend | commit_taken | report_pending), 16'b0};
+              OP_WRITE, OP_COMMIT: begin
                 rsp_valid     <= 1'b1;
                 request_state <= RESPOND;
               end
@@ -531,24 +534,24 @@ module ephemeris #(
                 request_state <= READ_STATE;
               end
             endcase
-          end
 
         READ_SHADOW: begin
-          rsp_data      <= {8'b0, (read_address[4:0] == 5'b10011) ? 16'b0 : shadow_read};
           rsp_valid     <= 1'b1;
           request_state <= RESPOND;
         end
 
         READ_STATE:
-          if (load_step || capture_step) begin
+          if (load_step || capture_step)
             read_wait <= 2'd3;
-          end else if (read_wait != 0) begin
+          else if (read_wait != 0)
             read_wait <= read_wait - 1'b1;
-          end else if (read_address[8] || read_address[4:0] == 5'b10011 || at_tap) begin
-            rsp_data      <= {8'b0, state_pick};
-            rsp_valid     <= 1'b1;
-            request_state <= RESPOND;
-          end
+          else if (at_tap)
+            request_state <= ANSWER_STATE;
+
+        ANSWER_STATE: begin
+          rsp_valid     <= 1'b1;
+          request_state <= RESPOND;
+        end
 
         RESPOND:
           if (rsp_ready) begin
@@ -559,6 +562,25 @@ module ephemeris #(
         default: request_state <= READY;
       endcase
     end
+
+  // request fields and response data
+  always_ff @(posedge clk_dp) begin
+    state_word <= state_pick;
+    case (request_state)
+      READY:
+        if (request_valid) begin
+          read_address <= req_address;
+          read_target  <= {4'd0 - {req_address[7:5], req_address[4]}, req_address[3:2]};
+          if (req_op == OP_COMMIT)
+            rsp_data <= {req_value[31:24] & (pend | commit_taken | report_pending), 16'b0};
+          else
+            rsp_data <= {7'b0, pend[req_beam], 16'b0};
+        end
+      READ_SHADOW:  rsp_data <= {8'b0, (read_address[4:0] == 5'b10011) ? 16'b0 : shadow_read};
+      ANSWER_STATE: rsp_data <= {8'b0, state_word};
+      default: ;
+    endcase
+  end
 
   // READ INDEX, FRACTION AND RANGE
   // Sample U is taken from the rings on phase 0 and presented nine cycles

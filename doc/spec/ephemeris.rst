@@ -18,6 +18,16 @@ and T3 in its first two, two edges before each word is used. A copy of all
 pages in one more block RAM answers shadow reads. The latched state circulates
 in one chain of 64 words, read at two taps.
 
+A shadow write reaches its page through two register stages. The first
+decodes the track and holds the word, its term and byte enables. The second
+is a copy of these for each track, loaded only for that track's page, which
+the placer can put beside the track's two blocks. The long route from the
+request register then ends in a flip-flop and not in 32 block RAMs spread
+over the die. The word is in the page three edges after the request. The
+register block has one request outstanding, so a commit that follows the
+write reaches the evaluator only after its response has crossed back, long
+after the word is written.
+
 Timing
 ~~~~~~
 
@@ -120,8 +130,8 @@ cycle before its report is loaded, so reports leave at most every second
 cycle, far faster than the crossing takes them. A restart, that is a
 ``realign`` pulse or a fall of ``sram_ready``, stops every track (``ev_run``
 clears on the next result) and cancels every pending commit with report
-outcome 3. A datapath reset clears everything, and the register block reports
-its locked beams as cancelled.
+outcome 3. A datapath reset clears every flag and pending commit, and the
+register block reports its locked beams as cancelled.
 
 Commit window
 ~~~~~~~~~~~~~
@@ -161,6 +171,33 @@ samples, and the derivation above gives P + 5.67 and P + 4.51. Its sweep of 24
 commits accepted them with RDY down to 37.69 samples ahead and refused them
 from 37.19 (P = 32).
 
+Reset
+~~~~~
+
+``rst_dp`` reaches only the registers whose value after reset decides what
+the evaluator does next:
+
+* the phase, the restart and ``sram_ready`` edge registers and the request
+  valid bit;
+* the commit, decision, load and run flags, and the report valid bits;
+* the page write enables and the one-hot track select before them;
+* the request state machine, its wait count and ``rsp_valid``;
+* the chain count and STATE_SLOT, which reads zero until the first capture;
+* the result valid pipeline, ``ev_run``, ``ev_start`` and ``range_event``.
+
+Terms, rings, the state chain, page write copies, times, slots, report and
+response data take no reset. Each of them is written before any flag that
+was reset lets it be used. A track's ring and its T3 are rewritten by the
+start that sets its run flag, and the tag that marks T2 in the ring is
+written whole by the three load cycles of that start. A beam that is not
+running therefore presents terms of no meaning, as it did before, and they
+are unknown in a four-state run rather than zero.
+
+Synthesized out of context (``tb/unit/control/ooc.py``), 331 flip-flops hang
+on ``rst_dp``, against 9,795 when every register took the reset. The script
+fails above 400. A further 101 flip-flops use their LSR as a synchronous
+clear of the logic, which is local to each register.
+
 Register-block crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -195,6 +232,8 @@ On the three capture cycles the T0, T1 and T2 of every running track enter a
 chain of 64 words of 64 bits from the ring, and its T3 enters from its own
 register, four words a track. The chain then turns once a cycle. It has taps
 after tracks 0 and 8, so a STATE read waits at most 32 cycles for its word.
+The word is registered at the tap and answered on the next cycle, so the tap
+test drives three state bits and not the enables of the response register.
 State reads wait out the load and capture steps, so every read returns either
 the old state with the old STATE_SLOT or the new state with the new one.
 STATE_SLOT is the same for every beam. The controller reads STATE_SLOT, the
@@ -206,11 +245,9 @@ Resources
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
 multipliers. Out of context at full size (``tb/unit/control/ooc.py``, static
-placer and router2) it takes the figures below and closes ``clk_dp`` at
-138.0 MHz on seed 1 and 150.9 MHz on seed 2, against 122.9 MHz. The worst
-path on seed 1 runs from the state-read tap compare to the response register,
-7.25 ns with 5.95 ns of routing. The figures before the pages moved to block
-RAM come from the same script run on the flip-flop pages.
+placer and router2, one thread) it takes the figures below. The columns
+come from the same script run on the flip-flop pages, on the block RAM
+pages with a reset on every register, and on the present design.
 
 .. list-table::
    :header-rows: 1
@@ -219,22 +256,41 @@ RAM come from the same script run on the flip-flop pages.
      - Estimate
      - Pages in flip-flops
      - Pages in DP16KD
+     - Data without reset
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
      - 10,767
      - 8,550 (5,984 LUT4 and 1,116 CCU2C in synthesis)
+     - 8,523 (5,955 LUT4 and 1,117 CCU2C)
    * - Flip-flops
      -
      - 15,120
      - 12,586
+     - 12,941
+   * - Flip-flops on ``rst_dp``
+     -
+     -
+     - 9,795
+     - 331
    * - DP16KD
      - 8
      - 1
+     - 33
      - 33
    * - MULT18X18D
      - 8
      - 3
      - 3
+     - 3
+   * - ``clk_dp``, seed 1 and 2 (MHz)
+     - 122.9
+     - 131.1, 137.8
+     - 138.0, 150.9
+     - 138.9, 152.3
+
+The worst path of the present design on seed 1 is the T3 load enable of one
+beam, a single 6.81 ns route to its 128 flip-flops, and on seed 2 the track
+decode of a shadow write, 6.57 ns. The page write copies add 352 flip-flops.
 
 A load reads 1,024 page bits a cycle for four cycles and one DP16KD gives at
 most 36, so the pages take 32 blocks, two a track, where the plan counted 8.
@@ -265,12 +321,20 @@ commit, a late commit and its recovery, swaps on slots 0x000000 and 0x000001,
 a delay that falls through zero and below -S, a delay beyond 64 S, state and
 shadow reads, a realignment with a commit pending, in which the time base
 jumps 100 slots two cycles into a sample, and a fall of ``sram_ready``. It
-runs three times: with decision reports taken at once, with their crossing
-stalled at random, and stalled again with the pages built from the DP16KD
-instances that synthesis reads, on the block RAM model of the gate-level run.
-All three matched 20,942 results of running beams, read index included, 16
+runs four times:
+
+* with decision reports taken at once;
+* with their crossing stalled at random;
+* stalled, with every register starting from a random value
+  (``--x-initial unique`` and ``+verilator+rand+reset+2``), so a register
+  that needs its reset and lacks it shows;
+* stalled, with the pages built from the DP16KD instances that synthesis
+  reads, on the block RAM model of the gate-level run.
+
+All four matched 20,942 results of running beams, read index included, 16
 reports and 452 responses. A flipped fraction bit in one logged result makes
-the comparison fail.
+the comparison fail, and so does the run flag left out of the reset, on the
+random start only.
 
 ``tb_reg_bus`` sweeps the COMMIT write across the window (see the commit
 window above), and with ``DECIDE_EARLY`` set to 1 its sweep fails on a commit

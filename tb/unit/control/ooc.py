@@ -21,6 +21,10 @@ UNITS = {
     "reg_bus": ["narni_pkg.sv", "cdc.sv", "reg_bus.sv"],
 }
 
+# Most evaluator registers take no reset. A unit listed here fails when more
+# flip-flops than this hang on its reset input.
+RESET_LIMITS = {"ephemeris": 400}
+
 CELLS = ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")
 
 
@@ -60,6 +64,28 @@ def synthesize(unit, work):
     if "TRELLIS_FF" not in cells:
         raise SystemExit(f"{unit}: no cell counts in {work / 'stat.txt'}")
     return cells
+
+
+# RESET LOAD
+def reset_load(unit, work):
+    """Flip-flops with a driven LSR, and how many of them the reset input drives."""
+    module = json.loads((work / "netlist.json").read_text())["modules"].get(unit)
+    if module is None:
+        raise SystemExit(f"{unit}: no module {unit} in {work / 'netlist.json'}")
+    resets = {bit for name, port in module["ports"].items() if name.startswith("rst_") for bit in port["bits"]}
+    if not resets:
+        raise SystemExit(f"{unit}: no reset input in {work / 'netlist.json'}")
+    driven = on_reset = 0
+    for name, cell in module["cells"].items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        if "LSR" not in cell["connections"]:
+            raise SystemExit(f"{unit}: flip-flop {name} has no LSR connection in the netlist")
+        bit = cell["connections"]["LSR"][0]
+        if isinstance(bit, int):
+            driven += 1
+            on_reset += bit in resets
+    return driven, on_reset
 
 
 # PLACE AND ROUTE
@@ -107,6 +133,13 @@ def main():
         work = args.work / unit
         cells = synthesize(unit, work)
         print(f"{unit}: " + ", ".join(f"{count} {name}" for name, count in cells.items()))
+        driven, on_reset = reset_load(unit, work)
+        limit = RESET_LIMITS.get(unit)
+        print(f"{unit}: {driven} flip-flops with a driven LSR, {on_reset} of them on the reset input"
+              + (f" (at most {limit})" if limit is not None else ""))
+        if limit is not None and on_reset > limit:
+            print(f"{unit}: reset load {on_reset} above its limit of {limit}")
+            failures += 1
 
         clocks = unit_clocks(unit)
         with ThreadPoolExecutor(max_workers=args.parallel) as pool:

@@ -15,10 +15,10 @@ import ephemeris_ref as ref  # noqa: E402
 RTL = ROOT / "rtl"
 
 
-def verilate(top, sources, work, jobs, defines=()):
+def verilate(top, sources, work, jobs, defines=(), options=()):
     work.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal",
-               "-Wno-TIMESCALEMOD", f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj")]
+               "-Wno-TIMESCALEMOD", f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj"), *options]
     command += [f"+define+{d}" for d in defines]
     command += [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -230,14 +230,19 @@ def ephemeris_script(seed):
 
 def run_ephemeris(args):
     sources = [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv", HERE / "tb_ephemeris.sv"]
-    binary = verilate("tb_ephemeris", sources, args.work / "ephemeris", args.jobs)
+    # Built with unique initial values, which stay zero unless the run asks
+    # for random ones. Most evaluator registers take no reset, and the random
+    # start shows that none of them needs one.
+    binary = verilate("tb_ephemeris", sources, args.work / "ephemeris", args.jobs, options=["--x-initial", "unique"])
     # The pages again through the DP16KD instances that synthesis reads, on
     # the block RAM model of the gate-level run.
     blocks = verilate("tb_ephemeris", [ROOT / "tb/ecp5/dp16kd.sv", *sources], args.work / "ephemeris_dp16kd",
                       args.jobs, defines=["SYNTHESIS"])
     work = args.work / "ephemeris"
     failures = 0
+    random_start = ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed + 1}"]
     for variant, program, plusargs in (("plain", binary, []), ("stalled reports", binary, ["+stall_reports"]),
+                                       ("random start", binary, ["+stall_reports", *random_start]),
                                        ("DP16KD pages", blocks, ["+stall_reports"])):
         script, expect = ephemeris_script(args.seed)
         stimulus = work / "stimulus.txt"
