@@ -21,7 +21,7 @@ def command_generate(args):
     start = time.monotonic()
     data = scenarios.load(case_path(args.case))
     if args.slot_samples:
-        data["slot_samples"] = args.slot_samples
+        scenarios.set_slot_samples(data, args.slot_samples)
     model = generate(data, args.folder)
     print(f"{data['name']}: {model.slots} slots of {model.slot} samples, first commit for slot "
           f"{model.first_commit}, {len(model.commit_log)} commits, {len(model.bus.lines)} bus accesses, "
@@ -35,7 +35,7 @@ def command_report(args):
     from .report import report
     data = scenarios.load(case_path(args.case))
     if args.slot_samples:
-        data["slot_samples"] = args.slot_samples
+        scenarios.set_slot_samples(data, args.slot_samples)
     return report(data)
 
 

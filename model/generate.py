@@ -52,7 +52,7 @@ class Disturbance:
     def __init__(self, kind, start_fs, end_fs, links, gap_from=None, gap_to=None):
         self.kind = kind
         self.start_fs = start_fs
-        self.end_fs = end_fs                    # domain released, or time base locked again
+        self.end_fs = end_fs                    # domain released, or datapath copy reloaded
         self.links = links                      # inbound links whose frames are disturbed
         self.restart = kind in RESTARTS
         self.invalidate = kind in INVALIDATES   # every SRAM place
@@ -195,6 +195,17 @@ class Model:
         for link in self.links:
             self.mark_frames(link, 0, self.lock_fs + samples_fs(RELOCK_FRAMES * FRAME_SAMPLES), "unknown")
 
+        # The datapath copy of the time base loads at the first TX slot boundary
+        # after the lock and pulses realign as it does. Inbound headers fail
+        # their window until then, and the links send from the slot after it.
+        # The controller may write the shadow pages meanwhile, so the event
+        # holds back the commits only (plan_commit).
+        self.copy_slot = self.boundary_after(self.lock_fs)
+        self.copy_fs = self.reload_fs(self.lock_fs)
+        self.disturb("realign", self.boundary_fs(self.copy_slot), self.copy_fs, [0, 1], 0,
+                     (self.copy_slot + 1) * self.slot)
+        self.disturbances[-1].blocks = False
+
         events = list(self.scenario["event"])
         for event in list(events):
             if event["kind"] == "tx_resets":
@@ -323,8 +334,11 @@ class Model:
                          self.boundary_after(end_fs) * self.slot)
         elif domain == "datapath":
             # The time base copy reloads at the next boundary, and collection starts at the one after.
-            self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.outbound_hit(start_fs),
-                         (self.boundary_after(release_fs) + 1) * self.slot, self.reload_fs(release_fs))
+            # Commits wait for the reload, since the copy counts from zero until then.
+            reload_fs = self.reload_fs(release_fs)
+            self.disturb(domain, start_fs, max(start_fs + SETTLE_FS, reload_fs), links,
+                         self.outbound_hit(start_fs), (self.boundary_after(release_fs) + 1) * self.slot,
+                         reload_fs)
         elif domain == "sram":
             # Every track stops on the first evaluator result after sram_ready falls.
             self.disturb(domain, start_fs, start_fs + SETTLE_FS, links, self.sample_at(start_fs),
@@ -333,9 +347,11 @@ class Model:
             self.disturb(domain, start_fs, start_fs + SETTLE_FS, links)
 
     def hard_reset(self, kind, start_fs, duration_fs):
-        end_fs = self.time_base_locked_fs(start_fs + duration_fs + READY_FS)
-        self.disturb(kind, start_fs, end_fs, [0, 1], self.outbound_hit(start_fs),
-                     (self.boundary_after(end_fs) + 1) * self.slot, self.reload_fs(end_fs))
+        # As at start-up, the copy reloads with a realign pulse after the lock.
+        lock_fs = self.time_base_locked_fs(start_fs + duration_fs + READY_FS)
+        reload_fs = self.reload_fs(lock_fs)
+        self.disturb(kind, start_fs, reload_fs, [0, 1], self.outbound_hit(start_fs),
+                     (self.boundary_after(lock_fs) + 1) * self.slot, reload_fs)
 
     def event_ext_reset(self, event):
         start_fs = self.event_fs(event)
@@ -360,9 +376,10 @@ class Model:
         agreeing = max(2, int(event.get("agreeing", 3)))
         self.check_markers(slot - 1, slot + agreeing)
         jump = slot * self.slot
-        end_fs = self.boundary_fs(slot + agreeing - 1) + TAG_DONE_FS
-        self.disturb("realign", self.boundary_fs(slot) - us_fs(1.0), end_fs, [0, 1], jump,
-                     (self.boundary_after(end_fs) + 1) * self.slot, self.reload_fs(end_fs))
+        lock_fs = self.boundary_fs(slot + agreeing - 1) + TAG_DONE_FS
+        reload_fs = self.reload_fs(lock_fs)
+        self.disturb("realign", self.boundary_fs(slot) - us_fs(1.0), reload_fs, [0, 1], jump,
+                     (self.boundary_after(lock_fs) + 1) * self.slot, reload_fs)
 
     def event_tx_resets(self, event):
         pass
@@ -534,6 +551,14 @@ class Model:
             mask = int(entry.get("beams", 0xFF)) if entry else 0xFF
             lead = us_fs(float(entry.get("lead_us", 3.0))) if entry else lead_fs
             commit_fs = self.bus.free_start(self.boundary_fs(candidate) - lead)
+            if candidate <= self.copy_slot or commit_fs < self.copy_fs + us_fs(1.0):
+                # The realign pulse of the copy's first load cancels a pending commit.
+                if entry:
+                    raise SystemExit(f"explicit commit for slot {candidate} is made before the datapath copy "
+                                     f"of the time base loads at the boundary of slot {self.copy_slot}, "
+                                     "whose realignment cancels it")
+                candidate += 1
+                continue
             late = self.commit_outcome(candidate, commit_fs) == "late"
             decision_fs = self.boundary_fs(candidate + (1 if late else 0)) + DECISION_READ_FS
             hit = [d for d in self.disturbed(start_fs, decision_fs + 40 * regs.STEP_FS) if d.blocks]

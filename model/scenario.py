@@ -18,6 +18,7 @@ def load(path):
     if unknown:
         raise SystemExit(f"{path}: unknown keys {sorted(unknown)}")
     data.setdefault("name", path.stem)
+    data["fixed_slot"] = "slot_samples" in data
     data.setdefault("slot_samples", SHORT_SLOT)
     data.setdefault("first_slot", 1000)
     data.setdefault("seed", 1)
@@ -45,3 +46,11 @@ def beam_specs(data, path):
         if unknown:
             raise SystemExit(f"{path}: unknown beam keys {sorted(unknown)}")
     return specs
+
+
+def set_slot_samples(data, slot_samples):
+    """Take another slot length, unless the scenario file sets its own."""
+    if data["fixed_slot"] and slot_samples != data["slot_samples"]:
+        raise SystemExit(f"{data['name']} is written for {data['slot_samples']} samples a slot "
+                         f"and cannot run at {slot_samples}")
+    data["slot_samples"] = slot_samples
