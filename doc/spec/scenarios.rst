@@ -14,7 +14,9 @@ residual errors.
    python3 -m model smoke
 
 ``generate`` takes a scenario file or a name in ``tests/cases/`` and an output
-folder, and ``--slot-samples`` overrides the slot length. ``report`` runs the
+folder, and ``--slot-samples`` sets the slot length of a scenario that does
+not set its own. A scenario that sets ``slot_samples`` runs only at that
+length, and ``generate`` stops with an error for any other. ``report`` runs the
 same scenario and prints, for each beam, the rms and peak residual of the
 delay (ps), of the frequency (Hz) and of the phase (mrad) of the evaluated
 tracks against the ideal trajectories, sampled every output sample while the
@@ -70,12 +72,28 @@ and takes no decision inside them.
    * - lock + 1 us
      - controller starts: the whole shadow page of every beam, then the
        first commit
+   * - marker 2 + 48 samples
+     - datapath copy of the time base loaded at the latest, with a
+       ``realign`` pulse
+   * - copy load + 8 frames
+     - both links in frame lock again at the latest
    * - first commit slot
      - every beam starts; at D = 0 it unmutes there
 
+The time base locks on the TX side, and its datapath copy loads only at the
+next TX slot boundary, which is marker 2, one slot less 3 us after the lock
+(12.6 us at 480 samples a slot, 497 us at full length). Until then the frame
+store judges every inbound header against the copy's own count from reset,
+so no frame is stored. The ``realign`` pulse of the load invalidates every
+place and cancels a pending commit. We call slot count 2 the copy's slot.
+The first commit is therefore for a later slot, and its COMMIT access starts
+at least 1 us after the latest load. The links send from the copy's slot on,
+so outbound frames are predicted from slot count 3.
+
 At short slots the controller needs 258 register accesses for the first
-commit, so the first commit is for slot count 7 (``first_commit_slot``). The
-expected frames begin one slot earlier, all muted.
+commit, so the first commit is for slot count 7 (``first_commit_slot``). In
+``max_delay_full`` it is for slot count 3. The expected frames begin one slot
+before the first commit, all muted.
 
 Scenario format
 ~~~~~~~~~~~~~~~
@@ -94,7 +112,8 @@ simulation and slots are slot counts, unless a key says otherwise.
      - slot counts simulated; the expected frames end with the last one
    * - ``slot_samples``
      - 480
-     - 15,360 for a full-length scenario
+     - 15,360 for a full-length scenario; a scenario that sets it runs only
+       at that length
    * - ``first_slot``
      - 1000
      - slot number of slot count 0
@@ -167,7 +186,10 @@ Explicit commits (``[[commit]]``) have ``slot``, ``lead_us`` (before the
 boundary, negative after it), ``beams`` (mask, 0xFF), ``rewrite`` (false
 commits the shadow page as it stands) and ``poke_shadow`` (a write to
 SHADOW[0][D] word 0 right after the commit, which must be refused, then a read
-and clear of SHADOW_ERROR). The outcome of a commit follows from its lead,
+and clear of SHADOW_ERROR). ``generate`` stops with an error for an explicit
+commit for the copy's slot or an earlier one, or whose COMMIT access starts
+less than 1 us after the copy's latest load, since the load's ``realign``
+cancels it. The outcome of a commit follows from its lead,
 which the model counts from the start of the COMMIT access in ``bus.txt``:
 
 * at least P + 4 samples (1.171875 us) before the boundary, accepted;
@@ -269,7 +291,11 @@ the low word of DECISION_SLOT of the lowest beam. A late commit is also
 checked in COMMIT_LATE and cleared. A regular commit that the bus cannot
 prepare in time moves to the next slot. The controller plans no commit from
 1 us before a reset that restarts beams or clears the shadow pages until
-1 us after it has settled. TX, RX and clock-stop events do not hold it back.
+1 us after it has settled. A datapath reset has settled at the later of
+``settle_fs`` after its write and the copy's latest reload, and a hard reset
+or a realignment at the latest reload after the lock, because a commit made
+before the reload is cancelled by its ``realign`` or judged against a copy
+that has not loaded. TX, RX and clock-stop events do not hold it back.
 
 What the model predicts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +306,7 @@ the read, that is when the read at T - P is at least t_f + 136 after the
 frame's first sample, and invalid when T - P + 2 is before t_f + 86, the
 arrival of its CRC word. A reset that invalidates every place (SRAM,
 datapath, realignment and hard resets) makes every frame written before it
-invalid.
+invalid, and so does the copy's first load at start-up.
 
 The mute state of each beam is muted, running or unknown. An unknown tap makes
 a running beam unknown, and an output slot boundary with six valid taps and a
@@ -295,7 +321,10 @@ reset, either PLL out of lock) has every domain out of reset 20 us after it
 ends. After a release at time r the time base is locked again by the latest
 lock time: the receiver arms after 2.8 us of low and takes the first marker
 that rises at least 3 us after r, and it locks on the next one 3 us after
-that marker rises, when its tag has been read. Frame records count from the
+that marker rises, when its tag has been read. The datapath copy of the
+time base reloads by the latest reload time, 48 samples after the first
+output slot boundary after the lock or, for a datapath reset, after the
+release. Frame records count from the
 first sample t_o of each outbound frame, and "from the event" means from the
 first frame whose release time t_o + ``FRAME_LEAD`` plus one frame period of
 48 samples is not before the event.
@@ -307,8 +336,11 @@ first frame whose release time t_o + ``FRAME_LEAD`` plus one frame period of
      - Not predicted
      - Reason
    * - Inbound frames before frame lock
-     - frames whose CRC word ends before the start-up lock time plus 8 frames
-     - the link may lock on any of them
+     - frames whose CRC word ends before the start-up lock time plus 8 frames,
+       and from two frames before the copy's slot to 8 frames after its
+       latest load
+     - the link may lock on any of them, and frames meet the copy's window
+       only after the load
    * - Inbound frames at a clock stop or a header start code error
      - the two frames before the stop and 8 frames after the clock returns,
        8 frames from a damaged start code
@@ -317,7 +349,8 @@ first frame whose release time t_o + ``FRAME_LEAD`` plus one frame period of
    * - Inbound frames at a reset of the link, the datapath or the SRAM, or a
        hard reset or realignment
      - from two frames before the event to 8 frames after ``settle_fs`` or,
-       for a hard reset or realignment, after the latest lock time
+       for a datapath reset, a hard reset or a realignment, after the later
+       of ``settle_fs`` and the latest reload time
      - crossings are flushed at an unknown point
    * - Tap read between t_f + 84 and t_f + 136
      - the tap
@@ -493,6 +526,25 @@ Scenarios
    * - ``timetag_faults``
      - 14
      - a missing marker, a wrong tag bit and a marker moved by 1 us
+   * - ``max_delay_960``
+     - 50
+     - ``max_delay`` at 960 samples a slot, where slot 1042 reads input
+       that arrived before the copy loaded
+   * - ``realign_1920``
+     - 24
+     - ``realign`` at 1,920 samples a slot, where a commit could be prepared
+       before the reload
+   * - ``datapath_reset_3840``
+     - 10
+     - a datapath reset early in a slot of 3,840 samples, with every beam
+       reading input from before the reload
+
+The last three scenarios set their own slot length, so they run only with
+``scripts/run_tb.py --slot-samples`` set to it. At 480 samples a slot the
+time base copy loads, and reloads after a reset, so soon after the lock that
+the controller cannot commit in between, and hardly an inbound frame arrives
+between the start-up frame lock and the load. The three longer slots leave
+room for both.
 
 The coefficient swaps run at the corners of the ephemeris envelope. The other
 short scenarios use rates far outside it, so that a few slots show
