@@ -538,13 +538,17 @@ Scenarios
      - 10
      - a datapath reset early in a slot of 3,840 samples, with every beam
        reading input from before the reload
+   * - ``ext_reset_3840``
+     - 11
+     - an external reset in a slot of 3,840 samples, where a commit could be
+       prepared between the relock and the reload
 
-The last three scenarios set their own slot length, so they run only with
+The last four scenarios set their own slot length, so they run only with
 ``scripts/run_tb.py --slot-samples`` set to it. At 480 samples a slot the
 time base copy loads, and reloads after a reset, so soon after the lock that
 the controller cannot commit in between, and hardly an inbound frame arrives
-between the start-up frame lock and the load. The three longer slots leave
-room for both.
+between the start-up frame lock and the load. The longer slots leave room
+for both.
 
 The coefficient swaps run at the corners of the ephemeris envelope. The other
 short scenarios use rates far outside it, so that a few slots show
