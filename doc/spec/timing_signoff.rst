@@ -308,6 +308,18 @@ lock outputs have no launching edge, so their synchronizer has no bound.
      - clk_dp
      - 2
      - Gray pointer
+   * - ``g_tx[*].u_tx_link.epoch_crossing``
+     - cdc_sync
+     - clk_tx
+     - clk_dp
+     - 2
+     - destination period
+   * - ``g_tx[*].u_tx_link.jump_crossing``
+     - cdc_sync
+     - clk_dp
+     - clk_tx
+     - 2
+     - destination period
    * - ``u_slot_queue.ready_chain``
      - reset chain
      - clk_sram
