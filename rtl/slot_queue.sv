@@ -54,10 +54,13 @@ module slot_queue
   localparam int REQUEST_BITS = SLOT_BITS + WORD_BITS;
 
   // RESET COPIES
-  // Each bank and the slot-word crossing take a copy of rst_sram, released
-  // one edge after it, so that no one flip-flop drives the 800 reset pins of
-  // both banks at opposite edges of the die.
-  logic [LINKS:0] sram_reset_copy;
+  // The manager, the write side, the data side, the read staging and the pin
+  // controller of each bank and the slot-word crossing take copies of
+  // rst_sram, released one edge after it, so that no one flip-flop drives
+  // the 800 reset pins of both banks at opposite edges of the die.
+  localparam int BANK_COPIES = 5;
+
+  logic [BANK_COPIES*LINKS:0] sram_reset_copy;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) sram_reset_copy <= '1;
@@ -70,7 +73,7 @@ module slot_queue
   logic       not_ready;
   logic [5:0] ready_chain;
 
-  assign not_ready = rst_dp || sram_reset_copy[LINKS];
+  assign not_ready = rst_dp || sram_reset_copy[BANK_COPIES*LINKS];
 
   always_ff @(posedge clk_dp or posedge not_ready)
     if (not_ready) ready_chain <= '0;
@@ -124,16 +127,17 @@ module slot_queue
     .src_ready (word_ready),
     .src_data  (word_data),
     .dst_clk   (clk_sram),
-    .dst_rst   (sram_reset_copy[LINKS]),
+    .dst_rst   (sram_reset_copy[BANK_COPIES*LINKS]),
     .dst_valid (word_arrived),
     .dst_data  (word_received)
   );
 
   // BANKS
   for (genvar link = 0; link < LINKS; link++) begin : bank
-    logic bank_reset;
+    logic reset_manager, reset_write, reset_data, reset_read, reset_pins;
 
-    assign bank_reset = sram_reset_copy[link];
+    assign {reset_pins, reset_read, reset_data, reset_write, reset_manager} =
+      sram_reset_copy[BANK_COPIES*link +: BANK_COPIES];
 
     // write staging
     logic        wq_valid, wq_ready, wq_mark, wq_new_run;
@@ -192,7 +196,7 @@ module slot_queue
       .wr_ready (token_space),
       .wr_data  ({token_new_run, wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link]}),
       .rd_clk   (clk_sram),
-      .rd_rst   (bank_reset),
+      .rd_rst   (reset_write),
       .rd_valid (token_crossed),
       .rd_ready (both_push),
       .rd_data  (crossed_token)
@@ -205,7 +209,7 @@ module slot_queue
       .wr_ready (data_space),
       .wr_data  (wr_data[link]),
       .rd_clk   (clk_sram),
-      .rd_rst   (bank_reset),
+      .rd_rst   (reset_data),
       .rd_valid (data_crossed),
       .rd_ready (both_push),
       .rd_data  (crossed_data)
@@ -213,7 +217,7 @@ module slot_queue
 
     queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9)) token_backlog (
       .clk       (clk_sram),
-      .rst       (bank_reset),
+      .rst       (reset_write),
       .in_valid  (both_push),
       .in_ready  (token_ready),
       .in_data   (crossed_token),
@@ -224,7 +228,7 @@ module slot_queue
 
     queue_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) data_backlog (
       .clk       (clk_sram),
-      .rst       (bank_reset),
+      .rst       (reset_data),
       .in_valid  (both_push),
       .in_ready  (data_ready),
       .in_data   (crossed_data),
@@ -235,7 +239,7 @@ module slot_queue
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_sram)
-      if (!bank_reset && wd_ready && !wd_valid)
+      if (!reset_data && wd_ready && !wd_valid)
         $error("slot_queue: data word missing behind its token");
 `endif
 
@@ -270,7 +274,7 @@ module slot_queue
         .wr_ready (rd_req_ready[B]),
         .wr_data  ({rd_req_slot[B], rd_req_word[B]}),
         .rd_clk   (clk_sram),
-        .rd_rst   (bank_reset),
+        .rd_rst   (reset_read),
         .rd_valid (request_valid),
         .rd_ready (request_taken),
         .rd_data  (request)
@@ -280,7 +284,7 @@ module slot_queue
 
       queue_skid #(.WIDTH(REQUEST_BITS)) request_head (
         .clk       (clk_sram),
-        .rst       (bank_reset),
+        .rst       (reset_read),
         .in_valid  (request_valid),
         .in_ready  (request_taken),
         .in_data   (request),
@@ -292,8 +296,8 @@ module slot_queue
       // one register between the bank's response and the four crossings
       logic [72:0] answer;
 
-      always_ff @(posedge clk_sram or posedge bank_reset)
-        if (bank_reset) answer_valid <= 1'b0;
+      always_ff @(posedge clk_sram or posedge reset_read)
+        if (reset_read) answer_valid <= 1'b0;
         else          answer_valid <= resp_valid && resp_beam == 2'(beam);
 
       always_ff @(posedge clk_sram)
@@ -301,7 +305,7 @@ module slot_queue
 
       cdc_fifo #(.WIDTH(73), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) response_crossing (
         .wr_clk   (clk_sram),
-        .wr_rst   (bank_reset),
+        .wr_rst   (reset_read),
         .wr_valid (answer_valid),
         .wr_ready (answer_ready),
         .wr_data  (answer),
@@ -320,7 +324,7 @@ module slot_queue
 
     queue_manager #(.SLOT_SAMPLES(SLOT_SAMPLES)) manager (
       .clk_sram   (clk_sram),
-      .rst_sram   (bank_reset),
+      .rst_sram   (reset_manager),
       .wq_valid   (wq_valid),
       .wq_ready   (wq_ready),
       .wq_mark    (wq_mark),
@@ -355,7 +359,7 @@ module slot_queue
       sram_ctrl controller (
         .clk_sram     (clk_sram),
         .clk_sram_fwd (clk_sram_fwd[0]),
-        .rst_sram     (bank_reset),
+        .rst_sram     (reset_pins),
         .cmd_valid    (cmd_valid),
         .cmd_write    (cmd_write),
         .cmd_addr     (cmd_addr),
@@ -372,7 +376,7 @@ module slot_queue
       sram_ctrl controller (
         .clk_sram     (clk_sram),
         .clk_sram_fwd (clk_sram_fwd[1]),
-        .rst_sram     (bank_reset),
+        .rst_sram     (reset_pins),
         .cmd_valid    (cmd_valid),
         .cmd_write    (cmd_write),
         .cmd_addr     (cmd_addr),
