@@ -36,6 +36,15 @@ def cases():
     return (ROOT / "tests" / "ci_cases.txt").read_text().split()
 
 
+def slot_samples(case, default=480):
+    """A scenario that sets its own slot length runs only at that length."""
+    for line in (ROOT / "tests" / "cases" / f"{case}.toml").read_text().splitlines():
+        name, _, value = line.partition("=")
+        if name.strip() == "slot_samples":
+            return int(value)
+    return default
+
+
 def sim(case, quiet=False):
-    command = [PY, "scripts/run_tb.py", "--slot-samples", "480", "--jobs", "2"]
+    command = [PY, "scripts/run_tb.py", "--slot-samples", str(slot_samples(case)), "--jobs", "2"]
     return (f"sim/{case}", command + (["--quiet"] if quiet else []) + [case], 3600)

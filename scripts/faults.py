@@ -10,12 +10,15 @@ line when the line moves; when the line is rewritten, the row is edited by hand
 to name the new text and keeps its fault. Rows are only ever added.
 """
 import argparse
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import threading
+import time
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -152,16 +155,39 @@ def checks_for(row):
     """Groups of checks, cheapest first; the checks of one group run side by side."""
     if row["kind"] == "flow":
         return [[["make", "-s", "pins"]], [["make", "-s", "pack"]]]
-    return [[["make", "-s", "lint"]],
-            [command for _, command, _ in UNIT],
-            [sim(case, quiet=True)[1] for case in cases()]]
+    # The link benches run without their own planted faults here.
+    unit = [command + ["quick"] if command == ["bash", "tb/unit/link/run.sh"] else command
+            for _, command, _ in UNIT]
+    return [[["make", "-s", "lint"]], unit, [sim(case, quiet=True)[1] for case in cases()]]
 
 
-def failures(group, tree):
-    with ThreadPoolExecutor(max_workers=4) as pool:
-        codes = list(pool.map(lambda step: subprocess.run(
-            step, cwd=tree, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode, group))
-    return [step for step, code in zip(group, codes) if code != 0]
+def first_catch(group, tree, workers=4):
+    """Run a group side by side and stop it at the first step that fails here and passes clean."""
+    waiting = list(group)
+    running = {}
+    notes = []
+    while waiting or running:
+        while waiting and len(running) < workers:
+            step = waiting.pop(0)
+            running[tuple(step)] = subprocess.Popen(step, cwd=tree, stdout=subprocess.DEVNULL,
+                                                    stderr=subprocess.DEVNULL, start_new_session=True)
+        time.sleep(1)
+        for key, process in list(running.items()):
+            if process.poll() is None:
+                continue
+            del running[key]
+            if process.returncode == 0:
+                continue
+            if clean_result(list(key)) == 0:
+                for other in running.values():
+                    try:
+                        os.killpg(other.pid, signal.SIGKILL)
+                    except ProcessLookupError:
+                        pass
+                    other.wait()
+                return list(key), notes
+            notes.append(f"{' '.join(key)} fails on the clean tree too")
+    return None, notes
 
 
 BASELINE = {}
@@ -192,11 +218,11 @@ def check_one(row):
         return f"{row['id']}: cannot plant: {error}", False
     notes = []
     for group in checks_for(row):
-        for step in failures(group, tree):
-            if clean_result(step) == 0:
-                return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
-                        f"-> caught by {' '.join(step)}"), True
-            notes.append(f"{' '.join(step)} fails on the clean tree too")
+        step, group_notes = first_catch(group, tree)
+        notes += group_notes
+        if step is not None:
+            return (f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} "
+                    f"-> caught by {' '.join(step)}"), True
     notes = f" ({'; '.join(notes)})" if notes else ""
     return f"{row['id']} {row['file']}: {row['operator']}: {mutant.strip()} -> NOT CAUGHT{notes}", False
 

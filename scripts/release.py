@@ -15,6 +15,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from checks import cases, slot_samples
+
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build" / "release"
 PY = sys.executable
@@ -63,14 +65,18 @@ def main():
         pnr = [pool.submit(run, f"pnr/seed{seed}",
                            ["bash", "scripts/pnr.sh", "--seed", seed, f"build/release/seed{seed}"],
                            4 * 3600) for seed in seeds]
-        cases = (ROOT / "tests" / "ci_cases.txt").read_text().split()
+        lengths = {}
+        for case in cases():
+            lengths.setdefault(slot_samples(case), []).append(case)
+        short = lengths[480]
         tb = [PY, "scripts/run_tb.py", "--jobs", "4", "--build-dir"]
-        sims = [pool.submit(run, "sim/short", tb + ["build/release/tb-short", "--slot-samples", "480"]
-                            + cases, 4 * 3600),
-                pool.submit(run, "sim/full", tb + ["build/release/tb-full", "--slot-samples", "15360"]
+        sims = [pool.submit(run, f"sim/short-{length}",
+                            tb + [f"build/release/tb-short-{length}", "--slot-samples", str(length)] + names,
+                            4 * 3600) for length, names in sorted(lengths.items())]
+        sims += [pool.submit(run, "sim/full", tb + ["build/release/tb-full", "--slot-samples", "15360"]
                             + FULL_CASES, 8 * 3600),
                 pool.submit(run, "coverage", tb + ["build/release/tb-coverage", "--slot-samples", "480",
-                                                   "--coverage", str(COVERAGE_TARGET)] + cases,
+                                                   "--coverage", str(COVERAGE_TARGET)] + short,
                             4 * 3600),
                 pool.submit(run, "gate", tb + ["build/release/tb-gate", "--gate"], 4 * 3600),
                 pool.submit(run, "four-state", tb + ["build/release/tb-four-state", "--four-state"],
