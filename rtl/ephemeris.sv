@@ -400,7 +400,6 @@ module ephemeris #(
 
   // flags of the load step, seen one cycle ahead for the registered selects
   logic [7:0] start_ahead, swap_ahead;
-  logic [7:0] term3_take;                 // load T3 on the first phase of the capture step
 
   always_comb begin
     start_ahead = phase[2] ? (load_ahead ? accepted & ~run : '0) : start_now;
@@ -410,10 +409,6 @@ module ephemeris #(
       swap_ahead  = '0;
     end
   end
-
-  always_ff @(posedge clk_dp)
-    if (phase[2] && load_step) term3_take <= (start_now | swap_now) & ~{8{restart}};
-    else                       term3_take <= '0;
 
   // capture select, per beam; a beam that does not run latches nothing new
   logic [7:0] chain_takes;
@@ -427,6 +422,7 @@ module ephemeris #(
 
     logic [63:0] addend, sum;
     logic        load;                    // ring2 takes the page word
+    logic        term3_take;              // T3 is on the page output
     logic [2:0]  tag;                     // marks T2 as it turns with the ring
 
     // The tag that travels with T2 tells each track on its own when the
@@ -439,6 +435,12 @@ module ephemeris #(
       tag <= {load ? phase[2] : tag[0], tag[2:1]};
     end
 
+    // Every start and swap loads the ring on the last phase of the load
+    // step, and T3 follows on the next cycle. Taken from the track's own
+    // load flag, the enable of its 64 flip-flops stays beside them.
+    always_ff @(posedge clk_dp)
+      term3_take <= load && phase[2];
+
     assign sum = ring0[j] + 64'($signed(addend) >>> 16);
 
     always_ff @(posedge clk_dp) begin
@@ -446,7 +448,7 @@ module ephemeris #(
       ring0[j] <= ring1[j];
       ring1[j] <= ring2[j];
       ring2[j] <= load ? page_out[j] : sum;
-      if (term3_take[BEAM])
+      if (term3_take)
         term3[j] <= page_out[j];
     end
   end
@@ -481,26 +483,27 @@ module ephemeris #(
 
   // REQUESTS
   // Reads of the latched state wait out the load and capture steps, so a
-  // read sees either the old state and slot or the new ones. The word at the
-  // tap is registered before it goes to the response, a cycle more of read
-  // latency that keeps the tap test off the response's enables.
+  // read sees either the old state and slot or the new ones. The word is
+  // registered at each tap and again before the response, so a state read
+  // is answered a cycle later than the tap would allow.
   typedef enum logic [2:0] {READY, READ_SHADOW, READ_STATE, ANSWER_STATE, RESPOND} request_t;
 
-  request_t    request_state;
-  logic [8:0]  read_address;
-  logic [5:0]  read_target;
-  logic        at_tap, second_tap;        // the word is at a tap in this cycle, and which
-  logic [15:0] state_pick, state_word;
-  logic [1:0]  read_wait;
+  request_t         request_state;
+  logic [8:0]       read_address;
+  logic [5:0]       read_target;
+  logic             at_tap, second_tap;   // the word was at a tap in the last cycle, and which
+  logic [1:0][15:0] tap_word;             // the addressed word of each tap, a cycle late
+  logic [15:0]      state_pick, state_word;
+  logic [1:0]       read_wait;
 
   // The word is at the first tap on count read_target and at the second 32
-  // counts later. The compare is registered a cycle ahead. STATE_SLOT and
-  // word 3 of Phi need no tap.
+  // counts later. STATE_SLOT and word 3 of Phi need no tap.
   always_ff @(posedge clk_dp) begin
-    at_tap     <= read_address[8] || read_address[4:0] == 5'b10011 ||
-                  (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]} ||
-                  (capture_step ? 6'd0 : chain_count + 1'b1) == read_target;
-    second_tap <= (capture_step ? 6'd0 : chain_count + 1'b1) == {~read_target[5], read_target[4:0]};
+    at_tap      <= read_address[8] || read_address[4:0] == 5'b10011 ||
+                   chain_count == {~read_target[5], read_target[4:0]} || chain_count == read_target;
+    second_tap  <= chain_count == {~read_target[5], read_target[4:0]};
+    tap_word[0] <= chain[0][0][16*read_address[1:0] +: 16];
+    tap_word[1] <= chain[8][0][16*read_address[1:0] +: 16];
   end
 
   always_comb begin
@@ -508,10 +511,8 @@ module ephemeris #(
       state_pick = read_address[0] ? {8'b0, latched_slot[23:16]} : latched_slot[15:0];
     else if (read_address[4:0] == 5'b10011)
       state_pick = '0;                    // word 3 of Phi
-    else if (second_tap)
-      state_pick = chain[8][0][16*read_address[1:0] +: 16];
     else
-      state_pick = chain[0][0][16*read_address[1:0] +: 16];
+      state_pick = tap_word[second_tap];
   end
 
   always_ff @(posedge clk_dp or posedge rst_dp)

@@ -179,7 +179,8 @@ the evaluator does next:
 
 * the phase, the restart and ``sram_ready`` edge registers and the request
   valid bit;
-* the commit, decision, load and run flags, and the report valid bits;
+* the commit, decision and run flags, the load and capture steps, and the
+  report valid bits;
 * the page write enables and the one-hot track select before them;
 * the request state machine, its wait count and ``rsp_valid``;
 * the chain count and STATE_SLOT, which reads zero until the first capture;
@@ -195,7 +196,7 @@ are unknown in a four-state run rather than zero.
 
 Synthesized out of context (``tb/unit/control/ooc.py``), 331 flip-flops hang
 on ``rst_dp``, against 9,795 when every register took the reset. The script
-fails above 400. A further 101 flip-flops use their LSR as a synchronous
+fails above 400. A further 93 flip-flops use their LSR as a synchronous
 clear of the logic, which is local to each register.
 
 Register-block crossings
@@ -232,10 +233,12 @@ On the three capture cycles the T0, T1 and T2 of every running track enter a
 chain of 64 words of 64 bits from the ring, and its T3 enters from its own
 register, four words a track. The chain then turns once a cycle. It has taps
 after tracks 0 and 8, so a STATE read waits at most 32 cycles for its word.
-The word is registered at the tap and answered on the next cycle, so the tap
-test drives three state bits and not the enables of the response register.
-State reads wait out the load and capture steps, so every read returns either
-the old state with the old STATE_SLOT or the new state with the new one.
+The addressed word is registered at each tap and once more before the
+response, so no path runs from a tap or the tap test to the response
+register, and a state read is answered one cycle later than the tap alone
+would allow. State reads wait out the load and capture steps, so every read
+returns either the old state with the old STATE_SLOT or the new state with
+the new one.
 STATE_SLOT is the same for every beam. The controller reads STATE_SLOT, the
 terms and STATE_SLOT again, and repeats when they differ. A beam that is not
 running latches terms of no meaning.
@@ -261,12 +264,12 @@ pages with a reset on every register, and on the present design.
      - 3,000
      - 10,767
      - 8,550 (5,984 LUT4 and 1,116 CCU2C in synthesis)
-     - 8,523 (5,955 LUT4 and 1,117 CCU2C)
+     - 8,573 (5,995 LUT4 and 1,120 CCU2C)
    * - Flip-flops
      -
      - 15,120
      - 12,586
-     - 12,941
+     - 12,981
    * - Flip-flops on ``rst_dp``
      -
      -
@@ -286,11 +289,15 @@ pages with a reset on every register, and on the present design.
      - 122.9
      - 131.1, 137.8
      - 138.0, 150.9
-     - 138.9, 152.3
+     - 154.9, 154.9
 
-The worst path of the present design on seed 1 is the T3 load enable of one
-beam, a single 6.81 ns route to its 128 flip-flops, and on seed 2 the track
-decode of a shadow write, 6.57 ns. The page write copies add 352 flip-flops.
+On both seeds the worst path of the present design runs from the decision
+slot through the slot compare of a pending commit, 6.46 ns with 5.0 to 5.3 ns
+of routing. The page write copies add 352 flip-flops. Each track takes its T3
+load enable from its own load flag, because a shared enable per beam gave a
+single 6.81 ns route to 128 flip-flops on seed 1. The state word registered
+at the taps closed a path from the read address across the chain to the
+response, 8.43 ns on seed 2.
 
 A load reads 1,024 page bits a cycle for four cycles and one DP16KD gives at
 most 36, so the pages take 32 blocks, two a track, where the plan counted 8.
@@ -333,8 +340,8 @@ runs four times:
 
 All four matched 20,942 results of running beams, read index included, 16
 reports and 452 responses. A flipped fraction bit in one logged result makes
-the comparison fail, and so does the run flag left out of the reset, on the
-random start only.
+the comparison fail. So do the run flag left out of the reset, on the random
+start only, and a tap test one cycle off, on 39 state reads.
 
 ``tb_reg_bus`` sweeps the COMMIT write across the window (see the commit
 window above), and with ``DECIDE_EARLY`` set to 1 its sweep fails on a commit
