@@ -192,12 +192,16 @@ was reset lets it be used. A track's ring and its T3 are rewritten by the
 start that sets its run flag, and the tag that marks T2 in the ring is
 written whole by the three load cycles of that start. A beam that is not
 running therefore presents terms of no meaning, as it did before, and they
-are unknown in a four-state run rather than zero.
+are unknown in a four-state run rather than zero. The beam lanes ignore them
+while ``ev_run`` is clear, and the top-level four-state run
+(``scripts/run_tb.py --four-state``) shows no unknown control output.
 
 Synthesized out of context (``tb/unit/control/ooc.py``), 331 flip-flops hang
 on ``rst_dp``, against 9,795 when every register took the reset. The script
 fails above 400. A further 93 flip-flops use their LSR as a synchronous
-clear of the logic, which is local to each register.
+clear of the logic, which is local to each register. The whole design
+synthesized with ``scripts/synth.ys`` gives the evaluator's reset the same
+331 loads.
 
 Register-block crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
