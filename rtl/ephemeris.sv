@@ -437,7 +437,8 @@ module ephemeris #(
 
     // Every start and swap loads the ring on the last phase of the load
     // step, and T3 follows on the next cycle. Taken from the track's own
-    // load flag, the enable of its 64 flip-flops stays beside them.
+    // load flag, the enable of its 64 flip-flops stays beside them. A restart
+    // in that cycle still loads T3, which is harmless as it stops the track.
     always_ff @(posedge clk_dp)
       term3_take <= load && phase[2];
 
