@@ -206,9 +206,17 @@ status section.
        multiplier filled a 92.16 MHz cycle.
      - major
      - Every EBR output and multiplier input and output registered, one
-       multiply per stage.
-     - Each unit timed out of context at 122.9 MHz; worst 92.16 MHz paths of
-       the first full-size runs, recorded; the clock is not met yet.
+       multiply per stage. The evaluator's data registers take no reset (331
+       flip-flops on its copy of ``rst_dp``, was 9,795), each track's shadow
+       page is written from its own registered copy of the word and address,
+       and state reads are registered at the chain taps and before the
+       response.
+     - Each unit timed out of context at 122.9 MHz (the evaluator at 154.9 MHz
+       on seeds 1 and 2; ``tb/unit/control/ooc.py`` fails above 400 reset
+       flip-flops); ``tb_ephemeris`` from random register values; worst
+       92.16 MHz paths of every full-size run recorded in ``runs/``. The
+       clock is met on three seeds of run H and not yet on the committed
+       seed of a later run.
    * - S1
      - A marker edge on the boundary between two bits of the four-bit group
        is sampled in one bit after one reset and in the next after another,
