@@ -11,8 +11,9 @@ cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
 # SYNTHESIS
-# With "shell" a register shell stands in for queue_manager, so that the
-# worst paths reported are those of the other files of the slot queue.
+# Synchronizers and reset copies are kept as in the full flow. With "shell"
+# a register shell stands in for queue_manager, so that the worst paths
+# reported are those of the other files of the slot queue.
 case $manager in
   shell)   manager_source=tb/unit/queue/queue_manager_shell.sv ;;
   manager) manager_source=rtl/queue_manager.sv ;;
@@ -26,6 +27,7 @@ yosys -q -l "$work/yosys.log" \
   -p "read_slang -D SYNTHESIS $library --top slot_queue $(echo $sources)" \
   -p "proc" \
   -p "setattr -set keep 1 w:*sync_stages* %ci1 c:* %i" \
+  -p "setattr -set keep 1 w:*reset_copy* %ci1:+[Q] c:* %i" \
   -p "synth_ecp5 -top slot_queue -nowidelut" \
   -p "tee -q -o $work/stat.txt stat" \
   -p "write_json $work/slot_queue.json" \
@@ -45,12 +47,17 @@ yosys -q -l "$work/yosys.log" \
 # PLACE AND ROUTE
 # The unit's other ports have no pins out of context, hence the unconstrained
 # allowance. A missed clock is reported below, not by nextpnr's exit code.
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-  --placer static --router router2 --threads 2 --seed "$seed" \
+# The static placer can stall on some seeds with two block RAMs left on one
+# site, so a run is stopped after PNR_TIME_LIMIT seconds and counts as failed.
+timeout "${PNR_TIME_LIMIT:-1800}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+  --placer static --router router2 --threads "${THREADS:-2}" --seed "$seed" \
   --json "$work/slot_queue.json" --lpf "$work/slot_queue.lpf" --lpf-allow-unconstrained \
   --timing-allow-fail --report "$work/report.json" --log "$work/pnr.log" > /dev/null 2>&1
 status=$?
-if [[ $status -ne 0 ]]; then
+if [[ $status -eq 124 ]]; then
+  echo "nextpnr stopped after ${PNR_TIME_LIMIT:-1800} s, see $work/pnr.log"
+  exit 1
+elif [[ $status -ne 0 ]]; then
   echo "nextpnr failed ($status), see $work/pnr.log"
   exit 1
 fi
