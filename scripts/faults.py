@@ -192,16 +192,23 @@ def first_catch(group, tree, workers=4):
 
 BASELINE = {}
 BASELINE_LOCK = threading.Lock()
+BASELINE_POOL = ThreadPoolExecutor(max_workers=4)
+
+
+def start_clean(step):
+    """Run a step on the unfaulted copy once, in the background."""
+    key = tuple(step)
+    with BASELINE_LOCK:
+        if key not in BASELINE:
+            BASELINE[key] = BASELINE_POOL.submit(
+                lambda: subprocess.run(step, cwd=WORK / "clean", stdout=subprocess.DEVNULL,
+                                       stderr=subprocess.DEVNULL).returncode)
+        return BASELINE[key]
 
 
 def clean_result(step):
     """Exit code of a step on an unfaulted copy, so that a check failing anyway catches nothing."""
-    key = tuple(step)
-    with BASELINE_LOCK:
-        if key not in BASELINE:
-            BASELINE[key] = subprocess.run(step, cwd=WORK / "clean", stdout=subprocess.DEVNULL,
-                                           stderr=subprocess.DEVNULL).returncode
-        return BASELINE[key]
+    return start_clean(step).result()
 
 
 def check_one(row):
@@ -235,6 +242,11 @@ def run(args):
         print(f"faults: {len(rows)} rows in the table, at least three are required")
         return 1
     copy_tree(WORK / "clean")
+    # The unit checks are the usual catchers, so their clean runs start now.
+    for row in rows:
+        if row["kind"] != "flow":
+            for step in checks_for(row)[1]:
+                start_clean(step)
     with ThreadPoolExecutor(max_workers=len(rows)) as pool:
         outcomes = list(pool.map(check_one, rows))
     for line, _ in outcomes:
