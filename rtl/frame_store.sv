@@ -93,14 +93,14 @@ module frame_store #(
 
   // RECEIVE AND GEARBOX
   logic         receiving, holding;      // holding: the frame owns receive_buffer
+  logic         cutting;                 // receiving, and tokens still to cut
   logic [2:0]   receive_buffer;
   logic [5:0]   token_count;             // tokens written in this frame
-  logic [5:0]   words_in;                // payload words taken
-  logic [5:0]   token_word;              // payload word holding the token's first bit
   logic [6:0]   token_offset;
-  logic [5:0]   need_word;               // last payload word the token needs
+  logic         word_taken;              // the last word that the token needs is in word_last
+  logic         word_step;               // the next token ends one payload word later
   logic [127:0] word_last, word_prev;
-  logic         token_ready, token_straddles, frame_written;
+  logic         token_ready, frame_written;
   logic         decide;                  // a verdict is taken this cycle
   logic         verdict_ready;           // the verdict just made is on the tail buffer
 
@@ -109,15 +109,25 @@ module frame_store #(
   logic [3:0]   header_flags;
   logic         header_index_ok;
 
-  logic [6:0] next_offset;
-  logic [5:0] next_word;
+  // Token k ends in payload word (72k + 71) / 128, and the next token ends in
+  // the same word or the one after. A payload word is taken only when no
+  // token is ready, so one flag, set by the word and cleared by a token that
+  // steps to the next word, tells whether the token's last word is in.
+  function automatic logic ends_later(int token);
+    return (72 * (token + 1) + 71) / 128 != (72 * token + 71) / 128;
+  endfunction
 
-  assign next_offset     = token_offset >= 7'd56 ? token_offset - 7'd56 : token_offset + 7'd72;
-  assign next_word       = token_offset >= 7'd56 ? token_word + 6'd1 : token_word;
-  assign token_straddles = token_offset > 7'd56;
-  assign frame_written   = token_count == 6'd0 && words_in == 6'd36;
-  // need_word never passes words_in, so an equality test does for the order
-  assign token_ready     = receiving && !frame_written && need_word != words_in;
+  function automatic logic [63:0] steps_after();
+    for (int k = 0; k < 64; k++)
+      steps_after[k] = ends_later(k + 1);
+  endfunction
+
+  localparam logic [63:0] STEPS_AFTER = steps_after();   // bit k: word_step after token k
+
+  logic [6:0] next_offset;
+
+  assign next_offset = token_offset >= 7'd56 ? token_offset - 7'd56 : token_offset + 7'd72;
+  assign token_ready = cutting && word_taken;
 
   logic take;
   assign in_ready = !rx_down && !(in_tag != TAG_HEADER && in_tag != TAG_MISSING && token_ready);
@@ -239,6 +249,8 @@ module frame_store #(
     if (rst_dp) begin
       head            <= '0;
       receiving       <= 1'b0;
+      cutting         <= 1'b0;
+      frame_written   <= 1'b0;
       holding         <= 1'b0;
       receive_buffer  <= '0;
       header_slot     <= '0;
@@ -254,10 +266,9 @@ module frame_store #(
       retrain         <= 1'b0;
       verdict_ready   <= 1'b0;
       token_count     <= '0;
-      words_in        <= '0;
-      token_word      <= '0;
       token_offset    <= '0;
-      need_word       <= '0;
+      word_taken      <= 1'b0;
+      word_step       <= 1'b0;
       for (int b = 0; b < 8; b++) job_mode[b] <= JOB_NONE;
     end else begin
       crc_error      <= 1'b0;
@@ -267,26 +278,33 @@ module frame_store #(
       verdict_ready  <= 1'b0;
 
       // gearbox
+      // The 64th token ends with the 36th payload word, so its cut ends the frame.
       if (token_ready) begin
         token_count  <= token_count + 6'd1;
         token_offset <= next_offset;
-        token_word   <= next_word;
-        need_word    <= next_offset > 7'd56 ? next_word + 6'd1 : next_word;
+        word_step    <= STEPS_AFTER[token_count];
+        if (word_step)
+          word_taken <= 1'b0;
+        if (token_count == 6'd63) begin
+          cutting       <= 1'b0;
+          frame_written <= 1'b1;
+        end
       end
       if (take && in_tag == TAG_PAYLOAD && receiving)
-        words_in <= words_in + 6'd1;
+        word_taken <= 1'b1;
 
       // frame start
       if (take && in_tag == TAG_HEADER) begin
         if (holding)
           job_mode[receive_buffer] <= JOB_NONE;
         receiving       <= 1'b1;
+        cutting         <= 1'b1;
+        frame_written   <= 1'b0;
         holding         <= !ring_full;
-        words_in        <= '0;
         token_count     <= '0;
-        token_word      <= '0;
         token_offset    <= '0;
-        need_word       <= '0;
+        word_taken      <= 1'b0;
+        word_step       <= ends_later(0);
         header_slot     <= {in_word[7:0], in_word[23:16], in_word[39:32]};
         header_index    <= index_field;
         header_flags    <= in_word[83:80];
@@ -298,8 +316,10 @@ module frame_store #(
       end
 
       // frame end or missing frame
-      if (decide)
+      if (decide) begin
         receiving <= 1'b0;
+        cutting   <= 1'b0;
+      end
 
       // lock rules
       if (decide) begin
@@ -312,23 +332,15 @@ module frame_store #(
         if (verdict_store)
           job_mode[receive_buffer] <= JOB_NONE;
 
-        if (verdict_data) begin
-          job_mode[receive_buffer]  <= JOB_DATA;
-          job_slot[receive_buffer]  <= header_slot;
-          job_frame[receive_buffer] <= header_frame;
-          job_flags[receive_buffer] <= header_flags;
-        end
+        if (verdict_data)
+          job_mode[receive_buffer] <= JOB_DATA;
 
         // zeros take the frame's own buffer, or a fresh one when it is missing
         if (verdict_zeros && verdict_store) begin
-          job_mode[receive_buffer]  <= JOB_ZEROS;
-          job_slot[receive_buffer]  <= expect_slot;
-          job_frame[receive_buffer] <= expect_frame;
+          job_mode[receive_buffer] <= JOB_ZEROS;
         end else if (verdict_zeros && !ring_full) begin
-          job_mode[head[2:0]]  <= JOB_ZEROS;
-          job_slot[head[2:0]]  <= expect_slot;
-          job_frame[head[2:0]] <= expect_frame;
-          head                 <= head + 4'd1;
+          job_mode[head[2:0]] <= JOB_ZEROS;
+          head                <= head + 4'd1;
         end
 
         if (lock_state == LOCKED) begin
@@ -364,6 +376,7 @@ module frame_store #(
         if (holding)
           job_mode[receive_buffer] <= JOB_NONE;
         receiving      <= 1'b0;
+        cutting        <= 1'b0;
         holding        <= 1'b0;
         lock_state     <= UNLOCKED;
         lock_lost      <= lock_state == LOCKED;
@@ -380,6 +393,31 @@ module frame_store #(
       word_prev <= word_last;
       word_last <= in_word;
     end
+
+  // JOB WRITE
+  // The job fields reach their LUT RAM a cycle after the verdict, from
+  // registers, so the verdict logic ends at flip-flops. While locked a data
+  // frame matches the expected frame, so the lock state alone selects the
+  // fields. The emitter's first read of a verdict on the tail buffer falls in
+  // the cycle of the write and takes the registered fields instead.
+  logic        job_write;
+  logic [2:0]  job_write_buffer;
+  logic [23:0] job_write_slot;
+  logic [8:0]  job_write_frame;
+  logic [3:0]  job_write_flags;
+
+  always_ff @(posedge clk_dp) begin
+    job_write        <= decide && (verdict_data || (verdict_zeros && (verdict_store || !ring_full)));
+    job_write_buffer <= verdict_zeros && !verdict_store ? head[2:0] : receive_buffer;
+    job_write_slot   <= lock_state == LOCKED ? expect_slot : header_slot;
+    job_write_frame  <= lock_state == LOCKED ? expect_frame : header_frame;
+    job_write_flags  <= header_flags;
+    if (job_write) begin
+      job_slot[job_write_buffer]  <= job_write_slot;
+      job_frame[job_write_buffer] <= job_write_frame;
+      job_flags[job_write_buffer] <= job_write_flags;
+    end
+  end
 
   assign frame_lock = lock_state == LOCKED;
 
@@ -426,14 +464,22 @@ module frame_store #(
         tail <= tail + 4'd1;
     end
 
+  logic [23:0] tail_slot;
+  logic [8:0]  tail_frame;
+  logic [3:0]  tail_flags;
+
+  assign tail_slot  = verdict_ready ? job_write_slot  : job_slot[tail[2:0]];
+  assign tail_frame = verdict_ready ? job_write_frame : job_frame[tail[2:0]];
+  assign tail_flags = verdict_ready ? job_write_flags : job_flags[tail[2:0]];
+
   always_ff @(posedge clk_dp)
     if (emit_issue) begin
       read_data <= tokens[{tail[2:0], emit_count[5:0]}];
       read_mark <= emit_count[6];
-      read_zero <= emit_count[6] || job_now == JOB_ZEROS || !job_flags[tail[2:0]][emit_count[5:4]];
+      read_zero <= emit_count[6] || job_now == JOB_ZEROS || !tail_flags[emit_count[5:4]];
       read_beam <= emit_count[6] ? 2'd0 : emit_count[5:4];
-      read_slot <= job_slot[tail[2:0]];
-      read_word <= emit_count[6] ? {4'b0, job_frame[tail[2:0]]} : {job_frame[tail[2:0]], emit_count[3:0]};
+      read_slot <= tail_slot;
+      read_word <= emit_count[6] ? {4'b0, tail_frame} : {tail_frame, emit_count[3:0]};
     end
 
   // OUTPUT QUEUE

@@ -60,6 +60,7 @@ module rx_link #(
 
   logic [7:0]       lane_aligned;
   logic [7:0][15:0] lane_word;
+  logic [7:0]       lane_sof;            // lane_word[15:8] is the start-of-frame code
   logic             realign;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -107,8 +108,10 @@ module rx_link #(
 
     always_ff @(posedge clk_rx) begin
       assembled <= {assembled[7:0], group};
-      if (cycle == phase + 2'd3)
+      if (cycle == phase + 2'd3) begin
         lane_word[lane] <= {assembled, group};
+        lane_sof[lane]  <= assembled[11:4] == SOF;
+      end
     end
   end
 
@@ -116,20 +119,31 @@ module rx_link #(
   // Every lane word is retimed to one common phase, then delayed by zero to
   // two words so that all lanes show the header in the same word.
   logic [7:0][15:0] common, delayed1;
+  logic [7:0]       common_sof, delayed1_sof;
   logic [7:0][1:0]  lane_delay, arrival;
   logic [7:0]       arrived;
-  logic             strobe, window_open;
+  logic             window_open;
   logic [1:0]       window_age;
   logic [2:0]       deskew_failures;
   logic [127:0]     link_word;
-  logic             link_strobe;
+  logic [7:0]       link_sof;
 
-  assign strobe = cycle == 2'd3;
+  // word strobe, one registered copy for the deskew registers and one for
+  // the link word, since each enables over a hundred flip-flops
+  logic strobe, deskew_strobe, word_strobe;
+
+  (* keep *) always_ff @(posedge clk_rx) begin
+    strobe        <= cycle == 2'd2;
+    deskew_strobe <= cycle == 2'd2;
+    word_strobe   <= cycle == 2'd2;
+  end
 
   always_ff @(posedge clk_rx)
-    if (strobe) begin
-      common   <= lane_word;
-      delayed1 <= common;
+    if (deskew_strobe) begin
+      common       <= lane_word;
+      delayed1     <= common;
+      common_sof   <= lane_sof;
+      delayed1_sof <= common_sof;
     end
 
   // header start seen per lane: training, then the start-of-frame code
@@ -138,7 +152,7 @@ module rx_link #(
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_sof
     always_ff @(posedge clk_rx)
-      sof_here[lane] <= common[lane][15:8] == SOF && delayed1[lane] == TRAINING;
+      sof_here[lane] <= common_sof[lane] && delayed1[lane] == TRAINING;
   end
 
   // the window tests are registered once more, since they fan in from all lanes
@@ -219,23 +233,33 @@ module rx_link #(
       endcase
     end
 
-  always_ff @(posedge clk_rx) begin
-    link_strobe <= strobe && state == RUN;
-    if (strobe)
-      for (int l = 0; l < 8; l++)
+  // link strobe, one registered copy for each group of loads
+  logic frame_load, crc_load, crc_start;
+
+  (* keep *) always_ff @(posedge clk_rx) begin
+    frame_load <= strobe && state == RUN;
+    crc_load   <= strobe && state == RUN;
+    crc_start  <= strobe && state == RUN;
+  end
+
+  always_ff @(posedge clk_rx)
+    if (word_strobe)
+      for (int l = 0; l < 8; l++) begin
         link_word[16*l +: 16] <= lane_delay[l] == 2'd0 ? lane_word[l] :
                                  lane_delay[l] == 2'd1 ? common[l] : delayed1[l];
-  end
+        link_sof[l]           <= lane_delay[l] == 2'd0 ? lane_sof[l] :
+                                 lane_delay[l] == 2'd1 ? common_sof[l] : delayed1_sof[l];
+      end
 
   // FRAMING
   // A header needs the start-of-frame code on five of the eight lanes, so
   // one bit error there still opens the frame and fails its CRC instead.
-  logic [3:0]   sof_votes;
   logic         in_frame;
   logic [5:0]   frame_words;
   logic [6:0]   quiet_words;
   logic [127:0] crc_shift;
   logic [2:0]   crc_feed;
+  logic         crc_enable;
   logic         crc_clear;
   logic [31:0]  crc_value;
   logic         crc_word_seen, crc_upper_zero;
@@ -248,35 +272,62 @@ module rx_link #(
   logic         frame_strobe, header_like;
   logic [127:0] frame_word;
 
-  always_comb begin
-    sof_votes = '0;
-    for (int l = 0; l < 8; l++)
-      sof_votes += 4'(link_word[16*l+8 +: 8] == SOF);
-  end
+  // Bit k of a group's thresholds is set when at least k + 1 of its four
+  // lanes carry the code. Written as gates, since a sum of the flags went
+  // onto carry chains.
+  function automatic logic [3:0] thresholds(logic [3:0] flags);
+    return {&flags,
+            (flags[0] & flags[1] & (flags[2] | flags[3])) | (flags[2] & flags[3] & (flags[0] | flags[1])),
+            (flags[0] & flags[1]) | (flags[2] & flags[3]) | ((flags[0] | flags[1]) & (flags[2] | flags[3])),
+            |flags};
+  endfunction
 
-  assign crc_clear = frame_strobe && !in_frame && header_like;
+  logic [3:0] low_lanes, high_lanes;
+
+  assign low_lanes  = thresholds(link_sof[3:0]);
+  assign high_lanes = thresholds(link_sof[7:4]);
+  assign crc_clear  = frame_strobe && !in_frame && header_like;
 
   always_ff @(posedge clk_rx) begin
-    frame_strobe <= link_strobe;
-    if (link_strobe) begin
+    frame_strobe <= frame_load;
+    if (frame_load) begin
       frame_word  <= link_word;
-      header_like <= sof_votes >= 4'd5;
+      header_like <= (low_lanes[3] & high_lanes[0]) | (low_lanes[2] & high_lanes[1]) |
+                     (low_lanes[1] & high_lanes[2]) | (low_lanes[0] & high_lanes[3]);
     end
   end
 
   crc32 #(.WIDTH(32)) frame_crc (
-    .clk(clk_rx), .clear(crc_clear), .enable(crc_feed != 3'd0),
+    .clk(clk_rx), .clear(crc_clear), .enable(crc_enable),
     .data(crc_shift[127:96]), .crc(crc_value));
+
+  // CRC feed
+  // Every word enters the CRC a cycle before the framer sees it, and a
+  // header restarts it on its first chunk. The CRC word's own chunks reach
+  // the state only after the comparison. The enable is a register of its
+  // own, set with the word and cleared after its fourth chunk.
+  always_ff @(posedge clk_rx)
+    crc_shift <= crc_load ? link_word : {crc_shift[95:0], 32'b0};
+
+  always_ff @(posedge clk_rx or posedge rx_rst)
+    if (rx_rst) begin
+      crc_feed   <= '0;
+      crc_enable <= 1'b0;
+    end else if (crc_start) begin
+      crc_feed   <= 3'd4;
+      crc_enable <= 1'b1;
+    end else if (crc_feed != 3'd0) begin
+      crc_feed   <= crc_feed - 3'd1;
+      crc_enable <= crc_feed != 3'd1;
+    end
 
   always_ff @(posedge clk_rx or posedge rx_rst)
     if (rx_rst) begin
       in_frame      <= 1'b0;
       frame_words   <= '0;
       quiet_words   <= '0;
-      crc_feed      <= '0;
       crc_word_seen <= 1'b0;
       fifo_valid    <= 1'b0;
-      crc_shift     <= '0;
       crc_received  <= '0;
       crc_upper_zero <= 1'b0;
       fifo_tag      <= '0;
@@ -284,17 +335,6 @@ module rx_link #(
     end else begin
       fifo_valid    <= 1'b0;
       crc_word_seen <= 1'b0;
-
-      // Every word enters the CRC a cycle before the framer sees it, and a
-      // header restarts it on its first chunk. The CRC word's own chunks
-      // reach the state only after the comparison.
-      if (link_strobe) begin
-        crc_shift <= link_word;
-        crc_feed  <= 3'd4;
-      end else if (crc_feed != 3'd0) begin
-        crc_feed  <= crc_feed - 3'd1;
-        crc_shift <= {crc_shift[95:0], 32'b0};
-      end
 
       // the word goes with every entry and means nothing in a verdict or a
       // missing-frame report

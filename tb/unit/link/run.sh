@@ -118,6 +118,22 @@ else
 fi
 suffix=""
 
+# an emitter that reads the job fields from their LUT RAM in the cycle they are written must be caught
+sed 's/= verdict_ready ? job_write_\(slot \|frame\|flags\) : /= /' \
+  "$root/rtl/frame_store.sv" > "$out/frame_store_no_bypass.sv"
+if [[ $(diff "$root/rtl/frame_store.sv" "$out/frame_store_no_bypass.sv" | grep -c '^>') != 3 ]]; then
+  report "job write planted fault" "FAILED, the fault was not planted"
+else
+  suffix=_bypass
+  if build tb_link_loopback ${rtl/"$root/rtl/frame_store.sv"/"$out/frame_store_no_bypass.sv"} "$tb/tb_link_loopback.sv"; then
+    simulate "loopback planted fault (job fields read stale)" "$out/obj_tb_link_loopback_bypass/Vtb_link_loopback" FAIL \
+      +verilator+seed+1 +stops=0 +resets=0 +slots=4
+  else
+    report "job write planted fault build" "FAILED, see $out/build_tb_link_loopback_bypass.log"
+  fi
+fi
+suffix=""
+
 # OUTBOUND REALIGNMENT
 # Output time jumps back on the TX side and then on the datapath side, the
 # gearbox rotation changes, tx_phase jumps and TX resets with the time base

@@ -535,7 +535,7 @@ module tb_link_loopback;
       errors++; $display("rx: %0d of %0d frames delivered", frames_delivered, frames_sent);
     end
 
-    $display("latency from the CRC word at the transmitter to the mark: %0.1f to %0.1f samples",
+    $display("latency from the CRC word at the transmitter to the mark: %0.2f to %0.2f samples",
              real'(latency_min) / SAMPLE_PS, real'(latency_max) / SAMPLE_PS);
     $display("tb_link_loopback: %0d frames sent, %0d delivered, %0d corrupted, %0d zero frames, %0d CRC errors, %0d lock losses, %0d headers dropped, %0d errors",
              frames_sent, frames_delivered, frames_corrupted, zero_frames, crc_errors, lock_losses, headers_dropped, errors);
