@@ -92,14 +92,21 @@ Framing and CRC
 Between frames the framer looks for a header, a word in which at least five
 of the eight lanes carry 0xA5 in bits [15:8]. A single bit error in the
 start-of-frame codes still opens the frame, whose CRC then fails, so the
-frame is counted as bad instead of missing. The framer then takes 36 payload
-words and the CRC word without looking at their content. The CRC of the
-header and payload is compared with bits [31:0] of the CRC word, and the
-frame passes when they agree and bits [127:32] are zero.
+frame is counted as bad instead of missing. Each lane tests for the code
+when its lane word is assembled, and the flag moves with the word through
+the deskew delays, so the header test is a vote over eight registered flags.
+The framer then takes 36 payload words and the CRC word without looking at
+their content. The CRC of the header and payload is compared with bits
+[31:0] of the CRC word, and the frame passes when they agree and bits
+[127:32] are zero.
 
 The CRC is computed 32 bits a cycle (``crc32``), most significant chunk of
 each word first. Its data term is registered ahead of the state update, so
-the state loop is one XOR tree a bit.
+the state loop is one XOR tree a bit. The CRC enable is a register of its
+own. The word strobe and the link word strobe each enable a few hundred
+flip-flops, so every group of loads (the deskew registers, the link word, the
+framer, the CRC word register and the chunk count) has its own registered
+copy.
 
 When no header has started for 60 word times since the last one, the framer
 reports a missing frame and counts again from zero. Payload words are never
@@ -204,6 +211,21 @@ bit 72k of the payload string, so it starts at one of 16 byte offsets in its
 word and straddles two words when the offset is above 56. The cutter keeps
 the last two payload words and takes the next word only when the current
 token needs it.
+
+Token k ends in payload word (72k + 71) / 128, and token k + 1 ends in the
+same word or the next one. The cutter therefore keeps no word count. A flag
+is set by every payload word taken and cleared by a token whose successor
+ends a word later, and it tells whether the current token's last word is in.
+A table of the 64 steps gives the successor. The cut of the 64th token marks
+the frame written, which the verdict needs.
+
+A verdict writes the job's slot, frame and flags into their LUT RAM a cycle
+later, from registers, so no verdict logic reaches a RAM write port. While
+locked a data frame equals the expected frame, so the lock state alone
+selects which fields are written. When the verdict falls on the tail buffer,
+the emitter's first read comes in the cycle of that write and takes the
+registered fields in place of the RAM, which keeps the first token one cycle
+after the verdict.
 
 After a verdict the 64 data tokens and the mark leave one a cycle while
 ``wr_ready`` is high. A token is read from the RAM into a four-entry LUT RAM
@@ -445,7 +467,11 @@ out.
      - 26 samples
 
 The crossing and the token stream each exceed their own allocation, and the
-word side makes up for them. That leaves 0.6 samples (2.4 ``clk_rx``
+word side makes up for them. The registered job write, the lane flags and
+the strobe copies of the timing section below cost no cycle: the loopback run
+without errors, skew or stalls (seed 5) measures 26.04 samples from the CRC
+word at the ``tx_link`` output to the mark, channel included, both on the
+tree before the change and after it. That leaves 0.6 samples (2.4 ``clk_rx``
 cycles) of the total for the IDDRX2F gearing. Stalls of ``wr_ready`` add to
 the last step one for one.
 
@@ -468,8 +494,8 @@ placer and router2, each clock constrained a third above its own frequency
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 2,670
-     - 2,287
+     - 2,645
+     - 2,351
      - 72
      - 2
      - 1,800 LUT, 4 EBR
@@ -488,13 +514,13 @@ placer and router2, each clock constrained a third above its own frequency
      - Seed 2
      - Seed 3
    * - ``rx_link`` ``clk_rx``, 163.8
-     - 169.2
-     - 156.1 (missed)
-     - not run
+     - 162.6 (missed)
+     - 167.1
+     - 175.0
    * - ``rx_link`` ``clk_dp``, 122.9
-     - 120.4 (missed)
-     - 126.4
-     - not run
+     - 133.7
+     - 145.9
+     - 139.4
    * - ``tx_link`` ``clk_tx``, 163.8
      - 141.6 (missed)
      - 159.2 (missed)
@@ -516,12 +542,67 @@ the CRC word register (5.6 ns of route). Replicating the phase register and
 taking the asynchronous reset off the three 128-bit word registers are the
 next steps.
 
-The worst ``clk_dp`` path of ``rx_link`` on seed 1 is the frame store's
-verdict into the write port of its job LUT RAM, 8.30 ns over eight LUT
-levels with 6.65 ns of routing, and the worst ``clk_rx`` path of seed 2 is
-the framer's header test over six LUT levels.
+The ``rx_link`` rows come from the present tree. On the tree before the
+job write was registered (339ef55), the same flow and seeds gave the figures
+below.
 
-The inbound link is 870 LUTs above its estimate, most of it in the frame
+.. list-table::
+   :header-rows: 1
+
+   * - ``rx_link`` clock, target (MHz)
+     - Seed
+     - Before
+     - After
+   * - ``clk_rx``, 163.8
+     - 1
+     - 158.6 (missed)
+     - 162.6 (missed)
+   * - ``clk_rx``, 163.8
+     - 2
+     - 174.6
+     - 167.1
+   * - ``clk_rx``, 163.8
+     - 3
+     - 137.6 (missed)
+     - 175.0
+   * - ``clk_dp``, 122.9
+     - 1
+     - 98.4 (missed)
+     - 133.7
+   * - ``clk_dp``, 122.9
+     - 2
+     - 106.0 (missed)
+     - 145.9
+   * - ``clk_dp``, 122.9
+     - 3
+     - 106.9 (missed)
+     - 139.4
+
+Before, the worst ``clk_dp`` path on every seed ran from the cutter's token
+count through the payload take and the verdict into a write port of the job
+LUT RAM, 9.36 to 10.17 ns over seven or eight LUT levels, 7.3 to 8.3 ns of
+it routing. The worst ``clk_rx`` path on every seed was the header test,
+5.73 to 7.27 ns over seven LUT levels, because the sum of the eight code
+tests went onto carry chains. Three changes took these paths off:
+
+* the job fields are written from registers a cycle after the verdict;
+* the cutter's word count is replaced by the one-bit flag and the frame
+  written flag of the frame store section, so the payload take, which
+  enables the 256 flip-flops of the two word registers, is a function of
+  seven flip-flops;
+* the header test votes over registered lane flags, and the word strobes
+  have one registered copy per group of loads.
+
+After them the worst ``clk_dp`` paths are the token cutter's byte select into
+its data register (seed 1, 7.48 ns over five LUT levels), the token RAM's
+clock-to-out of 4.26 ns into the output queue (seed 2, 6.86 ns) and the
+output queue's fill test into the emitter's token count (seed 3, 7.17 ns). The worst
+``clk_rx`` path on every seed is now the crossing FIFO's full test into its
+write enable and its LUT RAM write port, 5.71 to 6.15 ns over four LUT
+levels, which misses by 0.05 ns on seed 1. The FIFO's registered-status
+option would remove it, at the cost of a ``clk_dp`` cycle on the crossing.
+
+The inbound link is 845 LUTs above its estimate, most of it in the frame
 store's token cutter and frame descriptors. The inbound EBR count is half
 the estimate. The outbound link is 629 LUTs above its estimate.
 
@@ -555,7 +636,9 @@ them is also run once against a planted fault and must fail there.
   ``header_dropped`` only while the local slot is off. A further run holds
   ``time_locked`` low while the local slot is off and must see no
   ``header_dropped``; it fails on a frame store that counts regardless of
-  ``time_locked``.
+  ``time_locked``. The loopback must also fail on a frame store whose
+  emitter reads the job fields from their LUT RAM in the cycle they are
+  written.
 * ``tb_tx_realign``: ``tx_link`` alone with its two clocks' times moved
   separately. Output time moves back by 30, 200 and 480 samples on the TX
   side and a TX slot boundary later on the datapath side, the gearbox
@@ -591,8 +674,9 @@ after each, checking the slot-boundary pin time and the beam flags after
 each realignment) and ``tb_missing_frame`` (a loopback with one header lost
 on four lanes while locked).
 
-The last full run of ``run.sh`` passed all 35 checks, the twelve planted
-faults included, and ``run_review.sh unit`` passed its eight. The loopback
+The last full run of ``run.sh`` passed all 36 checks, the thirteen planted
+faults included, and ``run_review.sh`` passed its eight unit checks and its
+three top-level ones. The loopback
 runs cover 16 to 20 short slots each.
 
 .. list-table::
