@@ -494,7 +494,7 @@ placer and router2, each clock constrained a third above its own frequency
      - EBR
      - Requirement estimate
    * - ``rx_link``
-     - 2,645
+     - 2,622
      - 2,351
      - 72
      - 2
@@ -514,13 +514,13 @@ placer and router2, each clock constrained a third above its own frequency
      - Seed 2
      - Seed 3
    * - ``rx_link`` ``clk_rx``, 163.8
-     - 162.6 (missed)
-     - 167.1
-     - 175.0
+     - 153.5 (missed)
+     - 169.7
+     - 172.9
    * - ``rx_link`` ``clk_dp``, 122.9
-     - 133.7
-     - 145.9
-     - 139.4
+     - 138.2
+     - 136.5
+     - 146.1
    * - ``tx_link`` ``clk_tx``, 163.8
      - 141.6 (missed)
      - 159.2 (missed)
@@ -542,9 +542,9 @@ the CRC word register (5.6 ns of route). Replicating the phase register and
 taking the asynchronous reset off the three 128-bit word registers are the
 next steps.
 
-The ``rx_link`` rows come from the present tree. On the tree before the
-job write was registered (339ef55), the same flow and seeds gave the figures
-below.
+The ``rx_link`` rows come from the tree with the changes below (8831434).
+On the tree before them (339ef55), the same flow and seeds gave the figures
+in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -556,27 +556,27 @@ below.
    * - ``clk_rx``, 163.8
      - 1
      - 158.6 (missed)
-     - 162.6 (missed)
+     - 153.5 (missed)
    * - ``clk_rx``, 163.8
      - 2
      - 174.6
-     - 167.1
+     - 169.7
    * - ``clk_rx``, 163.8
      - 3
      - 137.6 (missed)
-     - 175.0
+     - 172.9
    * - ``clk_dp``, 122.9
      - 1
      - 98.4 (missed)
-     - 133.7
+     - 138.2
    * - ``clk_dp``, 122.9
      - 2
      - 106.0 (missed)
-     - 145.9
+     - 136.5
    * - ``clk_dp``, 122.9
      - 3
      - 106.9 (missed)
-     - 139.4
+     - 146.1
 
 Before, the worst ``clk_dp`` path on every seed ran from the cutter's token
 count through the payload take and the verdict into a write port of the job
@@ -593,16 +593,18 @@ tests went onto carry chains. Three changes took these paths off:
 * the header test votes over registered lane flags, and the word strobes
   have one registered copy per group of loads.
 
-After them the worst ``clk_dp`` paths are the token cutter's byte select into
-its data register (seed 1, 7.48 ns over five LUT levels), the token RAM's
-clock-to-out of 4.26 ns into the output queue (seed 2, 6.86 ns) and the
-output queue's fill test into the emitter's token count (seed 3, 7.17 ns). The worst
-``clk_rx`` path on every seed is now the crossing FIFO's full test into its
-write enable and its LUT RAM write port, 5.71 to 6.15 ns over four LUT
-levels, which misses by 0.05 ns on seed 1. The FIFO's registered-status
-option would remove it, at the cost of a ``clk_dp`` cycle on the crossing.
+After them the worst ``clk_dp`` paths are the frame match through the
+verdict into the ring head (seed 1, 7.24 ns over seven LUT levels), the
+output queue's pop through the emit test into the emitter's token count
+(seed 2, 7.33 ns) and the header window test (seed 3, 6.85 ns). On seeds 1
+and 2 the worst ``clk_rx`` path is now the crossing FIFO's full test into
+the write port of its LUT RAM, 6.51 and 5.89 ns over five LUT levels, and
+seed 1 misses by 0.41 ns. The FIFO's registered-status option would take
+the full test off, at the cost of a ``clk_dp`` cycle on the crossing, which
+has not been run. On seed 3 the framer's tag register is the worst
+``clk_rx`` path (5.78 ns).
 
-The inbound link is 845 LUTs above its estimate, most of it in the frame
+The inbound link is 822 LUTs above its estimate, most of it in the frame
 store's token cutter and frame descriptors. The inbound EBR count is half
 the estimate. The outbound link is 629 LUTs above its estimate.
 
