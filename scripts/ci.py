@@ -50,6 +50,17 @@ def main():
     jobs = int(os.environ.get("CI_JOBS", "6"))
     results = []
 
+    # The planted faults work on copies of their own and run their own
+    # checks side by side, so they start with synthesis, outside the pool.
+    with ThreadPoolExecutor(max_workers=1) as side:
+        faults = side.submit(run, "faults", [sys.executable, "scripts/faults.py", "run"], 5400)
+        results += ci_checks(jobs)
+        results.append(faults.result())
+    return report(results, misses)
+
+
+def ci_checks(jobs):
+    results = []
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         synth = pool.submit(run, "synth", ["make", "-s", "synth"], 3600)
         quick = [pool.submit(run, *check) for check in QUICK + UNIT + REVIEW]
@@ -64,8 +75,10 @@ def main():
         else:
             results.append(("netlist", "not run: synthesis failed", 0.0, None))
             results.append(("pack", "not run: synthesis failed", 0.0, None))
-        results.append(run("faults", [sys.executable, "scripts/faults.py", "run"], 5400))
+    return results
 
+
+def report(results, misses):
     passed = failed = missed = 0
     for name, code, seconds, log in results:
         if code == 0:
