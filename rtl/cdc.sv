@@ -169,17 +169,20 @@ endmodule
 module cdc_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit STATUS_REGISTERED = 1'b0    // each side sees the other's moves one cycle later
+  parameter bit STATUS_REGISTERED = 1'b0,   // each side sees the other's moves one cycle later
+  parameter bit FOLLOWER   = 1'b0           // entries chosen by another crossing, see FOLLOWER READ
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
+  input  logic [DEPTH_LOG2-1:0] wr_index = '0,   // FOLLOWER only
   input  logic             rd_clk,
   input  logic             rd_rst,
   output logic             rd_valid,
   input  logic             rd_ready,
+  input  logic [DEPTH_LOG2-1:0] rd_index = '0,   // FOLLOWER only
   output logic [WIDTH-1:0] rd_data
 );
 
@@ -205,17 +208,16 @@ module cdc_fifo #(
     return result;
   endfunction
 
-  logic wr_side_rst, rd_side_rst;
+  logic wr_side_rst;
 
   // Both sides restart from empty together, so neither can see the other's
   // pointer jump at reset as entries.
   crossing_reset wr_reset (.clk(wr_clk), .rst_own(wr_rst), .rst_other(rd_rst), .rst_out(wr_side_rst));
-  crossing_reset rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(wr_rst), .rst_out(rd_side_rst));
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
   pointer_t wr_gray, rd_gray;
-  pointer_t wr_binary_after, rd_binary_after;       // binary pointers after the next transfer
-  logic [DEPTH_LOG2-1:0] wr_address, rd_address;
+  pointer_t wr_binary_after;                        // binary pointer after the next write
+  logic [DEPTH_LOG2-1:0] wr_address, write_entry;
 
   // WRITE SIDE
   (* ASYNC_REG = "TRUE" *) pointer_t rd_gray_chain [2];
@@ -231,7 +233,11 @@ module cdc_fifo #(
   // registered against the pointer that this cycle's transfer leaves, and
   // against the far pointer after its second synchronizer stage, so no
   // logic follows a first stage.
-  if (STATUS_REGISTERED) begin : registered_space
+  if (FOLLOWER) begin : open_space
+    always_ff @(posedge wr_clk or posedge wr_side_rst)
+      if (wr_side_rst) space <= 1'b0;
+      else             space <= 1'b1;
+  end else if (STATUS_REGISTERED) begin : registered_space
     logic space_next;
 
     assign space_next = write ? wr_gray_after != full_gray : wr_gray != full_gray;
@@ -262,55 +268,92 @@ module cdc_fifo #(
       end
     end
 
+  assign write_entry = FOLLOWER ? wr_index : wr_address;
+
   always_ff @(posedge wr_clk)
     if (write)
-      storage[wr_address] <= wr_data;
+      storage[write_entry] <= wr_data;
 
   // READ SIDE
-  (* ASYNC_REG = "TRUE" *) pointer_t wr_gray_chain [2];
-  logic     filled, load;
-  pointer_t rd_gray_after;                  // rd_gray after the next load
+  if (!FOLLOWER) begin : pointer_read
+    logic                  rd_side_rst;
+    (* ASYNC_REG = "TRUE" *) pointer_t wr_gray_chain [2];
+    logic                  filled, load;
+    pointer_t              rd_binary_after, rd_gray_after;   // after the next load
+    logic [DEPTH_LOG2-1:0] rd_address;
 
-  assign load = filled && (!rd_valid || rd_ready);
+    crossing_reset rd_reset (.clk(rd_clk), .rst_own(rd_rst), .rst_other(wr_rst), .rst_out(rd_side_rst));
 
-  if (STATUS_REGISTERED) begin : registered_filled
-    logic filled_next;
+    assign load = filled && (!rd_valid || rd_ready);
 
-    assign filled_next = load ? rd_gray_after != wr_gray_chain[1] : rd_gray != wr_gray_chain[1];
+    if (STATUS_REGISTERED) begin : registered_filled
+      logic filled_next;
 
-    always_ff @(posedge rd_clk or posedge rd_side_rst)
-      if (rd_side_rst) filled <= 1'b0;
-      else             filled <= filled_next;
-  end else begin : direct_filled
-    assign filled = rd_gray != wr_gray_chain[1];
-  end
+      assign filled_next = load ? rd_gray_after != wr_gray_chain[1] : rd_gray != wr_gray_chain[1];
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst)
-    if (rd_side_rst) begin
-      rd_address       <= '0;
-      rd_binary_after  <= pointer_t'(1);
-      rd_gray          <= '0;
-      rd_gray_after    <= to_gray(pointer_t'(1));
-      rd_valid         <= 1'b0;
-      wr_gray_chain[0] <= '0;
-      wr_gray_chain[1] <= '0;
-    end else begin
-      wr_gray_chain[0] <= wr_gray;
-      wr_gray_chain[1] <= wr_gray_chain[0];
-      if (load) begin
-        rd_address      <= rd_binary_after[DEPTH_LOG2-1:0];
-        rd_binary_after <= increment(rd_binary_after);
-        rd_gray         <= rd_gray_after;
-        rd_gray_after   <= to_gray(increment(rd_binary_after));
-        rd_valid        <= 1'b1;
-      end else if (rd_ready) begin
-        rd_valid  <= 1'b0;
-      end
+      always_ff @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst) filled <= 1'b0;
+        else             filled <= filled_next;
+    end else begin : direct_filled
+      assign filled = rd_gray != wr_gray_chain[1];
     end
 
-  // head register
-  always_ff @(posedge rd_clk)
-    if (load)
-      rd_data <= storage[rd_address];
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) begin
+        rd_address       <= '0;
+        rd_binary_after  <= pointer_t'(1);
+        rd_gray          <= '0;
+        rd_gray_after    <= to_gray(pointer_t'(1));
+        rd_valid         <= 1'b0;
+        wr_gray_chain[0] <= '0;
+        wr_gray_chain[1] <= '0;
+      end else begin
+        wr_gray_chain[0] <= wr_gray;
+        wr_gray_chain[1] <= wr_gray_chain[0];
+        if (load) begin
+          rd_address      <= rd_binary_after[DEPTH_LOG2-1:0];
+          rd_binary_after <= increment(rd_binary_after);
+          rd_gray         <= rd_gray_after;
+          rd_gray_after   <= to_gray(increment(rd_binary_after));
+          rd_valid        <= 1'b1;
+        end else if (rd_ready) begin
+          rd_valid  <= 1'b0;
+        end
+      end
+
+    // head register
+    always_ff @(posedge rd_clk)
+      if (load)
+        rd_data <= storage[rd_address];
+
+  end else begin : follower_read
+    // FOLLOWER READ
+    // A leading crossing carries each entry's index with its own word and
+    // pulses rd_ready as it passes that word on. The entry is read on the
+    // next edge and rd_valid marks it one edge later. Each write goes to
+    // wr_index and is always taken once the write side is out of reset, so
+    // the leader's depth and the index range must keep an entry from being
+    // written again before it is read. The read side keeps only rd_rst: a
+    // reset of the write domain must not drop a read that the leader has
+    // already passed on, and the leader accepts nothing while either is held.
+    logic [DEPTH_LOG2-1:0] entry;
+    logic                  requested;
+
+    assign rd_gray = '0;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+      if (rd_rst) begin
+        requested <= 1'b0;
+        rd_valid  <= 1'b0;
+      end else begin
+        requested <= rd_ready;
+        rd_valid  <= requested;
+      end
+
+    always_ff @(posedge rd_clk) begin
+      entry   <= rd_index;
+      rd_data <= storage[entry];
+    end
+  end
 
 endmodule

@@ -2,7 +2,8 @@
 
 module queue_fifo #(
   parameter int WIDTH      = 112,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int FLAG       = 0          // bit of the head word given on out_flag
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,7 +14,8 @@ module queue_fifo #(
 
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_flag     // out_data[FLAG] from a flip-flop
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -37,6 +39,7 @@ module queue_fifo #(
   (* ram_style = "logic" *) logic [WIDTH-1:0] head [4];   // flip-flops, not LUT RAM, for a short read
   logic [1:0]          head_read, head_write;
   logic [2:0]          head_count, head_count_next, head_count_kept;
+  logic [3:0]          flag_entry;                        // FLAG bit of each entry after this edge
 
   // store_empty is a register, so the fetch waits for no pointer
   // comparison. The comparison with one word stored is made beside it.
@@ -92,7 +95,20 @@ module queue_fifo #(
       for (int k = 0; k < 4; k++)
         if (enable[k])
           head[k][LOW +: BITS] <= fetched[LOW +: BITS];
+
+    if (FLAG >= LOW && FLAG < LOW + BITS) begin : flag_slice
+      always_comb
+        for (int k = 0; k < 4; k++)
+          flag_entry[k] = enable[k] ? fetched[FLAG] : head[k][FLAG];
+    end
   end
+
+  // HEAD FLAG
+  // A copy of one bit of the head word, so that a consumer can decide its
+  // pop on that bit from flip-flops. The pop only selects between the entry
+  // at the head and the one after it.
+  always_ff @(posedge clk)
+    out_flag <= pop ? flag_entry[head_read + 2'd1] : flag_entry[head_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -17,7 +17,7 @@ module queue_manager
   input  logic [12:0] wq_word,
   input  logic        wq_new_run,       // the token does not continue the word before it
 
-  // WRITE DATA HEAD, taken at S1
+  // WRITE DATA HEAD, taken at S2
   input  logic [71:0] wd_data,
   output logic        wd_ready,
 
@@ -98,7 +98,7 @@ module queue_manager
   logic       turn_open, turn_spent, turn_last, turn_close, read_due;
   logic [3:0] turn_left;
   logic [4:0] read_count;
-  logic       read_waiting, read_here, read_go, write_waiting, filler, read_free;
+  logic       read_waiting, read_here, read_go, write_waiting, read_free;
   logic       take_read, take_write, take_mark, take_op;
   logic [1:0] read_beam, next_beam;
   logic [3:0] read_point;                // read_beam one-hot
@@ -114,18 +114,17 @@ module queue_manager
   assign read_word     = rq_word[read_beam];
   assign write_waiting = wq_valid || hold_valid;
 
-  // Outside a write turn reads go first, and a cycle that cannot take a
-  // read is filled by the slot word, or by a mark in the gap after a W. In a
-  // turn the order is mark, slot word, W. The token pop and the S1 field
-  // select see only flip-flops, and the read heads' pops only the pointer's
-  // one-hot bit.
+  // Outside a write turn reads go first, and the gap after a W is filled by
+  // a mark or the slot word. In a turn the order is mark, slot word, W. Only
+  // the read grant and the pointer's move see the read heads. Every other
+  // decision, the token pop and the S1 field select included, is made from
+  // flip-flops, and the read heads' pops see only the pointer's one-hot bit.
   assign read_go   = read_here && !last_write;
-  assign filler    = !turn_open && !read_go;
   assign read_free = turn_open || last_write;   // no read can go this cycle
 
   assign take_read      = !turn_open && read_go;
   assign take_mark      = wq_valid && wq_mark && read_free;
-  assign take_slot_word = hold_valid && !(wq_valid && wq_mark) && (turn_open || filler);
+  assign take_slot_word = hold_valid && !(wq_valid && wq_mark) && read_free;
   assign take_write     = turn_open && wq_valid && !wq_mark && !hold_valid && !last_read;
   assign take_op        = take_write || take_mark || take_slot_word;
 
@@ -199,12 +198,15 @@ module queue_manager
         end
       end
 
+      // A read is counted on the edge after it is taken, which keeps the
+      // read grant off the counter. The due flag is therefore raised one
+      // read early, so that no more than READ_TURN + 1 reads pass.
       if (turn_open) begin
         read_count <= '0;
         read_due   <= 1'b0;
-      end else if (take_read && write_waiting && !read_due) begin
+      end else if (last_read && write_waiting && !read_due) begin
         read_count <= read_count + 1'b1;
-        read_due   <= read_count == 5'(READ_TURN - 1);
+        read_due   <= read_count == 5'(READ_TURN - 2);
       end
     end
 
@@ -255,9 +257,6 @@ module queue_manager
     if (s1_inv || s1_all)
       t_low <= s1_hold_low;
 
-  // the data word of a token leaves its FIFO when the token is at S1
-  assign wd_ready = s1_write || s1_mark;
-
   // The tables change at the end of S4, so the three ops ahead of S1 have not
   // yet written what S1 reads. S1 compares its place and slot with theirs, and
   // S2 and S3 apply their changes in order.
@@ -269,7 +268,6 @@ module queue_manager
   logic [8:0]  s2_frame;
   logic        s2_new_run;
   slot_t       s2_distance;            // slot - (t - 3), in the window when below 6
-  logic [71:0] s2_data;
   logic [17:0] s2_high_read;
   logic [7:0]  s2_valid_group, s2_pending_group;   // the place's bit of each group of eight
   logic [2:0]  s2_same_place, s2_same_high;  // against the ops at S2, S3, S4
@@ -301,7 +299,6 @@ module queue_manager
     s2_frame         <= s1_mark ? s1_word[8:0] : s1_word[12:4];
     s2_new_run       <= s1_new_run;
     s2_distance      <= s1_slot - t_low;
-    s2_data          <= wd_data;
     s2_high_read     <= slot_high[s1_place];
     for (int g = 0; g < 8; g++) begin
       s2_valid_group[g]   <= valid[{3'(g), s1_place[2:0]}];
@@ -316,6 +313,9 @@ module queue_manager
   end
 
   // S2 COMPARE
+  // the data word of a token leaves its backlog when the token is at S2
+  assign wd_ready = s2_write || s2_mark;
+
   // slot_high is forwarded from the nearest in-window W ahead on the same
   // place, whether it claims or not: when it does not, the place already
   // holds its slot or reaches this op invalid.
@@ -374,7 +374,7 @@ module queue_manager
     s3_frame        <= s2_frame;
     s3_new_run      <= s2_new_run;
     s3_in_window    <= in_window;
-    s3_data         <= s2_data;
+    s3_data         <= wd_data;
     s3_match        <= |hit ? forward_match : s2_high_read == s2_high;
     s3_valid_seen   <= seen_valid;
     s3_pending_seen <= seen_pending;
@@ -500,18 +500,21 @@ module queue_manager
   assign clear_done    = clearing && clear_last;
   assign restart_clear = s4_all;
 
+  // The frame count is back at its start whenever the engine is not
+  // clearing, so the decision on a place's pending bit sets only clearing or
+  // moves clear_place, and no wide enable waits for the 8-way select.
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       clear_place  <= '0;
       clear_frame  <= '0;
       clearing     <= 1'b0;
-      clear_last   <= 1'b0;
+      clear_last   <= FRAMES == 1;
       clear_looked <= 1'b0;
     end else if (restart_clear) begin
       clear_place  <= t_known ? t_low[5:0] : 6'd0;
       clear_frame  <= '0;
       clearing     <= 1'b0;
-      clear_last   <= 1'b0;
+      clear_last   <= FRAMES == 1;
       clear_looked <= 1'b0;
     end else if (clearing) begin
       clear_frame <= clear_frame + 1'b1;
@@ -519,18 +522,17 @@ module queue_manager
       if (clear_last) begin
         clearing    <= 1'b0;
         clear_place <= clear_place + 1'b1;
+        clear_frame <= '0;
+        clear_last  <= FRAMES == 1;
       end
     end else if (!clear_looked) begin
       clear_looked <= 1'b1;
     end else begin
       clear_looked <= 1'b0;
-      if (clear_group[clear_place[5:3]]) begin
+      if (clear_group[clear_place[5:3]])
         clearing    <= 1'b1;
-        clear_frame <= '0;
-        clear_last  <= FRAMES == 1;
-      end else begin
+      else
         clear_place <= clear_place + 1'b1;
-      end
     end
 
   always_ff @(posedge clk_sram)

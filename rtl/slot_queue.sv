@@ -177,70 +177,99 @@ module slot_queue
         previous_frame <= token_frame;
       end
 
-    // The token and its data cross in two FIFOs that are written together
-    // and read together, and wait in two backlog FIFOs that are pushed
-    // together. The data leaves one cycle after its token, at S1, so neither
-    // the scheduler's pop nor a crossing's head load spans all 113 bits.
+    // The token and its data cross in two cells that are written together.
+    // The data cell follows the token cell: each token carries the entry of
+    // its data word, and the data is read and pushed into its backlog two
+    // cycles after the token enters its own. The manager takes the data two
+    // cycles after the token too, at S2, so the data backlog repeats the
+    // token backlog two cycles late and never refuses a word. Neither side's
+    // load or fill test waits for the other, and the only signals between
+    // them are the token's push and entry, each into one register.
+    localparam int ENTRY_BITS = 5;          // twice the token cell's depth
+
     logic                  token_space, data_space;
-    logic                  token_crossed, data_crossed, token_ready, data_ready, both_push;
+    logic                  token_crossed, data_crossed, token_ready, token_push;
     logic [TOKEN_BITS-1:0] crossed_token;
+    logic [ENTRY_BITS-1:0] data_entry, crossed_entry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                  head_mark;       // wq_mark is its registered copy
+    logic                  data_flag;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [71:0]           crossed_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                  data_ready;      // checked in simulation only
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign wr_ready[link] = token_space && data_space;
-    assign both_push      = token_crossed && data_crossed && token_ready && data_ready;
+    assign token_push     = token_crossed && token_ready;
 
-    cdc_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) write_crossing (
+    // An entry is written again 32 tokens later, and by then the token cell
+    // (16 words and its head) has passed the old one on.
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp)            data_entry <= '0;
+      else if (token_accept) data_entry <= data_entry + 1'b1;
+
+    cdc_fifo #(.WIDTH(TOKEN_BITS + ENTRY_BITS), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) write_crossing (
       .wr_clk   (clk_dp),
       .wr_rst   (rst_dp),
       .wr_valid (wr_valid[link] && data_space),
       .wr_ready (token_space),
-      .wr_data  ({token_new_run, wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link]}),
+      .wr_data  ({token_new_run, wr_mark[link], wr_beam[link], wr_slot[link], wr_word[link], data_entry}),
       .rd_clk   (clk_sram),
       .rd_rst   (reset_write),
       .rd_valid (token_crossed),
-      .rd_ready (both_push),
-      .rd_data  (crossed_token)
+      .rd_ready (token_ready),
+      .rd_data  ({crossed_token, crossed_entry})
     );
 
-    cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4), .STATUS_REGISTERED(1'b1)) data_crossing (
+    cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(ENTRY_BITS), .FOLLOWER(1'b1)) data_crossing (
       .wr_clk   (clk_dp),
       .wr_rst   (rst_dp),
       .wr_valid (wr_valid[link] && token_space),
       .wr_ready (data_space),
       .wr_data  (wr_data[link]),
+      .wr_index (data_entry),
       .rd_clk   (clk_sram),
       .rd_rst   (reset_data),
       .rd_valid (data_crossed),
-      .rd_ready (both_push),
+      .rd_ready (token_push),
+      .rd_index (crossed_entry),
       .rd_data  (crossed_data)
     );
 
-    queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9)) token_backlog (
+    // the mark bit comes from its own flip-flop, for the scheduler
+    queue_fifo #(.WIDTH(TOKEN_BITS), .DEPTH_LOG2(9), .FLAG(TOKEN_BITS - 2)) token_backlog (
       .clk       (clk_sram),
       .rst       (reset_write),
-      .in_valid  (both_push),
+      .in_valid  (token_crossed),
       .in_ready  (token_ready),
       .in_data   (crossed_token),
       .out_valid (wq_valid),
       .out_ready (wq_ready),
-      .out_data  ({wq_new_run, wq_mark, wq_beam, wq_slot, wq_word})
+      .out_data  ({wq_new_run, head_mark, wq_beam, wq_slot, wq_word}),
+      .out_flag  (wq_mark)
     );
 
     queue_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) data_backlog (
       .clk       (clk_sram),
       .rst       (reset_data),
-      .in_valid  (both_push),
+      .in_valid  (data_crossed),
       .in_ready  (data_ready),
       .in_data   (crossed_data),
       .out_valid (wd_valid),
       .out_ready (wd_ready),
-      .out_data  (wd_data)
+      .out_data  (wd_data),
+      .out_flag  (data_flag)
     );
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_sram)
-      if (!reset_data && wd_ready && !wd_valid)
-        $error("slot_queue: data word missing behind its token");
+      if (!reset_data) begin
+        if (wd_ready && !wd_valid)
+          $error("slot_queue: data word missing behind its token");
+        if (data_crossed && !data_ready)
+          $error("slot_queue: data backlog refused a word");
+      end
 `endif
 
     // read staging

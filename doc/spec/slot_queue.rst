@@ -1014,8 +1014,9 @@ near the top, because the manager spreads over some 30 columns.
 The paths removed so far, and how:
 
 * The scheduler's pop into the 112-bit write head (8.7 ns). Pops now move
-  only pointers, the data has its own FIFO and is taken at S1, and the
-  scheduler's decisions are flat functions of flip-flops.
+  only pointers, the data has its own FIFO and is taken a stage or more
+  behind its token, and the scheduler's decisions are flat functions of
+  flip-flops.
 * The DP16KD reads (4.25 ns clock to out before any route). Every block RAM
   of the unit runs with its output register.
 * The slot comparison and the write window at S1 (6.6 ns). The window
@@ -1054,6 +1055,112 @@ path of the run before it off the read heads' multiplexers.
 
 The token backlog's pop no longer depends on the read heads, so the path
 from ``next_beam`` through ``take_read`` and ``take_mark`` into the
-backlog's ``head_count_next`` is gone. ``clk_sram`` still misses 204.8 MHz
-by 21%. Only seed 1 was run, and the remaining path, the read count's enable
-behind ``take_read``, has not been worked on.
+backlog's ``head_count_next`` is gone.
+
+Staging and scheduler after run I. Besides the reset fan-out, which each
+block's own copy of the SRAM reset now takes, the full-size runs H and I had
+these paths of the unit at the top of ``clk_sram``:
+
+* the data crossing's ``load`` to the token crossing's fill test, 6.93 ns
+  with a 3.07 ns hop from the SRAM pins to the die centre (run I, seed 1),
+* the data crossing's ``load`` to its 72 head registers, 8.01 ns with a
+  2.98 ns hop (run I, seed 2),
+* the token backlog's pop, 7.43 ns over 19 cells (run I, seed 3),
+* ``next_beam`` to ``take_write``, nine LUTs and 7.66 ns (run H, seed 2).
+
+The two crossings were read together, so each one's load waited for the
+other's head and backlog. We changed the following:
+
+* The data crossing follows the token crossing (``FOLLOWER`` in
+  ``cdc_fifo``). Each token carries the entry, one of 32, in which its data
+  word was written on ``clk_dp``. When the token enters its backlog the
+  entry passes to the data side in one register, the word is read on the
+  next edge and pushed into the data backlog one edge later. The manager
+  takes the data at S2, two cycles after the token's pop, so the data
+  backlog repeats the token backlog exactly two cycles late. It therefore
+  never refuses a word, and its head is valid whenever a token is at S2. The
+  token side's load and fill test see nothing of the data side.
+* An entry is written again 32 tokens later, when the token crossing (16
+  words and its head) has long passed the old token on. The follower's read
+  side is reset by the SRAM reset alone, so a datapath reset cannot drop the
+  data of a token that is already in its backlog.
+* The read count takes ``last_read`` in place of ``take_read``, so no read
+  head lies before the counter's enable. The due flag is raised at the 23rd
+  counted read, which keeps at most 25 reads between two turns as before.
+* Outside a write turn the slot word goes only in the gap after a W, like a
+  mark, and otherwise waits for the next turn. Only the read grant
+  (``last_read`` and ``s1_read``) and the round-robin pointer now see the
+  read heads.
+* The token backlog gives its head's mark bit from a flip-flop
+  (``out_flag``) that the pop only selects.
+* The clear engine's decision on a place sets only ``clearing`` or moves
+  ``clear_place``, because the frame count returns to zero at the end of
+  each clear. Before, the 8-way select of the pending bit reached the enables
+  of the frame count (6.15 ns over five LUTs).
+
+``tb/unit/queue/manager_timing.sh`` runs ``staging_timing.sh`` with the
+manager on seeds 1 to 3, one after another, and fails on a missed clock or a
+run without clock figures. The staging script now keeps the reset copies as
+the full flow does, since without it synthesis merged them back into one
+flip-flop, and stops a place and route after ``PNR_TIME_LIMIT`` seconds
+(1,800 by default) as failed. One thread a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Seed
+     - ``clk_sram`` (MHz)
+     - ``clk_dp`` (MHz)
+     - Worst ``clk_sram`` path
+   * - before these changes (2c4ab43)
+     - 1
+     - 162.7
+     - 189.2
+     - ``clear_place`` through the pending select to the frame count's
+       enable, five LUTs, 6.15 ns
+   * - before these changes (2c4ab43)
+     - 2
+     - none
+     - none
+     - static placer stopped by hand after 6,584 iterations with two block
+       RAMs on one site
+   * - this section
+     - 1
+     - 157.1
+     - 194.4
+     - ``last_write`` through the token pop and the mark flag's select to a
+       register enable, three LUTs and 5.43 ns of routing, 6.36 ns
+   * - this section
+     - 2
+     - 158.8
+     - 194.5
+     - the data backlog's write pointer through its one-word test to the
+       fetch, five LUTs, 6.30 ns
+   * - this section
+     - 3
+     - none
+     - none
+     - static placer stalled as on seed 2 before, stopped at 1,200 s
+   * - this section
+     - 4
+     - none
+     - none
+     - static placer stalled the same way, stopped by hand after 1,748
+       iterations
+
+The static placer stalls on three of the six runs, each time with two of
+the 12 block RAMs left on one site (and once more on seed 1 with an
+intermediate tree), so only seeds 1 and 2 give figures for these changes. The
+crossing and pop paths of runs H and I no longer appear, but
+``clk_sram`` still misses 204.8 MHz by 22% to 23% out of context, and seed 1
+is 3.4% below the tree before the changes. The worst paths are now short in
+logic and long in routing: the manager and the two backlogs of a bank spread
+over some 20 columns, and the pop and the fill tests cross that distance.
+Placing each backlog's pointers and the scheduler's pop logic together, for
+example with a region constraint, has not been tried. Synthesized alone, with
+these changes, both banks take 4,306 LUT4, 127 CCU2C, 370 LUT RAMs
+(``TRELLIS_DPR16X4``), 7,509 flip-flops and 12 DP16KD. The follower's 32-entry
+data stores add 38 LUT RAMs to the 332 before, and the flip-flops fall from
+7,741, mostly because the data skips the S1 register and the data crossing
+keeps no pointers.

@@ -354,7 +354,6 @@ var
   take_op: boolean;
   any_read: boolean;
   read_go: boolean;
-  filler: boolean;
   write_waiting: boolean;
   turn_close: boolean;
   free: boolean;
@@ -610,17 +609,15 @@ begin
   endswitch;
 
   -- S0 SELECT
-  -- Outside a write turn reads go first, round robin. A cycle that cannot
-  -- take a read takes the slot word, or a mark in the gap after a W. In a
-  -- turn the order is mark, slot word, W. No W directly after an R nor an R
-  -- directly after a W.
+  -- Outside a write turn reads go first, round robin, and the gap after a W
+  -- takes a mark or the slot word. In a turn the order is mark, slot word, W.
+  -- No W directly after an R nor an R directly after a W.
   any_read := exists x: beam_t do rq_full[x] endexists;
   write_waiting := wq_full | ts_full;
   read_go := rq_full[read_beam] & !last_write;
-  filler := !turn_open & !read_go;
   take_read := !turn_open & read_go;
   take_mark := wq_full & wq.kind = M & (turn_open | last_write);
-  take_slot := ts_full & !(wq_full & wq.kind = M) & (turn_open | filler);
+  take_slot := ts_full & !(wq_full & wq.kind = M) & (turn_open | last_write);
   take_write := turn_open & wq_full & wq.kind = W & !ts_full & !last_read;
   take_op := take_write | take_mark | take_slot;
 
@@ -645,7 +642,8 @@ begin
       turn_open := true;
       turn_left := WRITE_TURN;
     endif;
-    if take_read & write_waiting & read_count < READ_TURN then
+    -- a read is counted on the edge after it is taken
+    if last_read & write_waiting & read_count < READ_TURN then
       read_count := read_count + 1;
     endif;
   endif;
