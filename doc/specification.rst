@@ -521,14 +521,17 @@ Crossing cells (``rtl/cdc.sv``):
      - ``src_clk, src_rst, src_valid, src_ready, src_data, dst_clk, dst_rst,
        dst_valid, dst_data``
      - one word at a time, ``src_ready`` low while a word is in flight
-   * - ``cdc_fifo #(WIDTH, DEPTH_LOG2, STATUS_REGISTERED=0)``
-     - ``wr_clk, wr_rst, wr_valid, wr_ready, wr_data, rd_clk, rd_rst,
-       rd_valid, rd_ready, rd_data``
+   * - ``cdc_fifo #(WIDTH, DEPTH_LOG2, STATUS_REGISTERED=0, FOLLOWER=0)``
+     - ``wr_clk, wr_rst, wr_valid, wr_ready, wr_data, wr_index, rd_clk,
+       rd_rst, rd_valid, rd_ready, rd_index, rd_data``
      - Gray-pointer FIFO, first-word-fall-through, valid and ready handshake
        on both sides; ready and valid stay low until both sides are out of
        reset. With ``STATUS_REGISTERED`` set, ``wr_ready`` and ``rd_valid``
        come from flip-flops and each side sees the other's moves one cycle
-       later.
+       later. With ``FOLLOWER`` set, the cell has no pointers of its own: each
+       word is written to ``wr_index``, and a leading crossing carries that
+       index to ``rd_index`` with its own word and pulses ``rd_ready``, after
+       which ``rd_valid`` marks the entry two edges later.
 
 Inbound link ``rx_link`` (one a link): takes the lanes as four-bit groups from
 the I/O cells on ``clk_rx`` (``lane_bits[l][3]`` is the earliest bit in time)
