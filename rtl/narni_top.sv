@@ -186,6 +186,7 @@ module narni_top
 
   // EPHEMERIS
   logic                   sram_ready;
+  logic [BEAMS:0]         sram_ready_copy;
   logic                   eph_req_valid, eph_rsp_valid, eph_rsp_ready;
   logic [42:0]            eph_req_data;
   logic [23:0]            eph_rsp_data;
@@ -207,7 +208,7 @@ module narni_top
     .dp_time      (dp_time),
     .dp_phase     (dp_phase),
     .realign      (realign),
-    .sram_ready   (sram_ready),
+    .sram_ready   (sram_ready_copy[BEAMS]),
     .req_valid    (eph_req_valid),
     .req_data     (eph_req_data),
     .rsp_valid    (eph_rsp_valid),
@@ -249,7 +250,7 @@ module narni_top
       .ev_start     (ev_start[beam]),
       .ev_run       (ev_run[beam]),
       .ev_range_ok  (ev_range_ok[beam]),
-      .sram_ready   (sram_ready),
+      .sram_ready   (sram_ready_copy[beam]),
       .rd_req_valid (rd_req_valid[beam]),
       .rd_req_slot  (rd_req_slot[beam]),
       .rd_req_word  (rd_req_word[beam]),
@@ -332,6 +333,7 @@ module narni_top
     .slot_boundary (dp_boundary),
     .realign       (realign),
     .sram_ready    (sram_ready),
+    .sram_ready_copy (sram_ready_copy),
     .sa_clk        (sa_clk),
     .sa_addr       (sa_addr),
     .sa_ce_n       (sa_ce_n),

@@ -34,6 +34,7 @@ module slot_queue
   input  logic                          slot_boundary,
   input  logic                          realign,
   output logic                          sram_ready,
+  output logic [BEAMS:0]                sram_ready_copy,   // the same, one a lane and one for the evaluator
 
   // SRAM BANK A
   output logic                          sa_clk,
@@ -80,6 +81,12 @@ module slot_queue
     else           ready_chain <= {ready_chain[4:0], 1'b1};
 
   assign sram_ready = ready_chain[5];
+
+  // The last stage is repeated for each lane and the evaluator, which lie
+  // across the die from one another, so each copy is placed with its user.
+  always_ff @(posedge clk_dp or posedge not_ready)
+    if (not_ready) sram_ready_copy <= '0;
+    else           sram_ready_copy <= {(BEAMS + 1){ready_chain[4]}};
 
   // SLOT WORD
   // Every boundary and realignment sends the new local slot. When the ready

@@ -65,7 +65,7 @@ Inputs on the SRAM clock
      - the token does not continue a run (below)
    * - ``wd_data``, ``wd_ready``
      - 72, 1
-     - head of the link's write data backlog, taken when the token is at S1
+     - head of the link's write data backlog, taken at S2
    * - ``rq_valid[b]``, ``rq_ready[b]``, ``rq_slot[b]``, ``rq_word[b]``
      - 1, 1, 24, 13
      - head of beam b's read request buffer
@@ -84,14 +84,17 @@ reset. A word still waiting when the next event comes is replaced by the newer
 slot with its realign bit set, so that the queue manager invalidates every
 place rather than miss the place of a skipped boundary.
 
-Write staging. The token fields and the 72 data bits of a write token cross
-to ``clk_sram`` in two ``cdc_fifo`` cells that are written together on
-``clk_dp`` and read together, and then wait in two backlog FIFOs of 512 words
-(one DP16KD pair each) that are pushed together. The scheduler pops only the
-token backlog. The data backlog is popped when the token reaches S1, and its
-head joins the token at S2, so no pop ever reaches the 72 data bits. Each
-backlog keeps its head in four registers and has registered ``out_valid`` and
-``in_ready``, and takes words while it holds fewer than 480. It must hold at least 128 tokens
+Write staging. The token fields of a write token cross to ``clk_sram`` in a
+``cdc_fifo`` of 16 words, and its 72 data bits in a follower ``cdc_fifo`` of
+32 entries. Each token carries the entry of its data word, and the token
+crossing passes that entry to the data crossing as it hands the token on, so
+the data crossing has no pointers and its load never waits for the token
+side. The token and its data then wait in two backlog FIFOs of 512 words
+(one DP16KD pair each), the data backlog two cycles behind the token backlog.
+The scheduler pops only the token backlog, and the manager takes the data
+word at S2, so no pop ever reaches the 72 data bits. Each backlog keeps its
+head in four registers and has registered ``out_valid`` and ``in_ready``, and
+takes words while it holds fewer than 480. It must hold at least 128 tokens
 (two frames), so that the frame store is not held back by the short waits of
 the write stream behind read groups.
 
@@ -373,7 +376,7 @@ Outside a write turn S0 takes, in this order:
 1. A read, round robin over the link's four beams, unless the last operation
    was a W.
 2. A mark at the head of the token backlog, when the last operation was a W.
-3. A waiting slot word (INV or INV_ALL).
+3. A waiting slot word (INV or INV_ALL), when the last operation was a W.
 4. A NOP.
 
 Any other mark waits for a turn. The token backlog's pop and the select of

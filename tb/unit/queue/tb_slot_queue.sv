@@ -47,6 +47,7 @@ module tb_slot_queue;
   logic [7:0][71:0]        rd_rsp_data;
   slot_t                   local_slot;
   logic                    slot_boundary, realign, sram_ready;
+  logic [8:0]              sram_ready_copy;
   logic                    sa_clk, sa_ce_n, sa_we_n, sb_clk, sb_ce_n, sb_we_n;
   logic [20:0]             sa_addr, sb_addr;
   wire  [71:0]             sa_dq, sb_dq;
