@@ -315,9 +315,12 @@ status section.
      - major
      - Every crossing cell has its own reset OR and synchronizers, kept apart
        in synthesis, and the queue's crossings register their full and empty
-       tests. The staging without the manager now reaches 195.2 to 215.9 MHz
-       out of context; with the manager 145.7 to 163.6 MHz.
-     - ``tb/unit/queue/staging_timing.sh`` and the full-size runs in
+       tests. The data crossing follows the token crossing by an entry
+       carried with each token, and only the read grant sees the read heads.
+       Each bank's blocks take their own copies of the SRAM reset. With the
+       manager the slot queue reaches 157.1 and 158.8 MHz out of context on
+       seeds 1 and 2.
+     - ``tb/unit/queue/manager_timing.sh`` and the full-size runs in
        ``runs/``; not met.
    * - C5
      - The pipeline model checks the six-stage queue pipeline first
