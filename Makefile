@@ -44,8 +44,12 @@ pins:
 	$(PYTHON) scripts/check_pin_plan.py --lpf $(LPF)
 	$(PYTHON) tests/pins/test_check_pins.py
 
+# A scenario that sets its own slot length runs at that length.
 sim:
-	$(PYTHON) scripts/run_tb.py --slot-samples $(SHORT_SLOT) --jobs $(JOBS) $(CI_CASES)
+	for length in $$($(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import checks; print(" ".join(sorted({str(checks.slot_samples(c, $(SHORT_SLOT))) for c in checks.cases()})))'); do \
+	  $(PYTHON) scripts/run_tb.py --slot-samples $$length --jobs $(JOBS) \
+	    $$($(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import checks; print(" ".join(c for c in checks.cases() if checks.slot_samples(c, $(SHORT_SLOT)) == '$$length'))'); \
+	done
 
 # IMPLEMENTATION
 synth: build/synth/narni.json

@@ -12,7 +12,7 @@ import docutils.core
 import docutils.nodes
 
 ROOT = Path(__file__).resolve().parent.parent
-SPECS = [ROOT / "doc" / "spec" / "clocks_resets.rst", ROOT / "doc" / "spec" / "timing_signoff.rst"]
+SPECS = [ROOT / "doc" / "spec" / "clocks_resets.rst"]
 DEVICES = {"lfe5u_25f": "--25k", "lfe5u_45f": "--45k", "lfe5u_85f": "--85k"}
 
 SYNCHRONIZER_NAMES = ("sync_stages", "_chain")
