@@ -162,13 +162,22 @@ module narni_top
       .lane_bits (rx_lane_bits[link])
     );
 
+    // The time base sits by the outbound pins and the inbound frame stores
+    // across the die, so each link takes the local slot through two
+    // registers of its own. The window test then sees each new slot two
+    // cycles late, far inside its margins of whole frames.
+    slot_t [1:0] local_slot_copy;
+
+    always_ff @(posedge clk_dp)
+      local_slot_copy <= {local_slot_copy[0], dp_time.slot};
+
     rx_link #(.SLOT_SAMPLES(SLOT_SAMPLES)) u_rx_link (
       .clk_rx         (clk_rx[link]),
       .rst_rx         (rst_rx[link]),
       .lane_bits      (rx_lane_bits[link]),
       .clk_dp         (clk_dp),
       .rst_dp         (dp_reset_copy[DP_RX + link]),
-      .local_slot     (dp_time.slot),
+      .local_slot     (local_slot_copy[1]),
       .time_locked    (time_locked),
       .wr_valid       (wr_valid[link]),
       .wr_ready       (wr_ready[link]),

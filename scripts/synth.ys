@@ -16,12 +16,13 @@ read_slang -Wno-undefined-param-override -v scripts/synth_cells.v --dir-prefix /
 proc
 setattr -set keep 1 w:*sync_stages* %ci1 c:* %i
 
-# RESET AND READY COPIES
-# The per-unit copies of a domain reset and of the SRAM ready are equal
-# flip-flops, which would otherwise merge back into one. Only the cells
-# driving them are kept.
+# RESET, READY AND SLOT COPIES
+# The per-unit copies of a domain reset, of the SRAM ready and of the local
+# slot are equal flip-flops, which would otherwise merge back into one. Only
+# the cells driving them are kept.
 setattr -set keep 1 w:*reset_copy* %ci1:+[Q] c:* %i
 setattr -set keep 1 w:*ready_copy* %ci1:+[Q] c:* %i
+setattr -set keep 1 w:*local_slot_copy* %ci1:+[Q] c:* %i
 
 # SYNTHESIS
 synth_ecp5 -top narni_top -nowidelut
