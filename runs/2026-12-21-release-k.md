@@ -19,8 +19,9 @@ error and the bitstream step did not run.
 | Four-state run (Icarus) | 134 s | pass, control outputs known from 30 us |
 | Timing | | fails: the committed seed 1 does not sign off |
 
-The least covered files are `crc32.sv` (30.8%, its table generator runs at
-elaboration), `reg_bus.sv` (75.0%) and `farrow.sv` (80.8%).
+The least covered files are `crc32.sv` (30.8%; most of its lines are the
+mask functions, which are evaluated at elaboration), `reg_bus.sv` (75.0%)
+and `farrow.sv` (80.8%).
 
 ## Achieved frequency (MHz)
 
