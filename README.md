@@ -31,92 +31,106 @@ The test command, which CI runs:
     make ci
 
 It runs the pin-plan check, Verilator lint, the model's unit tests, the
-top-level testbench on the short-slot scenarios listed in
-`tests/ci_cases.txt`, synthesis of the whole design, packing for the
-LFE5U-85F with the real pin file, and the planted faults of
-`tests/faults/table.toml`. Its last line counts the checks.
+tests of the check scripts, the unit benches and the benches of the review
+findings, the latency-bound run, the top-level testbench on the scenarios
+listed in `tests/ci_cases.txt` (480-sample slots unless a scenario sets its
+own length), synthesis of the whole design, packing for the LFE5U-85F with
+the real pin file, and the planted faults of `tests/faults/table.toml`. Its
+last line counts the checks.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | runs the Murphi models of the slot queue |
-| `make sim` | the short testbench scenarios only |
+| `make sim` | the CI scenarios only, each at its own slot length |
 | `make synth`, `make pack` | synthesis, packing |
 | `make pnr SEED=n` | place and route on one seed |
-| `make release` | every full-size run: place and route on four seeds, full-length simulations, coverage, gate-level smoke test, four-state run, bitstream |
+| `make release` | every full-size run: place and route on four seeds with the timing sign-off check, full-length simulation, coverage, gate-level smoke test, four-state run, bitstream |
 
 A stage reruns when the content of its inputs changes, not their dates.
 
 ## Status
 
-CI figures are from `.ci/run` on a clean clone of commit ba429f8, which took
-12 min 37 s on the 15-core machine and closed with `ci: 33 passed, 0 failed`
-(pins, lint, model tests, check-script tests, documents, six unit benches, 18
-short scenarios, synthesis, the netlist check, packing and the planted
-faults). Place-and-route figures are from
-the runs in `runs/`, each named with its tree; none of them meets timing.
+CI figures are from `.ci/run` on a clean clone of commit ad1ef5f, which took
+22 min 13 s on the 15-core machine, with a release run beside it, and closed
+with `ci: 44 passed, 0 failed`. The release figures are from release run K
+of the same commit (`runs/2026-12-21-release-k.md`), and every
+place-and-route figure names its run in `runs/`. Commit b5b6954 changes only
+the inbound links' copy of the local slot after that; run L times it.
 
 ### Met
 
-- The whole design synthesizes (yosys `synth_ecp5 -nowidelut`, about 6
+- The whole design synthesizes (yosys `synth_ecp5 -nowidelut`, about 4
   minutes) and packs for the LFE5U-85F CABGA756 with the real pin file. Every
   port has its pin and I/O standard, checked against the Trellis package
   database and pin for pin against the pin plan of the interface
-  specification. The synthesized netlist is checked for cells that lost their
+  specification. The netlist is checked for cells that lost their
   parameters.
 - The top-level testbench (Verilator, bit-level LVDS with drifting forwarded
   clocks, time-tag line, register bus, SRAM part models with timing checks,
   ECP5 primitive models with CLKDIVF starting on a random edge) matches the
-  bit-exact model frame for frame on both outbound links in all 18 short
-  scenarios of `tests/ci_cases.txt`: delay ramps through whole samples both
-  ways, Doppler ramps, coefficient swaps, D = 0, D = 40 slots, a delay
-  leaving its range, CRC errors with drift at 200 ppm either way, ten TX
-  resets and ten main PLL relocks with every slot-boundary frame at the same
-  pin time on both links, link clock loss and rejoin, an outage longer than
-  the ring, a datapath reset, a realignment and time-tag faults.
-- Unit testbenches of the crossing cells, links, beam lane, evaluator, time
-  base, register block, SRAM controller and slot queue pass, and each was
-  seen to fail on planted faults.
-- The model's 134 unit tests, written from the specification, pass.
-- `make model`: the message model (3.09 million states, 61 s) and the
-  seven-stage pipeline model (6.37 million states, 128 s) find no error, and
-  all nine planted model faults are caught (slot queue section).
-- Line coverage of `rtl/` by five short scenarios: 90.7% (2,113 of 2,329
-  lines), measured at a56c72a on a tree with uncommitted lane edits; CI does
-  not run it, `make release` does.
-- Planted faults F1 to F3 are each caught (`runs/2026-12-21-planted-faults.md`).
-- Out of context, every unit is a third faster than its clock except the
-  slot queue.
+  bit-exact model frame for frame on both outbound links in all 25 scenarios
+  of `tests/ci_cases.txt`, among them delay ramps through whole samples both
+  ways, Doppler ramps, coefficient swaps, D = 0, D = 40 slots, delays leaving
+  their range at a boundary and within a slot, CRC errors with drift at
+  200 ppm either way, ten TX resets and ten main PLL relocks with every
+  slot-boundary frame at the same pin time on both links, realignments
+  forward and back, datapath, SRAM and external resets, and four start-up
+  scenarios at 960 to 3,840 samples a slot (release run K).
+- The full-length scenario `max_delay_full` (46 slots of 15,360 samples,
+  every beam at 20 ms) passes with 27,872 checks (release run K).
+- Line coverage of `rtl/` over the 21 scenarios at 480 samples is 92.0%
+  (2,351 of 2,555 lines), the gate-level smoke run passes on the synthesized
+  netlist, and the four-state run shows no unknown control output after
+  reset (release run K).
+- Unit benches of the crossing cells, links, beam lane, evaluator, time base,
+  register block, SRAM controller and slot queue pass, and each was seen to
+  fail on planted faults. The benches of the review findings of the control,
+  link and queue units and the latency-bound run, written from the
+  specification, pass in CI and catch their own planted faults; the table
+  in `doc/design_review.rst` names the check of each finding.
+- The model's 148 unit tests pass. `make model`: the message model (3.09
+  million states, 68 s) and the seven-stage pipeline model (9.62 million
+  states, 179 s) find no error, and all twelve planted model faults are
+  caught (slot queue section; not rerun since d6950e6).
+- Planted faults F1 to F3 are each caught in CI.
+- Hold is analysed by the sign-off check on every routed seed and is clean
+  on all seeds of runs H to K (worst slack 0.263 ns).
+- The 92.16 MHz datapath clock is met on seeds 1, 3 and 4 of run H, seeds 1
+  and 4 of run J and seed 3 of run K, and the 153.6 MHz SRAM clock on seeds 1
+  and 2 of run K (155.3 and 159.9 MHz). Every other clock is met on every
+  seed of run K.
+- Out of context the evaluator is a third faster than its clock (154.9 MHz
+  against 122.9 MHz on two seeds), and the inbound link's 92.16 MHz side
+  too (136.5 to 146.1 MHz on three seeds).
 
 ### Open
 
-- Timing is not met at full size. The best figure of each failing clock over
-  the runs so far: 92.16 MHz datapath 84.2 MHz (run D seed 1), 153.6 MHz SRAM
-  125.0 MHz (run E seed 2), 122.88 MHz TX 139.1 MHz in run D seed 1 but
-  106.7 to 124.5 MHz in runs E and F. The worst paths are routing across the
-  die: reset fan-out into the queue's crossings, bank B's data release, wide
-  FIFO head enables, the evaluator's read-index pipeline and the outbound
-  CRC (`runs/2026-12-21-timing-pass-1.md`). Every run used
-  `--timing-allow-fail`. Runs D to F were synthesized before the DP16KD
-  parameter fix, so their queue block RAMs ran at default settings.
-- The slot queue times 152 to 174 MHz out of context against 204.8 MHz.
-- No release run has been made (`make release`: four seeds without
-  allow-fail, full-length `max_delay_full` in Verilator, coverage, gate-level
-  smoke test, four-state run, bitstream). The gate-level smoke test passed
-  only on a netlist with the DP16KD parameters restored by hand, before the
-  synthesis fix; it has not been rerun since.
-- Review findings of the changed specification (`doc/design_review.rst`):
-  C1 (the SRAM bank starves writes when four beams step fast on different
-  samples) and C2 (a read request can be lost as an SRAM reset ends) are major
-  and open; C6 to C10, C12 and C13 are minor and open; the R6 run with L
-  below its bound has not been made.
-- The evaluator uses about 10,800 LUTs against the 3,000 estimated, because
-  its pages and running terms are flip-flops; EBR use (29) is far below the
-  estimate of 120.
-- The SRAM write step needs up to 19.5 samples at the fastest read step in
-  the queue's unit bench, against the 9 first allocated; the allocation is now
-  20 and L's margin 23 samples. Finding C1 shows worse cases.
-- The SRAM clock phase is set in two places (the SRAM I/O cell and the clock
-  unit) that must be kept equal by hand.
-- Hold is not reported by nextpnr-ecp5 for this device and is not checked.
+- Timing is not closed. No seed of any run meets every clock at once, so no
+  release passes. In release run K the datapath clock reached 82.2 to
+  95.2 MHz and the SRAM clock 142.2 to 159.9 MHz; the datapath clock's worst
+  path on all four seeds was the time base's slot count crossing the die to
+  the inbound window test, which b5b6954 registers twice per link (run L).
+- The sign-off check also fails on the inbound domain reset requests of
+  seeds 1 and 2 of run K, which reach their synchronizers up to 0.37 ns past
+  the one-period bound of the sign-off section.
+- Out of context the slot queue reaches 157.1 and 158.8 MHz against
+  204.8 MHz, the inbound link's 122.88 MHz side 153.5 MHz on one of three
+  seeds against 163.8 MHz, the outbound link misses 163.8 MHz on three
+  seeds (136.6 to 159.2 MHz) and the time base on one of two (151.2 MHz).
+  Their worst paths are short in logic and long in routing. The beam lane
+  was last timed out of context before this round of changes.
+- The release run cannot pack a bitstream while a clock is missed, because
+  nextpnr stops without the allow-fail option; the allow-fail runs H to J
+  packed theirs.
+- CI took 22 min on a loaded machine, above its aim of 20 minutes; the
+  longest checks are the planted faults (21 min) and the link unit bench.
+- The evaluator uses about 8,600 LUTs against the 3,000 estimated, because
+  its running terms are flip-flops, and 61 DP16KD blocks are used against
+  an estimate of 120.
+- The commit-window bench measured a marker lag of 2.34 to 3.02 samples,
+  inside the 2.2 to 3.7 samples that the evaluator section derives, so the
+  worst cases of that derivation were not reached.
+- The static placer stalled on some out-of-context runs of the slot queue
+  with two block RAMs on one site; no full-size run has stalled.
