@@ -26,7 +26,7 @@ misses only the SRAM clock, by 1.4%. No seed meets every clock.
 
 ```
 s1 clk_dp   11.44 ns  g_beam[6] mixer mix_y -> mix_product (multiplier input), 5.32 ns hop (9,58) -> (84,59)
-s4 clk_dp   12.99 ns  bank[0] data_crossing write-side reset -> bank[1] data_crossing reset synchronizer, 11.65 ns hop
+s4 clk_dp   12.99 ns  slot queue's rst_dp copy (net named after bank[0]'s data crossing) -> bank[1] data crossing reset synchronizer, 11.65 ns hop
 s2 clk_sram  6.60 ns  bank[1] manager s2_high -> s3_match, 15 cells
 s4 clk_sram  7.12 ns  bank[1] manager s1_slot -> s2_same_high, 2.55 ns hop
 ```
@@ -34,8 +34,8 @@ s4 clk_sram  7.12 ns  bank[1] manager s1_slot -> s2_same_high, 2.55 ns hop
 The slot count no longer shows. The datapath clock is now limited by
 multiplier inputs that the placer put far from their source registers (the
 lanes' multipliers sit in the DSP rows, their data across the die) and, on
-seed 4, by a reset synchronizer of the queue's data crossing that yosys
-merged across the two banks. The SRAM clock is limited inside the queue
+seed 4, by the slot queue's single copy of the datapath reset, which reaches
+the write-side synchronizers of both banks. The SRAM clock is limited inside the queue
 manager's look-up stages, short in logic and long in routing.
 
 ## Sign-off check
@@ -48,7 +48,7 @@ and 8.14 ns.
 
 ## Next
 
-- The crossing cells' write-side reset synchronizers of the two banks kept
-  apart, like the other synchronizers.
+- A copy of the datapath reset for each bank inside the slot queue, as the
+  SRAM reset has.
 - Region constraints for each lane's multipliers and their source registers,
   and for the queue managers next to their SRAM pins.
