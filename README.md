@@ -57,7 +57,8 @@ CI figures are from `.ci/run` on a clean clone of commit ad1ef5f, which took
 with `ci: 44 passed, 0 failed`. The release figures are from release run K
 of the same commit (`runs/2026-12-21-release-k.md`), and every
 place-and-route figure names its run in `runs/`. Commit b5b6954 changes only
-the inbound links' copy of the local slot after that; run L times it.
+the inbound links' copy of the local slot after that; run L
+(`runs/2026-12-21-run-l.md`) times it.
 
 ### Met
 
@@ -98,9 +99,9 @@ the inbound links' copy of the local slot after that; run L times it.
 - Hold is analysed by the sign-off check on every routed seed and is clean
   on all seeds of runs H to K (worst slack 0.263 ns).
 - The 92.16 MHz datapath clock is met on seeds 1, 3 and 4 of run H, seeds 1
-  and 4 of run J and seed 3 of run K, and the 153.6 MHz SRAM clock on seeds 1
-  and 2 of run K (155.3 and 159.9 MHz). Every other clock is met on every
-  seed of run K.
+  and 4 of run J, seed 3 of run K and seeds 2 and 3 of run L (97.6 and
+  98.5 MHz), and the 153.6 MHz SRAM clock on seeds 1 and 2 of run K (155.3
+  and 159.9 MHz). Every other clock is met on every seed of runs K and L.
 - Out of context the evaluator is a third faster than its clock (154.9 MHz
   against 122.9 MHz on two seeds), and the inbound link's 92.16 MHz side
   too (136.5 to 146.1 MHz on three seeds).
@@ -109,12 +110,17 @@ the inbound links' copy of the local slot after that; run L times it.
 
 - Timing is not closed. No seed of any run meets every clock at once, so no
   release passes. In release run K the datapath clock reached 82.2 to
-  95.2 MHz and the SRAM clock 142.2 to 159.9 MHz; the datapath clock's worst
-  path on all four seeds was the time base's slot count crossing the die to
-  the inbound window test, which b5b6954 registers twice per link (run L).
-- The sign-off check also fails on the inbound domain reset requests of
-  seeds 1 and 2 of run K, which reach their synchronizers up to 0.37 ns past
-  the one-period bound of the sign-off section.
+  95.2 MHz and the SRAM clock 142.2 to 159.9 MHz, its worst path on all four
+  seeds the time base's slot count to the inbound window test. With that
+  path registered (b5b6954), run L reached 77.0 to 98.5 MHz and 140.4 to
+  151.5 MHz; seed 2 misses only the SRAM clock, by 1.4%. The limits are now
+  multiplier inputs placed across the die from their source registers, the
+  slot queue's single copy of the datapath reset and the queue manager's
+  look-up stages.
+- The sign-off check also fails on reset routes over their bounds: the
+  inbound domain reset requests (up to 0.38 ns past one 122.88 MHz period)
+  on two seeds of each of runs K and L, and the reset of bank 1's request,
+  response and write crossings on three seeds of run L.
 - Out of context the slot queue reaches 157.1 and 158.8 MHz against
   204.8 MHz, the inbound link's 122.88 MHz side 153.5 MHz on one of three
   seeds against 163.8 MHz, the outbound link misses 163.8 MHz on three
