@@ -119,8 +119,9 @@ the inbound links' copy of the local slot after that; run L
   look-up stages.
 - The sign-off check also fails on reset routes over their bounds: the
   inbound domain reset requests (up to 0.38 ns past one 122.88 MHz period)
-  on two seeds of each of runs K and L, and the reset of bank 1's request,
-  response and write crossings on three seeds of run L.
+  on seeds 1 and 2 of run K and seed 2 of run L, and the resets of bank 1's
+  request, response and write crossings on seeds 2 to 4 of run L (up to
+  11.8 ns against 6.51 ns).
 - Out of context the slot queue reaches 157.1 and 158.8 MHz against
   204.8 MHz, the inbound link's 122.88 MHz side 153.5 MHz on one of three
   seeds against 163.8 MHz, the outbound link misses 163.8 MHz on three

@@ -42,9 +42,9 @@ manager's look-up stages, short in logic and long in routing.
 
 Hold was analysed and is clean on every seed (worst slack 0.263 ns). Seed 1
 passes every crossing rule. Seeds 2 to 4 fail on the reset routes of the
-queue's request, response and write crossings of bank 1 and of the inbound
-domain resets, which arrive up to 10 ns after launch against bounds of 6.51
-and 8.14 ns.
+queue's request, response and write crossings of bank 1, which arrive 6.65
+to 11.80 ns after launch against 6.51 ns, and seed 2 also on an inbound
+domain reset, 8.52 ns against 8.14 ns.
 
 ## Next
 
