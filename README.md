@@ -52,13 +52,14 @@ A stage reruns when the content of its inputs changes, not their dates.
 
 ## Status
 
-CI figures are from `.ci/run` on a clean clone of commit ad1ef5f, which took
-22 min 13 s on the 15-core machine, with a release run beside it, and closed
-with `ci: 44 passed, 0 failed`. The release figures are from release run K
-of the same commit (`runs/2026-12-21-release-k.md`), and every
-place-and-route figure names its run in `runs/`. Commit b5b6954 changes only
-the inbound links' copy of the local slot after that; run L
-(`runs/2026-12-21-run-l.md`) times it.
+CI figures are from `.ci/run` on a clean clone of commit 91bfbb6, which took
+19 min 2 s on the 15-core machine, with a four-seed place and route beside
+it, and closed with `ci: 44 passed, 0 failed`. The release figures are from
+release run K of ad1ef5f (`runs/2026-12-21-release-k.md`), and every
+place-and-route figure names its run in `runs/`. After ad1ef5f the RTL
+changed only in the inbound links' copy of the local slot (b5b6954), which
+the 25 CI scenarios pass and run L (`runs/2026-12-21-run-l.md`) times; no
+release run has been made of it.
 
 ### Met
 
@@ -131,8 +132,9 @@ the inbound links' copy of the local slot after that; run L
 - The release run cannot pack a bitstream while a clock is missed, because
   nextpnr stops without the allow-fail option; the allow-fail runs H to J
   packed theirs.
-- CI took 22 min on a loaded machine, above its aim of 20 minutes; the
-  longest checks are the planted faults (21 min) and the link unit bench.
+- CI takes 19 to 22 minutes on a loaded machine, close to its aim of 20;
+  the planted faults (18 min in the last run) and the link unit bench are
+  its longest checks.
 - The evaluator uses about 8,600 LUTs against the 3,000 estimated, because
   its running terms are flip-flops, and 61 DP16KD blocks are used against
   an estimate of 120.
