@@ -165,7 +165,8 @@ cycles late.
      - R
      - live
      - [0] main PLL locked, [1] SRAM PLL locked, [2] rx0 frame lock, [3] rx1
-       frame lock, [4] time base locked, [5] TX ready, [6] SRAM ready,
+       frame lock, [4] the datapath copy of the time base is locked, from the
+       first TX slot boundary after the time base locks, [5] TX ready, [6] SRAM ready,
        [7] datapath ready, [8] outbound gearbox rotated, as outbound link 0
        has taken it (link 1 takes the same rotation at its own next gap
        between frames). Bits 0 and 1 always read as one, because a PLL out
@@ -601,7 +602,9 @@ statement that the order is free, and the bench that checks it.
      - ``tb_iface_resets``
    * - Access in the first cycle after a control reset ends
      - A strobe that falls at or after the release is served normally. One
-       that was low at the release is ignored until it is raised.
+       that was low at the release is ignored until it is raised. A strobe
+       that falls less than two control cycles before the release may also
+       be served.
      - ``tb_reg_bus``, ``tb_iface_resets``
    * - A write to a control register and a control reset
      - The reset wins. A register written by an access that the reset

@@ -509,12 +509,13 @@ Epoch marker
 
 The marker and tag enter on the LVDS pair ``tt_in`` of bank 2, with no delay
 cell, into an IDDRX2F on ``eclk_tx``, so the line is sampled on the TX
-edge-clock bit grid. Let x be the grid sample at which the marker is first
-seen high. The boundary sample leaves 2 floor((x + offset) / 2) + C bit times
-after bit 0 of that grid (time-tag section, output timing), where the offset
-is TT_CONTROL[1:0], set once for the board. An edge seen at x on one marker
-and at x + 1 on another leaves at the same bit when x + offset is even, and
-the phase of CLKDIVF drops out.
+edge-clock bit grid, whose bit 0 is a rising edge r of the reference. Let x
+be the grid sample at which the marker is first seen high. The boundary
+sample leaves 2 floor((x + offset - 1) / 2) + 30 bit times after r
+(time-tag section, output timing), where the offset is TT_CONTROL[1:0], set
+once for the board. An edge seen at x on one marker and at x + 1 on another
+leaves at the same bit when x + offset is odd, and the phase of CLKDIVF
+drops out.
 
 The line follows the T1 line of "Digital Electronics for the Pierre Auger
 Observatory AMIGA Muon Counters" (sections 5.4 and 6). There too the

@@ -186,10 +186,11 @@ the copy follows that boundary by 30 to 46 ticks (40.7 to 62.4 ns), as the
 time base section gives. The ``clk_dp`` edge that takes the request can come
 up to two periods after the toggle, one for the clock phase and one for the
 route, which the crossing bound holds below a ``clk_dp`` period. The IDDRX2F
-model of the testbenches shows a group one bit time after its last sample.
-The I/O budget does not yet give the primitive's latency or the pin and
-clock insertion delays of the marker, so we allow 0 to 5 bit times, one bit
-below the model and one ``clk_tx`` cycle above it. Neither end of the lag
+model of the testbenches closes each group with the sample taken on the SCLK
+edge and shows it on ``tt_bits`` from that edge, which is 0 bit times. The
+I/O budget does not give the primitive's latency or the pin and clock
+insertion delays of the marker, so we allow 0 to 5 bit times, the model's
+figure and a ``clk_tx`` cycle and a bit above it. Neither end of the lag
 is reached exactly, since the edge-to-sample and route terms are open at
 their upper ends and the phase term at its lower end.
 

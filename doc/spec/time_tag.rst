@@ -141,20 +141,24 @@ shows
 * ``tx_rotate`` = 1 when P mod 4 is 2 or 3.
 
 When CLKDIVF starts on the other edge-clock edge, every ``clk_tx`` cycle
-starts two bits later against the line. Let x be the marker edge's first
-sample counted on the edge-clock bit grid. The outbound boundary sample then
-leaves the pins
+starts two bits later against the line. We count the edge-clock bit grid
+from bit 0 at a rising edge r of the station reference, and let x be the
+first grid sample that sees the marker high. The IDDRX2F closes each group
+of four with the sample taken on the SCLK edge, so the sample at x = 1 is at
+k = 0 when CLKDIVF starts on r and at k = 2 when it starts two bits later.
+The outbound boundary sample then leaves the pins
 
-.. math:: 2 \lfloor (x + \mathrm{offset}) / 2 \rfloor + C
+.. math:: 2 \lfloor (x + \mathrm{offset} - 1) / 2 \rfloor + 30
 
-bit times after bit 0 of that grid, where C is the fixed latency of the
-IDDRX2F, the outbound framer and its ODDRX2F. The CLKDIVF phase drops out,
-so the pin time is the same after every reset and relock. A marker whose edge
-sits near a sample instant is seen at x or x + 1 from one marker to the next.
-The board offset must make x + offset even for the earlier of the two, which
-keeps both in one pair, so the decision never changes between resets. The
-testbench uses an edge exactly on a sample instant with a bit of jitter and
-offset 1 against x = 4n + 1.
+bit times after r, where 30 bits is the fixed latency of the IDDRX2F, the
+outbound framer and its ODDRX2F (latency budget of the specification). The
+CLKDIVF phase drops out, so the pin time is the same after every reset and
+relock. A marker whose edge sits near a sample instant is seen at x or x + 1
+from one marker to the next. The board offset must make x + offset odd for
+the earlier of the two, which keeps both in one pair, so the decision never
+changes between resets. The testbench uses an edge exactly on a sample
+instant with a bit of jitter, at position 1 of its group (x = 4n + 2), and
+offset 1.
 
 The datapath copy is loaded from a word sent at every TX slot boundary through
 a ``cdc_handshake``. On a fresh word, or on the first word after a datapath
