@@ -159,14 +159,17 @@ module queue_manager
 
   // The same move worked out on the one-hot pointer, for the pointer
   // copies, so that no encode or rotate lies before their registers.
+  // The neighbours are indexed by (b + k) % 4 on int. A cast such as
+  // 2'(b - 1) keeps the sign of int, so synthesis reads 2'b11 as -1 and the
+  // bit as out of range, while Verilator reads it as bit 3.
   logic [3:0] next_point;
 
   always_comb
     for (int b = 0; b < 4; b++)
-      next_point[b] = (present[b] && (read_point[2'(b - 1)] ||
-                                      (read_point[2'(b - 2)] && !present[2'(b - 1)]) ||
-                                      (read_point[2'(b - 3)] && !present[2'(b - 1)] && !present[2'(b - 2)]))) ||
-                      (read_point[b] && !present[2'(b + 1)] && !present[2'(b + 2)] && !present[2'(b + 3)]);
+      next_point[b] = (present[b] && (read_point[(b + 3) % 4] ||
+                                      (read_point[(b + 2) % 4] && !present[(b + 3) % 4]) ||
+                                      (read_point[(b + 1) % 4] && !present[(b + 3) % 4] && !present[(b + 2) % 4]))) ||
+                      (read_point[b] && !present[(b + 1) % 4] && !present[(b + 2) % 4] && !present[(b + 3) % 4]);
 
   // WRITE TURN
   // The turn opens one cycle after write-side work is seen waiting with no
