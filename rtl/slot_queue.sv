@@ -319,7 +319,7 @@ module slot_queue
     );
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk_sram)
+    always_ff @(posedge clk_sram or posedge reset_data)
       if (!reset_data) begin
         if (wd_ready && !wd_valid)
           $error("slot_queue: data word missing behind its token");

@@ -46,7 +46,9 @@ module sram_ctrl (
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk_sram)
+  // The check wakes on the reset as the issuer does, so lint sees the reset
+  // used only asynchronously.
+  always_ff @(posedge clk_sram or posedge rst_sram)
     if (!rst_sram && cmd_valid && !issue_ce_n && (cmd_write == issue_we_n))
       $error("sram_ctrl: change of direction with no idle cycle");
 `endif
