@@ -164,18 +164,28 @@ module reg_bus #(
     .dst_clk (clk_ctl), .dst_rst (rst_ctl), .dst_valid (late_valid), .dst_data (late_amount)
   );
 
-  // Output slot number, sent whenever it changes
-  logic [23:0] slot_sent, slot_ctl;
+  // Output slot number, sent whenever it changes. The datapath copy of the
+  // time base counts from reset before its first load, so the slot is sent
+  // as zero until the copy has been seen locked since rst_dp. A TX reset
+  // does not clear that, and the copy flywheels on through it.
+  logic [23:0] slot_sent, slot_ctl, slot_shown;
+  logic        slot_known;
   logic        slot_ready, slot_valid;
   logic [23:0] slot_data;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)           slot_known <= 1'b0;
+    else if (time_locked) slot_known <= 1'b1;
+
+  assign slot_shown = slot_known ? local_slot : '0;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp)                                       slot_sent <= '1;
-    else if (slot_ready && local_slot != slot_sent)   slot_sent <= local_slot;
+    else if (slot_ready && slot_shown != slot_sent)   slot_sent <= slot_shown;
 
   cdc_handshake #(.WIDTH(24)) u_slot (
-    .src_clk (clk_dp), .src_rst (rst_dp), .src_valid (local_slot != slot_sent), .src_ready (slot_ready),
-    .src_data (local_slot),
+    .src_clk (clk_dp), .src_rst (rst_dp), .src_valid (slot_shown != slot_sent), .src_ready (slot_ready),
+    .src_data (slot_shown),
     .dst_clk (clk_ctl), .dst_rst (rst_ctl), .dst_valid (slot_valid), .dst_data (slot_data)
   );
 
