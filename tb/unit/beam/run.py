@@ -278,11 +278,91 @@ def run_lane(args, coeffs, include, name, slot_samples):
     return errors
 
 
+# WORD READ BEFORE ITS FRAME WAS WRITTEN
+# The stream starts at a boundary whose delay is out of range, on words whose
+# frames are written 50 samples later, and its read index then stands still
+# or steps by one every 100 samples. Two of the start words stay in the window
+# up to the next boundary, long after they were written, so every tap of that
+# boundary is valid and the beam must run from it. Only the mute state and
+# the output samples are judged, whatever words the lane requests.
+def refresh_scenario(slot_samples, seed):
+    rng = random.Random(seed)
+    line = beam_ref.Timeline(slot_samples)
+    lead, slots = 10, 3
+    written_after = 50
+    read = (999, 300)
+    events = []
+    for n in range(lead + slots * slot_samples):
+        if n > lead and (n - lead) % 100 == 0:
+            read = line.sample(*read, 1)
+        events.append(dict(cycle=FIRST_CYCLE + 3 * n, time=line.sample(1000, slot_samples - lead, n),
+                           read=read, mu=rng.randrange(65536), phase=rng.randrange(4096),
+                           start=int(n == lead), run=int(n >= lead), range_ok=int(n != lead)))
+    last_word = events[-1]["read"][1] // 3 + 1
+    written = {(999, word): events[lead + written_after]["cycle"] for word in range(99, last_word + 1)}
+    return events, written, lead
+
+
+def run_refresh(args, coeffs, include, slot_samples=480):
+    work = args.work / "lane_refresh"
+    binary = verilate("tb_beam_lane", [ROOT / "rtl/narni_pkg.sv", ROOT / "rtl/farrow.sv",
+                                       ROOT / "rtl/nco_mixer.sv", args.beam_lane,
+                                       HERE / "tb_beam_lane.sv"],
+                      include, work, args.jobs, parameters={"SLOT_SAMPLES": slot_samples})
+    events, written, start = refresh_scenario(slot_samples, args.seed)
+    (work / "events.txt").write_text("".join(
+        f"{e['cycle']} {e['time'][0]} {e['time'][1]} {e['read'][0]} {e['read'][1]} "
+        f"{e['mu']} {e['phase']} {e['start']} {e['run']} {e['range_ok']}\n" for e in events))
+    (work / "written.txt").write_text("".join(f"{slot} {word} {cycle}\n"
+                                              for (slot, word), cycle in written.items()))
+    for name in ("words.txt", "ready.txt", "refused.txt"):
+        (work / name).write_text("")
+    simulate(binary, f"+folder={work}", f"+latency={args.latency}", f"+written={work / 'written.txt'}")
+
+    line = beam_ref.Timeline(slot_samples)
+    rejoin = start + slot_samples
+    expected = []
+    for n, e in enumerate(events):
+        muted = n < rejoin
+        value = 0
+        if not muted:
+            first = line.sample(*e["read"], -2)
+            taps = [beam_ref.sample_data(s, i // 3, i % 3) for s, i in (line.sample(*first, j) for j in range(6))]
+            y = beam_ref.farrow(e["mu"], [x[0] for x in taps], [x[1] for x in taps], coeffs)
+            z = beam_ref.mix(*y, e["phase"])
+            value = ((z[0] & 0xFFF) << 12) | (z[1] & 0xFFF)
+        expected.append((e["cycle"] + beam_ref.OUTPUT_CYCLE, *e["time"], value, int(muted)))
+    seen = []
+    for text in (work / "outputs.txt").read_text().splitlines():
+        cycle, slot, index, value, muted = text.split()
+        seen.append((int(cycle), int(slot), int(index), int(value, 16), int(muted)))
+
+    errors = 0
+    if len(seen) != len(expected):
+        print(f"lane refresh: {len(seen)} outputs, expected {len(expected)}")
+        errors += 1
+    boundary = expected[rejoin]
+    got = dict((o[1:3], o) for o in seen).get(boundary[1:3])
+    if got is None or got[4]:
+        print(f"lane refresh: sample {boundary[1]}/{boundary[2]} at the boundary "
+              f"{'missing' if got is None else 'muted'}, although every word of its window was "
+              f"written {(events[rejoin]['cycle'] - max(written.values())) // 3} samples before")
+        errors += 1
+    bad = [(n, e, s) for n, (e, s) in enumerate(zip(expected, seen)) if e != s]
+    for n, e, s in bad[:8]:
+        print(f"lane refresh: output {n} expected {e} got {s}")
+    errors += len(bad)
+    print(f"lane refresh: {len(seen)} samples, {sum(o[4] for o in seen)} muted, expected "
+          f"{sum(o[4] for o in expected)}, {errors} mismatches")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Run the beam lane unit testbenches against the integer reference.")
     parser.add_argument("tests", nargs="*",
-                        default=["datapath", "datapath_gate", "lane", "lane_full", "wrap", "reset"])
+                        default=["datapath", "datapath_gate", "lane", "lane_full", "wrap", "reset",
+                                 "refresh"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
     parser.add_argument("--coeffs", type=Path, default=ROOT / "rtl/farrow_coeffs.svh")
     parser.add_argument("--beam-lane", type=Path, default=ROOT / "rtl/beam_lane.sv",
@@ -317,6 +397,8 @@ def main():
             failures += run_lane(args, coeffs, include, "wrap", 480) != 0
         elif test == "reset":
             failures += run_lane(args, coeffs, include, "reset", 480) != 0
+        elif test == "refresh":
+            failures += run_refresh(args, coeffs, include) != 0
         else:
             raise SystemExit(f"unknown test {test}")
     passed = len(args.tests) - failures

@@ -48,6 +48,7 @@ module tb_beam_lane
   event_t      events [$];
   int          word_ok [logic [36:0]];
   int          word_latency [logic [36:0]];
+  int          word_written [logic [36:0]];   // a read issued before this cycle finds the frame unwritten
   int          low_first [$], low_last [$];
   int          refused_first [$], refused_last [$];
   int          reset_first = -1, reset_last = -1;
@@ -56,6 +57,7 @@ module tb_beam_lane
 
   initial begin
     int file, count, a, b, c, d;
+    string written;
     event_t e;
     if (!$value$plusargs("folder=%s", folder)) $fatal(1, "no +folder");
     void'($value$plusargs("latency=%d", default_latency));
@@ -82,6 +84,17 @@ module tb_beam_lane
       end else if (count > 0) $fatal(1, "bad line in words.txt");
     end
     $fclose(file);
+
+    if ($value$plusargs("written=%s", written)) begin
+      file = $fopen(written, "r");
+      if (file == 0) $fatal(1, "cannot open %s", written);
+      while (!$feof(file)) begin
+        count = $fscanf(file, "%d %d %d\n", a, b, c);
+        if (count == 3) word_written[{24'(a), 13'(b)}] = c;
+        else if (count > 0) $fatal(1, "bad line in %s", written);
+      end
+      $fclose(file);
+    end
 
     file = $fopen({folder, "/ready.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open ready.txt");
@@ -118,6 +131,7 @@ module tb_beam_lane
   typedef struct {
     int          ready;
     logic [36:0] key;
+    logic        ok;
   } response_t;
 
   response_t   responses [$];
@@ -146,7 +160,9 @@ module tb_beam_lane
           automatic logic [36:0] key = {rd_req_slot, rd_req_word};
           automatic int latency = word_latency.exists(key) ? word_latency[key] : default_latency;
           automatic int ready = now + latency > last_response + 1 ? now + latency : last_response + 1;
-          responses.push_back('{ready: ready, key: key});
+          automatic logic ok = (word_ok.exists(key) ? word_ok[key][0] : 1'b1) &&
+                               !(word_written.exists(key) && now < word_written[key]);
+          responses.push_back('{ready: ready, key: key, ok: ok});
           last_response = ready;
         end
       end
@@ -168,13 +184,14 @@ module tb_beam_lane
       rd_rsp_valid <= 0;
       if (responses.size() != 0 && responses[0].ready == now + 1) begin
         automatic logic [36:0] key = responses[0].key;
+        automatic logic        ok = responses[0].ok;
         automatic logic [71:0] data;
         for (int p = 0; p < 3; p++)
           data[24*p +: 24] = sample_data(key[36:13], key[12:0], p);
         void'(responses.pop_front());
         rd_rsp_valid <= 1;
         rd_rsp_data  <= data;
-        rd_rsp_ok    <= word_ok.exists(key) ? word_ok[key][0] : 1'b1;
+        rd_rsp_ok    <= ok;
       end
       ev_valid <= 0;
       if (next_event < events.size() && events[next_event].cycle == now + 1) begin
