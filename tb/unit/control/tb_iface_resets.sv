@@ -36,8 +36,9 @@ module tb_iface_resets;
     .sram_locked, .rx_clock_present, .rst_rx, .rst_dp, .rst_sram, .rst_tx, .rst_ctl
   );
 
-  // TIME-TAG LINE, one marker a slot with tags counting up
+  // TIME-TAG LINE, one marker a slot with tags counting up once markers_on is set
   logic tt_in = 0;
+  bit   markers_on = 0;
   real  marker_base = 40 * SAMPLE_NS + 4 * BIT_NS;
 
   task automatic wait_until(input real at);
@@ -51,15 +52,17 @@ module tb_iface_resets;
       tag = 24'h0A0000 + 24'(n);
       edge_ns = marker_base + n * SLOT_NS;
       wait_until(edge_ns);
-      tt_in = 1;
-      wait_until(edge_ns + 200.0);
-      tt_in = 0;
-      for (int i = 0; i < 24; i++) begin
-        wait_until(edge_ns + 500.0 + 100.0 * i);
-        tt_in = tag[23 - i];
+      if (markers_on) begin
+        tt_in = 1;
+        wait_until(edge_ns + 200.0);
+        tt_in = 0;
+        for (int i = 0; i < 24; i++) begin
+          wait_until(edge_ns + 500.0 + 100.0 * i);
+          tt_in = tag[23 - i];
+        end
+        wait_until(edge_ns + 2900.0);
+        tt_in = 0;
       end
-      wait_until(edge_ns + 2900.0);
-      tt_in = 0;
     end
 
   // TIME BASE
@@ -240,6 +243,41 @@ module tb_iface_resets;
     #(1000.0);
     rst_n = 1;
 
+    // 0. Power-up with the reference running and no marker: the time base
+    //    never locks, and LOCAL_SLOT reads zero once a slot for six slots,
+    //    while the datapath copy flywheels
+    stop = $realtime + 6 * SLOT_NS;
+    do begin
+      bus_access(12'h000, 0, '0, 2000.0, value, done);
+      if (!done) #(500.0);
+    end while (!done && $realtime < stop);
+    check(done, "no RDY after power-up");
+    begin
+      logic [15:0] status_before;
+      real         answered;
+      int          unlocked_reads;
+      answered = $realtime;
+      unlocked_reads = 0;
+      for (int k = 0; k < 6; k++) begin
+        wait_until(answered + k * SLOT_NS);
+        bus_read(12'h003, status_before);
+        read_slot(slot);
+        bus_read(12'h003, value);
+        check(!value[4], $sformatf("STATUS %04h shows the time base locked with no marker", value));
+        if (!status_before[4] && !value[4]) begin
+          unlocked_reads++;
+          check(slot == 0, $sformatf("LOCAL_SLOT %06h with STATUS[4] clear and no marker ever, %0.2f slots after the datapath left reset",
+                                     slot, ($realtime - dp_fall) / SLOT_NS));
+        end
+      end
+      $display("no marker: %0d LOCAL_SLOT reads with STATUS[4] clear, the last %0.2f slots after the datapath left reset",
+               unlocked_reads, ($realtime - dp_fall) / SLOT_NS);
+      check(unlocked_reads == 6, $sformatf("%0d of 6 LOCAL_SLOT reads with no marker saw STATUS[4] clear", unlocked_reads));
+      check(rst_dp === 1'b0 && $realtime - dp_fall > 4 * SLOT_NS,
+            "the reads with no marker did not reach four slots after the datapath left reset");
+    end
+    markers_on = 1;
+
     // 1. Start-up: LOCAL_SLOT once the time base is locked
     stop = $realtime + 6 * SLOT_NS;
     do begin
@@ -363,6 +401,7 @@ module tb_iface_resets;
 
     // 9. TX soft reset: STATUS shows TX not ready and the time base
     //    unlocked, and LOCAL_SLOT follows the flywheel of the datapath copy
+    //    from one slot to the next until the time base locks again
     bus_write(12'h002, 16'h0010);
     bus_read(12'h003, value);
     check(!value[5] && !value[4], $sformatf("STATUS %04h during a TX reset", value));
@@ -370,6 +409,28 @@ module tb_iface_resets;
     while (dp_time.index != 10) @(posedge clk_dp);
     read_slot(slot);
     check(slot == dp_time.slot, $sformatf("LOCAL_SLOT %06h after a TX reset, time base at %06h", slot, dp_time.slot));
+    begin
+      logic [23:0] first_slot, copy_slot;
+      int          unlocked_slots;
+      unlocked_slots = 0;
+      first_slot = dp_time.slot;
+      forever begin
+        copy_slot = dp_time.slot;
+        while (dp_time.slot == copy_slot) @(posedge clk_dp);
+        while (dp_time.index != 10) @(posedge clk_dp);
+        copy_slot = dp_time.slot;
+        bus_read(12'h003, value);
+        if (value[4]) break;
+        read_slot(slot);
+        unlocked_slots++;
+        check(slot != 0 && slot == copy_slot,
+              $sformatf("LOCAL_SLOT %06h in the slot after a TX reset with STATUS[4] clear, time base copy at %06h",
+                        slot, copy_slot));
+        if (unlocked_slots == 4) break;
+      end
+      $display("TX reset: LOCAL_SLOT read in %0d later slots with STATUS[4] clear, from %06h", unlocked_slots, first_slot);
+      check(unlocked_slots > 0, "the time base locked again within a slot of a TX reset, LOCAL_SLOT not read across a boundary");
+    end
     stop = $realtime + 4 * SLOT_NS;
     do bus_read(12'h003, value); while (!value[4] && $realtime < stop);
     check(value[5] && value[4], $sformatf("STATUS %04h after a TX reset", value));
