@@ -34,7 +34,7 @@ def waivers(path):
     """Rows of CATEGORY path:line reason, as (category, path, line) keys."""
     rows = {}
     if not path.is_file():
-        return rows
+        raise WaiverError(f"no waiver file {path}")
     for number, text in enumerate(path.read_text().splitlines(), 1):
         text = text.strip()
         if not text or text.startswith("#"):
