@@ -7,8 +7,8 @@ Entries R1 to R22 come from the first review of the plan. Entries S1 to S4
 come from a second reading of the plan and the requirements, in which nothing
 was run. Entries C1 to C13 come from a review of the specification after the
 changes above, made from the requirements and the specification alone; their
-cases were worked by hand and by a cycle model of one bank's scheduler. The
-Entries L1 to L8 come from a reading of the landed design, its testbench
+cases were worked by hand and by a cycle model of one bank's scheduler.
+Entries L1 to L12 come from a reading of the landed design, its testbench
 and its interface specification against the requirements, and entries T1
 to T11 from the timing closure and the I/O budgets. The
 last column names the check that covers each entry, or says that it is still
@@ -514,6 +514,51 @@ status section.
      - None. The interface specification states it.
      - None. No bench drops a PLL lock while the control domain runs, which
        the design does not allow.
+   * - L9
+     - After power-up with the reference running and no marker, LOCAL_SLOT
+       read 1, 2, 3 and on, one more a slot, while STATUS[4] was clear,
+       because the datapath copy of the time base flywheels from reset
+       before its first load and the register block sent every change.
+     - minor
+     - The slot is sent as zero until the copy has been seen locked since
+       the datapath reset. A TX reset does not clear that, so LOCAL_SLOT
+       counts on through it as the reset table states.
+     - ``tb_iface_resets``: LOCAL_SLOT once a slot for six slots with no
+       marker, and in every slot after a TX reset until the time base locks
+       again.
+   * - L10
+     - A beam muted at -200 samples whose delay rises 0.99 samples a sample
+       stayed muted at the next boundary (275.2 samples, every tap written
+       long before), because the lane kept the not-valid verdict of a word
+       read before its frame was written while n_int stood still.
+     - minor, far outside the delay-rate envelope
+     - The lane judges a word that stays in the window as it stands for
+       each sample, as the beam lane section describes.
+     - Scenario ``read_index_still`` and the lane bench's ``refresh`` test.
+   * - L11
+     - The SYNCASYNCNET waivers named a file only, so the fatal rule was off
+       for every line of three files, one row was stale and the stated
+       reason (pin registers) was false. The warnings came from the
+       simulation-only checks of ``slot_queue`` and ``sram_ctrl``.
+     - minor
+     - The checks wake on their reset, so lint gives no such warning and no
+       waiver remains. A waiver now names category, file and line, and a row
+       that matches no warning fails.
+     - ``tests/checks/test_check_lint.py``: a warning on another line of a
+       waived file, a stale row and a row without a line fail.
+   * - L12
+     - The documents told the board to make x + offset even for the earlier
+       of the marker's two samples. The IDDRX2F closes a group with the
+       sample taken on the SCLK edge, so the image pairs x + offset odd with
+       the even value above it, and under the stated rule a relock could
+       move the boundary by two bits.
+     - major, for the board
+     - The time-tag section and the I/O budget give 2 floor((x + offset - 1)
+       / 2) + 30 bits after the reference edge and the odd rule, and the
+       latency table gives k = 0 and k = 2 for phases A and B.
+     - ``tb_time_base`` jitter runs (position 1 of the group, offset 1) pass
+       and fail with offset 0. No top-level scenario relocks with a jittered
+       marker through the IDDRX2F model.
    * - T1
      - A lane mixer's fabric operand register was placed 75 columns from its
        MULT18X18D (run L, seed 1), so a 5.32 ns route and the multiply shared
@@ -620,13 +665,19 @@ status section.
        figure.
      - ``io_budget.py --sdf`` on a routed seed.
    * - T11
-     - The gate-level smoke run of the synthesized design fails from frame
+     - The gate-level smoke run of the synthesized design failed from frame
        1007 of ``zero_delay`` (beams 0 and 2 of each link wrong, then only
-       beam 3 flagged), while every RTL scenario passes. It passes on the
-       queue's reset copies (413fe0c) and fails on the restructured queue
-       manager (0dac61c).
+       beam 3 flagged), while every RTL scenario passed. The queue manager's
+       one-hot read pointer indexed its neighbours with ``2'(b - 1)`` on an
+       ``int`` loop index, a signed two-bit value that is out of range at
+       b = 0. Synthesis read those bits as don't-care and Verilator as bit 3,
+       so in the netlist a read popped one beam's head and issued another
+       beam's address (edge 18 of ``tb_slot_queue``).
      - critical
-     - None yet. The synthesized manager of 0dac61c behaves unlike its RTL,
-       and the construct that causes it is not found.
-     - The gate-level smoke run of ``make release`` (release run S) and the
-       same run on 413fe0c and 4ea6331.
+     - The neighbours are indexed by (b + k) mod 4 on the ``int``. An
+       elaboration of the whole design through read_slang and proc has no
+       other constant-x term in a logic operation.
+     - The gate-level smoke run of ``make release``, and
+       ``tb/unit/queue/gate_lockstep.sh``, which runs the synthesized manager
+       beside the RTL one on the four queue benches and fails on the old
+       manager.
