@@ -636,13 +636,14 @@ module queue_manager
   // CLEAR ENGINE
   // The engine zeroes the bitmap of one pending place at a time through
   // port B. A place's pending bit drops with its last zero. The engine spends
-  // one cycle reading a place's pending bit and one deciding on it, so the
-  // 64-way read is split over two cycles.
+  // one cycle reading a place's pending bit and one deciding on it. The
+  // 64-way read of the engine's pending copy is registered as clear_hit in
+  // the first, while the place and its one-hot parts hold still.
   logic [5:0]  clear_place;
   logic [8:0]  clear_frame;
   logic        clearing, clear_last;
   logic        clear_looked;
-  logic [7:0]  clear_group;              // pending of clear_place's bit in each group of eight
+  logic        clear_hit;                // pending of clear_place, read in the looking cycle
   logic [7:0]  clear_high;               // clear_place's group, one-hot
   logic [7:0]  clear_low;                // clear_place's bit in a group, one-hot
   logic [63:0] clear_select;             // clear_place one-hot, a cycle late
@@ -684,7 +685,7 @@ module queue_manager
       clear_looked_next = 1'b1;
     end else begin
       clear_looked_next = 1'b0;
-      if (|(clear_group & clear_high)) begin
+      if (clear_hit) begin
         clearing_next    = 1'b1;
       end else begin
         clear_step       = 1'b1;
@@ -744,8 +745,10 @@ module queue_manager
   // decode can lag a cycle behind it
   always_ff @(posedge clk_sram) begin
     clear_select <= 64'd1 << clear_decode_place;
+    clear_hit    <= 1'b0;
     for (int g = 0; g < 8; g++)
-      clear_group[g] <= |(engine_pending[8*g +: 8] & clear_low);
+      if (clear_high[g] && |(engine_pending[8*g +: 8] & clear_low))
+        clear_hit <= 1'b1;
   end
 
   // VALID AND PENDING

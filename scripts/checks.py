@@ -26,6 +26,7 @@ REVIEW = [
     ("review/control", [PY, "tb/unit/control/run_review.py"], 1800),
     ("review/links", ["bash", "tb/unit/link/run_review.sh"], 1800),
     ("review/queue", ["bash", "tb/unit/queue/run_review.sh", "--faults"], 1800),
+    ("review/queue-gate", ["bash", "tb/unit/queue/gate_lockstep.sh", "tb_queue_run_break"], 1800),
     ("review/latency-bound", [PY, "scripts/run_latency_bound.py"], 3600),
 ]
 
