@@ -158,25 +158,40 @@ module beam_lane
   logic [3:0]           window_entry;
   logic [1:0]           window_position;
 
-  logic                 issue_now;
-  logic [3:0]           issue_entry;
+  logic                 restart, carry_on;
+  logic [1:0]           pending_next;                  // pending after this sample's decision
+  logic                 issue_now, retry_now;          // registered, high in phase 1 only
+  logic                 request_now;
+  logic [15:0]          next_select;                   // entry of next_word, one-hot
+  logic [3:0]           request_entry;
 
-  assign issue_now   = phase[1] && pending != '0;
-  assign issue_entry = next_word[3:0];
+  // Retry and request limit
+  slot_t                retry_slot;
+  logic [WORD_BITS-1:0] retry_word;
+  logic [3:0]           retry_entry;
+  logic [15:0]          retry_select;
+  logic [1:0]           used_history, mark_history;    // last two request slots, newest in bit 0
+  logic                 held;
+
+  assign request_now   = issue_now || retry_now;
+  assign request_entry = retry_now ? retry_entry : next_word[3:0];
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       active  <= 1'b0;
       pending <= '0;
       epoch   <= '0;
+      held    <= 1'b0;
+      used_history <= '0;
+      mark_history <= '0;
     end else if (phase[0] && token[2]) begin
-      logic restart, carry_on;
-      restart  = in_run && (in_start || (!active && at_boundary && (step_ok || fresh)));
-      carry_on = in_run && active && step_ok;
-      active   <= restart || carry_on;
+      active  <= restart || carry_on;
+      pending <= pending_next;
+      if (restart || pending_next == '0) held <= 1'b0;
       if (restart) begin
-        epoch   <= epoch + 1'b1;
-        pending <= (read_position == 2'd2) ? 2'd2 : 2'd3;
+        epoch        <= epoch + 1'b1;
+        mark_history <= '0;
+        next_select  <= 16'b1 << window_entry;
         if (read_position == 2'd2) begin
           next_slot <= in_read.slot;
           next_word <= read_word;
@@ -187,47 +202,110 @@ module beam_lane
           next_slot <= in_read.slot;
           next_word <= read_word - 1'b1;
         end
-      end else if (carry_on) begin
-        pending <= pending + 2'(read_word != previous_word);
-      end else begin
-        pending <= '0;
       end
       previous_word <= read_word;
-    end else if (issue_now) begin
-      pending <= pending - 1'b1;
-      if (next_word == WORD_BITS'(WORDS - 1)) begin
-        next_slot <= next_slot + 1'b1;
-        next_word <= '0;
-      end else begin
-        next_word <= next_word + 1'b1;
+    end else if (phase[1]) begin
+      used_history <= {used_history[0], request_now};
+      mark_history <= {mark_history[0], retry_now || (issue_now && held)};
+      if (issue_now) begin
+        pending     <= pending - 1'b1;
+        held        <= 1'b0;
+        next_select <= {next_select[14:0], next_select[15]};
+        if (next_word == WORD_BITS'(WORDS - 1)) begin
+          next_slot <= next_slot + 1'b1;
+          next_word <= '0;
+        end else begin
+          next_word <= next_word + 1'b1;
+        end
+      end else if (pending != '0) begin
+        held <= 1'b1;
       end
     end
   end
 
-  // Delay-line fields
+  // Stream decision and delay-line fields
   always_comb begin
-    stream_ok       = in_run && (in_start || (active ? step_ok : at_boundary && (step_ok || fresh)));
-    sample_epoch    = epoch + 3'(in_run && (in_start || (!active && at_boundary && (step_ok || fresh))));
+    restart         = in_run && (in_start || (!active && at_boundary && (step_ok || fresh)));
+    carry_on        = in_run && active && step_ok;
+    stream_ok       = restart || carry_on;
+    sample_epoch    = epoch + 3'(restart);
     window_entry    = (read_position == 2'd2) ? read_word[3:0] : read_word[3:0] - 1'b1;
     window_position = (read_position == 2'd0) ? 2'd1 : (read_position == 2'd1) ? 2'd2 : 2'd0;
+    pending_next    = pending;
+    if (token[2]) begin
+      if (restart)       pending_next = (read_position == 2'd2) ? 2'd2 : 2'd3;
+      else if (carry_on) pending_next = pending + 2'(read_word != previous_word);
+      else               pending_next = '0;
+    end
+  end
+
+  // RETRIES
+  // A window word whose last read came back invalid, or was never taken, is
+  // read again in a free slot, newest first, because a word read before its
+  // frame was written would otherwise stay invalid while n_int holds it in
+  // the window. With nothing pending, next_word lies just past the window.
+  // The three words are looked up in phase 2, and in phase 0 the coming slot
+  // is settled into registers, so that no request logic lies between the
+  // stream decision and the tap store entries.
+  logic [15:0] entry_present, entry_ok, entry_waiting;
+  logic [3:1]  retry_stale;                 // words next_word - 1 to next_word - 3
+
+  always_ff @(posedge clk_dp) begin
+    if (phase[2]) begin
+      for (int back = 1; back <= 3; back++) begin
+        logic [3:0] entry;
+        entry = next_word[3:0] - 4'(back);
+        retry_stale[back] <= !entry_waiting[entry] && !(entry_present[entry] && entry_ok[entry]);
+      end
+    end
+  end
+
+  // A retry or a held word marks its slot. A third request in a row waits
+  // when either of the two before it is marked, so that retries never take a
+  // running stream above two requests in three samples. A restart clears the
+  // marks.
+  always_ff @(posedge clk_dp) begin
+    logic [1:0] back;
+    back = retry_stale[1] ? 2'd1 : retry_stale[2] ? 2'd2 : 2'd3;
+    if (rst_dp || !phase[0]) begin
+      issue_now <= 1'b0;
+      retry_now <= 1'b0;
+    end else begin
+      issue_now <= pending_next != '0 && !(&used_history && |mark_history && !(token[2] && restart));
+      retry_now <= token[2] && carry_on && pending_next == '0 && !(&used_history) &&
+                   (retry_stale[1] || retry_stale[2] || (retry_stale[3] && read_position != 2'd2));
+    end
+
+    if (phase[0]) begin
+      retry_entry  <= next_word[3:0] - {2'b00, back};
+      retry_select <= 16'b1 << (next_word[3:0] - {2'b00, back});
+      if (next_word < WORD_BITS'(back)) begin
+        retry_slot <= next_slot - 1'b1;
+        retry_word <= next_word + WORD_BITS'(WORDS) - WORD_BITS'(back);
+      end else begin
+        retry_slot <= next_slot;
+        retry_word <= next_word - WORD_BITS'(back);
+      end
+    end
   end
 
   // REQUESTS AND RESPONSES
   // Each tap store entry counts its requests, so a response to an entry that
   // has since been requested again is dropped. A request joins the
-  // outstanding list only in the cycle in which the port takes it. Requests
-  // that cannot be sent or are refused still claim their entry, which then
-  // stays absent.
+  // outstanding list only in the cycle in which the port takes it. An entry
+  // waits from its request until the response, or only until the next cycle
+  // when the port does not take the request. A new word's request makes its
+  // entry absent, while a retry leaves the last verdict in place until its
+  // own response.
   localparam int OUTSTANDING = 16;
 
   logic [1:0]  entry_count [16];
-  logic [15:0] entry_present, entry_ok;
   logic [5:0]  outstanding [OUTSTANDING];
   logic [3:0]  outstanding_head, outstanding_tail;
   logic [4:0]  outstanding_used;
   logic        send_now, response_now, unexpected;
   logic [5:0]  request_tag;                 // entry and count of the request on the port
-  logic        request_taken;
+  logic        request_claimed, request_taken;
 
   logic        rsp_valid;
   logic [71:0] rsp_data;
@@ -240,7 +318,7 @@ module beam_lane
   // count compared per entry in the next cycle, to keep the list read and a
   // wide multiplexer off that path. The data is written whatever the count,
   // because a later request to the same entry is answered later.
-  assign send_now      = issue_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
+  assign send_now      = request_now && sram_ready && outstanding_used != 5'(OUTSTANDING);
   assign request_taken = rd_req_valid && rd_req_ready;
   assign response_now  = rd_rsp_valid && sram_ready && outstanding_used != '0;
   assign unexpected    = rd_rsp_valid && sram_ready && outstanding_used == '0;
@@ -252,11 +330,12 @@ module beam_lane
     {rsp_entry, rsp_count} <= outstanding[outstanding_head];
     rsp_select <= 16'b1 << outstanding[outstanding_head][5:2];
 
-    rd_req_valid <= send_now;
-    if (issue_now) begin
-      rd_req_slot <= next_slot;
-      rd_req_word <= next_word;
-      request_tag <= {issue_entry, entry_count[issue_entry] + 2'd1};
+    rd_req_valid    <= send_now;
+    request_claimed <= request_now && !rst_dp;
+    if (request_now) begin
+      rd_req_slot <= retry_now ? retry_slot : next_slot;
+      rd_req_word <= retry_now ? retry_word : next_word;
+      request_tag <= {request_entry, entry_count[request_entry] + 2'd1};
     end
     if (request_taken) outstanding[outstanding_tail] <= request_tag;
 
@@ -267,6 +346,7 @@ module beam_lane
       outstanding_used <= '0;
       entry_present    <= '0;
       entry_ok         <= '0;
+      entry_waiting    <= '0;
       for (int e = 0; e < 16; e++) entry_count[e] <= '0;
     end else begin
       if (!sram_ready) begin
@@ -282,12 +362,18 @@ module beam_lane
         if (rsp_valid && rsp_select[e] && entry_count[e] == rsp_count) begin
           entry_present[e] <= 1'b1;
           entry_ok[e]      <= rsp_ok;
+          entry_waiting[e] <= 1'b0;
         end
       end
-      if (issue_now) begin
-        entry_present[issue_entry] <= 1'b0;
-        entry_count[issue_entry]   <= entry_count[issue_entry] + 2'd1;
+      if (request_claimed && !request_taken) entry_waiting[request_tag[5:2]] <= 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        if ((issue_now && next_select[e]) || (retry_now && retry_select[e])) begin
+          if (!retry_now) entry_present[e] <= 1'b0;
+          entry_waiting[e] <= 1'b1;
+          entry_count[e]   <= entry_count[e] + 2'd1;
+        end
       end
+      if (!sram_ready) entry_waiting <= '0;
     end
   end
 

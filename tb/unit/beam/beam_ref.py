@@ -54,7 +54,7 @@ def mix(y_i, y_q, phase):
 
 # READ STAGING AND MUTING
 # Cycle offsets from the ev_valid cycle of a sample.
-REQUEST_CYCLE = 5             # rd_req_valid of the first word a sample needs
+DECISION_CYCLE = 3            # stream decision and retry choice, in phase 0
 CHECK_CYCLE = 3 * READ_DELAY + 5    # latest rd_rsp_valid that counts
 LATE_CYCLE = 3 * READ_DELAY + 9     # read_late
 OUTPUT_CYCLE = 3 * READ_DELAY + 27  # out_valid
@@ -89,116 +89,208 @@ class Timeline:
         return None
 
 
-def lane(events, slot_samples, words, default_latency, low_cycles, coeffs, refused_cycles=()):
-    """events: dicts with cycle, time, read, mu, phase, start, run, range_ok.
-    words: {(slot, word): (ok, latency)}. low_cycles: set of cycles with sram_ready low.
-    refused_cycles: cycles with rd_req_ready low and sram_ready high.
-    Returns the expected requests, outputs and read_late cycles."""
+def lane(events, slot_samples, words, default_latency, low_cycles, coeffs, refused_cycles=(), default_ok=1):
+    """events: dicts with cycle, time, read, mu, phase, start, run, range_ok, one every three cycles.
+    words: {(slot, word): (ok, latency, written)}; a request taken at or after cycle
+    written (when not None) reads the word as valid, and a word not listed reads
+    as default_ok. low_cycles: cycles with sram_ready low. refused_cycles: cycles
+    with rd_req_ready low and sram_ready high.
+    Returns the expected requests, outputs, read_late cycles, response cycles, and
+    the kind of each request ("word", "held" or "retry")."""
     line = Timeline(slot_samples)
+
+    # Stream, request limit and retry state, as the lane section states them
     active = False
     previous = None
     previous_run = False
-    queue = []
-    requests = []             # (cycle, slot, word, sent)
-    restarts = []             # sample numbers that restart the stream
-    samples = []
+    previous_word = None
+    epoch = 0
+    pending = 0
+    following = None          # (slot, word) of the next new word to request
+    held = False
+    used = [False, False]     # request slots t - 1 and t - 2
+    marked = [False, False]   # that slot carried a retry or a held word
+    stale = [False] * 4       # words next - 1 to next - 3 hold no valid verdict and no read
+    retry = None              # (slot, word, entry) for the coming slot
 
-    for number, event in enumerate(events):
-        slot, index = event["read"]
-        step = line.step(previous, event["read"]) if previous is not None else None
-        step_ok = step is not None and 0 <= step <= 2
-        boundary = event["time"][1] == 0
-        restart = event["run"] and (event["start"] or
-                                    (not active and boundary and (step_ok or not previous_run)))
-        carry_on = event["run"] and active and step_ok
-        word, position = index // 3, index % 3
-        if restart:
-            restarts.append(number)
-            first = line.word(slot, word, 0 if position == 2 else -1)
-            queue = [line.word(*first, j) for j in range(2 if position == 2 else 3)]
-        elif carry_on:
-            if word != previous[1] // 3:
-                queue.append(line.word(slot, word, 1))
-        else:
-            queue = []
-        active = restart or carry_on
-        previous = event["read"]
-        previous_run = event["run"]
-        samples.append(dict(event, stream_ok=active, number=number))
-        if queue:
-            requests.append([event["cycle"] + REQUEST_CYCLE, *queue.pop(0), False])
+    # Tap store entries and the outstanding list
+    count = [0] * 16
+    present = [False] * 16
+    valid = [False] * 16
+    waiting = [False] * 16
+    outstanding = []          # (entry, count) in the order taken
+    on_port = None            # (slot, word, entry, count, kind) with rd_req_valid in this cycle
+    claimed = None            # entry claimed in the cycle before
+    rsp = None                # (entry, count, ok): rsp_valid in this cycle
 
-    # Read port, cycle by cycle: the lane keeps at most OUTSTANDING requests
-    # and forgets them while sram_ready is low, and the port answers in order
-    # and loses what it holds while sram_ready is low. A request counts as
-    # outstanding from the cycle in which the port takes it, and one that the
-    # port refuses is never answered.
-    arrival = {}
-    by_issue = {r[0] - 1: r for r in requests}
-    used = 0
-    answers = []              # (ready, request)
+    # Read port model
+    answers = []              # (ready, key, ok)
     last = 0
-    driven = set()            # cycles with rd_rsp_valid
-    first = min(by_issue, default=0)
-    final = max(by_issue, default=0) + 20 * default_latency + 400
+    rd_rsp = None             # (key, ok) with rd_rsp_valid in this cycle
+
+    requests = []             # (cycle of rd_req_valid, slot, word)
+    kinds = []
+    responses = []            # cycles with rd_rsp_valid
+    late = []
+    samples = []
+    decisions = {e["cycle"] + DECISION_CYCLE: n for n, e in enumerate(events)}
+    checks = {e["cycle"] + CHECK_CYCLE + 2: n for n, e in enumerate(events)}
+    base = events[0]["cycle"] if events else 0     # phase 0; request slots in phase 1
+    first = base + 1
+    final = (events[-1]["cycle"] if events else 0) + 20 * default_latency + 400
+
     for cycle in range(first, final):
         low = cycle in low_cycles
-        response_now = cycle in driven and used != 0 and not low
-        request = by_issue.get(cycle)
-        send = request is not None and not low and used != OUTSTANDING
-        if request is not None:
-            request[3] = send
-        visible = by_issue.get(cycle - 1)
-        taken = (visible is not None and visible[3] and not low
-                 and cycle not in refused_cycles)
-        used = 0 if low else used + int(taken) - int(response_now)
+        ready = not low and cycle not in refused_cycles
+
+        # TAP CHECK, on the flags that this cycle shows
+        if cycle in checks:
+            sample = samples[checks[cycle]]
+            entries = [w % 16 for _, w in sample["window"]]
+            sample["present"] = all(present[e] for e in entries)
+            sample["valid"] = all(valid[e] for e in entries)
+            sample["current"] = sample["epoch"] == epoch
+
+        # RETRY LOOKUP, in phase 2
+        if (cycle - base) % 3 == 2 and following is not None:
+            for back in (1, 2, 3):
+                entry = (following[1] - back) % 16
+                stale[back] = not waiting[entry] and not (present[entry] and valid[entry])
+
+        # STREAM DECISION AND RETRY CHOICE, in phase 0
+        next_retry = None
+        if cycle in decisions:
+            number = decisions[cycle]
+            event = events[number]
+            slot, index = event["read"]
+            step = line.step(previous, event["read"]) if previous is not None else None
+            step_ok = step is not None and 0 <= step <= 2
+            boundary = event["time"][1] == 0
+            restart = event["run"] and (event["start"] or
+                                        (not active and boundary and (step_ok or not previous_run)))
+            carry_on = event["run"] and active and step_ok
+            word, position = index // 3, index % 3
+            if not all(used) and (stale[1] or stale[2] or (stale[3] and position != 2)):
+                back = 1 if stale[1] else 2 if stale[2] else 3
+                next_retry = (*line.word(*following, -back), (following[1] - back) % 16)
+            oldest = line.sample(slot, index, -2)
+            window = sorted({(line.sample(*oldest, j)[0], line.sample(*oldest, j)[1] // 3)
+                             for j in range(6)})
+            samples.append(dict(event, number=number, stream_ok=bool(restart or carry_on),
+                                epoch=epoch + int(bool(restart)), window=window))
+            if restart:
+                epoch += 1
+                pending = 2 if position == 2 else 3
+                following = line.word(slot, word, 0 if position == 2 else -1)
+                held = False
+                marked = [False, False]
+            elif carry_on:
+                pending += int(word != previous_word)
+            else:
+                pending = 0
+                held = False
+            active = bool(restart or carry_on)
+            previous = event["read"]
+            previous_run = event["run"]
+            previous_word = word
+
+        # REQUEST SLOT, in phase 1
+        claim = None
+        if samples and (cycle - base) % 3 == 1:
+            limited = all(used) and any(marked)
+            issue = pending > 0 and not limited
+            retry_now = retry is not None and active and pending == 0
+            if issue:
+                address = following
+                entry = following[1] % 16
+            elif retry_now:
+                address = retry[:2]
+                entry = retry[2]
+            if issue or retry_now:
+                count[entry] += 1
+                send = not low and len(outstanding) != OUTSTANDING
+                claim = (entry, issue)
+                kind = "retry" if not issue else "held" if held else "word"
+                next_on_port = (*address, entry, count[entry], kind) if send else None
+            else:
+                next_on_port = None
+            used = [issue or retry_now, used[0]]
+            marked = [retry_now or (issue and held), marked[0]]
+            if issue:
+                pending -= 1
+                held = False
+                following = line.word(*following, 1)
+            elif pending > 0:
+                held = True
+        else:
+            next_on_port = None
+        if (cycle - base) % 3 == 0:
+            retry = next_retry
+
+        # PORT AND RESPONSES, this cycle
+        taken = on_port is not None and ready
+        if on_port is not None:
+            requests.append((cycle, on_port[0], on_port[1]))
+            kinds.append(on_port[4])
+        response_now = rd_rsp is not None and not low and len(outstanding) != 0
+        if rd_rsp is not None:
+            responses.append(cycle)
+            if not low and len(outstanding) == 0:
+                late.append(cycle + 1)
+        next_rsp = None
+        if response_now:
+            head = outstanding[0]
+            next_rsp = (head[0], head[1], rd_rsp[1])
+
+        # Entry flags at the end of the cycle, in the lane's order
+        if rsp is not None and count[rsp[0]] == rsp[1]:
+            present[rsp[0]] = True
+            valid[rsp[0]] = rsp[2]
+            waiting[rsp[0]] = False
+        if claimed is not None and not taken:
+            waiting[claimed] = False
+        if claim is not None:
+            if claim[1]:
+                present[claim[0]] = False
+            waiting[claim[0]] = True
+        if low:
+            waiting = [False] * 16
+
+        # Outstanding list
+        if low:
+            outstanding = []
+        else:
+            if response_now:
+                outstanding.pop(0)
+            if taken:
+                outstanding.append((on_port[2], on_port[3]))
+
+        # Port model at the edge: take, lose on a low cycle, answer in order
         if taken:
-            ok, latency = words.get((visible[1], visible[2]), (1, default_latency))
-            ready = max(cycle + latency, last + 1)
-            last = ready
-            answers.append((ready, visible, ok))
+            key = (on_port[0], on_port[1])
+            ok, latency, written = words.get(key, (default_ok, default_latency, None))
+            good = bool(ok) or (written is not None and cycle >= written)
+            when = max(cycle + latency, last + 1)
+            last = when
+            answers.append((when, key, good))
         if low:
             answers = []
             last = cycle
+        rd_rsp = None
         if answers and answers[0][0] == cycle + 1:
-            ready, answered, ok = answers.pop(0)
-            driven.add(ready)
-            if cycle + 1 not in low_cycles:
-                arrival[(answered[0], answered[1], answered[2])] = (ready, ok)
+            _, key, good = answers.pop(0)
+            rd_rsp = (key, good)
 
-    claims = {}
-    for cycle, slot, word, _ in requests:
-        claims.setdefault((slot, word), []).append(cycle)
+        rsp = next_rsp
+        on_port = next_on_port
+        claimed = claim[0] if claim is not None else None
 
-    def latest_request(key, deadline):
-        best = None
-        for cycle in claims.get(key, ()):
-            if cycle - 1 <= deadline:
-                best = cycle
-        return best
-
-    restart_set = set(restarts)
     muted = True
     outputs = []
-    late = []
     for sample in samples:
         c0 = sample["cycle"]
-        deadline = c0 + CHECK_CYCLE
-        slot, index = sample["read"]
-        first = line.sample(slot, index, -2)
-        window_words = sorted({(line.sample(*first, j)[0], line.sample(*first, j)[1] // 3)
-                               for j in range(6)})
-        present = ok = True
-        for key in window_words:
-            requested = latest_request(key, deadline)
-            got = arrival.get((requested, *key)) if requested is not None else None
-            if got is None or got[0] > deadline:
-                present = False
-            elif not got[1]:
-                ok = False
-        killed = any(sample["number"] + j in restart_set for j in range(1, READ_DELAY + 2))
-        taps_ok = present and ok and not killed
-        if sample["stream_ok"] and not present:
+        taps_ok = sample["present"] and sample["valid"] and sample["current"]
+        if sample["stream_ok"] and not sample["present"]:
             late.append(c0 + LATE_CYCLE)
         boundary = sample["time"][1] == 0
         if muted:
@@ -210,12 +302,12 @@ def lane(events, slot_samples, words, default_latency, low_cycles, coeffs, refus
         if muted:
             value = 0
         else:
+            slot, index = sample["read"]
+            oldest = line.sample(slot, index, -2)
             taps = [sample_data(s, i // 3, i % 3)
-                    for s, i in (line.sample(*first, j) for j in range(6))]
+                    for s, i in (line.sample(*oldest, j) for j in range(6))]
             y = farrow(sample["mu"], [t[0] for t in taps], [t[1] for t in taps], coeffs)
             z = mix(*y, sample["phase"])
             value = ((z[0] & 0xFFF) << 12) | (z[1] & 0xFFF)
         outputs.append((c0 + OUTPUT_CYCLE, *sample["time"], value, int(muted)))
-    expected_requests = [tuple(r[:3]) for r in requests if r[3]]
-    responses = sorted(ready for ready, _ in arrival.values())
-    return expected_requests, outputs, late, responses
+    return requests, outputs, sorted(late), responses, kinds

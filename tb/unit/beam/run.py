@@ -154,10 +154,13 @@ def lane_scenario(name, slot_samples, seed):
     idle_first, idle_last = at(7, 0.2), at(7, 0.2) + 15
     late_break = boundary[9] - 6
     mid_start = at(9, 0.5)
+    frozen = range(boundary[10] - 40, boundary[10] + 6)
     steps = {}
     for n in range(total):
         segment = (n // 37) % 6
         steps[n] = [1, 2, 0, 1, rng.choice([0, 1, 2]), 2 if n % 2 else 0][segment]
+    for n in frozen:
+        steps[n] = 0
 
     for n in range(total):
         if n > 0:
@@ -179,8 +182,10 @@ def lane_scenario(name, slot_samples, seed):
         slot, index = line.sample(*events[n]["read"], offset)
         return slot, index // 3
 
-    words[word_of(missing, 3)] = (1, 3 * beam_ref.READ_DELAY + 40)
-    words[word_of(wrong, 3)] = (0, 20)
+    words[word_of(missing, 3)] = (1, 3 * beam_ref.READ_DELAY + 40, None)
+    words[word_of(wrong, 3)] = (0, 20, None)
+    # read before its frame is written, and still in the window at the boundary
+    words[word_of(frozen[0], 3)] = (0, 20, events[frozen[0] + 10]["cycle"])
     first_low = events[sram_low]["cycle"] + 7
     low = set(range(first_low, first_low + 12))
 
@@ -216,7 +221,8 @@ def run_lane(args, coeffs, include, name, slot_samples):
         f"{e['cycle']} {e['time'][0]} {e['time'][1]} {e['read'][0]} {e['read'][1]} "
         f"{e['mu']} {e['phase']} {e['start']} {e['run']} {e['range_ok']}\n" for e in events))
     (work / "words.txt").write_text("".join(
-        f"{slot} {word} {ok} {latency}\n" for (slot, word), (ok, latency) in words.items()))
+        f"{slot} {word} {ok} {latency} {-1 if written is None else written}\n"
+        for (slot, word), (ok, latency, written) in words.items()))
     for file, cycles in (("ready.txt", low), ("refused.txt", refused)):
         ranges = []
         for cycle in sorted(cycles):
@@ -226,28 +232,34 @@ def run_lane(args, coeffs, include, name, slot_samples):
                 ranges.append([cycle, cycle])
         (work / file).write_text("".join(f"{a} {b}\n" for a, b in ranges))
     plusargs = [f"+folder={work}", f"+latency={args.latency}"]
+    # every word not listed answers invalid, so the lane retries wherever its limit allows
+    default_ok = 0 if name == "invalid" else 1
+    if not default_ok:
+        plusargs.append("+invalid")
     if reset:
         plusargs += [f"+reset_first={reset[0]}", f"+reset_last={reset[1]}"]
     simulate(binary, *plusargs)
 
     if args.plant == "word":
-        words = {key: (1, args.latency) for key in words}
+        words = {key: (1, args.latency, None) for key in words}
     if reset:
         before = [e for e in events if e["cycle"] < reset[0]]
         after = [e for e in events if e["cycle"] > reset[1]]
-        requests, outputs, late, responses = beam_ref.lane(before, slot_samples, words,
-                                                           args.latency, low, coeffs, refused)
+        requests, outputs, late, responses, kinds = beam_ref.lane(before, slot_samples, words, args.latency,
+                                                                  low, coeffs, refused, default_ok)
+        kinds = [k for r, k in zip(requests, kinds) if r[0] <= reset[0]]
         requests = [r for r in requests if r[0] <= reset[0]]
         outputs = [o for o in outputs if o[0] <= reset[0]]
         late = [c for c in late if c <= reset[0]]
         late += [c + 1 for c in responses if c > reset[1]]
-        more = beam_ref.lane(after, slot_samples, words, args.latency, low, coeffs, refused)
+        more = beam_ref.lane(after, slot_samples, words, args.latency, low, coeffs, refused, default_ok)
         requests += more[0]
         outputs += more[1]
         late += more[2]
+        kinds += more[4]
     else:
-        requests, outputs, late, _ = beam_ref.lane(events, slot_samples, words, args.latency,
-                                                   low, coeffs, refused)
+        requests, outputs, late, _, kinds = beam_ref.lane(events, slot_samples, words, args.latency,
+                                                          low, coeffs, refused, default_ok)
     seen_requests = [tuple(map(int, line.split()))
                      for line in (work / "requests.txt").read_text().splitlines() if line]
     seen_outputs = []
@@ -272,9 +284,27 @@ def run_lane(args, coeffs, include, name, slot_samples):
     if refusals == 0:
         print(f"lane {name}: no request was refused")
         errors += 1
+
+    # Request limit: three requests in three consecutive slots only from new
+    # words, never with a retry or a held word among them
+    retries = kinds.count("retry")
+    crowded = 0
+    if len(seen_requests) == len(kinds):
+        for n in range(len(seen_requests) - 2):
+            if (seen_requests[n + 2][0] - seen_requests[n][0] == 6 and
+                    any(k != "word" for k in kinds[n:n + 3])):
+                crowded += 1
+                if crowded <= 4:
+                    print(f"lane {name}: requests {n} to {n + 2} in three slots from cycle "
+                          f"{seen_requests[n][0]}: {kinds[n:n + 3]}")
+    errors += crowded
+    if name == "invalid" and retries < 100:
+        print(f"lane {name}: only {retries} retries")
+        errors += 1
     muted = sum(o[4] for o in outputs)
-    print(f"lane {name}: {len(outputs)} samples ({muted} muted), {len(requests)} requests, "
-          f"{refusals} refused, {len(late)} late, {errors} mismatches")
+    print(f"lane {name}: {len(outputs)} samples ({muted} muted), {len(requests)} requests "
+          f"({retries} retries, {kinds.count('held')} held), {refusals} refused, {len(late)} late, "
+          f"{crowded} over the limit, {errors} mismatches")
     return errors
 
 
@@ -282,7 +312,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Run the beam lane unit testbenches against the integer reference.")
     parser.add_argument("tests", nargs="*",
-                        default=["datapath", "datapath_gate", "lane", "lane_full", "wrap", "reset"])
+                        default=["datapath", "datapath_gate", "lane", "lane_full", "wrap", "reset", "invalid"])
     parser.add_argument("--work", type=Path, default=ROOT / "build/beam/unit")
     parser.add_argument("--coeffs", type=Path, default=ROOT / "rtl/farrow_coeffs.svh")
     parser.add_argument("--beam-lane", type=Path, default=ROOT / "rtl/beam_lane.sv",
@@ -317,6 +347,8 @@ def main():
             failures += run_lane(args, coeffs, include, "wrap", 480) != 0
         elif test == "reset":
             failures += run_lane(args, coeffs, include, "reset", 480) != 0
+        elif test == "invalid":
+            failures += run_lane(args, coeffs, include, "invalid", 480) != 0
         else:
             raise SystemExit(f"unknown test {test}")
     passed = len(args.tests) - failures

@@ -48,17 +48,20 @@ module tb_beam_lane
   event_t      events [$];
   int          word_ok [logic [36:0]];
   int          word_latency [logic [36:0]];
+  int          word_written [logic [36:0]];     // valid when taken from this cycle on, -1 never
   int          low_first [$], low_last [$];
   int          refused_first [$], refused_last [$];
   int          reset_first = -1, reset_last = -1;
   int          default_latency = 20;
+  bit          all_invalid;                     // words not listed answer invalid
   string       folder;
 
   initial begin
-    int file, count, a, b, c, d;
+    int file, count, a, b, c, d, w;
     event_t e;
     if (!$value$plusargs("folder=%s", folder)) $fatal(1, "no +folder");
     void'($value$plusargs("latency=%d", default_latency));
+    all_invalid = $test$plusargs("invalid");
     void'($value$plusargs("reset_first=%d", reset_first));
     void'($value$plusargs("reset_last=%d", reset_last));
 
@@ -75,10 +78,11 @@ module tb_beam_lane
     file = $fopen({folder, "/words.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open words.txt");
     while (!$feof(file)) begin
-      count = $fscanf(file, "%d %d %d %d\n", a, b, c, d);
-      if (count == 4) begin
+      count = $fscanf(file, "%d %d %d %d %d\n", a, b, c, d, w);
+      if (count == 5) begin
         word_ok[{24'(a), 13'(b)}] = c;
         word_latency[{24'(a), 13'(b)}] = d;
+        word_written[{24'(a), 13'(b)}] = w;
       end else if (count > 0) $fatal(1, "bad line in words.txt");
     end
     $fclose(file);
@@ -118,6 +122,7 @@ module tb_beam_lane
   typedef struct {
     int          ready;
     logic [36:0] key;
+    bit          ok;
   } response_t;
 
   response_t   responses [$];
@@ -146,7 +151,9 @@ module tb_beam_lane
           automatic logic [36:0] key = {rd_req_slot, rd_req_word};
           automatic int latency = word_latency.exists(key) ? word_latency[key] : default_latency;
           automatic int ready = now + latency > last_response + 1 ? now + latency : last_response + 1;
-          responses.push_back('{ready: ready, key: key});
+          automatic bit ok = !word_ok.exists(key) ? !all_invalid :
+                             word_ok[key] != 0 || (word_written[key] >= 0 && now >= word_written[key]);
+          responses.push_back('{ready: ready, key: key, ok: ok});
           last_response = ready;
         end
       end
@@ -168,13 +175,14 @@ module tb_beam_lane
       rd_rsp_valid <= 0;
       if (responses.size() != 0 && responses[0].ready == now + 1) begin
         automatic logic [36:0] key = responses[0].key;
+        automatic bit          ok = responses[0].ok;
         automatic logic [71:0] data;
         for (int p = 0; p < 3; p++)
           data[24*p +: 24] = sample_data(key[36:13], key[12:0], p);
         void'(responses.pop_front());
         rd_rsp_valid <= 1;
         rd_rsp_data  <= data;
-        rd_rsp_ok    <= word_ok.exists(key) ? word_ok[key][0] : 1'b1;
+        rd_rsp_ok    <= ok;
       end
       ev_valid <= 0;
       if (next_event < events.size() && events[next_event].cycle == now + 1) begin
