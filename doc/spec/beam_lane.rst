@@ -73,13 +73,17 @@ Cycles are counted from the cycle in which ``ev_valid`` presents the sample
    * - 0
      - evaluator results registered
    * - 1, 2
-     - word and position of n_int (division by three), step check
+     - word and position of n_int (division by three), step check, and in
+       cycle 2 the tap store flags of the words that a retry may take
    * - 3
-     - stream decision, delay-line entry registered
+     - stream decision, retry choice, delay-line entry registered
    * - 4
      - delay-line write
    * - 5
-     - ``rd_req_valid`` for the first word that the sample adds
+     - ``rd_req_valid`` of the sample's request slot: a new word, a start word
+       or a retry
+   * - 8
+     - ``rd_req_valid`` of a new word held back one slot
    * - 30
      - mu to the Farrow
    * - 41
@@ -114,20 +118,62 @@ n_int - 2 to the one after that of n_int. That is three words when
 n_int mod 3 is 0 or 1 and two when it is 2. A slot holds a whole number of
 words, so timeline words carry into the slot number like samples do.
 
-Words are requested as follows:
+Each sample has one request slot, whose request leaves in cycle 5. Words
+are requested as follows:
 
-* At a stream start every word of the window is requested, in ascending order.
+* At a stream start every word of the window is requested, in ascending
+  order, one a slot.
 * A later sample whose n_int lies in a new word adds the word after it.
-* Requests leave in ascending timeline order, one a sample, in cycle 5.
+* A window word whose last read came back with ``rd_rsp_ok`` clear, or whose
+  request the port never took, is requested again (a retry) in a slot that no
+  new or start word needs. The newest such word goes first, and a word is
+  not retried while a read of it is outstanding.
 
-A step of at most two samples moves n_int by at most one word, so a running
-stream adds at most one word a sample and at most two in three samples. After
-a three-word start the backlog is two words, and it never grows, so every
-word is requested no later than two samples after the first sample that
-needs it. In steady state a word is requested in cycle 5 of that sample. The
-last word of a start window leaves in cycle 11, so the slot queue must answer
-within 30 cycles (10 samples) for the first sample of a stream to be valid,
-and within 36 cycles (R samples) otherwise. A late word is an invalid tap.
+A word's verdict is that of its last read. Without retries a word read
+before its frame was written would stay invalid for every sample that uses
+it, and with n_int standing still, at a delay rate near one sample a sample,
+it stays in the window for any length of time. With retries the verdict
+follows the frame: once a retry taken after the frame's bit was set has
+returned, every later check sees the word valid. A retry waits for the
+previous read of its word to return (at most 26 cycles, slot queue section)
+and then for a free slot, so a sample can still see a word invalid for a few
+samples after its frame was written.
+
+A retry can also return before the check of an earlier sample that uses the
+same word, so a read that counts for a sample is issued up to R samples after
+the sample's own request. A frame's bit is set more than 21 samples after its
+CRC word arrives, because the frame store emits its 64 tokens one a cycle.
+A sample whose request comes before the CRC word of a tap's frame therefore
+still sees that tap invalid.
+
+Retries must not add to the read load. A retry goes out only when at most one
+of the two slots before it carried a request. A retry marks its slot, and so
+does a new word that was held back. When the two slots before both carried a
+request and one of them is marked, a new word is held back one slot. A start
+clears the marks, so a start window leaves as before. The bounds follow:
+
+* A step of at most two samples moves n_int by at most one word, so new words
+  alone come at most one a sample and at most two in any three samples.
+* When three consecutive slots all carry a request, the first two are not
+  marked, because the third would then see two used slots with a mark among
+  them, which holds back a new word and blocks a retry. The third is no
+  retry, since a retry needs a free slot among the two before it, and no held
+  word, since a held word waited in the slot before it, which is then empty.
+  All three are then new or start words, and new words alone never fill
+  three slots in a row.
+* A held word leaves in the next slot, because the slot in which it waited is
+  empty.
+
+Outside a start window a lane therefore makes at most two requests in any
+three samples at every delay rate and whatever it retries, which is the load
+that the slot queue section takes for all eight beams. After a three-word
+start the backlog is two words, and it never grows, so every word is
+requested no later than two samples after the first sample that needs it. In
+steady state a word is requested in cycle 5 of that sample, or in cycle 8
+when it is held. The last word of a start window leaves in cycle 11, so the
+slot queue must answer within 30 cycles (10 samples) for the first sample of
+a stream to be valid, within 33 cycles for a held word and within 36 cycles
+(R samples) otherwise. A late word is an invalid tap.
 
 The stream follows these rules:
 
@@ -149,21 +195,26 @@ position in the word, so any three consecutive samples are one read of each
 bank. A word's entry is its word number mod 16, which is the same in the slot
 and in the timeline because a slot holds a multiple of 16 words.
 
-* A request claims its entry: the entry becomes absent and its two-bit
-  request count is incremented. The entry and count join an outstanding list
-  of 16 in the cycle in which the port takes the request, that is with
-  ``rd_req_valid`` and ``rd_req_ready`` both set.
+* A request claims its entry: its two-bit request count is incremented. A
+  request for a new or start word also makes the entry absent, while a retry
+  leaves it present with its last flag until its own response, so that the
+  checks in between see the old verdict and report no late word.
+* The entry and count join an outstanding list of 16 in the cycle in which
+  the port takes the request, that is with ``rd_req_valid`` and
+  ``rd_req_ready`` both set. The entry is waiting from its request until
+  the response.
 * A response takes the head of the list. Its data is written, and the entry
-  becomes present with ``rd_rsp_ok`` as its flag only when the count still
-  matches, so a response to an entry that has since been claimed again is
-  dropped.
+  becomes present with ``rd_rsp_ok`` as its flag and stops waiting only when
+  the count still matches, so a response to an entry that has since been
+  claimed again is dropped.
 * A request that cannot be sent, because 16 are outstanding or
-  ``sram_ready`` is low, still claims its entry, which stays absent. So does
-  a request that the port refuses: ``rd_req_valid`` is held for one cycle
-  only, the request is not listed, and its word becomes an invalid tap.
-* While ``sram_ready`` is low the outstanding list is emptied and responses
-  are ignored, because the slot queue's crossings lose the requests in
-  flight.
+  ``sram_ready`` is low, still claims its entry. So does a request that the
+  port refuses: ``rd_req_valid`` is held for one cycle only and the request
+  is not listed. Either way the entry stops waiting in the next cycle, and
+  the word is an invalid tap until a retry returns.
+* While ``sram_ready`` is low the outstanding list is emptied, responses are
+  ignored and no entry is waiting, because the slot queue's crossings lose
+  the requests in flight.
 
 The taps of a sample are valid at its check when every word of its window is
 present with ``rd_rsp_ok`` set, and the stream has not restarted at any of
