@@ -307,9 +307,9 @@ after the reset, many samples later.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures of one lane out of context (``tb/unit/beam/ooc_timing.sh``, the
-run recorded in ``runs/2026-12-22-lane-timing.md``), against the
-requirement's estimate for one Farrow and one NCO and mixer:
+Figures of one lane out of context (``tb/unit/beam/ooc_timing.sh``, run
+record "Retries of invalid tap words"), against the requirement's estimate
+for one Farrow and one NCO and mixer:
 
 .. list-table::
    :header-rows: 1
@@ -318,13 +318,13 @@ requirement's estimate for one Farrow and one NCO and mixer:
      - Lane
      - Estimate
    * - LUT4, two for each carry cell
-     - 2,133
+     - 2,439
      - 3,400
    * - Distributed RAM, 16 x 4
      - 40
      -
    * - Flip-flops
-     - 2,692
+     - 2,792
      -
    * - EBR
      - 1
@@ -395,6 +395,15 @@ and does not time the multiply between its registers, which the block's own
 timing data put at 3.07 ns from operand to product when unregistered.
 nextpnr listed no hold violation in any of these runs, and the script itself
 does not judge hold.
+
+The request slot is settled in phase 0 into registers: the two strobes for a
+new word and a retry, the retry's word and entry, and the entries of both as
+one-hot vectors. The tap store flags of the three words that a retry may take
+are read in phase 2. Neither the stream decision nor the flag multiplexers
+then lie in front of the tap store entries. On seeds 1 and 2 the lane with
+retries reaches 148.6 and 158.1 MHz, against 161.7 and 157.2 MHz for the lane
+without them on the same tools. The worst path of seed 1 is the retry strobe
+to the request tag, 6.73 ns with 5.43 ns of routing.
 
 In full-size place and route runs of the same tree on seeds 2 and 3,
 recorded with these runs, the longest route into a lane multiplier was
