@@ -81,9 +81,10 @@ the limit removed from the lane only it failed on 1,692 mismatches.
 
 The top-level testbench passes every scenario of `tests/ci_cases.txt` at its
 own slot length (`scripts/run_tb.py`): 21 of 21 at 480 samples, 2 of 2 at
-3,840, 1 of 1 at 960 and 1 of 1 at 1,920. Every run measures the output
-delay at 60017904 fs against the expected 60017903 fs. `make lint` reports
-the same 91 warnings as 175d462.
+3,840, 1 of 1 at 960 and 1 of 1 at 1,920. The runs measure the output delay
+at 60017904 fs against the expected 60017903 fs, and at up to 60017905 fs
+after the TX resets of `tx_resets`. `make lint` reports the same 91 warnings
+as 175d462.
 
 Not run here: seeds 3 and 4 of the lane, a full-size place and route with
 the retries, the gate-level and four-state runs, and a top-level scenario
