@@ -532,9 +532,15 @@ status section.
        long before), because the lane kept the not-valid verdict of a word
        read before its frame was written while n_int stood still.
      - minor, far outside the delay-rate envelope
-     - The lane judges a word that stays in the window as it stands for
-       each sample, as the beam lane section describes.
-     - Scenario ``read_index_still`` and the lane bench's ``refresh`` test.
+     - A window word whose last read came back invalid, or whose request
+       was not taken, is read again in a free request slot, newest first,
+       and a limit keeps each lane at two requests in three samples outside
+       a start window (beam lane section). A word can still read invalid for
+       a few samples after its frame is written, while an earlier read of it
+       is in flight.
+     - Scenario ``read_index_still``, the lane bench's ``refresh`` test, its
+       lane scenario (a word written during a stretch of steps of 0 across a
+       boundary) and its ``invalid`` test of the request limit.
    * - L11
      - The SYNCASYNCNET waivers named a file only, so the fatal rule was off
        for every line of three files, one row was stale and the stated

@@ -636,14 +636,16 @@ module queue_manager
   // CLEAR ENGINE
   // The engine zeroes the bitmap of one pending place at a time through
   // port B. A place's pending bit drops with its last zero. The engine spends
-  // one cycle reading a place's pending bit and one deciding on it. The
-  // 64-way read of the engine's pending copy is registered as clear_hit in
-  // the first, while the place and its one-hot parts hold still.
+  // one cycle reading a place's pending bit and one deciding on it, so the
+  // 64-way read is split over two cycles. The place holds still through
+  // both, so its successor is registered in the first and no adder follows
+  // the decision.
   logic [5:0]  clear_place;
   logic [8:0]  clear_frame;
   logic        clearing, clear_last;
   logic        clear_looked;
-  logic        clear_hit;                // pending of clear_place, read in the looking cycle
+  logic [7:0]  clear_group;              // pending of clear_place's bit in each group of eight
+  logic [5:0]  clear_place_plus;         // clear_place + 1, a cycle late
   logic [7:0]  clear_high;               // clear_place's group, one-hot
   logic [7:0]  clear_low;                // clear_place's bit in a group, one-hot
   logic [63:0] clear_select;             // clear_place one-hot, a cycle late
@@ -677,7 +679,7 @@ module queue_manager
       if (clear_last) begin
         clearing_next    = 1'b0;
         clear_step       = 1'b1;
-        clear_place_next = clear_place + 1'b1;
+        clear_place_next = clear_place_plus;
         clear_frame_next = '0;
         clear_last_next  = FRAMES == 1;
       end
@@ -685,11 +687,11 @@ module queue_manager
       clear_looked_next = 1'b1;
     end else begin
       clear_looked_next = 1'b0;
-      if (clear_hit) begin
+      if (|(clear_group & clear_high)) begin
         clearing_next    = 1'b1;
       end else begin
         clear_step       = 1'b1;
-        clear_place_next = clear_place + 1'b1;
+        clear_place_next = clear_place_plus;
       end
     end
   end
@@ -744,11 +746,10 @@ module queue_manager
   // clear_place holds still through a clear and the cycle before it, so its
   // decode can lag a cycle behind it
   always_ff @(posedge clk_sram) begin
-    clear_select <= 64'd1 << clear_decode_place;
-    clear_hit    <= 1'b0;
+    clear_select     <= 64'd1 << clear_decode_place;
+    clear_place_plus <= clear_place + 1'b1;
     for (int g = 0; g < 8; g++)
-      if (clear_high[g] && |(engine_pending[8*g +: 8] & clear_low))
-        clear_hit <= 1'b1;
+      clear_group[g] <= |(engine_pending[8*g +: 8] & clear_low);
   end
 
   // VALID AND PENDING

@@ -144,8 +144,8 @@ either side of that crossing is held in reset and while the crossing holds 16
 requests. After a reset it rises on the fifth ``clk_dp`` edge after
 ``rst_sram`` ends, or on the fourth after ``rst_dp`` ends if that is later.
 The lane must therefore list a request as outstanding only in the cycle in
-which it is taken. A request that is refused is lost, and its word becomes
-an invalid tap.
+which it is taken. A request that is refused is lost, and its word is an
+invalid tap until the lane reads it again (beam lane section).
 
 ``sram_ready`` falls as soon as either domain reset is asserted and rises on
 the sixth ``clk_dp`` edge after ``rst_sram`` ends or the seventh after
@@ -630,7 +630,8 @@ ends the run, empties the pipeline, the backlogs and the response list and
 restarts the clear engine at place 0. ``slot_high``, the bitmap and the SRAM keep their
 contents, which every set ``pending`` makes unreadable. The crossing FIFOs are
 flushed on both sides by their own cells, so requests in flight get no
-response, and the beam lanes treat the missing words as invalid taps.
+response, and the beam lanes treat the missing words as invalid taps until
+they read them again.
 
 Each side of a crossing cell is held while either domain reset is asserted.
 The other side's reset passes a synchronizer of the cell before it joins the
