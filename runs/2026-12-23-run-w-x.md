@@ -21,7 +21,8 @@ stopped after seeds 1 and 2.
 | `clk_rx[1]` | 122.905 | 142.25 | 150.92 | 158.23 | 122.06 | 126.52 | 164.37 |
 | `clk_ctl` | 61.44 | 114.77 | 97.25 | 92.19 | 93.70 | 105.53 | 117.72 |
 
-Only seed 1 of run W meets every clock. Its sign-off check fails only on the
+Only seed 1 of run W meets every clock, and the placement picture of run W
+is that seed's. Its sign-off check fails only on the
 allow-fail markers.
 
 ## Worst paths
