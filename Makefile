@@ -78,7 +78,7 @@ explore:
 	$(PYTHON) scripts/explore.py $(NAME) --seeds "$(SEEDS)"
 
 release:
-	$(PYTHON) scripts/release.py --seeds "$(SEEDS)"
+	$(PYTHON) scripts/release.py --seeds "$(SEEDS)" --committed-seed $(SEED)
 
 clean:
 	rm -rf build/*
