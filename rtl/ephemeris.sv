@@ -9,6 +9,7 @@ module ephemeris #(
   input  narni_pkg::time_t                  dp_time,
   input  logic [1:0]                        dp_phase,
   input  logic                              realign,
+  input  logic                              time_locked,  // datapath copy loaded and locked
   input  logic                              sram_ready,
 
   // REGISTER BLOCK, dp side of its crossings
@@ -465,6 +466,8 @@ module ephemeris #(
   logic [TRACKS-1:0][3:0][63:0] chain;
   logic [5:0]                   chain_count;   // word at the first tap, 4 x (16 - track) + term
   logic [23:0]                  latched_slot;
+  logic                         time_seen;     // time_locked since rst_dp
+  logic                         state_known;   // a capture since time_seen
 
   always_ff @(posedge clk_dp)
     for (int j = 0; j < TRACKS; j++) begin
@@ -474,15 +477,24 @@ module ephemeris #(
       chain[j][0] <= chain[j][1];
     end
 
+  // The time base copy counts from its reset value until its first load, so
+  // STATE and STATE_SLOT read zero until the first capture after its lock
+  // has been seen. A TX reset drops the lock while the copy flywheels on,
+  // and clears neither flag.
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
-      chain_count  <= '0;
-      latched_slot <= '0;
+      chain_count <= '0;
+      time_seen   <= 1'b0;
+      state_known <= 1'b0;
     end else begin
       if (capture_step)              chain_count <= '0;
       else                           chain_count <= chain_count + 1'b1;
-      if (capture_step && phase[2])  latched_slot <= eval_time.slot;
+      if (time_locked)               time_seen   <= 1'b1;
+      if (capture_step && phase[2])  state_known <= time_seen;
     end
+
+  always_ff @(posedge clk_dp)
+    if (capture_step && phase[2]) latched_slot <= eval_time.slot;
 
   // REQUESTS
   // Reads of the latched state wait out the load and capture steps, so a
@@ -510,7 +522,9 @@ module ephemeris #(
   end
 
   always_comb begin
-    if (read_address[8])
+    if (!state_known)
+      state_pick = '0;
+    else if (read_address[8])
       state_pick = read_address[0] ? {8'b0, latched_slot[23:16]} : latched_slot[15:0];
     else if (read_address[4:0] == 5'b10011)
       state_pick = '0;                    // word 3 of Phi

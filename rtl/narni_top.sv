@@ -136,6 +136,15 @@ module narni_top
     .realign      (realign)
   );
 
+  // The time base's lock is an AND of two registers, and the register block
+  // passes it straight to a synchronizer, so it is registered first. The
+  // evaluator takes the same copy.
+  logic time_locked_status;
+
+  always_ff @(posedge clk_dp or posedge dp_reset_copy[DP_REGISTERS])
+    if (dp_reset_copy[DP_REGISTERS]) time_locked_status <= 1'b0;
+    else                             time_locked_status <= time_locked;
+
   // INBOUND LINKS
   logic [1:0][7:0]      rx_pin_data;
   logic [1:0]           rx_pin_clk;
@@ -217,6 +226,7 @@ module narni_top
     .dp_time      (dp_time),
     .dp_phase     (dp_phase),
     .realign      (realign),
+    .time_locked  (time_locked_status),
     .sram_ready   (sram_ready_copy[BEAMS]),
     .req_valid    (eph_req_valid),
     .req_data     (eph_req_data),
@@ -362,14 +372,6 @@ module narni_top
   logic        bus_data_oe;
 
   assign bus_data = bus_data_oe ? bus_data_out : 'z;
-
-  // The time base's lock is an AND of two registers, and the register block
-  // passes it straight to a synchronizer, so it is registered first.
-  logic time_locked_status;
-
-  always_ff @(posedge clk_dp or posedge dp_reset_copy[DP_REGISTERS])
-    if (dp_reset_copy[DP_REGISTERS]) time_locked_status <= 1'b0;
-    else                             time_locked_status <= time_locked;
 
   reg_bus #(.MARKER_OFFSET(MARKER_OFFSET)) u_reg_bus (
     .clk_ctl         (clk_ctl),

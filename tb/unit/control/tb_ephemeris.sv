@@ -13,7 +13,7 @@ module tb_ephemeris;
   logic                  rst_dp = 1;
   time_t                 dp_time;
   logic [1:0]            dp_phase;
-  logic                  realign = 0, sram_ready = 1;
+  logic                  realign = 0, sram_ready = 1, time_locked = 1;
   logic                  req_valid = 0;
   logic [42:0]           req_data = '0;
   logic                  rsp_valid, rsp_ready = 1;

@@ -95,7 +95,7 @@ module tb_reg_bus;
   logic             ev_valid, ep_range_event;
 
   ephemeris #(.SLOT_SAMPLES(SLOT)) evaluator (
-    .clk_dp, .rst_dp, .dp_time, .dp_phase, .realign(1'b0), .sram_ready,
+    .clk_dp, .rst_dp, .dp_time, .dp_phase, .realign(1'b0), .time_locked, .sram_ready,
     .req_valid (ep_req_valid), .req_data (ep_req_data),
     .rsp_valid (ep_rsp_valid), .rsp_ready (ep_rsp_ready), .rsp_data (ep_rsp_data),
     .report_valid (ep_report_valid), .report_ready (ep_report_ready), .report_data (ep_report_data),
