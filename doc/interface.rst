@@ -367,9 +367,10 @@ listed sit in the control domain and keep their values.
        slot
    * - SHADOW, STATE, STATE_SLOT
      - reads give zero and writes are dropped in a datapath reset
-     - SHADOW keeps the words written before the reset. STATE has no meaning
-       until each beam starts again, and STATE_SLOT reads zero until the
-       evaluator's first capture after the reset.
+     - SHADOW keeps the words written before the reset. STATE and STATE_SLOT
+       read zero until the evaluator's first capture after the time base is
+       locked again (STATUS[4]), and STATE then has no meaning until each
+       beam starts again. A TX reset alone does not return them to zero.
    * - COMMIT
      - the commit is reported at once as cancelled (outcome 3) for
        COMMIT_SLOT

@@ -277,7 +277,8 @@ the evaluator does next:
   report valid bits;
 * the page write enables and the one-hot track select before them;
 * the request state machine, its wait count and ``rsp_valid``;
-* the chain count and STATE_SLOT, which reads zero until the first capture;
+* the chain count and the two flags that hold STATE and STATE_SLOT at zero
+  ("Latched state" below);
 * the result valid pipeline, ``ev_run``, ``ev_start`` and ``range_event``.
 
 Terms, rings, the state chain, page write copies, times, slots, report and
@@ -340,6 +341,15 @@ the new one.
 STATE_SLOT is the same for every beam. The controller reads STATE_SLOT, the
 terms and STATE_SLOT again, and repeats when they differ. A beam that is not
 running latches terms of no meaning.
+
+The time base copy counts from its reset value until its first load, so its
+slot means nothing before the copy has locked. A flag set by ``time_locked``
+and cleared only by ``rst_dp`` records that the lock has been seen, and a
+second flag is set by the first capture after it. Until then STATE and
+STATE_SLOT read zero, while the captures themselves go on as before. A TX
+reset drops ``time_locked`` while the copy flywheels on, and clears neither
+flag. The evaluator takes the same registered lock as the register block,
+whose LOCAL_SLOT reads zero until that lock has been seen.
 
 Resources
 ~~~~~~~~~
