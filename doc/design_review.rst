@@ -8,7 +8,7 @@ come from a second reading of the plan and the requirements, in which nothing
 was run. Entries C1 to C13 come from a review of the specification after the
 changes above, made from the requirements and the specification alone; their
 cases were worked by hand and by a cycle model of one bank's scheduler.
-Entries L1 to L12 come from a reading of the landed design, its testbench
+Entries L1 to L13 come from a reading of the landed design, its testbench
 and its interface specification against the requirements, and entries T1
 to T11 from the timing closure and the I/O budgets. The
 last column names the check that covers each entry, or says that it is still
@@ -565,6 +565,17 @@ status section.
      - ``tb_time_base`` jitter runs (position 1 of the group, offset 1) pass
        and fail with offset 0. No top-level scenario relocks with a jittered
        marker through the IDDRX2F model.
+   * - L13
+     - After power-up with the reference running and no marker, STATE_SLOT
+       read 1, 2, 3 and on, one more a slot, while STATUS[4] was clear,
+       because the evaluator latched the slot of the unloaded datapath copy
+       at every capture.
+     - minor
+     - STATE and STATE_SLOT read zero until the first capture after the copy
+       has been seen locked since the datapath reset. A TX reset does not
+       clear that.
+     - ``tb_iface_resets``: STATE_SLOT once a slot with no marker, after the
+       lock and after a TX reset.
    * - T1
      - A lane mixer's fabric operand register was placed 75 columns from its
        MULT18X18D (run L, seed 1), so a 5.32 ns route and the multiply shared
