@@ -100,8 +100,10 @@ class BenchError(Exception):
 
 def verilate(top, sources, work, jobs):
     work.mkdir(parents=True, exist_ok=True)
+    # Verilator 5.046 can split a long initial block between a fork and its
+    # join, and the C++ then does not compile, so no function is split.
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-TIMESCALEMOD",
-               f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj")]
+               "--output-split-cfuncs", "0", f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj")]
     command += [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
