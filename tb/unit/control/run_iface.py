@@ -16,7 +16,7 @@ BENCHES = {
     "tb_iface_meet": [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv", RTL / "reg_bus.sv"],
     "tb_iface_resets": [ECP5 / "ecp5_sim_pkg.sv", ECP5 / "ehxplll.sv", ECP5 / "clocking.sv",
                         ECP5 / "gearing.sv", RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "clock_reset.sv",
-                        RTL / "tx_io.sv", RTL / "time_base.sv", RTL / "reg_bus.sv"],
+                        RTL / "tx_io.sv", RTL / "time_base.sv", RTL / "ephemeris.sv", RTL / "reg_bus.sv"],
 }
 
 # Planted faults: bench, what the fault is, file, text replaced, its

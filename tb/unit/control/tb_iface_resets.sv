@@ -97,6 +97,10 @@ module tb_iface_resets;
   logic        bus_data_oe;
   logic [42:0] ep_req_data;
   logic        ep_req_valid, ep_rsp_ready, ep_report_ready;
+  logic        ep_rsp_valid, ep_report_valid, ep_range_event;
+  logic [23:0] ep_rsp_data;
+  logic [28:0] ep_report_data;
+  logic [7:0]  beam_started;
 
   assign bus_data = master_drive ? master_data : 16'bz;
   assign bus_data = bus_data_oe ? bus_data_out : 16'bz;
@@ -109,13 +113,27 @@ module tb_iface_resets;
     .main_locked, .sram_locked,
     .clk_dp, .rst_dp,
     .frame_lock ('0), .time_locked, .sram_ready (1'b1),
-    .beam_mute ('0), .beam_started ('0), .local_slot (dp_time.slot),
+    .beam_mute ('0), .beam_started, .local_slot (dp_time.slot),
     .crc_error, .header_dropped ('0), .lock_lost ('0), .frame_dropped ('0),
-    .range_event (1'b0), .read_late,
+    .range_event (ep_range_event), .read_late,
     .ep_req_valid, .ep_req_data,
-    .ep_rsp_valid (1'b0), .ep_rsp_ready, .ep_rsp_data ('0),
-    .ep_report_valid (1'b0), .ep_report_ready, .ep_report_data ('0),
+    .ep_rsp_valid, .ep_rsp_ready, .ep_rsp_data,
+    .ep_report_valid, .ep_report_ready, .ep_report_data,
     .clk_tx, .rst_tx, .tx_rotated (tx_rotate), .tt_disagree, .tt_realigned
+  );
+
+  // EVALUATOR
+  // Ports that share a name with a signal of the bench (the clock, the
+  // reset and the time base) are connected by name.
+  ephemeris #(.SLOT_SAMPLES(SLOT)) evaluator (
+    .sram_ready (1'b1),
+    .req_valid (ep_req_valid), .req_data (ep_req_data),
+    .rsp_valid (ep_rsp_valid), .rsp_ready (ep_rsp_ready), .rsp_data (ep_rsp_data),
+    .report_valid (ep_report_valid), .report_ready (ep_report_ready), .report_data (ep_report_data),
+    .started (beam_started), .range_event (ep_range_event),
+    .ev_valid (), .ev_time (), .ev_read (), .ev_mu (), .ev_phase (), .ev_start (), .ev_run (),
+    .ev_range_ok (), .ev_valid_copy (), .ev_time_copy (),
+    .*
   );
 
   int errors = 0;
@@ -181,6 +199,29 @@ module tb_iface_resets;
     slot = {high[7:0], low};
   endtask
 
+  // STATE_SLOT of beam 0, low word read again until it holds across the high word
+  task automatic read_state_slot(output logic [23:0] slot);
+    logic [15:0] low, high, again;
+    bit          settled;
+    settled = 0;
+    bus_read(12'h300, low);
+    for (int tries = 0; tries < 3 && !settled; tries++) begin
+      bus_read(12'h301, high);
+      bus_read(12'h300, again);
+      settled = again === low;
+      low = again;
+    end
+    check(settled, $sformatf("STATE_SLOT low word still changing after three reads, %04h", low));
+    slot = {high[7:0], low};
+  endtask
+
+  // The latched slot changes P + 3 samples ahead of the output slot, so a
+  // STATE_SLOT read between two LOCAL_SLOT reads gives either of them or
+  // the slot after it.
+  function automatic bit state_matches(input logic [23:0] state, input logic [23:0] first, input logic [23:0] last);
+    return state === first || state === first + 24'd1 || state === last || state === last + 24'd1;
+  endfunction
+
   task automatic read_counter(input int index, output logic [31:0] value);
     logic [15:0] low, high;
     bus_read(12'h010 + 12'(2 * index), low);
@@ -209,27 +250,58 @@ module tb_iface_resets;
 
   always @(posedge clk_dp) if (!rst_dp) slot_kept <= dp_time.slot;
 
+  // Once the time base is locked, STATE_SLOT may read zero until the
+  // evaluator's next capture, which comes within a slot, and then gives the
+  // latched slot.
+  task automatic check_state_locked(input string what);
+    logic [23:0] state, first, last;
+    real         seen_locked;
+    seen_locked = $realtime;
+    do begin
+      read_slot(first);
+      read_state_slot(state);
+      read_slot(last);
+    end while (state == 0 && $realtime < seen_locked + 1.5 * SLOT_NS);
+    $display("STATE_SLOT %06h %0.2f slots after the time base was seen locked after %s, LOCAL_SLOT %06h and %06h around it",
+             state, ($realtime - seen_locked) / SLOT_NS, what, first, last);
+    check(state != 0, $sformatf("STATE_SLOT still zero %0.2f slots after the time base was seen locked after %s",
+                                ($realtime - seen_locked) / SLOT_NS, what));
+    check(state_matches(state, first, last),
+          $sformatf("STATE_SLOT %06h with the time base locked after %s, LOCAL_SLOT %06h and %06h around it",
+                    state, what, first, last));
+  endtask
+
   task automatic wait_relock(input string what);
     logic [15:0] status;
-    logic [23:0] slot;
+    logic [23:0] slot, state;
     real         stop;
-    int          unlocked_reads;
+    int          unlocked_reads, unlocked_state_reads;
     #(300.0);
     stop = $realtime + 3 * SLOT_NS;
     unlocked_reads = 0;
+    unlocked_state_reads = 0;
     do begin
       bus_read(12'h003, status);
       read_slot(slot);
       if (!status[4]) begin
         unlocked_reads++;
         check(slot == 0, $sformatf("LOCAL_SLOT %06h while the time base is unlocked after %s", slot, what));
+        read_state_slot(state);
+        bus_read(12'h003, status);
+        if (!status[4]) begin
+          unlocked_state_reads++;
+          check(state == 0, $sformatf("STATE_SLOT %06h while the time base is unlocked after %s", state, what));
+        end
       end
     end while (!status[4] && $realtime < stop);
+    $display("%s: %0d LOCAL_SLOT and %0d STATE_SLOT reads with STATUS[4] clear", what, unlocked_reads,
+             unlocked_state_reads);
     check(status[4], $sformatf("time base not locked again after %s", what));
     check(unlocked_reads > 0, $sformatf("no read while the time base was unlocked after %s", what));
     read_slot(slot);
     check(slot == dp_time.slot, $sformatf("LOCAL_SLOT %06h after %s and relock, time base at %06h",
                                           slot, what, dp_time.slot));
+    check_state_locked(what);
   endtask
 
   // TESTS
@@ -244,8 +316,9 @@ module tb_iface_resets;
     rst_n = 1;
 
     // 0. Power-up with the reference running and no marker: the time base
-    //    never locks, and LOCAL_SLOT reads zero once a slot for six slots,
-    //    while the datapath copy flywheels
+    //    never locks, and LOCAL_SLOT and STATE_SLOT read zero once a slot
+    //    for six slots, while the datapath copy flywheels and the evaluator
+    //    captures on it
     stop = $realtime + 6 * SLOT_NS;
     do begin
       bus_access(12'h000, 0, '0, 2000.0, value, done);
@@ -254,6 +327,7 @@ module tb_iface_resets;
     check(done, "no RDY after power-up");
     begin
       logic [15:0] status_before;
+      logic [23:0] state;
       real         answered;
       int          unlocked_reads;
       answered = $realtime;
@@ -262,23 +336,26 @@ module tb_iface_resets;
         wait_until(answered + k * SLOT_NS);
         bus_read(12'h003, status_before);
         read_slot(slot);
+        read_state_slot(state);
         bus_read(12'h003, value);
         check(!value[4], $sformatf("STATUS %04h shows the time base locked with no marker", value));
         if (!status_before[4] && !value[4]) begin
           unlocked_reads++;
           check(slot == 0, $sformatf("LOCAL_SLOT %06h with STATUS[4] clear and no marker ever, %0.2f slots after the datapath left reset",
                                      slot, ($realtime - dp_fall) / SLOT_NS));
+          check(state == 0, $sformatf("STATE_SLOT %06h with STATUS[4] clear and no marker ever, %0.2f slots after the datapath left reset",
+                                      state, ($realtime - dp_fall) / SLOT_NS));
         end
       end
-      $display("no marker: %0d LOCAL_SLOT reads with STATUS[4] clear, the last %0.2f slots after the datapath left reset",
+      $display("no marker: %0d LOCAL_SLOT and STATE_SLOT reads with STATUS[4] clear, the last %0.2f slots after the datapath left reset",
                unlocked_reads, ($realtime - dp_fall) / SLOT_NS);
-      check(unlocked_reads == 6, $sformatf("%0d of 6 LOCAL_SLOT reads with no marker saw STATUS[4] clear", unlocked_reads));
+      check(unlocked_reads == 6, $sformatf("%0d of 6 slot reads with no marker saw STATUS[4] clear", unlocked_reads));
       check(rst_dp === 1'b0 && $realtime - dp_fall > 4 * SLOT_NS,
             "the reads with no marker did not reach four slots after the datapath left reset");
     end
     markers_on = 1;
 
-    // 1. Start-up: LOCAL_SLOT once the time base is locked
+    // 1. Start-up: LOCAL_SLOT and STATE_SLOT once the time base is locked
     stop = $realtime + 6 * SLOT_NS;
     do begin
       bus_access(12'h003, 0, '0, 2000.0, value, done);
@@ -287,6 +364,7 @@ module tb_iface_resets;
     check(done && value[4], "time base not locked after start-up");
     read_slot(slot);
     check(slot == dp_time.slot, $sformatf("LOCAL_SLOT %06h at start-up, time base at %06h", slot, dp_time.slot));
+    check_state_locked("start-up");
 
     // 2. Datapath soft reset: 64 cycles and two more edges. The next access
     //    already finds the datapath in reset.
@@ -400,17 +478,31 @@ module tb_iface_resets;
     check(value == 16'h4E54, $sformatf("ID %04h read from the release of a control reset", value));
 
     // 9. TX soft reset: STATUS shows TX not ready and the time base
-    //    unlocked, and LOCAL_SLOT follows the flywheel of the datapath copy
-    //    from one slot to the next until the time base locks again
+    //    unlocked, LOCAL_SLOT follows the flywheel of the datapath copy from
+    //    one slot to the next until the time base locks again, and
+    //    STATE_SLOT keeps the evaluator's captures and never reads zero.
+    //    The reset starts after the marker and tag of an odd slot, so that
+    //    the relock takes its timing from an even marker. Odd and even
+    //    markers land a bit apart, and only from an even one does step 10
+    //    tell a marker tolerance of one bit from one of two.
+    @(posedge clk_dp iff dp_time.slot[0] && dp_time.index == 153);
     bus_write(12'h002, 16'h0010);
     bus_read(12'h003, value);
     check(!value[5] && !value[4], $sformatf("STATUS %04h during a TX reset", value));
+    begin
+      logic [23:0] state;
+      bit          in_reset;
+      in_reset = rst_tx;
+      read_state_slot(state);
+      check(in_reset, "the STATE_SLOT read did not start inside the TX reset");
+      check(state != 0, "STATE_SLOT 000000 read from inside a TX reset");
+    end
     wait (rst_tx === 1'b0);
     while (dp_time.index != 10) @(posedge clk_dp);
     read_slot(slot);
     check(slot == dp_time.slot, $sformatf("LOCAL_SLOT %06h after a TX reset, time base at %06h", slot, dp_time.slot));
     begin
-      logic [23:0] first_slot, copy_slot;
+      logic [23:0] first_slot, copy_slot, state, last;
       int          unlocked_slots;
       unlocked_slots = 0;
       first_slot = dp_time.slot;
@@ -426,6 +518,11 @@ module tb_iface_resets;
         check(slot != 0 && slot == copy_slot,
               $sformatf("LOCAL_SLOT %06h in the slot after a TX reset with STATUS[4] clear, time base copy at %06h",
                         slot, copy_slot));
+        read_state_slot(state);
+        read_slot(last);
+        check(state != 0 && state_matches(state, slot, last),
+              $sformatf("STATE_SLOT %06h in the slot after a TX reset with STATUS[4] clear, LOCAL_SLOT %06h and %06h around it",
+                        state, slot, last));
         if (unlocked_slots == 4) break;
       end
       $display("TX reset: LOCAL_SLOT read in %0d later slots with STATUS[4] clear, from %06h", unlocked_slots, first_slot);
@@ -434,6 +531,15 @@ module tb_iface_resets;
     stop = $realtime + 4 * SLOT_NS;
     do bus_read(12'h003, value); while (!value[4] && $realtime < stop);
     check(value[5] && value[4], $sformatf("STATUS %04h after a TX reset", value));
+    begin
+      logic [23:0] state, first, last;
+      read_slot(first);
+      read_state_slot(state);
+      read_slot(last);
+      check(state != 0 && state_matches(state, first, last),
+            $sformatf("STATE_SLOT %06h after a TX reset and relock, LOCAL_SLOT %06h and %06h around it",
+                      state, first, last));
+    end
 
     // 10. TT_CONTROL[1:0] written while the time base is locked. The markers
     //     here sit on a sampling instant, so they land a bit apart from one
