@@ -16,7 +16,7 @@ BENCHES = {
     "tb_iface_meet": [RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "ephemeris.sv", RTL / "reg_bus.sv"],
     "tb_iface_resets": [ECP5 / "ecp5_sim_pkg.sv", ECP5 / "ehxplll.sv", ECP5 / "clocking.sv",
                         ECP5 / "gearing.sv", RTL / "narni_pkg.sv", RTL / "cdc.sv", RTL / "clock_reset.sv",
-                        RTL / "tx_io.sv", RTL / "time_base.sv", RTL / "reg_bus.sv"],
+                        RTL / "tx_io.sv", RTL / "time_base.sv", RTL / "ephemeris.sv", RTL / "reg_bus.sv"],
 }
 
 # Planted faults: bench, what the fault is, file, text replaced, its
@@ -100,8 +100,10 @@ class BenchError(Exception):
 
 def verilate(top, sources, work, jobs):
     work.mkdir(parents=True, exist_ok=True)
+    # Verilator 5.046 can split a long initial block between a fork and its
+    # join, and the C++ then does not compile, so no function is split.
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-TIMESCALEMOD",
-               f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj")]
+               "--output-split-cfuncs", "0", f"-I{RTL}", "--top-module", top, "-Mdir", str(work / "obj")]
     command += [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
