@@ -646,19 +646,20 @@ checks the window against the marker edge through the time base, and
 
 Two benches check the rows that no other bench reached, and
 ``tb/unit/control/run_iface.py`` runs both and 19 planted faults in copies of
-the RTL, each of which must fail its bench with its own message. The script
-is not yet one of the checks of ``make ci``.
+the RTL, each of which must fail its bench with its own message, as one of
+the checks of ``make ci``.
 
 * ``tb_iface_meet`` runs the register block and the evaluator. It moves the
   slot's high byte at 48 offsets in both directions around a LOCAL_SLOT read,
   clears FLAGS at 96 offsets from the event that sets the same bit, and reads
   DECISION[b] back to back from 64 offsets around the arrival of its report.
   Each sweep fails unless it reaches the coincidence that it is meant for.
-* ``tb_iface_resets`` runs the register block with the clock and reset unit,
-  the PLL models and the time base on a time-tag line, so every reset has
-  its real timing. It measures the soft-reset lengths and the start of the
-  control reset, and reads the registers during and after datapath, control
-  and TX resets.
+* ``tb_iface_resets`` runs the register block and the evaluator with the
+  clock and reset unit, the PLL models and the time base on a time-tag line,
+  so every reset has its real timing. It reads LOCAL_SLOT and STATE_SLOT
+  once a slot after power-up with no marker, measures the soft-reset lengths
+  and the start of the control reset, and reads the registers during and
+  after datapath, control and TX resets.
 
 No committed scenario stops both inbound clocks together. The
 ``clock_stop`` scenario with link 1 stopped at the same instant as link 0,
