@@ -686,6 +686,11 @@ Scenarios
    * - ``read_stream_breaks``
      - 11
      - a delay rate of 1.5 samples a sample that breaks the read stream
+   * - ``read_index_still``
+     - 11
+     - a beam that starts out of range at -200 samples and rises 0.99
+       samples a sample, so that its read index stands still in words read
+       before their frames were written, and runs from the next boundary
    * - ``late_commit``
      - 14
      - a commit refused as late on curved tracks
