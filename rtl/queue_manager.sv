@@ -723,16 +723,18 @@ module queue_manager
 
   // The bitmap's port B and the place decode take copies of the engine's
   // place, because the block RAM and the 64 pending bits pull a single
-  // register to opposite sides of the engine.
+  // register to opposite sides of the engine. The copies follow the place a
+  // cycle late, so that no decision reaches them. The place holds still for
+  // the two cycles before a clear, so port B has it when the clear starts.
   logic [5:0] clear_port_place, clear_decode_place;
 
   (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) clear_port_place <= '0;
-    else          clear_port_place <= clear_place_next;
+    else          clear_port_place <= clear_place;
 
   (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) clear_decode_place <= '0;
-    else          clear_decode_place <= clear_place_next;
+    else          clear_decode_place <= clear_place;
 
   (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
@@ -743,8 +745,8 @@ module queue_manager
       clear_low  <= clear_low_next;
     end
 
-  // clear_place holds still through a clear and the cycle before it, so its
-  // decode can lag a cycle behind it
+  // clear_place holds still through a clear and the two cycles before it,
+  // so its decode can lag two cycles behind it
   always_ff @(posedge clk_sram) begin
     clear_select     <= 64'd1 << clear_decode_place;
     clear_place_plus <= clear_place + 1'b1;
