@@ -3,7 +3,8 @@
 Run Y placed and routed 77c8cf9 (the lane's tap-word retries, and the clear
 engine's place successor taken from a register) with `make explore` on
 seeds 1 to 6. It was stopped after seeds 1, 2, 3 and 5 had routed, because
-their reports already showed the cause below.
+their reports already showed the cause below. The placement picture is
+seed 3's.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
 |---|---|---|---|---|---|
