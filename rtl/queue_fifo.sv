@@ -74,8 +74,10 @@ module queue_fifo #(
   // The entry enables are decoded a cycle early into registers, one set for
   // each 36-bit slice and kept apart in synthesis, because a single decode
   // drove all the head's enables across the block RAMs' rows. The read entry
-  // of the head is repeated for each slice in the same way.
+  // of the head is repeated for each part of nine bits in the same way,
+  // because a copy for 36 output selects reached them across the scheduler.
   localparam int SLICES = (WIDTH + 35) / 36;
+  localparam int PARTS  = (WIDTH + 8) / 9;
 
   logic [1:0] head_write_next;
 
@@ -86,19 +88,10 @@ module queue_fifo #(
     localparam int BITS = (WIDTH - LOW < 36) ? WIDTH - LOW : 36;
 
     logic [3:0] enable;
-    logic [1:0] read_entry;               // head_read, for this slice's output select
 
     (* keep *) always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        enable     <= '0;
-        read_entry <= '0;
-      end else begin
-        enable <= array_valid ? 4'b0001 << head_write_next : 4'b0000;
-        if (pop)
-          read_entry <= read_entry + 1'b1;
-      end
-
-    assign out_data[LOW +: BITS] = head[read_entry][LOW +: BITS];
+      if (rst)  enable <= '0;
+      else      enable <= array_valid ? 4'b0001 << head_write_next : 4'b0000;
 
     always_ff @(posedge clk)
       for (int k = 0; k < 4; k++)
@@ -110,6 +103,19 @@ module queue_fifo #(
         for (int k = 0; k < 4; k++)
           flag_entry[k] = enable[k] ? fetched[FLAG] : head[k][FLAG];
     end
+  end
+
+  for (genvar part = 0; part < PARTS; part++) begin : head_part
+    localparam int LOW  = 9 * part;
+    localparam int BITS = (WIDTH - LOW < 9) ? WIDTH - LOW : 9;
+
+    logic [1:0] read_entry;               // head_read, for this part's output select
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)      read_entry <= '0;
+      else if (pop) read_entry <= read_entry + 1'b1;
+
+    assign out_data[LOW +: BITS] = head[read_entry][LOW +: BITS];
   end
 
   // HEAD FLAG
