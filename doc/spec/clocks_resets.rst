@@ -724,41 +724,56 @@ run.
 Release figures
 ^^^^^^^^^^^^^^^
 
-Release run S of 2d7e7a0 routed seeds 3 and 4. Seeds 1 and 2 stalled in the
-static placer's legaliser and have no report.
+Release run AA of 1687c36 routed all four seeds. Every clock but the SRAM
+clock is met on each of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
      - Target (MHz)
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
      - Seed 3 (MHz)
      - Seed 4 (MHz)
    * - ``clk_dp``
      - 92.16
-     - 99.26
-     - 92.36
+     - 106.17
+     - 98.68
+     - 95.58
+     - 105.11
    * - ``clk_sram``
      - 153.6
-     - 120.28
-     - 118.40
+     - 124.42
+     - 124.25
+     - 148.65
+     - 123.50
    * - ``clk_tx``
      - 122.88
-     - 141.76
-     - 142.51
+     - 123.69
+     - 134.59
+     - 151.26
+     - 140.25
    * - ``clk_rx[0]``
      - 122.905
-     - 191.94
-     - 186.60
+     - 178.54
+     - 165.43
+     - 172.03
+     - 146.33
    * - ``clk_rx[1]``
      - 122.905
-     - 160.23
-     - 160.80
+     - 161.03
+     - 165.43
+     - 160.49
+     - 149.34
    * - ``clk_ctl``
      - 61.44
-     - 102.62
-     - 90.08
+     - 103.44
+     - 96.83
+     - 103.61
+     - 100.63
 
-On seed 3 hold is clean on every clock (worst slack 0.358 ns) and every
-crossing of the tables above is synchronized and within its bound. The SRAM
-clock is the one rule that fails.
+Hold is clean on every clock of every seed. Every crossing of the tables
+above is synchronized and within its bound on seeds 2 and 3, and on seeds 1
+and 4 the SRAM domain's reset synchronizer misses its bound by 0.23 and
+1.09 ns. The SRAM clock fails on all four.

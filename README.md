@@ -56,126 +56,111 @@ A stage reruns when the content of its inputs changes, not their dates.
 
 ## Status
 
-Release 1.0 is not reached. The last release run (S, of 2d7e7a0,
-`runs/2026-12-22-release-s.md`, `make release` from a clean clone) met no
-seed on the SRAM clock and failed its gate-level smoke run. The RTL changed
-after it (5455b60), and run U of that RTL (`runs/2026-12-22-run-u.md`)
-meets every clock on seeds 1 and 2 with the allow-fail option. Release run
-V of that RTL (`runs/2026-12-22-release-v.md`, from a clean clone of
-948a13a) routed seeds 1 and 2 without the option, packed both bitstreams and
-passed the timing sign-off on both with no failure; its other steps had not
-ended when this was written, and its gate-level smoke run is known to fail
-(review entry T11).
-
-CI figures are from `.ci/run` on a clean clone of 707a382, the last commit
-to change the RTL or the checks, which took 29 min 34 s on the 15-core
-machine beside a release run (synthesis, four seeds of place and route and
-the simulations) and a gate-level build, and closed with `ci: 50 passed, 0
-failed`. Every place-and-route figure below names its run in
-`runs/`.
+Release 1.0 is not reached: the SRAM clock is not met. Figures below are
+from release run AA (`runs/2026-12-23-release-aa.md`, `make release` from a
+clean clone of 1687c36, the last commit to change the RTL) unless another
+run is named. CI figures are from `.ci/run` on a clean clone of CI_COMMIT,
+which took CI_TIME on the 15-core machine and closed with `CI_LINE`.
 
 ### Met
 
 - The whole design synthesizes (yosys `synth_ecp5 -nowidelut`) and packs
-  for the LFE5U-85F CABGA756 with the real pin file. Every port has its pin
-  and I/O standard, checked against the Trellis package database and pin
-  for pin against the pin plan. The netlist is checked for cells that lost
-  their parameters.
+  for the LFE5U-85F CABGA756 with the real pin file (CI). Every port has its
+  pin and I/O standard, checked against the Trellis package database and
+  pin for pin against the pin plan. The netlist is checked for cells that
+  lost their parameters.
 - The top-level testbench matches the bit-exact model frame for frame on
-  both outbound links in all 25 scenarios of `tests/ci_cases.txt`, and now
-  times every acquisition of the output against the output delay that the
-  latency budget derives (29.5 link bits, 60,017,903 fs within 10 ps) and
-  bounds each scenario's X records and excused frames from its own events
-  (review entries L1 and L2). Release run S passed them at 480 to 3,840
-  samples a slot.
-- `max_delay_full` (46 slots of 15,360 samples, every beam at 20 ms) passes
-  with 27,874 checks, and line coverage of `rtl/` over the 480-sample
-  scenarios is 92.5% (2,512 of 2,717 lines) (release run S).
-- The four-state run passes once it has the MULT18X18D model (a285932, run
-  on the working tree of that commit: control outputs known from 30 to
-  60 us).
-- On the routed seed 3 of release run S the timing sign-off passes every
-  rule but the SRAM clock: hold on every clock (worst slack 0.358 ns), every
-  crossing listed, synchronized and within its bound (the inbound domain
-  resets and the queue's bank crossings, which runs K to Q failed,
-  included), and no allow-fail option.
-- Run U (5455b60, allow-fail) meets every clock on seeds 1 and 2: the
-  datapath clock at 105.1 and 113.1 MHz, the SRAM clock at 154.1 and
-  159.0 MHz, and seed 1 passes every sign-off rule but the allow-fail
-  markers, hold included (worst slack 0.317 ns). Seeds 3 and 4 reach
-  82.3 and 105.4 MHz on the datapath clock and 143.3 and 152.7 MHz on the
-  SRAM clock.
-- The 92.16 MHz datapath clock is met on every routed seed of runs N to Q,
-  release run S and seeds 1, 2 and 4 of run U, since the lane multipliers
-  register their operands and product in the DSP block.
-- Out of context (each with its run record) the beam lane reaches 146.2 to
-  157.6 MHz against 122.9 MHz on four seeds, the outbound link 163.8 to
-  183.2 MHz on `clk_tx` (163.8) and the inbound link 170.0 to 178.5 MHz on
-  `clk_rx` (163.9, a third above 122.88 MHz + 200 ppm), the time base 168.9
-  to 180.4 MHz on `clk_tx`, all with their 92.16 MHz sides met, on four
-  seeds each; the evaluator reaches 154.9 MHz and the register block meets
-  every clock on two seeds.
-- The inbound forwarded clocks are timed at 245.81 MHz, the fastest they can
-  drift to, in the full flow and out of context.
+  both outbound links in all 26 scenarios of `tests/ci_cases.txt` at their
+  own slot lengths, times every acquisition of the output against the
+  output delay of the latency budget (29.5 link bits, 60,017,903 fs within
+  10 ps; 60,017,904 fs measured) and bounds each scenario's X records and
+  excused frames from its own events (release run AA).
+- `max_delay_full` (46 slots of 15,360 samples, every beam at 20 ms)
+  passes with 27,874 checks (release run AA).
+- Line coverage of `rtl/` over the 480-sample scenarios is 92.6% (2,567 of
+  2,773 lines) against the target of 90% (release run AA).
+- The gate-level smoke run passes on the synthesized netlist (`zero_delay`,
+  69 checks, both links matched), now that the queue manager's read pointer
+  no longer indexes with a signed cast that synthesis read as out of range
+  (review entry T11). The synthesized queue manager runs beside the RTL one
+  on the run-break bench in CI with no mismatch.
+- The four-state run (Icarus) shows every control output known from 30 to
+  60 us after reset (release run AA).
+- Hold is met on every clock of all four seeds of release run AA, and the
+  inputs and allow-fail rules of the sign-off pass on all four. Every clock
+  but the SRAM clock is met on all four seeds, and every crossing is within
+  its bound on seeds 2 and 3.
+- LOCAL_SLOT, STATE and STATE_SLOT read zero after power-up until the time
+  base has locked (review entries L9 and L13), a beam whose read index
+  stands still rejoins at the first boundary at which its taps are valid
+  (L10), and lint passes with no waiver; a waiver now names one line (L11).
+- The documents give the marker's bit pairs as the IDDRX2F model has them
+  (x + offset odd for the earlier sample, L12), the Farrow coefficients,
+  the SRAM word layout and the other rules that were left open.
+- Out of context (each with its run record) the beam lane reaches 148.6
+  and 158.1 MHz against 122.9 MHz on two seeds with the tap-word retries,
+  the outbound link 163.8 to 183.2 MHz on `clk_tx` (163.8) and the inbound
+  link 170.0 to 178.5 MHz on `clk_rx` (163.9, a third above 122.88 MHz +
+  200 ppm), the time base 168.9 to 180.4 MHz on `clk_tx`, all with their
+  92.16 MHz sides met; the evaluator reaches 155.5 and 151.6 MHz and the
+  register block meets every clock on two seeds
+  (`runs/2026-12-23-control-ooc.md`).
 - Every external interface has its timing budget in `doc/io_budget.rst`,
   with each assumed figure marked and every margin positive on those
-  figures (inbound eye 0.443 ns, outbound receiver setup and hold +0.356 and
-  +0.256 ns, marker +0.176 ns a side, register bus figures from seeds 1 and
-  2 of 3176ecc, reference and PLL lock).
+  figures.
 - `doc/interface.rst` gives every register with its reset value, side
   effects and reads during each reset, the bus protocol, and 30 cases where
-  requests meet, each with its outcome and the bench that checks it
-  (`tb_iface_meet`, `tb_iface_resets` and the older control benches).
-- `make model` on the release commit's models: the message model
+  requests meet, each with its outcome and the bench that checks it.
+- `make model`, on models unchanged since 0dac61c: the message model
   (3,093,045 states, 108 s) and the pipeline model (9,617,651 states,
   279 s) find no error, and all 13 planted model faults are caught (slot
-  queue section).
+  queue section). The clear-engine changes since keep the engine's cycle
+  behaviour, so the pipeline model did not change with them.
 - Unit benches of every unit, the benches of the review findings and the
-  planted faults F1 to F3 pass in CI, and each was seen to fail on its own
-  planted fault.
+  planted faults pass in CI, and each was seen to fail on its own planted
+  fault.
 
 ### Open
 
-- Timing is signed off on seeds 1 and 2 of release run V only; seeds 3
-  and 4 of that run were not recorded. Release run S reached
-  118.4 and 120.3 MHz on the SRAM clock, limited by a loop between the two
-  banks through slot-word registers that synthesis had merged, and run U of
-  the fixed RTL met every clock on seeds 1 and 2 only. On the other seeds
-  the SRAM clock is limited by the queue managers' clear engine and bank B's
-  lane crossings, and seed 3's datapath clock by the evaluator's reset copy
-  placed far from its registers (run U).
-- Out of context the slot queue reaches 178.5 to 183.9 MHz against
-  204.8 MHz after three attempts (the crossing staging, 157 to 159 MHz; the
-  per-bank reset copies, 179.2 MHz; the restructured look-up, 183.9 MHz).
-  It is limited by the S1 field select and the round robin over the four
-  request heads; the next step is a capture stage between S0 and S1, which
-  adds a cycle and a model stage.
-- The static placer stalled in strict legalisation on seeds 1 and 2 of
-  release run S (stopped after 21 minutes). Runs N to Q and U legalised
-  every seed, and seeds 1 and 2 of the release netlist legalised with the
-  links left free of regions (run T), so the stall depends on the netlist
-  and the seed, and the floorplan does not yet leave every seed placeable.
-- The gate-level smoke run fails in release run S: from frame 1007 of
-  `zero_delay`, beams 0 and 2 of each link carry wrong samples and then only
-  beam 3 of each link stays flagged, while every RTL scenario passes. The
-  same run passes (67 checks) on the tips of the lane and link changes and
-  on the slot queue's per-bank reset copies (413fe0c), and fails with the
-  same 38 errors on the restructured queue manager (4ea6331, whose RTL is
-  that of 0dac61c), so the synthesized manager of 0dac61c behaves unlike its
-  RTL. The cause within that commit is not found.
-- The outbound link meets 163.8 MHz out of context on seed 4 by 0.03 MHz.
-- The pipeline model runs in 279 to 293 s against its 300 s limit on a
-  loaded machine.
-- The evaluator uses about 8,600 LUTs against the 3,000 estimated, and a
-  second track built like the first for the satellite switchover would
-  exceed a tenth of the design (review entry L4, evaluator section).
+- The SRAM clock (153.6 MHz) is missed on every seed: 124.42, 124.25,
+  148.65 and 123.50 MHz on seeds 1 to 4 of release run AA, and at best
+  148.7 MHz over ten seeds of run Z3 (`runs/2026-12-23-run-z3.md`) and
+  153.21 MHz over eight of run Z2 (567e716). Seeds 1 and 4 also fail the
+  SRAM reset crossing by 0.23 and 1.09 ns. Since the mended read pointer and
+  the lane retries, each seed misses on another 4 to 5 ns route inside a
+  queue manager's region (S1 field selects, request heads, clear engine
+  group read). Three attempts at the slot queue's own timing (the crossing
+  staging, the per-bank reset copies, the restructured look-up), the
+  clear-engine and FIFO-head changes of runs W to Z3 and a region for bank
+  B's request heads (run FP1, not kept) have not closed it. The worst paths
+  are mostly routing (6 to 7 ns of routing against about 1 ns of logic in
+  run FP1).
+  The next steps are a capture stage between S0 and S1, which adds a cycle
+  and a stage of the pipeline model, and smaller manager regions placed from
+  the block RAM sites. No bitstream of a routed seed is packed, because
+  nextpnr stops on the missed clock without the allow-fail option.
+- Out of context the slot queue reached 178.5 to 183.9 MHz against
+  204.8 MHz on 0dac61c and has not been timed since.
+- A word of the tap window can still read invalid for a few samples after
+  its frame is written while an earlier read of it is in flight (beam lane
+  section). The model's tap rule and the lane agree on every scenario, but a
+  frame written at the latest that the budget allows has not been run.
+- The gate-level netlist is synthesized at 480-sample slots by `synth_ecp5`
+  alone, without the kept copies and `-nowidelut` of the release synthesis.
+- The evaluator decides commits against the datapath copy's slot count
+  also before that copy has been loaded after a datapath reset, so a commit
+  made before STATUS[4] is set can be accepted or refused against a count
+  that the lock then replaces. This was found by reading the RTL; no bench
+  commits before the lock.
+- The static placer stalled in strict legalisation on two seeds of release
+  run S; every seed of runs W to Z3 and release run AA legalised.
+- The outbound link meets 163.8 MHz out of context on one seed by
+  0.03 MHz, and the pipeline model runs in 279 to 293 s against its 300 s
+  limit on a loaded machine.
+- The evaluator uses about 8,600 LUT4 and carry cells against the 3,000
+  LUTs estimated, and a second track built like the first for the
+  satellite switchover would exceed a tenth of the design (review entry
+  L4, evaluator section).
 - After a control reset LOCAL_SLOT reads 0 for up to one slot while the
   time base is locked (L5), and the marker budget needs the board to hold
   the marker edge within 0.50 ns of a sample instant (T9).
-- CI took 29 min 34 s on a loaded machine (above), against its aim of
-  about 20. The link bench and the queue review benches now run in groups
-  side by side, and the planted faults take their clean results from the CI
-  run itself (216 s against 1,058 s before); the longest checks are the
-  interface benches (944 s), the first group of the outbound realignment
-  faults (811 s) and the control review benches (771 s). A run on an
-  unloaded machine has not been made.
