@@ -59,8 +59,9 @@ A stage reruns when the content of its inputs changes, not their dates.
 Release 1.0 is not reached: the SRAM clock is not met. Figures below are
 from release run AA (`runs/2026-12-23-release-aa.md`, `make release` from a
 clean clone of 1687c36, the last commit to change the RTL) unless another
-run is named. CI figures are from `.ci/run` on a clean clone of CI_COMMIT,
-which took CI_TIME on the 15-core machine and closed with `CI_LINE`.
+run is named. CI figures are from `.ci/run` on a clean clone of c8d94ba,
+which took 10 min 27 s on the 15-core machine with nothing else running and
+closed with `ci: 52 passed, 0 failed`.
 
 ### Met
 
@@ -92,8 +93,9 @@ which took CI_TIME on the 15-core machine and closed with `CI_LINE`.
   its bound on seeds 2 and 3.
 - LOCAL_SLOT, STATE and STATE_SLOT read zero after power-up until the time
   base has locked (review entries L9 and L13), a beam whose read index
-  stands still rejoins at the first boundary at which its taps are valid
-  (L10), and lint passes with no waiver; a waiver now names one line (L11).
+  stands still on words read before their frames were written rejoins at
+  the next boundary (L10, scenario `read_index_still`), and lint passes
+  with no waiver; a waiver now names one line (L11).
 - The documents give the marker's bit pairs as the IDDRX2F model has them
   (x + offset odd for the earlier sample, L12), the Farrow coefficients,
   the SRAM word layout and the other rules that were left open.
@@ -143,8 +145,9 @@ which took CI_TIME on the 15-core machine and closed with `CI_LINE`.
   204.8 MHz on 0dac61c and has not been timed since.
 - A word of the tap window can still read invalid for a few samples after
   its frame is written while an earlier read of it is in flight (beam lane
-  section). The model's tap rule and the lane agree on every scenario, but a
-  frame written at the latest that the budget allows has not been run.
+  section). The model's tap rule and the lane agree on every CI scenario,
+  but a frame written at the latest that the budget allows has not been
+  run.
 - The gate-level netlist is synthesized at 480-sample slots by `synth_ecp5`
   alone, without the kept copies and `-nowidelut` of the release synthesis.
 - The evaluator decides commits against the datapath copy's slot count
