@@ -25,4 +25,5 @@ No seed is better than run Z3's best, and seed 7 also misses the datapath
 clock. The worst SRAM-clock paths are now mostly routing (6.99 ns of 8.29
 on seed 4, 6.22 of 6.98 on seed 5, 6.50 of 7.97 on seed 8), in bank B's
 clear engine and from bank A's heads, so holding the heads closer only
-crowded bank B's area. The region is not kept.
+crowded bank B's area. The region is not kept. The placement picture is
+seed 5's.
