@@ -1326,4 +1326,7 @@ register stage between S0 and S1 that captures the heads beside the manager,
 which costs one cycle of read and write latency and a stage of the pipeline
 model. Synthesized alone, both banks now take 4,198 LUT4, 127 CCU2C, 370 LUT
 RAMs, 8,044 flip-flops and 12 DP16KD. The copies add 535 flip-flops to the
-7,509 before.
+7,509 before. On 1687c36, with the clear engine's place copies a cycle
+late and the backlog heads' read index repeated for each nine bits,
+``timing.sh`` (block RAM sites free) gives 198.2, 197.8 and 191.8 MHz on
+seeds 1 to 3 (run record "Slot queue out of context on 1687c36").

@@ -141,8 +141,10 @@ closed with `ci: 52 passed, 0 failed`.
   and a stage of the pipeline model, and smaller manager regions placed from
   the block RAM sites. No bitstream of a routed seed is packed, because
   nextpnr stops on the missed clock without the allow-fail option.
-- Out of context the slot queue reached 178.5 to 183.9 MHz against
-  204.8 MHz on 0dac61c and has not been timed since.
+- Out of context the slot queue reaches 191.8 to 198.2 MHz against
+  204.8 MHz on three seeds (`runs/2026-12-23-queue-ooc.md`, with the pins
+  on their sites and the block RAM sites free), so the unit alone has 25%
+  in hand at 153.6 MHz that the full device does not keep.
 - A word of the tap window can still read invalid for a few samples after
   its frame is written while an earlier read of it is in flight (beam lane
   section). The model's tap rule and the lane agree on every CI scenario,
