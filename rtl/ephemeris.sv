@@ -149,11 +149,23 @@ module ephemeris #(
   assign req_term    = req_address[4:2];
   assign req_word    = req_address[1:0];
 
+  // TIME BASE LOCK SEEN
+  // The time base copy counts from its reset value until its first load, so
+  // its slot means nothing until its lock has been seen. A TX reset drops
+  // the lock while the copy flywheels on, and does not clear the flag.
+  logic time_seen;                       // time_locked since rst_dp
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)           time_seen <= 1'b0;
+    else if (time_locked) time_seen <= 1'b1;
+
   // COMMITS AND DECISIONS
   // A commit is pending two cycles after its request. The decision for slot
   // s is taken on phase 1 of the sample in which target_time is DECIDE_EARLY
   // samples short of (s, 0), and an accepted commit is loaded when
-  // target_time reaches (s, 0), one sample before the ring does.
+  // target_time reaches (s, 0), one sample before the ring does. No decision
+  // is taken before the lock has been seen, so a commit made earlier waits,
+  // and the realignment of a first lock cancels it.
   // decide_slot is registered, so it lags target_time by a cycle, but it
   // changes only at index 0, far from the decision.
   logic [7:0]       pend, run, starting, accepted;
@@ -174,7 +186,7 @@ module ephemeris #(
   logic             report_pick_valid;
   logic             report_load;
 
-  assign decide_step = target_time.index == INDEX_BITS'(SLOT_SAMPLES - DECIDE_EARLY);
+  assign decide_step = time_seen && target_time.index == INDEX_BITS'(SLOT_SAMPLES - DECIDE_EARLY);
   assign load_ahead  = target_time.index == '0;
 
   // A beam whose report has not left yet takes no commit, because the report
@@ -466,7 +478,6 @@ module ephemeris #(
   logic [TRACKS-1:0][3:0][63:0] chain;
   logic [5:0]                   chain_count;   // word at the first tap, 4 x (16 - track) + term
   logic [23:0]                  latched_slot;
-  logic                         time_seen;     // time_locked since rst_dp
   logic                         state_known;   // a capture since time_seen
 
   always_ff @(posedge clk_dp)
@@ -477,19 +488,15 @@ module ephemeris #(
       chain[j][0] <= chain[j][1];
     end
 
-  // The time base copy counts from its reset value until its first load, so
-  // STATE and STATE_SLOT read zero until the first capture after its lock
-  // has been seen. A TX reset drops the lock while the copy flywheels on,
-  // and clears neither flag.
+  // STATE and STATE_SLOT read zero until the first capture after the lock
+  // has been seen.
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
       chain_count <= '0;
-      time_seen   <= 1'b0;
       state_known <= 1'b0;
     end else begin
       if (capture_step)              chain_count <= '0;
       else                           chain_count <= chain_count + 1'b1;
-      if (time_locked)               time_seen   <= 1'b1;
       if (capture_step && phase[2])  state_known <= time_seen;
     end
 
