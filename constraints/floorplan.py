@@ -36,8 +36,12 @@ UNITS = [
 # The datapath and SRAM domain resets each leave one flip-flop for the copies
 # of every unit. The placer leaves such a driver next to its own input, at the
 # right edge, so it is held to the centre instead. A DCCA cannot carry them,
-# because nextpnr routes no global network to LSR pins.
+# because nextpnr routes no global network to LSR pins. The first stage of
+# each driver's synchronizer and the flip-flops of its reset OR go with it,
+# because that stage, left free, was placed up to 30 tiles from the OR gate
+# and missed the crossing bound of one SRAM clock period.
 RESET_NETS = ("rst_dp", "rst_sram")
+RESET_UNITS = r"u_clock_reset\.u_reset_(dp|sram)\.u_reset\."
 RESET_REGION = (58, 42, 68, 52)
 
 for beam in range(8):
@@ -56,9 +60,15 @@ def hold(cell_name, region):
     held[region].add(cell_name)
 
 
+reset_drivers = 0
 for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
     q = cell.ports["Q"].net if "Q" in cell.ports else None
-    if cell.type == "TRELLIS_FF" and q is not None and q.name in RESET_NETS:
+    if q is not None and q.name in RESET_NETS:
+        reset_drivers += 1
+        hold(cell_name, "reset_centre")
+    elif re.match(RESET_UNITS, cell_name):
         hold(cell_name, "reset_centre")
 
 # multipliers and their operand and product flip-flops
@@ -119,8 +129,8 @@ expected = [f"lane{beam}" for beam in range(8)] + [name for name, _, _ in UNITS]
 empty = [region for region in expected if not held.get(region)]
 if empty:
     raise SystemExit("floorplan regions with no cells: %s" % ", ".join(empty))
-if len(held["reset_centre"]) != len(RESET_NETS):
-    raise SystemExit("reset drivers found: %d, expected %d" % (len(held["reset_centre"]), len(RESET_NETS)))
+if reset_drivers != len(RESET_NETS):
+    raise SystemExit("reset drivers found: %d, expected %d" % (reset_drivers, len(RESET_NETS)))
 for region in expected:
     print("region %-16s %5d cells" % (region, len(held[region])))
 print("flip-flops held with their loads rather than by name: %d" % moved)

@@ -63,6 +63,7 @@ module queue_manager
   (* ram_style = "distributed" *) logic [7:0] slot_high_low [64];   // bits 7:0
   (* ram_style = "distributed" *) logic [9:0] slot_high_top [64];   // bits 17:8
   slot_t              t_low;             // t - 3, the window's first slot
+  logic [20:0]        t_next_high;       // (t_low + 8)[23:3]
   logic               t_known;
 
   logic        run_good, run_full;       // run_full: the count is 64
@@ -76,6 +77,7 @@ module queue_manager
   // set, so that a skipped boundary cannot leave its place valid.
   logic       hold_valid, hold_realign, take_slot_word;
   slot_t      hold_low;
+  logic [20:0] hold_next_high;
   logic [5:0] hold_place;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
@@ -92,8 +94,9 @@ module queue_manager
 
   always_ff @(posedge clk_sram)
     if (ts_valid) begin
-      hold_low   <= ts_slot - 24'd3;
-      hold_place <= ts_slot[5:0] + 6'd3;
+      hold_low       <= ts_slot - 24'd3;
+      hold_next_high <= 21'((ts_slot + 24'd5) >> 3);
+      hold_place     <= ts_slot[5:0] + 6'd3;
     end
 
   // S0 SELECT
@@ -239,6 +242,7 @@ module queue_manager
   logic [12:0] s1_word;
   logic [5:0]  s1_place, s1_hold_place;
   slot_t       s1_hold_low;
+  logic [20:0] s1_hold_next_high;
   logic        s1_new_run;
 
   (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
@@ -316,6 +320,7 @@ module queue_manager
     s1_word       <= select_free[2] ? wq_word : read_word;
     s1_hold_place <= hold_place;
     s1_hold_low   <= hold_low;
+    s1_hold_next_high <= hold_next_high;
     s1_new_run    <= wq_new_run;
   end
 
@@ -330,8 +335,10 @@ module queue_manager
     else if (s1_inv || s1_all)  t_known <= 1'b1;
 
   always_ff @(posedge clk_sram)
-    if (s1_inv || s1_all)
-      t_low <= s1_hold_low;
+    if (s1_inv || s1_all) begin
+      t_low       <= s1_hold_low;
+      t_next_high <= s1_hold_next_high;
+    end
 
   // The tables change at the end of S4, so the three ops ahead of S1 have not
   // yet written what S1 reads. S1 compares its place and slot with theirs, and
@@ -343,7 +350,9 @@ module queue_manager
   logic [5:0]  s2_place;
   logic [8:0]  s2_frame;
   logic        s2_new_run;
-  slot_t       s2_distance;            // slot - (t - 3), in the window when below 6
+  logic [2:0]  s2_low_distance;        // (slot - (t - 3))[2:0]
+  logic        s2_borrow;              // slot[2:0] below t_low[2:0]
+  logic [1:0][2:0] s2_high_part;       // slot[23:3] in three parts of seven, against t_low and t_low + 8
   logic [17:0] s2_high_read;
   logic [7:0]  s2_valid_group, s2_pending_group;   // the place's bit of each group of eight
   logic [7:0]  s2_group;                 // the place's group, one-hot
@@ -378,7 +387,12 @@ module queue_manager
     s2_place         <= s1_inv ? s1_hold_place : s1_place;
     s2_frame         <= s1_mark ? s1_word[8:0] : s1_word[12:4];
     s2_new_run       <= s1_new_run;
-    s2_distance      <= s1_slot - t_low;
+    s2_low_distance  <= s1_slot[2:0] - t_low[2:0];
+    s2_borrow        <= s1_slot[2:0] < t_low[2:0];
+    for (int k = 0; k < 3; k++) begin
+      s2_high_part[0][k] <= s1_slot[7*k+3 +: 7] == t_low[7*k+3 +: 7];
+      s2_high_part[1][k] <= s1_slot[7*k+3 +: 7] == t_next_high[7*k +: 7];
+    end
     s2_high_read     <= {slot_high_top[s1_top_place], slot_high_low[s1_low_place]};
     s2_group         <= 8'd1 << s1_place[5:3];
     for (int g = 0; g < 8; g++) begin
@@ -424,9 +438,13 @@ module queue_manager
   logic [2:0]  hit, same_high;
   logic        forward_match, seen_valid, seen_pending;
 
-  logic in_window;
+  // The slot is in the window when slot - (t - 3) is below 6. Its bits 23:3
+  // are zero when slot[23:3] equals t_low[23:3], or (t_low + 8)[23:3] where
+  // the low bits borrow, so no 24-bit subtraction lies before the test.
+  logic in_window, high_near;
 
-  assign in_window = s2_t_known && s2_distance[23:3] == '0 && s2_distance[2:1] != 2'b11;
+  assign high_near = s2_borrow ? &s2_high_part[1] : &s2_high_part[0];
+  assign in_window = s2_t_known && high_near && s2_low_distance[2:1] != 2'b11;
   assign hit = s2_same_place & {s5_w_window, s4_w_window, s3_w_window};
   for (genvar k = 0; k < 3; k++) begin : high_parts
     assign same_high[k] = &s2_same_part[k];
@@ -644,7 +662,7 @@ module queue_manager
   logic [8:0]  clear_frame;
   logic        clearing, clear_last;
   logic        clear_looked;
-  logic [7:0]  clear_group;              // pending of clear_place's bit in each group of eight
+  logic [7:0]  clear_group;              // pending of clear_place, in its group's bit only
   logic [5:0]  clear_place_plus;         // clear_place + 1, a cycle late
   logic [7:0]  clear_high;               // clear_place's group, one-hot
   logic [7:0]  clear_low;                // clear_place's bit in a group, one-hot
@@ -687,7 +705,7 @@ module queue_manager
       clear_looked_next = 1'b1;
     end else begin
       clear_looked_next = 1'b0;
-      if (|(clear_group & clear_high)) begin
+      if (|clear_group) begin
         clearing_next    = 1'b1;
       end else begin
         clear_step       = 1'b1;
@@ -751,7 +769,7 @@ module queue_manager
     clear_select     <= 64'd1 << clear_decode_place;
     clear_place_plus <= clear_place + 1'b1;
     for (int g = 0; g < 8; g++)
-      clear_group[g] <= |(engine_pending[8*g +: 8] & clear_low);
+      clear_group[g] <= |(engine_pending[8*g +: 8] & clear_low) && clear_high[g];
   end
 
   // VALID AND PENDING
