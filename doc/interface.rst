@@ -374,7 +374,10 @@ listed sit in the control domain and keep their values.
    * - COMMIT
      - the commit is reported at once as cancelled (outcome 3) for
        COMMIT_SLOT
-     - taken normally once STATUS[7] is set
+     - taken once STATUS[7] is set. A commit taken before STATUS[4] is set
+       waits without a report until the time base has locked. The first
+       lock's realignment then cancels it (outcome 3), and after a datapath
+       reset alone it is decided normally once the copy has reloaded.
    * - counters, FLAGS
      - Events of a domain in reset are not raised. Events of any domain
        during a control reset are lost, except late reads, which the

@@ -121,7 +121,13 @@ A commit names a slot s and a beam mask. For each beam of the mask:
   once.
 
 A commit that arrives after the decision for its slot therefore waits for the
-next decision, a slot later, and is refused there. The register block refuses
+next decision, a slot later, and is refused there. No decision is taken until
+``time_locked`` has been seen since the datapath reset, because the copy's
+slot means nothing before its first load. A commit made before STATUS[4] is
+set therefore waits. The first lock after a hard reset realigns the copy,
+which cancels it with outcome 3. After a datapath reset alone the copy reloads
+at the next TX slot boundary without a realignment, and the commit is then
+decided against the reloaded slot. The register block refuses
 a commit itself while the beam's last commit has no report in DECISION[b], so
 the evaluator's own refusals are seen only after a control reset.
 
@@ -342,10 +348,9 @@ STATE_SLOT is the same for every beam. The controller reads STATE_SLOT, the
 terms and STATE_SLOT again, and repeats when they differ. A beam that is not
 running latches terms of no meaning.
 
-The time base copy counts from its reset value until its first load, so its
-slot means nothing before the copy has locked. A flag set by ``time_locked``
-and cleared only by ``rst_dp`` records that the lock has been seen, and a
-second flag is set by the first capture after it. Until then STATE and
+The flag that holds back the decisions, set by ``time_locked`` and cleared
+only by ``rst_dp``, also gates the latched state. A second flag is set by the
+first capture after the lock has been seen. Until then STATE and
 STATE_SLOT read zero, while the captures themselves go on as before. A TX
 reset drops ``time_locked`` while the copy flywheels on, and clears neither
 flag. The evaluator takes the same registered lock as the register block,

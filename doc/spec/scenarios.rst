@@ -294,8 +294,9 @@ prepare in time moves to the next slot. The controller plans no commit from
 1 us after it has settled. A datapath reset has settled at the later of
 ``settle_fs`` after its write and the copy's latest reload, and a hard reset
 or a realignment at the latest reload after the lock, because a commit made
-before the reload is cancelled by its ``realign`` or judged against a copy
-that has not loaded. TX, RX and clock-stop events do not hold it back.
+before the reload is cancelled by its ``realign`` or, after a datapath reset
+alone, waits for the reload. TX, RX and clock-stop events do not hold it
+back.
 
 What the model predicts
 ~~~~~~~~~~~~~~~~~~~~~~~
