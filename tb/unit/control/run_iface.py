@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import random
 import shutil
 import subprocess
 import sys
@@ -94,6 +95,18 @@ FAULTS = [
 ]
 
 
+def runs_of(bench, seed):
+    """The plusargs of each run of a bench. tb_iface_resets also starts
+    twice from power-up, once with marker 0 tagged FFFFFE, so that slot 2
+    is committed, and once with a tag from the upper half of the slot
+    numbers."""
+    runs = [[]]
+    if bench == "tb_iface_resets":
+        upper = random.Random(seed).randint(0x800100, 0xFFF000)
+        runs += [["+first_tag=fffffe"], [f"+first_tag={upper:06x}"]]
+    return runs
+
+
 class BenchError(Exception):
     pass
 
@@ -112,9 +125,9 @@ def verilate(top, sources, work, jobs):
     return work / "obj" / f"V{top}"
 
 
-def simulate(binary, seed, timeout=600):
+def simulate(binary, seed, plusargs=(), timeout=600):
     try:
-        result = subprocess.run([str(binary), f"+seed={seed}"], capture_output=True, text=True,
+        result = subprocess.run([str(binary), f"+seed={seed}", *plusargs], capture_output=True, text=True,
                                 timeout=timeout)
     except subprocess.TimeoutExpired:
         raise BenchError(f"{binary.name} ran past {timeout} s")
@@ -155,21 +168,25 @@ def planted_copy(work, name, old, new):
 
 def clean_run(bench, args):
     binary = verilate(bench, BENCHES[bench] + [HERE / f"{bench}.sv"], args.work / bench, 1)
-    output = simulate(binary, args.seed)
-    ok = passed(bench, output)
-    for line in lines_of(output):
-        print(f"{bench}: {line}")
+    ok = True
+    for plusargs in runs_of(bench, args.seed):
+        output = simulate(binary, args.seed, plusargs)
+        ok = passed(bench, output) and ok
+        label = " ".join([bench] + plusargs)
+        for line in lines_of(output):
+            print(f"{label}: {line}")
     return ok
 
 
 def fault_run(number, args):
+    """A fault is caught when one run of its bench fails with its message."""
     bench, fault, name, old, new, marker = FAULTS[number]
     work = args.work / f"{bench}_fault{number}"
     copy = planted_copy(work, name, old, new)
     sources = [copy if source.name == name else source for source in BENCHES[bench]]
     binary = verilate(bench, sources + [HERE / f"{bench}.sv"], work, 1)
-    output = simulate(binary, args.seed)
-    ok = caught(bench, output, marker)
+    outputs = [simulate(binary, args.seed, plusargs) for plusargs in runs_of(bench, args.seed)]
+    ok = any(caught(bench, output, marker) for output in outputs)
     print(f"{bench}: fault {number} ({fault}) {'fails the bench, as it must' if ok else 'was NOT caught'}")
     return ok
 

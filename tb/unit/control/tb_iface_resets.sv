@@ -37,21 +37,30 @@ module tb_iface_resets;
   );
 
   // TIME-TAG LINE, one marker a slot with tags counting up once markers_on is set
-  logic tt_in = 0;
-  bit   markers_on = 0;
-  real  marker_base = 40 * SAMPLE_NS + 4 * BIT_NS;
+  logic        tt_in = 0;
+  bit          markers_on = 0;
+  real         marker_base = 40 * SAMPLE_NS + 4 * BIT_NS;
+  logic [23:0] tag_base = 24'h0A0000;    // tag of marker 0
+  bit          power_up = 0;
 
   task automatic wait_until(input real at);
     if (at > $realtime) #(at - $realtime);
   endtask
 
-  initial
+  // A run with +first_tag=<hex> is a power-up run, with markers from 30 us
+  // and that tag on marker 0.
+  initial begin
+    if ($value$plusargs("first_tag=%h", tag_base)) begin
+      power_up    = 1;
+      markers_on  = 1;
+      marker_base = 922 * SAMPLE_NS + 4 * BIT_NS;
+    end
     for (longint n = 0; ; n++) begin
       logic [23:0] tag;
       real         edge_ns;
-      tag = 24'h0A0000 + 24'(n);
       edge_ns = marker_base + n * SLOT_NS;
       wait_until(edge_ns);
+      tag = tag_base + 24'(n);
       if (markers_on) begin
         tt_in = 1;
         wait_until(edge_ns + 200.0);
@@ -64,6 +73,7 @@ module tb_iface_resets;
         tt_in = 0;
       end
     end
+  end
 
   // TIME BASE
   logic [3:0] tt_bits;
@@ -229,6 +239,81 @@ module tb_iface_resets;
     value = {high, low};
   endtask
 
+  // COMMITS
+  // Every word of a page is written, D set to 100 + beam samples and the
+  // other terms zero.
+  task automatic write_page(input int beam);
+    for (int term = 0; term < 8; term++)
+      for (int word = 0; word < 4; word++)
+        bus_write(12'h100 + 12'(32 * beam + 4 * term + word), (term == 0 && word == 2) ? 16'(100 + beam) : 16'h0000);
+  endtask
+
+  real commit_rdy;                      // RDY of the last COMMIT write
+
+  task automatic commit(input logic [7:0] mask, input logic [23:0] slot);
+    logic [15:0] refused;
+    bus_write(12'h030, slot[15:0]);
+    bus_write(12'h031, {8'b0, slot[23:16]});
+    bus_write(12'h032, {8'b0, mask});
+    commit_rdy = rdy_rise;
+    bus_read(12'h033, refused);
+    check(refused == 0, $sformatf("SHADOW_ERROR %04h after COMMIT %02h for slot %06h", refused, mask, slot));
+  endtask
+
+  // DECISION[b] and its slot, once DECISION_PENDING shows the report
+  task automatic take_report(input int beam, input real limit, output logic [15:0] decision,
+                             output logic [23:0] slot);
+    logic [15:0] pending, low, high;
+    real         stop;
+    stop = $realtime + limit;
+    do bus_read(12'h007, pending);
+    while (!pending[beam] && $realtime < stop);
+    check(pending[beam], $sformatf("no decision report for beam %0d within %0.1f us", beam, limit / 1000.0));
+    bus_read(12'h040 + 12'(4 * beam), decision);
+    bus_read(12'h041 + 12'(4 * beam), low);
+    bus_read(12'h042 + 12'(4 * beam), high);
+    slot = {high[7:0], low};
+  endtask
+
+  // DECISION_PENDING and BEAM_STARTED are read until the datapath copy of
+  // the time base locks. A read that ends before the lock and shows a
+  // report or a started beam is an error.
+  real locked_at;
+
+  always @(posedge time_locked) locked_at = $realtime;
+
+  task automatic watch_until_locked(input string what, input real limit);
+    logic [15:0] pending, started;
+    logic [7:0]  early_reports, early_starts;
+    real         first_report, first_start, stop;
+    int          reads;
+    stop          = $realtime + limit;
+    early_reports = '0;
+    early_starts  = '0;
+    reads         = 0;
+    while (time_locked !== 1'b1 && $realtime < stop) begin
+      bus_read(12'h007, pending);
+      if (pending[7:0] != 0 && time_locked !== 1'b1 && early_reports == 0) begin
+        early_reports = pending[7:0];
+        first_report  = rdy_rise;
+      end
+      bus_read(12'h00B, started);
+      if (started[7:0] != 0 && time_locked !== 1'b1 && early_starts == 0) begin
+        early_starts = started[7:0];
+        first_start  = rdy_rise;
+      end
+      reads++;
+    end
+    check(time_locked === 1'b1, $sformatf("%s: time base not locked within %0.1f us", what, limit / 1000.0));
+    $display("%s: %0d reads of DECISION_PENDING and BEAM_STARTED before the time base locked at %0.2f us",
+             what, reads, locked_at / 1000.0);
+    check(reads > 0, $sformatf("%s: no read before the time base locked", what));
+    check(early_reports == 0, $sformatf("%s: decision report before the time base locked, beams %02h at %0.2f us and the lock at %0.2f us",
+                                        what, early_reports, first_report / 1000.0, locked_at / 1000.0));
+    check(early_starts == 0, $sformatf("%s: BEAM_STARTED %02h at %0.2f us, before the time base locked at %0.2f us",
+                                       what, early_starts, first_start / 1000.0, locked_at / 1000.0));
+  endtask
+
   // RESET MONITOR
   real dp_rise, dp_fall, ctl_rise, ctl_fall;
   real dp_request;                        // last soft request reaching the datapath domain
@@ -304,6 +389,59 @@ module tb_iface_resets;
     check_state_locked(what);
   endtask
 
+  // POWER-UP COMMIT
+  // Commits made before the first lock wait for it, and the realignment of
+  // that lock cancels them.
+  task automatic power_up_commit();
+    logic [15:0] value, decision;
+    logic [23:0] target, slot;
+    real         stop, answered;
+    bit          done;
+    string       what;
+    what = $sformatf("power-up with marker 0 tagged %06h", tag_base);
+
+    stop = $realtime + 40_000.0;
+    do begin
+      bus_access(12'h000, 0, '0, 2000.0, value, done);
+      if (!done) #(500.0);
+    end while (!done && $realtime < stop);
+    check(done, "no RDY after power-up");
+    answered = $realtime;
+    do bus_read(12'h003, value);
+    while (!(value[7] && value[5]) && $realtime < answered + 10_000.0);
+    $display("%s: bus answered at %0.2f us, STATUS %04h at %0.2f us", what, answered / 1000.0, value, rdy_rise / 1000.0);
+    check(value == 16'h00E3, $sformatf("%s: STATUS %04h after power-up, expected 00E3", what, value));
+
+    write_page(0);
+    write_page(1);
+    target = tag_base + 24'd4;
+    commit(8'h03, target);
+    $display("%s: COMMIT 03 for slot %06h, the slot of marker 4, with RDY at %0.2f us", what, target, commit_rdy / 1000.0);
+    bus_read(12'h003, value);
+    check(value[7] && !value[4], $sformatf("%s: STATUS %04h after the COMMIT, expected the datapath ready and the time base unlocked",
+                                           what, value));
+
+    watch_until_locked(what, 3 * SLOT_NS);
+    check(dp_time.slot == tag_base + 24'd2, $sformatf("%s: time base locked in slot %06h, expected marker 2 (%06h)",
+                                                     what, dp_time.slot, tag_base + 24'd2));
+    for (int beam = 0; beam < 2; beam++) begin
+      take_report(beam, 5000.0, decision, slot);
+      $display("%s: beam %0d reported %04h for slot %06h, read at %0.2f us", what, beam, decision, slot,
+               rdy_rise / 1000.0);
+      check(decision == 16'h8003 && slot == target,
+            $sformatf("%s: beam %0d reported %04h for slot %06h, expected 8003 (cancelled) for %06h",
+                      what, beam, decision, slot, target));
+    end
+    bus_read(12'h00B, value);
+    check(value == 0, $sformatf("%s: BEAM_STARTED %02h after the commits were cancelled", what, value));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) $display("PASS tb_iface_resets");
+    else             $display("FAIL tb_iface_resets: %0d errors", errors);
+    $finish;
+  endtask
+
   // TESTS
   initial begin
     logic [15:0] value;
@@ -314,6 +452,11 @@ module tb_iface_resets;
 
     #(1000.0);
     rst_n = 1;
+
+    if (power_up) begin
+      power_up_commit();
+      finish_run();
+    end
 
     // 0. Power-up with the reference running and no marker: the time base
     //    never locks, and LOCAL_SLOT and STATE_SLOT read zero once a slot
@@ -579,9 +722,7 @@ module tb_iface_resets;
             $sformatf("offset moved by two bits while locked: FLAGS %04h, no realignment within four slots", value));
     end
 
-    if (errors == 0) $display("PASS tb_iface_resets");
-    else             $display("FAIL tb_iface_resets: %0d errors", errors);
-    $finish;
+    finish_run();
   end
 
   initial begin
