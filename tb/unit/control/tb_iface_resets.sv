@@ -449,6 +449,10 @@ module tb_iface_resets;
     logic [31:0] count;
     real         stop, first_request;
     bit          done;
+    int          seed;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
 
     #(1000.0);
     rst_n = 1;
@@ -720,6 +724,78 @@ module tb_iface_resets;
                ($realtime - changed) / SLOT_NS, later - disagreements);
       check(value[5] && value[4] && $realtime - changed < 4 * SLOT_NS,
             $sformatf("offset moved by two bits while locked: FLAGS %04h, no realignment within four slots", value));
+    end
+
+    // 11. Datapath reset alone, with a COMMIT for slot k + 2 made as soon as
+    //     STATUS[7] is set after a reset released early in slot k. The
+    //     copy of the time base reloads at boundary k + 1, so the commit
+    //     waits for it and is accepted. The tags first move to the upper
+    //     half of the slot numbers, where a decision against the copy's
+    //     count from reset would refuse the commit as late.
+    begin
+      logic [15:0] decision;
+      logic [23:0] target, reported;
+      real         changed, boundary, ready;
+      int          lead, accepted;
+      bus_write(12'h004, 16'h1FFF);
+      tag_base += 24'h800000 + 24'($urandom_range(0, 24'h500000));
+      changed = $realtime;
+      stop = $realtime + 6 * SLOT_NS;
+      do begin
+        #(SLOT_NS / 4);
+        bus_read(12'h004, value);
+      end while (!value[5] && $realtime < stop);
+      #(SLOT_NS);
+      bus_read(12'h003, value);
+      read_slot(slot);
+      $display("tags moved to the upper half: realigned within %0.2f slots, LOCAL_SLOT %06h a slot later",
+               ($realtime - changed) / SLOT_NS - 1.0, slot);
+      check(value[4] && slot[23] && slot == dp_time.slot,
+            $sformatf("tags moved to the upper half: STATUS %04h and LOCAL_SLOT %06h a slot after FLAGS[5], time base at %06h",
+                      value, slot, dp_time.slot));
+
+      for (int beam = 0; beam < 8; beam++) write_page(beam);
+
+      lead = $urandom_range(9, 16);
+      @(posedge clk_dp iff dp_time.index == SLOT - 80 && dp_phase == 0);
+      read_slot(slot);
+      check(slot == dp_time.slot, $sformatf("LOCAL_SLOT %06h before a datapath reset, time base at %06h", slot, dp_time.slot));
+      target = slot + 24'd3;
+      @(posedge clk_dp iff dp_time.index == SLOT - lead && dp_phase == 0);
+      boundary = $realtime + lead * SAMPLE_NS;
+      bus_write(12'h002, 16'h0004);
+      do bus_read(12'h003, value);
+      while (!value[7] && $realtime < boundary + SLOT_NS / 2);
+      ready = rdy_rise;
+      check(value[7] && !value[4],
+            $sformatf("datapath reset alone: STATUS %04h, expected the datapath ready and the time base not yet locked", value));
+      commit(8'hFF, target);
+      $display("datapath reset alone: SOFT_RESET write %0d samples before boundary k, release %0.2f samples after it, STATUS[7] read at %0.2f and COMMIT FF for k + 2 = %06h with RDY at %0.2f",
+               lead, (dp_fall - boundary) / SAMPLE_NS, (ready - boundary) / SAMPLE_NS, target, (commit_rdy - boundary) / SAMPLE_NS);
+      check(time_locked !== 1'b1, "datapath reset alone: the COMMIT came after the time base had locked again");
+
+      watch_until_locked("datapath reset alone", SLOT_NS);
+      $display("datapath reset alone: time base locked %0.2f samples after boundary k, in slot %06h",
+               (locked_at - boundary) / SAMPLE_NS, dp_time.slot);
+      check(dp_time.slot == target - 24'd1,
+            $sformatf("datapath reset alone: time base locked in slot %06h, expected k + 1 (%06h)", dp_time.slot, target - 24'd1));
+
+      @(posedge clk_dp iff dp_time.index == SLOT / 2);
+      bus_read(12'h00B, value);
+      check(value == 0, $sformatf("datapath reset alone: BEAM_STARTED %02h in the middle of slot k + 1", value));
+      @(posedge clk_dp iff dp_time.slot == target && dp_time.index == 10);
+      bus_read(12'h00B, value);
+      check(value == 16'h00FF, $sformatf("datapath reset alone: BEAM_STARTED %02h at index 10 of slot k + 2, expected FF", value));
+      accepted = 0;
+      for (int beam = 0; beam < 8; beam++) begin
+        take_report(beam, SLOT_NS, decision, reported);
+        if (decision == 16'h8001 && reported == target) accepted++;
+        check(decision == 16'h8001 && reported == target,
+              $sformatf("datapath reset alone: beam %0d reported %04h for slot %06h, expected 8001 (accepted) for k + 2 = %06h",
+                        beam, decision, reported, target));
+      end
+      $display("datapath reset alone: BEAM_STARTED %02h at index 10 of k + 2, %0d of 8 beams reported accepted for k + 2",
+               value, accepted);
     end
 
     finish_run();
