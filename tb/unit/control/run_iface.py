@@ -92,6 +92,9 @@ FAULTS = [
     ("tb_iface_resets", "datapath ready reported during a datapath reset", "reg_bus.sv",
      "sram_ready, !rst_dp, beam_mute", "sram_ready, 1'b1, beam_mute",
      "with the datapath in reset"),
+    ("tb_iface_resets", "decision taken before the time base lock has been seen", "ephemeris.sv",
+     "assign decide_step = time_seen && target_time.index", "assign decide_step = target_time.index",
+     "decision report before the time base locked"),
 ]
 
 
