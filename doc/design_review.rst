@@ -8,7 +8,7 @@ come from a second reading of the plan and the requirements, in which nothing
 was run. Entries C1 to C13 come from a review of the specification after the
 changes above, made from the requirements and the specification alone; their
 cases were worked by hand and by a cycle model of one bank's scheduler.
-Entries L1 to L13 come from a reading of the landed design, its testbench
+Entries L1 to L14 come from a reading of the landed design, its testbench
 and its interface specification against the requirements, and entries T1
 to T11 from the timing closure and the I/O budgets. The
 last column names the check that covers each entry, or says that it is still
@@ -576,6 +576,22 @@ status section.
        clear that.
      - ``tb_iface_resets``: STATE_SLOT once a slot with no marker, after the
        lock and after a TX reset.
+   * - L14
+     - A commit made before the first lock (marker 0 tagged 0xFFFFFE,
+       commit for slot 0x000002) was reported accepted at 39.45 us and its
+       beams started, then stopped at the lock's realignment (61.36 us) with
+       their report still saying accepted. With a tag in the upper half it
+       was refused late. After a datapath reset alone, a commit for k + 2
+       made as soon as STATUS[7] was set was refused late before the reload
+       at k + 1. The evaluator decided against the unloaded copy's count.
+     - major
+     - No decision is taken until the lock has been seen since the
+       datapath reset, so such a commit waits. The first lock's realignment
+       cancels it (outcome 3), and after a datapath reset alone it is
+       decided against the reloaded slot.
+     - ``tb_iface_resets``: the two ``+first_tag`` runs and its last step,
+       and a planted fault of ``run_iface.py`` that takes the decision
+       without the flag.
    * - T1
      - A lane mixer's fabric operand register was placed 75 columns from its
        MULT18X18D (run L, seed 1), so a 5.32 ns route and the multiply shared

@@ -648,9 +648,11 @@ checks the window against the marker edge through the time base, and
 ``tb_commit_report`` and ``tb_late_count`` check the rows named above.
 
 Two benches check the rows that no other bench reached, and
-``tb/unit/control/run_iface.py`` runs both and 19 planted faults in copies of
+``tb/unit/control/run_iface.py`` runs both and 20 planted faults in copies of
 the RTL, each of which must fail its bench with its own message, as one of
-the checks of ``make ci``.
+the checks of ``make ci``. A bench may run more than once with other
+plusargs, and a fault is caught when any of its runs fails with the
+message.
 
 * ``tb_iface_meet`` runs the register block and the evaluator. It moves the
   slot's high byte at 48 offsets in both directions around a LOCAL_SLOT read,
@@ -662,7 +664,14 @@ the checks of ``make ci``.
   so every reset has its real timing. It reads LOCAL_SLOT and STATE_SLOT
   once a slot after power-up with no marker, measures the soft-reset lengths
   and the start of the control reset, and reads the registers during and
-  after datapath, control and TX resets.
+  after datapath, control and TX resets. Two more runs (``+first_tag``, with
+  marker 0 tagged 0xFFFFFE and with a tag in the upper half) commit beams 0
+  and 1 for the slot of marker 4 before the first lock, and require no
+  report and no started beam before the lock and outcome 3 at it. Its last
+  step commits all eight beams for slot k + 2 as soon as STATUS[7] is set
+  after a datapath reset started 9 to 16 samples before boundary k, and
+  requires no report before the reload, outcome 1 for k + 2 and every beam
+  started in that slot.
 
 No committed scenario stops both inbound clocks together. The
 ``clock_stop`` scenario with link 1 stopped at the same instant as link 0,
