@@ -35,21 +35,20 @@ UNITS = [
 # RESET DRIVERS
 # The datapath and SRAM domain resets each leave one flip-flop for the copies
 # of every unit. The placer leaves such a driver next to its own input, at the
-# right edge, so it is held to the centre instead. A DCCA cannot carry them,
-# because nextpnr routes no global network to LSR pins. The first stage of
-# each driver's synchronizer and the flip-flops of its reset OR go with it,
-# because that stage, left free, was placed up to 30 tiles from the OR gate
-# and missed the crossing bound of one SRAM clock period.
-RESET_NETS = ("rst_dp", "rst_sram")
-RESET_UNITS = r"u_clock_reset\.u_reset_(dp|sram)\.u_reset\."
-RESET_REGION = (58, 42, 68, 52)
+# right edge, so it is placed in the centre instead, with the first stage of
+# its synchronizer in the same slice. That stage, left free, was placed up to
+# 30 tiles from the OR gate that resets both and missed the crossing bound of
+# one SRAM clock period. The two are fixed to a slice rather than held to a
+# region, because holding any more reset flip-flops to the centre region left
+# the legaliser running for over half an hour on some seeds. A DCCA cannot
+# carry the resets, because nextpnr routes no global network to LSR pins.
+RESET_SLICES = {"rst_dp": "X64/Y47/SLICEA", "rst_sram": "X62/Y47/SLICEA"}
 
 for beam in range(8):
     x0, y0, x1, y1 = LANE_BOXES[beam]
     ctx.createRectangularRegion(f"lane{beam}", x0, y0, x1, y1)
 for name, (x0, y0, x1, y1), _ in UNITS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-ctx.createRectangularRegion("reset_centre", *RESET_REGION)
 
 held = {}
 
@@ -60,16 +59,21 @@ def hold(cell_name, region):
     held[region].add(cell_name)
 
 
-reset_drivers = 0
+fixed = {}
 for cell_name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF":
-        continue
     q = cell.ports["Q"].net if "Q" in cell.ports else None
-    if q is not None and q.name in RESET_NETS:
-        reset_drivers += 1
-        hold(cell_name, "reset_centre")
-    elif re.match(RESET_UNITS, cell_name):
-        hold(cell_name, "reset_centre")
+    if cell.type != "TRELLIS_FF" or q is None or q.name not in RESET_SLICES:
+        continue
+    data = [cell.ports[port].net for port in ("DI", "M") if port in cell.ports and cell.ports[port].net is not None]
+    first = data[0].driver.cell if len(data) == 1 else None
+    if first is None or first.type != "TRELLIS_FF" or first.ports["LSR"].net.name != cell.ports["LSR"].net.name:
+        raise SystemExit("reset driver %s has no synchronizer stage before it" % cell_name)
+    fixed[first.name] = RESET_SLICES[q.name] + ".FF0"
+    fixed[cell_name] = RESET_SLICES[q.name] + ".FF1"
+if len(fixed) != 2 * len(RESET_SLICES):
+    raise SystemExit("reset drivers found: %d, expected %d" % (len(fixed) // 2, len(RESET_SLICES)))
+for cell_name, bel in fixed.items():
+    ctx.cells[cell_name].setAttr("BEL", bel)
 
 # multipliers and their operand and product flip-flops
 for cell_name, cell in ctx.cells:
@@ -125,12 +129,12 @@ for region, cells in held.items():
         ctx.constrainCellToRegion(cell_name, region)
 
 # A region left empty means the hierarchy changed under the floorplan
-expected = [f"lane{beam}" for beam in range(8)] + [name for name, _, _ in UNITS] + ["reset_centre"]
+expected = [f"lane{beam}" for beam in range(8)] + [name for name, _, _ in UNITS]
 empty = [region for region in expected if not held.get(region)]
 if empty:
     raise SystemExit("floorplan regions with no cells: %s" % ", ".join(empty))
-if reset_drivers != len(RESET_NETS):
-    raise SystemExit("reset drivers found: %d, expected %d" % (reset_drivers, len(RESET_NETS)))
 for region in expected:
     print("region %-16s %5d cells" % (region, len(held[region])))
 print("flip-flops held with their loads rather than by name: %d" % moved)
+for cell_name, bel in sorted(fixed.items(), key=lambda item: item[1]):
+    print("fixed %-16s %s" % (bel, cell_name))

@@ -203,6 +203,15 @@ module clock_reset
 
   assign hard_rst = !rst_n || !main_lock || !sram_lock;
 
+  // The shared net reaches the datapath and SRAM resets in the centre from
+  // the reset pin at the right edge by way of every other domain, 5 ns and
+  // more, so those two and the TX reset take a copy of their own.
+  logic hard_dp, hard_sram, hard_tx;
+
+  hard_reset_copy u_hard_dp   (.rst_n(rst_n), .main_lock(main_lock), .sram_lock(sram_lock), .hard_rst(hard_dp));
+  hard_reset_copy u_hard_sram (.rst_n(rst_n), .main_lock(main_lock), .sram_lock(sram_lock), .hard_rst(hard_sram));
+  hard_reset_copy u_hard_tx   (.rst_n(rst_n), .main_lock(main_lock), .sram_lock(sram_lock), .hard_rst(hard_tx));
+
   reset_sync u_hard_ctl (.clk(clk_ctl), .rst_in(hard_rst), .rst_out(hard_ctl));
 
   cdc_sync #(.WIDTH(2)) u_lock_sync (
@@ -261,7 +270,7 @@ module clock_reset
   // DOMAIN RESETS
   domain_reset u_reset_dp (
     .clk         (clk_dp),
-    .hard_rst    (hard_rst),
+    .hard_rst    (hard_dp),
     .hold        (1'b0),
     .soft_toggle (soft_toggle[2]),
     .rst         (rst_dp)
@@ -269,7 +278,7 @@ module clock_reset
 
   domain_reset u_reset_sram (
     .clk         (clk_sram),
-    .hard_rst    (hard_rst),
+    .hard_rst    (hard_sram),
     .hold        (1'b0),
     .soft_toggle (soft_toggle[3]),
     .rst         (rst_sram)
@@ -277,7 +286,7 @@ module clock_reset
 
   domain_reset u_reset_tx (
     .clk         (clk_tx),
-    .hard_rst    (hard_rst),
+    .hard_rst    (hard_tx),
     .hold        (tx_hold),
     .soft_toggle (soft_toggle[4]),
     .rst         (rst_tx)
@@ -475,5 +484,23 @@ module domain_reset #(
   // outlasts the hard reset.
   reset_sync u_reset (.clk(clk), .rst_in((LOCAL_HARD ? hard_local : hard_rst) || hold || soft_active),
                       .rst_out(rst));
+
+endmodule
+
+
+// Copy of the hard reset that synthesis keeps apart from the shared one.
+module hard_reset_copy (
+  input  logic rst_n,
+  input  logic main_lock,
+  input  logic sram_lock,
+  output logic hard_rst
+);
+
+`ifdef SYNTHESIS
+  // Z = !A | !B | !C
+  (* keep *) LUT4 #(.INIT(16'h7F7F)) gate (.A(rst_n), .B(main_lock), .C(sram_lock), .D(1'b0), .Z(hard_rst));
+`else
+  assign hard_rst = !rst_n || !main_lock || !sram_lock;
+`endif
 
 endmodule

@@ -108,8 +108,7 @@ module queue_manager
   logic [4:0] read_count;
   logic       read_waiting, read_here, read_go, write_waiting, read_free;
   logic       take_read, take_write, take_mark, turn_op;
-  logic [1:0] read_beam, next_beam;
-  logic [3:0] read_point;                // read_beam one-hot
+  logic [3:0] read_point;                // the beam whose head may be read, one-hot
   /* verilator lint_off UNUSEDSIGNAL */
   op_t        pick;                  // for the testbench's load count
   /* verilator lint_on UNUSEDSIGNAL */
@@ -153,18 +152,11 @@ module queue_manager
 
   assign present = rq_valid | rq_arriving;
 
-  always_comb begin
-    next_beam = read_beam;
-    for (int i = 3; i >= 1; i--)
-      if (present[2'(read_beam + 2'(i))])
-        next_beam = 2'(read_beam + 2'(i));
-  end
-
-  // The same move worked out on the one-hot pointer, for the pointer
-  // copies, so that no encode or rotate lies before their registers.
-  // The neighbours are indexed by (b + k) % 4 on int. A cast such as
-  // 2'(b - 1) keeps the sign of int, so synthesis reads 2'b11 as -1 and the
-  // bit as out of range, while Verilator reads it as bit 3.
+  // The move is worked out on the one-hot pointer and its copies, so that
+  // no encode or rotate lies before their registers. The neighbours are
+  // indexed by (b + k) % 4 on int. A cast such as 2'(b - 1) keeps the sign
+  // of int, so synthesis reads 2'b11 as -1 and the bit as out of range,
+  // while Verilator reads it as bit 3.
   logic [3:0] next_point;
 
   always_comb
@@ -198,16 +190,13 @@ module queue_manager
       turn_last  <= 1'b0;
       read_count <= '0;
       read_due   <= 1'b0;
-      read_beam  <= '0;
       read_point <= 4'b0001;
     end else begin
       last_read  <= take_read;
       last_write <= take_write;
 
-      if (take_read || !read_here) begin
-        read_beam  <= next_beam;
+      if (take_read || !read_here)
         read_point <= next_point;
-      end
 
       turn_open <= turn_open_next;
 
@@ -307,6 +296,11 @@ module queue_manager
   end
 
   assign select_place = select_free[0] ? wq_slot[5:0] : read_place;
+
+  // the beam number is encoded from a pointer copy after the register
+  logic [1:0] read_beam;
+
+  assign read_beam = {select_point[0][3] || select_point[0][2], select_point[0][3] || select_point[0][1]};
 
   (* keep *) always_ff @(posedge clk_sram) s1_low_place     <= select_place;
   (* keep *) always_ff @(posedge clk_sram) s1_top_place     <= select_place;
