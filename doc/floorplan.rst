@@ -69,10 +69,13 @@ Regions
      - (96, 1, 125, 30)
      - the flip-flops of the time base
      - beside the time-tag pin and the outbound links
-   * - ``reset_centre``
-     - (58, 42, 68, 52)
-     - the drivers of ``rst_dp`` and ``rst_sram``
-     - each feeds the copies of every unit, so it sits in the middle
+
+The drivers of ``rst_dp`` and ``rst_sram`` feed the reset copies of every
+unit, so each is fixed, with the first stage of its synchronizer, to slice A
+of one tile in the middle of the die (X64/Y47 and X62/Y47). An earlier region
+in the centre for the drivers also held the reset OR's flip-flops in one run,
+and on two of eight seeds the static placer's legaliser had not finished
+after half an hour (run AB).
 
 Each lane box holds 12 to 16 multiplier sites for the lane's ten and at least
 one block RAM row. A lane needs no more, because its multipliers take their

@@ -168,12 +168,20 @@ further effect, because that domain is already held.
 Each domain reset is one net from the last flip-flop of its ``reset_sync``
 to every reset pin of the domain, and nextpnr times it as a path within the
 clock. The SRAM reset reaches both banks and the datapath reset reaches all
-eight lanes and both links, so the place-and-route flow holds the two drivers
-of ``rst_sram`` and ``rst_dp`` in the centre of the die (columns 58 to 68,
-rows 42 to 52). Left alone, the placer keeps each driver beside its own input
-at the right edge. A primary clock network cannot carry these resets, because
-the LSR inputs of a slice take only networks 4 to 8, 14 and 15 and nextpnr
-routes no global network to them.
+eight lanes and both links, so the place-and-route flow fixes the drivers of
+``rst_sram`` and ``rst_dp``, each with the first stage of its
+``reset_sync``, to one slice in the centre of the die (columns 62 and 64, row
+47). Left alone, the placer keeps each driver beside its own input at the
+right edge. A primary clock network cannot carry these resets, because the
+LSR inputs of a slice take only networks 4 to 8, 14 and 15 and nextpnr routes
+no global network to them.
+
+The hard reset is an OR of ``rst_n`` and the two lock outputs beside the
+reset pin at the right edge. The datapath, SRAM and TX domain resets each
+take a copy of that OR of their own (``hard_reset_copy``, a LUT4 that
+synthesis keeps), so that their crossing bound, one period of their own
+clock from the pin, does not depend on the route of the shared net past
+every other domain.
 
 The SRAM pipe stages that feed the pin registers take no reset at all,
 because from the centre the route to bank B's data pins alone would take
