@@ -29,8 +29,9 @@ TX reset crossing (9.18 ns against 8.14 ns).
 ## Cause and fix
 
 The legaliser draws sites around the solver's position, which does not see
-regions. The reset OR's flip-flops of the datapath sat beside the right edge
-in the solver's result, 55 columns from the centre. In 7672f50 the reset
+regions. In the routed placements of run Z3 the flip-flops of the datapath
+reset's OR sat at column 123, 55 columns from the centre region. Which cell
+kept the legaliser busy was not found. In 7672f50 the reset
 drivers and their first stages are fixed to one slice each instead, and the
 TX reset takes its own copy of the hard reset, as the SRAM and datapath
 resets do. No placement picture is added for this run, since two seeds did
