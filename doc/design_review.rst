@@ -10,7 +10,7 @@ changes above, made from the requirements and the specification alone; their
 cases were worked by hand and by a cycle model of one bank's scheduler.
 Entries L1 to L14 come from a reading of the landed design, its testbench
 and its interface specification against the requirements, and entries T1
-to T11 from the timing closure and the I/O budgets. The
+to T13 from the timing closure and the I/O budgets. The
 last column names the check that covers each entry, or says that it is still
 to be written. Which of those checks exist and pass is stated in the README's
 status section.
@@ -714,3 +714,32 @@ status section.
        ``tb/unit/queue/gate_lockstep.sh``, which runs the synthesized manager
        beside the RTL one on the four queue benches and fails on the old
        manager.
+   * - T12
+     - After the lane's tap-word retries no seed met the SRAM clock (123.5
+       to 148.7 MHz over ten seeds of run Z3). The worst path of seed 1 had
+       a 5.03 ns route between tiles four apart in bank B's manager, a
+       detour through a crowded region rather than distance.
+     - major
+     - router2 runs with its timing-driven rip-up, which alone gave 152.1 to
+       154.1 MHz on the same placements (run RIP). The three paths left on
+       top were shortened: the window test compares the slot's high bits
+       with t_low's and (t_low + 8)'s in registered parts instead of after a
+       24-bit subtraction, the clear engine's group read carries the group
+       bit so its decision is an OR of eight, and the beam number is encoded
+       from a pointer copy after its register.
+     - Runs AB and AC, the sign-off of every full-size seed, and the queue
+       benches and the gate lockstep run, which pass on the new manager.
+   * - T13
+     - The SRAM reset crossing missed its bound of one SRAM period on seeds
+       1 and 4 of release run AA and on seeds 3 and 4 of run RIP (up to
+       7.60 ns against 6.51 ns). The shared hard reset OR sat beside the
+       reset pin at the right edge and reached the SRAM reset's OR in the
+       centre through a 5.2 ns route, and on seed 1 the first synchronizer
+       stage was placed 30 tiles from its OR.
+     - major
+     - The datapath, SRAM and TX resets each take a kept LUT4 copy of the
+       hard reset OR, and the floorplan fixes each of the two central
+       drivers with its first stage to one slice. Holding the stages and
+       the OR's flip-flops to a region instead stalled the legaliser on two
+       seeds of run AB.
+     - The crossing rule of the sign-off on every full-size seed.
