@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Check the synthesized netlist for cells that lost their parameters.
 
-Every DP16KD, MULT18X18D, EHXPLLL, CLKDIVF and DELAYG cell must carry the
-parameters that set its mode; a cell without them was read from a library
-declaration that had no parameter list, and runs at its defaults.
+Every DP16KD, EHXPLLL, CLKDIVF, DELAYG and LUT4 cell must carry the
+parameters that set its mode or function; a cell without them was read from
+a library declaration that had no parameter list, and runs at its defaults
+(a LUT4 without INIT gives a constant zero).
 """
 import json
 import sys
@@ -13,6 +14,7 @@ REQUIRED = {
     "EHXPLLL": ["CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV"],
     "CLKDIVF": ["DIV"],
     "DELAYG": ["DEL_VALUE"],
+    "LUT4": ["INIT"],
 }
 
 

@@ -583,7 +583,7 @@ def coverage_report(args, cases):
 # FOUR-STATE RUN
 MODEL_FILES = ["tb/ecp5/ecp5_sim_pkg.sv", "tb/ecp5/ehxplll.sv", "tb/ecp5/clocking.sv",
                "tb/ecp5/gearing.sv", "tb/ecp5/io_cells.sv", "tb/ecp5/dp16kd.sv",
-               "tb/ecp5/mult18x18d.sv", "tb/models/sram_zbt.sv"]
+               "tb/ecp5/mult18x18d.sv", "tb/ecp5/lut4.sv", "tb/models/sram_zbt.sv"]
 
 
 def icarus_run(args, sources, top, folder, defines=(), timeout=None):

@@ -19,3 +19,12 @@ module DP16KD #(
   output DOB14, DOB15, DOB16, DOB17
 );
 endmodule
+
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A, B, C, D,
+  output Z
+);
+endmodule

@@ -144,3 +144,8 @@ class Netlist(unittest.TestCase):
 
     def test_netlist_without_rams_fails(self):
         self.assertNotEqual(self.check({"pll": self.PLL}), 0)
+
+    def test_lut_without_init_fails(self):
+        lut = {"type": "LUT4", "parameters": {"INIT": "0111111101111111"}}
+        self.assertEqual(self.check({"pll": self.PLL, "ram": self.RAM, "lut": lut}), 0)
+        self.assertNotEqual(self.check({"pll": self.PLL, "ram": self.RAM, "lut": {"type": "LUT4", "parameters": {}}}), 0)
