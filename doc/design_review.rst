@@ -10,7 +10,7 @@ changes above, made from the requirements and the specification alone; their
 cases were worked by hand and by a cycle model of one bank's scheduler.
 Entries L1 to L14 come from a reading of the landed design, its testbench
 and its interface specification against the requirements, and entries T1
-to T13 from the timing closure and the I/O budgets. The
+to T14 from the timing closure and the I/O budgets. The
 last column names the check that covers each entry, or says that it is still
 to be written. Which of those checks exist and pass is stated in the README's
 status section.
@@ -743,3 +743,17 @@ status section.
        the OR's flip-flops to a region instead stalled the legaliser on two
        seeds of run AB.
      - The crossing rule of the sign-off on every full-size seed.
+   * - T14
+     - The hard reset copies of T13 reached the netlist as LUT4 cells
+       without INIT, a constant zero, because read_slang drops a parameter
+       override on a cell whose declaration it lacks. The datapath, SRAM
+       and TX domains of that netlist took no hard reset. The gate-level
+       smoke run passed on it, and the four-state run of release run AF
+       failed.
+     - critical
+     - ``scripts/synth_cells.v`` declares LUT4 with INIT. The four-state
+       run has a LUT4 model that resolves an unknown input where the table
+       agrees.
+     - The netlist check of CI fails on any LUT4 without INIT (it fails on
+       the netlist of 7672f50, and ``tests/checks/test_tools.py`` plants
+       one), and the four-state run of ``make release``.
