@@ -112,7 +112,7 @@ are held at the left edge with the links.
 Placement of the release run
 ----------------------------
 
-The picture shows seed 3 of release run S, four pixels a tile, each tile
+The picture shows seed 1 of release run AG, four pixels a tile, each tile
 coloured by the unit owning most of its cells: inbound links green, slot
 queue red, lanes blue, evaluator yellow, outbound links purple, time base
 cyan, register block grey and clock and reset black. The lanes, of which
@@ -120,5 +120,5 @@ only the multiplier anchors are held, spread from their boxes over most of
 the die between the banks, and bank B's queue lies along the left and bottom
 edges beside its data pins.
 
-.. image:: ../runs/2026-12-22-release-s.png
-   :alt: placement of release run S, seed 3
+.. image:: ../runs/2026-12-23-release-ag.png
+   :alt: placement of release run AG, seed 1

@@ -732,8 +732,8 @@ run.
 Release figures
 ^^^^^^^^^^^^^^^
 
-Release run AA of 1687c36 routed all four seeds. Every clock but the SRAM
-clock is met on each of them.
+Release run AG of 5b85a8f routed all four seeds. Every clock is met on seeds
+1, 3 and 4, whose bitstreams are packed, and seed 2 misses the TX clock.
 
 .. list-table::
    :header-rows: 1
@@ -746,42 +746,41 @@ clock is met on each of them.
      - Seed 4 (MHz)
    * - ``clk_dp``
      - 92.16
-     - 106.17
-     - 98.68
-     - 95.58
-     - 105.11
+     - 92.54
+     - 111.63
+     - 101.29
+     - 104.67
    * - ``clk_sram``
      - 153.6
-     - 124.42
-     - 124.25
-     - 148.65
-     - 123.50
+     - 154.75
+     - 153.94
+     - 157.85
+     - 158.10
    * - ``clk_tx``
      - 122.88
-     - 123.69
-     - 134.59
-     - 151.26
-     - 140.25
+     - 125.99
+     - 121.48
+     - 123.21
+     - 126.68
    * - ``clk_rx[0]``
      - 122.905
-     - 178.54
-     - 165.43
-     - 172.03
-     - 146.33
+     - 163.43
+     - 187.79
+     - 179.37
+     - 132.45
    * - ``clk_rx[1]``
      - 122.905
-     - 161.03
-     - 165.43
-     - 160.49
-     - 149.34
+     - 168.15
+     - 157.85
+     - 170.91
+     - 142.15
    * - ``clk_ctl``
      - 61.44
-     - 103.44
-     - 96.83
-     - 103.61
-     - 100.63
+     - 110.25
+     - 107.37
+     - 106.95
+     - 99.10
 
-Hold is clean on every clock of every seed. Every crossing of the tables
-above is synchronized and within its bound on seeds 2 and 3, and on seeds 1
-and 4 the SRAM domain's reset synchronizer misses its bound by 0.23 and
-1.09 ns. The SRAM clock fails on all four.
+Hold is clean on every clock of every seed, and every crossing of the tables
+above is synchronized and within its bound on all four. The SRAM reset
+crossing, the closest, takes 4.18 to 5.72 ns of its 6.51 ns.

@@ -361,9 +361,10 @@ Resources
 
 The plan's estimate for the evaluator was 3,000 LUTs, 8 block RAMs and 8
 multipliers. Out of context at full size (``tb/unit/control/ooc.py``, static
-placer and router2, one thread) it takes the figures below. The columns
-come from the same script run on the flip-flop pages, on the block RAM
-pages with a reset on every register, and on the present design.
+placer and router2, one thread) it takes the figures below. The first two
+columns come from the same script run on earlier designs, with the pages in
+flip-flops and in block RAM with a reset on every register. The last is the
+evaluator of release run AG (5b85a8f), run out of context on seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -372,22 +373,22 @@ pages with a reset on every register, and on the present design.
      - Estimate
      - Pages in flip-flops
      - Pages in DP16KD
-     - Data without reset
+     - Release run AG
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 3,000
      - 10,767
      - 8,550 (5,984 LUT4 and 1,116 CCU2C in synthesis)
-     - 8,573 (5,995 LUT4 and 1,120 CCU2C)
+     - 8,571 (6,003 LUT4 and 1,117 CCU2C)
    * - Flip-flops
      -
      - 15,120
      - 12,586
-     - 12,981
+     - 13,277
    * - Flip-flops on ``rst_dp``
      -
      -
      - 9,795
-     - 331
+     - 337
    * - DP16KD
      - 8
      - 1
@@ -402,15 +403,20 @@ pages with a reset on every register, and on the present design.
      - 122.9
      - 131.1, 137.8
      - 138.0, 150.9
-     - 154.9, 154.9
+     - 144.3, 121.6
 
-On both seeds the worst path of the present design runs from the decision
-slot through the slot compare of a pending commit, 6.46 ns with 5.0 to 5.3 ns
-of routing. The page write copies add 352 flip-flops. Each track takes its T3
-load enable from its own load flag, because a shared enable per beam gave a
-single 6.81 ns route to 128 flip-flops on seed 1. The state word registered
-at the taps closed a path from the read address across the chain to the
-response, 8.43 ns on seed 2.
+Seed 2 misses the out-of-context target of 122.9 MHz by 1.1%. Its worst
+path runs from the decision report's pick to the report register, 8.23 ns
+with 7.11 ns of routing and one 4.15 ns route, and on seed 1 from a term's
+entry register to a Horner stage (6.93 ns). In the full device the evaluator
+meets the datapath clock on every seed of release run AG. There synthesis of
+the whole design gives it 8,243 LUT4 and carry cells, 13,254 flip-flops, 33
+DP16KD and 3 MULT18X18D (cells named under ``u_ephemeris`` in the routed
+netlist of seed 1). The page write copies add 352 flip-flops. Each track
+takes its T3 load enable from its own load flag, because a shared enable per
+beam gave a single 6.81 ns route to 128 flip-flops on seed 1. The state word
+registered at the taps closed a path from the read address across the chain
+to the response, 8.43 ns on seed 2.
 
 A load reads 1,024 page bits a cycle for four cycles and one DP16KD gives at
 most 36, so the pages take 32 blocks, two a track, where the plan counted 8.
