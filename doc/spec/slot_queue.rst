@@ -1321,12 +1321,22 @@ one thread a run, three runs side by side, and
 all three seeds (5.44 to 5.60 ns) are the S1 field select, three LUTs behind
 a first route of 1.9 to 2.4 ns from a request head or a select copy, and the
 round robin from a request crossing's arrival to the pointer. Both cross the
-distance between the four request heads and the manager. The next step is a
-register stage between S0 and S1 that captures the heads beside the manager,
-which costs one cycle of read and write latency and a stage of the pipeline
-model. Synthesized alone, both banks now take 4,198 LUT4, 127 CCU2C, 370 LUT
+distance between the four request heads and the manager. Synthesized alone, both banks now take 4,198 LUT4, 127 CCU2C, 370 LUT
 RAMs, 8,044 flip-flops and 12 DP16KD. The copies add 535 flip-flops to the
 7,509 before. On 1687c36, with the clear engine's place copies a cycle
 late and the backlog heads' read index repeated for each nine bits,
 ``timing.sh`` (block RAM sites free) gives 198.2, 197.8 and 191.8 MHz on
 seeds 1 to 3 (run record "Slot queue out of context on 1687c36").
+
+In the full device that design met 123.5 to 148.7 MHz, each seed failing on
+a long detour through a manager's crowded region. Release run AG of 5b85a8f
+meets 153.6 MHz on all four seeds (153.94 to 158.10 MHz) with three changes.
+router2 runs with its timing-driven rip-up. The window test compares
+slot[23:3] with t_low[23:3] and with (t_low + 8)[23:3] in three registered
+parts of seven bits at S1, and picks one by the borrow of the low three
+bits at S2, so no 24-bit subtraction lies before it. The clear engine's
+group read carries the group's bit of the place, so its decision is an OR of
+eight. The beam number at S1 is encoded from a pointer copy after its
+register, where a binary pointer had ended a six-level path from a request
+head's arrival. None of these changes a cycle of the pipeline, and the unit
+was not timed out of context again after them.
