@@ -63,9 +63,9 @@ step is seed 2's place and route, which the timing rule allows, since the
 committed seed and two others meet every clock. The margins are thin and
 other items are open, as listed below. Figures are from that run unless
 another run is named.
-CI figures are from `.ci/run` on a clean clone of 5b85a8f, which took about
-15 minutes on the 15-core machine while release run AG ran beside it, and
-closed with `ci: 52 passed, 0 failed`.
+CI figures are from `.ci/run` on a clean clone of 8a06cf2, which took
+11 min 10 s on the 15-core machine with nothing else running and closed with
+`ci: 52 passed, 0 failed`.
 
 ### Met
 
