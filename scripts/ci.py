@@ -86,6 +86,15 @@ def ci_checks(jobs):
     return results
 
 
+def folder_size(folder):
+    """Bytes under a folder, links not followed; a CI run holds about 2 GB."""
+    total = 0
+    for path in folder.rglob("*"):
+        if path.is_file() and not path.is_symlink():
+            total += path.stat().st_size
+    return total
+
+
 def report(results, misses):
     passed = failed = missed = 0
     for name, code, seconds, log in results:
@@ -105,6 +114,7 @@ def report(results, misses):
 
     if missed:
         print(f"known misses: {missed}, listed in tests/known_misses.txt")
+    print(f"build folder: {folder_size(ROOT / 'build') / 1e9:.1f} GB")
     print(f"ci: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -66,6 +66,13 @@ def digest(files, extra):
 
 
 # VERILATOR BUILD
+def drop_headers(obj):
+    """Delete a build's precompiled headers, about 150 MB each, which only
+    its compile reads; a CI run builds some seventy benches."""
+    for header in obj.glob("*.gch"):
+        header.unlink()
+
+
 def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optimize="-O2", extra_flags=()):
     files = [ROOT / f for f in TB_FILES] + sources
     for f in files:
@@ -97,6 +104,7 @@ def build(args, sources, top="tb_top", defines=(), name="tb", includes=(), optim
         if result.returncode != 0 or not binary.is_file():
             tail = (folder / "build.log").read_text(errors="replace").splitlines()[-20:]
             raise RuntimeError("verilator build failed:\n" + "\n".join(tail))
+        drop_headers(folder / "obj")
         say(f"built in {time.monotonic() - start:.0f} s", args.quiet)
     return binary
 
@@ -726,6 +734,7 @@ def ram_check(args, folder):
     if result.returncode != 0:
         tail = (folder / "build.log").read_text(errors="replace").splitlines()[-20:]
         raise RuntimeError("DP16KD check build failed:\n" + "\n".join(tail))
+    drop_headers(folder / "obj")
     ok, reason, seconds = simulate(folder / "obj" / "tb_dp16kd", folder, folder / "run.log", args.seed, 600)
     print(f"{'DP16KD model':24s} {seconds:7.1f} s  {'pass' if ok else 'FAIL'}  {reason if not ok else ''}".rstrip())
     for line in summary_lines(folder / "run.log"):

@@ -24,6 +24,9 @@ def verilate(top, sources, include, work, jobs, parameters=None):
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
         raise SystemExit(f"verilator failed on {top}")
+    # the precompiled headers, about 150 MB a build, serve only the compile
+    for header in (work / "obj").glob("*.gch"):
+        header.unlink()
     return work / "obj" / f"V{top}"
 
 

@@ -70,6 +70,9 @@ def verilate(top, sources, work, jobs, options=()):
     if result.returncode != 0:
         sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
         raise BenchError(f"verilator failed on {top}")
+    # the precompiled headers, about 150 MB a build, serve only the compile
+    for header in (work / "obj").glob("*.gch"):
+        header.unlink()
     return work / "obj" / f"V{top}"
 
 

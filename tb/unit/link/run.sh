@@ -35,6 +35,10 @@ build() {
   local top=$1; shift
   verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
     --top-module "$top" -Mdir "$out/obj_$top$suffix" "$@" > "$out/build_$top$suffix.log" 2>&1
+  local status=$?
+  # the precompiled headers, about 150 MB a build, serve only the compile
+  rm -f "$out/obj_$top$suffix"/*.gch
+  return $status
 }
 
 # run a binary; the verdict is the last PASS or FAIL line, anything else fails

@@ -22,6 +22,10 @@ build() {
   local top=$1; shift
   verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
     --top-module "$top" -Mdir "$out/obj_$top" "$@" > "$out/build_$top.log" 2>&1
+  local status=$?
+  # the precompiled headers, about 150 MB a build, serve only the compile
+  rm -f "$out/obj_$top"/*.gch
+  return $status
 }
 
 # the verdict is the last PASS or FAIL line, anything else fails

@@ -72,6 +72,8 @@ sources+=("$work/cells_gate.v" "$generic" "$root/tb/ecp5/dp16kd.sv" "$work/queue
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ps/1ps \
   --top-module "$bench" -o sim -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; echo "gate_lockstep: build failed"; exit 1; }
+# the precompiled headers, about 150 MB a build, serve only the compile
+rm -f "$work"/obj/*.gch
 
 # RUN
 timeout 3600 "$work/obj/sim" "$@" > "$work/run.log" 2>&1

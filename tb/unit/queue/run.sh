@@ -34,6 +34,8 @@ sources+=("$root/tb/unit/queue/$bench.sv")
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$bench" -o sim -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; exit 1; }
+# the precompiled headers, about 150 MB a build, serve only the compile
+rm -f "$work"/obj/*.gch
 
 "$work/obj/sim" "$@" | tee "$work/run.log"
 grep -q "^PASS $bench" "$work/run.log"
