@@ -63,9 +63,10 @@ step is seed 2's place and route, which the timing rule allows, since the
 committed seed and two others meet every clock. The margins are thin and
 other items are open, as listed below. Figures are from that run unless
 another run is named.
-CI figures are from `.ci/run` on a clean clone of 8a06cf2, which took
-11 min 10 s on the 15-core machine with nothing else running and closed with
-`ci: 52 passed, 0 failed`.
+CI figures are from `.ci/run` on a clean clone of 86fc575, which took
+10 min 30 s on the 15-core machine with nothing else running, left 1.4 GB in
+`build/` and closed with `ci: 52 passed, 0 failed`
+(`runs/2026-12-23-ci-disk.md`).
 
 ### Met
 
