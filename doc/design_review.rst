@@ -214,12 +214,10 @@ status section.
        page is written from its own registered copy of the word and address,
        and state reads are registered at the chain taps and before the
        response.
-     - Each unit timed out of context at 122.9 MHz (the evaluator at 154.9 MHz
-       on seeds 1 and 2; ``tb/unit/control/ooc.py`` fails above 400 reset
-       flip-flops); ``tb_ephemeris`` from random register values; worst
-       92.16 MHz paths of every full-size run recorded in ``runs/``. The
-       clock is met on three seeds of run H and not yet on the committed
-       seed of a later run.
+     - Out-of-context runs of each unit at 122.9 MHz, figures in the unit
+       sections; ``tb/unit/control/ooc.py`` fails above 400 reset
+       flip-flops; ``tb_ephemeris`` from random register values. ``clk_dp``
+       met on every seed of release run AG.
    * - S1
      - A marker edge on the boundary between two bits of the four-bit group
        is sampled in one bit after one reset and in the next after another,

@@ -108,9 +108,8 @@ CI figures are from `.ci/run` on a clean clone of 86fc575, which took
   and 158.1 MHz against 122.9 MHz on two seeds, the outbound link 163.8 to
   183.2 MHz on `clk_tx` (163.8) and the inbound link 170.0 to 178.5 MHz on
   `clk_rx` (163.9), the time base 168.9 to 180.4 MHz on `clk_tx`, all with
-  their 92.16 MHz sides met, the slot queue 191.8 to 198.2 MHz against
-  204.8 MHz (`runs/2026-12-23-queue-ooc.md`), and the register block meets
-  every clock on two seeds (`runs/2026-12-23-control-ooc.md`).
+  their 92.16 MHz sides met, and the register block meets every clock on
+  two seeds (`runs/2026-12-23-control-ooc.md`).
 - Every external interface has its timing budget in `doc/io_budget.rst`,
   with each assumed figure marked and every margin positive on those
   figures.
@@ -135,6 +134,12 @@ CI figures are from `.ci/run` on a clean clone of 86fc575, which took
   store room test that lift the TX and datapath clocks were placed in run
   AE (`runs/2026-12-23-run-ae.md`) but not taken, because with their
   placements the SRAM clock was met on four seeds of eight with less margin.
+- The slot queue does not meet its 204.8 MHz out-of-context target for
+  `clk_sram`: on 1687c36 it reached 198.2, 197.8 and 191.8 MHz on seeds 1
+  to 3 (`runs/2026-12-23-queue-ooc.md`). The queue manager of this release
+  (window test, clear engine group read, beam number from a pointer copy)
+  was not timed out of context; the full device meets 153.6 MHz on every
+  seed of release run AG.
 - Out of context the evaluator reaches 144.3 and 121.6 MHz against its
   122.9 MHz target on seeds 1 and 2, the second on a 4.15 ns route from the
   decision report's pick (evaluator section); the full device meets
